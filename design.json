@@ -1,0 +1,96 @@
+{
+  "top": "rpr_fsu",
+  "files": [
+    "rtl/rpr_fsu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_reset.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_sp_256x32.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/counters.sv",
+    "rtl/ringlet_receive.sv",
+    "rtl/ringlet_lookup.sv",
+    "rtl/group_filter.sv",
+    "rtl/copy_writer.sv",
+    "rtl/add_buffer.sv",
+    "rtl/add_dispatch.sv",
+    "rtl/copy_merge.sv",
+    "rtl/pass_through.sv",
+    "rtl/cfg_handler.sv",
+    "rtl/rpr_fsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ringlet_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rpr_fsu_tb",
+    "files": [
+      "tb/rpr_fsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rpr_fsu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/rpr_fsu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decision_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

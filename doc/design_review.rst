@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by readings that had only the requirements and the plan, each hunting one class of fault (ordinary operation, limits and mode changes, budgets). Every finding came with a failing case. The table keeps the result and names the test or run that covers each finding. Bench runs are named by their ``+test`` argument (see the verification chapter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A two-bit up counter raises its high bit where its low bit falls, so ``clk_cfg`` rose 7.5 ns after ``clk_ringlet``. STA with ``-divide_by`` assumes aligned edges and timed ``clk_cfg`` to ``clk_ringlet`` paths at 15 ns where silicon gives 7.5 ns, and the north port was one root period off the neighbours.
+     - serious
+     - Down counter 00, 11, 10, 01 that resets to 00. Both bits rise on the first edge after reset. The generated clocks' waveforms match.
+     - Divider phase simulation (``make divider-phase``). The bench's ringlet and configuration drivers divide ``clk_core`` as the specification states and fail on another phase.
+   * - 2
+     - The reset synchronizers were on the chains, so shifting a 0 into a second stage cleared a whole domain in mid-shift. The divider was clocked ahead of the test multiplexers, so in shift it had no clock.
+     - serious
+     - In test mode each synchronizer output is replaced by ``rst_n``. The root test multiplexer sits ahead of the divider, and every flop runs on ``scan_clk`` in shift.
+     - Scan shift simulation through every chain with zeros in every synchronizer stage, and the ``shift`` mode in sign-off. Both belong to the first full pass and have not run yet.
+   * - 3
+     - A frame of 5 to 7 beats has its last flag in cycles 4 to 6, after a decision registered in cycle 3, so it could only leave as a fragment.
+     - serious
+     - The decision waits for beat 7 or an earlier last beat (cycle 7). The hold line is 8 beats deep and the latency is 9 cycles. A short frame is stripped and writes nothing back.
+     - Bench run ``short_frames`` (1 to 7 beats mixed with minimum frames on both ringlets, against the reference model) and ``FIGURE transit_latency`` in ``workload``.
+   * - 4
+     - A ringlet reset flushed the copy queue while ``copy_merge`` was in mid-frame, so the client saw a first beat without a last, or the writer reused entries still being read. A ringlet reset in mid add frame left a headless fragment.
+     - serious
+     - The side not in reset finishes the frame at its port, then drains. The side leaving reset reopens only after the drained flag reaches it. The interface chapter lists the frames lost.
+     - Bench runs ``reset_each`` and ``reset_min``, with the client and ringlet monitors checking that every frame is whole.
+   * - 5
+     - A ``clk_cfg`` reset disabled strip at TTL expiry and left client adds open. A frame arriving with ``ttl`` 1 was decremented to 0 and sent on, and adds were stamped from a cleared station count.
+     - serious
+     - TTL expiry, TTL 0 on arrival and header check failure always strip. ``configured``, cleared by the ``clk_cfg`` reset, enables address strips, copies and ``client_add_ready``.
+     - Bench run ``reset_cfg``.
+   * - 6
+     - A flood got ``ttl`` 3 on ringlet 0 and 4 on ringlet 1, but both copies carried the client's header check and ``ttl_base``, so the first neighbour discarded both.
+     - serious
+     - ``add_dispatch`` rewrites ``ttl``, ``ttl_base`` and the header check for each ringlet as it writes that ringlet's buffer.
+     - Bench run ``add_paths`` (floods with unequal TTLs and one-ringlet adds, every added header checked).
+   * - 7
+     - With the TTL in a descriptor pushed at the last beat, a frame longer than ``ADD_DEPTH`` beats filled the buffer, dropped ``client_add_ready`` and never delivered its last beat.
+     - serious
+     - The add buffer is cut-through. The TTL goes into beat 0 as it is written, and only the last-beat byte count travels in a side queue.
+     - Bench run ``add_paths`` (188-beat frames on each ringlet and flooded, ``ringletN_add_ready`` low at times).
+   * - 8
+     - The farthest sinks were 2,100 to 2,400 um from the east-edge clock port. With the whole divider delay as balancing delay, insertion came to about 2.9 ns at the slow corner against 2.7 ns.
+     - serious
+     - ``clk_core`` sinks kept east of the column's west edge, balancing delay only as needed for 0.5 ns cross-clock skew, double-width trunks, ringlet port registers toward the middle rows.
+     - The clock script after the first tree build at both corners. Belongs to the first full pass and has not run yet.
+   * - 9
+     - A one-cycle pulse across the 2:1 boundary is seen twice (ringlet to core) or missed (core to ringlet), doubling a copy or leaking copy bank space.
+     - minor
+     - Only levels, counts, pointers and toggles cross. ``ringlet_phase`` serves ``clk_core`` logic that needs the ringlet phase.
+     - Bench run ``copy_order`` (long random run, banks empty when traffic stops, no copy twice).
+   * - 10
+     - A frame starting on the other ringlet's slot read the filter a cycle late, putting the filter read into the decision path.
+     - minor
+     - Hash from the port register in cycle 0, read in the ringlet's first slot, bit registered by cycle 2.
+     - Placed timing report of the filter read path (runs/).
+   * - 11
+     - Budgets left out uncertainty, skew and setup.
+     - minor
+     - The timing budgets of the specification are restated with them.
+     - Placed slow-corner slack on these paths (runs/).
+   * - 12
+     - Cells were to be counted at synthesis against a placed target, while scan, ties, repair and trees add about 4,000.
+     - minor
+     - ``ADD_DEPTH`` set from the synthesis count plus the overhead measured at the first placement.
+     - Size record in runs/.
+   * - 13
+     - The block took the whole 3% IR drop while the chip's drop comes on top.
+     - minor
+     - No change to the limit, which the requirements give to this block. It is measured from the block's supply pins with feed points at the chip's TopMetal2 crossings.
+     - Sign-off ``ir`` check with those feed points. Belongs to the first full pass.
