@@ -37,7 +37,7 @@ port                            dir    description
 ``ringletN_rx_valid``           in     a beat is present
 ``ringletN_rx_first``           in     first beat of a frame
 ``ringletN_rx_last``            in     last beat of a frame
-``ringletN_rx_bytes[2:0]``      in     valid bytes in the last beat, 0 meaning 8
+``ringletN_rx_bytes[2:0]``      in     valid bytes in the last beat, 0 meaning 8, ignored on other beats
 ``ringletN_rx_data[63:0]``      in     beat data, byte 0 in bits 63:56
 ``ringletN_transit_valid``      out    transit beat present
 ``ringletN_transit_first``      out    as the receive side
@@ -52,7 +52,7 @@ port                            dir    description
 ``ringletN_add_data[63:0]``     out
 =============================== ====== =================================================================
 
-The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule, and the block then only ensures that it takes the next frame that starts after a last beat. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
+The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule. A beat outside a frame is discarded. A first beat inside a frame starts a new frame, and the cut frame is counted only as ``received`` and is neither sent on nor copied. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
 
 Client ports (east edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,7 +71,7 @@ port                            dir    description
 ``client_copy_ready``           in     the client accepts it
 ``client_copy_first``           out
 ``client_copy_last``            out
-``client_copy_bytes[2:0]``      out
+``client_copy_bytes[2:0]``      out    valid bytes of the last beat, 0 on other beats
 ``client_copy_data[63:0]``      out
 ``client_copy_ringlet``         out    the ringlet the copy was received on
 =============================== ====== =================================================================
@@ -146,7 +146,7 @@ Every frame received on a ringlet gets one decision with two results: transit (t
 8   any other frame                                                yes     (c)   transit
 === ============================================================== ======= ===== =====================
 
-(c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A station hit with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch``. Neither changes the decision.
+(c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A frame that is configured, passes rules 1 to 4 and hits the station table with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch``, duplicates included. Neither changes the decision.
 
 Transit frames leave with ``ttl`` decremented by one in beat 0 and the header check of beat 2 regenerated over the new beats 0 and 1. All other bits, and ``first``, ``last`` and ``bytes``, are unchanged. The first beat of a frame sampled at the receive port on ``clk_ringlet`` rising edge n stands at the transit port after rising edge n + 9, and the following beats follow one a cycle. The transit latency is therefore 9 ``clk_ringlet`` cycles. Copies carry the frame exactly as received.
 
@@ -176,12 +176,12 @@ flood, 1     ``station_count - 1 - cleave_point``  11
 
 Arithmetic is modulo 256. ``ttl`` (beat 0 bits 63:56) and ``ttl_base`` (beat 1 bits 15:8) get the value, and ``header_check`` (beat 2 bits 63:48) is regenerated over the rewritten beats 0 and 1. A ringlet whose value is 0 does not get the frame. The other bits pass unchanged. A frame of fewer than 3 beats has only the fields it contains rewritten.
 
-``client_add_ready`` is high when the block is configured, both add queues are open, and each add buffer has room for the next beat. A frame is sent on the ringlet add port in order and cut-through. Frames on one ringlet leave in the order in which they were accepted.
+``client_add_ready`` is high when the block is configured, both add queues are open, and there is room for the next beat: in both add buffers before a frame's first beat, and in the buffers that the frame is written to after it. A frame is sent on the ringlet add port in order and cut-through. Frames on one ringlet leave in the order in which they were accepted.
 
 Copy path
 ---------
 
-Copies of both ringlets leave on the client copy port whole (first to last without a beat of another frame in between) and in the order in which their last beats were received. When the last beats of copies on both ringlets are received in the same ``clk_ringlet`` cycle, the ringlet 0 copy leaves first. A copy that does not fit into its ringlet's copy bank (256 beats) or descriptor queue (8 frames) is dropped and counted as ``copy_drop``. When ``client_copy_ready`` is held high, copies leave at one beat per ``clk_core`` cycle with no idle cycle between queued frames.
+Copies of both ringlets leave on the client copy port whole (first to last without a beat of another frame in between) and in the order in which their last beats were received. When the last beats of copies on both ringlets are received in the same ``clk_ringlet`` cycle, the ringlet 0 copy leaves first. A copy that does not fit into its ringlet's copy bank (256 beats) or finds its descriptor queue (8 frames) full at its first beat is dropped and counted as ``copy_drop``, and so is a copy cut by the copy queue closing. When ``client_copy_ready`` is held high, copies leave at one beat per ``clk_core`` cycle with no idle cycle between queued frames.
 
 Configuration network
 ---------------------
@@ -234,6 +234,8 @@ address  name                    access bits
 5        ``control``             rw     0 ``configured``, 1 default ringlet (0 ringlet 0, 1 ringlet 1), 15:2 read as 0
 6        ``status``              r      0 copy path open, 1 add path open, 15:2 read as 0
 ======== ======================= ====== ============================================================
+
+A write to ``status`` is answered with status 0 and changes nothing.
 
 Every register is cleared by the ``clk_cfg`` domain reset. ``configured`` enables source strip, destination strip, the sequence window, copies and ``client_add_ready``. Software must write it last, after the registers and tables. Rules 1 to 3 and 7 of the receive decision do not depend on it. The ringlets use the register values in force when a frame is decided, and the add path uses those in force when a frame's first beat is accepted.
 
@@ -301,7 +303,7 @@ configuration write of a register during traffic      Frames decided after the w
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released by a two-stage synchronizer on the domain's clock. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and a transfer can first be taken on the following rising edge. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``.
+Each domain's reset is asserted asynchronously and released by a two-stage synchronizer on the domain's clock. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``.
 
 Minimum reset lengths, in ``clk_core`` cycles (low for at least this many consecutive rising edges of ``clk_core``):
 
@@ -331,8 +333,8 @@ One domain alone
 
 Two queues cross between domains: the add queues (``clk_core`` writes, ``clk_ringlet`` reads) and the copy queue (``clk_ringlet`` writes, ``clk_core`` reads). When the domain on one side of a queue is reset, the other side finishes the frame in progress at its own port and then empties the queue. The side leaving reset reopens the queue only when it has seen that the other side has emptied it.
 
-- ``clk_ringlet`` alone. Every frame in the receive pipeline and every copy not yet started at the client copy port is lost. A copy in progress at the client copy port is sent to its last beat from the copy bank. A client frame in progress at the client add port is accepted and discarded up to its last beat (counted as ``add_discarded``), and ``client_add_ready`` then stays low until the add queues reopen. Every frame waiting in the add buffers is lost.
+- ``clk_ringlet`` alone. Every frame in the receive pipeline and every copy not yet started at the client copy port is lost. A copy in progress at the client copy port, which is every copy whose first beat has been read from the bank, is sent to its last beat from the copy bank. A client frame in progress at the client add port is accepted and discarded up to its last beat (counted as ``add_discarded``), and ``client_add_ready`` then stays low until the add queues reopen. Every frame waiting in the add buffers is lost.
 - ``clk_core`` alone. Every copy queued or in progress is lost, and copies decided until the copy queue reopens are dropped (``copy_drop``). A frame in progress at a ringlet add port is ended with one beat that has last set, data 0 and bytes 0, so that the next station discards it as a bad frame. Every other frame in the add buffers is lost, and the client frame in progress at the client add port is lost.
-- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A table access already handed to the ringlet domain is either done or not done.
+- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A client frame in progress at the client add port stalls with ``client_add_ready`` low, and continues once ``configured`` is set again. A table access already handed to the ringlet domain is either done or not done.
 
 Rules 1 to 3 and 7 keep stripping through a ``clk_cfg`` reset, since they need no configuration.

@@ -48,7 +48,8 @@ cycle   work
 0 or 1  group filter read in the ringlet's first owned slot, destination compare
 1       beat 1 in the port register, source hash
 2       station table and window table read, filter bit registered
-3       tables return (about 5.6 ns clock to output at the slow corner with OCV), tag compare, window test, header check
+3       tables return (about 5.6 ns clock to output at the slow corner with OCV) and hold their outputs
+3 to 7  tag compare, window test and header check, from the held table outputs and the hold line
 7       beat 7 in the port register, or an earlier last beat, and the decision is registered
 8       window write-back, beat 0 enters the transit register with ``ttl`` decremented
 9       beat 0 at the transit port, beat 2 follows in cycle 11 with the regenerated header check
@@ -118,6 +119,8 @@ signal                           domain       meaning
 ``descriptor_space``             ringlet      the ringlet's descriptor queue can take a commit now
 ``bank_release[8:0]``            core         free pointer of the bank, one past the last beat read, with a wrap bit
 ================================ ============ =====================================================================
+
+``commit`` comes at the edge that writes the copy's last beat into the bank. ``descriptor_space`` is read only at the copy's first beat, so ``copy_merge`` must keep that space until the commit. A ``clk_core`` signal read by ``clk_ringlet`` logic changes only on a ``clk_core`` edge that is not a ``clk_ringlet`` edge, or is first registered on ``clk_ringlet``, because in a zero-delay simulation the divided clocks rise a delta after the root and their flops would otherwise take the new value where the silicon takes the old one.
 
 The copy writer writes beat k of a copy at ``(write_pointer + k) mod 256`` and may write while ``write_pointer - bank_release`` (modulo 512) is below 256. It drops a copy that meets a full bank or finds no descriptor space at its first beat, and it then returns its write pointer to the copy's start.
 
