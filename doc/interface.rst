@@ -159,7 +159,7 @@ Each window table entry holds ``last_sequence`` in bits 31:16 and ``seen`` in bi
 - 1 to 32767: accepted. ``seen`` becomes ``(seen << ahead) | 1`` (1 when ``ahead`` is 16 or more) and ``last_sequence`` becomes ``q``.
 - 32768 to 65535: ``behind = 65536 - ahead``. Accepted when ``behind`` is at most 15 and ``seen[behind]`` is 0, and ``seen[behind]`` is then set. Otherwise rejected.
 
-Software initializes an entry to ``last_sequence`` = the first expected number minus 1 and ``seen`` = 0 when it writes the station entry.
+Software initializes an entry to ``last_sequence`` = the first expected number minus 1 and ``seen`` = 0 when it writes the station entry. The two paths after a wrap may differ by at most 16 sequence numbers in flight, since a first arrival more than 15 behind the newest accepted number is rejected. When a source's sequence number advances by 32,768 or more while none of its frames reaches this station, its later frames read as old and are rejected until the number passes the entry again, so software must rewrite the entry of a station that returns after such a gap.
 
 Add path
 --------

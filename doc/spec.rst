@@ -57,7 +57,7 @@ cycle   work
 
 The header hold line is 8 beats deep, and every received beat leaves it 8 cycles after it entered, so the transit port repeats the receive port 9 cycles later with the beats of stripped frames made invalid. The bound is 12 cycles. The lookup-to-decision logic spans cycles 3 to 7 and is not pipelined further. The copy writer takes beats from the end of the hold line once the decision is known. A short frame ends before cycle 7, is decided at its last beat (stripped), discards its table reads and writes nothing back.
 
-The window is read, tested and written back once per decided frame. A write-back is in cycle 8 of its frame and the next frame's read is in cycle 2 of that frame, at least cycle 10 of the previous one, so they are two cycles apart. A configuration access to a ringlet's tables waits for a cycle in which the ringlet reads neither table and no frame holds a window entry between read and write-back. Under back-to-back minimum frames every frame leaves cycle 9 free (between the write-back in cycle 8 and the next read in cycle 10), so a configuration access waits at most 8 cycles. Under back-to-back frames of one or two beats a read takes place in every cycle, and a configuration access then waits until the stream ends. The group filter gives ringlet 0 the even cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads in cycle 0 or 1, so its filter bit is registered by cycle 2.
+The window is read, tested and written back once per decided frame. A write-back is in cycle 8 of its frame and the next frame's read is in cycle 2 of that frame, at least cycle 10 of the previous one, so they are two cycles apart. A configuration access to a ringlet's tables waits for a cycle in which the ringlet reads neither table and no frame holds a window entry between read and write-back. Under back-to-back minimum frames every frame leaves cycle 9 free (between the write-back in cycle 8 and the next read in cycle 10), so a configuration access waits at most 7 cycles, and at most 9 when frames of one beat end just before the request. Under back-to-back frames of one beat a read takes place in every cycle, and a configuration access then waits until the stream ends. Such frames are malformed on a ring, so the wait is accepted. The group filter gives ringlet 0 the even cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads in cycle 0 or 1, so its filter bit is registered by cycle 2. A pending filter read is replaced by the next frame's when its own frame has already ended, which only a frame of one beat can do, and that frame is stripped as short anyway. Back-to-back frames of two beats or less on both ringlets can hold off a configuration access to the filter until they end.
 
 Units
 -----
@@ -212,3 +212,5 @@ Verification figures
 --------------------
 
 The testbench's workload run prints ``FIGURE decision_cycles X``, the mean ``clk_ringlet`` cycles per decision over back-to-back minimum frames on both ringlets, and ``FIGURE transit_latency X``, the largest number of ``clk_ringlet`` cycles from a frame's first beat in to its first beat out. The specification bounds them at 8 and 12.
+
+The window rule, the completion order and the table and filter slot rules were model-checked before the RTL was written. The models, their sizes, what they leave out and their counterexamples are in the models chapter (doc/models.rst).

@@ -4,6 +4,8 @@ const
   WINDOW: 4;
   SKEW: 4;
   GAP: 3;
+  BANK_FRAMES: 1;
+  QUEUE_DEPTH: 2;
 
 type
   seq_t: 0..SEQ_COUNT - 1;
@@ -12,6 +14,16 @@ type
   offset_t: -HALF..SKEW - 1;
   path_t: enum { short_path, long_path };
   route_t: enum { short_only, long_only, both_paths, no_path };
+
+  ringlet_t: 0..1;
+  copy_id_t: 0..BANK_FRAMES;
+  queue_index_t: 0..QUEUE_DEPTH - 1;
+  queue_count_t: 0..QUEUE_DEPTH;
+
+  copy_t: record
+    ringlet: ringlet_t;
+    id: copy_id_t;
+  end;
 
   frame_t: record
     pending: array [path_t] of boolean;
@@ -28,6 +40,17 @@ var
   frame: array [slot_t] of frame_t;
   newest: offset_t;
   lost_run: 0..GAP;
+
+  core_phase: 0..1;
+  bank: array [ringlet_t] of 0..BANK_FRAMES;
+  next_id: array [ringlet_t] of copy_id_t;
+  oldest_id: array [ringlet_t] of copy_id_t;
+  queue: array [queue_index_t] of ringlet_t;
+  queued: queue_count_t;
+  merge_busy: boolean;
+  merge_ringlet: ringlet_t;
+  committed: array [queue_index_t] of copy_t;
+  client_open: boolean;
 
 procedure window_test(s: seq_t; var accepted: boolean);
 var
@@ -155,6 +178,92 @@ ruleset p: path_t do
   end;
 endruleset;
 
+-- completion order of copies
+
+procedure commit(r: ringlet_t);
+begin
+  if queued = QUEUE_DEPTH then
+    error "descriptor committed to a full queue";
+  endif;
+  queue[queued] := r;
+  committed[bank[0] + bank[1]].ringlet := r;
+  committed[bank[0] + bank[1]].id := next_id[r];
+  queued := queued + 1;
+  bank[r] := bank[r] + 1;
+  next_id[r] := (next_id[r] + 1) % (BANK_FRAMES + 1);
+end;
+
+procedure client_beat(r: ringlet_t; id: copy_id_t; first: boolean; last: boolean);
+begin
+  if first then
+    if client_open then
+      error "client copy starts inside a frame";
+    endif;
+    if committed[0].ringlet != r | committed[0].id != id then
+      error "client copy out of completion order";
+    endif;
+    client_open := true;
+  elsif !client_open then
+    error "client copy beat outside a frame";
+  endif;
+
+  if last then
+    client_open := false;
+    for i: 0..QUEUE_DEPTH - 2 do
+      if isundefined(committed[i + 1].ringlet) then
+        undefine committed[i];
+      else
+        committed[i] := committed[i + 1];
+      endif;
+    endfor;
+    undefine committed[QUEUE_DEPTH - 1];
+  endif;
+end;
+
+ruleset commit_0: boolean; commit_1: boolean; ready: boolean do
+  rule "core cycle"
+    core_phase = 0 | (!commit_0 & !commit_1)
+  ==>
+  var
+    r: ringlet_t;
+  begin
+    if merge_busy & ready then
+      client_beat(merge_ringlet, oldest_id[merge_ringlet], false, true);
+      bank[merge_ringlet] := bank[merge_ringlet] - 1;
+      oldest_id[merge_ringlet] := (oldest_id[merge_ringlet] + 1) % (BANK_FRAMES + 1);
+      merge_busy := false;
+      undefine merge_ringlet;
+    elsif !merge_busy & ready & queued > 0 then
+      r := queue[0];
+      if bank[r] = 0 then
+        error "descriptor names an empty copy bank";
+      endif;
+      queued := queued - 1;
+      for i: 0..QUEUE_DEPTH - 2 do
+        if i < queued then
+          queue[i] := queue[i + 1];
+        else
+          undefine queue[i];
+        endif;
+      endfor;
+      undefine queue[QUEUE_DEPTH - 1];
+      client_beat(r, oldest_id[r], true, false);
+      merge_busy := true;
+      merge_ringlet := r;
+    endif;
+
+    if core_phase = 0 then
+      if commit_0 & bank[0] < BANK_FRAMES then
+        commit(0);
+      endif;
+      if commit_1 & bank[1] < BANK_FRAMES then
+        commit(1);
+      endif;
+    endif;
+    core_phase := 1 - core_phase;
+  end;
+endruleset;
+
 startstate
 begin
   base := 0;
@@ -166,6 +275,19 @@ begin
   undefine frame;
   newest := -1;
   lost_run := 0;
+
+  core_phase := 0;
+  for r: ringlet_t do
+    bank[r] := 0;
+    next_id[r] := 0;
+    oldest_id[r] := 0;
+  endfor;
+  undefine queue;
+  queued := 0;
+  merge_busy := false;
+  undefine merge_ringlet;
+  undefine committed;
+  client_open := false;
 end;
 
 invariant "last_seq is the newest accepted sequence number"

@@ -1,0 +1,341 @@
+Protocol models
+===============
+
+The duplicate window's sequence rule, the order of table accesses in the
+ringlet lookup and the completion order of copies are checked in two Murphi
+models before their RTL is written. The models are explicit-state and
+cycle-exact where the specification gives cycles. Each is run at the smallest
+size at which its requests collide, and every reduction from the RTL is listed
+below.
+
+``make model`` translates each model with rumur (the Debian package ``rumur``,
+version 2025.02.02 when the results below were taken), compiles the verifier
+with ``-O2 -mcx16`` and runs it under a five-minute limit. Everything is
+written to ``build/model/``. The target also builds every variant listed
+under `Counterexamples`_ and `Rejected rule changes`_ by applying one ``sed``
+edit to a copy of a model, and it passes only if each variant stops with its
+expected error. ``make model`` is not part of CI.
+
+Sequence window and copy order
+------------------------------
+
+``model/window_messages.m`` holds one source station, one duplicate window
+entry at the receiving station and two paths between them. The source sends
+frames with consecutive, wrapping sequence numbers. Each frame takes the short
+path, the long wrapped path, both paths or neither, so that a sequence number
+arrives twice, once or not at all. Each path delivers in order, and the two
+paths interleave freely within a skew bound. The window entry applies the
+specified duplicate window rule to every arrival, starting from
+the configured state ``last_seq`` = first expected - 1 and ``seen`` = 0.
+
+The same model contains the completion order of copies. Both ringlets commit
+a copy descriptor at a frame's last beat into one queue on clk_ringlet edges,
+ringlet 0 first when both commit in one cycle. copy_merge runs on clk_core, at
+two cycles per clk_ringlet cycle. It takes the queue head and sends that copy
+whole from the ringlet's copy bank while ``client_copy_ready`` may stall it.
+
+.. list-table:: Sizes of the window model
+   :header-rows: 1
+
+   * - item
+     - model
+     - RTL
+   * - sequence number
+     - 4 bits
+     - 16 bits
+   * - window width W
+     - 4
+     - 16
+   * - window entries
+     - 1 (one source)
+     - 256 per ringlet
+   * - skew bound, sequence numbers from the oldest copy in flight to the newest frame sent
+     - 4
+     - set by the ring
+   * - consecutive frames that reach neither path
+     - up to 3
+     - set by the traffic
+   * - copy bank capacity
+     - 1 copy per ringlet
+     - 32 copies of 8 beats per ringlet
+   * - completion-order queue
+     - 2 descriptors
+     - see Decisions
+   * - copy length
+     - 2 beats
+     - 8 to 188 beats
+
+The model checks that:
+
+- no sequence number is accepted twice
+- every first arrival is accepted, so every sequence number that reaches the
+  station is accepted exactly once
+- ``last_seq`` always equals the newest accepted sequence number
+- every copy reaches the client whole and in completion order
+- no descriptor is committed to a full queue or names an empty copy bank
+
+An arrival on a path that holds no frame, a client beat outside a frame and a
+first beat inside a frame are errors.
+
+With a skew bound of W and at most 2\ :sup:`N-1` - 1 - W consecutive lost
+frames, the window is exact across any number of sequence number wraps. Both
+limits were confirmed at a second size (5 bits, W = 4 and W = 6), where one
+more frame of skew or of loss fails in the same way. At RTL size a first
+arrival is accepted if it is at most 15 sequence numbers behind the newest
+accepted one and less than 32,768 ahead of it. The paths may therefore skew by
+at most 16 sequence numbers in flight. A second copy that arrived 32,768 or
+more behind would be taken as new and accepted again, but the skew limit
+already excludes it.
+
+Lookup pipeline
+---------------
+
+``model/lookup_pipeline.m`` steps one ringlet's lookup through clk_ringlet
+cycles with the station table, the duplicate window, the configuration
+handshake and the group filter. Frames of any length arrive one beat per
+cycle, back to back or with gaps, and the pipeline follows the specification
+(Ringlet pipeline). The frame's station table and window read is issued in
+cycle 2 and returns in cycle 3, also for a frame that has already ended. The
+decision is registered in cycle 7 or at an earlier last beat, and a frame of 8
+or more beats whose tag hits and whose
+sequence number is accepted writes its window entry back in cycle 8. A
+shorter frame drops its read and writes nothing.
+
+The configuration side raises ``req`` with one access on a clk_cfg edge, which
+is every second clk_ringlet edge, and holds it until it sees ``ack``. The
+ringlet side performs the access in a cycle in which the lookup neither reads
+nor holds an entry, sets ``ack``, and clears it once ``req`` has fallen. Both
+phase relations between clk_cfg edges and the filter slots are checked.
+
+The group filter is shared by both ringlets. Ringlet 0 owns the even
+clk_ringlet cycles and ringlet 1 the odd ones, counted from reset. A frame
+reads the filter in its ringlet's first slot at or after its first beat, and a
+configuration access to the filter takes a cycle whose owner does not read.
+The table checks and the filter checks share only the configuration port, so
+each start state checks one of them. Their state counts then add instead of
+multiplying.
+
+.. list-table:: Sizes of the lookup model
+   :header-rows: 1
+
+   * - item
+     - model
+     - RTL
+   * - station table and window entries
+     - 2
+     - 256
+   * - sequence number, window width
+     - 2 bits, W = 1
+     - 16 bits, W = 16
+   * - station tags
+     - 2
+     - 64-bit entries
+   * - values written by configuration
+     - 2 per table
+     - any
+   * - configuration accesses in flight
+     - 1
+     - 1
+   * - frame length
+     - 1 beat and longer
+     - 1 beat and longer
+   * - ringlets
+     - ringlet 0 for the tables, both for the filter
+     - 2
+
+The model checks that:
+
+- each table is accessed at most once per cycle
+- a write-back never follows a configuration write to its entry that was
+  performed after the frame's read
+- every frame decision, the table contents and every configuration read equal
+  the result of performing all accesses one at a time in the order performed
+- a configuration access to the tables is performed after at most 9 blocked
+  cycles, unless a frame of 1 or 2 beats ends while it waits
+- no filter read is lost, every frame still running in cycle 2 has its filter
+  bit registered by then, and the filter is accessed at most once per cycle
+- a configuration access to the filter is performed after at most 4 blocked
+  cycles, unless a frame of 1 or 2 beats ends on either ringlet while it waits
+
+An acknowledge without a request and a frame that starts while the previous
+one still holds the lookup are errors.
+
+Results
+-------
+
+Both models pass. The figures are from one run of ``make model`` with 15
+threads. Verifiers generated for one thread take 150 s (window_messages) and
+189 s (lookup_pipeline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - time
+   * - window_messages
+     - no error
+     - 12,367,872
+     - 96,565,176
+     - 18 s
+   * - lookup_pipeline
+     - no error
+     - 10,721,725
+     - 27,859,196
+     - 13 s
+
+Decisions
+---------
+
+The models were run with the following choices, which the specification must
+state.
+
+- Every frame reads both tables in its cycle 2, also when its last beat came
+  in cycle 0 or 1, and drops the result. Such a frame holds nothing.
+- A frame that goes on past beat 2 holds its entry from cycle 3 to its
+  write-back in cycle 8, or to the cycle of its last beat if it is shorter
+  than 8 beats. The first free cycle after a short frame is the one after its
+  last beat.
+- The hold blocks configuration reads as well as writes, on both the station
+  table and the window, because a station table write between the read and the
+  write-back changes the tag compare.
+- Under back-to-back 8-beat frames the only free cycle is cycle 1 of each
+  frame, and a configuration access to the tables is blocked for at most 7
+  cycles. Up to two reads of 1-beat frames that ended just before the request
+  can add 2 cycles, so the bound for any traffic without a 1- or 2-beat frame
+  during the wait is 9 blocked cycles. Under back-to-back 1-beat frames a read
+  falls in every cycle, and an access waits until the stream ends (see
+  table_short_frames). This is accepted because such frames are malformed.
+- A pending filter read is dropped when its frame has ended. The stated rule
+  loses a read (see filter_slot_one_beat), and a frame shorter than 8 beats is
+  stripped and needs no filter bit.
+- A configuration access to the filter can wait without limit while both
+  ringlets receive back-to-back frames of 1 or 2 beats (see
+  filter_short_frames). This is accepted because such frames are malformed.
+  Without frames of 1 or 2 beats the access is performed after at most 4
+  blocked cycles.
+- The completion-order queue must hold an entry for every descriptor that
+  both ringlets can have queued at once, so that a commit never finds it
+  full. With descriptor queues of 8 frames for each ringlet that is 16.
+  Without the descriptor limit it would be 64 (256-beat banks, copies of at
+  least 8 beats).
+- The window rule is exact only within the limits given under `Sequence
+  window and copy order`_. A source must never advance its sequence number by
+  32,768 or more between two frames that reach a station. The interface
+  chapter states this limit and leaves recovery to software, which rewrites
+  the entry (see sequence_gap_wrap).
+
+Counterexamples
+---------------
+
+Each counterexample is a variant built by ``make model`` under the name
+given. Sequence numbers below are at RTL size, with ``s`` the first expected
+number written by configuration.
+
+late_first_arrival
+   Frames s to s+15 are delayed on one path while s+16 arrives first on the
+   other path and is accepted. Frame s then arrives for the first time, 16
+   behind the newest, and is dropped as too old. The testbench configures an
+   entry, sends s+16 and then s on one ringlet and expects s to be counted as
+   a duplicate. It repeats with s+15 and then s and expects both to be copied.
+
+sequence_gap_wrap
+   Frame s is accepted and the next 32,767 sequence numbers never reach the
+   station, because the frames went to nearer stations or were lost. Frame
+   s+32,768 arrives, is taken as 32,768 behind and is dropped. Later frames
+   are dropped as well until the sequence number wraps past s, except those 1
+   to 15 behind s whose seen bit is clear, so up to 32,769 frames in a row are
+   lost. The testbench sends s, then s+32,768, s+40,000 and s+65,500 and
+   expects only s to be accepted. It then sends s+65,537, which equals s+1
+   modulo 2\ :sup:`16`, and expects it to be accepted. A
+   corrected rule adds an aging period per entry. An entry that has accepted
+   nothing for one period accepts its next frame and restarts from it
+   (``last_seq`` = s, ``seen`` = 1). The period must be longer than the
+   largest skew between the two paths and shorter than the time a source
+   needs to send 32,752 minimum frames, about 3.9 ms at 8 clk_ringlet cycles
+   per frame.
+
+filter_slot_one_beat
+   This is a counterexample to the filter rule as first stated. On ringlet 0,
+   a 1-beat frame starts in an odd cycle, so its read waits for the next even
+   cycle. A frame starts in that even cycle and claims the same slot, and one
+   of the two reads is lost. The testbench sends, on each ringlet, a 1-beat
+   frame starting in the other ringlet's slot followed at once by an 8-beat
+   multicast whose group bit is set. It expects the multicast to be copied and
+   the 1-beat frame to be stripped and counted.
+
+filter_short_frames
+   Ringlet 0 receives 2-beat frames starting in even cycles and ringlet 1
+   receives 2-beat frames starting in odd cycles, back to back. Every slot
+   then carries a read, and a configuration write to the filter waits as long
+   as the stream lasts. The testbench holds this stream for 100 cycles with a
+   filter write pending and checks that the write has not been performed. It
+   then sends one 8-beat frame on each ringlet and expects the write to be
+   performed within 5 cycles.
+
+filter_bound_3
+   Both ringlets receive 3-beat frames staggered so that four consecutive
+   slots carry a read, starting in the cycle in which a filter request first
+   reaches clk_ringlet. The access is performed in the fifth cycle. The
+   testbench reproduces this pattern in both slot phases and checks that the
+   access is never performed later than the fifth cycle.
+
+table_bound_8
+   Two 1-beat frames arrive in consecutive cycles and an 8-beat frame follows
+   at once. A configuration write to the window reaches clk_ringlet in the
+   cycle of the first short frame's read. The two short reads, the long
+   frame's read, its hold and its write-back block 9 cycles, and the write is
+   performed in cycle 9 of the long frame. The testbench repeats this pattern
+   and also sweeps a request over all 8 phases of back-to-back 8-beat frames.
+   It checks that the decision rate stays at one frame every 8 cycles and that
+   no access waits more than 9 cycles.
+
+table_short_frames
+   Frames of 1 and 2 beats follow each other while a configuration write
+   waits, and their reads, each in the frame's cycle 2, block the tables for
+   more than 9 cycles. With 1-beat frames only, a read falls in every cycle.
+   The testbench sends 100 back-to-back 1-beat frames with a window write
+   pending, checks that the write has not been performed, and expects it to
+   be performed by cycle 1 of the first 8-beat frame that follows.
+
+Rejected rule changes
+---------------------
+
+Two deliberate errors show that the checks can fail.
+
+window_accepts_duplicate
+   The window accepts d = 0. The same sequence number arrives on both paths
+   back to back and is accepted twice. The testbench sends one frame on both
+   paths and expects one copy.
+
+config_during_hold
+   The arbiter blocks configuration only in the read cycle. A frame reads
+   window entry 0 in cycle 2 and finds a duplicate. A configuration write
+   reinitializes the entry in cycle 4, so in the order performed the frame
+   comes after the write and must be accepted. With other values the first
+   error found is a write-back in cycle 8 that overwrites the configuration
+   write, or a station table write that changes the tag compare. The
+   testbench issues station and window writes to the entry of a frame in
+   flight in every cycle from 2 to 8 and checks every decision and the window
+   contents against the reference model.
+
+What the models leave out
+-------------------------
+
+The window model has one source and one entry, so a copy that arrives on the
+other ringlet meets a different entry and is not compared. The entry is not
+reconfigured while frames are in flight, and the station tag is assumed to
+hit. Skew is counted in sequence numbers, not in time. The copy model does not
+carry data or lengths, holds one copy per bank and leaves out one-sided
+resets and the drop of a copy that does not fit in its bank.
+
+The lookup model checks one ringlet's tables. Ringlet 1 only requests filter
+slots. The filter contents, the hold line, the transit output, the copy writer
+and all resets are left out. The window rule runs at 2 bits with W = 1
+because the rule itself is checked in the window model, and the lookup model
+only needs entries that change when a frame is accepted. The starvation
+checks exempt any wait during which a frame of 1 or 2 beats ends, so they do
+not show that only 1-beat frames can starve the tables. That follows from a
+read being due in a cycle only if a frame started two cycles earlier.
