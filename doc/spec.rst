@@ -174,7 +174,7 @@ configuration network       north   ``clk_cfg``     15.0 ns
 pass-through                north, south ``clk_core`` 4.1 ns
 =========================== ======= =============== ===================================
 
-Every port is driven by sg13g2_buf_4 and every output carries 10 fF. The reset ports are budgeted as inputs of their own domain clock at 50% of its period (``rst_n`` and ``rst_core_n`` on ``clk_core``, ``rst_ringlet_n`` on ``clk_ringlet``, ``rst_cfg_n`` on ``clk_cfg``). In ``func`` the test ports (``test_mode``, ``scan_en``, ``scan_in``) are held by case analysis or budgeted on ``clk_core`` at 50%, and ``scan_out`` at 50%. In ``shift`` every port is budgeted on ``scan_clk`` at 40% of its period, input and output.
+The reset ports are budgeted as inputs of their own domain's clock: ``rst_n`` and ``rst_core_n`` at 3.0 ns on ``clk_core``, ``rst_ringlet_n`` at 6.0 ns on ``clk_ringlet`` and ``rst_cfg_n`` at 15.0 ns on ``clk_cfg``. In ``func`` the test ports (``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) are budgeted at 3.0 ns on ``clk_core``, and ``test_mode`` and ``scan_en`` are also held at 0 by case analysis. In ``shift`` every port but ``scan_clk`` is budgeted at 12.0 ns on ``scan_clk``, input and output. Every input is driven by sg13g2_buf_4, every output carries 10 fF, and the fanout limit is 8.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -1,6 +1,53 @@
 include = "signoff/rpr_fsu.limits.toml"
+name = "rpr_fsu"
 design = "design.json"
 patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["flow/rpr_fsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rpr_fsu_shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# reset and test ports in functional mode
+[[timing.port]]
+name = ["rst_n", "rst_core_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["rst_ringlet_n"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rst_cfg_n"]
+modes = ["func"]
+input_ns = [0.0, 15.0]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -10,3 +57,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/rpr_fsu/base/1_2_yosys.v"
+odb = "build/flow/base/6_final.odb"
+gds = "build/flow/base/6_final.gds"

@@ -1,0 +1,121 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+ROOT := $(abspath .)
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_DIR := $(ROOT)/build/flow
+STAGE_DIR := $(FLOW_DIR)/$(FLOW_VARIANT)
+STAMP_DIR := $(STAGE_DIR)/stamps
+
+RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+ORFS_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rpr_fsu/$(FLOW_VARIANT)
+ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)" \
+  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad)
+OPENROAD = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: FORCE
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# synthesis
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rpr_fsu_func.sdc
+
+$(STAMP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
+
+$(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tee $(STAGE_DIR)/synth.log | grep -E "^(Error|ERROR|Warning: .*missing)|Elapsed" || true
+	test -s $@
+
+.PHONY: synth
+synth: $(ORFS_RESULTS)/1_synth.odb
+
+# own OpenROAD stages, each saving a database
+STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
+
+define own_stage
+$(STAMP_DIR)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) $(STAGE_COMMON) flow/$(3).tcl $(4),$(NUM_CORES))
+
+$(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
+	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(STAGE_DIR)/$(1).log | grep -E "^(\[ERROR|Error|saved)" || true
+	test $(STAGE_DIR)/$(1).odb -nt $(STAMP_DIR)/$(1).stamp
+endef
+
+$(eval $(call own_stage,2_1_floorplan,$(ORFS_RESULTS)/1_synth.odb,floorplan))
+$(eval $(call own_stage,2_2_macros,$(STAGE_DIR)/2_1_floorplan.odb,macro_place,flow/macro_check.tcl))
+$(eval $(call own_stage,2_3_pins,$(STAGE_DIR)/2_2_macros.odb,pins))
+$(eval $(call own_stage,2_4_scan,$(STAGE_DIR)/2_3_pins.odb,scan_swap))
+$(eval $(call own_stage,2_5_pdn,$(STAGE_DIR)/2_4_scan.odb,pdn))
+$(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
+$(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
+
+PLACED = $(STAGE_DIR)/3_2_scan_chains.odb
+
+.PHONY: floorplan place check-place
+floorplan: $(STAGE_DIR)/2_5_pdn.odb
+place: $(PLACED)
+
+# unconstrained endpoints, unmatched constraints, illegal macros and loose supplies
+check-place: $(PLACED)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_place.tcl > $(STAGE_DIR)/check_$$mode.log 2>&1 \
+	    || { grep -E "ERROR|Error|FAIL" $(STAGE_DIR)/check_$$mode.log; exit 1; }; \
+	  tail -1 $(STAGE_DIR)/check_$$mode.log; \
+	done
+
+# floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan: $(PLACED)
+	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl
+
+check-floorplan-cases: $(PLACED)
+	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/turned_macro.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_turned_macro.tcl > /dev/null
+	! $(CHECK_FLOORPLAN) $(STAGE_DIR)/turned_macro.odb flow/settings.tcl > $(STAGE_DIR)/case_turned_macro.log 2>&1
+	grep -q "group_filter/u_filter/u_macro in R180" $(STAGE_DIR)/case_turned_macro.log
+	grep -q "chain 7 does not reach scan_out" $(STAGE_DIR)/case_turned_macro.log
+	! $(CHECK_FLOORPLAN) $(PLACED) tests/cases/floorplan_settings_square.tcl > $(STAGE_DIR)/case_square.log 2>&1
+	grep -q "aspect .* against 1.4" $(STAGE_DIR)/case_square.log
+	grep -q "reach above Metal5" $(STAGE_DIR)/case_square.log
+	@echo "check_floorplan fails on both bad inputs"
+
+# sign-off's early checks on the placed database
+.PHONY: early
+early: $(PLACED)
+	signoff run signoff/rpr_fsu.toml --early $(PLACED)
+
+# divider phase simulation, and its failure on an up counter
+DIVIDER_SOURCES = rtl/clock_reset.sv rtl/clock_mux.sv rtl/clock_buffer.sv rtl/reset_sync.sv
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+DIVIDER_DIR = $(FLOW_DIR)/divider_phase
+VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --top-module divider_phase_tb $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
+
+.PHONY: divider-phase divider-phase-case
+divider-phase:
+	mkdir -p $(DIVIDER_DIR)
+	$(VERILATE) -Mdir $(DIVIDER_DIR)/good tests/divider_phase/divider_phase_tb.sv $(DIVIDER_SOURCES) > $(DIVIDER_DIR)/good.log 2>&1 || { cat $(DIVIDER_DIR)/good.log; exit 1; }
+	$(DIVIDER_DIR)/good/Vdivider_phase_tb | tee $(DIVIDER_DIR)/good_run.log
+	grep -q "divider phase: PASS" $(DIVIDER_DIR)/good_run.log
+
+divider-phase-case:
+	rm -rf $(DIVIDER_DIR)/up && mkdir -p $(DIVIDER_DIR)/up && cp --parents $(DIVIDER_SOURCES) $(DIVIDER_DIR)/up/
+	patch -d $(DIVIDER_DIR)/up -p1 < tests/cases/divider_up_count.patch
+	cd $(DIVIDER_DIR)/up && $(VERILATE) -Mdir obj $(ROOT)/tests/divider_phase/divider_phase_tb.sv $(DIVIDER_SOURCES) > build.log 2>&1
+	! $(DIVIDER_DIR)/up/obj/Vdivider_phase_tb > $(DIVIDER_DIR)/up_run.log 2>&1
+	grep -q "clk_cfg rose without clk_ringlet" $(DIVIDER_DIR)/up_run.log
+	@echo "divider phase check fails on the up counter"

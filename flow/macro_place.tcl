@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] stage.tcl]
+load_stage $stage_dir/2_1_floorplan.odb
+
+# bands from north to south, each a list of {pattern master orientation}
+set bands {
+  {{*ringlet0_lookup*station_table* RM_IHPSG13_1P_256x64_c2_bm_bist R0}
+   {*ringlet0_lookup*window* RM_IHPSG13_1P_256x32_c2_bm_bist MX}}
+  {{*ringlet0_copy_bank_low* RM_IHPSG13_2P_256x32_c2_bm_bist R0}
+   {*ringlet0_copy_bank_high* RM_IHPSG13_2P_256x32_c2_bm_bist MX}}
+  {{*group_filter* RM_IHPSG13_1P_256x32_c2_bm_bist R0}}
+  {{*ringlet1_copy_bank_high* RM_IHPSG13_2P_256x32_c2_bm_bist R0}
+   {*ringlet1_copy_bank_low* RM_IHPSG13_2P_256x32_c2_bm_bist MX}}
+  {{*ringlet1_lookup*window* RM_IHPSG13_1P_256x32_c2_bm_bist R0}
+   {*ringlet1_lookup*station_table* RM_IHPSG13_1P_256x64_c2_bm_bist MX}}
+}
+
+proc find_macro {pattern master} {
+  set found {}
+  foreach inst [macro_instances] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$pattern of $master matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+# column geometry
+set core [[block] getCoreArea]
+set core_llx [microns [$core xMin]]
+set core_lly [microns [$core yMin]]
+set core_urx [microns [$core xMax]]
+set core_ury [microns [$core yMax]]
+set column_width 0.0
+set stack_height 0.0
+set channels 0
+foreach band $bands {
+  foreach entry $band {
+    set inst [find_macro {*}[lrange $entry 0 1]]
+    set width [microns [[$inst getMaster] getWidth]]
+    set column_width [expr {max($column_width, $width)}]
+    set stack_height [expr {$stack_height + [microns [[$inst getMaster] getHeight]]}]
+  }
+  incr channels
+}
+
+# Channels face the macros' pins. What height is left is shared equally by the gaps
+# between bands and the north and south margins.
+set spare [expr {$core_ury - $core_lly - $stack_height - $channels * $channel_height}]
+set gap [expr {$spare / ([llength $bands] + 1)}]
+if {$gap < 2 * $macro_halo} {
+  error [format "core is %.1f um too short for the macro column" [expr {(2 * $macro_halo - $gap) * ([llength $bands] + 1)}]]
+}
+set column_west [expr {$core_llx + $column_west_share * ($core_urx - $core_llx - $column_width)}]
+set column_west [expr {round($column_west / 0.48) * 0.48}]
+puts [format "column x %.2f to %.2f, gaps %.1f um, channels %.1f um" \
+  $column_west [expr {$column_west + $column_width}] $gap $channel_height]
+
+# top down, macro origins on the placement grid
+set y [expr {$core_ury - $gap}]
+set placed {}
+foreach band $bands {
+  set index 0
+  foreach entry $band {
+    lassign $entry pattern master orientation
+    set inst [find_macro $pattern $master]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$y - $height}]
+    set x $column_west
+    set y_grid [expr {floor($y / 0.42) * 0.42}]
+    set y $y_grid
+    place_macro -macro_name [$inst getName] -location [list $x $y_grid] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    if {$index == 0} {
+      set y [expr {$y - $channel_height}]
+    }
+    incr index
+  }
+  set y [expr {$y - $gap}]
+}
+
+if {[llength $placed] != [llength [macro_instances]]} {
+  error "[llength [macro_instances]] macros in the design, [llength $placed] placed"
+}
+
+# Keep-outs around every macro. Rows are cut for the legalizer, and the global placer
+# needs a blockage as well, because it places cells across cut rows.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst $placed {
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  odb::dbBlockage_create [block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+source $flow_dir/macro_check.tcl
+save_stage 2_2_macros
