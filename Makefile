@@ -31,7 +31,7 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rpr_fsu_func.sdc
 
 $(STAMP_DIR)/synth.stamp: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
+	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES) ADD_DEPTH=$(ADD_DEPTH))
 
 $(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
 	$(ORFS) clean_synth
@@ -60,8 +60,9 @@ $(eval $(call own_stage,2_4_scan,$(STAGE_DIR)/2_3_pins.odb,scan_swap))
 $(eval $(call own_stage,2_5_pdn,$(STAGE_DIR)/2_4_scan.odb,pdn))
 $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
 $(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
+$(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 
-PLACED = $(STAGE_DIR)/3_2_scan_chains.odb
+PLACED = $(STAGE_DIR)/3_3_repair.odb
 
 .PHONY: floorplan place check-place
 floorplan: $(STAGE_DIR)/2_5_pdn.odb
@@ -75,12 +76,20 @@ check-place: $(PLACED)
 	  tail -1 $(STAGE_DIR)/check_$$mode.log; \
 	done
 
+# a constraint naming a port that the block does not have stops the checks
+.PHONY: check-place-case
+check-place-case: $(PLACED)
+	! env SIGNOFF_MODE=func SDC=tests/cases/constraints_unknown_port.sdc \
+	  $(OPENROAD) flow/check_place.tcl > $(STAGE_DIR)/case_unknown_port.log 2>&1
+	grep -q "match nothing: .*client_add_strobe" $(STAGE_DIR)/case_unknown_port.log
+	@echo "check-place fails on the unknown port"
+
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(PLACED)
-	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl
+	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl $(STAGE_DIR)/2_5_pdn.odb
 
 check-floorplan-cases: $(PLACED)
 	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/turned_macro.odb \

@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] stage.tcl]
 set mode $::env(SIGNOFF_MODE)
 read_libraries
-read_db $stage_dir/3_2_scan_chains.odb
-read_constraints $flow_dir/rpr_fsu_$mode.sdc
+read_db $stage_dir/3_3_repair.odb
+if {[info exists ::env(SDC)]} {
+  read_constraints $::env(SDC)
+} else {
+  read_constraints $flow_dir/rpr_fsu_$mode.sdc
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
@@ -33,6 +37,48 @@ foreach inst [macro_instances] {
   }
 }
 
-report_tns
-report_wns
+# setup at the slow corner for each pair of launch and capture clocks
+proc clock_pair_slack {from to} {
+  set ends [find_timing_paths -from $from -to $to -path_delay max -corner slow \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set worst 1e30
+  set total 0.0
+  set failing 0
+  foreach end $ends {
+    set slack [$end slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [format "%-12s %-12s %8d %8.3f %10.2f %8d" [get_name $from] [get_name $to] \
+    [llength $ends] [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
+}
+
+set report [open $stage_dir/timing_$mode.rpt w]
+puts $report [format "%-12s %-12s %8s %8s %10s %8s" launch capture endpoints wns tns failing]
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    set line [clock_pair_slack $from $to]
+    if {$line ne ""} {
+      puts $report $line
+    }
+  }
+}
+close $report
+puts [exec cat $stage_dir/timing_$mode.rpt]
+report_worst_slack -min -digits 3
+
+# cells without fill, macros included
+set cells 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]] && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    incr cells
+  }
+}
+puts "placed cells $cells"
 puts "$mode mode checks passed"

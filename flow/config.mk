@@ -9,6 +9,13 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/flow/rpr_fsu_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# Add buffer depth per ringlet. Empty keeps the RTL's default, and a value given to
+# make (ADD_DEPTH=14) reaches the top module as a parameter.
+ADD_DEPTH ?=
+ifneq ($(ADD_DEPTH),)
+export VERILOG_TOP_PARAMS = ADD_DEPTH $(ADD_DEPTH)
+endif
+
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -pitch $strap
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 east-west straps over the SRAMs cross their Metal4 supply pins. They stay
-# over the macros because pdngen did not finish (over 30 minutes) with Metal5 straps
-# across the rows as well, where every rail-to-TopMetal1 stack passes them.
+# over the macros because, with Metal5 straps across the rows, pdngen takes the rails
+# near every strap of the other net for unconnected channels and cannot repair them
+# (PDN-0179), or searches for a repair for over half an hour.
 set sram_masters {}
 foreach inst [macro_instances] {
   lappend sram_masters [[$inst getMaster] getName]

@@ -25,6 +25,15 @@ set strap_top_offset 13.6
 set signal_layers {Metal2 Metal5}
 set place_density 0.55
 
+# placement repair
+set repair_slew_margin 20
+set repair_cap_margin 20
+set tie_fanout 8
+set port_buffer sg13g2_buf_4
+set repair_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*
+  sg13g2_sdfrbp_* sg13g2_sdfbbp_* sg13g2_dllrq_* sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*}
+
 # scan
 set scan_chains 8
 set scan_flop sg13g2_sdfrbpq_1

@@ -1,11 +1,12 @@
-# usage: openroad -python -exit scripts/check_floorplan.py DATABASE SETTINGS
+# usage: openroad -python -exit scripts/check_floorplan.py DATABASE SETTINGS [FLOORPLAN_DATABASE]
 import re
 import sys
 
 import odb
 
 TOLERANCE = 0.02
-SCAN_FLOP = "sg13g2_sdfrbpq_1"
+SCAN_FLOP = "sg13g2_sdfrbpq_"
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
 CHAINS = 8
 MACRO_ORIENTATIONS = {"R0", "MX"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -196,6 +197,23 @@ def check_pins(block, settings):
             fail(f"{name} on the {edge} edge at ({microns(block, x):.1f}, {microns(block, y):.1f}) um")
 
 
+def through_repeaters(net, port):
+    """The net behind the buffers that repair put on a scan net, where the next scan input or the chain's port is."""
+    queue = [net]
+    index = 0
+    while index < len(queue) and index < 256:
+        current = queue[index]
+        index += 1
+        if any(bterm.getName() == port for bterm in current.getBTerms()) or any(it.getMTerm().getName() == "SCD" for it in current.getITerms()):
+            return current
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(REPEATERS):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        queue.append(output.getNet())
+    return net
+
+
 def check_chains(block):
     scan_flops = set()
     for inst in block.getInsts():
@@ -203,7 +221,7 @@ def check_chains(block):
         if master.isBlock() or master.getName().startswith("sg13g2_slgcp") or master.getName().startswith("sg13g2_lgcp"):
             continue
         if inst.findITerm("CLK") is not None and inst.findITerm("Q") is not None:
-            if master.getName() != SCAN_FLOP:
+            if not master.getName().startswith(SCAN_FLOP):
                 fail(f"{inst.getName()} is a {master.getName()}, not a scan flop")
             scan_flops.add(inst.getName())
     seen = set()
@@ -213,7 +231,7 @@ def check_chains(block):
         if scan_in is None or scan_out is None or scan_in.getNet() is None:
             fail(f"chain {index} has no scan ports")
             continue
-        net = scan_in.getNet()
+        net = through_repeaters(scan_in.getNet(), scan_out.getName())
         domains = set()
         last = None
         length = 0
@@ -230,6 +248,8 @@ def check_chains(block):
             last = inst
             length += 1
             net = inst.findITerm("Q").getNet()
+            if net is not None:
+                net = through_repeaters(net, scan_out.getName())
         if net is None or scan_out.getNet() is None or net.getId() != scan_out.getNet().getId():
             fail(f"chain {index} does not reach scan_out[{index}]")
         if len(domains) != 1 or None in domains:
@@ -257,8 +277,8 @@ def check_layers(block, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan.py DATABASE SETTINGS")
+    if len(sys.argv) not in (3, 4):
+        print("usage: check_floorplan.py DATABASE SETTINGS [FLOORPLAN_DATABASE]")
         sys.exit(2)
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
@@ -268,7 +288,13 @@ def main():
         sys.exit(1)
     block = chip.getBlock()
     settings = read_settings(sys.argv[2])
-    check_area(block, settings)
+    # the starting utilization is held on the database that the core was sized for
+    floorplan = block
+    if len(sys.argv) == 4:
+        floorplan_db = odb.dbDatabase.create()
+        odb.read_db(floorplan_db, sys.argv[3])
+        floorplan = floorplan_db.getChip().getBlock()
+    check_area(floorplan, settings)
     check_macros(block, settings)
     check_pins(block, settings)
     check_chains(block)
