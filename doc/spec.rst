@@ -79,7 +79,7 @@ unit                       domain                          content
 SRAM wrappers              as the user                     ``sram_sp_256x64``, ``sram_sp_256x32``, ``sram_tp_256x32``
 ========================== =============================== =============================================================================================
 
-The parameter ``ADD_DEPTH`` (8 to 16) sets the add buffer entries per ringlet. Every register group of eight or more flops with a load enable is clocked through a ``clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``).
+The parameter ``ADD_DEPTH`` (8 to 16) sets the add buffer entries per ringlet. It is 16, the top of the range (see Size). Every register group of eight or more flops with a load enable is clocked through a ``clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``).
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -201,7 +201,12 @@ Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ring
 Power
 -----
 
-Metal1 rails follow the rows. Metal5 straps run east to west across the whole core and over the macros, where they connect the SRAM supply pins (VDD!, VDDARRAY!, VSS! on Metal4). TopMetal1 straps run north to south and are the block's supply pins. TopMetal2 is left to the chip, so the block has no ring. The static drop limit is 3% of 1.2 V per rail, measured from the block's supply pins with the feed points where the chip's TopMetal2 straps cross the TopMetal1 straps. The Metal5 straps take at most 15% of the Metal5 tracks over the macros.
+Metal1 rails follow the rows. Metal5 straps run east to west across the whole core and over the macros, where they connect the SRAM supply pins (VDD!, VDDARRAY!, VSS! on Metal4). TopMetal1 straps run north to south and are the block's supply pins. TopMetal2 is left to the chip, so the block has no ring. The static drop limit is 3% of 1.2 V per rail, measured from the block's supply pins with the feed points where the chip's TopMetal2 straps cross the TopMetal1 straps. The Metal5 straps take at most 15% of the Metal5 tracks over the macros. In the current grid the Metal5 straps stand over the macros only, and the rows reach the TopMetal1 straps through via stacks, because pdngen could not repair the channels of core-wide Metal5 straps (runs/). The static drop of this grid has not been measured yet.
+
+Size
+----
+
+The requirements plan about 32,000 placed cells. The first synthesis gave 23,398 cells with ``ADD_DEPTH`` at 12, nine macros and 104 clock gates included, and placement with repair added 15% (26,926 placed cells). One add buffer entry is worth about 228 cells for both ringlets, so the top of the range, 16, gives the count nearest the plan, 27,837 placed cells before the clock trees. The planned size is therefore corrected to about 28,000 placed cells before the clock trees and hold repair. The design is neither padded nor cut. The figures and their runs are in runs/.
 
 Scan
 ----
