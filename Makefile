@@ -128,3 +128,14 @@ divider-phase-case:
 	! $(DIVIDER_DIR)/up/obj/Vdivider_phase_tb > $(DIVIDER_DIR)/up_run.log 2>&1
 	grep -q "clk_cfg rose without clk_ringlet" $(DIVIDER_DIR)/up_run.log
 	@echo "divider phase check fails on the up counter"
+
+# sign-off's function checks on the RTL and bench
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: bench
+bench:
+	signoff run signoff/rpr_fsu.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES)
+
+# the test command of the README, run by CI
+.PHONY: ci
+ci: bench place check-place check-place-case check-floorplan check-floorplan-cases early divider-phase divider-phase-case

@@ -68,7 +68,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=decisions",
+      "+test=short_frames",
+      "+test=window",
+      "+test=add_paths",
+      "+test=copy_order",
+      "+test=config_meet",
+      "+test=reset_each",
+      "+test=reset_min",
+      "+test=reset_cfg",
+      "+test=reset_min +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

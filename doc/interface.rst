@@ -93,7 +93,7 @@ port                     dir    description
 Traffic manager bus (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pass_in[143:0]`` enters on the north edge and ``pass_out[143:0]`` leaves on the south edge. A word sampled at ``pass_in`` on rising edge n stands at ``pass_out`` after rising edge n + 2, exactly. The two registers are cleared by the ``clk_core`` domain reset.
+``pass_in[143:0]`` enters on the north edge and ``pass_out[143:0]`` leaves on the south edge. The bus passes two registers. A word sampled at ``pass_in`` on rising edge n into the first stands at ``pass_out`` after rising edge n + 1, from the second, so a word launched by the traffic manager on edge n - 1 is taken by the mapper on edge n + 2, exactly two cycles later. Both registers are cleared by the ``clk_core`` domain reset.
 
 Frame format
 ------------

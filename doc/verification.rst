@@ -1,0 +1,100 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench (``tb/rpr_fsu_tb.sv``, module ``rpr_fsu_tb``) and a reference model in Python (``model/rpr_fsu_model.py``). Both were written from the interface chapter, not from the RTL. The testbench instantiates ``rpr_fsu`` with its default parameters, drives ``clk_core`` only, and configures the block only through ``cfg_in`` and ``cfg_out`` packets.
+
+Testbench
+---------
+
+The testbench divides ``clk_core`` itself, starting from the release of ``rst_n`` as the Resets section of the interface chapter states, so the first ``clk_core`` rising edge after the divider's synchronizer releases is a rising edge of its own ``clk_ringlet`` and ``clk_cfg``. Ringlet and configuration inputs change only after those edges. Every output is sampled at each ``clk_core`` rising edge, and an output of the ``clk_ringlet`` or ``clk_cfg`` domain that changes on any other edge fails the run, so a divider in another phase is caught.
+
+Each domain's reset state is tracked from the reset ports as the interface chapter gives it (released on the second sampled-high edge of the domain clock, first transfer on the next edge). The following is checked in every cycle where the interface chapter defines it:
+
+- transit ports, beat by beat, exactly 9 ``clk_ringlet`` cycles after the receive port, with ``ttl`` decremented, the header check regenerated, valid low for stripped frames and gaps
+- ringlet add ports, frame by frame in acceptance order, with the rewritten ``ttl``, ``ttl_base`` and header check for each ringlet, no valid without a frame to send
+- the client copy port, whole frames in the order of their last beats (ringlet 0 first on a tie), no valid without a copy to send, no idle cycle while ``client_copy_ready`` is held high
+- ``client_add_ready`` low while the block is not configured, after a ``clk_ringlet`` reset until the queues reopen, and high again once configured with empty buffers
+- ``cfg_in_ready`` low from a request's last word until its response is accepted, ``cfg_out_valid`` only while a response is owed, response header, status and data
+- ``pass_out`` against ``pass_in`` with random data in every cycle, and ``scan_out`` at 0
+- every port idle while its domain is in reset
+- counters read back through the configuration network at quiet points, exact or within the bounds that the resets leave open
+
+The receive drivers send beats with no backpressure and no gap inside a frame. Frames carry a frame number in their payload, so every beat that reaches a port is matched to the frame it belongs to. Stimulus is random and seeded by ``+seed=N``. A watchdog ends a run that passes 400,000 ``clk_core`` cycles.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7.5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 14
+
+   * - run
+     - content
+     - design review finding
+   * - ``workload``
+     - Back-to-back minimum frames on both ringlets with client adds and copies, then every decision class at mixed lengths. Prints ``FIGURE decision_cycles`` (mean ``clk_ringlet`` cycles between decisions on each ringlet) and ``FIGURE transit_latency``. Gives the activity for power.
+     - 3
+   * - ``decisions``
+     - Every rule of the decision table on both ringlets, unconfigured and configured, with counters and table entries compared against the reference model's script ``tests/cases/decisions.hex``.
+     -
+   * - ``short_frames``
+     - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random.
+     - 3
+   * - ``window``
+     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, against the reference model's script.
+     -
+   * - ``add_paths``
+     - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times.
+     - 6, 7
+   * - ``copy_order``
+     - Long random run with many copies and a stalling client. The banks must be empty at the end, no copy may appear twice, and ``copied`` plus ``copy_drop`` must equal the copy decisions.
+     - 9
+   * - ``config_meet``
+     - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry, and copies committed on both ringlets in one cycle.
+     -
+   * - ``reset_each``
+     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken).
+     - 4
+   * - ``reset_min``
+     - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together.
+     - 4
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames and client adds in flight. Registers read 0, expiry still strips, no add is accepted until ``control`` is written again.
+     - 5
+
+All ten runs take about 1.5 s together on one thread after the build.
+
+Reference model
+---------------
+
+``model/rpr_fsu_model.py`` holds the header check, the hashes, the decision rules with their counters, the sequence window, the transit and add rewrites, the copy order and the packet encoding. ``python3 model/rpr_fsu_model.py --self-test`` checks the CRC against 0x29B1 for the string 123456789 and a set of worked cases, and exits with 1 on any mismatch.
+
+``model/make_cases.py`` writes the scripts in ``tests/cases`` (``decisions.hex``, ``short_frames.hex``, ``window.hex``, ``add_cases.hex``). Each line is an operation (configuration write, frame with its expected rule and copy, client frame with its expected headers per ringlet, drain, counter or table entry to read back). The testbench plays the script, reads every expected counter and table entry from the block and compares it with the model's value, and compares its own in-line model with the model's expected rule, copy and headers for each frame. The in-line model then checks the block in the random runs. The scripts must be regenerated with the script whenever the model changes.
+
+Tolerances
+----------
+
+Where the interface chapter leaves the order free, the testbench accepts either outcome and narrows it when a port shows which one was taken:
+
+- Frames decided within 16 ``clk_core`` cycles of a change of ``configured`` may be decided with either value.
+- A filter or window write made during traffic may be seen by frames read between the request and the response, and the outcomes must switch only once.
+- A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
+- A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
+- A counter read during traffic must lie between the count 24 ``clk_ringlet`` cycles before the request and the count 24 cycles after the response.
+
+Not covered
+-----------
+
+- Test mode, scan shift and ``scan_clk`` (``test_mode`` and ``scan_en`` are held at 0). The scan shift simulation covers them.
+- Receive beats that break the framing rule (valid outside a frame), except the beats that follow a first beat lost in reset.
+- The values on data, ``first``, ``last`` and ``bytes`` outputs while valid is low, and ``bytes`` on beats other than the last on the add and copy ports, since the interface chapter does not define them.
+- ``hop_mismatch`` on frames stripped by rules 1 to 4 or received while not configured. The testbench never sends such a frame with a hit and a differing hop count, because the interface chapter does not say whether it is counted.
+- The exact cycle in which a copy queue or add queue reopens after a reset. Only the order of events is checked.
+- The ``status`` register except at quiet points, where both paths must read open.
+
+Known weaknesses
+----------------
+
+The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
