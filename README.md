@@ -1,0 +1,65 @@
+# Khouribga-FSU
+
+Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, drops duplicates after a protection wrap through a per-source sequence window, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die. The block runs on a 133.3 MHz core clock with /2 and /4 domains, holds nine SRAMs and is built flat from RTL to GDS.
+
+![Placed layout: the nine SRAMs in one column, ringlet logic west, client and core logic east](runs/placed.png)
+
+The picture is the placed and repaired database of run placement_d16 (runs/placement_d16.rst).
+
+## Targets and results
+
+Figures are from commit e87e49b (flow) and 3384e63 (bench) unless a row says otherwise. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
+
+| target | specification | result | run |
+|---|---|---|---|
+| clk_core setup | 7.5 ns period | WNS +0.268 ns placed | placement_d16 |
+| clk_ringlet setup | 15 ns period | WNS +0.778 ns placed | placement_d16 |
+| clk_cfg setup | 30 ns period | WNS +10.786 ns placed | placement_d16 |
+| scan shift setup | 40 ns period | WNS +21.117 ns placed | placement_d16 |
+| hold, fast corner | 0 ns, 50 ps uncertainty | -0.593 ns, not repaired before the clock trees | placement_d16 |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | bench workload |
+| transit latency | at most 12 ringlet cycles | 9 | bench workload |
+| starting utilization | 50% | 50.0% (core 1,363.68 x 1,912.68 um) | placement_d16 |
+| aspect ratio | 1.4:1, long side north-south | 1.403 | placement_d16 |
+| macros | nine, 719,000 um2 or more | nine, 719,893 um2 | placement_d16 |
+| size | about 32,000 placed cells | 28,642 placed cells at ADD_DEPTH 16 (the range's end; the specification's Size section corrects the plan) | placement_d16 |
+| insertion delay | 2.7 ns core, 3.0 ns divided | not run | |
+| skew | 0.6 ns in a domain, 0.5 ns across | not run | |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check on the placed design; not routed | placement_d16 |
+| static IR drop | 3% per rail | not run | |
+
+## Status
+
+Closed: the specification and review table, the Murphi models, the reference model, the full RTL, the testbench, constraints for both modes, synthesis and the project's own stages through placement with repair, and placed setup timing at the slow corner in both modes.
+
+Open, each listed in signoff/pending or below:
+
+- One bench run fails (`+test=reset_min +seed=6`): after a 2-cycle `rst_core_n` a ringlet add port sends a frame that the reset must lose.
+- Mutants and coverage are not in CI yet, because mutants need every bench run to pass.
+- The Metal5 straps stand over the macros only. Core-wide straps stopped pdngen (runs/metal5_grid.rst).
+- Clock trees, hold repair, routing, GDS, extraction and the whole sign-off run have not been run. The design is not signed off.
+
+## Building and testing
+
+The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), the IHP SG13G2 PDK ($PDK_ROOT), Yosys with read_slang, Verilator 5, Python 3 and GNU make. `make model` also needs rumur (Debian package) and runs outside CI.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the divider phase simulation, and each check's failing case |
+| `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench` |
+| `make place` | ORFS synthesis, then floorplan, macros, pins, scan swap, grid, placement, chain stitching and repair into build/flow/base |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers |
+| `make divider-phase` | shows that the divider leaves reset with both divided clocks rising on the first edge |
+| `make model` | the Murphi models and their deliberately broken variants |
+
+`.ci/run` installs the packages it uses and calls `make ci`. Stages rerun when the content of their inputs changes. Every result rebuilds from the committed files.
+
+## Documents
+
+- doc/spec.rst: the specification, with clocks, resets, pipeline, units, floorplan and budgets
+- doc/interface.rst: ports, frame format, decision rules, registers, packets, counters, requests that meet and resets
+- doc/design_review.rst: the review table
+- doc/models.rst: the Murphi models and their counterexamples
+- doc/verification.rst: the testbench runs and the reference model
+- runs/: the table of runs and a record of each run that decided something
