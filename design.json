@@ -75,6 +75,7 @@
       "+test=add_paths",
       "+test=copy_order",
       "+test=config_meet",
+      "+test=config_wait",
       "+test=reset_each",
       "+test=reset_min",
       "+test=reset_cfg",

@@ -237,9 +237,10 @@ number written by configuration.
 late_first_arrival
    Frames s to s+15 are delayed on one path while s+16 arrives first on the
    other path and is accepted. Frame s then arrives for the first time, 16
-   behind the newest, and is dropped as too old. The testbench configures an
-   entry, sends s+16 and then s on one ringlet and expects s to be counted as
-   a duplicate. It repeats with s+15 and then s and expects both to be copied.
+   behind the newest, and is dropped as too old. The ``window`` run
+   configures an entry on each ringlet, sends s+16 and then s, and expects s
+   to be counted as a duplicate. It repeats with s+15 and then s and expects
+   both to be copied.
 
 sequence_gap_wrap
    Frame s is accepted and the next 32,767 sequence numbers never reach the
@@ -247,10 +248,12 @@ sequence_gap_wrap
    s+32,768 arrives, is taken as 32,768 behind and is dropped. Later frames
    are dropped as well until the sequence number wraps past s, except those 1
    to 15 behind s whose seen bit is clear, so up to 32,769 frames in a row are
-   lost. The testbench sends s, then s+32,768, s+40,000 and s+65,500 and
-   expects only s to be accepted. It then sends s+65,537, which equals s+1
-   modulo 2\ :sup:`16`, and expects it to be accepted. A
-   corrected rule adds an aging period per entry. An entry that has accepted
+   lost. The ``window`` run sends s, then s+32,768, s+40,000 and s+65,500
+   and expects only s to be accepted. It then sends s+65,537, which equals
+   s+1 modulo 2\ :sup:`16`, and expects it to be accepted. After a second
+   gap of more than 32,768 the next frame is dropped, and once the entry is
+   rewritten as the interface chapter requires, the same frame is accepted.
+   A corrected rule adds an aging period per entry. An entry that has accepted
    nothing for one period accepts its next frame and restarts from it
    (``last_seq`` = s, ``seen`` = 1). The period must be longer than the
    largest skew between the two paths and shorter than the time a source
@@ -261,44 +264,55 @@ filter_slot_one_beat
    This is a counterexample to the filter rule as first stated. On ringlet 0,
    a 1-beat frame starts in an odd cycle, so its read waits for the next even
    cycle. A frame starts in that even cycle and claims the same slot, and one
-   of the two reads is lost. The testbench sends, on each ringlet, a 1-beat
-   frame starting in the other ringlet's slot followed at once by an 8-beat
-   multicast whose group bit is set. It expects the multicast to be copied and
-   the 1-beat frame to be stripped and counted.
+   of the two reads is lost. The ``short_frames`` run sends, on each
+   ringlet, a 1-beat frame followed at once by an 8-beat multicast, eight
+   times in a row. The pair takes 9 cycles, so the 1-beat frame starts in
+   either slot in turn, and the two frames always have different filter
+   bits. The multicast must be copied when its own bit is set and only then,
+   and the 1-beat frame must be stripped and counted as short.
 
 filter_short_frames
    Ringlet 0 receives 2-beat frames starting in even cycles and ringlet 1
    receives 2-beat frames starting in odd cycles, back to back. Every slot
    then carries a read, and a configuration write to the filter waits as long
-   as the stream lasts. The testbench holds this stream for 100 cycles with a
-   filter write pending and checks that the write has not been performed. It
-   then sends one 8-beat frame on each ringlet and expects the write to be
-   performed within 5 cycles.
+   as the stream lasts. The ``config_wait`` run holds this stream for 100
+   cycles with a filter write pending and checks that no response arrives.
+   It then sends one 8-beat frame on each ringlet and expects the response
+   within 6 cycles plus the latency of a write on an idle block. The
+   multicast of the written group that follows on each ringlet must see the
+   new word.
 
 filter_bound_3
    Both ringlets receive 3-beat frames staggered so that four consecutive
    slots carry a read, starting in the cycle in which a filter request first
    reaches clk_ringlet. The access is performed in the fifth cycle. The
-   testbench reproduces this pattern in both slot phases and checks that the
-   access is never performed later than the fifth cycle.
+   ``config_wait`` run sends the pattern with either ringlet leading and in
+   both slot phases, and places a filter write at every cycle of it. No
+   write may be answered more than 4 clk_ringlet cycles later than on an
+   idle block, and the 4 cycles must be reached.
 
 table_bound_8
    Two 1-beat frames arrive in consecutive cycles and an 8-beat frame follows
    at once. A configuration write to the window reaches clk_ringlet in the
    cycle of the first short frame's read. The two short reads, the long
    frame's read, its hold and its write-back block 9 cycles, and the write is
-   performed in cycle 9 of the long frame. The testbench repeats this pattern
-   and also sweeps a request over all 8 phases of back-to-back 8-beat frames.
-   It checks that the decision rate stays at one frame every 8 cycles and that
-   no access waits more than 9 cycles.
+   performed in cycle 9 of the long frame. The ``config_wait`` run repeats
+   this pattern and also sweeps a request over all 8 phases of back-to-back
+   8-beat frames, on both window tables. The transit port must keep its
+   9-cycle latency, so the decision rate stays at one frame every 8 cycles.
+   No write may be answered more than 10 (this pattern) or 8 (minimum frames)
+   clk_ringlet cycles later than on an idle block, which is a wait of 9 or 7
+   cycles rounded to the clk_cfg edges.
 
 table_short_frames
    Frames of 1 and 2 beats follow each other while a configuration write
    waits, and their reads, each in the frame's cycle 2, block the tables for
    more than 9 cycles. With 1-beat frames only, a read falls in every cycle.
-   The testbench sends 100 back-to-back 1-beat frames with a window write
-   pending, checks that the write has not been performed, and expects it to
-   be performed by cycle 1 of the first 8-beat frame that follows.
+   The ``config_wait`` run sends 100 back-to-back 1-beat frames with a window
+   write pending and checks that no response arrives. Two 8-beat frames
+   follow at once. The last 1-beat read falls in cycle 1 of the first, so the
+   write is performed in its cycle 9 at the latest, and the second frame
+   must be decided on the written entry.
 
 Rejected rule changes
 ---------------------
@@ -307,8 +321,9 @@ Two deliberate errors show that the checks can fail.
 
 window_accepts_duplicate
    The window accepts d = 0. The same sequence number arrives on both paths
-   back to back and is accepted twice. The testbench sends one frame on both
-   paths and expects one copy.
+   back to back and is accepted twice. The ``window`` run sends one sequence
+   number twice in a row on each ringlet and expects one copy and one
+   duplicate.
 
 config_during_hold
    The arbiter blocks configuration only in the read cycle. A frame reads
@@ -317,9 +332,12 @@ config_during_hold
    comes after the write and must be accepted. With other values the first
    error found is a write-back in cycle 8 that overwrites the configuration
    write, or a station table write that changes the tag compare. The
-   testbench issues station and window writes to the entry of a frame in
-   flight in every cycle from 2 to 8 and checks every decision and the window
-   contents against the reference model.
+   ``config_wait`` run writes the window entry of a frame in flight with a
+   value that makes the frame a duplicate, with the frame started at 19
+   successive cycles around the request. The frame may be decided on either
+   entry, and the entry must read back as written, which fails when a
+   write-back lands after the configuration write. Station table writes are
+   not swept.
 
 What the models leave out
 -------------------------

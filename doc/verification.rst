@@ -40,10 +40,10 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Every rule of the decision table on both ringlets, unconfigured and configured, with counters and table entries compared against the reference model's script ``tests/cases/decisions.hex``.
      -
    * - ``short_frames``
-     - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random.
+     - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random. The script ends with 1-beat frames each followed at once by an 8-beat multicast.
      - 3
    * - ``window``
-     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, against the reference model's script.
+     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script.
      -
    * - ``add_paths``
      - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times.
@@ -53,6 +53,9 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - 9
    * - ``config_meet``
      - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry, and copies committed on both ringlets in one cycle.
+     -
+   * - ``config_wait``
+     - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
      -
    * - ``reset_each``
      - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken).
@@ -64,7 +67,28 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames and client adds in flight. Registers read 0, expiry still strips, no add is accepted until ``control`` is written again.
      - 5
 
-All ten runs take about 1.5 s together on one thread after the build.
+The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 1 s together on one thread after the build.
+
+Model counterexamples
+---------------------
+
+Every counterexample of the protocol models (doc/models.rst) is a case at the ports.
+
+======================== ================ =====================================================================================================================================================================================================================
+counterexample           run              check
+======================== ================ =====================================================================================================================================================================================================================
+late_first_arrival       ``window``       After s+16, frame s on the same entry is a duplicate. After s+15, frame s is copied.
+sequence_gap_wrap        ``window``       After s, the frames s+32,768, s+40,000 and s+65,500 are duplicates and s+65,537 is taken. After a second gap the entry is rewritten and the next frame is taken.
+window_accepts_duplicate ``window``       The same sequence number twice in a row gives one copy and one duplicate.
+filter_slot_one_beat     ``short_frames`` A 1-beat frame followed at once by an 8-beat multicast, repeated every 9 cycles so that the 1-beat frame starts in either slot. The multicast is copied when its own filter bit is set, and only then.
+filter_short_frames      ``config_wait``  A filter write gets no response during 100 cycles of 2-beat frames on both ringlets. Once 8-beat frames follow, it is answered within 6 cycles plus the idle latency, and the next multicast of that group is copied.
+filter_bound_3           ``config_wait``  Staggered 3-beat frames with either ringlet leading, on both parities. A filter write waits at most 4 cycles, and 4 is reached.
+table_bound_8            ``config_wait``  Repeated 1, 1 and 8-beat frames, and back-to-back 8-beat hits, on both window tables and at every phase. The wait is at most 10 and 8 cycles and reaches 6 at some phase. The transit latency stays at 9 cycles.
+table_short_frames       ``config_wait``  A window write gets no response during 100 1-beat frames. The second 8-beat frame after the stream is decided on the written entry.
+config_during_hold       ``config_wait``  A window write to the entry of a frame in flight, swept over 19 start cycles of the frame. The frame is decided on the old or the new entry, and the entry reads back as written.
+======================== ================ =====================================================================================================================================================================================================================
+
+The wait of a write is the number of ``clk_ringlet`` cycles from its last request word to its first response word, less the same figure on an idle block. Requests and responses move on ``clk_cfg`` edges, so a wait of k blocked cycles reads as k rounded down or up to an even number. The bounds of 9, 7 and 4 blocked cycles are therefore checked as 10, 8 and 4.
 
 Reference model
 ---------------
@@ -97,4 +121,4 @@ Not covered
 Known weaknesses
 ----------------
 
-The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
+The configuration waits are seen only through the response, to the nearest two ``clk_ringlet`` cycles, and they assume that a write on an idle block always takes the same time, which the ``config_wait`` run checks. The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.

@@ -114,10 +114,10 @@ def address(rng):
     return rng.getrandbits(48) & ~(1 << 40)
 
 
-def sources(rng, count):
-    """Source addresses whose station indices differ from each other and from the station's."""
+def sources(rng, count, taken=()):
+    """Source addresses whose station indices differ from each other, from the station's and from taken."""
     chosen = []
-    used = {model.station_index(STATION)}
+    used = {model.station_index(STATION)} | {model.station_index(source) for source in taken}
     while len(chosen) < count:
         candidate = address(rng)
         index = model.station_index(candidate)
@@ -300,6 +300,18 @@ def short_frames():
                                       source=address(rng), ttl_base=40, low_payload=rng.getrandbits(32))
             gap = 0 if rng.random() < 0.8 else rng.randrange(1, 3)
             script.frame(ringlet, header, length, gap=gap, last_bytes=rng.randrange(8))
+
+    # filter_slot_one_beat, with pairs of 9 cycles so that the 1-beat frame starts in either slot
+    script.drain()
+    for ringlet in range(2):
+        for pair in range(8):
+            on, off = (enabled[0], disabled[0]) if pair % 4 < 2 else (disabled[0], enabled[0])
+            single = model.Header(ttl=5, destination=off, source=address(rng), ttl_base=30,
+                                  low_payload=rng.getrandbits(32))
+            script.frame(ringlet, single, 1, last_bytes=1)
+            multicast = model.Header(ttl=5, destination=on, source=address(rng), ttl_base=30,
+                                     low_payload=rng.getrandbits(32))
+            script.frame(ringlet, multicast, 8)
     script.expect_counters()
     for ringlet in range(2):
         for source, _ in hops[ringlet]:
@@ -347,6 +359,54 @@ def window():
                                   extended_control=FLOOD if sequence % 5 == 0 else 0, sequence=sequence,
                                   low_payload=rng.getrandbits(32))
             script.frame(ringlet, header, 8, gap=rng.choice([0, 0, 0, 1]))
+
+    # model counterexamples, one fresh entry each
+    for ringlet in range(2):
+        late, near, twice, gap = sources(rng, 4, known[0] + known[1])
+        checked = []
+
+        def entry(source, first):
+            index = model.station_index(source)
+            script.write(1 + ringlet, index, (source << 16) | (5 << 8) | 1)
+            script.write(3 + ringlet, index, ((first - 1) & 0xFFFF) << 16)
+            checked.append(index)
+
+        def send(source, sequence):
+            header = model.Header(ttl=8, destination=address(rng), source=source, ttl_base=13,
+                                  extended_control=FLOOD, sequence=sequence & 0xFFFF,
+                                  low_payload=rng.getrandbits(32))
+            return script.frame(ringlet, header, 8)
+
+        # late_first_arrival, 16 behind the newest is dropped and 15 behind is taken
+        first = 1000 + 7 * ringlet
+        entry(late, first)
+        send(late, first + 16)
+        send(late, first)
+        entry(near, first)
+        send(near, first + 15)
+        send(near, first)
+
+        # window_accepts_duplicate, one sequence number over both paths
+        entry(twice, 500)
+        send(twice, 500)
+        send(twice, 500)
+
+        # sequence_gap_wrap, a gap of 32,768 reads as old until the number passes the entry
+        first = 40000 + 3 * ringlet
+        entry(gap, first)
+        for offset in (0, 32768, 40000, 65500, 65537):
+            send(gap, first + offset)
+
+        # software rewrites the entry of a station that returns after such a gap
+        returned = first + 1 + 32768 + 9
+        send(gap, returned)
+        script.write(3 + ringlet, model.station_index(gap), ((returned - 1) & 0xFFFF) << 16)
+        send(gap, returned)
+        send(gap, returned + 1)
+        script.drain()
+        for index in checked:
+            script.expect_table(3 + ringlet, index)
+
     script.expect_counters()
     for ringlet in range(2):
         for source, _ in hops[ringlet]:
