@@ -14,6 +14,7 @@ Each domain's reset state is tracked from the reset ports as the interface chapt
 - ringlet add ports, frame by frame in acceptance order, with the rewritten ``ttl``, ``ttl_base`` and header check for each ringlet, no valid without a frame to send
 - the client copy port, whole frames in the order of their last beats (ringlet 0 first on a tie), no valid without a copy to send, no idle cycle while ``client_copy_ready`` is held high
 - ``client_add_ready`` low while the block is not configured, after a ``clk_ringlet`` reset until the queues reopen, and high again once configured with empty buffers
+- after every ``clk_ringlet`` reset alone, ``client_add_ready`` high again within 16 ``clk_core`` cycles of the later of the domain leaving reset and the last beat of the discarded client frame, the next accepted client frame whole at its add port, and bit 1 of ``status`` read as 1
 - ``cfg_in_ready`` low from a request's last word until its response is accepted, ``cfg_out_valid`` only while a response is owed, response header, status and data
 - ``pass_out`` against ``pass_in`` with random data in every cycle, and ``scan_out`` at 0
 - every port idle while its domain is in reset
@@ -46,28 +47,28 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script.
      -
    * - ``add_paths``
-     - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times.
+     - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times. Last, a burst of 1-beat client frames with ``station_count`` and ``cleave_point`` at 1, where floods go to both ringlets and every other frame to none. Floods and discarded frames alternate until ``add_ringlet0``, ``add_ringlet1`` and ``add_discarded`` all read with bit 17 set.
      - 6, 7
    * - ``copy_order``
      - Long random run with many copies and a stalling client. The banks must be empty at the end, no copy may appear twice, and ``copied`` plus ``copy_drop`` must equal the copy decisions.
      - 9
    * - ``config_meet``
-     - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry, and copies committed on both ringlets in one cycle.
+     - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry, and copies committed on both ringlets in one cycle. Last, the five tables are written at one spare entry, each in turn after the others, every entry is read back after each write, and multicasts of a group on that entry are copied as the filter word alone gives.
      -
    * - ``config_wait``
      - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
      -
    * - ``reset_each``
-     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken).
+     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check.
      - 4
    * - ``reset_min``
-     - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together.
+     - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check.
      - 4
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames and client adds in flight. Registers read 0, expiry still strips, no add is accepted until ``control`` is written again.
      - 5
 
-The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 1 s together on one thread after the build.
+The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 5 s together on one thread after the build, 4 s of it in the ``add_paths`` burst of about 270,000 ``clk_core`` cycles.
 
 Model counterexamples
 ---------------------
@@ -107,6 +108,9 @@ Where the interface chapter leaves the order free, the testbench accepts either 
 - A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
 - A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
 - A counter read during traffic must lie between the count 24 ``clk_ringlet`` cycles before the request and the count 24 cycles after the response.
+- A register or table read during traffic is compared with the testbench's model as it stood in the cycle of the response, before a reset asserted at that edge clears the model.
+- While ``control`` is written with ``configured`` at 1, the client is held between frames, because a frame accepted during the write may take either default ringlet. While ``configured`` is 0, a frame accepted during the write takes the new default ringlet, since no frame is accepted before the new value is in force.
+- The add queues reopen within 16 ``clk_core`` cycles. After a ``clk_ringlet`` reset four levels cross in turn (the client side's ``drained``, the ringlet side's ``run``, the client side reopening, and the registered ``client_add_ready``), and each is taken within two ``clk_ringlet`` cycles. The block takes 5 cycles.
 
 Not covered
 -----------
@@ -115,10 +119,32 @@ Not covered
 - Receive beats that break the framing rule (valid outside a frame), except the beats that follow a first beat lost in reset.
 - The values on data, ``first``, ``last`` and ``bytes`` outputs while valid is low, and ``bytes`` on beats other than the last on the add and copy ports, since the interface chapter does not define them.
 - ``hop_mismatch`` on frames stripped by rules 1 to 4 or received while not configured. The testbench never sends such a frame with a hit and a differing hop count, because the interface chapter does not say whether it is counted.
-- The exact cycle in which a copy queue or add queue reopens after a reset. Only the order of events is checked.
-- The ``status`` register except at quiet points, where both paths must read open.
+- The exact cycle in which a queue reopens after a reset. The add queues are held to the bound above, and the copy queue only to the order of events.
+- The ``status`` register except at quiet points, where both paths must read open, and after the add queues reopen, where bit 1 must read 1.
+
+Mutants
+-------
+
+The sign-off mutant check has led to the following cases.
+
+========================================================================== ================================================================================
+mutant                                                                     case
+========================================================================== ================================================================================
+group filter serving table requests of other targets                       ``config_meet``, five tables written at one entry and read back after each write
+client side of the add queues never draining after a ``clk_ringlet`` reset ``reset_each`` and ``reset_min``, reopen check after each ``clk_ringlet`` reset
+bit 17 of the client counter read value held at 0                          ``add_paths``, burst that takes three client counters past 2^17
+========================================================================== ================================================================================
+
+With these cases every mutant of the current draw is caught, and none survives. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
 
 Known weaknesses
 ----------------
 
 The configuration waits are seen only through the response, to the nearest two ``clk_ringlet`` cycles, and they assume that a write on an idle block always takes the same time, which the ``config_wait`` run checks. The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
+
+A sweep of seeds 1 to 40 outside the design.json runs found ``+test=config_meet +seed=7`` and ``+seed=8`` failing with "a group frame missed the filter write that an earlier frame had seen". The failure is older than the survivor cases and has not been diagnosed, so it is not known whether the bench or the RTL is wrong. It is a listed miss of the bench.
+
+Results
+-------
+
+``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
