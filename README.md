@@ -8,7 +8,7 @@ The picture is the placed and repaired database of run placement_d16 (runs/place
 
 ## Targets and results
 
-Figures are from commit e87e49b (flow) and 3384e63 (bench) unless a row says otherwise. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
+Placed figures are from commit e87e49b, the bench, coverage and mutant figures from the commit that last changed doc/verification.rst, and the scan and four-state figures from the commit that added doc/dft.rst. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -23,6 +23,10 @@ Figures are from commit e87e49b (flow) and 3384e63 (bench) unless a row says oth
 | aspect ratio | 1.4:1, long side north-south | 1.403 | placement_d16 |
 | macros | nine, 719,000 um2 or more | nine, 719,893 um2 | placement_d16 |
 | size | about 32,000 placed cells | 28,642 placed cells at ADD_DEPTH 16 (the range's end; the specification's Size section corrects the plan) | placement_d16 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | make bench |
+| coverage | 90% lines and branches | 99.7% lines, 98.2% branches | make bench |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,649 flops, 18,031 bits, no loss | make scan-shift |
+| four-state after reset | no unknown control output | none in 1,528 cycles | make four-state |
 | insertion delay | 2.7 ns core, 3.0 ns divided | not run | |
 | skew | 0.6 ns in a domain, 0.5 ns across | not run | |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check on the placed design; not routed | placement_d16 |
@@ -34,8 +38,8 @@ Closed: the specification and review table, the Murphi models, the reference mod
 
 Open, each listed in signoff/pending or below:
 
-- One bench run fails (`+test=reset_min +seed=6`): after a 2-cycle `rst_core_n` a ringlet add port sends a frame that the reset must lose.
-- Mutants and coverage are not in CI yet, because mutants need every bench run to pass.
+- Every design.json bench run passes. A sweep of other seeds found `+test=config_meet` failing at seeds 7 and 8, not yet diagnosed (doc/verification.rst).
+- Mutants and coverage run in CI and pass. Coverage joined before the RTL freeze, which has not been declared.
 - The Metal5 straps stand over the macros only. Core-wide straps stopped pdngen (runs/metal5_grid.rst).
 - Clock trees, hold repair, routing, GDS, extraction and the whole sign-off run have not been run. The design is not signed off.
 
@@ -45,12 +49,14 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the divider phase simulation, and each check's failing case |
-| `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench` |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the divider phase, scan shift and four-state simulations, and each check's failing case |
+| `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | ORFS synthesis, then floorplan, macros, pins, scan swap, grid, placement, chain stitching and repair into build/flow/base |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers |
 | `make divider-phase` | shows that the divider leaves reset with both divided clocks rising on the first edge |
+| `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
+| `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
 | `make model` | the Murphi models and their deliberately broken variants |
 
 `.ci/run` installs the packages it uses and calls `make ci`. Stages rerun when the content of their inputs changes. Every result rebuilds from the committed files.
@@ -62,4 +68,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 - doc/design_review.rst: the review table
 - doc/models.rst: the Murphi models and their counterexamples
 - doc/verification.rst: the testbench runs and the reference model
+- doc/dft.rst: the scan chains and the scan shift and four-state simulations
 - runs/: the table of runs and a record of each run that decided something
