@@ -102,6 +102,70 @@ check-floorplan-cases: $(PLACED)
 	grep -q "reach above Metal5" $(STAGE_DIR)/case_square.log
 	@echo "check_floorplan fails on both bad inputs"
 
+# clock trees, routing and the final database
+$(eval $(call own_stage,4_1_cts,$(PLACED),cts))
+$(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_1_cts.odb,hold))
+$(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
+$(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
+$(eval $(call own_stage,6_1_eco,$(STAGE_DIR)/5_2_route.odb,eco))
+$(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final))
+
+.PHONY: cts grt route final gds
+cts: $(STAGE_DIR)/4_2_hold.odb
+grt: $(STAGE_DIR)/5_1_grt.odb
+route: $(STAGE_DIR)/5_2_route.odb
+final: $(STAGE_DIR)/6_final.odb
+
+# GDS from the final DEF, with the cells' and the SRAMs' layouts merged
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+GDS := $(STAGE_DIR)/6_final.gds
+
+# KLayout reads the LEF paths of a technology file relative to the DEF's folder, and
+# a wrong path only warns and drops the vias, so the copy is written for that folder.
+$(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(STAGE_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(GDS): $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
+	env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=rpr_fsu -rd in_def=$(STAGE_DIR)/6_final.def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/6_gds.log
+	! grep -E "^\[ERROR\]|Cannot find|not found" $(STAGE_DIR)/6_gds.log
+	test -s $@
+
+gds: $(GDS)
+
+# insertion delay and skew of the clock trees, one corner a session
+CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
+
+.PHONY: clock-report clock-report-case
+clock-report: $(CLOCK_ODB)
+	status=0; for corner in slow fast; do \
+	  env CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) flow/clock_report.tcl \
+	    > $(STAGE_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  cat $(STAGE_DIR)/clock_$$corner.rpt; echo; \
+	done; exit $$status
+
+clock-report-case: $(CLOCK_ODB)
+	! env CLOCK_CORNER=fast CLOCK_ODB=$(CLOCK_ODB) CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
+	  $(OPENROAD) flow/clock_report.tcl > $(STAGE_DIR)/case_clock_limits.log 2>&1
+	grep -q "clk_core insertion .* over 0.50 ns" $(STAGE_DIR)/case_clock_limits.log
+	grep -q "skew .* beyond 0.05 ns" $(STAGE_DIR)/case_clock_limits.log
+	@echo "clock report fails on the tight limits"
+
+# picture of the routed layout
+.PHONY: picture
+picture: $(STAGE_DIR)/6_final.odb
+	env PICTURE_ODB=$< PICTURE_PNG=$(STAGE_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
+	convert $(STAGE_DIR)/routed_full.png -resize 50% -colors 8 runs/routed.png
+
 # sign-off's early checks on the placed database
 .PHONY: early
 early: $(PLACED)
@@ -130,7 +194,7 @@ divider-phase-case:
 	@echo "divider phase check fails on the up counter"
 
 # sign-off's function checks on the RTL and bench
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench
 bench:
@@ -138,4 +202,6 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench place check-place check-place-case check-floorplan check-floorplan-cases early divider-phase divider-phase-case
+ci: bench place check-place check-place-case check-floorplan check-floorplan-cases early divider-phase divider-phase-case \
+  scan-shift scan-shift-case four-state four-state-case
+include scripts/dft.mk

@@ -21,7 +21,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - The reset synchronizers were on the chains, so shifting a 0 into a second stage cleared a whole domain in mid-shift. The divider was clocked ahead of the test multiplexers, so in shift it had no clock.
      - serious
      - In test mode each synchronizer output is replaced by ``rst_n``. The root test multiplexer sits ahead of the divider, and every flop runs on ``scan_clk`` in shift.
-     - Scan shift simulation through every chain with zeros in every synchronizer stage, and the ``shift`` mode in sign-off. Both belong to the first full pass and have not run yet.
+     - Scan shift simulation (``make scan-shift``) through all eight chains with zeros in every synchronizer stage, passing on the placed and the clock tree databases (doc/dft.rst). The ``shift`` mode is timed at placement (runs/placement_d16.rst). Sign-off of the shift mode on the routed design has not run.
    * - 3
      - A frame of 5 to 7 beats has its last flag in cycles 4 to 6, after a decision registered in cycle 3, so it could only leave as a fragment.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - The farthest sinks were 2,100 to 2,400 um from the east-edge clock port. With the whole divider delay as balancing delay, insertion came to about 2.9 ns at the slow corner against 2.7 ns.
      - serious
      - ``clk_core`` sinks kept east of the column's west edge, balancing delay only as needed for 0.5 ns cross-clock skew, double-width trunks, ringlet port registers toward the middle rows.
-     - The clock script after the first tree build at both corners. Belongs to the first full pass and has not run yet.
+     - The clock script (``make clock-report``) after the first tree build at both corners (runs/clock_tree_first.rst). It meets every limit at the fast corner and misses the insertion limits at the slow corner by 0.8 to 1.1 ns, so the finding is still open.
    * - 9
      - A one-cycle pulse across the 2:1 boundary is seen twice (ringlet to core) or missed (core to ringlet), doubling a copy or leaking copy bank space.
      - minor

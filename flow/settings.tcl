@@ -37,3 +37,23 @@ set repair_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* 
 # scan
 set scan_chains 8
 set scan_flop sg13g2_sdfrbpq_1
+
+# clock trees
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set hold_margin 0.05
+
+# clock tree limits
+set insertion_limit_core 2.7
+set insertion_limit_divided 3.0
+set skew_limit_domain 0.6
+set skew_limit_cross 0.5
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -28,6 +28,24 @@ proc read_constraints {sdc} {
   }
 }
 
+# One corner alone, for the clock trees and hold. With both corners loaded, a divided
+# clock takes the slow latency up to its divider at the fast corner as well.
+proc read_corner {corner} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+  set files {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  }
+  lassign [dict get $files $corner] cell_lib macro_suffix
+  define_corners $corner
+  read_liberty -corner $corner $platform/lib/$cell_lib.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $sram/lib/${macro}_$macro_suffix.lib
+  }
+}
+
 proc load_stage {odb} {
   read_libraries
   read_db $odb
@@ -61,4 +79,31 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+# worst and total slack by capture clock, setup at slow and hold at fast
+proc report_clock_slack {} {
+  foreach {check corner} {max slow min fast} {
+    foreach clock [all_clocks] {
+      set ends [find_timing_paths -to $clock -path_delay $check -corner $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set worst 1e30
+      set total 0.0
+      set failing 0
+      foreach end $ends {
+        set slack [$end slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      puts [format "slack %-5s %-4s %-12s wns %8.3f tns %10.3f failing %6d" \
+        [expr {$check eq "max" ? "setup" : "hold"}] $corner [get_name $clock] \
+        [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
+    }
+  }
 }
