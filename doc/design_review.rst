@@ -21,7 +21,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - The reset synchronizers were on the chains, so shifting a 0 into a second stage cleared a whole domain in mid-shift. The divider was clocked ahead of the test multiplexers, so in shift it had no clock.
      - serious
      - In test mode each synchronizer output is replaced by ``rst_n``. The root test multiplexer sits ahead of the divider, and every flop runs on ``scan_clk`` in shift.
-     - Scan shift simulation (``make scan-shift``) through all eight chains with zeros in every synchronizer stage, passing on the placed and the clock tree databases (doc/dft.rst). The ``shift`` mode is timed at placement (runs/placement_d16.rst). Sign-off of the shift mode on the routed design has not run.
+     - Scan shift simulation (``make scan-shift``) through all eight chains with zeros in every synchronizer stage, passing on the placed and the clock tree databases (Design for test chapter). The ``shift`` mode is timed at placement (runs/placement_d16.rst). Sign-off of the shift mode on the routed design has not run.
    * - 3
      - A frame of 5 to 7 beats has its last flag in cycles 4 to 6, after a decision registered in cycle 3, so it could only leave as a fragment.
      - serious

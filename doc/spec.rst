@@ -1,7 +1,7 @@
 Khouribga-FSU specification
 ===========================
 
-Khouribga-FSU (level and top module ``rpr_fsu``) is the flood, multicast and strip unit of a two-ringlet RPR MAC. It takes 64-bit beats from ringlet 0 and ringlet 1, decides for every frame whether it is stripped, copied to the client, sent on (transit), or copied and sent on, rewrites ``ttl`` and the header check of every transit frame, and sends client frames onto one ringlet or both. It also carries the traffic manager's 144-bit bus across the die through two registers. The block is built flat in IHP SG13G2 with nine SRAM macros. The ports, registers, frame format and every rule seen at the ports are in the interface chapter (doc/interface.rst). This chapter gives the structure, the timing inside the block, the floorplan and the budgets.
+Khouribga-FSU (level and top module ``rpr_fsu``) is the flood, multicast and strip unit of a two-ringlet RPR MAC. It takes 64-bit beats from ringlet 0 and ringlet 1, decides for every frame whether it is stripped, copied to the client, sent on (transit), or copied and sent on, rewrites ``ttl`` and the header check of every transit frame, and sends client frames onto one ringlet or both. It also carries the traffic manager's 144-bit bus across the die through two registers. The block is built flat in IHP SG13G2 with nine SRAM macros. The ports, registers, frame format and every rule seen at the ports are in the Interface chapter. This chapter gives the structure, the timing inside the block, the floorplan and the budgets.
 
 Clocks
 ------
@@ -218,4 +218,4 @@ Verification figures
 
 The testbench's workload run prints ``FIGURE decision_cycles X``, the mean ``clk_ringlet`` cycles per decision over back-to-back minimum frames on both ringlets, and ``FIGURE transit_latency X``, the largest number of ``clk_ringlet`` cycles from a frame's first beat in to its first beat out. The specification bounds them at 8 and 12.
 
-The window rule, the completion order and the table and filter slot rules were model-checked before the RTL was written. The models, their sizes, what they leave out and their counterexamples are in the models chapter (doc/models.rst).
+The window rule, the completion order and the table and filter slot rules were model-checked before the RTL was written. The models, their sizes, what they leave out and their counterexamples are in the Protocol models chapter.

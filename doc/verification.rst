@@ -73,7 +73,7 @@ The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 5 s togethe
 Model counterexamples
 ---------------------
 
-Every counterexample of the protocol models (doc/models.rst) is a case at the ports.
+Every counterexample of the protocol models is a case at the ports.
 
 ======================== ================ =====================================================================================================================================================================================================================
 counterexample           run              check
