@@ -9,22 +9,25 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================== ====== ===== ===================================================================
-port               dir    edge  description
-================== ====== ===== ===================================================================
-``clk_core``       in     east  root clock, 133.3 MHz (7.5 ns)
-``scan_clk``       in     east  scan shift clock, 25 MHz (40 ns), used only when ``test_mode`` is 1
-``rst_n``          in     east  block reset, active low, released on a ``clk_core`` rising edge
-``rst_core_n``     in     east  ``clk_core`` domain reset, active low, synchronous to ``clk_core``
-``rst_ringlet_n``  in     east  ``clk_ringlet`` domain reset, active low, synchronous to ``clk_ringlet``
-``rst_cfg_n``      in     east  ``clk_cfg`` domain reset, active low, synchronous to ``clk_cfg``
-``test_mode``      in     east  1 selects ``scan_clk`` for every flop and bypasses the reset synchronizers
-``scan_en``        in     east  1 shifts the scan chains and forces every SRAM enable off
-``scan_in[7:0]``   in     east  scan chain inputs
-``scan_out[7:0]``  out    east  scan chain outputs, 0 in the RTL (the chains are stitched after placement)
-================== ====== ===== ===================================================================
+==================== ====== ===== ===================================================================
+port                 dir    edge  description
+==================== ====== ===== ===================================================================
+``clk_core``         in     east  root clock, 133.3 MHz (7.5 ns)
+``scan_clk``         in     east  scan shift clock, 25 MHz (40 ns), used only when ``test_mode`` is 1
+``rst_n``            in     east  block reset, active low, released on a ``clk_core`` rising edge
+``rst_core_n``       in     east  ``clk_core`` domain reset, active low, synchronous to ``clk_core``
+``rst_ringlet_n``    in     east  ``clk_ringlet`` domain reset, active low, synchronous to ``clk_ringlet``
+``rst_cfg_n``        in     east  ``clk_cfg`` domain reset, active low, synchronous to ``clk_cfg``
+``test_mode``        in     east  1 selects ``scan_clk`` for every flop and bypasses the reset synchronizers
+``scan_en``          in     east  1 shifts the scan chains and forces every SRAM enable off
+``scan_in[7:0]``     in     east  scan chain inputs
+``scan_out[7:0]``    out    east  scan chain outputs, 0 in the RTL (the chains are stitched after placement)
+``clock_phase[1:0]`` out    east  position of the ``clk_core`` cycle in the divider's period
+==================== ====== ===== ===================================================================
 
-``clk_ringlet`` (66.7 MHz) and ``clk_cfg`` (33.3 MHz) are made inside the block by dividing ``clk_core``. Both rise together on the first ``clk_core`` rising edge after the divider leaves reset, and every fourth ``clk_core`` rising edge is a rising edge of all three clocks. A neighbour that divides the same clock from the same reset has the same phase. Ports on the divided clocks are timed against them.
+``clk_ringlet`` (66.7 MHz) and ``clk_cfg`` (33.3 MHz) are made inside the block by dividing ``clk_core``. Both rise together on the first ``clk_core`` rising edge after the divider leaves reset, and every fourth ``clk_core`` rising edge is a rising edge of all three clocks. Ports on the divided clocks are timed against these edges.
+
+``clock_phase`` gives the phase at the boundary, so that a neighbour can align its own divided clocks to the block's. It is driven by a ``clk_core`` register and is 0 in the ``clk_core`` cycle that starts at a rising edge of all three clocks, then 1, 2 and 3 in the following cycles. ``clk_ringlet`` also rises at the start of the cycle in which it is 2. While the divider is in reset it is 3, because the first ``clk_core`` rising edge after the divider leaves reset is a common rising edge. Only ``rst_n`` resets it, so a reset of the ``clk_core`` domain alone does not disturb it. It is timed like the client ports, with 3.4 ns of output delay on ``clk_core``.
 
 Ringlet ports (west edge, ``clk_ringlet``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,13 +143,13 @@ Every frame received on a ringlet gets one decision with two results: transit (t
 2   header check failure                                           no      no    header_error
 3   ``ttl`` is 0 on arrival                                        no      no    ttl_zero
 4   configured and ``source`` equals ``station``                   no      no    source_strip
-5   configured, station hit and the sequence window rejects        no      no    duplicate
+5   configured, station hit and the sequence window rejects        (t)     no    duplicate
 6   configured and ``destination`` equals ``station``              no      yes   destination_strip
 7   ``ttl`` is 1 on arrival                                        no      (c)   ttl_expired
 8   any other frame                                                yes     (c)   transit
 === ============================================================== ======= ===== =====================
 
-(c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A frame that is configured, passes rules 1 to 4 and hits the station table with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch``, duplicates included. Neither changes the decision.
+(t) means that the frame is sent on unless ``destination`` equals ``station`` or ``ttl`` is 1 on arrival. A duplicate that returns after a wrap must still reach the stations behind this one, so only its copy is suppressed. (c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back to the window tables of both ringlets. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A frame that is configured, passes rules 1 to 4 and hits the station table with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch``, duplicates included. Neither changes the decision.
 
 Transit frames leave with ``ttl`` decremented by one in beat 0 and the header check of beat 2 regenerated over the new beats 0 and 1. All other bits, and ``first``, ``last`` and ``bytes``, are unchanged. The first beat of a frame sampled at the receive port on ``clk_ringlet`` rising edge n stands at the transit port after rising edge n + 9, and the following beats follow one a cycle. The transit latency is therefore 9 ``clk_ringlet`` cycles. Copies carry the frame exactly as received.
 
@@ -158,6 +161,8 @@ Each window table entry holds ``last_sequence`` in bits 31:16 and ``seen`` in bi
 - ``ahead`` = 0: rejected.
 - 1 to 32767: accepted. ``seen`` becomes ``(seen << ahead) | 1`` (1 when ``ahead`` is 16 or more) and ``last_sequence`` becomes ``q``.
 - 32768 to 65535: ``behind = 65536 - ahead``. Accepted when ``behind`` is at most 15 and ``seen[behind]`` is 0, and ``seen[behind]`` is then set. Otherwise rejected.
+
+Both ringlets share one window for each station index. Each ringlet's window table holds a copy of it, and every update is written into both. A frame is tested against the entry as updated by every frame, of either ringlet, that was decided at an earlier ``clk_ringlet`` rising edge. A frame of 8 beats or more is decided at the edge at which its beat 7 is sampled at the receive port. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 0 frame is tested first and the ringlet 1 frame is tested against its update. A frame that returns on the other ringlet after a wrap, and the second copy of a flood on both ringlets that overlaps the first after a change of topology, are therefore duplicates. A configuration write to either window table (target 3 or 4) writes the entry into both tables, and a read returns the entry of the named table.
 
 Software initializes an entry to ``last_sequence`` = the first expected number minus 1 and ``seen`` = 0 when it writes the station entry. The two paths after a wrap may differ by at most 16 sequence numbers in flight, since a first arrival more than 15 behind the newest accepted number is rejected. When a source's sequence number advances by 32,768 or more while none of its frames reaches this station, its later frames read as old and are rejected until the number passes the entry again, so software must rewrite the entry of a station that returns after such a gap.
 
@@ -176,7 +181,7 @@ flood, 1     ``station_count - 1 - cleave_point``  11
 
 Arithmetic is modulo 256. ``ttl`` (beat 0 bits 63:56) and ``ttl_base`` (beat 1 bits 15:8) get the value, and ``header_check`` (beat 2 bits 63:48) is regenerated over the rewritten beats 0 and 1. A ringlet whose value is 0 does not get the frame. The other bits pass unchanged. A frame of fewer than 3 beats has only the fields it contains rewritten.
 
-``client_add_ready`` is high when the block is configured, both add queues are open, and there is room for the next beat: in both add buffers before a frame's first beat, and in the buffers that the frame is written to after it. A frame is sent on the ringlet add port in order and cut-through. Frames on one ringlet leave in the order in which they were accepted.
+Before a frame's first beat, ``client_add_ready`` is high when the block is configured, both add queues are open and both add buffers have room. After the first beat it no longer depends on ``configured``. It is high when the buffers that the frame is written to have room for the next beat, up to the frame's last beat, so a frame that has started is accepted to its end with the register values taken at its first beat. A frame is sent on the ringlet add port in order and cut-through. Frames on one ringlet leave in the order in which they were accepted.
 
 Copy path
 ---------
@@ -303,7 +308,7 @@ configuration write of a register during traffic      Frames decided after the w
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released by a two-stage synchronizer on the domain's clock. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``.
+``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``.
 
 Minimum reset lengths, in ``clk_core`` cycles (low for at least this many consecutive rising edges of ``clk_core``):
 
@@ -335,6 +340,6 @@ Two queues cross between domains: the add queues (``clk_core`` writes, ``clk_rin
 
 - ``clk_ringlet`` alone. Every frame in the receive pipeline and every copy not yet started at the client copy port is lost. A copy in progress at the client copy port, which is every copy whose first beat has been read from the bank, is sent to its last beat from the copy bank. A client frame in progress at the client add port is accepted and discarded up to its last beat (counted as ``add_discarded``), and ``client_add_ready`` then stays low until the add queues reopen. Every frame waiting in the add buffers is lost.
 - ``clk_core`` alone. Every copy queued or in progress is lost, and copies decided until the copy queue reopens are dropped (``copy_drop``). A frame in progress at a ringlet add port is ended with one beat that has last set, data 0 and bytes 0, so that the next station discards it as a bad frame. Every other frame in the add buffers is lost, and the client frame in progress at the client add port is lost.
-- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A client frame in progress at the client add port stalls with ``client_add_ready`` low, and continues once ``configured`` is set again. A table access already handed to the ringlet domain is either done or not done.
+- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A client frame in progress at the client add port is accepted to its last beat and sent with the register values taken at its first beat. ``client_add_ready`` then stays low until ``configured`` is set again. A table access already handed to the ringlet domain is either done or not done.
 
 Rules 1 to 3 and 7 keep stripping through a ``clk_cfg`` reset, since they need no configuration.

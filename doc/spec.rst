@@ -17,14 +17,14 @@ clock           source           period  setup uncert. hold uncert.  mode
 ``scan_clk``    port             40 ns   1.2 ns        0.05 ns       shift
 =============== ================ ======= ============= ============= =====
 
-The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1). The capture mode (``test_mode`` 1, ``scan_en`` 0) is run only in the scan simulation.
+The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths, and the divided trees lose the divider's delay that they carry in ``func``, so hold between the trees is repaired and signed off in ``capture`` as well.
 
 Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, a ``clk_core`` flop that copies divider bit 0 and is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge.
 
 Resets
 ------
 
-Every input is synchronous to a clock of the block. ``rst_n`` holds the divider (through a synchronizer of its own on the root clock) and all three domains. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each. A domain's reset is the AND of ``rst_n`` and its own port, asserted asynchronously at the flops' reset pins and released by a ``reset_sync`` of two stages on the domain's clock. In test mode each synchronizer output is replaced by the ``rst_n`` port, which the tester holds high, so that shifting a 0 through a synchronizer never clears its domain. The minimum lengths and what the ports do in reset are in the interface chapter.
+Every input is synchronous to a clock of the block. ``rst_n`` holds the divider (through a synchronizer of its own on the root clock) and all three domains. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each. ``rst_n`` clears every flop asynchronously. A domain's own port is sampled by two flops on the domain's clock, which ``rst_n`` also clears. The first is the hold: it forces the domain's SRAM enables off and replaces every signal that leaves the domain by its reset value at the receivers, through timed logic. The second drives the domain's reset pins one cycle later. The clear is not timed into the other domains, because nothing outside the domain samples its flops while the hold is on, and its SRAMs cannot be written. Both flops are released by the port through the same two stages, so release is synchronous as before. In test mode each synchronizer output is replaced by the ``rst_n`` port, which the tester holds high, so that shifting a 0 through a synchronizer never clears its domain. The minimum lengths and what the ports do in reset are in the interface chapter.
 
 Queue handshake
 ~~~~~~~~~~~~~~~
