@@ -46,21 +46,26 @@ foreach band $bands {
   incr channels
 }
 
-# Channels face the macros' pins. What height is left is shared equally by the gaps
-# between bands and the north and south margins.
+# Channels face the macros' pins. The outer station tables are flush with the north
+# and south core edges, and what height is left is shared by the gaps between bands,
+# which carry east-west routes only. A row of logic in a gap or a margin of the column
+# would connect across a macro, and no vertical route crosses one.
 set spare [expr {$core_ury - $core_lly - $stack_height - $channels * $channel_height}]
-set gap [expr {$spare / ([llength $bands] + 1)}]
+set gap [expr {($spare - [llength $bands] * 0.42) / ([llength $bands] - 1)}]
 if {$gap < 2 * $macro_halo} {
-  error [format "core is %.1f um too short for the macro column" [expr {(2 * $macro_halo - $gap) * ([llength $bands] + 1)}]]
+  error [format "core is %.1f um too short for the macro column" [expr {(2 * $macro_halo - $gap) * ([llength $bands] - 1)}]]
 }
 set column_west [expr {$core_llx + $column_west_share * ($core_urx - $core_llx - $column_width)}]
 set column_west [expr {round($column_west / 0.48) * 0.48}]
+set column_east [expr {$column_west + $column_width}]
 puts [format "column x %.2f to %.2f, gaps %.1f um, channels %.1f um" \
-  $column_west [expr {$column_west + $column_width}] $gap $channel_height]
+  $column_west $column_east $gap $channel_height]
 
 # top down, macro origins on the placement grid
-set y [expr {$core_ury - $gap}]
+set y $core_ury
 set placed {}
+set channel_boxes {}
+set gap_boxes {}
 foreach band $bands {
   set index 0
   foreach entry $band {
@@ -75,9 +80,13 @@ foreach band $bands {
     $inst setPlacementStatus FIRM
     lappend placed $inst
     if {$index == 0} {
+      lappend channel_boxes [list $column_west [expr {$y - $channel_height}] $column_east $y]
       set y [expr {$y - $channel_height}]
     }
     incr index
+  }
+  if {[llength $gap_boxes] < [llength $bands] - 1} {
+    lappend gap_boxes [list $column_west [expr {$y - $gap}] $column_east $y]
   }
   set y [expr {$y - $gap}]
 }
@@ -94,6 +103,15 @@ foreach inst $placed {
   set halo [dbu $macro_halo]
   odb::dbBlockage_create [block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Soft blockages keep the global placer out of the channels and gaps, so that all
+# logic lies in the strips and no net has to cross a macro from north to south.
+# Repair and tree buffers may still be legalized into them near the macro pins.
+foreach box [concat $channel_boxes $gap_boxes] {
+  lassign $box llx lly urx ury
+  set blockage [odb::dbBlockage_create [block] [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
+  $blockage setSoft
 }
 
 source $flow_dir/macro_check.tcl

@@ -42,8 +42,8 @@ set_io_pin_constraint -pin_names $test_ports -region right:$clock_low-$clock_hig
 set_io_pin_constraint -pin_names [port_names client_copy_*] -region right:[expr {$clock_high + 10}]-[expr {$die_height - 20}]
 set_io_pin_constraint -pin_names [port_names client_add_*] -region right:20-[expr {$clock_low - 10}]
 
-# configuration north over the west strip and the column
-set_io_pin_constraint -pin_names [port_names cfg_*] -region top:20-[expr {$column_east - 10}]
+# configuration north over the west strip
+set_io_pin_constraint -pin_names [port_names cfg_*] -region top:20-[expr {$column_west - 10}]
 
 # traffic manager bus above and below the corridor east of the column
 set pass_low $column_east

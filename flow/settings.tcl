@@ -8,6 +8,7 @@ set column_west_share 0.49
 set channel_height 80.0
 set macro_halo 15.0
 
+
 # pins
 set clock_pin_span 120.0
 set pass_pin_span 150.0
