@@ -159,6 +159,12 @@ clock-report-case: $(CLOCK_ODB)
 	grep -q "skew .* beyond 0.05 ns" $(STAGE_DIR)/case_clock_limits.log
 	@echo "clock report fails on the tight limits"
 
+# nets that a macro separates from north to south, on the placed database
+.PHONY: blocked-nets
+blocked-nets:
+	test -s $(PLACED)
+	env BLOCKED_ODB=$(PLACED) $(OPENROAD) flow/blocked_nets.tcl | grep -A30 "^blocked nets"
+
 # picture of the routed layout
 .PHONY: picture
 picture: $(STAGE_DIR)/6_final.odb

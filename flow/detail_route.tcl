@@ -15,7 +15,6 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex $signal_layers end] -verbose 1
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
 save_stage 5_2_route

@@ -56,7 +56,9 @@ if {$gap < 2 * $macro_halo} {
   error [format "core is %.1f um too short for the macro column" [expr {(2 * $macro_halo - $gap) * ([llength $bands] - 1)}]]
 }
 set column_west [expr {$core_llx + $column_west_share * ($core_urx - $core_llx - $column_width)}]
-set column_west [expr {round($column_west / 0.48) * 0.48}]
+# The west side lies on a boundary of the global router's 7.2 um cells, because the
+# router closes a whole cell that a macro overlaps by a fraction of a track.
+set column_west [expr {round($column_west / 7.2) * 7.2}]
 set column_east [expr {$column_west + $column_width}]
 puts [format "column x %.2f to %.2f, gaps %.1f um, channels %.1f um" \
   $column_west $column_east $gap $channel_height]
