@@ -144,19 +144,21 @@ Floorplan
 
 The core is sized for a starting utilization of 50%, counted as the scan-inserted netlist's cell area plus the macro area over the core area, in a rectangle of 1.4:1 with the long side north to south. The figures of the first synthesis and placement, and the core that follows from them, are in runs/.
 
-The nine macros stand in one column from about x = 300 um to x = 1,085 um, in five bands from north to south. Macros stay in R0 or MX so that their pins face a horizontal channel, and macros that share logic face each other across one channel:
+The nine macros stand in one column from x = 294.72 um to x = 1,079.20 um, in five bands from north to south. The two station tables are flush with the north and south edges of the core. Macros stay in R0 or MX so that their pins face a horizontal channel of 80 um, and the two macros of a band face each other across it. The height that is left is shared by the four gaps between the bands (92.2 um each).
 
 ===== ============================================================= =========================================================
-band  macros                                                        channel logic
+band  macros                                                        pins in the channel
 ===== ============================================================= =========================================================
 1     ringlet 0 station table (R0) over window table (MX)           ringlet 0 lookup
-2     ringlet 0 copy bank low (R0) over copy bank high (MX)         ringlet 0 copy writer, copy read capture flops
-3     group filter                                                  filter arbiter, clock unit
+2     ringlet 0 copy bank low (R0) over copy bank high (MX)         ringlet 0 copy writer (port A), copy merge (port B)
+3     group filter (R0)                                             filter arbiter
 4     ringlet 1 copy bank high (R0) over copy bank low (MX)         as band 2
 5     ringlet 1 window table (R0) over station table (MX)           as band 1
 ===== ============================================================= =========================================================
 
-The 416.64 um macros are flush with the column's west side. No signal crosses a macro from north to south, because Metal5 runs east to west and the macros block Metal1 to Metal4. North to south routes run in the west strip, the east strip or the corridor. West to east routes cross the column in the channels and over the macros on Metal5. The ringlet logic fills the west strip, ringlet 0 in the north half and ringlet 1 in the south half. The ``clk_core`` logic (client ports, copy merge, add dispatch, add buffer entries) and the pass-through fill the east strip. The pass-through bus runs in a corridor about 80 um wide along the column's east side, with its first register near the north edge and its second near the south edge. The copy read data goes east from bands 2 and 4, and the add buffer read data (66 bits for each ringlet) goes west through band 3.
+The 416.64 um and 702.83 um macros are flush with the column's west side. No signal crosses a macro from north to south, because the macros block Metal1 to Metal4 and Metal5 runs east to west. A net with cells in two channels, or in a channel and a gap, would need a detour through a strip, and the global router takes the blocked routing cells instead. The channels and the gaps are therefore soft placement blockages. The global placer puts no logic in them, so every unit lies in the west strip, the east strip or east of the narrower macros, and only repair and tree buffers are legalized into a channel next to the pins they drive. The data buses run along the channels to the macro pins on Metal3, and west to east routes cross the column in the channels, in the gaps and over the macros on Metal5.
+
+The ringlet logic fills the west strip, ringlet 0 in the north half and ringlet 1 in the south half. The ``clk_core`` logic (client ports, copy merge, add buffer entries) and the pass-through fill the east strip. The pass-through bus runs along the column's east side, with its first register near the north edge and its second near the south edge. The configuration pins are on the north edge west of the column.
 
 The clock and test ports are at the middle of the east edge, and the clock unit sits in band 3 on the way from the port to the column. The ``clk_core`` sinks are kept east of the column's west edge, within about 1,300 um of the port. The ``clk_ringlet`` trunk runs west through band 3 and then north and south in the west strip.
 
