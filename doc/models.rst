@@ -2,8 +2,10 @@ Protocol models
 ===============
 
 The duplicate window's sequence rule, the order of table accesses in the
-ringlet lookup and the completion order of copies are checked in two Murphi
-models before their RTL is written. The models are explicit-state and
+ringlet lookup, the window that both ringlets share and the completion order of
+copies are checked in three Murphi models. The first two were written before
+the RTL, and the shared window model follows the RTL of the cross write-back
+cycle for cycle. The models are explicit-state and
 cycle-exact where the specification gives cycles. Each is run at the smallest
 size at which its requests collide, and every reduction from the RTL is listed
 below.
@@ -104,7 +106,10 @@ shorter frame drops its read and writes nothing.
 The configuration side raises ``req`` with one access on a clk_cfg edge, which
 is every second clk_ringlet edge, and holds it until it sees ``ack``. The
 ringlet side performs the access in a cycle in which the lookup neither reads
-nor holds an entry, sets ``ack``, and clears it once ``req`` has fallen. Both
+nor holds an entry, sets ``ack``, and clears it once ``req`` has fallen. Since
+both window tables hold one shared window, configuration accesses to the window
+no longer follow this rule, and the table part of this model makes station
+table accesses only. Window accesses are checked in the shared window model. Both
 phase relations between clk_cfg edges and the filter slots are checked.
 
 The group filter is shared by both ringlets. Ringlet 0 owns the even
@@ -160,12 +165,69 @@ The model checks that:
 An acknowledge without a request and a frame that starts while the previous
 one still holds the lookup are errors.
 
+Shared window
+-------------
+
+``model/shared_window.m`` steps both ringlets' lookups through clk_ringlet
+cycles with both window tables, the update registers, the cross write with its
+pending flag and drop rule, the held entries with their forwarding, the cycle 7
+bypass, ringlet 1's repeat of ringlet 0's test at a shared edge, and
+configuration window writes and reads with the handshake of the lookup
+pipeline model. Each rule is the RTL's (see Shared window and Configuration
+accesses in the specification). Frames of any length arrive on both ringlets,
+back to back or with gaps and at every offset between the ringlets. A frame
+that goes on past beat 2 chooses its entry at its read in cycle 2 and its
+sequence number at its decision in cycle 7, since nothing before the decision
+depends on the number. A frame that has ended by beat 2 still reads in its
+cycle 2 and gives way to a cross write. A shadow window, updated in the
+specified order (by decision edge, ringlet 0 first at a shared edge, a
+configuration write in the cycle it is made), is the reference.
+
+.. list-table:: Sizes of the shared window model
+   :header-rows: 1
+
+   * - item
+     - model
+     - RTL
+   * - window entries
+     - 2
+     - 256
+   * - sequence number, window width
+     - 3 values, W = 1
+     - 16 bits, W = 16
+   * - value written by configuration
+     - 1
+     - any
+   * - ringlets
+     - 2
+     - 2
+   * - frame length
+     - 1 beat and longer
+     - 1 beat and longer
+
+The model checks that:
+
+- each window table is accessed at most once per cycle
+- every decision of either ringlet equals the shadow's
+- every configuration read equals the shadow entry
+- both tables equal the shadow whenever no update is still to be written
+- an offered cross write never meets another, and the update registers are
+  never replaced while the other ringlet still has to write them
+- a window write is made after at most 6 blocked cycles and a window read after
+  at most 4, unless a frame shorter than 8 beats ends while it waits
+
+Two frames started in one cycle's read, an acknowledge without a request and a
+configuration write in a cycle with a decision are errors.
+
+
 Results
 -------
 
-Both models pass. The figures are from one run of ``make model`` with 15
-threads. Verifiers generated for one thread take 150 s (window_messages) and
-189 s (lookup_pipeline).
+All three models pass. The window_messages figures are from one run of
+``make model`` with 15 threads, in which a verifier generated for one thread
+took 150 s. The lookup_pipeline figures (after its table part was limited to
+station table accesses) and the shared_window figures are from runs with 2
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +244,14 @@ threads. Verifiers generated for one thread take 150 s (window_messages) and
      - 18 s
    * - lookup_pipeline
      - no error
-     - 10,721,725
-     - 27,859,196
-     - 13 s
+     - 2,874,973
+     - 7,372,172
+     - 56 s
+   * - shared_window
+     - no error
+     - 2,234,910
+     - 5,692,518
+     - 26 s
 
 Decisions
 ---------
@@ -198,11 +265,26 @@ state.
   write-back in cycle 8, or to the cycle of its last beat if it is shorter
   than 8 beats. The first free cycle after a short frame is the one after its
   last beat.
-- The hold blocks configuration reads as well as writes, on both the station
-  table and the window, because a station table write between the read and the
-  write-back changes the tag compare.
+- The hold blocks configuration reads as well as writes on the station table,
+  because a station table write between the read and the write-back changes
+  the tag compare. Window accesses by configuration were first arbitrated the
+  same way for each ringlet. With a window shared by both ringlets that gives
+  no bounded wait, because a write must reach both tables and back-to-back
+  minimum frames leave each ringlet one free cycle in 8, at offsets that need
+  not meet.
+- The window output is registered in cycle 3 and the held entry takes every
+  update that its read missed, so a window access no longer needs the hold. A
+  configuration write is made in both tables at once and taken by the held
+  entries, in a cycle without a decision, read or write-back on either ringlet
+  and without a cross write waiting.
+- A cross write takes a cycle in which its table has no needed read and no
+  own write-back, and a read of a frame that has ended by beat 2 gives way to
+  it. It is then made in the cycle offered or the next, and one pending flag
+  suffices.
+- Ringlet 1 drops ringlet 0's cross write when it is offered in the cycle of
+  ringlet 1's own write-back to the same entry (see shared_no_drop).
 - Under back-to-back 8-beat frames the only free cycle is cycle 1 of each
-  frame, and a configuration access to the tables is blocked for at most 7
+  frame, and a configuration access to the station table is blocked for at most 7
   cycles. Up to two reads of 1-beat frames that ended just before the request
   can add 2 cycles, so the bound for any traffic without a 1- or 2-beat frame
   during the wait is 9 blocked cycles. Under back-to-back 1-beat frames a read
@@ -314,10 +396,18 @@ table_short_frames
    write is performed in its cycle 9 at the latest, and the second frame
    must be decided on the written entry.
 
+table_bound_8, table_short_frames and config_during_hold were found while the
+window was arbitrated like the station table. The lookup model now reaches
+them with station table accesses. A window write now waits at most 6 blocked
+cycles under any traffic of frames of 8 beats or more (see Shared window), and
+1-beat streams still hold it off. The ``config_wait`` expectations for window
+writes follow the earlier rule.
+
 Rejected rule changes
 ---------------------
 
-Two deliberate errors show that the checks can fail.
+Two deliberate errors in the first two models, and three in the shared window
+model, show that the checks can fail.
 
 window_accepts_duplicate
    The window accepts d = 0. The same sequence number arrives on both paths
@@ -339,6 +429,29 @@ config_during_hold
    write-back lands after the configuration write. Station table writes are
    not swept.
 
+shared_no_forwarding
+   The held entry ignores cross writes and the cycle 7 bypass is removed. A
+   frame is read on one ringlet while a frame of the same source is accepted
+   on the other, and it is decided on the old entry, which is the double copy
+   after a wrap that the shared window exists to stop.
+
+shared_no_same_edge
+   Ringlet 1 does not take ringlet 0's update at a shared edge. Frames with the
+   same sequence number and station index decided at the same edge on both
+   ringlets are both accepted.
+
+shared_no_drop
+   Ringlet 1 writes ringlet 0's update from a shared edge one cycle after its
+   own write-back, so its table ends with the older entry while ringlet 0's
+   holds the newer one.
+
+shared_write_bound_5, shared_read_bound_3
+   The model finds traffic of frames of 8 beats or more in which a window write
+   waits 6 blocked cycles and a window read 4, so both bounds are reached. By
+   the conditions of the specification, back-to-back minimum frames with
+   ringlet 1 two cycles behind ringlet 0 block 6 consecutive cycles in every 8
+   for window writes.
+
 What the models leave out
 -------------------------
 
@@ -348,6 +461,14 @@ reconfigured while frames are in flight, and the station tag is assumed to
 hit. Skew is counted in sequence numbers, not in time. The copy model does not
 carry data or lengths, holds one copy per bank and leaves out one-sided
 resets and the drop of a copy that does not fit in its bank.
+
+The shared window model leaves out the station table (every frame of 8 beats
+or more hits), the other decision rules, the group filter, the hold line,
+station table accesses, configuration register writes and all resets. Its
+window is one bit wide, so the seen bits are not modelled, and the window rule
+itself is checked in the window model. It shows that the tables stay equal to
+one shared window and that the bounds hold, not that the RTL matches the model,
+which the scratch testbench and the port-level bench cover.
 
 The lookup model checks one ringlet's tables. Ringlet 1 only requests filter
 slots. The filter contents, the hold line, the transit output, the copy writer

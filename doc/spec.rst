@@ -48,16 +48,49 @@ cycle   work
 0 or 1  group filter read in the ringlet's first owned slot, destination compare
 1       beat 1 in the port register, source hash
 2       station table and window table read, filter bit registered
-3       tables return (about 5.6 ns clock to output at the slow corner with OCV) and hold their outputs
-3 to 7  tag compare, window test and header check, from the held table outputs and the hold line
-7       beat 7 in the port register, or an earlier last beat, and the decision is registered
-8       window write-back, beat 0 enters the transit register with ``ttl`` decremented
+3       tables return (about 5.6 ns clock to output at the slow corner with OCV), the window entry, the tag compare result and the hop count are registered
+3 to 7  the held window entry takes every update that the read missed, header check from the hold line
+7       beat 7 in the port register, or an earlier last beat, window test, the decision and the window update are registered
+8       window write-back, update offered to the other ringlet, beat 0 enters the transit register with ``ttl`` decremented
 9       beat 0 at the transit port, beat 2 follows in cycle 11 with the regenerated header check
 ======= ========================================================================================
 
-The header hold line is 8 beats deep, and every received beat leaves it 8 cycles after it entered, so the transit port repeats the receive port 9 cycles later with the beats of stripped frames made invalid. The bound is 12 cycles. The lookup-to-decision logic spans cycles 3 to 7 and is not pipelined further. The copy writer takes beats from the end of the hold line once the decision is known. A short frame ends before cycle 7, is decided at its last beat (stripped), discards its table reads and writes nothing back.
+The header hold line is 8 beats deep, and every received beat leaves it 8 cycles after it entered, so the transit port repeats the receive port 9 cycles later with the beats of stripped frames made invalid. The bound is 12 cycles. The decision logic in cycle 7 starts from registers only, so the SRAM clock-to-output delay is not on the decision path. The copy writer takes beats from the end of the hold line once the decision is known. A short frame ends before cycle 7, is decided at its last beat (stripped), discards its table reads and writes nothing back.
 
-The window is read, tested and written back once per decided frame. A write-back is in cycle 8 of its frame and the next frame's read is in cycle 2 of that frame, at least cycle 10 of the previous one, so they are two cycles apart. A configuration access to a ringlet's tables waits for a cycle in which the ringlet reads neither table and no frame holds a window entry between read and write-back. Under back-to-back minimum frames every frame leaves cycle 9 free (between the write-back in cycle 8 and the next read in cycle 10), so a configuration access waits at most 7 cycles, and at most 9 when frames of one beat end just before the request. Under back-to-back frames of one beat a read takes place in every cycle, and a configuration access then waits until the stream ends. Such frames are malformed on a ring, so the wait is accepted. The group filter gives ringlet 0 the even cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads in cycle 0 or 1, so its filter bit is registered by cycle 2. A pending filter read is replaced by the next frame's when its own frame has already ended, which only a frame of one beat can do, and that frame is stripped as short anyway. Back-to-back frames of two beats or less on both ringlets can hold off a configuration access to the filter until they end.
+Shared window
+~~~~~~~~~~~~~
+
+Each ringlet's window table holds a copy of the one window that both ringlets share. A frame that the window accepts loads its entry index and updated entry into the ringlet's update registers at its decision edge. In cycle 8 the update is written into the ringlet's own table and offered to the other ringlet as a cross write. The update registers change only at the ringlet's next accepted decision, at least 8 cycles later, so an offered cross write needs only a pending flag to wait.
+
+A table takes the cross write in the first cycle in which it neither writes back an update of its own nor makes the read of a frame that goes on past beat 2. The read of a frame that has ended by beat 2 gives way to the cross write, because its data is never used. Such reads are at least 4 cycles apart and a write-back is never followed by a read in the next cycle, so a cross write is made in the cycle it is offered or in the next one. Configuration accesses give way to cross writes.
+
+A frame's read misses the updates that reach its table after cycle 1. The held window entry, registered in cycle 3, therefore takes every cross write offered for its entry from cycle 3 on and every configuration write to it. A cross write offered in cycle 2 cannot be made in that cycle, because the table is read, so it is offered again in cycle 3. In cycle 7 a cross write offered in that cycle replaces the held entry in the test. The frame is then tested against the entry as updated by every frame of either ringlet decided at an earlier edge.
+
+When frames of both ringlets with the same station index are decided at the same edge, ringlet 1 must be tested against ringlet 0's update. Neither ringlet decided a frame in the 7 cycles before, so neither takes the bypass in cycle 7, and both held entries contain the same updates. Ringlet 1 repeats ringlet 0's window test on its own held entry and tests its frame on the result, and ringlet 0's readiness (configured, past rule 4, station hit), entry index and sequence number select between the two finished tests. No window result crosses between the lookups within a cycle, which keeps the decision path inside each lookup's channel.
+
+Ringlet 1's update from such an edge already contains ringlet 0's. Ringlet 0's cross write, offered to ringlet 1 in the cycle of ringlet 1's own write-back to the same entry, is therefore dropped, since writing it a cycle later would undo the newer entry. Ringlet 0 makes ringlet 1's cross write in the cycle after its own write-back, which leaves the newer entry in both tables.
+
+Configuration accesses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration access is made in a cycle that meets its condition:
+
+======================== ===================================================================================================== ==============
+access                   condition                                                                                             blocked cycles
+======================== ===================================================================================================== ==============
+station table (1, 2)     the ringlet reads neither table, and no frame holds its station entry between cycle 3 and cycle 8    7 (9)
+window read (3, 4)       the named ringlet's window is not read, written back or offered a cross write                         4
+window write (3, 4)      neither ringlet reads its tables, writes back, decides a frame or has a cross write offered           6
+======================== ===================================================================================================== ==============
+
+A window write is made in both tables in the same cycle and is taken by the held entry of every frame in flight with that index. Because no frame is decided in that cycle and no older update is still on its way, every update decided before it is already in both tables and every update decided after it contains it. A window read returns the named table's entry, which then holds every update decided before the cycle of the read.
+
+The waits are in ``clk_ringlet`` cycles in which the access is blocked, and they hold while no frame shorter than 8 beats ends during the wait. For the station table the bound is 7 under back-to-back minimum frames and 9 when 1-beat frames end just before the request. Short frames can hold an access off for longer. Under back-to-back frames of one beat a read takes place in every cycle and every access to that ringlet's tables, and every window write, waits until the stream ends. Back-to-back frames of 4 beats on both ringlets, offset by 2 cycles, hold off a window write in the same way, because their reads and decisions fill every cycle. Such frames are malformed on a ring, so these waits are accepted.
+
+Group filter slots
+~~~~~~~~~~~~~~~~~~
+
+The group filter gives ringlet 0 the even cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads in cycle 0 or 1, so its filter bit is registered by cycle 2. A pending filter read is replaced by the next frame's when its own frame has already ended, which only a frame of one beat can do, and that frame is stripped as short anyway. Back-to-back frames of two beats or less on both ringlets can hold off a configuration access to the filter until they end.
 
 Units
 -----
@@ -131,13 +164,13 @@ Memories
 instance            macro                             size (um)            per          written                          read
 =================== ================================= ==================== ============ ================================ ========================
 station table       RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78      ringlet      configuration                    lookup, cycle 2
-window table        RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78      ringlet      write-back, configuration        lookup, cycle 2
+window table        RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78      ringlet      write-back, cross write, config. lookup, cycle 2
 copy bank low       RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97      ringlet      port A, ``clk_ringlet``          port B, ``clk_core``
 copy bank high      RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97      ringlet      port A, ``clk_ringlet``          port B, ``clk_core``
 group filter        RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78      shared       configuration                    both ringlets
 =================== ================================= ==================== ============ ================================ ========================
 
-The low bank holds data bits 31:0 and the high bank bits 63:32. Every macro has A_DLY and B_DLY tied to 1, its BIST inputs tied inactive, its bit masks at all ones, and its enables forced off while ``scan_en`` is high. The nine macros take 719,893 um2.
+The two window tables hold copies of one shared window (see Shared window). Each is written by its own ringlet's write-back, by the other ringlet's cross write and by configuration writes to target 3 or 4, and it is read by its own lookup and by configuration reads of its own target. The low bank holds data bits 31:0 and the high bank bits 63:32. Every macro has A_DLY and B_DLY tied to 1, its BIST inputs tied inactive, its bit masks at all ones, and its enables forced off while ``scan_en`` is high. The nine macros take 719,893 um2.
 
 Floorplan
 ---------

@@ -430,10 +430,13 @@ ruleset entry: entry_t; tag: tag_t; seq: seq_t do
   end;
 endruleset;
 
+-- window accesses by configuration are arbitrated across both ringlets and are
+-- checked in shared_window.m, so only the station table is accessed here
 ruleset access: access_t; address: entry_t; data: seq_t do
   rule "configuration request"
     stage = 3 & phase = cfg_phase & cfg_state = cfg_idle
     & (part = filter_part) = filter_access(access)
+    & access != window_write & access != window_read
     & (!filter_access(access) | address = 0)
     & (access = window_write | access = station_write | data = 0)
     & data < CFG_VALUES

@@ -5,7 +5,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 MODEL_TIMEOUT := 300
 
-MODELS := window_messages lookup_pipeline
+MODELS := window_messages lookup_pipeline shared_window
 
 MODEL_FAILURES := \
 	late_first_arrival \
@@ -16,7 +16,12 @@ MODEL_FAILURES := \
 	table_short_frames \
 	table_bound_8 \
 	filter_bound_3 \
-	config_during_hold
+	config_during_hold \
+	shared_no_forwarding \
+	shared_no_same_edge \
+	shared_no_drop \
+	shared_write_bound_5 \
+	shared_read_bound_3
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
@@ -65,6 +70,26 @@ EXPECT_filter_bound_3 := group filter access starved
 $(MODEL_BUILD)/config_during_hold.m: $(MODEL_DIR)/lookup_pipeline.m | $(MODEL_BUILD)
 	sed -e 's/elsif !lookup_reads & !lookup_holds then/elsif !lookup_reads then/' $< > $@
 EXPECT_config_during_hold := write-back overwrites a configuration write|differs from the sequential order
+
+$(MODEL_BUILD)/shared_no_forwarding.m: $(MODEL_DIR)/shared_window.m | $(MODEL_BUILD)
+	sed -e 's/    cross_match\[q\] := offered\[q\] & alive(q) & frame\[q\].cycle >= 3;/    cross_match[q] := false;/' $< > $@
+EXPECT_shared_no_forwarding := decision differs from the shared window
+
+$(MODEL_BUILD)/shared_no_same_edge.m: $(MODEL_DIR)/shared_window.m | $(MODEL_BUILD)
+	sed -e 's/same_edge := frame\[0\].entry = frame\[1\].entry & first_accepted;/same_edge := false;/' $< > $@
+EXPECT_shared_no_same_edge := decision differs from the shared window
+
+$(MODEL_BUILD)/shared_no_drop.m: $(MODEL_DIR)/shared_window.m | $(MODEL_BUILD)
+	sed -e 's/cross_drop\[q\] := q = 1 & write_back/cross_drop[q] := false \& write_back/' $< > $@
+EXPECT_shared_no_drop := shared window once every update is written|decision differs from the shared window
+
+$(MODEL_BUILD)/shared_write_bound_5.m: $(MODEL_DIR)/shared_window.m | $(MODEL_BUILD)
+	sed -e 's/WRITE_BOUND: 6;/WRITE_BOUND: 5;/' $< > $@
+EXPECT_shared_write_bound_5 := window write starved
+
+$(MODEL_BUILD)/shared_read_bound_3.m: $(MODEL_DIR)/shared_window.m | $(MODEL_BUILD)
+	sed -e 's/READ_BOUND: 4;/READ_BOUND: 3;/' $< > $@
+EXPECT_shared_read_bound_3 := window read starved
 
 # verifiers
 
