@@ -100,7 +100,7 @@ unit                       domain                          content
 ========================== =============================== =============================================================================================
 ``clock_reset``            ``clk_core``                    divider, test clock multiplexers, reset synchronizers, behind ``clock_mux``, ``clock_gate`` and ``reset_sync``
 ``ringlet_receive`` (x2)   ``clk_ringlet``                 port register, header parse, header check, ``ttl`` decrement, hold line, transit output with regenerated header check
-``ringlet_lookup`` (x2)    ``clk_ringlet``                 source hash, station table and window access, tag compare, window test and write-back, decision, configuration slot
+``ringlet_lookup`` (x2)    ``clk_ringlet``                 source hash, station table and window access, tag compare, window test, write-back and cross write, decision, configuration slot
 ``copy_writer`` (x2)       ``clk_ringlet``                 writes copies into the ringlet's copy banks, drops a copy that does not fit, commits a descriptor at the last beat
 ``add_buffer`` (x2)        ``clk_core`` write, ``clk_ringlet`` read  ``ADD_DEPTH`` entries of 66 bits (data, first, last), cut-through, side queue of last-beat byte counts, ringlet add port
 ``group_filter``           ``clk_ringlet``                 shared filter, slot arbiter, configuration slot
@@ -136,6 +136,20 @@ signal                           from    meaning
 ================================ ======= =========================================================================
 
 A unit serves the request when its target is one of its own, the request is high and its acknowledge is low. After a ``clk_ringlet`` reset with the request still high the access is made again, which is harmless because an access is idempotent. ``cfg_handler`` starts a new request only after it has seen the acknowledge low.
+
+Shared window, between the two ``ringlet_lookup`` instances (``clk_ringlet``). Each instance drives the signals below, and the other takes them as ``other_*``:
+
+================================ =========================================================================================
+signal                           meaning
+================================ =========================================================================================
+``update_valid``                 the write-back cycle of an accepted frame (cycle 8), one cycle long
+``update_index[7:0]``            entry of the last accepted frame, held until the next one
+``update_value[31:0]``           updated entry of the last accepted frame, held until the next one
+``window_busy``                  the ringlet reads its tables, writes back, decides or has a cross write offered this cycle
+``decide_ready``                 a frame is decided this cycle, configured, past rule 4 and with a station hit
+``decide_index[7:0]``            entry of the frame being decided
+``decide_sequence[15:0]``        sequence number of the frame being decided
+================================ =========================================================================================
 
 Counters: ``counters #(.COUNT(n))`` has ``clk``, ``rst_n``, ``increment[n-1:0]`` (one-cycle pulses in its own domain), ``read_index[3:0]`` from ``cfg_handler`` and ``read_value[31:0]``, a multiplexer of the counter flops. Ringlet events are ``ringletN_events[12:0]`` in the index order of the interface chapter, and client events are ``client_events[3:0]``.
 
