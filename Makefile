@@ -141,6 +141,25 @@ $(GDS): $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 
 gds: $(GDS)
 
+# hand-off views: GDS, abstract, a timing model for each corner written in a session
+# of its own, the final netlist, parasitics and the constraints of every mode
+VIEWS_DIR := $(ROOT)/build/views
+
+.PHONY: views
+views: $(GDS)
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  env VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
+	done
+	test -s $(VIEWS_DIR)/rpr_fsu.lef
+	cp $(GDS) $(VIEWS_DIR)/rpr_fsu.gds
+	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
+	cp $(STAGE_DIR)/6_final.spef $(VIEWS_DIR)/rpr_fsu.spef
+	cp flow/rpr_fsu_*.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
 # insertion delay and skew of the clock trees, one corner a session
 CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
 
@@ -198,6 +217,22 @@ divider-phase-case:
 	! $(DIVIDER_DIR)/up/obj/Vdivider_phase_tb > $(DIVIDER_DIR)/up_run.log 2>&1
 	grep -q "clk_cfg rose without clk_ringlet" $(DIVIDER_DIR)/up_run.log
 	@echo "divider phase check fails on the up counter"
+
+# The whole sign-off: every stage from a clean build to GDS and the views, then the
+# command and the project's own scripts on the final database. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_DIR := $(ROOT)/build/signoff
+
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
+	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
+	exit $$status
 
 # sign-off's function checks on the RTL and bench
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants

@@ -36,6 +36,7 @@ proc read_corner {corner} {
   set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
   set files {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
   }
   lassign [dict get $files $corner] cell_lib macro_suffix
