@@ -107,7 +107,27 @@ $(eval $(call own_stage,4_1_cts,$(PLACED),cts))
 $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_1_cts.odb,hold))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
-$(eval $(call own_stage,6_1_eco,$(STAGE_DIR)/5_2_route.odb,eco))
+
+# The ECO mends the routed database one session at a time, setup at the slow corner
+# and then hold at the fast corner in each mode. A session with nothing to mend
+# passes the database on unchanged.
+ECO_SESSIONS := func:slow func:fast shift:fast capture:fast
+ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/eco.tcl $(wildcard flow/rpr_fsu_*.sdc)
+
+$(STAMP_DIR)/6_1_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS))
+
+$(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
+	input=$(STAGE_DIR)/5_2_route.odb; \
+	for session in $(ECO_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; output=$(STAGE_DIR)/6_1_eco_$${mode}_$$corner.odb; \
+	  test -f flow/rpr_fsu_$$mode.sdc; \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
+	    2>&1 | tee $(STAGE_DIR)/6_1_eco_$${mode}_$$corner.log | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
+	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
 $(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final))
 
 .PHONY: cts grt route final gds

@@ -1,5 +1,100 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-load_stage $stage_dir/5_2_route.odb
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-save_stage 6_1_eco
+# one corner and one mode a session, setup at the slow corner and hold at the fast one
+read_corner $corner
+read_db $::env(ECO_INPUT)
+read_constraints $flow_dir/rpr_fsu_$mode.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# nothing to mend
+if {$corner eq "slow"} {
+  set worst [sta::worst_slack_cmd max]
+  set margin $eco_setup_margin
+} else {
+  set worst [sta::worst_slack_cmd min]
+  set margin $hold_margin
+}
+puts [format "eco %s %s worst slack %.3f" $mode $corner $worst]
+if {$worst >= 0} {
+  write_db $::env(ECO_OUTPUT)
+  puts "saved $::env(ECO_OUTPUT)"
+  exit
+}
+
+# cells and places before the repair
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin $margin -skip_last_gasp
+} else {
+  repair_timing -hold -hold_margin $margin
+}
+
+# Unchanged cells stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The detailed wires of every net whose pins changed or moved are removed, so that
+# the router connects them again.
+set touched [dict create]
+foreach inst [[block] getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco nets rerouted [dict size $touched]"
+global_route -end_incremental
+
+detailed_route -output_drc $stage_dir/eco_${corner}_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(ECO_OUTPUT)
+puts "saved $::env(ECO_OUTPUT)"

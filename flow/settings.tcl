@@ -58,3 +58,6 @@ set route_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# eco on the routed database
+set eco_setup_margin 0.02
