@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_buffer.sv",
     "rtl/reset_sync.sv",
+    "rtl/hold_gate.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/sram_sp_256x32.sv",
