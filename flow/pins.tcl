@@ -33,9 +33,9 @@ set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [port_names ringlet0_*] -region left:[expr {$middle + 10}]-[expr {$die_height - 20}]
 set_io_pin_constraint -pin_names [port_names ringlet1_*] -region left:20-[expr {$middle - 10}]
 
-# clock, reset and test in the middle of the east edge, client copy above them and
+# clock, phase, reset and test in the middle of the east edge, client copy above them and
 # client add below
-set test_ports [port_names {clk_core scan_clk rst_* test_mode scan_en scan_in* scan_out*}]
+set test_ports [port_names {clk_core scan_clk rst_* test_mode scan_en scan_in* scan_out* clock_phase*}]
 set clock_low [expr {$middle - $clock_pin_span / 2}]
 set clock_high [expr {$middle + $clock_pin_span / 2}]
 set_io_pin_constraint -pin_names $test_ports -region right:$clock_low-$clock_high

@@ -70,6 +70,10 @@ set_input_delay {*}$core_outside -min 0.0 $client_inputs
 set_output_delay {*}$core_outside -max 3.4 $client_outputs
 set_output_delay {*}$core_outside -min 0.0 $client_outputs
 
+# divider phase, east, timed like the client outputs
+set_output_delay {*}$core_outside -max 3.4 [get_ports clock_phase*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports clock_phase*]
+
 # configuration network, north
 set cfg_inputs [get_ports -filter "direction == input" cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" cfg_*]

@@ -160,7 +160,7 @@ def check_pins(block, settings):
     middle = (die.yMin() + die.yMax()) / 2
     column_east = max(inst.getBBox().xMax() for inst in block.getInsts() if inst.getMaster().isBlock())
     span = float(settings["clock_pin_span"]) * block.getDbUnitsPerMicron()
-    test_ports = re.compile(r"^(clk_core|scan_clk|rst_.*|test_mode|scan_en|scan_in.*|scan_out.*)$")
+    test_ports = re.compile(r"^(clk_core|scan_clk|rst_.*|test_mode|scan_en|scan_in.*|scan_out.*|clock_phase.*)$")
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):

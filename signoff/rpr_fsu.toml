@@ -37,6 +37,11 @@ name = ["rst_cfg_n"]
 modes = ["func"]
 input_ns = [0.0, 15.0]
 
+[[timing.port]]
+name = ["clock_phase*"]
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
 # every port in scan shift
 [[timing.port]]
 name = ["*"]

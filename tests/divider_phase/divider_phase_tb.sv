@@ -15,7 +15,11 @@ module divider_phase_tb;
   logic core_rst_n;
   logic ringlet_rst_n;
   logic cfg_rst_n;
+  logic core_hold;
+  logic ringlet_hold;
+  logic cfg_hold;
   logic ringlet_phase;
+  logic [1:0] clock_phase;
 
   int errors = 0;
   int core_edges = 0;
@@ -40,7 +44,11 @@ module divider_phase_tb;
     .core_rst_n   (core_rst_n),
     .ringlet_rst_n(ringlet_rst_n),
     .cfg_rst_n    (cfg_rst_n),
-    .ringlet_phase(ringlet_phase)
+    .core_hold    (core_hold),
+    .ringlet_hold (ringlet_hold),
+    .cfg_hold     (cfg_hold),
+    .ringlet_phase(ringlet_phase),
+    .clock_phase  (clock_phase)
   );
 
   always #3.75 clk_in = ~clk_in;
@@ -99,6 +107,22 @@ module divider_phase_tb;
     end
   end
 
+  // clock_phase counts the clk_core cycles from a common rising edge, so in the middle
+  // of a cycle it reads {~clk_cfg, ~clk_ringlet}, and 3 while the divider is in reset
+  int phase_checks = 0;
+
+  always @(negedge clk_core) begin
+    if (!test_mode) begin
+      phase_checks++;
+      if (clock_phase !== {~clk_cfg, ~clk_ringlet}) begin
+        fail($sformatf("clock_phase %0d while clk_cfg %b clk_ringlet %b", clock_phase, clk_cfg, clk_ringlet));
+      end
+      if (!dut.divider_rst_n && clock_phase !== 2'd3) begin
+        fail($sformatf("clock_phase %0d while the divider is in reset", clock_phase));
+      end
+    end
+  end
+
   task automatic release_block_reset(input int cycles);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk_in);
@@ -137,23 +161,66 @@ module divider_phase_tb;
     if (!(core_rst_n && ringlet_rst_n && cfg_rst_n)) begin
       fail($sformatf("domain resets still asserted: core %b ringlet %b cfg %b", core_rst_n, ringlet_rst_n, cfg_rst_n));
     end
+    // a domain port low at one clk_cfg edge holds the domain at that edge, clears it at
+    // the next and releases both at the second edge that samples it high
     rst_cfg_n = 1'b0;
     #1.0;
-    if (cfg_rst_n || !core_rst_n || !ringlet_rst_n) begin
-      fail("rst_cfg_n did not assert cfg_rst_n alone");
+    if (!cfg_rst_n || cfg_hold) begin
+      fail("rst_cfg_n acted before a clk_cfg edge sampled it");
     end
     @(posedge clk_cfg);
     #1.0;
     rst_cfg_n = 1'b1;
-    @(posedge clk_cfg);
-    #1.0;
-    if (cfg_rst_n) begin
-      fail("cfg_rst_n released after one clk_cfg edge");
+    if (!cfg_hold || !cfg_rst_n) begin
+      fail($sformatf("first clk_cfg edge with rst_cfg_n low left hold %b reset %b", cfg_hold, cfg_rst_n));
+    end
+    if (core_hold || ringlet_hold || !core_rst_n || !ringlet_rst_n) begin
+      fail("rst_cfg_n reached another domain");
     end
     @(posedge clk_cfg);
     #1.0;
-    if (!cfg_rst_n) begin
-      fail("cfg_rst_n not released after two clk_cfg edges");
+    if (!cfg_hold || cfg_rst_n) begin
+      fail($sformatf("second clk_cfg edge left hold %b reset %b", cfg_hold, cfg_rst_n));
+    end
+    @(posedge clk_cfg);
+    #1.0;
+    if (cfg_hold || !cfg_rst_n) begin
+      fail($sformatf("clk_cfg domain not released at the second edge with rst_cfg_n high, hold %b reset %b", cfg_hold, cfg_rst_n));
+    end
+
+    // a port that falls again before release keeps the domain cleared
+    @(negedge clk_ringlet);
+    rst_ringlet_n = 1'b0;
+    @(posedge clk_ringlet);
+    #1.0;
+    rst_ringlet_n = 1'b1;
+    @(posedge clk_ringlet);
+    #1.0;
+    rst_ringlet_n = 1'b0;
+    @(posedge clk_ringlet);
+    #1.0;
+    rst_ringlet_n = 1'b1;
+    if (!ringlet_hold || ringlet_rst_n) begin
+      fail($sformatf("rst_ringlet_n low again before release left hold %b reset %b", ringlet_hold, ringlet_rst_n));
+    end
+    repeat (2) @(posedge clk_ringlet);
+    #1.0;
+    if (ringlet_hold || !ringlet_rst_n) begin
+      fail("clk_ringlet domain not released after two edges with rst_ringlet_n high");
+    end
+
+    // a clk_core reset alone leaves the divider and clock_phase running
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    count_edges(8, 4, 2);
+    if (core_rst_n || !core_hold) begin
+      fail("rst_core_n held low did not hold and clear the clk_core domain");
+    end
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #1.0;
+    if (core_hold || !core_rst_n) begin
+      fail("clk_core domain not released after two edges with rst_core_n high");
     end
 
     // a second block reset from a running divider
@@ -170,11 +237,14 @@ module divider_phase_tb;
     if (clk_ringlet !== scan_clk || clk_cfg !== scan_clk || clk_core !== scan_clk) begin
       fail("test mode does not route scan_clk to every clock");
     end
-    if (!(core_rst_n && ringlet_rst_n && cfg_rst_n)) begin
+    if (!(core_rst_n && ringlet_rst_n && cfg_rst_n) || core_hold || ringlet_hold || cfg_hold) begin
       fail("a domain reset follows its own port in test mode");
     end
     rst_ringlet_n = 1'b1;
 
+    if (phase_checks < 100) begin
+      fail($sformatf("clock_phase checked in %0d cycles only", phase_checks));
+    end
     if (errors == 0) begin
       $display("divider phase: PASS");
     end else begin

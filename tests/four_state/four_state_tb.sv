@@ -13,6 +13,7 @@ module four_state_tb;
   logic rst_cfg_n;
 
   wire [7:0] scan_out;
+  wire [1:0] clock_phase;
   wire ringlet0_transit_valid;
   wire ringlet0_transit_first;
   wire ringlet0_transit_last;
@@ -49,6 +50,7 @@ module four_state_tb;
     .scan_en               (1'b0),
     .scan_in               (8'd0),
     .scan_out              (scan_out),
+    .clock_phase           (clock_phase),
     .ringlet0_rx_valid     (1'b0),
     .ringlet0_rx_first     (1'b0),
     .ringlet0_rx_last      (1'b0),
@@ -124,6 +126,8 @@ module four_state_tb;
     for (int chain = 0; chain < 8; chain++) begin
       check(scan_out[chain], $sformatf("scan_out[%0d]", chain));
     end
+    check(clock_phase[0], "clock_phase[0]");
+    check(clock_phase[1], "clock_phase[1]");
     check(ringlet0_transit_valid, "ringlet0_transit_valid");
     check(ringlet0_transit_first, "ringlet0_transit_first");
     check(ringlet0_transit_last, "ringlet0_transit_last");
