@@ -102,6 +102,23 @@ check-floorplan-cases: $(PLACED)
 	grep -q "reach above Metal5" $(STAGE_DIR)/case_square.log
 	@echo "check_floorplan fails on both bad inputs"
 
+# no domain clear reaches another domain or the domain's own SRAM enables while it is held
+.PHONY: reset-hold reset-hold-case
+reset-hold: $(PLACED)
+	env HOLD_ODB=$(PLACED) $(OPENROAD) flow/reset_hold_check.tcl > $(STAGE_DIR)/reset_hold.log 2>&1 \
+	  || { cat $(STAGE_DIR)/reset_hold.rpt; tail -1 $(STAGE_DIR)/reset_hold.log; exit 1; }
+	cat $(STAGE_DIR)/reset_hold.rpt
+	tail -1 $(STAGE_DIR)/reset_hold.log
+
+reset-hold-case: $(PLACED)
+	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/loose_hold.odb \
+	  openroad -no_init -no_splash -exit tests/cases/reset_hold_cut.tcl > $(STAGE_DIR)/case_loose_hold_odb.log 2>&1
+	! env HOLD_ODB=$(STAGE_DIR)/loose_hold.odb HOLD_REPORT=$(STAGE_DIR)/case_loose_hold.rpt \
+	  $(OPENROAD) flow/reset_hold_check.tcl > $(STAGE_DIR)/case_loose_hold.log 2>&1
+	grep -A1 "^cfg clear" $(STAGE_DIR)/case_loose_hold.rpt | grep -q " [1-9][0-9]* outside the domain"
+	grep -q "clk_core u_cfg_handler/.* to u_add_dispatch/" $(STAGE_DIR)/case_loose_hold.rpt
+	@echo "reset hold check fails on the configuration values without their hold"
+
 # clock trees, routing and the final database
 $(eval $(call own_stage,4_1_cts,$(PLACED),cts))
 $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_1_cts.odb,hold))
@@ -202,6 +219,7 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench place check-place check-place-case check-floorplan check-floorplan-cases early divider-phase divider-phase-case \
+ci: bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+  divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk

@@ -1,0 +1,24 @@
+# deliberate bad input: the configuration values leave clk_cfg without their hold, so a
+# clk_cfg clear reaches clk_ringlet and clk_core
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set loose [odb::dbNet_create $block case_loose_hold]
+foreach inst [$block getInsts] {
+  if {![string match u_values_hold/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $loose
+        break
+      }
+    }
+  }
+}
+write_db $::env(BAD_ODB)
