@@ -77,3 +77,18 @@ The plan was reviewed before design work by readings that had only the requireme
      - minor
      - No change to the limit, which the requirements give to this block. It is measured from the block's supply pins with feed points at the chip's TopMetal2 crossings.
      - Sign-off ``ir`` check with those feed points. Belongs to the first full pass.
+   * - 14
+     - The client sends a 100-beat frame to ringlet 0 and the cut-through add buffer has already sent its first beats when ``rst_cfg_n`` clears ``configured``. ``client_add_ready`` fell in mid-frame, and ``ringlet0_add`` stayed inside an unfinished frame until software configured the block again.
+     - serious
+     - ``configured`` and room in both buffers are needed only before a frame's first beat. After it, ready depends only on room in the buffers the frame is written to, and the add path keeps the register values taken while ``configured`` was 1.
+     - Bench run ``reset_cfg`` once the bench follows the Add path section of the interface chapter. The current bench still expects ready low at once and fails there (runs/reset_hold.rst).
+   * - 15
+     - ``rst_ringlet_n`` alone in mid-traffic cleared thousands of flops through their asynchronous pins at times spread by the reset tree, while ``clk_core`` sampled copy descriptors and pointers directly and could take some old and some cleared bits. Address and enable flops of an SRAM could change at its clock edge and write a wrong station table entry. Default STA and a zero-delay simulation show neither.
+     - serious
+     - A domain port is sampled by its synchronizer. The domain is held at the first edge that samples it low (SRAM enables off, every signal that leaves the domain replaced by its reset value at the receivers) and cleared one edge later. Only ``rst_n`` still clears asynchronously.
+     - ``make reset-hold`` on the placed database (1,022 endpoints before, none after, runs/reset_hold.rst) and its case ``make reset-hold-case``. The divider phase simulation checks the hold and clear sequence of a port.
+   * - 16
+     - The ringlet and configuration ports run on divided clocks that are made inside the block, and a neighbour had no way to see their phase at the boundary.
+     - serious
+     - ``clock_phase[1:0]``, a ``clk_core`` register reset by ``rst_n`` alone, gives the position in the divider's period, 0 after a common rising edge and 3 while the divider is in reset.
+     - ``make divider-phase`` compares ``clock_phase`` with the divided clocks in every cycle, through a ``clk_core`` reset alone, and fails on the up counter case.

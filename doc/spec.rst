@@ -19,12 +19,123 @@ clock           source           period  setup uncert. hold uncert.  mode
 
 The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths, and the divided trees lose the divider's delay that they carry in ``func``, so hold between the trees is repaired and signed off in ``capture`` as well.
 
-Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, a ``clk_core`` flop that copies divider bit 0 and is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge.
+Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, which is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge. It is the inverse of bit 0 of ``clock_phase``, the ``clk_core`` register behind the port of that name, which loads the negated divider count (00, 01, 10, 11 against the divider's 00, 11, 10, 01) and holds 3 while the divider is in reset. Only ``rst_n`` resets it, so a domain reset never moves either phase.
 
 Resets
 ------
 
-Every input is synchronous to a clock of the block. ``rst_n`` holds the divider (through a synchronizer of its own on the root clock) and all three domains. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each. ``rst_n`` clears every flop asynchronously. A domain's own port is sampled by two flops on the domain's clock, which ``rst_n`` also clears. The first is the hold: it forces the domain's SRAM enables off and replaces every signal that leaves the domain by its reset value at the receivers, through timed logic. The second drives the domain's reset pins one cycle later. The clear is not timed into the other domains, because nothing outside the domain samples its flops while the hold is on, and its SRAMs cannot be written. Both flops are released by the port through the same two stages, so release is synchronous as before. In test mode each synchronizer output is replaced by the ``rst_n`` port, which the tester holds high, so that shifting a 0 through a synchronizer never clears its domain. The minimum lengths and what the ports do in reset are in the interface chapter.
+Every input is synchronous to a clock of the block. ``rst_n`` clears every flop asynchronously, and holds the divider through a synchronizer of its own on the root clock. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each and never act asynchronously. The minimum lengths and what the ports do in reset are in the interface chapter.
+
+A domain reset alone clears thousands of flops through their asynchronous pins at times spread by the reset tree. A flop of a running domain, or an SRAM, that is clocked inside that spread would take some old and some cleared bits of a pointer or descriptor, and an SRAM whose address flops change at its clock edge can write a wrong entry. Default STA does not follow clear-to-output arcs, and a zero-delay simulation clears every flop at once, so neither shows it. The domain is therefore held for one cycle before it is cleared, and nothing outside it looks at it while it is held.
+
+Synchronizer
+~~~~~~~~~~~~
+
+Each domain has a ``reset_sync`` with two flops on the domain's clock, both cleared by ``rst_n``. The first samples the domain's port and ``rst_n``. The second follows the first when it falls, and rises only at a second edge that samples the port high. The hold is active while either flop is 0. It is taken from a third flop that loads the sampled port and the first flop together, which equals both flops high at every edge, so that the wide hold fanout starts at a flop rather than a gate. The second flop drives the domain's reset pins. For a port sampled low at edge e and high from edge r on:
+
+============ ============= =========== =========== ====== ===================
+edge         port sampled  first flop  second flop hold   domain flops
+============ ============= =========== =========== ====== ===================
+e            low           0           1           on     running
+e + 1        any           as sampled  0           on     cleared
+r            high          1           0           on     cleared
+r + 1        high          1           1           off    running
+============ ============= =========== =========== ====== ===================
+
+A port that falls again before r + 1 clears the first flop, and the second stays 0, so the domain stays cleared. In test mode the hold is the inverse of ``rst_n`` and the reset pins take ``rst_n``, which the tester holds high, so shifting a 0 through a synchronizer never holds or clears its domain. The phase registers of the clock unit belong to no domain and are reset by ``rst_n`` alone.
+
+Hold
+~~~~
+
+The hold of a domain forces the domain's SRAM enables off and replaces every signal that leaves the domain by its reset value where it is received. Each crossing passes a ``hold_gate``, a multiplexer to a constant under the source domain's hold, on the receiving side, so the path from the hold flop to the receiver is an ordinary timed path. The clear at e + 1 then changes nothing that another domain samples, and no SRAM of the domain is enabled at the edge at which its address flops clear. The hold and the clear end at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from
+     - to
+     - seen while held
+     - gate
+   * - configuration values (station address, count, cleave point, ``configured``, default ringlet)
+     - ``clk_cfg``
+     - ``clk_ringlet``, ``clk_core``
+     - 0
+     - ``u_values_hold``
+   * - table access request and fields
+     - ``clk_cfg``
+     - ``clk_ringlet``
+     - 0
+     - ``u_access_hold``
+   * - counter ``read_index``
+     - ``clk_cfg``
+     - ``clk_ringlet``, ``clk_core``
+     - 0
+     - ``u_read_index_hold``
+   * - table access acknowledges and read data
+     - ``clk_ringlet``
+     - ``clk_cfg``
+     - 0
+     - ``u_access_answer_hold``
+   * - ringlet counter read values
+     - ``clk_ringlet``
+     - ``clk_cfg``
+     - 0
+     - ``u_ringlet_count_hold``
+   * - client counter read value
+     - ``clk_core``
+     - ``clk_cfg``
+     - 0
+     - ``u_client_count_hold``
+   * - copy bank free pointers (``bank_release``)
+     - ``clk_core``
+     - ``clk_ringlet``
+     - 0
+     - ``u_bank_release_hold``
+   * - add queue write side ``run`` and ``drained``
+     - ``clk_core``
+     - ``clk_ringlet``, ``clk_cfg``
+     - ``run`` 0, ``drained`` 1
+     - ``u_add_write_hold``
+   * - add queue read side ``run`` and ``drained``
+     - ``clk_ringlet``
+     - ``clk_core``, ``clk_cfg``
+     - ``run`` 0, ``drained`` 1
+     - ``u_add_read_hold``
+   * - add buffer write pointer
+     - ``clk_core``
+     - ``clk_ringlet``
+     - 0
+     - ``add_buffer.u_write_pointer_hold``
+   * - add buffer read pointers (entries and side queue)
+     - ``clk_ringlet``
+     - ``clk_core``
+     - 0
+     - ``add_buffer.u_read_pointer_hold``
+   * - copy queue ringlet side ``run``, ``drained`` and order pointer
+     - ``clk_ringlet``
+     - ``clk_core``
+     - 0, 1, 0
+     - ``copy_merge.u_ringlet_side_hold``
+   * - copy queue core side ``run``, ``drained`` and descriptor read pointers
+     - ``clk_core``
+     - ``clk_ringlet``
+     - 0, 1, 0
+     - ``copy_merge.u_core_side_hold``
+   * - copy path open (status bit 0), both parts
+     - both
+     - ``clk_cfg``
+     - 0
+     - ``copy_merge.u_*_status_hold``
+
+Status bit 1 (add path open) is formed from the gated add queue flags. Storage without a reset (add buffer entries and last-beat byte counts, copy descriptors and completion-order bits) is read across domains without a gate, because a clear does not change it, and its readers are stopped by the gated flags and pointers. The copy banks take the ``clk_ringlet`` hold on the write port and the ``clk_core`` hold on the read port. The station tables, window tables and group filter take the ``clk_ringlet`` hold through the ``scan_en`` input of ``ringlet_lookup`` and ``group_filter``, which already forces their SRAM enables off. Their clock gates then run freely in the held cycle, which loads nothing that outlives the clear. The output of a gate under the ``clk_core`` hold can change on a common edge, and ``clk_ringlet`` flops then take it one ``clk_ringlet`` cycle earlier in a zero-delay simulation than in the silicon. Both see the same reset values, one cycle apart.
+
+A ``clk_cfg`` reset clears ``configured`` while a client frame may be in progress. ``add_dispatch`` takes the configuration values only in cycles in which ``configured`` is 1, and its ready for a frame that has started depends only on room in the buffers, so the frame is accepted to its last beat with the values under which it started.
+
+Reset hold check
+~~~~~~~~~~~~~~~~
+
+``make reset-hold`` (``flow/reset_hold_check.tcl``) loads the placed database with the ``func`` constraints and enables the preset and clear arcs of the flops. For each domain in turn it sets every synchronizer flop except the clear flop to 0 by case analysis, which puts the hold at its active value (case analysis does not pass through a flop, so the hold flop itself must be set), and lists every path from the second flop that passes a flop's clear pin and ends at a flop, clock gate or SRAM pin of another clock, or at an SRAM enable pin of the domain's own clock. Any such path fails the check, and so does a domain for which no clear arc is followed. Its report is ``build/flow/base/reset_hold.rpt``.
 
 Queue handshake
 ~~~~~~~~~~~~~~~

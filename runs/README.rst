@@ -13,4 +13,5 @@ placement_d16         parallel check, depth 16  3_3_repair     0.268, 0.778, 10.
 clock_tree_first      e49a52a and tree stages   4_2_hold       0.025, 0.185, 1.398, 17.796                             0.00         0.046, shift -1.451   not run   not run 33,526 784,966
 global_route_first    e49a52a and route stages  5_1_grt halted -2.334, -5.118, -1.266, not run                         -85.30       -2.318                4,771     not run 33,526 784,966
 ci_6baa82d            6baa82d, clean checkout   3_3_repair     0.141, 0.312, 10.435, 21.402                            0.00         -0.619                not run   not run 29,039 641,780
+reset_hold            99714f4                   3_3_repair     0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                not run   not run 29,715 646,347
 ===================== ========================= ============== ======================================================= ============ ===================== ========= ======= ====== ======================

@@ -8,25 +8,26 @@ The picture is the placed and repaired database of run placement_d16 (runs/place
 
 ## Targets and results
 
-Placed figures are from run ci_6baa82d (`make ci` on a clean checkout of commit 6baa82d), the clock tree and global route figures from runs clock_tree_first and global_route_first, the bench, coverage and mutant figures from the commit that last changed doc/verification.rst, and the scan and four-state figures from the commit that added doc/dft.rst. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
+Placed setup and size figures are from run reset_hold (runs/reset_hold.rst), the other placed figures from run ci_6baa82d (`make ci` on a clean checkout of commit 6baa82d), the clock tree and global route figures from runs clock_tree_first and global_route_first, the bench, coverage and mutant figures from the commit that last changed doc/verification.rst, and the scan and four-state figures from the commit that added doc/dft.rst. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core setup | 7.5 ns period | WNS +0.141 ns placed | ci_6baa82d |
-| clk_ringlet setup | 15 ns period | WNS +0.312 ns placed | ci_6baa82d |
-| clk_cfg setup | 30 ns period | WNS +10.435 ns placed | ci_6baa82d |
-| scan shift setup | 40 ns period | WNS +21.402 ns placed | ci_6baa82d |
+| clk_core setup | 7.5 ns period | WNS +0.371 ns placed, -0.013 ns on 3 paths from clk_ringlet (missed) | reset_hold |
+| clk_ringlet setup | 15 ns period | WNS +0.541 ns placed, +0.027 ns on paths from clk_core | reset_hold |
+| clk_cfg setup | 30 ns period | WNS +8.681 ns placed, +0.214 ns on paths from clk_core | reset_hold |
+| scan shift setup | 40 ns period | WNS +14.425 ns placed | reset_hold |
 | hold, fast corner | 0 ns, 50 ps uncertainty | +0.046 ns func after the first tree and hold repair; shift -1.451 ns | clock_tree_first |
 | decisions on minimum frames | at most 8 ringlet cycles | 8.000 | bench workload |
 | transit latency | at most 12 ringlet cycles | 9 | bench workload |
 | starting utilization | 50% | 50.0% (core 1,365.12 x 1,912.68 um) | ci_6baa82d |
 | aspect ratio | 1.4:1, long side north-south | 1.401 | ci_6baa82d |
 | macros | nine, 719,000 um2 or more | nine, 719,893 um2 | ci_6baa82d |
-| size | about 32,000 placed cells | 29,039 placed cells at ADD_DEPTH 16, the range's end (the specification's Size section corrects the plan); 33,526 after the tree and hold repair | ci_6baa82d, clock_tree_first |
+| size | about 32,000 placed cells | 29,715 placed cells at ADD_DEPTH 16, the range's end (the specification's Size section corrects the plan); 33,526 after the tree and hold repair of commit e49a52a | reset_hold, clock_tree_first |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | make bench |
 | coverage | 90% lines and branches | 99.7% lines, 98.2% branches | make bench |
 | scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,649 flops, 18,031 bits, no loss | make scan-shift |
 | four-state after reset | no unknown control output | none in 1,528 cycles | make four-state |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make reset-hold, reset_hold |
 | insertion delay | 2.7 ns core, 3.0 ns divided | slow 3.313 / 3.976 / 3.692 ns (missed), fast 1.687 / 1.868 / 1.710 ns | clock_tree_first |
 | skew | 0.6 ns in a domain, 0.5 ns across | slow 0.591 / 1.052 / 0.777 ns in domain, 1.081 across (missed); fast 0.468 / 0.547 / 0.400, 0.549 across | clock_tree_first |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check on the placed design; global route overflows by 4,771 over the SRAM column, not routed in detail | ci_6baa82d, global_route_first |
@@ -38,9 +39,10 @@ Closed: the specification and review table, the Murphi models, the reference mod
 
 Open, each listed in signoff/pending or below:
 
-- Every design.json bench run passes. A sweep of other seeds found `+test=config_meet` failing at seeds 7 and 8, not yet diagnosed (doc/verification.rst).
+- The bench runs `reset_each`, `reset_min` (both seeds) and `reset_cfg` fail, because the bench still expects a domain port to act at once and `client_add_ready` to fall in a `clk_cfg` reset, as before the held resets (runs/reset_hold.rst). The other eight runs pass. A sweep of other seeds found `+test=config_meet` failing at seeds 7 and 8, not yet diagnosed (doc/verification.rst).
 - Mutants and coverage run in CI and pass. Coverage joined before the RTL freeze, which has not been declared.
 - The Metal5 straps stand over the macros only. Core-wide straps stopped pdngen (runs/metal5_grid.rst).
+- Placed setup misses by 0.013 ns on three `clk_ringlet` to `clk_core` endpoints through the copy queue's hold gate (runs/reset_hold.rst).
 - The first clock tree misses insertion and skew at the slow corner, and shift-mode hold after it is -1.451 ns (runs/clock_tree_first.rst).
 - Global route overflows by 4,771, nearly all over the SRAMs, where buses cross the column north to south. Detailed routing, GDS, extraction and the whole sign-off run have not been run (runs/global_route_first.rst). The design is not signed off.
 
@@ -50,11 +52,12 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the divider phase, scan shift and four-state simulations, and each check's failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case |
 | `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | ORFS synthesis, then floorplan, macros, pins, scan swap, grid, placement, chain stitching and repair into build/flow/base |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers |
+| `make reset-hold` | STA on the placed database with clear arcs on: no held domain's clear reaches another domain or its own SRAM enables |
 | `make divider-phase` | shows that the divider leaves reset with both divided clocks rising on the first edge |
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
