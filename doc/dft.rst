@@ -11,25 +11,25 @@ The figures below are traced from the netlist of the placed and repaired databas
 ===== =============== ====== ============== ===============
 chain domain          length scan input     scan output
 ===== =============== ====== ============== ===============
-0     ``clk_core``    829    ``scan_in[0]`` ``scan_out[0]``
-1     ``clk_core``    829    ``scan_in[1]`` ``scan_out[1]``
-2     ``clk_core``    829    ``scan_in[2]`` ``scan_out[2]``
-3     ``clk_core``    829    ``scan_in[3]`` ``scan_out[3]``
+0     ``clk_core``    831    ``scan_in[0]`` ``scan_out[0]``
+1     ``clk_core``    831    ``scan_in[1]`` ``scan_out[1]``
+2     ``clk_core``    831    ``scan_in[2]`` ``scan_out[2]``
+3     ``clk_core``    828    ``scan_in[3]`` ``scan_out[3]``
 4     ``clk_ringlet`` 1,028  ``scan_in[4]`` ``scan_out[4]``
 5     ``clk_ringlet`` 1,028  ``scan_in[5]`` ``scan_out[5]``
-6     ``clk_ringlet`` 1,026  ``scan_in[6]`` ``scan_out[6]``
-7     ``clk_cfg``     251    ``scan_in[7]`` ``scan_out[7]``
+6     ``clk_ringlet`` 1,027  ``scan_in[6]`` ``scan_out[6]``
+7     ``clk_cfg``     252    ``scan_in[7]`` ``scan_out[7]``
 ===== =============== ====== ============== ===============
 
-The 6,649 flops of the block are all on a chain. The stitching keeps the two stages of each reset synchronizer next to each other, with the second stage after the first, so no chain ends on a first stage:
+The 6,656 flops of the block are all on a chain. The stitching keeps the two stages of each reset synchronizer next to each other, with the second stage after the first, so no chain ends on a first stage. The third flop of each domain synchronizer, which drives the hold, is stitched by location like any other flop:
 
 ================================= ===== =============================
 synchronizer                      chain positions from the scan input
 ================================= ===== =============================
-``u_clock_reset/u_divider_reset`` 1     291 and 292
-``u_clock_reset/u_core_reset``    1     532 and 533
-``u_clock_reset/u_ringlet_reset`` 5     608 and 609
-``u_clock_reset/u_cfg_reset``     7     36 and 37
+``u_clock_reset/u_divider_reset`` 2     777 and 778
+``u_clock_reset/u_core_reset``    2     779 and 780
+``u_clock_reset/u_ringlet_reset`` 5     949 and 950
+``u_clock_reset/u_cfg_reset``     7     91 and 92
 ================================= ===== =============================
 
 Scan shift simulation
@@ -47,8 +47,8 @@ Results
 ========================= ====== ================== ========== ==========================
 database                  shifts bits compared      mismatches run time
 ========================= ====== ================== ========== ==========================
-``3_3_repair`` (placed)   3,084  18,031 in 8 chains 0          35 s, 31 s of it the build
-``4_1_cts`` (clock trees) 3,084  18,031 in 8 chains 0          34 s
+``3_3_repair`` (placed)   3,084  18,024 in 8 chains 0          35 s, 31 s of it the build
+``4_1_cts`` (clock trees) 3,084  18,031 in 8 chains 0          34 s, before the held resets
 ========================= ====== ================== ========== ==========================
 
 ``make scan-shift-case`` shows that the check fails on two bad inputs:

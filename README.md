@@ -25,7 +25,7 @@ Placed setup and size figures are from run reset_hold (runs/reset_hold.rst), the
 | size | about 32,000 placed cells | 29,715 placed cells at ADD_DEPTH 16, the range's end (the specification's Size section corrects the plan); 33,526 after the tree and hold repair of commit e49a52a | reset_hold, clock_tree_first |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | make bench |
 | coverage | 90% lines and branches | 99.7% lines, 98.2% branches | make bench |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,649 flops, 18,031 bits, no loss | make scan-shift |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,656 flops, 18,024 bits, no loss | make scan-shift on reset_hold |
 | four-state after reset | no unknown control output | none in 1,528 cycles | make four-state |
 | domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make reset-hold, reset_hold |
 | insertion delay | 2.7 ns core, 3.0 ns divided | slow 3.313 / 3.976 / 3.692 ns (missed), fast 1.687 / 1.868 / 1.710 ns | clock_tree_first |
