@@ -70,4 +70,5 @@ Not run or not met
 
 - The ``clk_ringlet`` to ``clk_core`` miss of -0.013 ns is open.
 - The bench runs ``reset_each``, ``reset_min`` (both seeds) and ``reset_cfg`` fail, because the bench still expects a domain port to act at once and ``client_add_ready`` to fall in a ``clk_cfg`` reset. The first errors are at the edge that first samples the port low and the edge after it, and in ``reset_cfg`` at a client frame that had started before the reset. Each run stops after its first errors, so the behaviour after those edges is not yet checked by the bench. The other eight runs pass.
-- The clock trees, routing and sign-off have not been run on the held design. Scan shift was not rerun.
+- Coverage and mutants cannot run, because both need every bench run to pass first.
+- ``make scan-shift``, ``make early``, ``make check-place-case`` and ``make check-floorplan-cases`` pass on the held design. The clock trees, routing and sign-off have not been run on it.

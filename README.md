@@ -23,8 +23,8 @@ Placed setup and size figures are from run reset_hold (runs/reset_hold.rst), the
 | aspect ratio | 1.4:1, long side north-south | 1.401 | ci_6baa82d |
 | macros | nine, 719,000 um2 or more | nine, 719,893 um2 | ci_6baa82d |
 | size | about 32,000 placed cells | 29,715 placed cells at ADD_DEPTH 16, the range's end (the specification's Size section corrects the plan); 33,526 after the tree and hold repair of commit e49a52a | reset_hold, clock_tree_first |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | make bench |
-| coverage | 90% lines and branches | 99.7% lines, 98.2% branches | make bench |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 before the held resets; not run since | make bench |
+| coverage | 90% lines and branches | 99.7% lines, 98.2% branches before the held resets; not run since | make bench |
 | scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,656 flops, 18,024 bits, no loss | make scan-shift on reset_hold |
 | four-state after reset | no unknown control output | none in 1,528 cycles | make four-state |
 | domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make reset-hold, reset_hold |
@@ -40,7 +40,7 @@ Closed: the specification and review table, the Murphi models, the reference mod
 Open, each listed in signoff/pending or below:
 
 - The bench runs `reset_each`, `reset_min` (both seeds) and `reset_cfg` fail, because the bench still expects a domain port to act at once and `client_add_ready` to fall in a `clk_cfg` reset, as before the held resets (runs/reset_hold.rst). The other eight runs pass. A sweep of other seeds found `+test=config_meet` failing at seeds 7 and 8, not yet diagnosed (doc/verification.rst).
-- Mutants and coverage run in CI and pass. Coverage joined before the RTL freeze, which has not been declared.
+- Mutants and coverage run in CI but cannot run on this design until the four reset runs pass, since both need every bench run to pass. Their last results (30 of 30 and 20 of 20 mutants, 99.7% of lines and 98.2% of branches) are from the design before the held resets. Coverage joined before the RTL freeze, which has not been declared.
 - The Metal5 straps stand over the macros only. Core-wide straps stopped pdngen (runs/metal5_grid.rst).
 - Placed setup misses by 0.013 ns on three `clk_ringlet` to `clk_core` endpoints through the copy queue's hold gate (runs/reset_hold.rst).
 - The first clock tree misses insertion and skew at the slow corner, and shift-mode hold after it is -1.451 ns (runs/clock_tree_first.rst).
