@@ -15,4 +15,5 @@ global_route_first    e49a52a and route stages  5_1_grt halted -2.334, -5.118, -
 ci_6baa82d            6baa82d, clean checkout   3_3_repair     0.141, 0.312, 10.435, 21.402                            0.00         -0.619                not run   not run 29,039 641,780
 shared_window_first   8da54f9, shared window    3_3_repair     -0.018, -0.058, 9.294, not read                         -0.25        not read              not run   not run not read not read
 shared_window         353c468, shared window    3_3_repair     0.760, 0.415, 9.769, 20.600                             0.00         -0.263                not run   not run 30,645 671,500
+reset_hold            99714f4                   3_3_repair     0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                not run   not run 29,715 646,347
 ===================== ========================= ============== ======================================================= ============ ===================== ========= ======= ====== ======================
