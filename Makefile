@@ -284,3 +284,4 @@ ci: bench place check-place check-place-case check-floorplan check-floorplan-cas
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk
+include model/model.mk

@@ -92,3 +92,8 @@ The plan was reviewed before design work by readings that had only the requireme
      - serious
      - ``clock_phase[1:0]``, a ``clk_core`` register reset by ``rst_n`` alone, gives the position in the divider's period, 0 after a common rising edge and 3 while the divider is in reset.
      - ``make divider-phase`` compares ``clock_phase`` with the divided clocks in every cycle, through a ``clk_core`` reset alone, and fails on the up counter case.
+   * - 17
+     - Station S floods sequence 5 on ringlet 0, and ringlet 0's lookup copies it and records 5 in its own window table. The next span breaks, the frame wraps and returns on ringlet 1, whose window never saw 5, so the client got the frame twice. Two copies of a flood on both ringlets that overlap after a change of topology did the same. A duplicate was also stripped, which would starve the stations behind this one after a wrap.
+     - serious
+     - Both ringlets share one window for each station index. Every update is written into both tables, frames in flight take every earlier update of the other ringlet, and at a shared decision edge ringlet 0 is tested first. A duplicate is only not copied, and it is sent on unless the destination or ``ttl`` 1 strips it.
+     - Murphi model ``shared_window.m`` (2,234,910 states, three broken variants fail, models chapter) and the bench's wrap and overlap runs (verification chapter). Placed timing of the same-edge path in runs/shared_window.rst.

@@ -29,7 +29,8 @@ if {$corner eq "slow"} {
   set worst [sta::worst_slack_cmd min]
   set margin $hold_margin
 }
-puts [format "eco %s %s worst slack %.3f" $mode $corner $worst]
+# the timer's own unit is the second
+puts [format "eco %s %s worst slack %.3f ns" $mode $corner [expr {$worst * 1e9}]]
 if {$worst >= 0} {
   write_db $::env(ECO_OUTPUT)
   puts "saved $::env(ECO_OUTPUT)"
@@ -74,6 +75,22 @@ foreach inst [[block] getInsts] {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+}
+# The detailed router cannot read back its own off-track jogs to the ports and the
+# macro pins (DRT-1010, non-orthogonal wire), so those nets are routed again too.
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
