@@ -11,12 +11,16 @@ sdc = ["flow/rpr_fsu_func.sdc"]
 name = "shift"
 sdc = ["flow/rpr_fsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/rpr_fsu_capture.sdc"]
+
 [timing]
 max_fanout = 8
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -37,10 +41,10 @@ name = ["rst_cfg_n"]
 modes = ["func"]
 input_ns = [0.0, 15.0]
 
-# every port in scan shift
+# every port in scan shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
