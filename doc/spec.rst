@@ -17,7 +17,7 @@ clock           source           period  setup uncert. hold uncert.  mode
 ``scan_clk``    port             40 ns   1.2 ns        0.05 ns       shift
 =============== ================ ======= ============= ============= =====
 
-The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths, and the divided trees lose the divider's delay that they carry in ``func``, so hold between the trees is repaired and signed off in ``capture`` as well.
+The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths. The divided trees would then lose the divider's delay that they carry in ``func``, so a delay matched to the divider flop and its buffer stands in front of the test input of each divided multiplexer. Hold between the trees is repaired and signed off in ``capture`` as well.
 
 Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, a ``clk_core`` flop that copies divider bit 0 and is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge.
 
@@ -197,6 +197,8 @@ Clock trees
 -----------
 
 Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ringlet`` and ``clk_cfg`` sinks. Skew is at most 0.6 ns within a domain, and 0.5 ns between launch and capture flops on every path between two clocks, at the slow and the fast corner. SRAM clock pins count as sinks of their domain. The divider's clock-to-output delay (about 0.5 ns slow and 0.2 ns fast with its buffer) lies only in the divided trees, and the ``clk_core`` tree carries only the balancing delay that keeps cross-clock skew within 0.5 ns at both corners (about 0.1 to 0.25 ns).
+
+The root multiplexer, the divider flops, the divider's buffers and both divided multiplexers stand together beside the divider, and each multiplexer drives one ``sg13g2_buf_16`` that drives its tree. The divider flops take the clock from the root buffer, ahead of the ``clk_core`` tree. Every clock net, the nets behind the clock gates included, is built as a tree of its own without the tree builder's balancing chains. A leaf that arrives early against the latest sink of its domain is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates.
 
 Power
 -----

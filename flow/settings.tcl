@@ -43,7 +43,15 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 300
+set clock_gate_cluster_diameter 120
+set clock_padding_cell sg13g2_dlygate4sd1_1
+set clock_macro_padding_cell sg13g2_buf_8
+set clock_padding_step 0.25
+set clock_padding_passes 4
+set clock_core_delay_cells {sg13g2_buf_8 sg13g2_buf_16}
+set divider_data_buffer sg13g2_buf_2
+set test_path_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_4}
 set hold_margin 0.05
 
 # clock tree limits
