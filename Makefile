@@ -46,10 +46,10 @@ STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
 
 define own_stage
 $(STAMP_DIR)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) $(STAGE_COMMON) flow/$(3).tcl $(4),$(NUM_CORES))
+	$$(call stamp,$(2) $(STAGE_COMMON) flow/$(3).tcl $(4),$(NUM_CORES) $(5))
 
 $(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
-	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(STAGE_DIR)/$(1).log | grep -E "^(\[ERROR|Error|saved)" || true
+	$(5) $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(STAGE_DIR)/$(1).log | grep -E "^(\[ERROR|Error|saved)" || true
 	test $(STAGE_DIR)/$(1).odb -nt $(STAMP_DIR)/$(1).stamp
 endef
 
@@ -70,7 +70,7 @@ place: $(PLACED)
 
 # unconstrained endpoints, unmatched constraints, illegal macros and loose supplies
 check-place: $(PLACED)
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_place.tcl > $(STAGE_DIR)/check_$$mode.log 2>&1 \
 	    || { grep -E "ERROR|Error|FAIL" $(STAGE_DIR)/check_$$mode.log; exit 1; }; \
 	  tail -1 $(STAGE_DIR)/check_$$mode.log; \
@@ -104,7 +104,11 @@ check-floorplan-cases: $(PLACED)
 
 # clock trees, routing and the final database
 $(eval $(call own_stage,4_1_cts,$(PLACED),cts))
-$(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_1_cts.odb,hold))
+# hold in each mode at the fast corner, then func setup at the slow corner into 4_2_hold
+$(eval $(call own_stage,4_2_hold_func,$(STAGE_DIR)/4_1_cts.odb,hold,,HOLD_MODE=func HOLD_FROM=4_1_cts HOLD_TO=4_2_hold_func))
+$(eval $(call own_stage,4_2_hold_capture,$(STAGE_DIR)/4_2_hold_func.odb,hold,flow/rpr_fsu_capture.sdc,HOLD_MODE=capture HOLD_FROM=4_2_hold_func HOLD_TO=4_2_hold_capture))
+$(eval $(call own_stage,4_2_hold_shift,$(STAGE_DIR)/4_2_hold_capture.odb,hold,flow/rpr_fsu_shift.sdc,HOLD_MODE=shift HOLD_FROM=4_2_hold_capture HOLD_TO=4_2_hold_shift))
+$(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call own_stage,6_1_eco,$(STAGE_DIR)/5_2_route.odb,eco))
@@ -158,6 +162,18 @@ clock-report-case: $(CLOCK_ODB)
 	grep -q "clk_core insertion .* over 0.50 ns" $(STAGE_DIR)/case_clock_limits.log
 	grep -q "skew .* beyond 0.05 ns" $(STAGE_DIR)/case_clock_limits.log
 	@echo "clock report fails on the tight limits"
+
+# setup and hold of every mode, one corner a session
+TIMING_ODB ?= $(STAGE_DIR)/4_2_hold.odb
+
+.PHONY: mode-timing
+mode-timing: $(TIMING_ODB)
+	status=0; for mode in func shift capture; do for corner in slow fast; do \
+	  rm -f $(STAGE_DIR)/timing_$${mode}_$$corner.rpt; \
+	  env TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_ODB=$(TIMING_ODB) $(OPENROAD) flow/mode_timing.tcl \
+	    > $(STAGE_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(STAGE_DIR)/timing_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
 
 # picture of the routed layout
 .PHONY: picture

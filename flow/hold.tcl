@@ -1,16 +1,20 @@
 source [file join [file dirname [info script]] stage.tcl]
+set mode $::env(HOLD_MODE)
 
 # Hold is repaired with the fast corner alone, because with both corners loaded the
 # divided clocks arrive too late at the fast corner and short crossing paths look
 # like hold misses. In the two-corner session over 3,000 delay cells went in.
+# Each mode is repaired in a session of its own on the previous mode's database.
 read_corner fast
-read_db $stage_dir/4_1_cts.odb
+read_db $stage_dir/$::env(HOLD_FROM).odb
 set ::clock_tree_built 1
-read_constraints $flow_dir/rpr_fsu_func.sdc
+read_constraints $flow_dir/rpr_fsu_$mode.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $repair_dont_use
 estimate_parasitics -placement
-report_worst_slack -min
+puts "$mode hold before repair"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
 
 # Hold buffers in front of a kept clock gate fail (RSZ-3009) while the gate is
 # dont-touch, so the kept cells are released for the repair. Their kit cells are all
@@ -30,6 +34,8 @@ foreach inst $kept {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -min
+puts "$mode hold after repair"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
 
-save_stage 4_2_hold
+save_stage $::env(HOLD_TO)
