@@ -51,7 +51,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - The farthest sinks were 2,100 to 2,400 um from the east-edge clock port. With the whole divider delay as balancing delay, insertion came to about 2.9 ns at the slow corner against 2.7 ns.
      - serious
      - ``clk_core`` sinks kept east of the column's west edge, balancing delay only as needed for 0.5 ns cross-clock skew, double-width trunks, ringlet port registers toward the middle rows.
-     - The clock script (``make clock-report``) after the first tree build at both corners (runs/clock_tree_first.rst). It meets every limit at the fast corner and misses the insertion limits at the slow corner by 0.8 to 1.1 ns, so the finding is still open.
+     - The clock script (``make clock-report``) after each tree build at both corners (runs/clock_tree_first.rst, runs/clock_tree_second.rst). The second tree meets the ``clk_core`` and ``clk_cfg`` insertion limits and every domain skew limit at both corners. It misses the ``clk_ringlet`` insertion limit at the slow corner (3.565 ns) and the skew between clocks at the slow corner (up to 1.135 ns) and on ``clk_core`` to ``clk_ringlet`` at the fast corner (0.638 ns), so the finding is still open.
    * - 9
      - A one-cycle pulse across the 2:1 boundary is seen twice (ringlet to core) or missed (core to ringlet), doubling a copy or leaking copy bank space.
      - minor

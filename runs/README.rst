@@ -3,14 +3,15 @@ Runs
 
 Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area.
 
-===================== ========================= ============== ======================================================= ============ ===================== ========= ======= ====== ======================
-run                   commit or state           stage reached  WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                  overflow  DRC     cells  area (um2)
-===================== ========================= ============== ======================================================= ============ ===================== ========= ======= ====== ======================
-placement_repair      46d396b and repair stage  3_3_repair     -1.672, -0.061, 10.072, 20.114                          -48.84       -0.568                not run   not run 26,926 588,306
-add_depth_16          as above, ADD_DEPTH 16    3_3_repair     -1.849, -0.357, 10.361, 18.962                          -57.02       -0.585                not run   not run 27,837 627,020
-metal5_grid           46d396b, trial grid       2_5_pdn failed none                                                    none         none                  none      none    none   none
-placement_d16         parallel check, depth 16  3_3_repair     0.268, 0.778, 10.786, 21.117                            0.00         -0.593                not run   not run 28,642 637,843
-clock_tree_first      e49a52a and tree stages   4_2_hold       0.025, 0.185, 1.398, 17.796                             0.00         0.046, shift -1.451   not run   not run 33,526 784,966
-global_route_first    e49a52a and route stages  5_1_grt halted -2.334, -5.118, -1.266, not run                         -85.30       -2.318                4,771     not run 33,526 784,966
-ci_6baa82d            6baa82d, clean checkout   3_3_repair     0.141, 0.312, 10.435, 21.402                            0.00         -0.619                not run   not run 29,039 641,780
-===================== ========================= ============== ======================================================= ============ ===================== ========= ======= ====== ======================
+===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ====== ======================
+run                   commit or state           stage reached  WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells  area (um2)
+===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ====== ======================
+placement_repair      46d396b and repair stage  3_3_repair     -1.672, -0.061, 10.072, 20.114                          -48.84       -0.568                         not run   not run 26,926 588,306
+add_depth_16          as above, ADD_DEPTH 16    3_3_repair     -1.849, -0.357, 10.361, 18.962                          -57.02       -0.585                         not run   not run 27,837 627,020
+metal5_grid           46d396b, trial grid       2_5_pdn failed none                                                    none         none                           none      none    none   none
+placement_d16         parallel check, depth 16  3_3_repair     0.268, 0.778, 10.786, 21.117                            0.00         -0.593                         not run   not run 28,642 637,843
+clock_tree_first      e49a52a and tree stages   4_2_hold       0.025, 0.185, 1.398, 17.796                             0.00         0.046, shift -1.451            not run   not run 33,526 784,966
+global_route_first    e49a52a and route stages  5_1_grt halted -2.334, -5.118, -1.266, not run                         -85.30       -2.318                         4,771     not run 33,526 784,966
+ci_6baa82d            6baa82d, clean checkout   3_3_repair     0.141, 0.312, 10.435, 21.402                            0.00         -0.619                         not run   not run 29,039 641,780
+clock_tree_second     3311ebb                   4_2_hold       0.005, 0.068, 1.315, 20.362                             0.00         0.051, shift and capture 0.050 not run   not run 35,826 803,329
+===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ====== ======================
