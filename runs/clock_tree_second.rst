@@ -122,10 +122,12 @@ Checks
    PASS  constrained  26 of 26 items passed, 52 s
    PASS  sdc          33 of 33 items passed, 54 s
 
+``make scan-shift`` with ``SCAN_ODB`` at ``4_2_hold.odb`` traces all eight chains through the new tree and the divider's data buffers, and compares 18,031 shifted bits with no mismatch.
+
 Not checked
 -----------
 
 - The figures rest on parasitics estimated from placement. Nothing after the tree was routed, so the global route record's overflow still stands.
-- The scan shift simulation was not run on the new tree, and capture is not simulated.
+- Capture is not simulated.
 - ``signoff run`` was not run on this tree. The crossings check in the capture mode, which bypasses the reset synchronizers, has not been seen.
 - The trunks carry the default routing rule, as after the first tree.

@@ -34,7 +34,7 @@ Placed figures are from run ci_6baa82d (`make ci` on a clean checkout of commit 
 
 ## Status
 
-Closed: the specification and review table, the Murphi models, the reference model, the full RTL, the testbench, constraints for the three modes, synthesis and the project's own stages through placement with repair, and placed setup timing at the slow corner in both modes.
+Closed: the specification and review table, the Murphi models, the reference model, the full RTL, the testbench, constraints for the three modes, synthesis and the project's own stages through placement with repair, and placed setup timing at the slow corner in every mode.
 
 Open, each listed in signoff/pending or below:
 
@@ -54,6 +54,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | ORFS synthesis, then floorplan, macros, pins, scan swap, grid, placement, chain stitching and repair into build/flow/base |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts` | clock trees, hold repair in the func, capture and shift modes at the fast corner, and functional setup at the slow corner |
+| `make clock-report` | insertion delay, skew in each domain and skew between clocks at both corners, against the specification's limits |
+| `make mode-timing` | setup and hold of every mode at both corners (`TIMING_ODB` picks the database) |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers |
 | `make divider-phase` | shows that the divider leaves reset with both divided clocks rising on the first edge |
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
