@@ -131,3 +131,5 @@ Not checked
 - Capture is not simulated.
 - ``signoff run`` was not run on this tree. The crossings check in the capture mode, which bypasses the reset synchronizers, has not been seen.
 - The trunks carry the default routing rule, as after the first tree.
+- Delaying only the ``clk_core`` flops that launch into ``clk_ringlet`` (useful skew within the 0.15 ns left below the ``clk_core`` limit) was not tried. It would narrow the fast-corner crossing miss at the cost of ``clk_core`` setup, which has 0.005 ns left.
+- The design review's finding on clock reach stays open.
