@@ -27,13 +27,12 @@ Capture mode
 
 Each divided multiplexer's test input (A1) is taken off the root while the tree is built, so it gets no balancing chain, and is then driven from the root buffer through ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, which match the divider flop and its buffer. A capture hold repair on its own was not taken, because it would put hold buffers into the ``clk_ringlet`` to ``clk_core`` paths, whose functional setup has the least room (capture 0.7 to 1.0 ns before launch at the slow corner). Arrivals at the multiplexer inputs, in ns:
 
-========== ====== ====== ====== ======
-input      slow   fast   slow   fast
-           ringlet       cfg
-========== ====== ====== ====== ======
-A0 (func)  1.023  0.427  1.034  0.432
-A1 (test)  1.081  0.456  1.063  0.450
-========== ====== ====== ====== ======
+========== ============ ============ ======== ========
+input      ringlet slow ringlet fast cfg slow cfg fast
+========== ============ ============ ======== ========
+A0 (func)  1.023        0.427        1.034    0.432
+A1 (test)  1.081        0.456        1.063    0.450
+========== ============ ============ ======== ========
 
 In test mode the divided trees therefore arrive at most 0.06 ns later against ``clk_core`` than in functional mode, at both corners.
 
