@@ -54,7 +54,9 @@ if {$corner eq "slow"} {
 # Unchanged cells stay where they are, so that only new and resized cells move.
 set locked {}
 foreach inst [[block] getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -64,43 +66,22 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The detailed wires of every net whose pins changed or moved are removed, so that
-# the router connects them again.
-set touched [dict create]
-foreach inst [[block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+# Every signal wire is removed and routed again from the incremental global route.
+# A router session that reads the routed database back stops on its own off-track
+# jogs to the ports and macro pins (DRT-1010), and with only the touched nets
+# removed it routed every net again over the old wires (590,000 violations).
+set rerouted 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-}
-# The detailed router cannot read back its own off-track jogs to the ports and the
-# macro pins (DRT-1010, non-orthogonal wire), so those nets are routed again too.
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [macro_instances] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco nets rerouted [dict size $touched]"
+puts "eco nets rerouted $rerouted"
 global_route -end_incremental
 
 detailed_route -output_drc $stage_dir/eco_${corner}_drc.rpt -verbose 1
