@@ -82,7 +82,7 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco nets rerouted $rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $stage_dir/eco_${corner}_drc.rpt -verbose 1
 filler_placement $fill_cells
