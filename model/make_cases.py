@@ -19,6 +19,7 @@ OP_BEAT = 0x11
 OP_DRAIN = 0x20
 OP_COUNTER = 0x30
 OP_TABLE = 0x31
+OP_COUNTER_RANGE = 0x32
 OP_ADD = 0x40
 OP_ADD_BEAT = 0x41
 OP_ADD_RINGLET0 = 0x42
@@ -91,7 +92,11 @@ class Script:
         for ringlet in range(2):
             for index in range(model.RINGLET_COUNTERS):
                 value = self.state.ringlet_counters[ringlet][index]
-                self.lines.append(line(OP_COUNTER, 6 + ringlet, index, value))
+                if index == model.TRANSIT:
+                    low, high = self.state.transit_bounds(ringlet)
+                    self.lines.append(line(OP_COUNTER_RANGE, 6 + ringlet, index, (high << 32) | low))
+                else:
+                    self.lines.append(line(OP_COUNTER, 6 + ringlet, index, value))
         for index in range(model.CLIENT_COUNTERS):
             value = self.state.client_counters[index]
             if index == model.COPY_SENT:
@@ -161,7 +166,8 @@ def decisions():
     rng = script.random
 
     # tables first, control last
-    known = [sources(rng, 4) for _ in range(2)]
+    known = [sources(rng, 4)]
+    known.append(sources(rng, 4, known[0]))
     hops = [[(source, rng.randrange(1, 12)) for source in known[ringlet]] for ringlet in range(2)]
     for ringlet in range(2):
         enter_stations(script, ringlet, hops[ringlet], 100)
@@ -231,6 +237,13 @@ def decisions():
         script.frame(ringlet, hit_header(ringlet, 2), 8)
         sequence[ringlet][2] += 20
 
+        # a duplicate is sent on unless it is addressed to us or expires here
+        script.frame(ringlet, hit_header(ringlet, 2, flood=FLOOD), 8)
+        script.frame(ringlet, hit_header(ringlet, 2, destination=STATION), 8)
+        script.frame(ringlet, hit_header(ringlet, 2, ttl=1, flood=FLOOD), 8)
+        script.frame(ringlet, hit_header(ringlet, 2, ttl=2), 10)
+        sequence[ringlet][2] += 1
+
         # destination strip and copy, also with the flood indication
         script.frame(ringlet, plain(destination=STATION), 8, last_bytes=5)
         script.frame(ringlet, hit_header(ringlet, 3, destination=STATION, flood=0x40), 16)
@@ -275,7 +288,8 @@ def short_frames():
     """Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets."""
     script = Script(3)
     rng = script.random
-    known = [sources(rng, 3) for _ in range(2)]
+    known = [sources(rng, 3)]
+    known.append(sources(rng, 3, known[0]))
     hops = [[(source, 4) for source in known[ringlet]] for ringlet in range(2)]
     for ringlet in range(2):
         enter_stations(script, ringlet, hops[ringlet], 1)
@@ -323,7 +337,8 @@ def window():
     """Sequence numbers that wrap, with duplicates arriving over a short and a long path."""
     script = Script(5)
     rng = script.random
-    known = [sources(rng, 3) for _ in range(2)]
+    known = [sources(rng, 3)]
+    known.append(sources(rng, 3, known[0]))
     hops = [[(source, 3 + number) for number, source in enumerate(known[ringlet])] for ringlet in range(2)]
     starts = [65530, 32760, 100]
     for ringlet in range(2):
@@ -361,8 +376,10 @@ def window():
             script.frame(ringlet, header, 8, gap=rng.choice([0, 0, 0, 1]))
 
     # model counterexamples, one fresh entry each
+    taken = known[0] + known[1]
     for ringlet in range(2):
-        late, near, twice, gap = sources(rng, 4, known[0] + known[1])
+        late, near, twice, gap = sources(rng, 4, taken)
+        taken += [late, near, twice, gap]
         checked = []
 
         def entry(source, first):
@@ -407,11 +424,109 @@ def window():
         for index in checked:
             script.expect_table(3 + ringlet, index)
 
+    shared_window(script, taken)
+
     script.expect_counters()
     for ringlet in range(2):
         for source, _ in hops[ringlet]:
             script.expect_table(3 + ringlet, model.station_index(source))
     script.save("window.hex")
+
+
+def shared_window(script, taken):
+    """One window per station index for both ringlets, with frames decided at the same and nearby edges.
+
+    After a drain both receive ports start together, so the first frames of both ringlets are
+    decided at the same edge, and a short frame in front of one of them delays it by its length.
+    The model is given the frames in the order of their decision edges.
+    """
+    rng = script.random
+    chosen = sources(rng, 8, taken)
+    hop = 6
+
+    def enter(source, first):
+        index = model.station_index(source)
+        for ringlet in range(2):
+            script.write(1 + ringlet, index, (source << 16) | (hop << 8) | 1)
+        script.write(3 + rng.randrange(2), index, ((first - 1) & 0xFFFF) << 16)
+        return index
+
+    def header(source, sequence, flood=FLOOD, ttl=9):
+        return model.Header(ttl=ttl, destination=address(rng), source=source, ttl_base=ttl + hop,
+                            extended_control=flood, sequence=sequence & 0xFFFF, low_payload=rng.getrandbits(32))
+
+    def filler(ringlet, length):
+        single = model.Header(ttl=5, destination=address(rng), source=address(rng), ttl_base=30,
+                              low_payload=rng.getrandbits(32))
+        script.frame(ringlet, single, length)
+
+    indices = []
+
+    # a flood accepted on ringlet 0 returns on ringlet 1 after a wrap
+    wrap = chosen[0]
+    indices.append(enter(wrap, 300))
+    script.drain()
+    script.frame(0, header(wrap, 300), 8)
+    script.drain()
+    script.frame(1, header(wrap, 300), 8)
+    script.drain()
+    script.frame(1, header(wrap, 301), 9)
+    script.drain()
+    script.frame(0, header(wrap, 301, flood=0), 12)
+    script.drain()
+
+    # both copies of a flood decided at the same edge, ringlet 0 first
+    same = chosen[1]
+    indices.append(enter(same, 700))
+    for sequence, lengths in ((700, (8, 8)), (701, (12, 8)), (702, (8, 20))):
+        script.drain()
+        script.frame(0, header(same, sequence), lengths[0])
+        script.frame(1, header(same, sequence), lengths[1])
+
+    # one edge apart, either ringlet first, and four edges apart
+    apart = chosen[2]
+    indices.append(enter(apart, 900))
+    for sequence, first, delay in ((900, 0, 1), (901, 1, 1), (902, 0, 4), (903, 1, 4)):
+        script.drain()
+        filler(1 - first, delay)
+        script.frame(first, header(apart, sequence), 8)
+        script.frame(1 - first, header(apart, sequence), 8)
+
+    # different numbers at the same edge, then each number again
+    merge = chosen[3]
+    indices.append(enter(merge, 1200))
+    script.drain()
+    script.frame(0, header(merge, 1201), 8)
+    script.frame(1, header(merge, 1200), 8)
+    script.drain()
+    script.frame(0, header(merge, 1200), 8)
+    script.frame(1, header(merge, 1201), 8)
+    script.drain()
+    script.frame(0, header(merge, 1202), 8)
+    script.frame(1, header(merge, 1203), 8)
+    script.drain()
+    filler(0, 1)
+    script.frame(1, header(merge, 1202), 8)
+    script.frame(0, header(merge, 1203), 8)
+
+    # a write through one ringlet's window target is read through the other's
+    for target, source in ((3, chosen[4]), (4, chosen[5])):
+        other = 4 - target
+        index = model.station_index(source)
+        for ringlet in range(2):
+            script.write(1 + ringlet, index, (source << 16) | (hop << 8) | 1)
+        script.write(target, index, (1499 << 16) | 0x0005)
+        script.expect_table(3 + other, index)
+        script.expect_table(target, index)
+        script.frame(other, header(source, 1497), 8)
+        script.frame(other, header(source, 1498), 8)
+        script.drain()
+        indices.append(index)
+
+    script.drain()
+    for index in indices:
+        script.expect_table(3, index)
+        script.expect_table(4, index)
 
 
 def add_cases():

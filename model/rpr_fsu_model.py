@@ -214,6 +214,14 @@ class State:
     ringlet_counters: list = field(default_factory=lambda: [[0] * RINGLET_COUNTERS for _ in range(2)])
     client_counters: list = field(default_factory=lambda: [0] * CLIENT_COUNTERS)
 
+    # A duplicate sent on is counted as duplicate, and the interface chapter does not say
+    # whether it is also counted as transit, so the transit counter is bounded, not exact.
+    duplicate_transit: list = field(default_factory=lambda: [0, 0])
+
+    def transit_bounds(self, ringlet):
+        low = self.ringlet_counters[ringlet][TRANSIT]
+        return low, (low + self.duplicate_transit[ringlet]) & 0xFFFFFFFF
+
     @property
     def station_address(self):
         high, middle, low = self.registers[0:3]
@@ -227,6 +235,11 @@ class State:
     def default_ringlet(self):
         return (self.registers[REGISTER_CONTROL] >> 1) & 1
 
+    def write_window(self, address, value):
+        # both ringlets share one window, and each ringlet's table holds a copy
+        for ringlet in range(2):
+            self.window[ringlet][address] = value & 0xFFFFFFFF
+
     def write(self, target, address, value):
         if target == TARGET_REGISTERS:
             masks = [0xFFFF, 0xFFFF, 0xFFFF, 0xFF, 0xFF, 0x3]
@@ -234,7 +247,7 @@ class State:
         elif target in TARGET_STATION:
             self.station[target - 1][address] = value & MASK64
         elif target in TARGET_WINDOW:
-            self.window[target - 3][address] = value & 0xFFFFFFFF
+            self.write_window(address, value)
         elif target == TARGET_FILTER:
             self.group_filter[address] = value & 0xFFFFFFFF
         else:
@@ -247,10 +260,15 @@ class Decision:
     transit: bool
     copy: bool
     events: list
+    duplicate_transit: bool = False
 
 
 def decide(state, ringlet, frame):
-    """Receive decision of one frame, with its counter events and window write-back."""
+    """Receive decision of one frame, with its counter events and window write-back.
+
+    Frames of both ringlets must be passed in the order of their decision edges, ringlet 0
+    first where both are decided at one edge, because the two ringlets share the window.
+    """
     events = [RECEIVED]
     header = parse_header(frame.beats)
     configured = state.configured
@@ -280,8 +298,10 @@ def decide(state, ringlet, frame):
     if hit:
         accepted, updated = window_test(state.window[ringlet][index], header.sequence)
         if not accepted:
-            return finish(5, False, False)
-        state.window[ringlet][index] = updated
+            decision = finish(5, header.destination != station and header.ttl != 1, False)
+            decision.duplicate_transit = decision.transit
+            return decision
+        state.write_window(index, updated)
 
     group_copy = False
     if configured:
@@ -314,6 +334,8 @@ def receive(state, ringlet, frame):
         counters[event] = (counters[event] + 1) & 0xFFFFFFFF
     if decision.copy:
         counters[COPIED] += 1
+    if decision.duplicate_transit:
+        state.duplicate_transit[ringlet] += 1
     return decision
 
 
@@ -475,7 +497,27 @@ def self_test(verbose=False):
     state.window[0][index] = (6 << 16)
     check("destination strip", decide(state, 0, frame).rule, 6)
     check("window after", state.window[0][index], (7 << 16) | 1)
-    check("duplicate", decide(state, 0, frame).rule, 5)
+    check("window shared", state.window[1][index], (7 << 16) | 1)
+    duplicate = decide(state, 0, frame)
+    check("duplicate to us", (duplicate.rule, duplicate.transit, duplicate.copy), (5, False, False))
+
+    # a flood accepted on ringlet 0 returns on ringlet 1 as a duplicate and is sent on
+    state.station[1][index] = state.station[0][index]
+    flood = Header(ttl=10, destination=0x0000AABB0001, source=header.source, ttl_base=12,
+                   extended_control=0x20, sequence=8).seal()
+    first = receive(state, 0, Frame.build(flood, 8, 2))
+    check("flood accepted", (first.rule, first.transit, first.copy), (8, True, True))
+    second = receive(state, 1, Frame.build(flood, 8, 3))
+    check("flood returns", (second.rule, second.transit, second.copy), (5, True, False))
+    check("duplicate counted", state.ringlet_counters[1][DUPLICATE], 1)
+    check("transit bounds", state.transit_bounds(1), (0, 1))
+    expired = Header(ttl=1, destination=0x0000AABB0001, source=header.source, ttl_base=3,
+                     sequence=8).seal()
+    check("duplicate expires", decide(state, 1, Frame.build(expired, 8, 4)).transit, False)
+
+    # a window write through either target reaches both tables
+    serve(state, request_words(OPCODE_WRITE, 3, 1, 40, 0x12345678))
+    check("window through 3 read on 4", serve(state, [0x2401, 40]), [0x2001, 0x1234, 0x5678])
 
     # flood add: ringlet 0 gets the cleave point, ringlet 1 the rest
     check("flood values", add_values(state, 3), [3, 4])
