@@ -8,7 +8,7 @@ Testbench
 
 The testbench divides ``clk_core`` itself, starting from the release of ``rst_n`` as the Resets section of the interface chapter states, so the first ``clk_core`` rising edge after the divider's synchronizer releases is a rising edge of its own ``clk_ringlet`` and ``clk_cfg``. Ringlet and configuration inputs change only after those edges. Every output is sampled at each ``clk_core`` rising edge, and an output of the ``clk_ringlet`` or ``clk_cfg`` domain that changes on any other edge fails the run, so a divider in another phase is caught.
 
-Each domain's reset state is tracked from the reset ports as the interface chapter gives it (released on the second sampled-high edge of the domain clock, first transfer on the next edge). The following is checked in every cycle where the interface chapter defines it:
+Each domain's reset state is tracked from the reset ports as the interface chapter gives it. ``rst_n`` acts at once. A domain's own port holds the domain at the first edge of its clock at which it is sampled low and clears it at the next edge. The domain's ports are checked as live at both edges and as idle from the edge after the clear. The testbench closes the add queues and counts the copies not yet started as lost from the hold, and drops its model of the domain after the clear. Release is on the second sampled-high edge, and the first transfer on the next edge. The following is checked in every cycle where the interface chapter defines it:
 
 - transit ports, beat by beat, exactly 9 ``clk_ringlet`` cycles after the receive port, with ``ttl`` decremented, the header check regenerated, valid low for stripped frames and gaps
 - ringlet add ports, frame by frame in acceptance order, with the rewritten ``ttl``, ``ttl_base`` and header check for each ringlet, no valid without a frame to send
@@ -17,6 +17,8 @@ Each domain's reset state is tracked from the reset ports as the interface chapt
 - after every ``clk_ringlet`` reset alone, ``client_add_ready`` high again within 16 ``clk_core`` cycles of the later of the domain leaving reset and the last beat of the discarded client frame, the next accepted client frame whole at its add port, and bit 1 of ``status`` read as 1
 - ``cfg_in_ready`` low from a request's last word until its response is accepted, ``cfg_out_valid`` only while a response is owed, response header, status and data
 - ``pass_out`` against ``pass_in`` with random data in every cycle, and ``scan_out`` at 0
+- ``clock_phase`` against the testbench's own divider in every ``clk_core`` cycle: 3 while ``rst_n`` is sampled low and until the first common rising edge, then 0, 1, 2 and 3 from each common rising edge on, whatever ``rst_core_n`` does
+- after a ``clk_cfg`` reset, the client frame in progress accepted to its last beat and sent whole with the headers of its first beat, and ``client_add_ready`` low from the cycle after that last beat (or 3 ``clk_core`` cycles after the hold when no frame is in progress) until ``control`` is written again
 - every port idle while its domain is in reset
 - counters read back through the configuration network at quiet points, exact or within the bounds that the resets leave open
 
@@ -38,13 +40,13 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Back-to-back minimum frames on both ringlets with client adds and copies, then every decision class at mixed lengths. Prints ``FIGURE decision_cycles`` (mean ``clk_ringlet`` cycles between decisions on each ringlet) and ``FIGURE transit_latency``. Gives the activity for power.
      - 3
    * - ``decisions``
-     - Every rule of the decision table on both ringlets, unconfigured and configured, with counters and table entries compared against the reference model's script ``tests/cases/decisions.hex``.
+     - Every rule of the decision table on both ringlets, unconfigured and configured, with counters and table entries compared against the reference model's script ``tests/cases/decisions.hex``. Duplicates are sent on, except one addressed to the station and one that arrives with ``ttl`` 1.
      -
    * - ``short_frames``
      - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random. The script ends with 1-beat frames each followed at once by an 8-beat multicast.
      - 3
    * - ``window``
-     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script.
+     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script. Then the window shared by both ringlets: a flood accepted on ringlet 0 that returns on ringlet 1 (copied once, sent on by ringlet 1 and counted there as a duplicate), both copies of a flood decided at the same edge, one edge apart with either ringlet first and four edges apart, two sequence numbers decided at one edge, and a write through target 3 read back through target 4 and the reverse, each followed by frames on the other ringlet.
      -
    * - ``add_paths``
      - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times. Last, a burst of 1-beat client frames with ``station_count`` and ``cleave_point`` at 1, where floods go to both ringlets and every other frame to none. Floods and discarded frames alternate until ``add_ringlet0``, ``add_ringlet1`` and ``add_discarded`` all read with bit 17 set.
@@ -53,19 +55,19 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Long random run with many copies and a stalling client. The banks must be empty at the end, no copy may appear twice, and ``copied`` plus ``copy_drop`` must equal the copy decisions.
      - 9
    * - ``config_meet``
-     - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry, and copies committed on both ringlets in one cycle. Last, the five tables are written at one spare entry, each in turn after the others, every entry is read back after each write, and multicasts of a group on that entry are copied as the filter word alone gives.
+     - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry (the probe frames are floods, so the copy port shows whether the window took them), read back through both window targets, and copies committed on both ringlets in one cycle. Last, the five tables are written at one spare entry, each in turn after the others, every entry is read back after each write, and multicasts of a group on that entry are copied as the filter word alone gives.
      -
    * - ``config_wait``
      - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
      -
    * - ``reset_each``
-     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check.
+     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write is in flight, the ``clk_cfg`` reset while the write still has request words to send, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
      - 4
    * - ``reset_min``
      - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check.
      - 4
    * - ``reset_cfg``
-     - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames and client adds in flight. Registers read 0, expiry still strips, no add is accepted until ``control`` is written again.
+     - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames, placed in a client frame whose first beats are already on a ringlet add port. The frame must be accepted to its last beat and leave whole with the ``ttl`` and ``ttl_base`` of its first beat. Registers read 0, expiry still strips, and no other add is accepted until ``control`` is written again.
      - 5
 
 The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 5 s together on one thread after the build, 4 s of it in the ``add_paths`` burst of about 270,000 ``clk_core`` cycles.
@@ -107,9 +109,11 @@ Where the interface chapter leaves the order free, the testbench accepts either 
 - A filter or window write made during traffic may be seen by frames read between the request and the response, and the outcomes must switch only once.
 - A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
 - A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
+- A duplicate that is sent on counts as ``duplicate``. The interface chapter does not say whether it also counts as ``transit``, so the testbench and the reference model's scripts accept the ``transit`` counter with or without it.
 - A counter read during traffic must lie between the count 24 ``clk_ringlet`` cycles before the request and the count 24 cycles after the response.
 - A register or table read during traffic is compared with the testbench's model as it stood in the cycle of the response, before a reset asserted at that edge clears the model.
 - While ``control`` is written with ``configured`` at 1, the client is held between frames, because a frame accepted during the write may take either default ringlet. While ``configured`` is 0, a frame accepted during the write takes the new default ringlet, since no frame is accepted before the new value is in force.
+- For a ``clk_cfg`` reset the client is held between frames from the cycle the port is driven low, and a frame whose first beat was offered but not taken is withdrawn, because the interface chapter does not say which register values a first beat taken during the hold gets.
 - The add queues reopen within 16 ``clk_core`` cycles. After a ``clk_ringlet`` reset four levels cross in turn (the client side's ``drained``, the ringlet side's ``run``, the client side reopening, and the registered ``client_add_ready``), and each is taken within two ``clk_ringlet`` cycles. The block takes 5 cycles.
 
 Not covered
@@ -142,9 +146,13 @@ Known weaknesses
 
 The configuration waits are seen only through the response, to the nearest two ``clk_ringlet`` cycles, and they assume that a write on an idle block always takes the same time, which the ``config_wait`` run checks. The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
 
-A sweep of seeds 1 to 40 outside the design.json runs found ``+test=config_meet +seed=7`` and ``+seed=8`` failing with "a group frame missed the filter write that an earlier frame had seen". The failure is older than the survivor cases and has not been diagnosed, so it is not known whether the bench or the RTL is wrong. It is a listed miss of the bench.
+``+test=config_meet +seed=7`` and ``+seed=8`` used to fail with "a group frame missed the filter write that an earlier frame had seen". The fault was the testbench's. Its check compared every group frame decided after the filter write, and the frames that read as missing the write were group frames of 5 and 6 beats, stripped by rule 1 and never copied. The check now compares only frames that reach rule 7 or 8, and seeds 1 to 40 no longer report it.
+
+The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The bounds of the ``config_wait`` run for window writes have not been revised for the shared window, whose configuration write now reaches the tables of both ringlets.
 
 Results
 -------
 
-``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
+On the RTL of this branch, which predates the shared window, the sending on of duplicates, the two-step domain resets, the new add path rule and the ``clock_phase`` port, the testbench does not build, because ``rpr_fsu`` has no ``clock_phase`` port. With that port added outside the repository, the runs fail where the rules changed: ``workload``, ``decisions``, ``window``, ``copy_order``, ``config_meet``, ``config_wait``, ``reset_each`` and ``reset_min`` on a duplicate whose transit beats are missing, ``window``, ``config_meet``, ``config_wait`` and ``reset_each`` on a window entry read through the other ringlet's target, ``reset_each`` and ``reset_min`` on ports that stop at the reset instead of one edge after the hold, and ``reset_each``, ``reset_min`` and ``reset_cfg`` on a client frame that stalls through a ``clk_cfg`` reset.
+
+Before these rules changed, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
