@@ -62,7 +62,7 @@ set skew_limit_domain 0.6
 set skew_limit_cross 0.5
 
 # routing
-set route_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_margin 30
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
