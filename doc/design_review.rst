@@ -97,3 +97,8 @@ The plan was reviewed before design work by readings that had only the requireme
      - serious
      - Both ringlets share one window for each station index. Every update is written into both tables, frames in flight take every earlier update of the other ringlet, and at a shared decision edge ringlet 0 is tested first. A duplicate is only not copied, and it is sent on unless the destination or ``ttl`` 1 strips it.
      - Murphi model ``shared_window.m`` (2,234,910 states, three broken variants fail, models chapter) and the bench's wrap and overlap runs (verification chapter). Placed timing of the same-edge path in runs/shared_window.rst.
+   * - 18
+     - In ``func`` the divided trees carry the divider's delay (0.2 ns fast, 0.5 ns slow), and the ``clk_core`` branch was padded to match. In capture (``test_mode`` 1, ``scan_en`` 0) the multiplexers bypass the divider while the padding stays, so a ``clk_ringlet`` to ``clk_core`` path repaired to zero hold in ``func`` missed by about 0.2 ns. No sign-off mode timed capture, and shift does not reach these paths.
+     - serious
+     - ``capture`` is a third timing mode (``flow/rpr_fsu_capture.sdc``), with hold repaired in its own fast-corner session and signed off at both corners. Each divided multiplexer's test input is driven through a matched delay, so the divided trees arrive within 0.06 ns of their ``func`` arrival in test mode.
+     - Hold per mode at the fast corner in runs/clock_tree_second.rst (capture -0.153 ns before repair, +0.029 ns after), ``make mode-timing``, and the sign-off run's ``capture`` mode.
