@@ -275,11 +275,12 @@ divider-phase-case:
 # command and the project's own scripts on the final database. Every step runs, and
 # the target fails if any of them failed.
 SIGNOFF_DIR := $(ROOT)/build/signoff
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
+	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
