@@ -58,10 +58,10 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry (the probe frames are floods, so the copy port shows whether the window took them), read back through both window targets, and copies committed on both ringlets in one cycle. Last, the five tables are written at one spare entry, each in turn after the others, every entry is read back after each write, and multicasts of a group on that entry are copied as the filter word alone gives.
      -
    * - ``config_wait``
-     - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
+     - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, with ringlet 1 at every lag behind ringlet 0 under minimum frames, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
      -
    * - ``reset_each``
-     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write is in flight, the ``clk_cfg`` reset while the write still has request words to send, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
+     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write still has request words to send, so that the write is in flight at the hold, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
      - 4
    * - ``reset_min``
      - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check.
@@ -86,12 +86,12 @@ window_accepts_duplicate ``window``       The same sequence number twice in a ro
 filter_slot_one_beat     ``short_frames`` A 1-beat frame followed at once by an 8-beat multicast, repeated every 9 cycles so that the 1-beat frame starts in either slot. The multicast is copied when its own filter bit is set, and only then.
 filter_short_frames      ``config_wait``  A filter write gets no response during 100 cycles of 2-beat frames on both ringlets. Once 8-beat frames follow, it is answered within 6 cycles plus the idle latency, and the next multicast of that group is copied.
 filter_bound_3           ``config_wait``  Staggered 3-beat frames with either ringlet leading, on both parities. A filter write waits at most 4 cycles, and 4 is reached.
-table_bound_8            ``config_wait``  Repeated 1, 1 and 8-beat frames, and back-to-back 8-beat hits, on both window tables and at every phase. The wait is at most 10 and 8 cycles and reaches 6 at some phase. The transit latency stays at 9 cycles.
+window_write_bound_6     ``config_wait``  Back-to-back 8-beat hits on both window targets, with ringlet 1 0 to 7 cycles behind ringlet 0 and at every phase. The wait is at most 6 cycles and reaches 6. Repeated 1, 1 and 8-beat frames are swept without a bound, since 1-beat frames end inside those waits.
 table_short_frames       ``config_wait``  A window write gets no response during 100 1-beat frames. The second 8-beat frame after the stream is decided on the written entry.
 config_during_hold       ``config_wait``  A window write to the entry of a frame in flight, swept over 19 start cycles of the frame. The frame is decided on the old or the new entry, and the entry reads back as written.
 ======================== ================ =====================================================================================================================================================================================================================
 
-The wait of a write is the number of ``clk_ringlet`` cycles from its last request word to its first response word, less the same figure on an idle block. Requests and responses move on ``clk_cfg`` edges, so a wait of k blocked cycles reads as k rounded down or up to an even number. The bounds of 9, 7 and 4 blocked cycles are therefore checked as 10, 8 and 4.
+The wait of a write is the number of ``clk_ringlet`` cycles from its last request word to its first response word, less the same figure on an idle block. Requests and responses move on ``clk_cfg`` edges, so a wait of k blocked cycles reads as k rounded down or up to an even number. The window write bound of 6 blocked cycles and the filter bound of 3 are therefore checked as 6 and 4.
 
 Reference model
 ---------------
@@ -148,7 +148,7 @@ The configuration waits are seen only through the response, to the nearest two `
 
 ``+test=config_meet +seed=7`` and ``+seed=8`` used to fail with "a group frame missed the filter write that an earlier frame had seen". The fault was the testbench's. Its check compared every group frame decided after the filter write, and the frames that read as missing the write were group frames of 5 and 6 beats, stripped by rule 1 and never copied. The check now compares only frames that reach rule 7 or 8, and seeds 1 to 40 no longer report it.
 
-The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The bounds of the ``config_wait`` run for window writes have not been revised for the shared window, whose configuration write now reaches the tables of both ringlets.
+The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The wait bounds of the station tables (7 and 9 cycles) and of window reads (4 cycles) are not checked.
 
 Results
 -------
