@@ -400,8 +400,10 @@ table_bound_8, table_short_frames and config_during_hold were found while the
 window was arbitrated like the station table. The lookup model now reaches
 them with station table accesses. A window write now waits at most 6 blocked
 cycles under any traffic of frames of 8 beats or more (see Shared window), and
-1-beat streams still hold it off. The ``config_wait`` expectations for window
-writes follow the earlier rule.
+1-beat streams still hold it off. The ``config_wait`` run now checks window
+writes against that bound under back-to-back 8-beat frames, at every lag of
+ringlet 1 behind ringlet 0, and sends the pattern of table_bound_8 without a
+bound, because its 1-beat frames end during the wait.
 
 Rejected rule changes
 ---------------------

@@ -86,7 +86,7 @@ window_accepts_duplicate ``window``       The same sequence number twice in a ro
 filter_slot_one_beat     ``short_frames`` A 1-beat frame followed at once by an 8-beat multicast, repeated every 9 cycles so that the 1-beat frame starts in either slot. The multicast is copied when its own filter bit is set, and only then.
 filter_short_frames      ``config_wait``  A filter write gets no response during 100 cycles of 2-beat frames on both ringlets. Once 8-beat frames follow, it is answered within 6 cycles plus the idle latency, and the next multicast of that group is copied.
 filter_bound_3           ``config_wait``  Staggered 3-beat frames with either ringlet leading, on both parities. A filter write waits at most 4 cycles, and 4 is reached.
-window_write_bound_6     ``config_wait``  Back-to-back 8-beat hits on both window targets, with ringlet 1 0 to 7 cycles behind ringlet 0 and at every phase. The wait is at most 6 cycles and reaches 6. Repeated 1, 1 and 8-beat frames are swept without a bound, since 1-beat frames end inside those waits.
+table_bound_8            ``config_wait``  Back-to-back 8-beat hits on both window targets, with ringlet 1 0 to 7 cycles behind ringlet 0 and at every phase. The wait is at most 6 cycles and reaches 6. Repeated 1, 1 and 8-beat frames are swept without a bound, since 1-beat frames end inside those waits.
 table_short_frames       ``config_wait``  A window write gets no response during 100 1-beat frames. The second 8-beat frame after the stream is decided on the written entry.
 config_during_hold       ``config_wait``  A window write to the entry of a frame in flight, swept over 19 start cycles of the frame. The frame is decided on the old or the new entry, and the entry reads back as written.
 ======================== ================ =====================================================================================================================================================================================================================
@@ -105,7 +105,7 @@ Tolerances
 
 Where the interface chapter leaves the order free, the testbench accepts either outcome and narrows it when a port shows which one was taken:
 
-- Frames decided within 16 ``clk_core`` cycles of a change of ``configured`` may be decided with either value.
+- Frames decided within 16 ``clk_core`` cycles of a change of ``configured`` may be decided with either value. A ``clk_cfg`` hold changes ``configured`` as the ringlets see it at the hold edge itself, so a frame decided at that edge is included.
 - A filter or window write made during traffic may be seen by frames read between the request and the response, and the outcomes must switch only once.
 - A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
 - A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
@@ -153,6 +153,25 @@ The resets together are run once, at one phase of the ``clk_cfg`` period, and no
 Results
 -------
 
-On the RTL of this branch, which predates the shared window, the sending on of duplicates, the two-step domain resets, the new add path rule and the ``clock_phase`` port, the testbench does not build, because ``rpr_fsu`` has no ``clock_phase`` port. With that port added outside the repository, the runs fail where the rules changed: ``workload``, ``decisions``, ``window``, ``copy_order``, ``config_meet``, ``config_wait``, ``reset_each`` and ``reset_min`` on a duplicate whose transit beats are missing, ``window``, ``config_meet``, ``config_wait`` and ``reset_each`` on a window entry read through the other ringlet's target, ``reset_each`` and ``reset_min`` on ports that stop at the reset instead of one edge after the hold, and ``reset_each``, ``reset_min`` and ``reset_cfg`` on a client frame that stalls through a ``clk_cfg`` reset.
+On the merged RTL, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench`` gave 9 passing runs and 3 failing ones. The three faults were the testbench's, and the RTL follows the specification in each case.
+
+``config_wait`` reported "window 0 writes were never held off by a frame's hold, longest 4". The check came from the window hold of a single ringlet, which the shared window removed. A window write now waits at most 6 blocked cycles (Configuration accesses section of the specification). With both ringlets started together the wait is 4 at most, and it reaches 6 only when ringlet 1 runs two cycles behind ringlet 0, where its cross write meets ringlet 0's read and is offered again. The sweep over minimum frames therefore covers every lag of ringlet 1 and checks the bound of 6, which is reached on both window targets.
+
+``reset_each`` reported "1 of 3 resets of domain 1 met no table write in flight". Each ``clk_ringlet`` reset was placed when a write was busy, but the port is sampled up to a ``clk_ringlet`` cycle later, and a write already in its response could end first. The resets now wait for a write that still has request words to send.
+
+``reset_cfg`` reported "client copy frame 6bf96640b38f3553 from ringlet 1 is not the next copy expected". A multicast on ringlet 0 was decided at ``clk_core`` cycle 2179, the edge at which the ``clk_cfg`` hold took effect. Through ``u_values_hold`` the lookup saw ``configured`` at 0 in that decision cycle and did not copy the frame, as the Hold section requires. The testbench opened its ``configured`` window only after the decisions of that edge, so it expected the copy and found it missing at the next copy, after the reconfiguration. The window is now opened before the decisions of the hold edge.
+
+=============== ======================================================== ======
+run             before                                                   after
+=============== ======================================================== ======
+``config_wait`` fail, window writes never held off, longest 4            pass
+``reset_each``  fail, 1 of 3 ``clk_ringlet`` resets met no write         pass
+``reset_cfg``   fail, copy of a frame decided at the hold edge expected  pass
+other nine      pass                                                     pass
+=============== ======================================================== ======
+
+The bound of 6 was seen to fail when lowered to 5, and the reached check when the lag of ringlet 1 was held at 0. ``reset_each``, ``reset_cfg`` and ``config_wait`` also pass with seeds 2 to 9.
+
+With these changes the same command passes 16 of 16 bench items, every one of the twelve runs included. The decision figure is 8 cycles and the transit latency 9 cycles. The four reset runs had stood in ``signoff/pending`` since the two-step resets and now leave it. The slowest run, ``add_paths``, takes about 16 s on one thread with an unoptimized build.
 
 Before these rules changed, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
