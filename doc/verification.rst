@@ -139,7 +139,13 @@ client side of the add queues never draining after a ``clk_ringlet`` reset ``res
 bit 17 of the client counter read value held at 0                          ``add_paths``, burst that takes three client counters past 2^17
 ========================================================================== ================================================================================
 
-With these cases every mutant of the current draw is caught, and none survives. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
+With these cases every mutant of the draw before the merge was caught. The draw on the merged RTL leaves four survivors:
+
+- bit 21 of the ringlet counter read value stuck at 0 at ``u_ringlet_count_hold``, since no ringlet counter reaches 2^21
+- the ``scan_en`` term of the ringlet 1 station table enable stuck at 1, so the enable is not forced off in the held cycle of a ``clk_ringlet`` reset
+- ``ahead != 0`` stuck at 1, and bit 5 of the held window entry stuck at 0 in the ``seen[behind]`` test, both in ringlet 1's repeat of ringlet 0's window test for two frames of one station decided at the same edge
+
+The last two show that in the same-edge cases of the ``window`` run the ringlet 0 frame is never itself a duplicate or a late frame 5 behind. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
 
 Known weaknesses
 ----------------
@@ -172,6 +178,6 @@ other nine      pass                                                     pass
 
 The bound of 6 was seen to fail when lowered to 5, and the reached check when the lag of ringlet 1 was held at 0. ``reset_each``, ``reset_cfg`` and ``config_wait`` also pass with seeds 2 to 9.
 
-With these changes the same command passes 16 of 16 bench items, every one of the twelve runs included. The decision figure is 8 cycles and the transit latency 9 cycles. The four reset runs had stood in ``signoff/pending`` since the two-step resets and now leave it. The slowest run, ``add_paths``, takes about 16 s on one thread with an unoptimized build.
+With these changes the same command passes 16 of 16 bench items, every one of the twelve runs included. The decision figure is 8 cycles and the transit latency 9 cycles. The four reset runs had stood in ``signoff/pending`` since the two-step resets and now leave it, and so do coverage and the mutants, which had waited for them. ``--only coverage`` gives 99.8% of lines (849 of 851) and 98.5% of branches (389 of 395). ``--only mutants`` catches 26 of 30 mutants over all modules and 20 of 20 control mutants, above the limits of 85% and 70%. The slowest run, ``add_paths``, takes about 16 s on one thread with an unoptimized build.
 
 Before these rules changed, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
