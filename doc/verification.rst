@@ -58,10 +58,10 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Register read-back, refused requests of every kind, table and counter reads during traffic, register writes during traffic, a filter write against frames of that group, a window write against the write-back of the same entry (the probe frames are floods, so the copy port shows whether the window took them), read back through both window targets, and copies committed on both ringlets in one cycle. Last, the five tables are written at one spare entry, each in turn after the others, every entry is read back after each write, and multicasts of a group on that entry are copied as the filter word alone gives.
      -
    * - ``config_wait``
-     - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
+     - Window and filter writes swept over the cycles of slot-filling traffic on both ringlets, with ringlet 1 at every lag behind ringlet 0 under minimum frames, writes held off by streams of 1-beat and 2-beat frames, and window writes swept over the cycles of a frame that uses the same entry.
      -
    * - ``reset_each``
-     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write is in flight, the ``clk_cfg`` reset while the write still has request words to send, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
+     - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write still has request words to send, so that the write is in flight at the hold, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
      - 4
    * - ``reset_min``
      - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check.
@@ -86,12 +86,12 @@ window_accepts_duplicate ``window``       The same sequence number twice in a ro
 filter_slot_one_beat     ``short_frames`` A 1-beat frame followed at once by an 8-beat multicast, repeated every 9 cycles so that the 1-beat frame starts in either slot. The multicast is copied when its own filter bit is set, and only then.
 filter_short_frames      ``config_wait``  A filter write gets no response during 100 cycles of 2-beat frames on both ringlets. Once 8-beat frames follow, it is answered within 6 cycles plus the idle latency, and the next multicast of that group is copied.
 filter_bound_3           ``config_wait``  Staggered 3-beat frames with either ringlet leading, on both parities. A filter write waits at most 4 cycles, and 4 is reached.
-table_bound_8            ``config_wait``  Repeated 1, 1 and 8-beat frames, and back-to-back 8-beat hits, on both window tables and at every phase. The wait is at most 10 and 8 cycles and reaches 6 at some phase. The transit latency stays at 9 cycles.
+table_bound_8            ``config_wait``  Back-to-back 8-beat hits on both window targets, with ringlet 1 0 to 7 cycles behind ringlet 0 and at every phase. The wait is at most 6 cycles and reaches 6. Repeated 1, 1 and 8-beat frames are swept without a bound, since 1-beat frames end inside those waits.
 table_short_frames       ``config_wait``  A window write gets no response during 100 1-beat frames. The second 8-beat frame after the stream is decided on the written entry.
 config_during_hold       ``config_wait``  A window write to the entry of a frame in flight, swept over 19 start cycles of the frame. The frame is decided on the old or the new entry, and the entry reads back as written.
 ======================== ================ =====================================================================================================================================================================================================================
 
-The wait of a write is the number of ``clk_ringlet`` cycles from its last request word to its first response word, less the same figure on an idle block. Requests and responses move on ``clk_cfg`` edges, so a wait of k blocked cycles reads as k rounded down or up to an even number. The bounds of 9, 7 and 4 blocked cycles are therefore checked as 10, 8 and 4.
+The wait of a write is the number of ``clk_ringlet`` cycles from its last request word to its first response word, less the same figure on an idle block. Requests and responses move on ``clk_cfg`` edges, so a wait of k blocked cycles reads as k rounded down or up to an even number. The window write bound of 6 blocked cycles and the filter bound of 3 are therefore checked as 6 and 4.
 
 Reference model
 ---------------
@@ -105,7 +105,7 @@ Tolerances
 
 Where the interface chapter leaves the order free, the testbench accepts either outcome and narrows it when a port shows which one was taken:
 
-- Frames decided within 16 ``clk_core`` cycles of a change of ``configured`` may be decided with either value.
+- Frames decided within 16 ``clk_core`` cycles of a change of ``configured`` may be decided with either value. A ``clk_cfg`` hold changes ``configured`` as the ringlets see it at the hold edge itself, so a frame decided at that edge is included.
 - A filter or window write made during traffic may be seen by frames read between the request and the response, and the outcomes must switch only once.
 - A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
 - A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
@@ -139,7 +139,13 @@ client side of the add queues never draining after a ``clk_ringlet`` reset ``res
 bit 17 of the client counter read value held at 0                          ``add_paths``, burst that takes three client counters past 2^17
 ========================================================================== ================================================================================
 
-With these cases every mutant of the current draw is caught, and none survives. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
+With these cases every mutant of the draw before the merge was caught. The draw on the merged RTL leaves four survivors:
+
+- bit 21 of the ringlet counter read value stuck at 0 at ``u_ringlet_count_hold``, since no ringlet counter reaches 2^21
+- the ``scan_en`` term of the ringlet 1 station table enable stuck at 1, so the enable is not forced off in the held cycle of a ``clk_ringlet`` reset
+- ``ahead != 0`` stuck at 1, and bit 5 of the held window entry stuck at 0 in the ``seen[behind]`` test, both in ringlet 1's repeat of ringlet 0's window test for two frames of one station decided at the same edge
+
+The last two show that in the same-edge cases of the ``window`` run the ringlet 0 frame is never itself a duplicate or a late frame 5 behind. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
 
 Known weaknesses
 ----------------
@@ -148,11 +154,30 @@ The configuration waits are seen only through the response, to the nearest two `
 
 ``+test=config_meet +seed=7`` and ``+seed=8`` used to fail with "a group frame missed the filter write that an earlier frame had seen". The fault was the testbench's. Its check compared every group frame decided after the filter write, and the frames that read as missing the write were group frames of 5 and 6 beats, stripped by rule 1 and never copied. The check now compares only frames that reach rule 7 or 8, and seeds 1 to 40 no longer report it.
 
-The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The bounds of the ``config_wait`` run for window writes have not been revised for the shared window, whose configuration write now reaches the tables of both ringlets.
+The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The wait bounds of the station tables (7 and 9 cycles) and of window reads (4 cycles) are not checked.
 
 Results
 -------
 
-On the RTL of this branch, which predates the shared window, the sending on of duplicates, the two-step domain resets, the new add path rule and the ``clock_phase`` port, the testbench does not build, because ``rpr_fsu`` has no ``clock_phase`` port. With that port added outside the repository, the runs fail where the rules changed: ``workload``, ``decisions``, ``window``, ``copy_order``, ``config_meet``, ``config_wait``, ``reset_each`` and ``reset_min`` on a duplicate whose transit beats are missing, ``window``, ``config_meet``, ``config_wait`` and ``reset_each`` on a window entry read through the other ringlet's target, ``reset_each`` and ``reset_min`` on ports that stop at the reset instead of one edge after the hold, and ``reset_each``, ``reset_min`` and ``reset_cfg`` on a client frame that stalls through a ``clk_cfg`` reset.
+On the merged RTL, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench`` gave 9 passing runs and 3 failing ones. The three faults were the testbench's, and the RTL follows the specification in each case.
+
+``config_wait`` reported "window 0 writes were never held off by a frame's hold, longest 4". The check came from the window hold of a single ringlet, which the shared window removed. A window write now waits at most 6 blocked cycles (Configuration accesses section of the specification). With both ringlets started together the wait is 4 at most, and it reaches 6 only when ringlet 1 runs two cycles behind ringlet 0, where its cross write meets ringlet 0's read and is offered again. The sweep over minimum frames therefore covers every lag of ringlet 1 and checks the bound of 6, which is reached on both window targets.
+
+``reset_each`` reported "1 of 3 resets of domain 1 met no table write in flight". Each ``clk_ringlet`` reset was placed when a write was busy, but the port is sampled up to a ``clk_ringlet`` cycle later, and a write already in its response could end first. The resets now wait for a write that still has request words to send.
+
+``reset_cfg`` reported "client copy frame 6bf96640b38f3553 from ringlet 1 is not the next copy expected". A multicast on ringlet 0 was decided at ``clk_core`` cycle 2179, the edge at which the ``clk_cfg`` hold took effect. Through ``u_values_hold`` the lookup saw ``configured`` at 0 in that decision cycle and did not copy the frame, as the Hold section requires. The testbench opened its ``configured`` window only after the decisions of that edge, so it expected the copy and found it missing at the next copy, after the reconfiguration. The window is now opened before the decisions of the hold edge.
+
+=============== ======================================================== ======
+run             before                                                   after
+=============== ======================================================== ======
+``config_wait`` fail, window writes never held off, longest 4            pass
+``reset_each``  fail, 1 of 3 ``clk_ringlet`` resets met no write         pass
+``reset_cfg``   fail, copy of a frame decided at the hold edge expected  pass
+other nine      pass                                                     pass
+=============== ======================================================== ======
+
+The bound of 6 was seen to fail when lowered to 5, and the reached check when the lag of ringlet 1 was held at 0. ``reset_each``, ``reset_cfg`` and ``config_wait`` also pass with seeds 2 to 9.
+
+With these changes the same command passes 16 of 16 bench items, every one of the twelve runs included. The decision figure is 8 cycles and the transit latency 9 cycles. The four reset runs had stood in ``signoff/pending`` since the two-step resets and now leave it, and so do coverage and the mutants, which had waited for them. ``--only coverage`` gives 99.8% of lines (849 of 851) and 98.5% of branches (389 of 395). ``--only mutants`` catches 26 of 30 mutants over all modules and 20 of 20 control mutants, above the limits of 85% and 70%. The slowest run, ``add_paths``, takes about 16 s on one thread with an unoptimized build.
 
 Before these rules changed, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
