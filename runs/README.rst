@@ -17,4 +17,5 @@ clock_tree_second     3311ebb                   4_2_hold       0.005, 0.068, 1.3
 shared_window_first   8da54f9, shared window    3_3_repair     -0.018, -0.058, 9.294, not read                         -0.25        not read                       not run   not run not rea d not read
 shared_window         353c468, shared window    3_3_repair     0.760, 0.415, 9.769, 20.600                             0.00         -0.263                         not run   not run 30,645  671,500
 reset_hold            99714f4                   3_3_repair     0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                         not run   not run 29,715  646,347
+global_route_second   d069135, trial route      5_2_route      GRT: -0.257, 0.049, -0.962, not run                     -5.89        not read                       0         0       33,738  not read
 ===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ======= ======================

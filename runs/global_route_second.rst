@@ -54,3 +54,14 @@ With the tree and hold repair of commit f866b18's clock stage, in the global rou
    slack setup slow clk_cfg      wns   -0.962 tns     -3.875 failing      8
 
 Antenna repair found 334 violations, inserted jumpers and 352 diodes in the first round, and ended with none after four rounds. The first global route read -2.334, -5.118 and -1.266 ns of setup in the same session. Placement setup (ideal clocks, after repair) was +0.13 ns with the soft blockages and +0.01 ns with the column on the router's grid, against +0.14 ns on the first floorplan. The clock tree limits were not measured on this placement.
+
+Trial detailed route and ECO
+----------------------------
+
+The detailed route stage on this global route ended with no violation, in 6 min 38 s of routing at 8 threads. This database carries the RTL of commit f866b18, so it served only to try the stages after it, in a stage folder of its own.
+
+The first ECO script mended the nets of new and moved cells only. Reading the routed database back, the router stopped at once on its own off-track jogs to the ports and macro pins::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 805.98) end=(19.2, 805.56), layer Metal3 on net ringlet1_transit_data[42]
+
+With those nets also removed, it routed every net again on top of the old wires and reported 591,947 violations in its first pass, so it was stopped. The ECO now removes every signal wire and routes the whole design again from the incremental global route, which took about 10 minutes and ended with no violation. Setup at the slow corner with extracted parasitics went from -0.17 ns (TNS -2.23 ns) to -0.12 ns (TNS -1.51 ns) in the func session. In the func hold session, 1,241 endpoints took hold buffers and the incremental global route stopped with congestion (GRT-0116), so that route now ends with ``-allow_congestion`` and leaves the rest to the detailed router, which then reached no violation. That session was stopped before it was saved, because the merged design's run had to start.
