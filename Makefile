@@ -129,10 +129,12 @@ $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
-# The ECO mends the routed database one session at a time, setup at the slow corner
-# and then hold at the fast corner in each mode. A session with nothing to mend
+# The ECO mends the routed database one session at a time: hold at the fast corner
+# in each mode, hold of the chains at the slow corner, where the clock skew is
+# largest, and last slew, capacitance, fanout and setup at the slow corner, so that
+# no hold buffer is added after setup was repaired. A session with nothing to mend
 # passes the database on unchanged.
-ECO_SESSIONS := func:slow func:fast shift:fast capture:fast
+ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold shift:slow:hold func:slow:setup
 ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/eco.tcl $(wildcard flow/rpr_fsu_*.sdc)
 
 $(STAMP_DIR)/6_1_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
@@ -141,10 +143,12 @@ $(STAMP_DIR)/6_1_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
 $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	input=$(STAGE_DIR)/5_2_route.odb; \
 	for session in $(ECO_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; output=$(STAGE_DIR)/6_1_eco_$${mode}_$$corner.odb; \
+	  mode=$${session%%:*}; rest=$${session#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
+	  output=$(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.odb; \
 	  test -f flow/rpr_fsu_$$mode.sdc; \
-	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
-	    2>&1 | tee $(STAGE_DIR)/6_1_eco_$${mode}_$$corner.log | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.log \
+	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \

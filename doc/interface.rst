@@ -21,7 +21,7 @@ port                 dir    edge  description
 ``test_mode``        in     east  1 selects ``scan_clk`` for every flop and bypasses the reset synchronizers
 ``scan_en``          in     east  1 shifts the scan chains and forces every SRAM enable off
 ``scan_in[7:0]``     in     east  scan chain inputs
-``scan_out[7:0]``    out    east  scan chain outputs, 0 in the RTL (the chains are stitched after placement)
+``scan_out[7:0]``    out    east  scan chain outputs, 0 in the RTL, the last flop of each chain once stitched
 ``clock_phase[1:0]`` out    east  position of the ``clk_core`` cycle in the divider's period
 ==================== ====== ===== ===================================================================
 

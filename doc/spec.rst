@@ -318,7 +318,7 @@ The 416.64 um and 702.83 um macros are flush with the column's west side. No sig
 
 The ringlet logic fills the west strip, ringlet 0 in the north half and ringlet 1 in the south half. The ``clk_core`` logic (client ports, copy merge, add buffer entries) and the pass-through fill the east strip. The pass-through bus runs along the column's east side, with its first register near the north edge and its second near the south edge. The configuration pins are on the north edge west of the column.
 
-The clock and test ports are at the middle of the east edge, and the clock unit sits in band 3 on the way from the port to the column. The ``clk_core`` sinks are kept east of the column's west edge, within about 1,300 um of the port. The ``clk_ringlet`` trunk runs west through band 3 and then north and south in the west strip.
+The clock and test ports are at the middle of the east edge, and the clock unit is placed beside them. The ``clk_ringlet`` trunk runs west across the column at band 3 and then north and south in the west strip, which holds the ringlet logic.
 
 Port budgets
 ------------

@@ -16,7 +16,7 @@ Each domain's reset state is tracked from the reset ports as the interface chapt
 - ``client_add_ready`` low while the block is not configured, after a ``clk_ringlet`` reset until the queues reopen, and high again once configured with empty buffers
 - after every ``clk_ringlet`` reset alone, ``client_add_ready`` high again within 16 ``clk_core`` cycles of the later of the domain leaving reset and the last beat of the discarded client frame, the next accepted client frame whole at its add port, and bit 1 of ``status`` read as 1
 - ``cfg_in_ready`` low from a request's last word until its response is accepted, ``cfg_out_valid`` only while a response is owed, response header, status and data
-- ``pass_out`` against ``pass_in`` with random data in every cycle, and ``scan_out`` at 0
+- ``pass_out`` against ``pass_in`` with random data in every cycle, and ``scan_out`` known (it is 0 in the RTL and shows each chain's last flop in the final netlist, so no value is expected)
 - ``clock_phase`` against the testbench's own divider in every ``clk_core`` cycle: 3 while ``rst_n`` is sampled low and until the first common rising edge, then 0, 1, 2 and 3 from each common rising edge on, whatever ``rst_core_n`` does
 - after a ``clk_cfg`` reset, the client frame in progress accepted to its last beat and sent whole with the headers of its first beat, and ``client_add_ready`` low from the cycle after that last beat (or 3 ``clk_core`` cycles after the hold when no frame is in progress) until ``control`` is written again
 - every port idle while its domain is in reset

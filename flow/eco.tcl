@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
+set check $::env(ECO_CHECK)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# one corner and one mode a session, setup at the slow corner and hold at the fast one
+# one corner, one mode and one kind of repair a session
 read_corner $corner
 read_db $::env(ECO_INPUT)
 read_constraints $flow_dir/rpr_fsu_$mode.sdc
@@ -22,16 +23,20 @@ report_worst_slack -min
 report_tns
 
 # nothing to mend
-if {$corner eq "slow"} {
+if {$check eq "setup"} {
   set worst [sta::worst_slack_cmd max]
   set margin $eco_setup_margin
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
 } else {
   set worst [sta::worst_slack_cmd min]
   set margin $hold_margin
+  set electrical 0
 }
 # the timer's own unit is the second
-puts [format "eco %s %s worst slack %.3f ns" $mode $corner [expr {$worst * 1e9}]]
-if {$worst >= 0} {
+puts [format "eco %s %s %s worst slack %.3f ns, %d slew, capacitance and fanout misses" \
+  $mode $corner $check [expr {$worst * 1e9}] $electrical]
+if {$worst >= 0 && $electrical == 0} {
   write_db $::env(ECO_OUTPUT)
   puts "saved $::env(ECO_OUTPUT)"
   exit
@@ -45,7 +50,8 @@ foreach inst [[block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$check eq "setup"} {
+  repair_design
   repair_timing -setup -setup_margin $margin -skip_last_gasp
 } else {
   repair_timing -hold -hold_margin $margin
