@@ -36,8 +36,11 @@ if {$check eq "setup"} {
 # the timer's own unit is the second
 puts [format "eco %s %s %s worst slack %.3f ns, %d slew, capacitance and fanout misses" \
   $mode $corner $check [expr {$worst * 1e9}] $electrical]
+# Extraction drops the router's patches from the wires in memory, so an unchanged
+# database is passed on as a file and a rerouted one is written before extraction.
 if {$worst >= 0 && $electrical == 0} {
-  write_db $::env(ECO_OUTPUT)
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  file mtime $::env(ECO_OUTPUT) [clock seconds]
   puts "saved $::env(ECO_OUTPUT)"
   exit
 }
@@ -94,11 +97,10 @@ detailed_route -output_drc $stage_dir/eco_${corner}_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+write_db $::env(ECO_OUTPUT)
+puts "saved $::env(ECO_OUTPUT)"
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $::env(ECO_OUTPUT)
-puts "saved $::env(ECO_OUTPUT)"
