@@ -302,7 +302,7 @@ Floorplan
 
 The core is sized for a starting utilization of 50%, counted as the scan-inserted netlist's cell area plus the macro area over the core area, in a rectangle of 1.4:1 with the long side north to south. The figures of the first synthesis and placement, and the core that follows from them, are in runs/.
 
-The nine macros stand in one column from x = 294.72 um to x = 1,079.20 um, in five bands from north to south. The two station tables are flush with the north and south edges of the core. Macros stay in R0 or MX so that their pins face a horizontal channel of 80 um, and the two macros of a band face each other across it. The height that is left is shared by the four gaps between the bands (92.2 um each).
+The nine macros stand in one column, in five bands from north to south. On the core of the final design (1,384.80 x 1,939.14 um) the column runs from x = 302.40 um to x = 1,086.88 um, with its west side on the global router's 7.2 um grid. The two station tables are flush with the north and south edges of the core. Macros stay in R0 or MX so that their pins face a horizontal channel of 80 um, and the two macros of a band face each other across it. The height that is left is shared by the four gaps between the bands (98.8 um each on that core).
 
 ===== ============================================================= =========================================================
 band  macros                                                        pins in the channel

@@ -1,50 +1,57 @@
 # Khouribga-FSU
 
-Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, drops duplicates after a protection wrap through a per-source sequence window, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die. The block runs on a 133.3 MHz core clock with /2 and /4 domains, holds nine SRAMs and is built flat from RTL to GDS.
+Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die. The block runs on a 133.3 MHz core clock with /2 and /4 domains, holds nine SRAMs and is built flat from RTL to GDS.
 
-![Placed layout: the nine SRAMs in one column, ringlet logic west, client and core logic east](runs/placed.png)
+![Routed layout: the nine SRAMs in one column between soft-blocked channels, ringlet logic west, client and core logic east](runs/routed.png)
 
-The picture is the placed and repaired database of run placement_d16 (runs/placement_d16.rst).
+The picture is the final routed database of run route_final (runs/route_final.rst).
+
+The RTL is frozen at commit @@freeze@@. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Placed setup and size figures are from run reset_hold (runs/reset_hold.rst), the other placed figures from run ci_6baa82d (`make ci` on a clean checkout of commit 6baa82d), the clock tree and global route figures from runs clock_tree_first and global_route_first, the bench, coverage and mutant figures from the commit that last changed doc/verification.rst, and the scan and four-state figures from the commit that added doc/dft.rst. Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the specification's uncertainty.
+Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.toml` (run signoff_first, runs/signoff_first.rst) on the routed design of run route_final (runs/route_final.rst), commit 8f81519, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Bench, coverage and mutant figures are from `make ci` on a clean checkout of commit 8f81519. The clock tree figures are from `make clock-report` on the tree of run route_final.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core setup | 7.5 ns period | WNS +0.371 ns placed, -0.013 ns on 3 paths from clk_ringlet (missed) | reset_hold |
-| clk_ringlet setup | 15 ns period | WNS +0.541 ns placed, +0.027 ns on paths from clk_core | reset_hold |
-| clk_cfg setup | 30 ns period | WNS +8.681 ns placed, +0.214 ns on paths from clk_core | reset_hold |
-| scan shift setup | 40 ns period | WNS +14.425 ns placed | reset_hold |
-| hold, fast corner | 0 ns, 50 ps uncertainty | +0.046 ns func after the first tree and hold repair; shift -1.451 ns | clock_tree_first |
-| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | bench workload |
-| transit latency | at most 12 ringlet cycles | 9 | bench workload |
-| starting utilization | 50% | 50.0% (core 1,365.12 x 1,912.68 um) | ci_6baa82d |
-| aspect ratio | 1.4:1, long side north-south | 1.401 | ci_6baa82d |
-| macros | nine, 719,000 um2 or more | nine, 719,893 um2 | ci_6baa82d |
-| size | about 32,000 placed cells | 29,715 placed cells at ADD_DEPTH 16, the range's end (the specification's Size section corrects the plan); 33,526 after the tree and hold repair of commit e49a52a | reset_hold, clock_tree_first |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 before the held resets; not run since | make bench |
-| coverage | 90% lines and branches | 99.7% lines, 98.2% branches before the held resets; not run since | make bench |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,656 flops, 18,024 bits, no loss | make scan-shift on reset_hold |
-| four-state after reset | no unknown control output | none in 1,528 cycles | make four-state |
-| domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make reset-hold, reset_hold |
-| insertion delay | 2.7 ns core, 3.0 ns divided | slow 3.313 / 3.976 / 3.692 ns (missed), fast 1.687 / 1.868 / 1.710 ns | clock_tree_first |
-| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.591 / 1.052 / 0.777 ns in domain, 1.081 across (missed); fast 0.468 / 0.547 / 0.400, 0.549 across | clock_tree_first |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check on the placed design; global route overflows by 4,771 over the SRAM column, not routed in detail | ci_6baa82d, global_route_first |
-| static IR drop | 3% per rail | not run | |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | -2.111 ns, 199 of 14,448 endpoints (missed) | signoff_first |
+| hold, every mode | 0 ns, 50 ps uncertainty | -0.390 ns slow, -0.183 ns fast, on scan chain paths in every mode (missed) | signoff_first |
+| scan shift and capture setup | 40 ns period | met | signoff_first |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | make ci |
+| transit latency | at most 12 ringlet cycles | 9 | make ci |
+| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.785 / 3.689 / 2.734 ns (core and ringlet missed), fast 1.468 / 1.952 / 1.316 ns | route_final |
+| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.460 / 0.615 / 0.202 ns in domain, 1.167 across (missed); fast 0.341 / 0.497 / 0.144, 0.708 across (missed) | route_final |
+| starting utilization | 50% | 50.0% (core 1,384.80 x 1,939.14 um) | make ci (check-floorplan) |
+| aspect ratio | 1.4:1, long side north-south | 1.400 | make ci (check-floorplan) |
+| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | make ci (check-floorplan) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held; global route without overflow, detailed route without violation | route_final |
+| size | about 32,000 placed cells | 32,936 placed cells at ADD_DEPTH 16, 40,528 routed (tree, hold and ECO buffers) | make ci, route_final |
+| coverage | 90% lines and branches | 99.8% lines, 98.5% branches | make ci |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | make ci |
+| equivalence, RTL match, crossings, structure | proved | passed | signoff_first |
+| LVS | clean | passed | signoff_first |
+| DRC | clean, no waiver | see runs/signoff_first.rst | signoff_first |
+| antenna | no violation | 81 nets over (missed) | signoff_first |
+| static IR drop | 3% per rail | not measured: the power workload failed on the final netlist | signoff_first |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the placed database | make ci (scan-shift) |
+| four-state after reset | no unknown control output | none in 1,528 cycles | make ci (four-state) |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make ci (reset-hold) |
 
 ## Status
 
-Closed: the specification and review table, the Murphi models, the reference model, the full RTL, the testbench, constraints for both modes, synthesis and the project's own stages through placement with repair, and placed setup timing at the slow corner in both modes.
+The design is not signed off. Every miss of the sign-off run stands in signoff/pending with its figure and cause, and runs/signoff_first.rst gives the diagnosis.
 
-Open, each listed in signoff/pending or below:
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL (frozen), the testbench with 12 passing runs, coverage and mutants in CI, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis through placement, clock trees, hold repair in every mode, global and detailed routing, the ECO stage, GDS and the hand-off views (`make views`), and a whole sign-off run in all three modes at every corner.
 
-- The bench runs `reset_each`, `reset_min` (both seeds) and `reset_cfg` fail, because the bench still expects a domain port to act at once and `client_add_ready` to fall in a `clk_cfg` reset, as before the held resets (runs/reset_hold.rst). The other eight runs pass. A sweep of other seeds found `+test=config_meet` failing at seeds 7 and 8, not yet diagnosed (doc/verification.rst).
-- Mutants and coverage run in CI but cannot run on this design until the four reset runs pass, since both need every bench run to pass. Their last results (30 of 30 and 20 of 20 mutants, 99.7% of lines and 98.2% of branches) are from the design before the held resets. Coverage joined before the RTL freeze, which has not been declared.
-- The Metal5 straps stand over the macros only. Core-wide straps stopped pdngen (runs/metal5_grid.rst).
-- Placed setup misses by 0.013 ns on three `clk_ringlet` to `clk_core` endpoints through the copy queue's hold gate (runs/reset_hold.rst).
-- The first clock tree misses insertion and skew at the slow corner, and shift-mode hold after it is -1.451 ns (runs/clock_tree_first.rst).
-- Global route overflows by 4,771, nearly all over the SRAMs, where buses cross the column north to south. Detailed routing, GDS, extraction and the whole sign-off run have not been run (runs/global_route_first.rst). The design is not signed off.
+Open:
+
+- Functional setup and chain hold after the ECO. The hold sessions of the first ECO ran after its setup session and added buffers it never saw, and the chains' hold is worst at the slow corner, where no session repaired it. The ECO now repairs hold first, the chains at the slow corner too, and ends with electrical and setup repair; its run on the routed database had not been signed off at this commit.
+- Slew, capacitance and fanout (electrical): weak fanout buffers on the reset and hold nets, the copy bank read data wires from the channels to the strips, and clock buffers that the tree's own moves left with up to 16 sinks.
+- Minimum-area violations on Metal2 to Metal4 came from the ECO writing its database after extraction, which drops the router's patches. Fixed in the ECO, not yet signed off.
+- 81 antenna violations after the ECO's full reroute, which has no antenna repair.
+- The power and IR checks could not run, and the final-netlist gate-level runs failed, because the bench expected `scan_out` at 0, which the stitched chains do not give. The bench now only requires a known value. A gate-level run of `short_frames` from random starts copies a multicast whose filter word the bench never writes (the interface chapter requires the whole filter to be written before `configured`).
+- Clock tree insertion (`clk_core` and `clk_ringlet` at the slow corner) and skew between clocks, with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst).
+- Four mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
 
@@ -61,6 +68,12 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make divider-phase` | shows that the divider leaves reset with both divided clocks rising on the first edge |
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
+| `make route` | the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route |
+| `make views` | the ECO sessions, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF and the SDC of each mode, into build/views |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/rpr_fsu.toml` and the scan shift, four-state, clock, floorplan and divider phase scripts on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make clock-report` | insertion delay and skew of each domain and between clocks, one corner a session (`CLOCK_ODB` picks the database) |
+| `make mode-timing` | setup and hold of each mode at each corner, one session each |
+| `make blocked-nets` | the nets that a macro separates from north to south on the placed database |
 | `make model` | the Murphi models and their deliberately broken variants |
 
 `.ci/run` installs the packages it uses and calls `make ci`. Stages rerun when the content of their inputs changes. Every result rebuilds from the committed files.
