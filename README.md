@@ -6,7 +6,7 @@ Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a
 
 The picture is the final routed database of run route_final (runs/route_final.rst).
 
-The RTL is frozen at commit @@freeze@@. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL is frozen at commit 8f81519 (its files last changed in commit 5953883), the commit that the routed design and the first sign-off run were built from. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
