@@ -300,7 +300,7 @@ case                                                  outcome
 group filter access by configuration and a ringlet    Ringlet 0 owns the even ``clk_ringlet`` cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads the filter in the first cycle its ringlet owns at or after its first beat. A configuration access takes a cycle whose owner has no read. A frame uses the word that it read, so a configuration write in an earlier cycle is seen and one in a later cycle is not.
 configuration write and window write-back, one entry  A configuration write to a window entry (target 3 or 4) is made in both window tables in one ``clk_ringlet`` cycle in which neither ringlet decides a frame, reads its tables or writes back and no cross write is waiting. Every frame of either ringlet decided before that cycle has then been written back to both tables, and every frame decided after it is tested on the written entry, also when its read came earlier. The write is never overwritten by an older update. A configuration access to a station table takes place only in a cycle in which that ringlet reads neither table and no frame holds its station entry between the read and its write-back, so a frame read before a station write is decided on the old entry and one read after it on the new one.
 window write-back of one ringlet and of the other     The update decided later is left in both tables. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 1 frame is tested against the ringlet 0 update, and the ringlet 1 update is left in both tables.
-other ringlet's update and a configuration access    A ringlet's window update is written into the other ringlet's table in the cycle of its own write-back or in the next one, ahead of a configuration access to that table, which waits. A window write waits at most 6 ``clk_ringlet`` cycles and a window read at most 4 while no frame shorter than 8 beats ends during the wait.
+other ringlet's update and a configuration access     A ringlet's window update is written into the other ringlet's table in the cycle of its own write-back or in the next one, ahead of a configuration access to that table, which waits. A window write waits at most 6 ``clk_ringlet`` cycles and a window read at most 4 while no frame shorter than 8 beats ends during the wait.
 both ringlets commit a copy in one cycle              Ringlet 0's copy is queued and sent first.
 table read-back during traffic                        A read of a station, window or filter entry returns the entry as it stood in the cycle of the access. A window read includes the updates of every frame of either ringlet decided before that cycle. Traffic is not delayed by it.
 counter read during traffic                           The value is sampled in one cycle of the counter's clock while the request is served. Counts made after that cycle are not included.

@@ -186,13 +186,13 @@ Configuration accesses
 
 A configuration access is made in a cycle that meets its condition:
 
-======================== ===================================================================================================== ==============
-access                   condition                                                                                             blocked cycles
-======================== ===================================================================================================== ==============
-station table (1, 2)     the ringlet reads neither table, and no frame holds its station entry between cycle 3 and cycle 8    7 (9)
-window read (3, 4)       the named ringlet's window is not read, written back or offered a cross write                         4
-window write (3, 4)      neither ringlet reads its tables, writes back, decides a frame or has a cross write offered           6
-======================== ===================================================================================================== ==============
+==================== ================================================================================================= ==============
+access               condition                                                                                         blocked cycles
+==================== ================================================================================================= ==============
+station table (1, 2) the ringlet reads neither table, and no frame holds its station entry between cycle 3 and cycle 8 7 (9)
+window read (3, 4)   the named ringlet's window is not read, written back or offered a cross write                     4
+window write (3, 4)  neither ringlet reads its tables, writes back, decides a frame or has a cross write offered       6
+==================== ================================================================================================= ==============
 
 A window write is made in both tables in the same cycle and is taken by the held entry of every frame in flight with that index. Because no frame is decided in that cycle and no older update is still on its way, every update decided before it is already in both tables and every update decided after it contains it. A window read returns the named table's entry, which then holds every update decided before the cycle of the read.
 
@@ -206,22 +206,22 @@ The group filter gives ringlet 0 the even cycles and ringlet 1 the odd ones, cou
 Units
 -----
 
-========================== =============================== =============================================================================================
-unit                       domain                          content
-========================== =============================== =============================================================================================
-``clock_reset``            ``clk_core``                    divider, test clock multiplexers, reset synchronizers, behind ``clock_mux``, ``clock_gate`` and ``reset_sync``
-``ringlet_receive`` (x2)   ``clk_ringlet``                 port register, header parse, header check, ``ttl`` decrement, hold line, transit output with regenerated header check
-``ringlet_lookup`` (x2)    ``clk_ringlet``                 source hash, station table and window access, tag compare, window test, write-back and cross write, decision, configuration slot
-``copy_writer`` (x2)       ``clk_ringlet``                 writes copies into the ringlet's copy banks, drops a copy that does not fit, commits a descriptor at the last beat
-``add_buffer`` (x2)        ``clk_core`` write, ``clk_ringlet`` read  ``ADD_DEPTH`` entries of 66 bits (data, first, last), cut-through, side queue of last-beat byte counts, ringlet add port
-``group_filter``           ``clk_ringlet``                 shared filter, slot arbiter, configuration slot
-``copy_merge``             ``clk_ringlet`` write, ``clk_core`` read  descriptor queues, completion-order queue, copy bank read, client copy port
-``add_dispatch``           ``clk_core``                    client add port, ringlet choice, header rewrite for each ringlet
-``pass_through``           ``clk_core``                    two 144-bit registers
-``cfg_handler``            ``clk_cfg``                     packet parser, registers, table access, counter read, responses
-``counters``               each domain                     a bank of 32-bit counters with a read multiplexer
-SRAM wrappers              as the user                     ``sram_sp_256x64``, ``sram_sp_256x32``, ``sram_tp_256x32``
-========================== =============================== =============================================================================================
+======================== ======================================== ================================================================================================================================
+unit                     domain                                   content
+======================== ======================================== ================================================================================================================================
+``clock_reset``          ``clk_core``                             divider, test clock multiplexers, reset synchronizers, behind ``clock_mux``, ``clock_gate`` and ``reset_sync``
+``ringlet_receive`` (x2) ``clk_ringlet``                          port register, header parse, header check, ``ttl`` decrement, hold line, transit output with regenerated header check
+``ringlet_lookup`` (x2)  ``clk_ringlet``                          source hash, station table and window access, tag compare, window test, write-back and cross write, decision, configuration slot
+``copy_writer`` (x2)     ``clk_ringlet``                          writes copies into the ringlet's copy banks, drops a copy that does not fit, commits a descriptor at the last beat
+``add_buffer`` (x2)      ``clk_core`` write, ``clk_ringlet`` read ``ADD_DEPTH`` entries of 66 bits (data, first, last), cut-through, side queue of last-beat byte counts, ringlet add port
+``group_filter``         ``clk_ringlet``                          shared filter, slot arbiter, configuration slot
+``copy_merge``           ``clk_ringlet`` write, ``clk_core`` read descriptor queues, completion-order queue, copy bank read, client copy port
+``add_dispatch``         ``clk_core``                             client add port, ringlet choice, header rewrite for each ringlet
+``pass_through``         ``clk_core``                             two 144-bit registers
+``cfg_handler``          ``clk_cfg``                              packet parser, registers, table access, counter read, responses
+``counters``             each domain                              a bank of 32-bit counters with a read multiplexer
+SRAM wrappers            as the user                              ``sram_sp_256x64``, ``sram_sp_256x32``, ``sram_tp_256x32``
+======================== ======================================== ================================================================================================================================
 
 The parameter ``ADD_DEPTH`` (8 to 16) sets the add buffer entries per ringlet. It is 16, the top of the range (see Size). Every register group of eight or more flops with a load enable is clocked through a ``clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``).
 
@@ -325,14 +325,14 @@ Port budgets
 
 The functional port delays are the specification's, counted from the mean clock arrival at the port registers:
 
-=========================== ======= =============== ===================================
-interface                   edge    clock           input and output delay
-=========================== ======= =============== ===================================
-ringlet 0 and ringlet 1     west    ``clk_ringlet`` 6.0 ns
-client                      east    ``clk_core``    3.4 ns
-configuration network       north   ``clk_cfg``     15.0 ns
-pass-through                north, south ``clk_core`` 4.1 ns
-=========================== ======= =============== ===================================
+=========================== ============ =============== ===================================
+interface                   edge         clock           input and output delay
+=========================== ============ =============== ===================================
+ringlet 0 and ringlet 1     west         ``clk_ringlet`` 6.0 ns
+client                      east         ``clk_core``    3.4 ns
+configuration network       north        ``clk_cfg``     15.0 ns
+pass-through                north, south ``clk_core``    4.1 ns
+=========================== ============ =============== ===================================
 
 The reset ports are budgeted as inputs of their own domain's clock: ``rst_n`` and ``rst_core_n`` at 3.0 ns on ``clk_core``, ``rst_ringlet_n`` at 6.0 ns on ``clk_ringlet`` and ``rst_cfg_n`` at 15.0 ns on ``clk_cfg``. In ``func`` the test ports (``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) are budgeted at 3.0 ns on ``clk_core``, and ``test_mode`` and ``scan_en`` are also held at 0 by case analysis. In ``shift`` every port but ``scan_clk`` is budgeted at 12.0 ns on ``scan_clk``, input and output. Every input is driven by sg13g2_buf_4, every output carries 10 fF, and the fanout limit is 8.
 

@@ -18,4 +18,6 @@ shared_window_first   8da54f9, shared window    3_3_repair     -0.018, -0.058, 9
 shared_window         353c468, shared window    3_3_repair     0.760, 0.415, 9.769, 20.600                             0.00         -0.263                         not run   not run 30,645  671,500
 reset_hold            99714f4                   3_3_repair     0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                         not run   not run 29,715  646,347
 global_route_second   d069135, trial route      5_2_route      GRT: -0.257, 0.049, -0.962, not run                     -5.89        not read                       0         0       33,738  not read
+route_final           8f81519                   6_final        GRT: -0.430, -0.987, -0.575, not run                    -16.19       not read                       0         0       40,528  not read
+signoff_first         8f81519, sign-off         whole run      func -2.111 (all clocks), shift and capture met         -64.47       -0.390 slow, -0.183 fast       0         9,485   40,528  not read
 ===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ======= ======================
