@@ -81,7 +81,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - The client sends a 100-beat frame to ringlet 0 and the cut-through add buffer has already sent its first beats when ``rst_cfg_n`` clears ``configured``. ``client_add_ready`` fell in mid-frame, and ``ringlet0_add`` stayed inside an unfinished frame until software configured the block again.
      - serious
      - ``configured`` and room in both buffers are needed only before a frame's first beat. After it, ready depends only on room in the buffers the frame is written to, and the add path keeps the register values taken while ``configured`` was 1.
-     - Bench run ``reset_cfg`` once the bench follows the Add path section of the interface chapter. The current bench still expects ready low at once and fails there (runs/reset_hold.rst).
+     - Bench run ``reset_cfg``, which places the reset in a client frame whose first beats are already on a ringlet add port and requires the frame whole with its first beat's ``ttl`` and ``ttl_base``. It fails on the RTL before the change and passes after it.
    * - 15
      - ``rst_ringlet_n`` alone in mid-traffic cleared thousands of flops through their asynchronous pins at times spread by the reset tree, while ``clk_core`` sampled copy descriptors and pointers directly and could take some old and some cleared bits. Address and enable flops of an SRAM could change at its clock edge and write a wrong station table entry. Default STA and a zero-delay simulation show neither.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed before design work by readings that had only the requireme
      - Station S floods sequence 5 on ringlet 0, and ringlet 0's lookup copies it and records 5 in its own window table. The next span breaks, the frame wraps and returns on ringlet 1, whose window never saw 5, so the client got the frame twice. Two copies of a flood on both ringlets that overlap after a change of topology did the same. A duplicate was also stripped, which would starve the stations behind this one after a wrap.
      - serious
      - Both ringlets share one window for each station index. Every update is written into both tables, frames in flight take every earlier update of the other ringlet, and at a shared decision edge ringlet 0 is tested first. A duplicate is only not copied, and it is sent on unless the destination or ``ttl`` 1 strips it.
-     - Murphi model ``shared_window.m`` (2,234,910 states, three broken variants fail, models chapter) and the bench's wrap and overlap runs (verification chapter). Placed timing of the same-edge path in runs/shared_window.rst.
+     - Murphi model ``shared_window.m`` (2,234,910 states, three broken variants fail, models chapter) and bench run ``window`` (a flood returning on the other ringlet, both copies decided at the same edge and one and four edges apart, a write through one window target read back through the other), which fails on the RTL before the change. Placed timing of the same-edge path in runs/shared_window.rst.
    * - 18
      - In ``func`` the divided trees carry the divider's delay (0.2 ns fast, 0.5 ns slow), and the ``clk_core`` branch was padded to match. In capture (``test_mode`` 1, ``scan_en`` 0) the multiplexers bypass the divider while the padding stays, so a ``clk_ringlet`` to ``clk_core`` path repaired to zero hold in ``func`` missed by about 0.2 ns. No sign-off mode timed capture, and shift does not reach these paths.
      - serious
