@@ -30,7 +30,7 @@ Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.to
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | make ci |
 | equivalence, RTL match, crossings, structure | proved | passed | signoff_first |
 | LVS | clean | passed | signoff_first |
-| DRC | clean, no waiver | see runs/signoff_first.rst | signoff_first |
+| DRC | clean, no waiver | 38,906 minimum-area markers (router patches dropped by the ECO), 7 Metal2 width and spacing markers (missed) | signoff_first |
 | antenna | no violation | 81 nets over (missed) | signoff_first |
 | static IR drop | 3% per rail | not measured: the power workload failed on the final netlist | signoff_first |
 | scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the placed database | make ci (scan-shift) |
