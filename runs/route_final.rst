@@ -43,6 +43,20 @@ Clock tree on this floorplan
 
 The second tree met ``clk_core`` insertion (2.550 ns) and the ``clk_ringlet`` domain skew (0.486 ns) on the first floorplan. Here the ringlet logic lies in the west strip and the ``clk_core`` logic in the east strip, while the divider and its multiplexers stand at the east edge beside the clock port (x = 1,338 to 1,360 um), about 1,000 um from the ringlet sinks. The ringlet tree therefore starts late and spans the die. At the fast corner every insertion and domain skew limit is met, and two crossing ranges miss 0.5 ns (``clk_core`` to ``clk_ringlet`` 0.708 ns, ``clk_cfg`` to ``clk_ringlet`` 0.560 ns).
 
+On the final database, with the routed wires extracted (``make clock-report`` with ``CLOCK_ODB`` on ``6_final.odb``), the placement estimate proves pessimistic for the clock wires, and every insertion limit is met:
+
+======================= =================== =================== =====
+figure                  slow, extracted     fast, extracted     limit
+======================= =================== =================== =====
+insertion, core         2.042               0.877               2.7
+insertion, ringlet      2.759               1.166               3.0
+insertion, cfg          2.236               0.947               3.0
+skew core, ringlet, cfg 0.431, 0.803, 0.286 0.183, 0.341, 0.125 0.6
+worst between clocks    1.009               0.419               0.5
+======================= =================== =================== =====
+
+The ``clk_ringlet`` domain skew and the skew between clocks still miss at the slow corner, worst between ``u_add_dispatch/write_run[1]`` and ``u_ringlet1_add_buffer/add_valid``. The scan shift simulation on the final netlist flushed all eight chains (6,918 flops) with no mismatch.
+
 Not done
 --------
 

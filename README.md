@@ -10,7 +10,7 @@ The RTL is frozen at commit 8f81519 (its files last changed in commit 5953883), 
 
 ## Targets and results
 
-Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.toml` (run signoff_first, runs/signoff_first.rst) on the routed design of run route_final (runs/route_final.rst), commit 8f81519, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Bench, coverage and mutant figures are from `make ci` on a clean checkout of commit 8f81519. The clock tree figures are from `make clock-report` on the tree of run route_final.
+Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.toml` (run signoff_first, runs/signoff_first.rst) on the routed design of run route_final (runs/route_final.rst), commit 8f81519, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Bench, coverage and mutant figures are from `make ci` on a clean checkout of commit 8f81519. The clock tree and scan shift figures are from `make clock-report` and `make scan-shift` on the final database of run route_final, with its routed wires extracted.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -19,8 +19,8 @@ Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.to
 | scan shift and capture setup | 40 ns period | met | signoff_first |
 | decisions on minimum frames | at most 8 ringlet cycles | 8.000 | make ci |
 | transit latency | at most 12 ringlet cycles | 9 | make ci |
-| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.785 / 3.689 / 2.734 ns (core and ringlet missed), fast 1.468 / 1.952 / 1.316 ns | route_final |
-| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.460 / 0.615 / 0.202 ns in domain, 1.167 across (missed); fast 0.341 / 0.497 / 0.144, 0.708 across (missed) | route_final |
+| insertion delay | 2.7 ns core, 3.0 ns divided | routed and extracted: slow 2.042 / 2.759 / 2.236 ns, fast 0.877 / 1.166 / 0.947 ns (met) | route_final |
+| skew | 0.6 ns in a domain, 0.5 ns across | routed and extracted: slow 0.431 / 0.803 (missed) / 0.286 ns in domain, 1.009 ns across (missed); fast 0.183 / 0.341 / 0.125 ns, 0.419 ns across | route_final |
 | starting utilization | 50% | 50.0% (core 1,384.80 x 1,939.14 um) | make ci (check-floorplan) |
 | aspect ratio | 1.4:1, long side north-south | 1.400 | make ci (check-floorplan) |
 | pin sides | ringlets west, client east, configuration north, pass-through north and south | held | make ci (check-floorplan) |
@@ -33,7 +33,7 @@ Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.to
 | DRC | clean, no waiver | 38,906 minimum-area markers (router patches dropped by the ECO), 7 Metal2 width and spacing markers (missed) | signoff_first |
 | antenna | no violation | 81 nets over (missed) | signoff_first |
 | static IR drop | 3% per rail | not measured: the power workload failed on the final netlist | signoff_first |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the placed database | make ci (scan-shift) |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist and on the placed one | route_final, make ci (scan-shift) |
 | four-state after reset | no unknown control output | none in 1,528 cycles | make ci (four-state) |
 | domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make ci (reset-hold) |
 
@@ -50,7 +50,7 @@ Open:
 - Minimum-area violations on Metal2 to Metal4 came from the ECO writing its database after extraction, which drops the router's patches. Fixed in the ECO, not yet signed off.
 - 81 antenna violations after the ECO's full reroute, which has no antenna repair.
 - The power and IR checks could not run, and the final-netlist gate-level runs failed, because the bench expected `scan_out` at 0, which the stitched chains do not give. The bench now only requires a known value. A gate-level run of `short_frames` from random starts copies a multicast whose filter word the bench never writes (the interface chapter requires the whole filter to be written before `configured`).
-- Clock tree insertion (`clk_core` and `clk_ringlet` at the slow corner) and skew between clocks, with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst).
+- Clock skew at the slow corner: within `clk_ringlet` (0.803 ns) and between clocks (up to 1.009 ns), with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst). Insertion delay meets its limits once the routed wires are extracted.
 - Four mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
