@@ -26,15 +26,16 @@ report_tns
 if {$check eq "setup"} {
   set worst [sta::worst_slack_cmd max]
   set margin $eco_setup_margin
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  # the fanout count crashes this OpenROAD build (signal 11 in CheckFanouts), so
+  # fanout is left to repair_design when a slew, capacitance or setup miss calls it
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 } else {
   set worst [sta::worst_slack_cmd min]
   set margin $hold_margin
   set electrical 0
 }
 # the timer's own unit is the second
-puts [format "eco %s %s %s worst slack %.3f ns, %d slew, capacitance and fanout misses" \
+puts [format "eco %s %s %s worst slack %.3f ns, %d slew and capacitance misses" \
   $mode $corner $check [expr {$worst * 1e9}] $electrical]
 # Extraction drops the router's patches from the wires in memory, so an unchanged
 # database is passed on as a file and a rerouted one is written before extraction.
