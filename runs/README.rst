@@ -3,21 +3,22 @@ Runs
 
 Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area.
 
-===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ======= ======================
-run                   commit or state           stage reached  WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells   area (um2)
-===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ======= ======================
-placement_repair      46d396b and repair stage  3_3_repair     -1.672, -0.061, 10.072, 20.114                          -48.84       -0.568                         not run   not run 26,926  588,306
-add_depth_16          as above, ADD_DEPTH 16    3_3_repair     -1.849, -0.357, 10.361, 18.962                          -57.02       -0.585                         not run   not run 27,837  627,020
-metal5_grid           46d396b, trial grid       2_5_pdn failed none                                                    none         none                           none      none    none    none
-placement_d16         parallel check, depth 16  3_3_repair     0.268, 0.778, 10.786, 21.117                            0.00         -0.593                         not run   not run 28,642  637,843
-clock_tree_first      e49a52a and tree stages   4_2_hold       0.025, 0.185, 1.398, 17.796                             0.00         0.046, shift -1.451            not run   not run 33,526  784,966
-global_route_first    e49a52a and route stages  5_1_grt halted -2.334, -5.118, -1.266, not run                         -85.30       -2.318                         4,771     not run 33,526  784,966
-ci_6baa82d            6baa82d, clean checkout   3_3_repair     0.141, 0.312, 10.435, 21.402                            0.00         -0.619                         not run   not run 29,039  641,780
-clock_tree_second     3311ebb                   4_2_hold       0.005, 0.068, 1.315, 20.362                             0.00         0.051, shift and capture 0.050 not run   not run 35,826  803,329
-shared_window_first   8da54f9, shared window    3_3_repair     -0.018, -0.058, 9.294, not read                         -0.25        not read                       not run   not run not rea d not read
-shared_window         353c468, shared window    3_3_repair     0.760, 0.415, 9.769, 20.600                             0.00         -0.263                         not run   not run 30,645  671,500
-reset_hold            99714f4                   3_3_repair     0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                         not run   not run 29,715  646,347
-global_route_second   d069135, trial route      5_2_route      GRT: -0.257, 0.049, -0.962, not run                     -5.89        not read                       0         0       33,738  not read
-route_final           8f81519                   6_final        GRT: -0.430, -0.987, -0.575, not run                    -16.19       not read                       0         0       40,528  not read
-signoff_first         8f81519, sign-off         whole run      func -2.111 (all clocks), shift and capture met         -64.47       -0.390 slow, -0.183 fast       0         9,485   40,528  not read
-===================== ========================= ============== ======================================================= ============ ============================== ========= ======= ======= ======================
+===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
+run                   commit or state            stage reached    WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells   area (um2)
+===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
+placement_repair      46d396b and repair stage   3_3_repair       -1.672, -0.061, 10.072, 20.114                          -48.84       -0.568                         not run   not run 26,926  588,306
+add_depth_16          as above, ADD_DEPTH 16     3_3_repair       -1.849, -0.357, 10.361, 18.962                          -57.02       -0.585                         not run   not run 27,837  627,020
+metal5_grid           46d396b, trial grid        2_5_pdn failed   none                                                    none         none                           none      none    none    none
+placement_d16         parallel check, depth 16   3_3_repair       0.268, 0.778, 10.786, 21.117                            0.00         -0.593                         not run   not run 28,642  637,843
+clock_tree_first      e49a52a and tree stages    4_2_hold         0.025, 0.185, 1.398, 17.796                             0.00         0.046, shift -1.451            not run   not run 33,526  784,966
+global_route_first    e49a52a and route stages   5_1_grt halted   -2.334, -5.118, -1.266, not run                         -85.30       -2.318                         4,771     not run 33,526  784,966
+ci_6baa82d            6baa82d, clean checkout    3_3_repair       0.141, 0.312, 10.435, 21.402                            0.00         -0.619                         not run   not run 29,039  641,780
+clock_tree_second     3311ebb                    4_2_hold         0.005, 0.068, 1.315, 20.362                             0.00         0.051, shift and capture 0.050 not run   not run 35,826  803,329
+shared_window_first   8da54f9, shared window     3_3_repair       -0.018, -0.058, 9.294, not read                         -0.25        not read                       not run   not run not rea d not read
+shared_window         353c468, shared window     3_3_repair       0.760, 0.415, 9.769, 20.600                             0.00         -0.263                         not run   not run 30,645  671,500
+reset_hold            99714f4                    3_3_repair       0.371, 0.541, 8.681, 14.425 (core from ringlet -0.013)  -0.02        -0.588                         not run   not run 29,715  646,347
+global_route_second   d069135, trial route       5_2_route        GRT: -0.257, 0.049, -0.962, not run                     -5.89        not read                       0         0       33,738  not read
+route_final           8f81519                    6_final          GRT: -0.430, -0.987, -0.575, not run                    -16.19       not read                       0         0       40,528  not read
+signoff_first         8f81519, sign-off          whole run        func -2.111 (all clocks), shift and capture met         -64.47       -0.390 slow, -0.183 fast       0         9,485   40,528  not read
+signoff_second        8f81519 RTL, reordered ECO sign-off, no DRC func -2.202 (all clocks), shift and capture met         -77.41       -0.348 slow, -0.155 fast       0         clean   40,528  not read
+===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

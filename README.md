@@ -10,13 +10,13 @@ The RTL is frozen at commit 8f81519 (its files last changed in commit 5953883), 
 
 ## Targets and results
 
-Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.toml` (run signoff_first, runs/signoff_first.rst) on the routed design of run route_final (runs/route_final.rst), commit 8f81519, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Bench, coverage and mutant figures are from `make ci` on a clean checkout of commit 8f81519. The clock tree and scan shift figures are from `make clock-report` and `make scan-shift` on the final database of run route_final, with its routed wires extracted.
+Sign-off figures are from the second run of `signoff run signoff/rpr_fsu.toml` (run signoff_second, runs/signoff_second.rst: every check but DRC, coverage and mutants) on the routed design of run route_final after the reordered ECO, and DRC from the first whole run (signoff_first, runs/signoff_first.rst), both of commit 8f81519's RTL, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Bench, coverage and mutant figures are from `make ci` on clean checkouts of commits 8f81519 and 0adfe1d. The clock tree and scan shift figures are from `make clock-report` and `make scan-shift` on the final database of run route_final, with its routed wires extracted.
 
 | target | specification | result | run |
 |---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | -2.111 ns, 199 of 14,448 endpoints (missed) | signoff_first |
-| hold, every mode | 0 ns, 50 ps uncertainty | -0.390 ns slow, -0.183 ns fast, on scan chain paths in every mode (missed) | signoff_first |
-| scan shift and capture setup | 40 ns period | met | signoff_first |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | -2.202 ns, 214 of 14,448 endpoints (missed) | signoff_second |
+| hold, every mode | 0 ns, 50 ps uncertainty | -0.348 ns slow, -0.155 ns fast, worst on scan chain paths in every mode (missed) | signoff_second |
+| scan shift and capture setup | 40 ns period | met | signoff_second |
 | decisions on minimum frames | at most 8 ringlet cycles | 8.000 | make ci |
 | transit latency | at most 12 ringlet cycles | 9 | make ci |
 | insertion delay | 2.7 ns core, 3.0 ns divided | routed and extracted: slow 2.042 / 2.759 / 2.236 ns, fast 0.877 / 1.166 / 0.947 ns (met) | route_final |
@@ -24,33 +24,34 @@ Sign-off figures are from the first whole run of `signoff run signoff/rpr_fsu.to
 | starting utilization | 50% | 50.0% (core 1,384.80 x 1,939.14 um) | make ci (check-floorplan) |
 | aspect ratio | 1.4:1, long side north-south | 1.400 | make ci (check-floorplan) |
 | pin sides | ringlets west, client east, configuration north, pass-through north and south | held | make ci (check-floorplan) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held; global route without overflow, detailed route without violation | route_final |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held; global route without overflow, routing check clean | route_final, signoff_second |
 | size | about 32,000 placed cells | 32,936 placed cells at ADD_DEPTH 16, 40,528 routed (tree, hold and ECO buffers) | make ci, route_final |
 | coverage | 90% lines and branches | 99.8% lines, 98.5% branches | make ci |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | make ci |
-| equivalence, RTL match, crossings, structure | proved | passed | signoff_first |
-| LVS | clean | passed | signoff_first |
+| equivalence, RTL match, crossings, structure | proved | passed | signoff_second |
+| LVS | clean | passed | signoff_second |
 | DRC | clean, no waiver | 38,906 minimum-area markers (router patches dropped by the ECO), 7 Metal2 width and spacing markers (missed) | signoff_first |
-| antenna | no violation | 81 nets over (missed) | signoff_first |
-| static IR drop | 3% per rail | not measured: the power workload failed on the final netlist | signoff_first |
+| antenna | no violation | 86 nets over (missed) | signoff_second |
+| static IR drop | 3% per rail | 0.117% (1.4 mV), with ideal supplies at the block's TopMetal1 pins, at 50.1 mW | signoff_second |
 | scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist and on the placed one | route_final, make ci (scan-shift) |
 | four-state after reset | no unknown control output | none in 1,528 cycles | make ci (four-state) |
 | domain clear held from other domains and SRAM enables | none reaches them | no endpoint; 1,022 before the held resets | make ci (reset-hold) |
 
 ## Status
 
-The design is not signed off. Every miss of the sign-off run stands in signoff/pending with its figure and cause, and runs/signoff_first.rst gives the diagnosis.
+The design is not signed off. Every miss of the sign-off run stands in signoff/pending with its figure and cause, and runs/signoff_first.rst and runs/signoff_second.rst give the diagnosis.
 
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL (frozen), the testbench with 12 passing runs, coverage and mutants in CI, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis through placement, clock trees, hold repair in every mode, global and detailed routing, the ECO stage, GDS and the hand-off views (`make views`), and a whole sign-off run in all three modes at every corner.
 
 Open:
 
-- Functional setup and chain hold after the ECO. The hold sessions of the first ECO ran after its setup session and added buffers it never saw, and the chains' hold is worst at the slow corner, where no session repaired it. The ECO now repairs hold first, the chains at the slow corner too, and ends with electrical and setup repair; its run on the routed database had not been signed off at this commit.
-- Slew, capacitance and fanout (electrical): weak fanout buffers on the reset and hold nets, the copy bank read data wires from the channels to the strips, and clock buffers that the tree's own moves left with up to 16 sinks.
-- Minimum-area violations on Metal2 to Metal4 came from the ECO writing its database after extraction, which drops the router's patches. Fixed in the ECO, not yet signed off.
-- 81 antenna violations after the ECO's full reroute, which has no antenna repair.
-- The power and IR checks could not run, and the final-netlist gate-level runs failed, because the bench expected `scan_out` at 0, which the stitched chains do not give. The bench now only requires a known value. A gate-level run of `short_frames` from random starts copies a multicast whose filter word the bench never writes (the interface chapter requires the whole filter to be written before `configured`).
-- Clock skew at the slow corner: within `clk_ringlet` (0.803 ns) and between clocks (up to 1.009 ns), with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst). Insertion delay meets its limits once the routed wires are extracted.
+- Functional setup and chain hold. The ECO's own extraction reads the failing paths as met (func setup +0.893 ns, chain hold +0.01 ns at the slow corner), while sign-off reads -2.202 ns and -0.348 ns, so its repairs aim at a lighter load. The ECO should read sign-off's parasitics instead (runs/signoff_second.rst).
+- Slew, capacitance and fanout: weak fanout buffers on the reset and hold nets, the copy bank read data wires from the channels to the strips, and clock buffers that the tree's own moves left with 16 sinks.
+- 86 antenna violations after the ECO's full reroute, which has no antenna repair.
+- DRC ran on the first database only, whose 38,906 minimum-area markers came from patches that the ECO dropped. The routing check of the second database is clean, and DRC was not run on it.
+- A gate-level run of `short_frames` from random starts copies a multicast whose filter word the bench never writes (the interface chapter requires the whole filter to be written before `configured`).
+- Clock skew at the slow corner: within `clk_ringlet` (0.803 ns) and between clocks (up to 1.009 ns), with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst). Port register skew on `clk_ringlet` and `scan_clk` also misses.
+- The last ECO session, the final stage and the GDS of the second run were run by hand after OpenROAD crashed in the fanout count, which the ECO no longer calls; `make views` has not rebuilt that database.
 - Four mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
