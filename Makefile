@@ -98,7 +98,7 @@ check-floorplan-cases: $(PLACED)
 	grep -q "group_filter/u_filter/u_macro in R180" $(STAGE_DIR)/case_turned_macro.log
 	grep -q "chain 7 does not reach scan_out" $(STAGE_DIR)/case_turned_macro.log
 	! $(CHECK_FLOORPLAN) $(PLACED) tests/cases/floorplan_settings_square.tcl > $(STAGE_DIR)/case_square.log 2>&1
-	grep -q "aspect .* against 1.4" $(STAGE_DIR)/case_square.log
+	grep -q "fixed at 1639.20 x 1639.26" $(STAGE_DIR)/case_square.log
 	grep -q "reach above Metal5" $(STAGE_DIR)/case_square.log
 	@echo "check_floorplan fails on both bad inputs"
 

@@ -300,7 +300,7 @@ The two window tables hold copies of one shared window (see Shared window). Each
 Floorplan
 ---------
 
-The core is sized for a starting utilization of 50%, counted as the scan-inserted netlist's cell area plus the macro area over the core area, in a rectangle of 1.4:1 with the long side north to south. The figures of the first synthesis and placement, and the core that follows from them, are in runs/.
+The outline is fixed. The core was sized at RTL freeze for a starting utilization of 50%, counted as the scan-inserted netlist's cell area plus the macro area over the core area, in a rectangle of 1.4:1 with the long side north to south, and rounded to the site width (0.48 um) and the row height (3.78 um): 1,384.80 x 1,939.14 um. The die adds 10.08 um on the west and east sides and 11.34 um (three rows) on the south and north sides: 1,404.96 x 1,961.82 um, 2,756,263 um2, against the specification's limit of 2,756,300 um2. The flow holds these figures (flow/settings.tcl), so a synthesis or repair change moves the utilization, never the outline; the floorplan check fails a core of another size, a larger die, or a starting utilization more than 0.02 from 50%.
 
 The nine macros stand in one column, in five bands from north to south. On the core of the final design (1,384.80 x 1,939.14 um) the column runs from x = 302.40 um to x = 1,086.88 um, with its west side on the global router's 7.2 um grid. The two station tables are flush with the north and south edges of the core. Macros stay in R0 or MX so that their pins face a horizontal channel of 80 um, and the two macros of a band face each other across it. The height that is left is shared by the four gaps between the bands (98.8 um each on that core).
 

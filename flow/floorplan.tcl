@@ -36,16 +36,18 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# core at the starting utilization, long side north-south
+# fixed core, on the site and row grid
 set site [[$scan_master getLib] findSite CoreSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
-puts [format "cells %.0f um2 with scan (%d flops), macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $flops $macro_area $core_width $core_height]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core size $size is not a whole number of $step um steps"
+  }
+}
+puts [format "cells %.0f um2 with scan (%d flops), macros %.0f um2, core %.2f x %.2f um, starting utilization %.3f" \
+  $cell_area $flops $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_llx $die_margin
 set core_lly [expr {ceil($die_margin / $row_height) * $row_height}]

@@ -1,6 +1,10 @@
 # floorplan
-set utilization 0.50
-set aspect_ratio 1.4
+# The outline is fixed (Floorplan in the specification): the core that a 50% starting
+# utilization in a 1.4:1 rectangle gave at RTL freeze, so that a synthesis or repair
+# change no longer moves it. The die is the core with a 10.08 um margin all round,
+# rounded to whole rows at the south and north edges.
+set core_width 1384.80
+set core_height 1939.14
 set die_margin 10.08
 
 # macros

@@ -5,6 +5,7 @@ import sys
 import odb
 
 TOLERANCE = 0.02
+DIE_AREA_LIMIT = 2756300.0
 SCAN_FLOP = "sg13g2_sdfrbpq_"
 REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
 CHAINS = 8
@@ -79,13 +80,20 @@ def check_area(block, settings):
         else:
             cells += area
     utilization = (cells + macros) / (width * height)
-    target = float(settings["utilization"])
-    if abs(utilization - target) > TOLERANCE or abs(target - 0.50) > 1e-9:
-        fail(f"utilization {utilization:.3f}, target {target} against 0.50")
+    # the fixed outline of the specification's Floorplan section
+    fixed_width, fixed_height = float(settings["core_width"]), float(settings["core_height"])
+    if abs(width - fixed_width) > 1e-3 or abs(height - fixed_height) > 1e-3:
+        fail(f"core {width:.2f} x {height:.2f} um, fixed at {fixed_width:.2f} x {fixed_height:.2f}")
+    die = block.getDieArea()
+    die_area = microns(block, die.xMax() - die.xMin()) * microns(block, die.yMax() - die.yMin())
+    if die_area > DIE_AREA_LIMIT:
+        fail(f"die {die_area:,.0f} um2 over the specification's {DIE_AREA_LIMIT:,.0f} um2")
+    if abs(utilization - 0.50) > TOLERANCE:
+        fail(f"starting utilization {utilization:.3f} against 0.50")
     aspect = height / width
-    if height <= width or abs(aspect - 1.4) > TOLERANCE or abs(float(settings["aspect_ratio"]) - 1.4) > 1e-9:
+    if height <= width or abs(aspect - 1.4) > TOLERANCE:
         fail(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f} against 1.4 with the long side north-south")
-    print(f"core {width:.1f} x {height:.1f} um, utilization {utilization:.3f}")
+    print(f"core {width:.2f} x {height:.2f} um, die {die_area:,.0f} um2, utilization {utilization:.3f}")
 
 
 def check_macros(block, settings):

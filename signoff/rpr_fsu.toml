@@ -3,6 +3,10 @@ name = "rpr_fsu"
 design = "design.json"
 patience = 4
 
+# the flow variant that is judged (make FLOW_VARIANT=...)
+[vars]
+variant = "base"
+
 [[mode]]
 name = "func"
 sdc = ["flow/rpr_fsu_func.sdc"]
@@ -74,6 +78,6 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/rpr_fsu/base/1_2_yosys.v"
-odb = "build/flow/base/6_final.odb"
-gds = "build/flow/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/rpr_fsu/$variant/1_2_yosys.v"
+odb = "build/flow/$variant/6_final.odb"
+gds = "build/flow/$variant/6_final.gds"

@@ -1,8 +1,8 @@
 # deliberate bad input: a square core and signals up to TopMetal2
 
 # floorplan
-set utilization 0.50
-set aspect_ratio 1.0
+set core_width 1639.20
+set core_height 1639.26
 set die_margin 10.08
 
 # macros
