@@ -284,7 +284,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
+	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
