@@ -253,8 +253,8 @@ picture: $(STAGE_DIR)/6_final.odb
 early: $(PLACED)
 	signoff run signoff/rpr_fsu.toml --early $(PLACED)
 
-# divider phase simulation, and its failure on an up counter
-DIVIDER_SOURCES = rtl/clock_reset.sv rtl/clock_mux.sv rtl/clock_buffer.sv rtl/reset_sync.sv
+# divider phase simulation, and its failure on a wrong clk_cfg enable
+DIVIDER_SOURCES = rtl/clock_reset.sv rtl/clock_mux.sv rtl/clock_gate.sv rtl/reset_sync.sv
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 DIVIDER_DIR = $(FLOW_DIR)/divider_phase
 VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -269,11 +269,11 @@ divider-phase:
 
 divider-phase-case:
 	rm -rf $(DIVIDER_DIR)/up && mkdir -p $(DIVIDER_DIR)/up && cp --parents $(DIVIDER_SOURCES) $(DIVIDER_DIR)/up/
-	patch -d $(DIVIDER_DIR)/up -p1 < tests/cases/divider_up_count.patch
+	patch -d $(DIVIDER_DIR)/up -p1 < tests/cases/divider_cfg_enable.patch
 	cd $(DIVIDER_DIR)/up && $(VERILATE) -Mdir obj $(ROOT)/tests/divider_phase/divider_phase_tb.sv $(DIVIDER_SOURCES) > build.log 2>&1
 	! $(DIVIDER_DIR)/up/obj/Vdivider_phase_tb > $(DIVIDER_DIR)/up_run.log 2>&1
 	grep -q "clk_cfg rose without clk_ringlet" $(DIVIDER_DIR)/up_run.log
-	@echo "divider phase check fails on the up counter"
+	@echo "divider phase check fails on the wrong clk_cfg enable"
 
 # The whole sign-off: every stage from a clean build to GDS and the views, then the
 # command and the project's own scripts on the final database. Every step runs, and

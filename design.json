@@ -4,7 +4,6 @@
     "rtl/rpr_fsu_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/clock_buffer.sv",
     "rtl/reset_sync.sv",
     "rtl/hold_gate.sv",
     "rtl/clock_reset.sv",

@@ -1,7 +1,7 @@
 Design for test
 ===============
 
-The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is ``scan_en``, and every clock gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so all gated branches run during shift. With ``test_mode`` at 1 the clock unit puts every flop, the divider's included, on ``scan_clk``, and each reset synchronizer output is replaced by ``rst_n``. The flops are swapped for their scan twins after pin placement and stitched into chains after global placement, by location and without mixing clock domains. The modes are defined in the Clocks section of the specification.
+The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is ``scan_en``, and every clock gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so all gated branches run during shift. With ``test_mode`` at 1 the root multiplexer selects ``scan_clk`` and the three domain clock gates are held open, so every flop, the divider's included, runs on ``scan_clk``, and each reset synchronizer output is replaced by ``rst_n``. The flops are swapped for their scan twins after pin placement and stitched into chains after global placement, by location and without mixing clock domains. The modes are defined in the Clocks section of the specification.
 
 Chains
 ------
@@ -37,7 +37,7 @@ Scan shift simulation
 
 ``make scan-shift`` writes the Verilog netlist of a database with OpenROAD's ``write_verilog`` and shifts patterns through all eight chains in Verilator. The database is ``3_3_repair`` unless ``SCAN_ODB`` names another, such as the final one. Cell models are written by Yosys from the kit's typical Liberty. Yosys leaves out the clock gate, so the testbench has its own model of ``sg13g2_slgcp_1`` (a latch open while the clock is low, holding ``GATE`` or ``SCE``). The SRAMs are empty shells, because ``scan_en`` holds their enables off in shift.
 
-The script ``tests/scan_shift/scan_shift.py`` first traces each chain from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins, across any repeater, to ``scan_out[i]``. It fails when a chain forks, loops, breaks, ends elsewhere, mixes clock domains or ends on a synchronizer's first stage, and when a scan flop is left off every chain. A flop's domain is found by following its clock back through buffers and clock gates to one of the three clock multiplexers. The traced lengths then drive the testbench (``tests/scan_shift/scan_shift_tb.sv``), which holds ``test_mode``, ``scan_en`` and the four reset ports at 1 and every other input at 0, and applies 3,084 random bits to each chain at the 40 ns ``scan_clk`` period, three times the longest chain. ``clk_core`` carries the same waveform as ``scan_clk``. Each bit must appear at ``scan_out`` exactly one chain length of shifts after it went in, and the three domain resets (``core_rst_n``, ``ringlet_rst_n``, ``cfg_rst_n``) must stay high through the whole shift. Because every synchronizer stage holds more than a thousand zeros during the run, a synchronizer that reached its domain's reset would clear the domain mid-shift and corrupt every chain of that domain.
+The script ``tests/scan_shift/scan_shift.py`` first traces each chain from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins, across any repeater, to ``scan_out[i]``. It fails when a chain forks, loops, breaks, ends elsewhere, mixes clock domains or ends on a synchronizer's first stage, and when a scan flop is left off every chain. A flop's domain is found by following its clock back through buffers and clock gates to one of the three domain clock gates. The traced lengths then drive the testbench (``tests/scan_shift/scan_shift_tb.sv``), which holds ``test_mode``, ``scan_en`` and the four reset ports at 1 and every other input at 0, and applies 3,084 random bits to each chain at the 40 ns ``scan_clk`` period, three times the longest chain. ``clk_core`` carries the same waveform as ``scan_clk``. Each bit must appear at ``scan_out`` exactly one chain length of shifts after it went in, and the three domain resets (``core_rst_n``, ``ringlet_rst_n``, ``cfg_rst_n``) must stay high through the whole shift. Because every synchronizer stage holds more than a thousand zeros during the run, a synchronizer that reached its domain's reset would clear the domain mid-shift and corrupt every chain of that domain.
 
 The simulation is zero-delay. Hold in shift is left to static timing.
 
@@ -59,7 +59,7 @@ database                  shifts bits compared      mismatches run time
 Four-state simulation
 ---------------------
 
-``make four-state`` runs the RTL in Icarus (``iverilog -g2012``) with the kit's Verilog models of the clock multiplexer, clock buffer and clock gate cells, and the kit's SRAM models with ``FUNCTIONAL`` defined. Icarus refuses a conditional between two values of an enumerated type without a cast, so the run compiles a copy of the RTL with the two casts of ``cfg_handler`` added (``tests/four_state/icarus_casts.patch``). The testbench (``tests/four_state/four_state_tb.sv``) holds every data and test input at 0 and runs ``clk_core`` at 7.5 ns. The four resets fall together 0.5 ns after the start, because a reset that is low from time 0 gives no edge and leaves the flops of the stopped divided clocks at X. They are released together after 8 ``clk_core`` cycles. Then ``rst_core_n`` (2 cycles), ``rst_ringlet_n`` (4), ``rst_cfg_n`` (8) and ``rst_n`` (8) are each asserted alone for their minimum length, aligned to their own clock, with 300 ``clk_core`` cycles after every release.
+``make four-state`` runs the RTL in Icarus (``iverilog -g2012``) with the kit's Verilog models of the clock multiplexer and clock gate cells, and the kit's SRAM models with ``FUNCTIONAL`` defined. Icarus refuses a conditional between two values of an enumerated type without a cast, so the run compiles a copy of the RTL with the two casts of ``cfg_handler`` added (``tests/four_state/icarus_casts.patch``). The testbench (``tests/four_state/four_state_tb.sv``) holds every data and test input at 0 and runs ``clk_core`` at 7.5 ns. The four resets fall together 0.5 ns after the start, because a reset that is low from time 0 gives no edge and leaves the flops of the stopped divided clocks at X. They are released together after 8 ``clk_core`` cycles. Then ``rst_core_n`` (2 cycles), ``rst_ringlet_n`` (4), ``rst_cfg_n`` (8) and ``rst_n`` (8) are each asserted alone for their minimum length, aligned to their own clock, with 300 ``clk_core`` cycles after every release.
 
 In the middle of every ``clk_core`` cycle from the first release on, none of these outputs may be X or Z:
 

@@ -25,7 +25,7 @@ port                 dir    edge  description
 ``clock_phase[1:0]`` out    east  position of the ``clk_core`` cycle in the divider's period
 ==================== ====== ===== ===================================================================
 
-``clk_ringlet`` (66.7 MHz) and ``clk_cfg`` (33.3 MHz) are made inside the block by dividing ``clk_core``. Both rise together on the first ``clk_core`` rising edge after the divider leaves reset, and every fourth ``clk_core`` rising edge is a rising edge of all three clocks. Ports on the divided clocks are timed against these edges.
+``clk_ringlet`` (66.7 MHz) and ``clk_cfg`` (33.3 MHz) are made inside the block by passing every second or fourth ``clk_core`` pulse, so each is high for half a ``clk_core`` period. Both rise together on the first ``clk_core`` rising edge after the divider leaves reset, and every fourth ``clk_core`` rising edge is a rising edge of all three clocks. Ports on the divided clocks are timed against these edges.
 
 ``clock_phase`` gives the phase at the boundary, so that a neighbour can align its own divided clocks to the block's. It is driven by a ``clk_core`` register and is 0 in the ``clk_core`` cycle that starts at a rising edge of all three clocks, then 1, 2 and 3 in the following cycles. ``clk_ringlet`` also rises at the start of the cycle in which it is 2. While the divider is in reset it is 3, because the first ``clk_core`` rising edge after the divider leaves reset is a common rising edge. Only ``rst_n`` resets it, so a reset of the ``clk_core`` domain alone does not disturb it. It is timed like the client ports, with 3.4 ns of output delay on ``clk_core``.
 

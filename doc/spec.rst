@@ -6,25 +6,27 @@ Khouribga-FSU (level and top module ``rpr_fsu``) is the flood, multicast and str
 Clocks
 ------
 
-One clock port, ``clk_core``, feeds the clock unit. A test multiplexer at the root selects ``scan_clk`` when ``test_mode`` is 1. The root clock drives the ``clk_core`` tree and a divider, a two-bit down counter (00, 11, 10, 01) that resets to 00. Its bit 0 gives ``clk_ringlet`` and its bit 1 gives ``clk_cfg``, so both rise on the 00 to 11 step and every fourth root edge is a rising edge of all three clocks. An up counter would raise bit 1 where bit 0 falls. Behind the divider a multiplexer in front of each divided tree selects the root clock in test mode, so every flop, the divider's included, runs on ``scan_clk`` during shift.
+One clock port, ``clk_core``, feeds the clock unit. A test multiplexer at the root selects ``scan_clk`` when ``test_mode`` is 1. The root clock drives three clock gates (``sg13g2_slgcp_1``), one for each domain, and every flop and SRAM of the block is clocked through one of them. The ``clk_core`` gate is always enabled. The ``clk_ringlet`` and ``clk_cfg`` gates are enabled from a divider, a two-bit down counter (00, 11, 10, 01) on ``clk_core`` that resets to 00. The ``clk_ringlet`` gate passes the root edge that leaves a count with bit 0 at 0, and the ``clk_cfg`` gate the edge that leaves 00. Both divided clocks therefore rise on the 00 to 11 step, and every fourth root edge is a rising edge of all three clocks. Both enables are held low while the divider is in reset, so the divided clocks are quiet until the first edge after its release, which is a rising edge of both. A divided clock is high for half a root period and low for the rest of its own period. No logic uses its falling edge. In test mode the test input of every gate is held at 1, so every flop, the divider's included, runs on ``scan_clk``.
+
+Because the three domains leave the root through the same gate cell at the same depth, their trees start together at every corner. The divider's clock-to-output delay is in the enable paths only, which have almost a whole root period, and never in a clock path.
 
 =============== ================ ======= ============= ============= =====
 clock           source           period  setup uncert. hold uncert.  mode
 =============== ================ ======= ============= ============= =====
 ``clk_core``    port             7.5 ns  0.225 ns      0.05 ns       func
-``clk_ringlet`` divider bit 0    15 ns   0.45 ns       0.05 ns       func
-``clk_cfg``     divider bit 1    30 ns   0.9 ns        0.05 ns       func
+``clk_ringlet`` gate, count 00/10 15 ns   0.45 ns       0.05 ns       func
+``clk_cfg``     gate, count 00   30 ns   0.9 ns        0.05 ns       func
 ``scan_clk``    port             40 ns   1.2 ns        0.05 ns       shift
 =============== ================ ======= ============= ============= =====
 
-The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths. The divided trees would then lose the divider's delay that they carry in ``func``, so a delay matched to the divider flop and its buffer stands in front of the test input of each divided multiplexer. Hold between the trees is repaired and signed off in ``capture`` as well.
+The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths and the same three gates, so the trees are the same as in ``func``. Hold between the trees is repaired and signed off in ``capture`` as well.
 
-Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, which is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge. It is the inverse of bit 0 of ``clock_phase``, the ``clk_core`` register behind the port of that name, which loads the negated divider count (00, 01, 10, 11 against the divider's 00, 11, 10, 01) and holds 3 while the divider is in reset. Only ``rst_n`` resets it, so a domain reset never moves either phase.
+Crossings between the three functional clocks are synchronous and are timed on their natural edges, so a path from ``clk_ringlet`` to ``clk_core`` and one from ``clk_core`` to ``clk_ringlet`` each get one ``clk_core`` period. There is no multicycle or false path between them. Only levels, counts, pointers and toggles cross between two clocks. A one-cycle pulse never crosses, because a ``clk_ringlet`` pulse is seen by two ``clk_core`` edges and a ``clk_core`` pulse can fall between two ``clk_ringlet`` edges. Logic in ``clk_core`` that must know the ``clk_ringlet`` phase uses ``ringlet_phase``, which is 1 in the ``clk_core`` cycle that starts at a ``clk_ringlet`` rising edge. It is the inverse of bit 0 of ``clock_phase``, the ``clk_core`` register behind the port of that name, which loads the negated divider count (00, 01, 10, 11 against the divider's 00, 11, 10, 01) and holds 3 while the divider is in reset. ``clk_ringlet`` rises at the start of the cycles in which ``clock_phase`` reads 0 or 2, and ``clk_cfg`` at the start of those in which it reads 0. Only ``rst_n`` resets it, so a domain reset never moves either phase.
 
 Resets
 ------
 
-Every input is synchronous to a clock of the block. ``rst_n`` clears every flop asynchronously, and holds the divider through a synchronizer of its own on the root clock. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each and never act asynchronously. The minimum lengths and what the ports do in reset are in the interface chapter.
+Every input is synchronous to a clock of the block. ``rst_n`` clears every flop asynchronously, and holds the divider through a synchronizer of its own on ``clk_core``. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each and never act asynchronously. The minimum lengths and what the ports do in reset are in the interface chapter.
 
 A domain reset alone clears thousands of flops through their asynchronous pins at times spread by the reset tree. A flop of a running domain, or an SRAM, that is clocked inside that spread would take some old and some cleared bits of a pointer or descriptor, and an SRAM whose address flops change at its clock edge can write a wrong entry. Default STA does not follow clear-to-output arcs, and a zero-delay simulation clears every flop at once, so neither shows it. The domain is therefore held for one cycle before it is cleared, and nothing outside it looks at it while it is held.
 
@@ -209,7 +211,7 @@ Units
 ======================== ======================================== ================================================================================================================================
 unit                     domain                                   content
 ======================== ======================================== ================================================================================================================================
-``clock_reset``          ``clk_core``                             divider, test clock multiplexers, reset synchronizers, behind ``clock_mux``, ``clock_gate`` and ``reset_sync``
+``clock_reset``          ``clk_core``                             root test multiplexer, domain clock gates, divider, reset synchronizers, behind ``clock_mux``, ``clock_gate`` and ``reset_sync``
 ``ringlet_receive`` (x2) ``clk_ringlet``                          port register, header parse, header check, ``ttl`` decrement, hold line, transit output with regenerated header check
 ``ringlet_lookup`` (x2)  ``clk_ringlet``                          source hash, station table and window access, tag compare, window test, write-back and cross write, decision, configuration slot
 ``copy_writer`` (x2)     ``clk_ringlet``                          writes copies into the ringlet's copy banks, drops a copy that does not fit, commits a descriptor at the last beat
@@ -318,7 +320,7 @@ The 416.64 um and 702.83 um macros are flush with the column's west side. No sig
 
 The ringlet logic fills the west strip, ringlet 0 in the north half and ringlet 1 in the south half. The ``clk_core`` logic (client ports, copy merge, add buffer entries) and the pass-through fill the east strip. The pass-through bus runs along the column's east side, with its first register near the north edge and its second near the south edge. The configuration pins are on the north edge west of the column.
 
-The clock and test ports are at the middle of the east edge, and the clock unit is placed beside them. The ``clk_ringlet`` trunk runs west across the column at band 3 and then north and south in the west strip, which holds the ringlet logic.
+The clock and test ports are at the middle of the east edge. The clock unit (the root multiplexer and the three domain gates, each with its tree driver) stands in band 3 just east of the group filter, about halfway between the ringlet logic in the west strip and the ``clk_core`` logic in the east strip, so that the ``clk_ringlet`` and ``clk_core`` trunks are about equally long. The port buffer stands at the clock port and drives the trunk from the port to the unit.
 
 Port budgets
 ------------
@@ -356,9 +358,9 @@ crossings between clocks                        one ``clk_core`` period, skew at
 Clock trees
 -----------
 
-Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ringlet`` and ``clk_cfg`` sinks. Skew is at most 0.6 ns within a domain, and 0.5 ns between launch and capture flops on every path between two clocks, at the slow and the fast corner. SRAM clock pins count as sinks of their domain. The divider's clock-to-output delay (about 0.5 ns slow and 0.2 ns fast with its buffer) lies only in the divided trees, and the ``clk_core`` tree carries only the balancing delay that keeps cross-clock skew within 0.5 ns at both corners (about 0.1 to 0.25 ns).
+Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ringlet`` and ``clk_cfg`` sinks. Skew is at most 0.6 ns within a domain, and 0.5 ns between launch and capture flops on every path between two clocks, at the slow and the fast corner. SRAM clock pins count as sinks of their domain.
 
-The root multiplexer, the divider flops, the divider's buffers and both divided multiplexers stand together beside the divider, and each multiplexer drives one ``sg13g2_buf_16`` that drives its tree. The divider flops take the clock from the root buffer, ahead of the ``clk_core`` tree. Every clock net, the nets behind the clock gates included, is built as a tree of its own without the tree builder's balancing chains. A leaf that arrives early against the latest sink of its domain is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates.
+Every branch from the root to a sink passes the root multiplexer, one domain gate and the ``sg13g2_buf_16`` beside it that drives the domain's tree, so the three domains differ only in their trees below that buffer. Every clock net, the nets behind the functional clock gates included, is built as a tree of its own without the tree builder's balancing chains. A leaf that arrives early against the latest sink of all three domains is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates. The divider flops are ordinary ``clk_core`` sinks.
 
 Power
 -----

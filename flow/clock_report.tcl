@@ -34,11 +34,6 @@ foreach clock {clk_core clk_ringlet clk_cfg} {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
   foreach pin $pins {
     set name [get_full_name $pin]
-    # The divider flops are the sources of the divided clocks and sit at the root
-    # on purpose, so they are not counted among the clk_core sinks.
-    if {[string match {u_clock_reset/divider*} $name]} {
-      continue
-    }
     dict set sink_clock $name $clock
     dict set arrival $name [get_property $pin arrival_max_rise]
   }

@@ -18,20 +18,15 @@ foreach inst [[block] getInsts] {
 }
 
 # tree drivers
-# Each clock multiplexer drives one strong buffer beside it, which then drives the
-# tree. A two-input multiplexer driving the tree's top level cost 0.5 ns at the slow corner.
-# insert_buffer leaves the loads on the old net, which the buffer then drives.
-proc drive_tree {mux_name buffer_name} {
-  set mux [[block] findInst $mux_name]
-  set net [[$mux findITerm X] getNet]
-  lassign [$mux getLocation] x y
+# Each domain clock gate drives one strong buffer beside it, which then drives the
+# tree. insert_buffer leaves the loads on the old net, which the buffer then drives.
+proc drive_tree {gate_name buffer_name} {
+  set gate [[block] findInst $gate_name]
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] x y
   insert_buffer -buffer_cell $::clock_root_buffer -net [$net getName] \
     -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_in
-  return $net
 }
-
-set root_mux u_clock_reset/u_root_mux/u_cell
-set divided_muxes {u_clock_reset/u_ringlet_mux/u_cell u_clock_reset/u_cfg_mux/u_cell}
 
 # insert_buffer -load_pins crashes on a pin inside the kept hierarchy, so cells are
 # put in front of a clock pin by hand.
@@ -114,33 +109,15 @@ proc pad_leaves {clock latest step} {
   return $padded
 }
 
-# divider and test inputs off the root
-# The divider flops and the test inputs of the divided multiplexers are taken off the
-# root net while the tree is built. Left on it, the builder hangs the divider on a leaf
-# of the clk_core tree and puts a balancing chain in front of each test input.
-set held {}
-foreach inst [[block] getInsts] {
-  if {[string match {u_clock_reset/divider*} [$inst getName]]} {
-    lappend held [$inst findITerm CLK]
-  }
-}
-foreach mux $divided_muxes {
-  lappend held [[[block] findInst $mux] findITerm A1]
-}
-foreach iterm $held {
-  $iterm disconnect
-}
-
-set root_net [[[[block] findInst $root_mux] findITerm X] getNet]
-set tree_nets [list [$root_net getName]]
-foreach mux $divided_muxes {
-  lappend tree_nets [[[[[block] findInst $mux] findITerm X] getNet] getName]
-}
-
 # trees by net
-# Every clock net, the gated ones included, is named to the builder, which then
-# builds each net's tree on its own and inserts no balancing chains. Its balancing
-# padded every branch to the slowest gated branch, 1.0 to 1.3 ns at the slow corner.
+# Every gated clock net, the three domain gates' included, is named to the builder,
+# which then builds each net's tree on its own and inserts no balancing chains. Its
+# balancing padded every branch to the slowest gated branch, 1.0 to 1.3 ns at the slow
+# corner. The domains are balanced at their leaves below.
+set root_mux u_clock_reset/u_root_mux/u_cell
+set domain_gates {core u_clock_reset/u_core_gate/u_cell ringlet u_clock_reset/u_ringlet_gate/u_cell
+  cfg u_clock_reset/u_cfg_gate/u_cell}
+set tree_nets {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -154,92 +131,32 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_
   -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none
 
-# clock unit together
-# The tree builder moves each clock multiplexer to the middle of its sinks, up to
-# 650 um from the divider, so the port buffer, the divider and the divider's buffers
-# then drive those distances. The multiplexers and the divider's buffers are put
-# back beside the divider flops, and a strong buffer there drives each tree.
-set divider_buffers {u_clock_reset/u_ringlet_buffer/u_cell u_clock_reset/u_cfg_buffer/u_cell}
-lassign [[[block] findInst {u_clock_reset/divider\[0\]$_DFF_PN0_}] getLocation] anchor_x anchor_y
+# clock unit
+# The root multiplexer and the three domain gates stand together east of the group
+# filter, halfway between the ringlet logic in the west strip and the clk_core logic
+# in the east strip, so that the domain trunks are about equally long. The tree
+# builder moves a gate to the middle of its sinks, so the gates are put back here.
+foreach inst [macro_instances] {
+  if {[string match *group_filter* [$inst getName]]} {
+    set filter_box [$inst getBBox]
+  }
+}
+set unit_x [expr {[$filter_box xMax] + [dbu [expr {$macro_halo + $clock_unit_offset}]]}]
+set unit_y [expr {([$filter_box yMin] + [$filter_box yMax]) / 2}]
 set offset 0
-foreach name [concat $root_mux $divided_muxes $divider_buffers] {
-  [[block] findInst $name] setLocation [expr {$anchor_x + $offset}] [expr {$anchor_y - [dbu 3.78]}]
-  incr offset [dbu 6.0]
+foreach name [concat $root_mux [dict values $domain_gates]] {
+  [[block] findInst $name] setLocation [expr {$unit_x + $offset}] $unit_y
+  incr offset [dbu 8.0]
+}
+dict for {domain gate} $domain_gates {
+  drive_tree $gate ${domain}_drive
 }
 
-foreach mux [concat $root_mux $divided_muxes] {
-  set name [string range [file tail [file dirname $mux]] 2 end]
-  drive_tree $mux ${name}_drive
-}
-
-# clk_core balancing delay
-# The divided trees start about 1 ns after the root, behind the divider, its buffer and
-# the multiplexer. The clk_core tree is moved behind a short chain of buffers, so
-# that it carries part of that delay and stays within its own insertion limit.
-set core_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend core_loads $iterm
-  }
-}
-set core_net $root_net
-set step 0
-foreach master $clock_core_delay_cells {
-  set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master] core_delay_$step]
-  $cell setLocation $anchor_x $anchor_y
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect $core_net
-  set core_net [odb::dbNet_create [block] core_delay_${step}_out]
-  [$cell findITerm X] connect $core_net
-  incr step
-}
-foreach iterm $core_loads {
-  $iterm disconnect
-  $iterm connect $core_net
-}
-
-# divider at the root
-foreach iterm $held {
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    $iterm connect $root_net
-  }
-}
-
-# divider data loads
-# The divider bits also feed the counter's next state and ringlet_phase, whose wire
-# slowed the clock edge by 0.1 ns, so those loads get a buffer of their own.
-foreach name {u_clock_reset/u_ringlet_buffer/u_cell u_clock_reset/u_cfg_buffer/u_cell} {
-  set clock_input [[[block] findInst $name] findITerm A]
-  set bit [$clock_input getNet]
-  set data [odb::dbNet_create [block] [$bit getName]_data]
-  set splitter [odb::dbInst_create [block] [[ord::get_db] findMaster $divider_data_buffer] [file tail [file dirname $name]]_data]
-  lassign [[$clock_input getInst] getLocation] x y
-  $splitter setLocation $x $y
-  $splitter setPlacementStatus PLACED
-  foreach iterm [$bit getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $clock_input} {
-      $iterm disconnect
-      $iterm connect $data
-    }
-  }
-  [$splitter findITerm A] connect $bit
-  [$splitter findITerm X] connect $data
-}
-
-# matched test path
-# In test mode the divided trees take the root clock through A1 and skip the divider,
-# so they would arrive 0.2 to 0.5 ns earlier against clk_core than in functional mode.
-# A delay chain that matches the divider flop and its buffer is placed in front of each
-# A1, so that hold repaired in one mode holds in the other.
-foreach mux $divided_muxes {
-  set a1 [[[block] findInst $mux] findITerm A1]
-  $a1 connect $root_net
-  set step 0
-  foreach master $test_path_cells {
-    insert_cell $master $a1 [string range [file tail [file dirname $mux]] 2 end]_match_$step
-    incr step
-  }
-}
+# The port buffer stands at the clock port and drives the trunk to the unit.
+set port_box [lindex [[lindex [[[block] findBTerm clk_core] getBPins] 0] getBoxes] 0]
+[[block] findInst clk_core_port_buffer] setLocation \
+  [expr {[$port_box xMin] - [dbu 10.0]}] [expr {[$port_box yMin] / [dbu 3.78] * [dbu 3.78]}]
+puts [format "clock unit at %.1f %.1f um" [microns $unit_x] [microns $unit_y]]
 
 estimate_parasitics -placement
 detailed_placement
@@ -258,9 +175,15 @@ report_clock_slack
 # leads its domain's latest sink by more than the padding step gets one delay cell in
 # front of it per pass, which keeps the padding at the leaves and off the shared trunk.
 set padding_count 0
+# Every domain is padded towards the latest sink of all three, so that the trees of
+# the three domains also meet each other.
+set latest_all 0.0
+foreach clock {clk_core clk_ringlet clk_cfg} {
+  set latest_all [expr {max($latest_all, [latest_sink $clock])}]
+}
 set targets {}
 foreach clock {clk_core clk_ringlet clk_cfg} {
-  dict set targets $clock [latest_sink $clock]
+  dict set targets $clock $latest_all
 }
 for {set pass 1} {$pass <= $clock_padding_passes} {incr pass} {
   set padded 0

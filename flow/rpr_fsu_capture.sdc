@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Capture puts every flop, the divider's included, on scan_clk through the test
-# multiplexers, as shift does.
+# Capture puts every flop, the divider's included, on scan_clk through the root
+# multiplexer and the domain clock gates, which test_mode holds open, as shift does.
 set_case_analysis 1 [get_ports test_mode]
 # See the comment above: every scan flop takes its functional input and every clock gate
 # follows its own enable, so the functional paths are timed between the three trees.

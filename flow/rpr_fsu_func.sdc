@@ -6,19 +6,18 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_ringlet and clk_cfg
-# Declared on the buffer after each divider flop, because the tree builder fails on a
-# clock declared at a register output. The down count raises both bits on one root
-# edge, so both waveforms start on root edge 1.
+# Each is the root clock through a clock gate that passes every second or fourth root
+# pulse, so it is high for half a root period. Both rise on root edge 1, the step of
+# the down count out of 00.
 create_generated_clock -name clk_ringlet \
-  -source [get_ports clk_core] -master_clock clk_core -edges {1 3 5} \
-  [get_pins u_clock_reset/u_ringlet_buffer/u_cell/X]
+  -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} \
+  [get_pins u_clock_reset/u_ringlet_gate/u_cell/GCLK]
 set_clock_uncertainty -setup 0.45 [get_clocks clk_ringlet]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ringlet]
 
-# Declared on the buffer after the divider's high bit, for the same reason as clk_ringlet.
 create_generated_clock -name clk_cfg \
-  -source [get_ports clk_core] -master_clock clk_core -edges {1 5 9} \
-  [get_pins u_clock_reset/u_cfg_buffer/u_cell/X]
+  -source [get_ports clk_core] -master_clock clk_core -edges {1 2 9} \
+  [get_pins u_clock_reset/u_cfg_gate/u_cell/GCLK]
 set_clock_uncertainty -setup 0.9 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
 
@@ -27,15 +26,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Functional mode holds the test multiplexers on the functional clocks and the scan
-# flops on their data inputs.
+# Functional mode holds the root multiplexer on clk_core, the domain clock gates on
+# their divider enables and the scan flops on their data inputs.
 set_case_analysis 0 [get_ports test_mode]
 # See the comment above: scan shift is timed in its own mode.
 set_case_analysis 0 [get_ports scan_en]
-# OpenSTA's clock network ignores the case analysis on the divided clock multiplexers
-# and gives their registers clk_core as a second clock, so the root clock's input to
-# them is cut as well.
-set_disable_timing -from A1 -to X [get_cells {u_clock_reset/u_ringlet_mux/u_cell u_clock_reset/u_cfg_mux/u_cell}]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Shift puts every flop, the divider's included, on scan_clk through the test
-# multiplexers.
+# Shift puts every flop, the divider's included, on scan_clk through the root
+# multiplexer and the domain clock gates, which test_mode holds open.
 set_case_analysis 1 [get_ports test_mode]
 # See the comment above: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -10,7 +10,7 @@ proc driver_of {net} {
   return ""
 }
 
-# a flop's domain is the clock multiplexer that its clock comes from, through clock
+# a flop's domain is the domain clock gate that its clock comes from, through clock
 # gates and buffers
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -21,8 +21,8 @@ proc clock_domain {inst} {
     }
     set source [$driver getInst]
     set name [$source getName]
-    foreach {domain mux} {core root ringlet ringlet cfg cfg} {
-      if {[string match *u_clock_reset/u_${mux}_mux/u_cell $name]} {
+    foreach domain {core ringlet cfg} {
+      if {[string match *u_clock_reset/u_${domain}_gate/u_cell $name]} {
         return $domain
       }
     }

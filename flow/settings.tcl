@@ -54,9 +54,7 @@ set clock_padding_cell sg13g2_dlygate4sd1_1
 set clock_macro_padding_cell sg13g2_buf_8
 set clock_padding_step 0.25
 set clock_padding_passes 4
-set clock_core_delay_cells {sg13g2_buf_8 sg13g2_buf_16}
-set divider_data_buffer sg13g2_buf_2
-set test_path_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_unit_offset 10.0
 set hold_margin 0.05
 
 # clock tree limits

@@ -11,7 +11,7 @@ REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
 CHAINS = 8
 MACRO_ORIENTATIONS = {"R0", "MX"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-DOMAIN_MUXES = {"root": "core", "ringlet": "ringlet", "cfg": "cfg"}
+DOMAIN_GATES = ("core", "ringlet", "cfg")
 
 failures = []
 
@@ -53,8 +53,8 @@ def clock_domain(inst):
         if source is None:
             return None
         name = source.getInst().getName()
-        for mux, domain in DOMAIN_MUXES.items():
-            if name.endswith(f"u_clock_reset/u_{mux}_mux/u_cell"):
+        for domain in DOMAIN_GATES:
+            if name.endswith(f"u_clock_reset/u_{domain}_gate/u_cell"):
                 return domain
         master = source.getInst().getMaster().getName()
         if "gcp" in master:

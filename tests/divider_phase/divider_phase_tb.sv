@@ -100,26 +100,38 @@ module divider_phase_tb;
     end
   end
 
+  // The divided clocks are gated root pulses, high in the first half of the clk_core
+  // cycle that starts at their rising edge, so they are sampled just after each root edge.
+  int phase_checks = 0;
+
   // ringlet_phase is high in the clk_core cycle that starts at a clk_ringlet rising edge
-  always @(negedge clk_core) begin
+  always @(posedge clk_core) begin
+    #0.5;
     if (!test_mode && dut.divider_rst_n && ringlet_phase !== clk_ringlet) begin
       fail($sformatf("ringlet_phase %b while clk_ringlet %b", ringlet_phase, clk_ringlet));
     end
   end
 
-  // clock_phase counts the clk_core cycles from a common rising edge, so in the middle
-  // of a cycle it reads {~clk_cfg, ~clk_ringlet}, and 3 while the divider is in reset
-  int phase_checks = 0;
-
-  always @(negedge clk_core) begin
+  // clock_phase counts the clk_core cycles from a common rising edge, and reads 3
+  // while the divider is in reset
+  always @(posedge clk_core) begin
+    #0.5;
     if (!test_mode) begin
       phase_checks++;
-      if (clock_phase !== {~clk_cfg, ~clk_ringlet}) begin
+      if (clk_ringlet !== !clock_phase[0] || clk_cfg !== (clock_phase == 2'd0)) begin
         fail($sformatf("clock_phase %0d while clk_cfg %b clk_ringlet %b", clock_phase, clk_cfg, clk_ringlet));
       end
       if (!dut.divider_rst_n && clock_phase !== 2'd3) begin
         fail($sformatf("clock_phase %0d while the divider is in reset", clock_phase));
       end
+    end
+  end
+
+  // the divided clocks are low in the second half of every root cycle
+  always @(negedge clk_core) begin
+    #0.5;
+    if (!test_mode && (clk_ringlet !== 1'b0 || clk_cfg !== 1'b0)) begin
+      fail($sformatf("clk_ringlet %b clk_cfg %b in the low half of a root cycle", clk_ringlet, clk_cfg));
     end
   end
 
@@ -233,9 +245,18 @@ module divider_phase_tb;
     // test mode puts every clock on scan_clk and takes each reset from rst_n
     test_mode = 1'b1;
     rst_ringlet_n = 1'b0;
-    #2.0;
-    if (clk_ringlet !== scan_clk || clk_cfg !== scan_clk || clk_core !== scan_clk) begin
-      fail("test mode does not route scan_clk to every clock");
+    @(negedge scan_clk);
+    repeat (3) begin
+      @(posedge scan_clk);
+      #0.5;
+      if (clk_ringlet !== 1'b1 || clk_cfg !== 1'b1 || clk_core !== 1'b1) begin
+        fail("test mode does not pass every scan_clk rising edge to every clock");
+      end
+      @(negedge scan_clk);
+      #0.5;
+      if (clk_ringlet !== 1'b0 || clk_cfg !== 1'b0 || clk_core !== 1'b0) begin
+        fail("a clock stays high in the low half of scan_clk in test mode");
+      end
     end
     if (!(core_rst_n && ringlet_rst_n && cfg_rst_n) || core_hold || ringlet_hold || cfg_hold) begin
       fail("a domain reset follows its own port in test mode");

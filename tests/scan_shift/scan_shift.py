@@ -23,7 +23,7 @@ SRAM_MACROS = [
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 REPEATER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
-DOMAIN_MUXES = {"root": "core", "ringlet": "ringlet", "cfg": "cfg"}
+DOMAIN_GATES = ("core", "ringlet", "cfg")
 SYNCHRONIZER = re.compile(r"u_clock_reset/u_(\w+)_reset/stage_([12])")
 DOMAIN_RESETS = {"core": "core_rst_n", "ringlet": "ringlet_rst_n", "cfg": "cfg_rst_n"}
 CHAINS = 8
@@ -106,8 +106,8 @@ def clock_domain(name, instances, drivers):
         if net not in drivers:
             raise ScanError(f"clock of {name} has no driver ({net})")
         source, _ = drivers[net]
-        for mux, domain in DOMAIN_MUXES.items():
-            if source.endswith(f"u_clock_reset/u_{mux}_mux/u_cell"):
+        for domain in DOMAIN_GATES:
+            if source.endswith(f"u_clock_reset/u_{domain}_gate/u_cell"):
                 return domain
         cell, pins = instances[source]
         if REPEATER.match(cell):
