@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readings that had only the requirements and the plan, each hunting one class of fault (ordinary operation, limits and mode changes, budgets). Every finding came with a failing case. The table keeps the result and names the test or run that covers each finding. Bench runs are named by their ``+test`` argument (see the verification chapter).
+The plan was reviewed before design work by readings that had only the requirements and the plan, each hunting one class of fault (ordinary operation, limits and mode changes, budgets). Every finding came with a failing case. The table keeps the result and names the test or run that covers each finding. Bench runs are named by their ``+test`` argument (see the verification chapter). The change of the clock unit to three domain clock gates was reviewed in the same way, by a reading that had only the requirements and the changed plan. It found no serious fault. Its five minor findings are rows 19 to 23.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed before design work by readings that had only the requireme
      - serious
      - ``capture`` is a third timing mode (``flow/rpr_fsu_capture.sdc``), with hold repaired in its own fast-corner session and signed off at both corners. Each divided multiplexer's test input is driven through a matched delay, so the divided trees arrive within 0.06 ns of their ``func`` arrival in test mode.
      - Hold per mode at the fast corner in runs/clock_tree_second.rst (capture -0.153 ns before repair, +0.029 ns after), ``make mode-timing``, and the sign-off run's ``capture`` mode.
+   * - 19
+     - With all three domains behind the same gate model, the three clocks rise in the same simulation delta. Two passages of the plan still gave a rule and a bench expectation that relied on the divided clocks rising a delta after the root.
+     - minor
+     - Both passages are removed. The bench was run on the changed RTL unchanged.
+     - Bench, 12 runs, on the RTL with the domain gates.
+   * - 20
+     - The plan did not say which reset clears the divider. Had ``rst_core_n`` reached it, a ``clk_core`` reset in mid-traffic would have restarted the count and given the divided clocks one 7.5 ns period, out of phase with the neighbours.
+     - minor
+     - The divider, its enables and its synchronizer take ``rst_n`` alone, and the synchronizer passes ``rst_n`` straight through in test mode, as stated in the Clocks section.
+     - ``make divider-phase``, whose ``clk_core`` reset alone must leave the divided clocks and ``clock_phase`` running, and its failing case with a wrong ``clk_cfg`` enable.
+   * - 21
+     - Padding every leaf to the latest sink of all three domains can push ``clk_core`` sinks past their 2.7 ns limit when the ``clk_ringlet`` tree is the deepest.
+     - minor
+     - The clock report checks each domain against its own limit at both corners on the extracted final database.
+     - ``make clock-report`` on the final database (Clock trees record in runs/).
+   * - 22
+     - The divided clocks are now high for only half a root period (3.75 ns). An SDC that declared them with ``-divide_by`` would time the SRAM clock pulse width against the wrong high time.
+     - minor
+     - The generated clocks are declared on the gate outputs with the edges 1, 2, 5 and 1, 2, 9 of the root, and the SRAM high time (3.75 ns against 0.4 ns) is in the budget table.
+     - Sign-off ``slack`` (pulse width at every corner).
+   * - 23
+     - ``test_mode`` is static and untimed. Changed while the clocks run, it can give a runt pulse at the root, and the divider restarts from the count that the last shift left.
+     - minor
+     - ``test_mode`` changes only with ``clk_core`` and ``scan_clk`` stopped low and ``rst_n`` asserted across the change (Design for test chapter). Faults on the divider's enable paths are not tested by scan, which is recorded there.
+     - Not covered by a test. It is a rule for the tester.

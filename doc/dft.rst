@@ -1,7 +1,7 @@
 Design for test
 ===============
 
-The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is ``scan_en``, and every clock gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so all gated branches run during shift. With ``test_mode`` at 1 the root multiplexer selects ``scan_clk`` and the three domain clock gates are held open, so every flop, the divider's included, runs on ``scan_clk``, and each reset synchronizer output is replaced by ``rst_n``. The flops are swapped for their scan twins after pin placement and stitched into chains after global placement, by location and without mixing clock domains. The modes are defined in the Clocks section of the specification.
+The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is ``scan_en``, and every clock gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so all gated branches run during shift. With ``test_mode`` at 1 the root multiplexer selects ``scan_clk`` and the three domain clock gates are held open, so every flop, the divider's included, runs on ``scan_clk``, and each reset synchronizer output is replaced by ``rst_n``. The flops are swapped for their scan twins after pin placement and stitched into chains after global placement, by location and without mixing clock domains. The modes are defined in the Clocks section of the specification. ``test_mode`` is a static input, and nothing times it. It must change only while ``clk_core`` and ``scan_clk`` are stopped low, with ``rst_n`` asserted across the change, so that the root multiplexer gives no runt pulse and the divider restarts from reset in the phase of the neighbours. With the gates held open in test mode, faults on the divider's enable paths into the gates are not tested by scan.
 
 Chains
 ------

@@ -310,7 +310,7 @@ configuration write of a register during traffic      Frames decided after the w
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``.
+``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``. With ``rst_n`` released ahead of a ``clk_core`` edge with its input setup met, that is the third ``clk_core`` rising edge from the release.
 
 Minimum reset lengths, in ``clk_core`` cycles (low for at least this many consecutive rising edges of ``clk_core``):
 

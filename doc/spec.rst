@@ -8,7 +8,7 @@ Clocks
 
 One clock port, ``clk_core``, feeds the clock unit. A test multiplexer at the root selects ``scan_clk`` when ``test_mode`` is 1. The root clock drives three clock gates (``sg13g2_slgcp_1``), one for each domain, and every flop and SRAM of the block is clocked through one of them. The ``clk_core`` gate is always enabled. The ``clk_ringlet`` and ``clk_cfg`` gates are enabled from a divider, a two-bit down counter (00, 11, 10, 01) on ``clk_core`` that resets to 00. The ``clk_ringlet`` gate passes the root edge that leaves a count with bit 0 at 0, and the ``clk_cfg`` gate the edge that leaves 00. Both divided clocks therefore rise on the 00 to 11 step, and every fourth root edge is a rising edge of all three clocks. Both enables are held low while the divider is in reset, so the divided clocks are quiet until the first edge after its release, which is a rising edge of both. A divided clock is high for half a root period and low for the rest of its own period. No logic uses its falling edge. In test mode the test input of every gate is held at 1, so every flop, the divider's included, runs on ``scan_clk``.
 
-Because the three domains leave the root through the same gate cell at the same depth, their trees start together at every corner. The divider's clock-to-output delay is in the enable paths only, which have almost a whole root period, and never in a clock path.
+Because the three domains leave the root through the same gate cell at the same depth, their trees start together at every corner. The divider's clock-to-output delay is in the enable paths only and never in a clock path. An enable path starts at a ``clk_core`` sink, up to 2.7 ns into the tree, and ends at a gate next to the root, which leaves it about 4 ns at the slow corner. The divider and its synchronizer are reset by ``rst_n`` alone, never by ``rst_core_n``, so a ``clk_core`` domain reset never moves the phase of the divided clocks. Like the domain synchronizers, the divider's synchronizer passes ``rst_n`` straight through in test mode. The gates' latches hold an unknown value until the first low phase of the root clock, which is harmless because ``rst_n`` must be asserted while the clock runs.
 
 =============== ================ ======= ============= ============= =====
 clock           source           period  setup uncert. hold uncert.  mode
@@ -130,7 +130,7 @@ The hold of a domain forces the domain's SRAM enables off and replaces every sig
      - 0
      - ``copy_merge.u_*_status_hold``
 
-Status bit 1 (add path open) is formed from the gated add queue flags. Storage without a reset (add buffer entries and last-beat byte counts, copy descriptors and completion-order bits) is read across domains without a gate, because a clear does not change it, and its readers are stopped by the gated flags and pointers. The copy banks take the ``clk_ringlet`` hold on the write port and the ``clk_core`` hold on the read port. The station tables, window tables and group filter take the ``clk_ringlet`` hold through the ``scan_en`` input of ``ringlet_lookup`` and ``group_filter``, which already forces their SRAM enables off. Their clock gates then run freely in the held cycle, which loads nothing that outlives the clear. The output of a gate under the ``clk_core`` hold can change on a common edge, and ``clk_ringlet`` flops then take it one ``clk_ringlet`` cycle earlier in a zero-delay simulation than in the silicon. Both see the same reset values, one cycle apart.
+Status bit 1 (add path open) is formed from the gated add queue flags. Storage without a reset (add buffer entries and last-beat byte counts, copy descriptors and completion-order bits) is read across domains without a gate, because a clear does not change it, and its readers are stopped by the gated flags and pointers. The copy banks take the ``clk_ringlet`` hold on the write port and the ``clk_core`` hold on the read port. The station tables, window tables and group filter take the ``clk_ringlet`` hold through the ``scan_en`` input of ``ringlet_lookup`` and ``group_filter``, which already forces their SRAM enables off. Their clock gates then run freely in the held cycle, which loads nothing that outlives the clear.
 
 A ``clk_cfg`` reset clears ``configured`` while a client frame may be in progress. ``add_dispatch`` takes the configuration values only in cycles in which ``configured`` is 1, and its ready for a frame that has started depends only on room in the buffers, so the frame is accepted to its last beat with the values under which it started.
 
@@ -280,7 +280,7 @@ signal                           domain       meaning
 ``bank_release[8:0]``            core         free pointer of the bank, one past the last beat read, with a wrap bit
 ================================ ============ =====================================================================
 
-``commit`` comes at the edge that writes the copy's last beat into the bank. ``descriptor_space`` is read only at the copy's first beat, so ``copy_merge`` must keep that space until the commit. A ``clk_core`` signal read by ``clk_ringlet`` logic changes only on a ``clk_core`` edge that is not a ``clk_ringlet`` edge, or is first registered on ``clk_ringlet``, because in a zero-delay simulation the divided clocks rise a delta after the root and their flops would otherwise take the new value where the silicon takes the old one.
+``commit`` comes at the edge that writes the copy's last beat into the bank. ``descriptor_space`` is read only at the copy's first beat, so ``copy_merge`` must keep that space until the commit.
 
 The copy writer writes beat k of a copy at ``(write_pointer + k) mod 256`` and may write while ``write_pointer - bank_release`` (modulo 512) is below 256. It drops a copy that meets a full bank or finds no descriptor space at its first beat, and it then returns its write pointer to the copy's start.
 
@@ -353,6 +353,8 @@ pass-through middle stage                       7.275 ns over up to 1,900 um    
 add buffer entry to ringlet add output          7.5 - 0.45 - 0.5 = 6.55 ns over 1,000 um   read multiplexer beside the entries, one wire west
 ringlet ports                                   15 - 6.0 - 0.45 = 8.55 ns                  port registers up to about 1,000 um from their pins
 crossings between clocks                        one ``clk_core`` period, skew at most 0.5  balanced trees, hold repair at the fast corner
+divider count to the divided clock gates        about 4 ns after the ``clk_core`` tree     divider flops placed near the clock unit
+SRAM clock high time on the divided clocks      3.75 ns against 0.4 ns (SRAM Liberty)      pulse width timed at every corner by sign-off
 =============================================== ========================================== =====================================================
 
 Clock trees

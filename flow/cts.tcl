@@ -153,8 +153,10 @@ dict for {domain gate} $domain_gates {
 }
 
 # The port buffer stands at the clock port and drives the trunk to the unit.
-set port_box [lindex [[lindex [[[block] findBTerm clk_core] getBPins] 0] getBoxes] 0]
-[[block] findInst clk_core_port_buffer] setLocation \
+# insert_buffer numbered its name, so it is found as the port net's load.
+set port [[block] findBTerm clk_core]
+set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+[[lindex [[$port getNet] getITerms] 0] getInst] setLocation \
   [expr {[$port_box xMin] - [dbu 10.0]}] [expr {[$port_box yMin] / [dbu 3.78] * [dbu 3.78]}]
 puts [format "clock unit at %.1f %.1f um" [microns $unit_x] [microns $unit_y]]
 
