@@ -523,6 +523,28 @@ def shared_window(script, taken):
         script.drain()
         indices.append(index)
 
+    # ringlet 0 rejects its frame at the shared edge, so ringlet 1 is tested on the entry as read.
+    # 1599 is the number the entry was written with, and the second pair shows seen bit 1.
+    stale = chosen[6]
+    indices.append(enter(stale, 1600))
+    script.drain()
+    script.frame(0, header(stale, 1599), 8)
+    script.frame(1, header(stale, 1600), 8)
+    script.drain()
+    script.frame(0, header(stale, 1599), 8)
+    script.frame(1, header(stale, 1601), 8)
+
+    # late frames 5 behind on ringlet 0 at the shared edge, first missing and then already taken
+    late = chosen[7]
+    indices.append(enter(late, 2000))
+    script.drain()
+    for sequence in (2000, 2002, 2003, 2004, 2005, 2006):
+        script.frame(0, header(late, sequence), 8)
+    for sequences in ((2001, 2001), (2001, 2007), (2002, 2001), (2003, 2012)):
+        script.drain()
+        script.frame(0, header(late, sequences[0]), 8)
+        script.frame(1, header(late, sequences[1]), 8)
+
     script.drain()
     for index in indices:
         script.expect_table(3, index)
