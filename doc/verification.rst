@@ -22,6 +22,8 @@ Each domain's reset state is tracked from the reset ports as the interface chapt
 - every port idle while its domain is in reset
 - counters read back through the configuration network at quiet points, exact or within the bounds that the resets leave open
 
+After power-up every run writes all 256 group filter words before it sets ``configured``, because the filter SRAM starts with any content and a random multicast can hit any word. The writes go back to back, with the one request outstanding that the interface allows, and take about 7,200 ``clk_core`` cycles.
+
 The receive drivers send beats with no backpressure and no gap inside a frame. Frames carry a frame number in their payload, so every beat that reaches a port is matched to the frame it belongs to. Stimulus is random and seeded by ``+seed=N``. A watchdog ends a run that passes 400,000 ``clk_core`` cycles.
 
 Runs
@@ -43,10 +45,10 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Every rule of the decision table on both ringlets, unconfigured and configured, with counters and table entries compared against the reference model's script ``tests/cases/decisions.hex``. Duplicates are sent on, except one addressed to the station and one that arrives with ``ttl`` 1.
      -
    * - ``short_frames``
-     - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random. The script ends with 1-beat frames each followed at once by an 8-beat multicast.
+     - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random. The script ends with 1-beat frames each followed at once by an 8-beat multicast. Before the random part the testbench clears ``configured``, writes its own stations, windows and group filter words, and sets it again.
      - 3
    * - ``window``
-     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script. Then the window shared by both ringlets: a flood accepted on ringlet 0 that returns on ringlet 1 (copied once, sent on by ringlet 1 and counted there as a duplicate), both copies of a flood decided at the same edge, one edge apart with either ringlet first and four edges apart, two sequence numbers decided at one edge, and a write through target 3 read back through target 4 and the reverse, each followed by frames on the other ringlet.
+     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script. Then the window shared by both ringlets: a flood accepted on ringlet 0 that returns on ringlet 1 (copied once, sent on by ringlet 1 and counted there as a duplicate), both copies of a flood decided at the same edge, one edge apart with either ringlet first and four edges apart, two sequence numbers decided at one edge, a ringlet 0 frame rejected at a shared edge because it carries the number its entry was written with, ringlet 0 frames 5 behind at a shared edge both new and already taken, and a write through target 3 read back through target 4 and the reverse, each followed by frames on the other ringlet.
      -
    * - ``add_paths``
      - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times. Last, a burst of 1-beat client frames with ``station_count`` and ``cleave_point`` at 1, where floods go to both ringlets and every other frame to none. Floods and discarded frames alternate until ``add_ringlet0``, ``add_ringlet1`` and ``add_discarded`` all read with bit 17 set.
@@ -64,13 +66,13 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Each reset alone in mid-traffic with copies and adds in flight, each followed by an access in the first cycle that the reset allows (a frame whose first beat lands on the release edge is lost, one on the next edge is taken). The ``clk_ringlet`` reset is applied during a copy, in the middle of a client frame and with the client port idle, and each is followed by the add queue reopen check. Writes of random values to four spare entries of both station tables, the window and the filter run throughout. Every single-domain reset is placed while a write still has request words to send, so that the write is in flight at the hold, and every written entry is read back after each reset. A write cut by a ``clk_cfg`` reset or ``rst_n`` may hold either value.
      - 4
    * - ``reset_min``
-     - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check.
+     - Random inputs before a minimum ``rst_n``, then every reset at its minimum length, swept over the ``clk_core`` cycles of a ``clk_cfg`` period while frames cross, the three domain resets together and all four together. Each ``clk_ringlet`` reset is followed by the add queue reopen check. Last, a ringlet 1 station write held off by a stream of 1-beat frames is cut by a ``clk_ringlet`` reset whose hold starts 0 to 5 cycles after the last beat, and by a ``clk_cfg`` reset at the next ``clk_cfg`` edge. Up to 3 cycles the tables are read in every cycle before the hold, and the hold keeps the SRAM enables off until the domain leaves reset, so the entry must keep its old value. A later hold must let at least one write through.
      - 4
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone with transit traffic rich in ``ttl`` 1 frames, placed in a client frame whose first beats are already on a ringlet add port. The frame must be accepted to its last beat and leave whole with the ``ttl`` and ``ttl_base`` of its first beat. Registers read 0, expiry still strips, and no other add is accepted until ``control`` is written again.
      - 5
 
-The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 5 s together on one thread after the build, 4 s of it in the ``add_paths`` burst of about 270,000 ``clk_core`` cycles.
+The twelve runs (``reset_min`` twice, with seeds 1 and 6) take about 6 s together on one thread after the build, 3.7 s of it in the ``add_paths`` burst of about 270,000 ``clk_core`` cycles.
 
 Model counterexamples
 ---------------------
@@ -131,21 +133,22 @@ Mutants
 
 The sign-off mutant check has led to the following cases.
 
-========================================================================== ================================================================================
-mutant                                                                     case
-========================================================================== ================================================================================
-group filter serving table requests of other targets                       ``config_meet``, five tables written at one entry and read back after each write
-client side of the add queues never draining after a ``clk_ringlet`` reset ``reset_each`` and ``reset_min``, reopen check after each ``clk_ringlet`` reset
-bit 17 of the client counter read value held at 0                          ``add_paths``, burst that takes three client counters past 2^17
-========================================================================== ================================================================================
+=========================================================================== ================================================================================
+mutant                                                                      case
+=========================================================================== ================================================================================
+group filter serving table requests of other targets                        ``config_meet``, five tables written at one entry and read back after each write
+client side of the add queues never draining after a ``clk_ringlet`` reset  ``reset_each`` and ``reset_min``, reopen check after each ``clk_ringlet`` reset
+bit 17 of the client counter read value held at 0                           ``add_paths``, burst that takes three client counters past 2^17
+ringlet 1 station table enable not forced off by the ``clk_ringlet`` hold   ``reset_min``, station write cut by a ``clk_ringlet`` and a ``clk_cfg`` reset
+``ahead != 0`` held at 1 in ringlet 1's repeat of ringlet 0's window test   ``window``, ringlet 0 frame rejected at a shared edge with the number its entry was written with
+=========================================================================== ================================================================================
 
-With these cases every mutant of the draw before the merge was caught. The draw on the merged RTL leaves four survivors:
+With the first three cases every mutant of the draw before the merge was caught. The draw on the merged RTL left four survivors, and the last two cases catch two of them. A copy of the RTL with each of these two faults fails the run named in the table. Two survivors remain:
 
-- bit 21 of the ringlet counter read value stuck at 0 at ``u_ringlet_count_hold``, since no ringlet counter reaches 2^21
-- the ``scan_en`` term of the ringlet 1 station table enable stuck at 1, so the enable is not forced off in the held cycle of a ``clk_ringlet`` reset
-- ``ahead != 0`` stuck at 1, and bit 5 of the held window entry stuck at 0 in the ``seen[behind]`` test, both in ringlet 1's repeat of ringlet 0's window test for two frames of one station decided at the same edge
+- Bit 21 of the ringlet counter read value held at 0 at ``u_ringlet_count_hold``, which is bit 21 of a ringlet 1 counter. The counters are read-only and cleared only by a reset, so the bit needs 2^21 frames on ringlet 1. At one 1-beat frame per ``clk_ringlet`` cycle that takes about 4.2 million ``clk_core`` cycles, about 58 s at the testbench's rate of about 72,000 cycles per second, while all runs together must stay under 40 s.
+- Bit 5 of the held window entry held at 0 in the ``seen[behind]`` test of ringlet 1's repeat of ringlet 0's window test. It changes only the verdict on a ringlet 0 frame exactly 5 behind whose ``seen`` bit is set, from rejected to accepted. That update sets a bit that is already set, so ringlet 1 is still tested on the entry as read, as without the fault. The two results differ only when a cross write meets the decision cycle, which cannot happen at a shared edge (Shared window section of the specification). A copy of the RTL with this fault passes every run, although the ``window`` run has ringlet 0 frames 5 behind at a shared edge, both new and already taken.
 
-The last two show that in the same-edge cases of the ``window`` run the ringlet 0 frame is never itself a duplicate or a late frame 5 behind. ``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
+``copy_sent`` is not taken past 2^17, because that needs about 131,000 copies of 8-beat frames and about 1,000,000 ``clk_core`` cycles. A fault in bit 17 or above of the read path of that counter alone, and in the upper bits of the ringlet counters, is therefore not caught.
 
 Known weaknesses
 ----------------
@@ -154,7 +157,7 @@ The configuration waits are seen only through the response, to the nearest two `
 
 ``+test=config_meet +seed=7`` and ``+seed=8`` used to fail with "a group frame missed the filter write that an earlier frame had seen". The fault was the testbench's. Its check compared every group frame decided after the filter write, and the frames that read as missing the write were group frames of 5 and 6 beats, stripped by rule 1 and never copied. The check now compares only frames that reach rule 7 or 8, and seeds 1 to 40 no longer report it.
 
-The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The wait bounds of the station tables (7 and 9 cycles) and of window reads (4 cycles) are not checked.
+The resets together are run once, at one phase of the ``clk_cfg`` period, and not swept over the ``clk_core`` cycles of a crossing. The station write cut takes the read cycle of a 1-beat frame from the Ringlet pipeline section of the specification. It holds only the lags up to 3 to an outcome and accepts either value after a later hold, so it does not check the cycle in which the write is made. The window probe reads an unresolved outcome as rejected when an optional copy is dropped near a full bank. The wait bounds of the station tables (7 and 9 cycles) and of window reads (4 cycles) are not checked.
 
 Results
 -------
@@ -181,3 +184,22 @@ The bound of 6 was seen to fail when lowered to 5, and the reached check when th
 With these changes the same command passes 16 of 16 bench items, every one of the twelve runs included. The decision figure is 8 cycles and the transit latency 9 cycles. The four reset runs had stood in ``signoff/pending`` since the two-step resets and now leave it, and so do coverage and the mutants, which had waited for them. ``--only coverage`` gives 99.8% of lines (849 of 851) and 98.5% of branches (389 of 395). ``--only mutants`` catches 26 of 30 mutants over all modules and 20 of 20 control mutants, above the limits of 85% and 70%. The slowest run, ``add_paths``, takes about 16 s on one thread with an unoptimized build.
 
 Before these rules changed, ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants`` at the commit that added this section: every one of the twelve runs passes, 99.7% of lines and 98.2% of branches are covered, and 30 of 30 mutants over all modules and 20 of 20 control mutants are caught, with 14 drawn mutants set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode). The decision figure is 8.000 cycles and the transit latency 9 cycles.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The gate-level check starts the registers, the memories and the testbench's own variables at random values or at all ones. ``short_frames`` failed there on both netlists for two reasons, both of them the testbench's.
+
+The run copied a multicast whose filter word it had never written, while the interface chapter requires the whole filter to be written before ``configured``. Every run now writes all 256 words after power-up. A first attempt passed the entry number through an 8-bit cast of a signed ``int``, so entries 128 to 255 went out with the address words 0xFF80 to 0xFFFF. The block refused them, as the Request section of the interface chapter requires for an address with a bit of 15:8 set, and eight runs reported ``response header 1159, expected 1059``. The tags and the count of outstanding requests were never at fault, and the entry number is now passed as it is.
+
+The random part of the run used the testbench's station list without writing it. Its sources stood at the start values of the variables, 0 on RTL and all ones at gate level, where a source of all ones hit station entry 0, whose SRAM word started at all ones and which the testbench takes as unwritten. The window then rejected floods that the testbench expected to be copied (``client copy frame 1e76dc1aed7700b7 from ringlet 1 is not the next copy expected``). The run now writes its stations while unconfigured before the random part.
+
+The netlists are the synthesized netlist and the final database of the second sign-off run.
+
+================================= ======================================= ======================== ======================
+run                               before                                  filter written           after
+================================= ======================================= ======================== ======================
+``short_frames``, synthesized     fails from random and all-ones starts   fails from all ones      passes from every start
+``short_frames``, final           fails from random and all-ones starts   fails from all ones      passes from every start
+other eleven runs, both netlists  pass                                    pass                     pass
+================================= ======================================= ======================== ======================

@@ -49,10 +49,9 @@ Open:
 - Slew, capacitance and fanout: weak fanout buffers on the reset and hold nets, the copy bank read data wires from the channels to the strips, and clock buffers that the tree's own moves left with 16 sinks.
 - 86 antenna violations after the ECO's full reroute, which has no antenna repair.
 - DRC ran on the first database only, whose 38,906 minimum-area markers came from patches that the ECO dropped. The routing check of the second database is clean, and DRC was not run on it.
-- A gate-level run of `short_frames` from random starts copies a multicast whose filter word the bench never writes (the interface chapter requires the whole filter to be written before `configured`).
 - Clock skew at the slow corner: within `clk_ringlet` (0.803 ns) and between clocks (up to 1.009 ns), with the clock unit at the east edge about 1,000 um from the ringlet sinks (runs/route_final.rst). Port register skew on `clk_ringlet` and `scan_clk` also misses.
 - The last ECO session, the final stage and the GDS of the second run were run by hand after OpenROAD crashed in the fanout count, which the ECO no longer calls; `make views` has not rebuilt that database.
-- Four mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), and the SRAM figures rest on the kit's SRAM Liberty views.
+- Two mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
 
