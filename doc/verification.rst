@@ -203,3 +203,5 @@ run                               before                                  filter
 ``short_frames``, final           fails from random and all-ones starts   fails from all ones      passes from every start
 other eleven runs, both netlists  pass                                    pass                     pass
 ================================= ======================================= ======================== ======================
+
+With these changes ``signoff run signoff/rpr_fsu.toml --only bench,coverage,mutants`` passes 16 of 16 bench items, covers 99.8% of lines (849 of 851) and 98.5% of branches (389 of 395), and catches 28 of 30 mutants over all modules and 20 of 20 control mutants. The two survivors are the ones above. ``--only gatesim`` passes 24 of 24 items, every run on both netlists from three random starts and from all ones.
