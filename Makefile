@@ -194,14 +194,15 @@ VIEWS_DIR := $(ROOT)/build/views
 views: $(GDS)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
+	  test -s $(STAGE_DIR)/6_final_$$corner.spef; \
 	  env VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
+	  cp $(STAGE_DIR)/6_final_$$corner.spef $(VIEWS_DIR)/rpr_fsu_$$corner.spef; \
 	done
 	test -s $(VIEWS_DIR)/rpr_fsu.lef
 	cp $(GDS) $(VIEWS_DIR)/rpr_fsu.gds
 	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
-	cp $(STAGE_DIR)/6_final.spef $(VIEWS_DIR)/rpr_fsu.spef
 	cp flow/rpr_fsu_*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 

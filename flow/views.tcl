@@ -13,12 +13,113 @@ read_db $stage_dir/6_final.odb
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints $flow_dir/rpr_fsu_func.sdc
-read_spef $stage_dir/6_final.spef
+read_spef $stage_dir/6_final_$corner.spef
 
-write_timing_model -library_name rpr_fsu_$corner $views_dir/rpr_fsu_$corner.lib
-puts "wrote $views_dir/rpr_fsu_$corner.lib"
+# timing model
+# write_timing_model writes arcs only against clocks that have a port among their
+# sources, so the divided clocks, which start at the divider, left the ringlet, cfg and
+# domain reset ports without arcs. They are declared again with the clk_core port as a
+# second source, stopped right behind the port, so that their arcs are written against
+# clk_core from the same edge. A port with several clocks gets no clock tree arcs, so
+# those come from a first model written with the constraints as read.
+set plain_model $stage_dir/views_${corner}_plain.lib
+write_timing_model -library_name rpr_fsu_$corner $plain_model
 
+set core_clock [get_clocks clk_core]
+foreach name {clk_ringlet clk_cfg} {
+  set clock [get_clocks $name]
+  set ratio [expr {round([get_property $clock period] / [get_property $core_clock period])}]
+  create_generated_clock -name $name -source [get_ports clk_core] -master_clock clk_core -divide_by $ratio \
+    -add [concat [get_property $clock sources] [get_ports clk_core]]
+}
+set_propagated_clock [get_clocks {clk_ringlet clk_cfg}]
+set port_loads [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]
+set_sense -type clock -stop_propagation -clocks [get_clocks {clk_ringlet clk_cfg}] $port_loads
+
+set model $views_dir/rpr_fsu_$corner.lib
+write_timing_model -library_name rpr_fsu_$corner $model
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc pin_group {text name} {
+  set start [string first "    pin(\"$name\") \{" $text]
+  set end [string first "\n    \}\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no pin $name in the timing model"
+  }
+  return [list $start [expr {$end + 6}]]
+}
+
+set plain_text [read_text $plain_model]
+set model_text [read_text $model]
+lassign [pin_group $plain_text clk_core] from to
+set clock_pin [string range $plain_text $from $to]
+if {[string first clock_tree_path $clock_pin] < 0} {
+  error "the first model has no clock tree arcs on clk_core"
+}
+lassign [pin_group $model_text clk_core] from to
+write_text $model [string replace $model_text $from $to $clock_pin]
+file delete $plain_model
+puts "wrote $model"
+
+# abstract
+# write_abstract_lef gives the TopMetal1 straps as the VDD and VSS pins but covers
+# TopMetal1 whole, the straps included. The cover is cut back to the space beside,
+# above and below the straps, and TopMetal2 stays free for the chip's grid.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/rpr_fsu.lef
+  set abstract $stage_dir/views_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set lef [read_text $abstract]
+
+  set die [[block] getDieArea]
+  set die_width [microns [$die xMax]]
+  set die_height [microns [$die yMax]]
+  set top_cover "    LAYER TopMetal1 ;\n     RECT  0 0 $die_width $die_height ;\n"
+  if {[string first $top_cover $lef] < 0} {
+    error "the abstract has no TopMetal1 obstruction over the die"
+  }
+
+  set straps {}
+  foreach name {VDD VSS} {
+    if {[string first "  PIN $name\n" $lef] < 0} {
+      error "the abstract has no pin $name"
+    }
+    foreach bpin [[[block] findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend straps [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+      }
+    }
+  }
+
+  set cover "    LAYER TopMetal1 ;\n"
+  set west 0
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x_low y_low x_high y_high
+    if {$x_low > $west} {
+      append cover "     RECT  $west 0 $x_low $die_height ;\n"
+    }
+    append cover "     RECT  $x_low 0 $x_high $y_low ;\n"
+    append cover "     RECT  $x_low $y_high $x_high $die_height ;\n"
+    set west $x_high
+  }
+  if {$west < $die_width} {
+    append cover "     RECT  $west 0 $die_width $die_height ;\n"
+  }
+
+  write_text $views_dir/rpr_fsu.lef [string map [list $top_cover $cover] $lef]
+  file delete $abstract
   puts "wrote $views_dir/rpr_fsu.lef"
 }
