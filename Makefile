@@ -206,6 +206,29 @@ views: $(GDS)
 	cp flow/rpr_fsu_*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
+# the timing model of each corner against the block's own timing on the same
+# parasitics, after make views
+.PHONY: model-check model-check-case
+model-check:
+	for corner in slow typ fast; do \
+	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
+	  env MODEL_CORNER=$$corner MODEL_FIGURES=$(STAGE_DIR)/model_block_$$corner.csv $(OPENROAD) flow/model_check.tcl \
+	    > $(STAGE_DIR)/model_check_$$corner.log 2>&1 || { tail -20 $(STAGE_DIR)/model_check_$$corner.log; exit 1; }; \
+	done
+	status=0; for corner in slow typ fast; do \
+	  python3 scripts/model_check.py --corner $$corner --model $(VIEWS_DIR)/rpr_fsu_$$corner.lib \
+	    --block $(STAGE_DIR)/model_block_$$corner.csv > $(STAGE_DIR)/model_check_$$corner.rpt || status=1; \
+	  grep -E "^(worst|FAIL|model check)" $(STAGE_DIR)/model_check_$$corner.rpt; \
+	done; exit $$status
+
+model-check-case:
+	test -s $(STAGE_DIR)/model_block_slow.csv
+	python3 tests/cases/model_shift_arc.py $(VIEWS_DIR)/rpr_fsu_slow.lib $(STAGE_DIR)/model_shifted_slow.lib
+	! python3 scripts/model_check.py --corner slow --model $(STAGE_DIR)/model_shifted_slow.lib \
+	  --block $(STAGE_DIR)/model_block_slow.csv > $(STAGE_DIR)/case_model_shifted.log 2>&1
+	grep -q "^FAIL client_add_valid setup rise: .* beyond" $(STAGE_DIR)/case_model_shifted.log
+	@echo "model check fails on the shifted arc"
+
 # insertion delay and skew of the clock trees, one corner a session
 CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
 
@@ -289,6 +312,7 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory model-check model-check-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
 	exit $$status
