@@ -229,6 +229,13 @@ model-check-case:
 	grep -q "^FAIL client_add_valid setup rise: .* beyond" $(STAGE_DIR)/case_model_shifted.log
 	@echo "model check fails on the shifted arc"
 
+# pin table of the integration notes, from the final database
+.PHONY: pin-table
+pin-table:
+	test -s $(STAGE_DIR)/6_final.odb
+	env PIN_ODB=$(STAGE_DIR)/6_final.odb PIN_TABLE=$(ROOT)/doc/integration_pins.rst \
+	  openroad -no_init -no_splash -exit -threads 1 flow/pin_table.tcl
+
 # insertion delay and skew of the clock trees, one corner a session
 CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
 
