@@ -12,29 +12,33 @@ read_db $stage_dir/6_final.odb
 # counts the driving cell into every arc and the chip's own drivers then count twice.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename create_generated_clock sdc_create_generated_clock
+set generated_clocks {}
+proc create_generated_clock {args} {
+  dict set ::generated_clocks [lindex $args [expr {[lsearch -exact $args -name] + 1}]] $args
+  sdc_create_generated_clock {*}$args
+}
 read_constraints $flow_dir/rpr_fsu_func.sdc
 read_spef $stage_dir/6_final_$corner.spef
 
 # timing model
 # write_timing_model writes arcs only against clocks that have a port among their
-# sources, so the divided clocks, which start at the divider, left the ringlet, cfg and
-# domain reset ports without arcs. They are declared again with the clk_core port as a
-# second source, stopped right behind the port, so that their arcs are written against
-# clk_core from the same edge. A port with several clocks gets no clock tree arcs, so
-# those come from a first model written with the constraints as read.
+# sources, so the divided clocks, which start inside the block, left the ringlet, cfg
+# and domain reset ports without arcs. They are declared again as the constraints
+# declare them, with the clk_core port as a second source stopped right behind the
+# port, so that their arcs are written against clk_core from the same edge. A port with
+# several clocks gets no clock tree arcs, so those come from a first model written with
+# the constraints as read.
 set plain_model $stage_dir/views_${corner}_plain.lib
 write_timing_model -library_name rpr_fsu_$corner $plain_model
 
-set core_clock [get_clocks clk_core]
-foreach name {clk_ringlet clk_cfg} {
-  set clock [get_clocks $name]
-  set ratio [expr {round([get_property $clock period] / [get_property $core_clock period])}]
-  create_generated_clock -name $name -source [get_ports clk_core] -master_clock clk_core -divide_by $ratio \
-    -add [concat [get_property $clock sources] [get_ports clk_core]]
+dict for {name definition} $generated_clocks {
+  sdc_create_generated_clock {*}[lrange $definition 0 end-1] -add [concat [lindex $definition end] [get_ports clk_core]]
 }
-set_propagated_clock [get_clocks {clk_ringlet clk_cfg}]
+set divided [get_clocks [dict keys $generated_clocks]]
+set_propagated_clock $divided
 set port_loads [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]
-set_sense -type clock -stop_propagation -clocks [get_clocks {clk_ringlet clk_cfg}] $port_loads
+set_sense -type clock -stop_propagation -clocks $divided $port_loads
 
 set model $views_dir/rpr_fsu_$corner.lib
 write_timing_model -library_name rpr_fsu_$corner $model
