@@ -219,6 +219,7 @@ model-check:
 	  python3 scripts/model_check.py --corner $$corner --model $(VIEWS_DIR)/rpr_fsu_$$corner.lib \
 	    --block $(STAGE_DIR)/model_block_$$corner.csv > $(STAGE_DIR)/model_check_$$corner.rpt || status=1; \
 	  grep -E "^(worst|FAIL|model check)" $(STAGE_DIR)/model_check_$$corner.rpt; \
+	  grep "^mean arrival" $(STAGE_DIR)/model_check_$$corner.log; \
 	done; exit $$status
 
 model-check-case:

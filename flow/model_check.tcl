@@ -117,6 +117,11 @@ foreach derate $derates {
 }
 set derated [collect]
 
+# the insertion that the port budgets count from
+foreach clock [all_clocks] {
+  puts [format "mean arrival %s %s %.3f ns" $corner [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+
 set channel [open $figures_file w]
 puts $channel "port,check,transition,nominal_ns,ocv_ns,endpoints,load_pf"
 dict for {key figure} $nominal {
