@@ -1,0 +1,225 @@
+Integration notes
+=================
+
+``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is not signed off. The misses that the chip must know about are listed under Not signed off.
+
+Figures are taken from the runs named beside them. Runs signoff_second and route_final are recorded in runs/. Figures marked "make model-check" were measured by that target on the final database of run signoff_second, with sign-off's parasitics of each corner.
+
+Outline
+-------
+
+The outline is fixed (specification, Floorplan). The die's lower left corner is the origin of the abstract.
+
+========= =================== ===================== ========================================
+area      width x height (um) lower left (um)       note
+========= =================== ===================== ========================================
+die       1,404.96 x 1,961.82 0, 0                  2,756,263 um2
+core      1,384.80 x 1,939.14 10.08, 11.34          rows of 3.78 um, sites of 0.48 um
+========= =================== ===================== ========================================
+
+The margin between the core and the die holds the pins and no cell.
+
+Pins
+----
+
+The signal pins are 0.20 um wide and 0.72 um deep, on Metal2 on the north and south edges and on Metal3 on the west and east edges. The ringlets are on the west edge, the client ports, clock, resets and test ports on the east edge, the configuration network and ``pass_in`` on the north edge, and ``pass_out`` on the south edge. The table below is generated from the final database by ``make pin-table`` (flow/pin_table.tcl) and must not be edited by hand.
+
+.. include:: integration_pins.rst
+
+Clocks
+------
+
+``clk_core`` (133.3 MHz, 7.5 ns) is the block's only functional clock port. The clock unit makes ``clk_ringlet`` (66.7 MHz) and ``clk_cfg`` (33.3 MHz) from it inside the block. Both rise on the first ``clk_core`` rising edge after the divider leaves reset, and every fourth ``clk_core`` rising edge is a rising edge of all three clocks (Interface, Clocks, resets and test). A neighbour that divides the same ``clk_core`` from the same reset is therefore in phase with the block. The ringlet ports are timed on ``clk_ringlet`` and the configuration ports on ``clk_cfg``. Every other functional port is on ``clk_core``.
+
+``clock_phase[1:0]`` tells a neighbour where the ``clk_core`` cycle lies in the divider's period. It comes from a ``clk_core`` register and is timed like a client output.
+
+=============== ====================================== ============================
+``clock_phase`` ``clk_core`` cycle                     rising edge at its start
+=============== ====================================== ============================
+0               starts at a common edge of all three   ``clk_ringlet``, ``clk_cfg``
+1               second                                 none
+2               third                                  ``clk_ringlet``
+3               fourth, and while the divider is reset none
+=============== ====================================== ============================
+
+Only ``rst_n`` resets ``clock_phase``, so a domain reset never moves it.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Neighbours on the same tree balance to the mean clock arrival at each domain's registers, because the port budgets count from it. The table gives that mean from ``make model-check`` and, for comparison, the latest sink arrival reported by ``make clock-report`` on the final database of run route_final with the flow's own extraction. Both come from the clock unit before its rebuild with clock gates on the root and will be refreshed from the final run. Note that the mean of ``clk_ringlet`` at the slow corner with sign-off's parasitics lies above the specification's insertion limit of 3.0 ns, while the flow's extraction put the latest sink at 2.759 ns.
+
+=============== ====================== ====================== ====================== ============================
+domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
+=============== ====================== ====================== ====================== ============================
+``clk_core``    2.356                  1.512                  1.035                  2.042 / 0.877
+``clk_ringlet`` 3.071                  1.973                  1.347                  2.759 / 1.166
+``clk_cfg``     2.478                  1.588                  1.077                  2.236 / 0.947
+=============== ====================== ====================== ====================== ============================
+
+The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 0.467 to 2.636 ns slow, 0.291 to 1.701 ns typical and 0.194 to 1.167 ns fast (rising edge).
+
+Divided ports in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing model has one clock pin, ``clk_core``, and every arc is related to it. An arc of a ringlet port counts from the ``clk_core`` edge that is a ``clk_ringlet`` rising edge, and an arc of a configuration port or ``rst_cfg_n`` from the edge that is a ``clk_cfg`` rising edge. The chip's constraints must therefore give these paths the divided clock's period. Between a neighbour's ``clk_ringlet`` register and a ringlet pin of the model, ``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold`` apply, counted on the ``clk_core`` side (``-end`` into the block, ``-start`` out of it). Paths to and from the configuration pins take 4 and 3 in the same way.
+
+Port budgets
+------------
+
+The specification gives every functional port an input or output delay outside the block, counted from the mean clock arrival of the port's clock (specification, Port budgets). Every input is driven by sg13g2_buf_4 and every output carries 10 fF in the block's own sign-off.
+
+The table gives the margin left against each budget on the sampled ports of ``make model-check``, with 5% OCV and the specification's uncertainty. The setup margin of an input is the port clock's period less the setup uncertainty, the budget, the mean arrival and the block's setup requirement at the pin. That of an output is the period and the mean arrival less the budget, the uncertainty and the clock-to-output delay. The hold margin of an input is the mean arrival less the hold requirement and 50 ps, and that of an output is the early clock-to-output delay less the mean arrival and 50 ps. Like the timing model, these figures leave out the driving cell, so a port driven by sg13g2_buf_4 has somewhat less setup margin.
+
+========================= =============== =========== ======================= ====================== ========================================================
+ports                     clock           budget (ns) setup margin, slow (ns) hold margin, fast (ns) worst sampled port
+========================= =============== =========== ======================= ====================== ========================================================
+ringlet inputs            ``clk_ringlet`` 6.0         2.332                   0.524                  ``ringlet0_add_ready``, ``ringlet0_rx_data[63]``
+ringlet outputs           ``clk_ringlet`` 6.0         6.848                   0.018                  ``ringlet1_transit_first``, ``ringlet1_transit_data[0]``
+client inputs             ``clk_core``    3.4         -0.444 (missed)         0.281                  ``client_copy_ready``, ``client_add_valid``
+client outputs            ``clk_core``    3.4         1.731                   0.080                  ``client_add_ready``, ``client_copy_ringlet``
+configuration inputs      ``clk_cfg``     15.0        9.088                   0.137                  ``cfg_in_valid``, ``cfg_in_data[15]``
+configuration outputs     ``clk_cfg``     15.0        11.689                  0.384                  ``cfg_out_data[0]``, ``cfg_out_valid``
+``pass_in``               ``clk_core``    4.1         1.650                   0.297                  ``pass_in[143]``, ``pass_in[0]``
+``pass_out``              ``clk_core``    4.1         1.795                   0.328                  ``pass_out[143]``, ``pass_out[0]``
+``clock_phase``           ``clk_core``    3.4         2.306                   0.058                  ``clock_phase[0]``, ``clock_phase[1]``
+``rst_n``, ``rst_core_n`` ``clk_core``    3.0         0.685                   0.292                  ``rst_n``
+``rst_ringlet_n``         ``clk_ringlet`` 6.0         5.850                   0.586                  ``rst_ringlet_n``
+``rst_cfg_n``             ``clk_cfg``     15.0        12.091                  0.380                  ``rst_cfg_n``
+========================= =============== =========== ======================= ====================== ========================================================
+
+``client_copy_ready`` misses its budget at the slow corner. Its path ends at the enable of a clock gate in ``copy_merge`` whose clock arrives about 0.9 ns before the domain's mean, and the flow's own timing with the func constraints and the slow SPEF reads -0.633 ns there, one of the functional setup misses of run signoff_second.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+``pass_in[143:0]`` to ``pass_out[143:0]`` is exactly two ``clk_core`` cycles. A word that the traffic manager launches on edge n - 1 is sampled at ``pass_in`` on edge n, stands at ``pass_out`` after edge n + 1 and is taken by the mapper on edge n + 2 (Interface, Traffic manager bus). Each side has 4.1 ns outside the block. Inside, ``pass_in`` to the first register and the second register to ``pass_out`` have 3.175 ns each at the slow corner (specification, Timing budgets), met with the margins in the table. Both registers are cleared by the ``clk_core`` domain reset, which holds ``pass_out`` at 0.
+
+Resets
+------
+
+``rst_n`` is the block reset. The chip asserts it asynchronously and releases it on a ``clk_core`` rising edge. It resets the divider and all three domains. ``rst_core_n``, ``rst_ringlet_n`` and ``rst_cfg_n`` reset one domain each and are synchronous to that domain's clock. The minimum lengths are the Interface chapter's (Resets), in ``clk_core`` cycles:
+
+================== ======= ===============================================
+reset              minimum reason
+================== ======= ===============================================
+``rst_n``          8       two ``clk_cfg`` cycles, so every synchronizer samples it
+``rst_core_n``     2       two ``clk_core`` cycles
+``rst_ringlet_n``  4       two ``clk_ringlet`` cycles
+``rst_cfg_n``      8       two ``clk_cfg`` cycles
+================== ======= ===============================================
+
+At power-up, ``rst_n`` is asserted with ``clk_core`` running and released first. The divider starts on the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a common rising edge, so ``clock_phase`` reads 3 until then and 0 in the cycle that follows. The domain resets may be held with ``rst_n`` or left high. No order is needed between them, because a queue between two domains reopens only when the side leaving reset has seen the other side drained (specification, Queue handshake).
+
+A domain reset takes effect in two steps on its own clock. At the first edge at which the port is sampled low the domain is held, and at the next edge it is cleared. The domain leaves reset on the second edge at which the port is sampled high. While a domain is in reset, its ports take no transfer and offer none:
+
+================= ============================================================================
+domain in reset   at the ports
+================= ============================================================================
+``clk_ringlet``   received beats are discarded, transit and add ports idle (valid low)
+``clk_core``      ``client_add_ready`` and ``client_copy_valid`` low, ``pass_out`` 0
+``clk_cfg``       ``cfg_in_ready`` and ``cfg_out_valid`` low
+================= ============================================================================
+
+The other two domains go on. The frames that a reset of one domain alone cuts or loses, and how the add and copy queues drain and reopen, are given in the Interface chapter (Resets, One domain alone). Note that a ``clk_core`` reset alone ends a frame in progress at a ringlet add port with one beat that has last set, data 0 and bytes 0, which the next station discards as a bad frame, and that a ``clk_cfg`` reset alone clears ``configured``, so ``client_add_ready`` stays low until the configuration is written again.
+
+Test mode
+---------
+
+The block is full scan with eight chains. In test mode the root multiplexer puts every flop, the divider's included, on ``scan_clk``, so ``clk_core`` is not used, and the reset synchronizers are replaced by ``rst_n``, which the tester must hold high. ``scan_en`` at 1 shifts the chains, opens every clock gate and forces every SRAM enable off (Design for test).
+
+========== ============= =========== ============== ============ ============================================================
+mode       ``test_mode`` ``scan_en`` clock          constraints  port delays
+========== ============= =========== ============== ============ ============================================================
+func       0             0           ``clk_core``   func SDC     as under Port budgets, test ports 3.0 ns on ``clk_core``
+shift      1             1           ``scan_clk``   shift SDC    every port but ``scan_clk``, 12.0 ns on ``scan_clk``
+capture    1             0           ``scan_clk``   capture SDC  as in shift
+========== ============= =========== ============== ============ ============================================================
+
+``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script (``make scan-shift`` with ``SCAN_ODB`` on the final database of run signoff_second). No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on the final netlist of run route_final shifted all eight chains with no mismatch.
+
+===== =============== ====== =============== ================
+chain domain          length scan input      scan output
+===== =============== ====== =============== ================
+0     ``clk_core``    1,107  ``scan_in[0]``  ``scan_out[0]``
+1     ``clk_core``    1,107  ``scan_in[1]``  ``scan_out[1]``
+2     ``clk_core``    1,107  ``scan_in[2]``  ``scan_out[2]``
+3     ``clk_ringlet`` 837    ``scan_in[3]``  ``scan_out[3]``
+4     ``clk_ringlet`` 837    ``scan_in[4]``  ``scan_out[4]``
+5     ``clk_ringlet`` 837    ``scan_in[5]``  ``scan_out[5]``
+6     ``clk_ringlet`` 834    ``scan_in[6]``  ``scan_out[6]``
+7     ``clk_cfg``     252    ``scan_in[7]``  ``scan_out[7]``
+===== =============== ====== =============== ================
+
+The 6,918 flops of the final database are all on a chain. A full load takes 1,107 shifts, 44.3 us at 25 MHz. The capture mode is timed by sign-off but not simulated, and no fault coverage has been measured.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, with VSS. Its supply pins are the TopMetal1 straps in the pin table, 5.00 um wide and running north to south over the whole core height, with VDD and VSS alternating every 37.8 um. Below them, the rows' Metal1 rails reach the straps through via stacks, and Metal5 straps (2.0 um at a 40 um pitch) run east to west over the SRAMs, where they join the macros' Metal4 supply pins. The block has no ring and nothing on TopMetal2. The chip connects its TopMetal2 grid to the straps with vias where its straps cross them.
+
+The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_second measured 1.4 mV (0.117%) on the worst rail at 50.1 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 3.9% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
+
+Keep-outs and routing layers
+----------------------------
+
+======================= =============================================================================
+layer                   use over the block
+======================= =============================================================================
+Metal1 to Metal5        the block's signals and grid, obstructed over the whole die in the abstract
+TopMetal1               the block's supply straps (the VDD and VSS pins), the space between them obstructed
+TopMetal2               free for the chip, which must cross the TopMetal1 straps with its grid
+======================= =============================================================================
+
+The chip must not route over the block below TopMetal2 and must connect every signal pin at its edge on its own layer. The chip has no routing channel around the block, which is why the traffic manager's bus crosses it. Signal pins keep 20 um from every corner of the die.
+
+Views
+-----
+
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_second, which is the routed database of run route_final after the ECO. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+
+=============================================== ========================================= ==================================================================
+file                                            content                                   source and estimate
+=============================================== ========================================= ==================================================================
+``rpr_fsu.gds``                                 layout                                    KLayout stream of the final DEF with the cells' and SRAMs' layouts
+``rpr_fsu.lef``                                 abstract                                  write_abstract_lef, with the TopMetal1 cover cut back to leave the straps as pins
+``rpr_fsu_slow.lib``                            timing model, 1.08 V, 125 C               func mode, slow SPEF, no driving cell, one corner loaded
+``rpr_fsu_typ.lib``                             timing model, 1.2 V, 25 C                 as slow, typical SPEF
+``rpr_fsu_fast.lib``                            timing model, 1.32 V, -40 C               as slow, fast SPEF
+``rpr_fsu.v``                                   final netlist without fill                written by the final stage
+``rpr_fsu_slow.spef``, ``_typ``, ``_fast``      parasitics of each corner                 sign-off's extraction rules and each corner's capacitance scale
+``rpr_fsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode                  the flow's own, read with the netlist and SPEF
+=============================================== ========================================= ==================================================================
+
+The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 3.3 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
+
+- It holds nominal delays. write_timing_model leaves the block's 5% OCV out, which would add up to 0.465 ns to a setup requirement, 0.284 ns to a hold requirement and 0.233 ns to a clock-to-output delay at the slow corner, and 0.187, 0.123 and 0.096 ns at the fast corner. The chip must keep this margin at the block's ports or time the block from its netlist and SPEF.
+- It gives one clock-to-output delay for each output. The early delay with OCV is up to 0.241 ns shorter at the slow corner and 0.098 ns at the fast corner, which the chip's hold check must allow for.
+- It covers the func mode only. Shift and capture are timed with the netlist, the SPEF and the shift and capture constraints.
+- The SRAMs inside are timed from the kit's Liberty views, whose fast view is characterised at -55 C against the cells' -40 C.
+
+The constraint files source the sign-off command's sdc.tcl for the mean clock arrival (``at_mean_arrival``), so they can be read only where that command is installed. They name the block's own pins and ports and are meant for timing the block flat within the chip.
+
+Not signed off
+--------------
+
+The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing and power must allow for them until a later run closes them.
+
+====================================== ==========================================================================================
+item                                   figure and run
+====================================== ==========================================================================================
+functional setup, slow                 -2.202 ns on 214 of 14,448 endpoints, worst on reset and hold fanout nets (signoff_second)
+``client_copy_ready`` budget, slow     -0.633 ns at a clock gate enable in ``copy_merge`` (func constraints, slow SPEF)
+hold in every mode                     -0.348 ns slow, -0.155 ns fast, on scan chain paths (signoff_second)
+output hold in shift and capture       -0.016 ns on ``pass_out`` and ``clock_phase`` at the fast corner (signoff_second)
+slew, capacitance, fanout              96 slew, 121 capacitance and 12 fanout misses (signoff_second)
+antenna                                86 nets over the ratio, worst 264 against 200 (signoff_second)
+DRC                                    not run on this database (signoff_first ran it on the one before the ECO)
+clock skew, slow                       ``clk_ringlet`` domain 0.803 ns against 0.6, between clocks 1.009 ns against 0.5 (route_final)
+``clk_ringlet`` insertion, slow        mean 3.071 ns against 3.0 with sign-off's parasitics (make model-check)
+port register skew                     ``clk_ringlet`` 0.532 ns against 0.5, ``scan_clk`` 2.264 ns against 1.2 (signoff_second)
+IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
+gate-level bench                       ``short_frames`` from a random and an all-ones start (signoff_second)
+timing model                           nominal delays without the block's OCV (see Views)
+clock unit                             the views predate the clock unit rebuilt with clock gates on the root
+====================================== ==========================================================================================

@@ -87,4 +87,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 - doc/models.rst: the Murphi models and their counterexamples
 - doc/verification.rst: the testbench runs and the reference model
 - doc/dft.rst: the scan chains and the scan shift and four-state simulations
+- doc/integration.rst: the integration notes for the chip team, with the outline, pins, clocks, port budgets, resets, test modes, power, views and open items
 - runs/: the table of runs and a record of each run that decided something
