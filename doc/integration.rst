@@ -62,7 +62,7 @@ The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_cor
 Divided ports in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing model has one clock pin, ``clk_core``, and every arc is related to it. An arc of a ringlet port counts from the ``clk_core`` edge that is a ``clk_ringlet`` rising edge, and an arc of a configuration port or ``rst_cfg_n`` from the edge that is a ``clk_cfg`` rising edge. The chip's constraints must therefore give these paths the divided clock's period. Between a neighbour's ``clk_ringlet`` register and a ringlet pin of the model, ``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold`` apply, counted on the ``clk_core`` side (``-end`` into the block, ``-start`` out of it). Paths to and from the configuration pins take 4 and 3 in the same way.
+The timing model has one clock pin, ``clk_core``, and every arc is related to it. An arc of a ringlet port or ``rst_ringlet_n`` counts from the ``clk_core`` edge that is a ``clk_ringlet`` rising edge, and an arc of a configuration port or ``rst_cfg_n`` from the edge that is a ``clk_cfg`` rising edge. The chip's constraints must therefore give these paths the divided clock's period. Between a neighbour's ``clk_ringlet`` register and a ringlet pin of the model, ``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold`` apply, counted on the ``clk_core`` side (``-end`` into the block, ``-start`` out of it). Paths to and from the configuration pins take 4 and 3 in the same way.
 
 Port budgets
 ------------
