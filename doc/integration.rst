@@ -193,8 +193,8 @@ file                                            content                         
 
 The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 3.3 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
 
-- It holds nominal delays. write_timing_model leaves the block's 5% OCV out, which would add up to 0.465 ns to a setup requirement, 0.284 ns to a hold requirement and 0.233 ns to a clock-to-output delay at the slow corner, and 0.187, 0.123 and 0.096 ns at the fast corner. The chip must keep this margin at the block's ports or time the block from its netlist and SPEF.
-- It gives one clock-to-output delay for each output. The early delay with OCV is up to 0.241 ns shorter at the slow corner and 0.098 ns at the fast corner, which the chip's hold check must allow for.
+- It holds nominal delays, because write_timing_model leaves out the block's 5% OCV. A cell delay derate at the chip applies to the model's clock-to-output arcs as to any cell's, so the chip's own OCV covers them (the block's OCV adds up to 0.233 ns to them at the slow corner). The setup and hold requirements are timing checks, which a cell delay derate leaves unchanged. OCV adds up to 0.465 ns to a setup requirement and 0.284 ns to a hold requirement at the slow corner, and 0.187 and 0.123 ns at the fast corner. The chip must keep this margin at the block's inputs or time the block from its netlist and SPEF.
+- It gives one clock-to-output delay for each output, which serves for hold as well, because every output is driven from one register and its shortest and longest paths differ by at most 8 ps.
 - It covers the func mode only. Shift and capture are timed with the netlist, the SPEF and the shift and capture constraints.
 - The SRAMs inside are timed from the kit's Liberty views, whose fast view is characterised at -55 C against the cells' -40 C.
 
@@ -220,6 +220,6 @@ clock skew, slow                       ``clk_ringlet`` domain 0.803 ns against 0
 port register skew                     ``clk_ringlet`` 0.532 ns against 0.5, ``scan_clk`` 2.264 ns against 1.2 (signoff_second)
 IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
 gate-level bench                       ``short_frames`` from a random and an all-ones start (signoff_second)
-timing model                           nominal delays without the block's OCV (see Views)
+timing model                           setup and hold requirements without the block's OCV (see Views)
 clock unit                             the views predate the clock unit rebuilt with clock gates on the root
 ====================================== ==========================================================================================
