@@ -195,6 +195,7 @@ The timing model is an abstract of the block and an estimate. Each arc agrees wi
 
 - It holds nominal delays, because write_timing_model leaves out the block's 5% OCV. A cell delay derate at the chip applies to the model's clock-to-output arcs as to any cell's, so the chip's own OCV covers them (the block's OCV adds up to 0.233 ns to them at the slow corner). The setup and hold requirements are timing checks, which a cell delay derate leaves unchanged. OCV adds up to 0.465 ns to a setup requirement and 0.284 ns to a hold requirement at the slow corner, and 0.187 and 0.123 ns at the fast corner. The chip must keep this margin at the block's inputs or time the block from its netlist and SPEF.
 - It gives one clock-to-output delay for each output, which serves for hold as well, because every output is driven from one register and its shortest and longest paths differ by at most 8 ps.
+- Its arcs count from the ``clk_core`` pin and hold the block's clock tree, for a chip that times with propagated clocks. With an ideal clock, OpenSTA takes the clock tree arcs out of them, the longest from a clock-to-output delay and the shortest into a setup requirement.
 - It covers the func mode only. Shift and capture are timed with the netlist, the SPEF and the shift and capture constraints.
 - The SRAMs inside are timed from the kit's Liberty views, whose fast view is characterised at -55 C against the cells' -40 C.
 
