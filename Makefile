@@ -194,16 +194,48 @@ VIEWS_DIR := $(ROOT)/build/views
 views: $(GDS)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
+	  test -s $(STAGE_DIR)/6_final_$$corner.spef; \
 	  env VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
+	  cp $(STAGE_DIR)/6_final_$$corner.spef $(VIEWS_DIR)/rpr_fsu_$$corner.spef; \
 	done
 	test -s $(VIEWS_DIR)/rpr_fsu.lef
 	cp $(GDS) $(VIEWS_DIR)/rpr_fsu.gds
 	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
-	cp $(STAGE_DIR)/6_final.spef $(VIEWS_DIR)/rpr_fsu.spef
 	cp flow/rpr_fsu_*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
+
+# the timing model of each corner against the block's own timing on the same
+# parasitics, after make views
+.PHONY: model-check model-check-case
+model-check:
+	for corner in slow typ fast; do \
+	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
+	  env MODEL_CORNER=$$corner MODEL_FIGURES=$(STAGE_DIR)/model_block_$$corner.csv $(OPENROAD) flow/model_check.tcl \
+	    > $(STAGE_DIR)/model_check_$$corner.log 2>&1 || { tail -20 $(STAGE_DIR)/model_check_$$corner.log; exit 1; }; \
+	done
+	status=0; for corner in slow typ fast; do \
+	  python3 scripts/model_check.py --corner $$corner --model $(VIEWS_DIR)/rpr_fsu_$$corner.lib \
+	    --block $(STAGE_DIR)/model_block_$$corner.csv > $(STAGE_DIR)/model_check_$$corner.rpt || status=1; \
+	  grep -E "^(worst|FAIL|model check)" $(STAGE_DIR)/model_check_$$corner.rpt; \
+	  grep "^mean arrival" $(STAGE_DIR)/model_check_$$corner.log; \
+	done; exit $$status
+
+model-check-case:
+	test -s $(STAGE_DIR)/model_block_slow.csv
+	python3 tests/cases/model_shift_arc.py $(VIEWS_DIR)/rpr_fsu_slow.lib $(STAGE_DIR)/model_shifted_slow.lib
+	! python3 scripts/model_check.py --corner slow --model $(STAGE_DIR)/model_shifted_slow.lib \
+	  --block $(STAGE_DIR)/model_block_slow.csv > $(STAGE_DIR)/case_model_shifted.log 2>&1
+	grep -q "^FAIL client_add_valid setup rise: .* beyond" $(STAGE_DIR)/case_model_shifted.log
+	@echo "model check fails on the shifted arc"
+
+# pin table of the integration notes, from the final database
+.PHONY: pin-table
+pin-table:
+	test -s $(STAGE_DIR)/6_final.odb
+	env PIN_ODB=$(STAGE_DIR)/6_final.odb PIN_TABLE=$(ROOT)/doc/integration_pins.rst \
+	  openroad -no_init -no_splash -exit -threads 1 flow/pin_table.tcl
 
 # insertion delay and skew of the clock trees, one corner a session
 CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
@@ -288,6 +320,7 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory model-check model-check-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
 	exit $$status
