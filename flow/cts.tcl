@@ -55,12 +55,13 @@ proc clock_sinks {clock} {
   return $pins
 }
 
-proc latest_sink {clock} {
-  set latest 0.0
+proc median_sink {clock} {
+  set arrivals {}
   foreach pin [clock_sinks $clock] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return $latest
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
 proc pad_leaves {clock latest step} {
@@ -171,26 +172,61 @@ read_constraints $flow_dir/rpr_fsu_func.sdc
 estimate_parasitics -placement
 report_clock_slack
 
+# domain delay
+# The clk_cfg tree has a few hundred sinks and one or two buffer levels fewer than the
+# other two, so it arrives earlier as a whole. A domain whose median sink leads the
+# latest domain median by more than half a clock buffer stage gets that many buffers
+# between its tree driver and its tree, which keeps the balancing delay in the same
+# cell type as the trees themselves.
+set medians {}
+foreach clock {clk_core clk_ringlet clk_cfg} {
+  dict set medians $clock [median_sink $clock]
+}
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+foreach {clock domain} {clk_core core clk_ringlet ringlet clk_cfg cfg} {
+  set stage 0
+  while {$target - [median_sink $clock] > $clock_delay_step / 2 && $stage < $clock_delay_stages} {
+    set gate [[block] findInst [dict get $domain_gates $domain]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set tree [[$driver findITerm X] getNet]
+    set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_delay_buffer] ${domain}_delay_$stage]
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set loads {}
+    foreach iterm [$tree getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set delayed [odb::dbNet_create [block] ${domain}_delay_${stage}_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$cell findITerm A] connect $tree
+    [$cell findITerm X] connect $delayed
+    estimate_parasitics -placement
+    incr stage
+  }
+  puts [format "%s median %.3f ns against %.3f ns, %d delay stages" $clock [median_sink $clock] $target $stage]
+}
+
 # leaf padding
-# Without the builder's balancing, gated branches end up to 1.3 ns after the ungated
-# leaves at the slow corner. Every leaf buffer or clock gate that drives only sinks and
-# leads its domain's latest sink by more than the padding step gets one delay cell in
-# front of it per pass, which keeps the padding at the leaves and off the shared trunk.
+# The SRAM clock pins and a few short branches sit a few buffer levels nearer the root
+# than the bulk of their domain, up to 0.8 ns early at the slow corner once extracted.
+# Each leaf buffer, clock gate or SRAM pin whose sinks lead the common median by more
+# than the padding step gets one delay cell in front of it per pass. Padding towards
+# the latest sink instead moved the bulk of the leaves and overshot by 0.3 ns.
 set padding_count 0
-# Every domain is padded towards the latest sink of all three, so that the trees of
-# the three domains also meet each other.
-set latest_all 0.0
-foreach clock {clk_core clk_ringlet clk_cfg} {
-  set latest_all [expr {max($latest_all, [latest_sink $clock])}]
-}
-set targets {}
-foreach clock {clk_core clk_ringlet clk_cfg} {
-  dict set targets $clock $latest_all
-}
 for {set pass 1} {$pass <= $clock_padding_passes} {incr pass} {
   set padded 0
-  dict for {clock latest} $targets {
-    incr padded [pad_leaves $clock $latest $clock_padding_step]
+  foreach clock {clk_core clk_ringlet clk_cfg} {
+    incr padded [pad_leaves $clock $target $clock_padding_step]
   }
   puts "padding pass $pass: $padded leaves"
   estimate_parasitics -placement
@@ -204,7 +240,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 foreach inst $kept {
   $inst setDoNotTouch 1
 }

@@ -91,7 +91,7 @@ foreach inst [[block] getInsts] {
 }
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 estimate_parasitics -placement
 
 detailed_placement

@@ -35,7 +35,10 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set tie_fanout 8
 set port_buffer sg13g2_buf_4
-set repair_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*
+# Extracted routes read 1.5 to 2.6 ns worse at the slow corner than the placement
+# estimate on long cross-die nets, so repair before routing keeps a margin.
+set repair_setup_margin 0.3
+set repair_dont_use {sg13g2_buf_1 sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*
   sg13g2_sdfrbp_* sg13g2_sdfbbp_* sg13g2_dllrq_* sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_*}
 
@@ -50,6 +53,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 300
 set clock_gate_cluster_diameter 120
+set clock_delay_buffer sg13g2_buf_8
+set clock_delay_step 0.12
+set clock_delay_stages 8
 set clock_padding_cell sg13g2_dlygate4sd1_1
 set clock_macro_padding_cell sg13g2_buf_8
 set clock_padding_step 0.25
