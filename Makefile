@@ -129,13 +129,15 @@ $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
-# The ECO mends the routed database one session at a time: hold at the fast corner
+# The ECO mends the routed database one session at a time, on the wires extracted as
+# sign-off extracts them: hold at the fast corner
 # in each mode, hold of the chains at the slow corner, where the clock skew is
 # largest, and last slew, capacitance, fanout and setup at the slow corner, so that
 # no hold buffer is added after setup was repaired. A session with nothing to mend
 # passes the database on unchanged.
 ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold shift:slow:hold func:slow:setup
-ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/eco.tcl $(wildcard flow/rpr_fsu_*.sdc)
+ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
+  $(wildcard flow/rpr_fsu_*.sdc)
 
 $(STAMP_DIR)/6_1_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS))
@@ -146,14 +148,30 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  mode=$${session%%:*}; rest=$${session#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
 	  output=$(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.odb; \
 	  test -f flow/rpr_fsu_$$mode.sdc; \
-	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(STAGE_DIR)/6_1_eco_wires $(OPENROAD) flow/extract.tcl > $(STAGE_DIR)/6_1_eco_wires.log 2>&1; \
+	  env ECO_PARASITICS=$(STAGE_DIR)/6_1_eco_wires ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.log \
 	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
 	cp $$input $@
-$(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final))
+# setup, hold, slew and capacitance of every mode and corner as the ECO reads them
+ECO_TIMING_ODB ?= $(STAGE_DIR)/6_final.odb
+ECO_TIMING_DIR := $(STAGE_DIR)/eco_timing
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING_ODB)
+	mkdir -p $(ECO_TIMING_DIR)
+	env EXTRACT_ODB=$(ECO_TIMING_ODB) EXTRACT_PREFIX=$(ECO_TIMING_DIR)/wires $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_TIMING_DIR)/extract.log 2>&1 || { tail $(ECO_TIMING_DIR)/extract.log; exit 1; }
+	for mode in func shift capture; do for corner in slow typ fast; do \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=report ECO_INPUT=$(ECO_TIMING_ODB) \
+	    ECO_PARASITICS=$(ECO_TIMING_DIR)/wires $(OPENROAD) flow/eco.tcl > $(ECO_TIMING_DIR)/$${mode}_$$corner.log 2>&1; \
+	  grep "^eco " $(ECO_TIMING_DIR)/$${mode}_$$corner.log; \
+	done; done
+
+$(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final,flow/parasitics.tcl))
 
 .PHONY: cts grt route final gds
 cts: $(STAGE_DIR)/4_2_hold.odb

@@ -1,44 +1,45 @@
 source [file join [file dirname [info script]] stage.tcl]
+source $flow_dir/parasitics.tcl
 set ::clock_tree_built 1
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set check $::env(ECO_CHECK)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# one corner, one mode and one kind of repair a session
+# one corner and one mode a session, read as sign-off reads them
 read_corner $corner
 read_db $::env(ECO_INPUT)
-read_constraints $flow_dir/rpr_fsu_$mode.sdc
-source $platform/setRC.tcl
+plain_names
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+read_corner_parasitics $::env(ECO_PARASITICS) $corner
+read_constraints $flow_dir/rpr_fsu_$mode.sdc
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
-# routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# the fanout count crashes this OpenROAD build (signal 11 in CheckFanouts)
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+puts [format "eco %s %s %s before: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance" \
+  $mode $corner $check [expr {[sta::worst_slack_cmd max] * 1e9}] \
+  [expr {[sta::worst_slack_cmd min] * 1e9}] $slew $capacitance]
+if {$check eq "report"} {
+  exit
+}
 
 # nothing to mend
 if {$check eq "setup"} {
   set worst [sta::worst_slack_cmd max]
   set margin $eco_setup_margin
-  # the fanout count crashes this OpenROAD build (signal 11 in CheckFanouts), so
-  # fanout is left to repair_design when a slew, capacitance or setup miss calls it
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical [expr {$slew + $capacitance}]
 } else {
   set worst [sta::worst_slack_cmd min]
   set margin $hold_margin
   set electrical 0
 }
-# the timer's own unit is the second
-puts [format "eco %s %s %s worst slack %.3f ns, %d slew and capacitance misses" \
-  $mode $corner $check [expr {$worst * 1e9}] $electrical]
-# Extraction drops the router's patches from the wires in memory, so an unchanged
-# database is passed on as a file and a rerouted one is written before extraction.
 if {$worst >= 0 && $electrical == 0} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   file mtime $::env(ECO_OUTPUT) [clock seconds]
@@ -100,8 +101,3 @@ global_connect
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
 puts "saved $::env(ECO_OUTPUT)"
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -21,4 +21,5 @@ global_route_second   d069135, trial route       5_2_route        GRT: -0.257, 0
 route_final           8f81519                    6_final          GRT: -0.430, -0.987, -0.575, not run                    -16.19       not read                       0         0       40,528  not read
 signoff_first         8f81519, sign-off          whole run        func -2.111 (all clocks), shift and capture met         -64.47       -0.390 slow, -0.183 fast       0         9,485   40,528  not read
 signoff_second        8f81519 RTL, reordered ECO sign-off, no DRC func -2.202 (all clocks), shift and capture met         -77.41       -0.348 slow, -0.155 fast       0         clean   40,528  not read
+eco_parasitics        signoff_second database    6_final, read    func -2.202 (all clocks), equal to sign-off             not read     -0.348 slow, -0.155 fast       not run   not run 40,528  not read
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] stage.tcl]
+source $flow_dir/parasitics.tcl
+
+read_db $::env(EXTRACT_ODB)
+plain_names
+write_corner_parasitics $::env(EXTRACT_PREFIX)
