@@ -9,10 +9,13 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_corner $corner
 read_db $odb
 set ::clock_tree_built 1
+source $flow_dir/parasitics.tcl
+plain_names
 read_constraints $flow_dir/rpr_fsu_func.sdc
 source $platform/setRC.tcl
 
-# Routed wires are extracted, otherwise the wires are estimated from placement.
+# Routed wires are extracted as sign-off extracts them, otherwise the wires are
+# estimated from placement.
 set routed 0
 foreach net [[block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -21,8 +24,9 @@ foreach net [[block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set prefix $stage_dir/clock_report_[file rootname [file tail $odb]]_$corner
+  write_corner_parasitics $prefix
+  read_corner_parasitics $prefix $corner
 } else {
   estimate_parasitics -placement
 }

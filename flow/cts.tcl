@@ -161,6 +161,34 @@ set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   [expr {[$port_box xMin] - [dbu 10.0]}] [expr {[$port_box yMin] / [dbu 3.78] * [dbu 3.78]}]
 puts [format "clock unit at %.1f %.1f um" [microns $unit_x] [microns $unit_y]]
 
+# functional clock gates at their trees
+# A gate stays where placement left it, next to its enable logic, while the builder puts
+# the gate's tree at the middle of its sinks. The weak gate then drove that wire, up to
+# 0.9 ns at the slow corner once extracted. Each gate is moved to the middle of the
+# loads of its output, so that a tree buffer drives the long wire instead.
+set moved 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] in [dict values $domain_gates]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+  }
+}
+puts "$moved clock gates moved to their trees"
+
 estimate_parasitics -placement
 detailed_placement
 
@@ -171,6 +199,52 @@ set ::clock_tree_built 1
 read_constraints $flow_dir/rpr_fsu_func.sdc
 estimate_parasitics -placement
 report_clock_slack
+
+# clock fanout
+# The builder drives a gated net of up to 16 sinks from its root buffer alone, against
+# the fanout limit of 8. The sinks of such a buffer are split by position between it
+# and a copy of it beside it, where the buffer's own driver has room for one more load.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set split 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {[llength [input_loads $net]] <= $clock_cluster_size || [llength [input_loads $input_net]] >= $clock_cluster_size} {
+    continue
+  }
+  set loads {}
+  foreach iterm [input_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set copy [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_split]
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input_net
+  set half [odb::dbNet_create [block] [$net getName]_split]
+  $half setSigType CLOCK
+  [$copy findITerm X] connect $half
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $half
+  }
+  incr split
+}
+puts "$split clock buffers split at the fanout limit"
 
 # domain delay
 # The clk_cfg tree has a few hundred sinks and one or two buffer levels fewer than the
