@@ -341,6 +341,7 @@ signoff: views
 	$(MAKE) --no-print-directory model-check model-check-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
+	$(MAKE) --no-print-directory reset-hold reset-hold-case || status=1; \
 	exit $$status
 
 # sign-off's function checks on the RTL and bench
