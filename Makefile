@@ -129,33 +129,40 @@ $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
-# The ECO mends the routed database one session at a time, on the wires extracted as
-# sign-off extracts them: hold at the fast corner
-# in each mode, hold of the chains at the slow corner, where the clock skew is
-# largest, and last slew, capacitance, fanout and setup at the slow corner, so that
-# no hold buffer is added after setup was repaired. A session with nothing to mend
-# passes the database on unchanged.
-ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold shift:slow:hold func:slow:setup
-ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
+# The ECO reads the routed wires as sign-off extracts them and repairs one mode and
+# corner a session: hold at both corners in every mode, then slew, capacitance and
+# setup at the slow corner, so that no hold buffer is added after setup was repaired.
+# The repairs mark the nets that they change, and one routing step then reroutes only
+# those, repairs antennas and routes again where diodes went in.
+ECO_DIR := $(STAGE_DIR)/eco
+ROUTED ?= $(STAGE_DIR)/5_2_route.odb
+ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup
+ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
-$(STAMP_DIR)/6_1_eco.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
+$(STAMP_DIR)/6_1_eco.stamp: $(ROUTED) FORCE
 	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS))
 
 $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
-	input=$(STAGE_DIR)/5_2_route.odb; \
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	env EXTRACT_ODB=$(ROUTED) EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
+	input=$(ROUTED); \
 	for session in $(ECO_SESSIONS); do \
-	  mode=$${session%%:*}; rest=$${session#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
-	  output=$(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.odb; \
-	  test -f flow/rpr_fsu_$$mode.sdc; \
-	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(STAGE_DIR)/6_1_eco_wires $(OPENROAD) flow/extract.tcl > $(STAGE_DIR)/6_1_eco_wires.log 2>&1; \
-	  env ECO_PARASITICS=$(STAGE_DIR)/6_1_eco_wires ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/6_1_eco_$${mode}_$${corner}_$$check.log \
+	  IFS=: read mode corner check <<< "$$session"; \
+	  output=$(ECO_DIR)/$${mode}_$${corner}_$$check.odb; \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    ECO_PARASITICS=$(ECO_DIR)/routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$${mode}_$${corner}_$$check.log \
 	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
-	cp $$input $@
+	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+	  || { grep -q "DRT-1231" $(ECO_DIR)/route.log && echo "pin without access point, every net is routed again" \
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route_all.log 2>&1; }; \
+	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/route*.log
+	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
+
 # setup, hold, slew and capacitance of every mode and corner as the ECO reads them
 ECO_TIMING_ODB ?= $(STAGE_DIR)/6_final.odb
 ECO_TIMING_DIR := $(STAGE_DIR)/eco_timing
