@@ -178,6 +178,15 @@ eco-timing: $(ECO_TIMING_ODB)
 	  grep "^eco " $(ECO_TIMING_DIR)/$${mode}_$$corner.log; \
 	done; done
 
+# an extracted SPEF whose capacitance is already scaled stops the extraction
+.PHONY: eco-parasitics-case
+eco-parasitics-case:
+	mkdir -p $(ECO_TIMING_DIR)
+	! env EXTRACT_ODB=$(ROUTED) EXTRACT_PREFIX=$(ECO_TIMING_DIR)/case EXTRACT_CASE=tests/cases/extraction_scaled.tcl \
+	  $(OPENROAD) flow/extract.tcl > $(ECO_TIMING_DIR)/case_scaled.log 2>&1
+	grep -q "no capacitance unit of 1 PF" $(ECO_TIMING_DIR)/case_scaled.log
+	@echo "extraction fails on the scaled SPEF"
+
 $(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final,flow/parasitics.tcl))
 
 .PHONY: cts grt route final gds

@@ -22,4 +22,6 @@ route_final           8f81519                    6_final          GRT: -0.430, -
 signoff_first         8f81519, sign-off          whole run        func -2.111 (all clocks), shift and capture met         -64.47       -0.390 slow, -0.183 fast       0         9,485   40,528  not read
 signoff_second        8f81519 RTL, reordered ECO sign-off, no DRC func -2.202 (all clocks), shift and capture met         -77.41       -0.348 slow, -0.155 fast       0         clean   40,528  not read
 eco_parasitics        signoff_second database    6_final, read    func -2.202 (all clocks), equal to sign-off             not read     -0.348 slow, -0.155 fast       not run   not run 40,528  not read
+eco_route_first       7a05573 minus session grt  6_final, opens   func -0.477 (all clocks), 590 nets unrouted             -2.86        not judged (open nets)         not run   2 short 40,999  not read
+eco_route             7a05573                    6_final          func -0.860 (all clocks), shift and capture met         -7.92        -0.134 slow, -0.059 fast       not run   clean   41,118  not read
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -19,7 +19,7 @@ A second fault hid 1,447 clock nets. The tree builder escapes the slashes in the
 Fix
 ---
 
-``flow/parasitics.tcl`` extracts as sign-off does. The cut resistances are set on the technology (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm), the kit's ``IHP_rcx_patterns.rules`` are read at model index 0, and one nominal SPEF is written. Each corner's SPEF is that file with its capacitance unit scaled to 1.12 pF (``slow``), 1 pF (``typ``) or 0.88 pF (``fast``). The names are made plain before extraction and before the SPEF is read, as sign-off's own export does. The SPEF declares ``|`` as its divider, because a slash in a flat name would be read as a module boundary, and it is read with ``read_spef -corner`` under the flow's OpenSTA corner names (``slow``, ``typ``, ``fast``, from ``read_corner``). Each ECO session loads one corner and one mode, then the SPEF, then the SDC, in sign-off's order, with on-chip variation, recovery and removal, and gated clock checks enabled. ``flow/final.tcl`` writes ``6_final_slow.spef``, ``6_final_typ.spef`` and ``6_final_fast.spef``, and keeps ``6_final.spef`` as the typical one.
+``flow/parasitics.tcl`` extracts as sign-off does. The cut resistances are set on the technology (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm), the kit's ``IHP_rcx_patterns.rules`` are read at model index 0, and one nominal SPEF is written. Each corner's SPEF is that file with its capacitance unit scaled to 1.12 pF (``slow``), 1 pF (``typ``) or 0.88 pF (``fast``). The names are made plain before extraction and before the SPEF is read, as sign-off's own export does. The SPEF declares ``|`` as its divider, because a slash in a flat name would be read as a module boundary, and it is read with ``read_spef -corner`` under the flow's OpenSTA corner names (``slow``, ``typ``, ``fast``, from ``read_corner``). Each ECO session loads one corner and one mode, then the SPEF, then the SDC, in sign-off's order, with on-chip variation, recovery and removal, and gated clock checks enabled. ``flow/final.tcl`` writes ``6_final_slow.spef``, ``6_final_typ.spef`` and ``6_final_fast.spef``, and keeps ``6_final.spef`` as the typical one. The extraction stops when the nominal SPEF does not carry a capacitance unit of 1 pF, so that no file is scaled twice, and ``make eco-parasitics-case`` shows that on a stand-in extractor that writes 1.12 pF.
 
 Results
 -------
