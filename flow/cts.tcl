@@ -125,6 +125,35 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# functional clock gates at their sinks
+# Placement leaves a gate next to its enable logic, which can be 1,000 um from its
+# sinks (the add buffer's output gate, whose flops drive the ringlet ports on the west
+# edge). The weak gate or the wire into it then took up to 0.9 ns at the slow corner
+# once extracted. Each gate is moved to the middle of its sinks before the trees are
+# built, so that the parent tree reaches it there and its own tree starts there.
+set moved 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clock_reset/* [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+  }
+}
+puts "$moved clock gates moved to their sinks"
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [join $tree_nets] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -161,33 +190,6 @@ set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   [expr {[$port_box xMin] - [dbu 10.0]}] [expr {[$port_box yMin] / [dbu 3.78] * [dbu 3.78]}]
 puts [format "clock unit at %.1f %.1f um" [microns $unit_x] [microns $unit_y]]
 
-# functional clock gates at their trees
-# A gate stays where placement left it, next to its enable logic, while the builder puts
-# the gate's tree at the middle of its sinks. The weak gate then drove that wire, up to
-# 0.9 ns at the slow corner once extracted. Each gate is moved to the middle of the
-# loads of its output, so that a tree buffer drives the long wire instead.
-set moved 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] in [dict values $domain_gates]} {
-    continue
-  }
-  set x 0
-  set y 0
-  set loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      incr loads
-    }
-  }
-  if {$loads > 0} {
-    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
-    incr moved
-  }
-}
-puts "$moved clock gates moved to their trees"
 
 estimate_parasitics -placement
 detailed_placement
