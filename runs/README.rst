@@ -25,4 +25,10 @@ timing_model          signoff_second database    views            not run       
 eco_parasitics        signoff_second database    6_final, read    func -2.202 (all clocks), equal to sign-off             not read     -0.348 slow, -0.155 fast       not run   not run 40,528  not read
 eco_route_first       7a05573 minus session grt  6_final, opens   func -0.477 (all clocks), 590 nets unrouted             -2.86        not judged (open nets)         not run   2 short 40,999  not read
 eco_route             7a05573                    6_final          func -0.860 (all clocks), shift and capture met         -7.92        -0.134 slow, -0.059 fast       not run   clean   41,118  not read
+clock_tree_third_a    c74769b, domain gates      5_2_route        sign-off: func -1.958 (clk_core), 352 endpoints         unread       -0.224 fast                    0         0       unread  unread
+clock_tree_third_b    before 86ced75             5_2_route        sign-off: func -2.626 (clk_ringlet), 48 endpoints       unread       -0.144 fast                    0         0       unread  unread
+clock_tree_third_c    86ced75                    5_2_route        sign-off: func -2.553 (clk_ringlet), 34 endpoints       unread       -0.148 fast                    0         0       unread  unread
+clock_tree_third_d    eb8a8f6                    5_2_route        sign-off: func -1.963 (clk_ringlet), 36 endpoints       unread       -0.079 fast                    0         0       unread  unread
+clock_tree_third_e    2f3bf1b                    5_2_route        ECO reading: func -2.227, shift and capture met         unread       -0.146 fast                    0         0       unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
+
