@@ -362,7 +362,7 @@ Clock trees
 
 Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ringlet`` and ``clk_cfg`` sinks. Skew is at most 0.6 ns within a domain, and 0.5 ns between launch and capture flops on every path between two clocks, at the slow and the fast corner. SRAM clock pins count as sinks of their domain.
 
-Every branch from the root to a sink passes the root multiplexer, one domain gate and the ``sg13g2_buf_16`` beside it that drives the domain's tree, so the three domains differ only in their trees below that buffer. Every clock net, the nets behind the functional clock gates included, is built as a tree of its own without the tree builder's balancing chains. A leaf that arrives early against the latest sink of all three domains is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates. The divider flops are ordinary ``clk_core`` sinks.
+Every branch from the root to a sink passes the root multiplexer, one domain gate and the ``sg13g2_buf_16`` beside it that drives the domain's tree, so the three domains differ only in their trees below that buffer. Every clock net, the nets behind the functional clock gates included, is built as a tree of its own without the tree builder's balancing chains. Before the trees are built each functional clock gate is moved to the middle of its sinks, so that its parent tree reaches it where its own tree starts. A tree buffer with more than 8 sinks is split in two. A domain whose median sink leads the latest domain median gets ``sg13g2_buf_8`` stages between its tree driver and its tree (``clk_cfg``, whose tree has fewer levels, and ``clk_ringlet``). A leaf whose sinks still lead that median by more than 0.25 ns, mostly the SRAM clock pins on short branches, is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates. The divider flops are ordinary ``clk_core`` sinks. The clock report reads the routed wires as sign-off extracts them, with the kit's cut resistances.
 
 Power
 -----
