@@ -3,7 +3,7 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is not signed off. The misses that the chip must know about are listed under Not signed off.
 
-Figures are taken from the runs named beside them. Runs signoff_second and route_final are recorded in runs/. Figures marked "make model-check" were measured by that target on the final database of run signoff_second, with sign-off's parasitics of each corner.
+Figures are taken from run signoff_third (runs/signoff_third.rst), the whole ``make signoff`` that built the views, unless another run is named. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Outline
 -------
@@ -47,17 +47,17 @@ Only ``rst_n`` resets ``clock_phase``, so a domain reset never moves it.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Neighbours on the same tree balance to the mean clock arrival at each domain's registers, because the port budgets count from it. The table gives that mean from ``make model-check`` and, for comparison, the latest sink arrival reported by ``make clock-report`` on the final database of run route_final with the flow's own extraction. Both come from the clock unit before its rebuild with clock gates on the root and will be refreshed from the final run. Note that the mean of ``clk_ringlet`` at the slow corner with sign-off's parasitics lies above the specification's insertion limit of 3.0 ns, while the flow's extraction put the latest sink at 2.759 ns.
+Neighbours on the same tree balance to the mean clock arrival at each domain's registers, because the port budgets count from it. The table gives that mean from ``make model-check`` and the latest sink from ``make clock-report``, both on sign-off's extraction. Inside the block every domain leaves the root through the same clock gate cell (specification, Clocks), so the three domains track each other over the corners.
 
 =============== ====================== ====================== ====================== ============================
 domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
 =============== ====================== ====================== ====================== ============================
-``clk_core``    2.356                  1.512                  1.035                  2.042 / 0.877
-``clk_ringlet`` 3.071                  1.973                  1.347                  2.759 / 1.166
-``clk_cfg``     2.478                  1.588                  1.077                  2.236 / 0.947
+``clk_core``    2.321                  1.493                  1.011                  2.750 / 1.214
+``clk_ringlet`` 2.538                  1.645                  1.128                  3.148 / 1.465
+``clk_cfg``     2.339                  1.505                  1.017                  2.680 / 1.194
 =============== ====================== ====================== ====================== ============================
 
-The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 0.467 to 2.636 ns slow, 0.291 to 1.701 ns typical and 0.194 to 1.167 ns fast (rising edge).
+Note that the latest ``clk_core`` and ``clk_ringlet`` sinks lie above the specification's insertion limits (2.7 and 3.0 ns) at the slow corner, while the means are well within them (see Not signed off). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 2.099 to 2.527 ns slow, 1.336 to 1.630 ns typical and 0.892 to 1.109 ns fast (rising edge).
 
 Divided ports in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,23 +72,23 @@ The specification gives every functional port an input or output delay outside t
 The table gives the margin left against each budget on the sampled ports of ``make model-check``, with 5% OCV and the specification's uncertainty. The setup margin of an input is the port clock's period less the setup uncertainty, the budget, the mean arrival and the block's setup requirement at the pin. That of an output is the period and the mean arrival less the budget, the uncertainty and the clock-to-output delay. The hold margin of an input is the mean arrival less the hold requirement and 50 ps, and that of an output is the early clock-to-output delay less the mean arrival and 50 ps. Like the timing model, these figures leave out the driving cell, so a port driven by sg13g2_buf_4 has somewhat less setup margin.
 
 ========================= =============== =========== ======================= ====================== ========================================================
-ports                     clock           budget (ns) setup margin, slow (ns) hold margin, fast (ns) worst sampled port
+ports                     clock           budget (ns) setup margin, slow (ns) hold margin, fast (ns) worst sampled port (setup, hold)
 ========================= =============== =========== ======================= ====================== ========================================================
-ringlet inputs            ``clk_ringlet`` 6.0         2.332                   0.524                  ``ringlet0_add_ready``, ``ringlet0_rx_data[63]``
-ringlet outputs           ``clk_ringlet`` 6.0         6.848                   0.018                  ``ringlet1_transit_first``, ``ringlet1_transit_data[0]``
-client inputs             ``clk_core``    3.4         -0.444 (missed)         0.281                  ``client_copy_ready``, ``client_add_valid``
-client outputs            ``clk_core``    3.4         1.731                   0.080                  ``client_add_ready``, ``client_copy_ringlet``
-configuration inputs      ``clk_cfg``     15.0        9.088                   0.137                  ``cfg_in_valid``, ``cfg_in_data[15]``
-configuration outputs     ``clk_cfg``     15.0        11.689                  0.384                  ``cfg_out_data[0]``, ``cfg_out_valid``
-``pass_in``               ``clk_core``    4.1         1.650                   0.297                  ``pass_in[143]``, ``pass_in[0]``
-``pass_out``              ``clk_core``    4.1         1.795                   0.328                  ``pass_out[143]``, ``pass_out[0]``
-``clock_phase``           ``clk_core``    3.4         2.306                   0.058                  ``clock_phase[0]``, ``clock_phase[1]``
-``rst_n``, ``rst_core_n`` ``clk_core``    3.0         0.685                   0.292                  ``rst_n``
-``rst_ringlet_n``         ``clk_ringlet`` 6.0         5.850                   0.586                  ``rst_ringlet_n``
-``rst_cfg_n``             ``clk_cfg``     15.0        12.091                  0.380                  ``rst_cfg_n``
+ringlet inputs            ``clk_ringlet`` 6.0         3.314                   0.294                  ``ringlet1_add_ready``, ``ringlet1_rx_last``
+ringlet outputs           ``clk_ringlet`` 6.0         6.565                   0.103                  ``ringlet1_transit_first``, ``ringlet0_transit_data[31]``
+client inputs             ``clk_core``    3.4         0.394                   0.305                  ``client_copy_ready``, ``client_add_data[0]``
+client outputs            ``clk_core``    3.4         1.959                   0.091                  ``client_add_ready``, ``client_copy_ringlet``
+configuration inputs      ``clk_cfg``     15.0        9.633                   0.153                  ``cfg_out_ready``, ``cfg_in_data[15]``
+configuration outputs     ``clk_cfg``     15.0        11.781                  0.347                  ``cfg_in_ready``, ``cfg_out_data[0]``
+``pass_in``               ``clk_core``    4.1         1.892                   0.297                  ``pass_in[143]``, ``pass_in[71]``
+``pass_out``              ``clk_core``    4.1         2.168                   0.148                  ``pass_out[143]``, ``pass_out[0]``
+``clock_phase``           ``clk_core``    3.4         2.481                   0.246                  ``clock_phase[0]``
+``rst_n``, ``rst_core_n`` ``clk_core``    3.0         1.268                   0.386                  ``rst_n``
+``rst_ringlet_n``         ``clk_ringlet`` 6.0         6.435                   0.498                  ``rst_ringlet_n``
+``rst_cfg_n``             ``clk_cfg``     15.0        12.480                  0.313                  ``rst_cfg_n``
 ========================= =============== =========== ======================= ====================== ========================================================
 
-``client_copy_ready`` misses its budget at the slow corner. Its path ends at the enable of a clock gate in ``copy_merge`` whose clock arrives about 0.9 ns before the domain's mean, and the flow's own timing with the func constraints and the slow SPEF reads -0.633 ns there, one of the functional setup misses of run signoff_second.
+Every sampled port meets its budget at both corners on the final database of run signoff_third. The margins were computed from the figures of ``make model-check`` (the block's OCV column) and the mean arrivals above, with the formulas of the previous paragraph.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -136,7 +136,7 @@ shift      1             1           ``scan_clk``   shift SDC    every port but 
 capture    1             0           ``scan_clk``   capture SDC  as in shift
 ========== ============= =========== ============== ============ ============================================================
 
-``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script (``make scan-shift`` with ``SCAN_ODB`` on the final database of run signoff_second). No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on the final netlist of run route_final shifted all eight chains with no mismatch.
+``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script on the final database of run signoff_third. No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on that final netlist shifted all eight chains with no mismatch.
 
 ===== =============== ====== =============== ================
 chain domain          length scan input      scan output
@@ -158,7 +158,7 @@ Power
 
 The block has one supply, VDD at 1.2 V, with VSS. Its supply pins are the TopMetal1 straps in the pin table, 5.00 um wide and running north to south over the whole core height, with VDD and VSS alternating every 37.8 um. Below them, the rows' Metal1 rails reach the straps through via stacks, and Metal5 straps (2.0 um at a 40 um pitch) run east to west over the SRAMs, where they join the macros' Metal4 supply pins. The block has no ring and nothing on TopMetal2. The chip connects its TopMetal2 grid to the straps with vias where its straps cross them.
 
-The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_second measured 1.4 mV (0.117%) on the worst rail at 50.1 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 3.9% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
+The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_third measured 1.08 mV (0.090%) on the worst rail at 46.9 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 3.0% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
 
 Keep-outs and routing layers
 ----------------------------
@@ -176,7 +176,7 @@ The chip must not route over the block below TopMetal2 and must connect every si
 Views
 -----
 
-``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_second, which is the routed database of run route_final after the ECO. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_third. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
 
 =============================================== ========================================= ==================================================================
 file                                            content                                   source and estimate
@@ -191,9 +191,9 @@ file                                            content                         
 ``rpr_fsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode                  the flow's own, read with the netlist and SPEF
 =============================================== ========================================= ==================================================================
 
-The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 3.3 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
+The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 1.0 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
 
-- It holds nominal delays, because write_timing_model leaves out the block's 5% OCV. A cell delay derate at the chip applies to the model's clock-to-output arcs as to any cell's, so the chip's own OCV covers them (the block's OCV adds up to 0.233 ns to them at the slow corner). The setup and hold requirements are timing checks, which a cell delay derate leaves unchanged. OCV adds up to 0.465 ns to a setup requirement and 0.284 ns to a hold requirement at the slow corner, and 0.187 and 0.123 ns at the fast corner. The chip must keep this margin at the block's inputs or time the block from its netlist and SPEF.
+- It holds nominal delays, because write_timing_model leaves out the block's 5% OCV. A cell delay derate at the chip applies to the model's clock-to-output arcs as to any cell's, so the chip's own OCV covers them (the block's OCV added up to 0.233 ns to them at the slow corner on the database of run signoff_second). The setup and hold requirements are timing checks, which a cell delay derate leaves unchanged. On the database of run signoff_second, OCV added up to 0.465 ns to a setup requirement and 0.284 ns to a hold requirement at the slow corner, and 0.187 and 0.123 ns at the fast corner. The chip must keep this margin at the block's inputs or time the block from its netlist and SPEF.
 - It gives one clock-to-output delay for each output, which serves for hold as well, because every output is driven from one register and its shortest and longest paths differ by at most 8 ps.
 - Its arcs count from the ``clk_core`` pin and hold the block's clock tree, for a chip that times with propagated clocks. With an ideal clock, OpenSTA takes the clock tree arcs out of them, the longest from a clock-to-output delay and the shortest into a setup requirement.
 - It covers the func mode only. Shift and capture are timed with the netlist, the SPEF and the shift and capture constraints.
@@ -204,23 +204,15 @@ The constraint files source the sign-off command's sdc.tcl for the mean clock ar
 Not signed off
 --------------
 
-The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing and power must allow for them until a later run closes them.
+The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing must allow for them until a later run closes them. Hold, DRC, LVS, antennas, fanout, port register skew and the gate-level runs passed in run signoff_third.
 
 ====================================== ==========================================================================================
 item                                   figure and run
 ====================================== ==========================================================================================
-functional setup, slow                 -2.202 ns on 214 of 14,448 endpoints, worst on reset and hold fanout nets (signoff_second)
-``client_copy_ready`` budget, slow     -0.633 ns at a clock gate enable in ``copy_merge`` (func constraints, slow SPEF)
-hold in every mode                     -0.348 ns slow, -0.155 ns fast, on scan chain paths (signoff_second)
-output hold in shift and capture       -0.016 ns on ``pass_out`` and ``clock_phase`` at the fast corner (signoff_second)
-slew, capacitance, fanout              96 slew, 121 capacitance and 12 fanout misses (signoff_second)
-antenna                                86 nets over the ratio, worst 264 against 200 (signoff_second)
-DRC                                    not run on this database (signoff_first ran it on the one before the ECO)
-clock skew, slow                       ``clk_ringlet`` domain 0.803 ns against 0.6, between clocks 1.009 ns against 0.5 (route_final)
-``clk_ringlet`` insertion, slow        mean 3.071 ns against 3.0 with sign-off's parasitics (make model-check)
-port register skew                     ``clk_ringlet`` 0.532 ns against 0.5, ``scan_clk`` 2.264 ns against 1.2 (signoff_second)
+functional setup, slow                 -0.883 ns on 14 of 14,450 endpoints, worst into the shared window forwarding from ringlet 0's lookup to ringlet 1's (signoff_third)
+slew and capacitance                   11 slew misses (worst 2.834 ns against 2.507 ns) and 53 capacitance misses, worst on the copy bank read data pins (signoff_third)
+clock pin slew, typical                356 ps against 150 ps on 8 flops of ``u_ringlet0_receive`` (signoff_third)
+clock trees, slow                      latest ``clk_core`` sink 2.750 ns against 2.7, latest ``clk_ringlet`` sink 3.148 ns against 3.0, ``clk_ringlet`` skew 0.884 ns against 0.6, skew between clocks up to 0.737 ns against 0.5 (make clock-report, signoff_third)
 IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
-gate-level bench                       ``short_frames`` from a random and an all-ones start (signoff_second)
 timing model                           setup and hold requirements without the block's OCV (see Views)
-clock unit                             the views predate the clock unit rebuilt with clock gates on the root
 ====================================== ==========================================================================================
