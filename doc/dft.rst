@@ -6,22 +6,22 @@ The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is
 Chains
 ------
 
-The figures below are traced from the netlist of the placed and repaired database (``3_3_repair``). Each domain's flops are shared evenly among its chains, so the lengths change only with the number of flops in a domain.
+The figures below are traced from the netlist of the final database of run signoff_third by the scan shift script. The chains are shared among the domains by their flop counts, and each domain's flops evenly among its chains.
 
 ===== =============== ====== ============== ===============
 chain domain          length scan input     scan output
 ===== =============== ====== ============== ===============
-0     ``clk_core``    831    ``scan_in[0]`` ``scan_out[0]``
-1     ``clk_core``    831    ``scan_in[1]`` ``scan_out[1]``
-2     ``clk_core``    831    ``scan_in[2]`` ``scan_out[2]``
-3     ``clk_core``    828    ``scan_in[3]`` ``scan_out[3]``
-4     ``clk_ringlet`` 1,028  ``scan_in[4]`` ``scan_out[4]``
-5     ``clk_ringlet`` 1,028  ``scan_in[5]`` ``scan_out[5]``
-6     ``clk_ringlet`` 1,027  ``scan_in[6]`` ``scan_out[6]``
+0     ``clk_core``    1,107  ``scan_in[0]`` ``scan_out[0]``
+1     ``clk_core``    1,107  ``scan_in[1]`` ``scan_out[1]``
+2     ``clk_core``    1,107  ``scan_in[2]`` ``scan_out[2]``
+3     ``clk_ringlet`` 837    ``scan_in[3]`` ``scan_out[3]``
+4     ``clk_ringlet`` 837    ``scan_in[4]`` ``scan_out[4]``
+5     ``clk_ringlet`` 837    ``scan_in[5]`` ``scan_out[5]``
+6     ``clk_ringlet`` 834    ``scan_in[6]`` ``scan_out[6]``
 7     ``clk_cfg``     252    ``scan_in[7]`` ``scan_out[7]``
 ===== =============== ====== ============== ===============
 
-The 6,656 flops of the block are all on a chain. The stitching keeps the two stages of each reset synchronizer next to each other, with the second stage after the first, so no chain ends on a first stage. The third flop of each domain synchronizer, which drives the hold, is stitched by location like any other flop:
+The 6,918 flops of the block are all on a chain. The stitching keeps the two stages of each reset synchronizer next to each other, with the second stage after the first, so no chain ends on a first stage. The third flop of each domain synchronizer, which drives the hold, is stitched by location like any other flop:
 
 ================================= ===== =============================
 synchronizer                      chain positions from the scan input
@@ -37,7 +37,7 @@ Scan shift simulation
 
 ``make scan-shift`` writes the Verilog netlist of a database with OpenROAD's ``write_verilog`` and shifts patterns through all eight chains in Verilator. The database is ``3_3_repair`` unless ``SCAN_ODB`` names another, such as the final one. Cell models are written by Yosys from the kit's typical Liberty. Yosys leaves out the clock gate, so the testbench has its own model of ``sg13g2_slgcp_1`` (a latch open while the clock is low, holding ``GATE`` or ``SCE``). The SRAMs are empty shells, because ``scan_en`` holds their enables off in shift.
 
-The script ``tests/scan_shift/scan_shift.py`` first traces each chain from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins, across any repeater, to ``scan_out[i]``. It fails when a chain forks, loops, breaks, ends elsewhere, mixes clock domains or ends on a synchronizer's first stage, and when a scan flop is left off every chain. A flop's domain is found by following its clock back through buffers and clock gates to one of the three domain clock gates. The traced lengths then drive the testbench (``tests/scan_shift/scan_shift_tb.sv``), which holds ``test_mode``, ``scan_en`` and the four reset ports at 1 and every other input at 0, and applies 3,084 random bits to each chain at the 40 ns ``scan_clk`` period, three times the longest chain. ``clk_core`` carries the same waveform as ``scan_clk``. Each bit must appear at ``scan_out`` exactly one chain length of shifts after it went in, and the three domain resets (``core_rst_n``, ``ringlet_rst_n``, ``cfg_rst_n``) must stay high through the whole shift. Because every synchronizer stage holds more than a thousand zeros during the run, a synchronizer that reached its domain's reset would clear the domain mid-shift and corrupt every chain of that domain.
+The script ``tests/scan_shift/scan_shift.py`` first traces each chain from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins, across any repeater, to ``scan_out[i]``. It fails when a chain forks, loops, breaks, ends elsewhere, mixes clock domains or ends on a synchronizer's first stage, and when a scan flop is left off every chain. A flop's domain is found by following its clock back through buffers and clock gates to one of the three domain clock gates. The traced lengths then drive the testbench (``tests/scan_shift/scan_shift_tb.sv``), which holds ``test_mode``, ``scan_en`` and the four reset ports at 1 and every other input at 0, and applies random bits to each chain at the 40 ns ``scan_clk`` period, three times the longest chain (3,322 bits on the final database of run signoff_third, 3,084 on the earlier placed databases below). ``clk_core`` carries the same waveform as ``scan_clk``. Each bit must appear at ``scan_out`` exactly one chain length of shifts after it went in, and the three domain resets (``core_rst_n``, ``ringlet_rst_n``, ``cfg_rst_n``) must stay high through the whole shift. Because every synchronizer stage holds more than a thousand zeros during the run, a synchronizer that reached its domain's reset would clear the domain mid-shift and corrupt every chain of that domain.
 
 The simulation is zero-delay. Hold in shift is left to static timing.
 
