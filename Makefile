@@ -131,12 +131,14 @@ $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
 # The ECO reads the routed wires as sign-off extracts them and repairs one mode and
 # corner a session: hold at both corners in every mode, then slew, capacitance and
-# setup at the slow corner, so that no hold buffer is added after setup was repaired.
+# setup at the slow corner, and hold once more at both corners on the paths that the
+# setup repair made faster.
 # The repairs mark the nets that they change, and one routing step then reroutes only
 # those, repairs antennas and routes again where diodes went in.
 ECO_DIR := $(STAGE_DIR)/eco
 ROUTED ?= $(STAGE_DIR)/5_2_route.odb
-ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup
+ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup \
+  func:fast:hold func:slow:hold
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
@@ -147,12 +149,13 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	env EXTRACT_ODB=$(ROUTED) EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
-	input=$(ROUTED); \
+	input=$(ROUTED); step=0; \
 	for session in $(ECO_SESSIONS); do \
 	  IFS=: read mode corner check <<< "$$session"; \
-	  output=$(ECO_DIR)/$${mode}_$${corner}_$$check.odb; \
+	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
+	  output=$(ECO_DIR)/$$name.odb; \
 	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    ECO_PARASITICS=$(ECO_DIR)/routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$${mode}_$${corner}_$$check.log \
+	    ECO_PARASITICS=$(ECO_DIR)/routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
 	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \

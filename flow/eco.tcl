@@ -165,6 +165,77 @@ proc port_buffer_input {port} {
   return ""
 }
 
+# Repair cannot rebuffer a net whose wires come from the extracted SPEF (RSZ-0075), so a
+# small gate was left driving a routed wire of over 200 fF on the worst paths. Each
+# driver on a failing setup path that carries more than the strong load, and each
+# driver of a net over its capacitance or slew limit, gets a strong buffer beside it
+# that takes over the wire. The new nets have no extracted wires in this session, so
+# this is the last change of the setup session.
+proc total_capacitance {net_name} {
+  tee -quiet -variable text [list report_net -digits 4 $net_name]
+  if {![regexp {Total capacitance: [0-9.]+-?([0-9.]*)} $text -> high]} {
+    error "no capacitance for $net_name"
+  }
+  return [expr {$high * 1000.0}]
+}
+
+proc net_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc buffer_weak_drivers {} {
+  set drivers [dict create]
+  set ends [find_timing_paths -path_delay max -slack_max $::eco_setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] getName] in $::eco_strong_cells} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [dict exists $drivers [$net getName]]} {
+        continue
+      }
+      if {[total_capacitance [get_full_name [get_nets -of_objects $pin]]] > $::eco_strong_load} {
+        dict set drivers [$net getName] $iterm
+      }
+    }
+  }
+  set on_paths [dict size $drivers]
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isOutputSignal]} {
+      set iterm [net_driver $iterm]
+    }
+    if {$iterm eq "" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set drivers [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  dict for {net_name iterm} $drivers {
+    lassign [$iterm getAvgXY] found x y
+    incr added
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::eco_strong_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_drive_$added -net_name eco_drive_net_$added
+  }
+  puts "eco strong buffers: $added, $on_paths of them on failing paths"
+}
+
 if {$check eq "report"} {
   exit
 }
@@ -212,6 +283,7 @@ if {$check eq "setup"} {
   split_clock_fanout
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  buffer_weak_drivers
 } else {
   repair_hold_at_pins
 }

@@ -33,6 +33,12 @@ set place_density 0.55
 # placement repair
 set repair_slew_margin 20
 set repair_cap_margin 20
+# Routed long nets ran up to twice their estimated length round the macros and through
+# the crowded strips, so long wires get repeaters before timing repair sees them.
+set repair_max_wire_length 400
+set macro_output_buffer sg13g2_buf_8
+set macro_input_buffer sg13g2_buf_4
+set macro_input_distance 300.0
 set tie_fanout 8
 set port_buffer sg13g2_buf_4
 # Extracted routes read 1.5 to 2.6 ns worse at the slow corner than the placement
@@ -77,3 +83,6 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # eco on the routed database
 set eco_setup_margin 0.02
+set eco_strong_buffer sg13g2_buf_16
+set eco_strong_cells {sg13g2_buf_8 sg13g2_buf_16}
+set eco_strong_load 100.0
