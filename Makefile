@@ -129,13 +129,43 @@ $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
+# The clock stage reads the routed wires as sign-off extracts them. Its first pass
+# cuts long clock branches and its second pads early branches on the arrivals of the
+# first, each followed by a reroute of the nets that it marked.
+CLOCK_ECO_DIR := $(STAGE_DIR)/clock_eco
+CLOCK_ECO_PASSES := wires balance
+CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/clock_eco.tcl flow/eco_route.tcl \
+  flow/extract.tcl flow/parasitics.tcl
+
+$(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(CLOCK_ECO_INPUTS),$(NUM_CORES) $(CLOCK_ECO_PASSES))
+
+$(STAGE_DIR)/5_3_clock.odb: $(STAMP_DIR)/5_3_clock.stamp
+	rm -rf $(CLOCK_ECO_DIR) && mkdir -p $(CLOCK_ECO_DIR)
+	input=$(STAGE_DIR)/5_2_route.odb; \
+	for pass in $(CLOCK_ECO_PASSES); do \
+	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) flow/extract.tcl \
+	    > $(CLOCK_ECO_DIR)/$${pass}_extract.log 2>&1 || { tail $(CLOCK_ECO_DIR)/$${pass}_extract.log; exit 1; }; \
+	  env CLOCK_ECO_PASS=$$pass CLOCK_ECO_INPUT=$$input CLOCK_ECO_PARASITICS=$(CLOCK_ECO_DIR)/$$pass \
+	    CLOCK_ECO_OUTPUT=$(CLOCK_ECO_DIR)/$$pass.odb $(OPENROAD) flow/clock_eco.tcl 2>&1 \
+	    | tee $(CLOCK_ECO_DIR)/$$pass.log | grep -E "^(\[ERROR|Error|clock eco [a-z]*:|saved)" || true; \
+	  test $(CLOCK_ECO_DIR)/$$pass.odb -nt $(STAMP_DIR)/5_3_clock.stamp; \
+	  env ECO_INPUT=$(CLOCK_ECO_DIR)/$$pass.odb ECO_OUTPUT=$(CLOCK_ECO_DIR)/$${pass}_routed.odb \
+	    $(OPENROAD) flow/eco_route.tcl > $(CLOCK_ECO_DIR)/$${pass}_route.log 2>&1 \
+	    || { tail $(CLOCK_ECO_DIR)/$${pass}_route.log; exit 1; }; \
+	  grep -hE "^eco route|^saved" $(CLOCK_ECO_DIR)/$${pass}_route.log; \
+	  input=$(CLOCK_ECO_DIR)/$${pass}_routed.odb; \
+	done; \
+	cp $$input $@
+	test $@ -nt $(STAMP_DIR)/5_3_clock.stamp
+
 # The ECO reads the routed wires as sign-off extracts them and repairs one mode and
 # corner a session: hold at both corners in every mode, then slew, capacitance and
 # setup at the slow corner, so that no hold buffer is added after setup was repaired.
 # The repairs mark the nets that they change, and one routing step then reroutes only
 # those, repairs antennas and routes again where diodes went in.
 ECO_DIR := $(STAGE_DIR)/eco
-ROUTED ?= $(STAGE_DIR)/5_2_route.odb
+ROUTED ?= $(STAGE_DIR)/5_3_clock.odb
 ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
@@ -189,10 +219,11 @@ eco-parasitics-case:
 
 $(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final,flow/parasitics.tcl))
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route clock final gds
 cts: $(STAGE_DIR)/4_2_hold.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
+clock: $(STAGE_DIR)/5_3_clock.odb
 final: $(STAGE_DIR)/6_final.odb
 
 # GDS from the final DEF, with the cells' and the SRAMs' layouts merged

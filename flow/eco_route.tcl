@@ -77,6 +77,12 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
 }
 puts "eco route: $violations antenna violations"
 
+# The marks are taken off once the nets are routed, so that a later reroute takes
+# only the nets of its own repairs.
+foreach net $marked {
+  odb::dbProperty_destroy [odb::dbBoolProperty_find $net eco_reroute]
+}
+
 # fill after routing, so that diodes found room
 filler_placement $fill_cells
 global_connect

@@ -75,5 +75,14 @@ set antenna_margin 30
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
+# clock eco on the routed database
+# Slew limits at the slow corner. A register pin at 0.18 ns is about 0.15 ns at the
+# typical corner on these wires.
+set clock_sink_slew 0.18
+set clock_branch_slew 0.30
+set clock_branch_diameter 150.0
+set clock_balance_window 0.33
+set clock_padding_delays {sg13g2_buf_8 0.11 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.70}
+
 # eco on the routed database
 set eco_setup_margin 0.02
