@@ -129,11 +129,11 @@ $(eval $(call own_stage,4_2_hold,$(STAGE_DIR)/4_2_hold_shift.odb,setup))
 $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
-# The clock stage reads the routed wires as sign-off extracts them. Its first pass
-# cuts long clock branches and its second pads early branches on the arrivals of the
-# first, each followed by a reroute of the nets that it marked.
+# The clock stage reads the routed wires as sign-off extracts them, cuts long clock
+# branches and reroutes the nets that it marked. The padding pass (balance) missed
+# once routed and is left out (runs/clock_eco.rst).
 CLOCK_ECO_DIR := $(STAGE_DIR)/clock_eco
-CLOCK_ECO_PASSES := wires balance
+CLOCK_ECO_PASSES := wires
 CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/clock_eco.tcl flow/eco_route.tcl \
   flow/extract.tcl flow/parasitics.tcl
 

@@ -187,6 +187,30 @@ proc remove_diodes {nets} {
   puts "clock eco: $removed antenna diodes removed"
 }
 
+proc latest_sink {node} {
+  if {[dict exists $::sinks $node]} {
+    return [arrival $node]
+  }
+  set late -1e30
+  foreach child [dict get $::children $node] {
+    set late [expr {max($late, [latest_sink $child])}]
+  }
+  return $late
+}
+
+# A padding cell is taken out by moving its loads back to its input net.
+proc remove_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  set ::touched [lsearch -all -inline -not -exact $::touched $output]
+  odb::dbNet_destroy $output
+}
+
 if {$pass eq "wires"} {
 
   # long clock wires
@@ -315,18 +339,64 @@ if {$pass eq "balance"} {
   }
   remove_diodes [lmap entry $padding {[lindex $entry 0] getNet}]
 
+  # The delay of a padding cell depends on the pin that it drives, so each chain is
+  # timed once it is in. A chain that falls short of the target gets the smallest
+  # cell added at its head, and one that passes it has its head made one size
+  # smaller, or removed if it is the smallest. The new short nets need no
+  # parasitics, and the branch below keeps its extracted wires.
+  proc chain_delay {node head offset} {
+    return [expr {[latest_sink $node] - [arrival [$head findITerm A]] - $offset}]
+  }
+  proc add_head {node heads} {
+    set head [lindex $heads 0]
+    set input [[$head findITerm A] getNet]
+    set name [unique_name clock_balance]
+    lassign [[$node getInst] getLocation] x y
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [new_cell [lindex [dict keys $::clock_padding_delays] 0] $name $x $y $input]
+    return [linsert $heads 0 [[block] findInst $name]]
+  }
+
   set padded 0
   foreach entry $padding {
     lassign $entry node chain lead
+    set offset [expr {[dict get $latest $node] - [arrival $node]}]
     lassign [[$node getInst] getLocation] x y
+    set heads {}
     foreach master $chain {
       set net [$node getNet]
       set name [unique_name clock_balance]
       $node disconnect
       $node connect [new_cell $master $name $x $y $net]
+      lappend heads [[block] findInst $name]
     }
-    incr padded
-    puts [format "clock eco: %s at %s, %.3f ns ahead" $chain [pin_name $node] $lead]
+    set added [chain_delay $node [lindex $heads 0] $offset]
+    while {$added < $lead - 2 * $clock_padding_tolerance && [llength $heads] < $clock_padding_chain} {
+      set heads [add_head $node $heads]
+      set added [chain_delay $node [lindex $heads 0] $offset]
+    }
+    while {[llength $heads] > 0 && $added > $lead + $clock_padding_tolerance} {
+      set head [lindex $heads 0]
+      set smaller ""
+      dict for {cell delay} $clock_padding_delays {
+        if {$cell eq [[$head getMaster] getName]} {
+          break
+        }
+        set smaller $cell
+      }
+      if {$smaller ne ""} {
+        $head swapMaster [[ord::get_db] findMaster $smaller]
+      } else {
+        remove_cell $head
+        set heads [lrange $heads 1 end]
+      }
+      set added [expr {[llength $heads] > 0 ? [chain_delay $node [lindex $heads 0] $offset] : 0}]
+    }
+    if {[llength $heads] > 0} {
+      incr padded
+    }
+    puts [format "clock eco: %s at %s, %.3f ns ahead, %.3f ns added" \
+      [lmap head $heads {[$head getMaster] getName}] [pin_name $node] $lead $added]
   }
   puts "clock eco: $padded branches padded"
 }

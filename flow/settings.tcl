@@ -82,6 +82,8 @@ set clock_sink_slew 0.18
 set clock_branch_slew 0.30
 set clock_branch_diameter 150.0
 set clock_balance_window 0.33
+set clock_padding_tolerance 0.03
+set clock_padding_chain 4
 set clock_padding_delays {sg13g2_buf_8 0.11 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.70}
 
 # eco on the routed database

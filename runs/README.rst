@@ -31,4 +31,5 @@ clock_tree_third_c    86ced75                    5_2_route        sign-off: func
 clock_tree_third_d    eb8a8f6                    5_2_route        sign-off: func -1.963 (clk_ringlet), 36 endpoints       unread       -0.079 fast                    0         0       unread  unread
 clock_tree_third_e    2f3bf1b                    5_2_route        ECO reading: func -2.227, shift and capture met         unread       -0.146 fast                    0         0       unread  unread
 signoff_third         2f3bf1b, ECO of e6f57d4    whole run        func -0.883 (clk_ringlet), shift and capture met        -7.55        met, +0.013 fast               0         clean   37,708  848,268
+clock_eco             a5a5843, wires pass        5_3_clock        clock report only, slow insertion met                   unread       unread                         unread    0       unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

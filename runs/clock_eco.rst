@@ -1,0 +1,66 @@
+Clock stage on the routed database
+==================================
+
+State: the routed database of build E of the third clock tree (``5_2_route.odb``, before any ECO), taken through the new clock stage (``flow/clock_eco.tcl``, ``make clock``) into ``5_3_clock.odb``, which the ECO now takes as ``ROUTED``. Every figure below is from ``make clock-report`` on the named database (sign-off's extraction, one corner a session) and from a typical-corner session on the same extraction that lists every register and SRAM clock pin whose slew exceeds 150 ps. All runs used 4 threads.
+
+Cause
+-----
+
+On sign-off's extraction the slow corner missed for two reasons. The long tail of ``clk_ringlet`` came from a few clock nets of the gate tree whose branches run across the macro column. ``clknet_2_0_0_clk_ringlet`` (fanout 10, 697 fF) reached the add buffer's output gate in ringlet 1 with 0.42 ns of wire and a slew of 0.82 ns, and the weak ``sg13g2_slgcp_1`` then took 0.53 ns::
+
+   1.785 ^ clkbuf_2_0_0_clk_ringlet/X (sg13g2_buf_16)
+   2.208 ^ u_ringlet1_add_buffer/u_output_gate/u_cell/CLK (sg13g2_slgcp_1)
+   2.740 ^ u_ringlet1_add_buffer/u_output_gate/u_cell/GCLK (sg13g2_slgcp_1)
+   3.210 ^ u_ringlet1_add_buffer/add_data[44]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+The same kind of branch gave the 8 clock pins over 150 ps at the typical corner (``u_ringlet0_receive/hold_data[0][167]`` at 356 ps on ``clknet_6_25__leaf_clk_ringlet_regs``). The insertion delay of every sink also carried 0.28 ns of the ``sg13g2_buf_4`` port buffer, which drives the 141 fF trunk to the clock unit.
+
+Fix
+---
+
+The stage reads the wires from sign-off's extraction at the slow corner and walks the clock network from the port. On every net driven by a clock buffer, a load whose slew exceeds 0.30 ns (0.18 ns for a register or SRAM pin, which is about 150 ps at the typical corner) is taken off the net. Such loads are grouped within 150 um, and each group gets an ``sg13g2_buf_16`` halfway between the driver and the group. The port buffer becomes an ``sg13g2_buf_16``. The pass added 28 buffers, and the reroute of its 43 nets also mended the 64 antenna violations that the routed database already had.
+
+Old antenna diodes on the changed nets are removed. The antenna repair names a new diode by the count of diodes, so a removed diode made the next name collide and crashed the repair (signal 11 in ``RepairAntennas::setDiodeLoc``), which was reproduced with one diode removed. The stage renames the last diodes into the gaps. The reroute now also clears the ``eco_reroute`` marks, so that the ECO reroutes only its own nets.
+
+Results
+-------
+
+Slow corner, insertion range and skew within each domain, and the worst skew between clocks, in ns:
+
+================ ======================= ======================= ======================= ==============
+database         clk_core                clk_ringlet             clk_cfg                 between clocks
+================ ======================= ======================= ======================= ==============
+5_2_route        2.301-2.757, 0.456      2.472-3.210, 0.738      2.399-2.686, 0.287      0.822
+wires pass       2.081-2.531, 0.451      2.187-2.938, 0.751      2.199-2.485, 0.286      0.770
+balance, table   2.269-2.774, 0.505      2.299-2.909, 0.610      2.301-2.587, 0.286      0.533
+balance, timed   2.290-2.876, 0.586      2.340-3.075, 0.735      2.304-2.590, 0.286      0.636
+limit            2.7, 0.6                3.0, 0.6                3.0, 0.6                0.5
+================ ======================= ======================= ======================= ==============
+
+Fast corner, in ns, and the clock pin slew at the typical corner:
+
+================ ================== ================== ================== ============== ===================
+database         clk_core           clk_ringlet        clk_cfg            between clocks typical pins > 150 ps
+================ ================== ================== ================== ============== ===================
+5_2_route        0.979-1.218, 0.239 1.010-1.500, 0.490 1.044-1.197, 0.152 0.493          8, worst 356 ps
+wires pass       0.910-1.144, 0.234 0.955-1.378, 0.423 0.979-1.131, 0.152 0.443          none, worst 124 ps
+balance, table   0.964-1.232, 0.268 1.013-1.363, 0.350 1.023-1.175, 0.152 0.296          none, worst 124 ps
+balance, timed   0.970-1.277, 0.307 1.061-1.488, 0.427 1.024-1.176, 0.152 0.403          none, worst 125 ps
+================ ================== ================== ================== ============== ===================
+
+The wires pass is the committed stage (``CLOCK_ECO_PASSES := wires``), run by hand on the code of commit a5a5843. It meets both insertion limits at the slow corner, every fast-corner limit and the typical clock pin slew. The skew within ``clk_ringlet`` (0.751 ns) and between clocks (0.770 ns, ``u_clock_reset/u_core_reset/running`` to ``u_ringlet1_add_buffer/add_data[44]``) still miss at the slow corner. The new branch buffer in front of the ringlet 1 output gate gave the gate a sharp edge (0.10 ns), but the wire from ``clkbuf_2_0_0_clk_ringlet`` to the buffer, placed halfway inside the macro column, still took 0.27 ns, so that tail only moved by the port buffer's gain.
+
+Padding pass
+------------
+
+A second pass (``balance``) pads early branches on the re-extracted arrivals of the first. Its target is the common median, or 0.33 ns below the latest sink where that is later, and each branch whose latest sink leads the target gets a chain of buffers or delay cells in front of it. It was tried twice and is left out of the stage:
+
+- With a fixed table of cell delays (``balance, table``, 147 cells on 71 branches) the skews came close, but an ``sg13g2_dlygate4sd1_1`` in front of ``clkbuf_regs_2_`` added 0.55 ns where 0.30 was expected, and the ``clk_core`` insertion rose to 2.774 ns.
+- With each chain timed in the session after insertion (``balance, timed``, the stage's code at the time of ``make clock``, 163 nets), the in-session estimate agreed with the table within 0.012 ns on average, but the routed result was later by up to 0.35 ns (``clk_core`` 2.876 ns, ``clk_ringlet`` 3.075 ns). The session times the changed nets without their extracted wires, so its estimate is not fit to decide padding.
+
+``make clock`` was run once with ``CLOCK_ECO_PASSES := wires balance`` (``make -o .../5_2_route.odb NUM_CORES=4 CLOCK_ECO_DIR=... clock``) and took 32 minutes at 4 threads: about 23 minutes for the wires pass reroute with its two antenna rounds and 8 minutes for the padding pass reroute. The wires pass alone takes about 25 minutes. The rule with the wires pass alone was not run through ``make`` again after the passes were cut to ``wires``.
+
+Not done
+--------
+
+The slow-corner skews are left open. The next step is to hang the late gate branches (the add buffers' output gates) on an earlier net near them, rather than on a buffer halfway across the column, and to pad from an extraction of the padded database in a further pass. Sign-off's own checks, the ECO and the final stage were not run on ``5_3_clock.odb``, so setup, hold and port register skew after this stage are not known.
