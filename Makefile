@@ -169,11 +169,14 @@ ECO_DIR := $(STAGE_DIR)/eco
 ROUTED ?= $(STAGE_DIR)/5_3_clock.odb
 ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup \
   func:fast:hold func:slow:hold
+# Hold is checked again on the extracted wires of the reroute, because the repairs'
+# new nets and the changed clock nets are timed without wires until then.
+ECO_HOLD_SESSIONS := func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
 $(STAMP_DIR)/6_1_eco.stamp: $(ROUTED) FORCE
-	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS))
+	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS) $(ECO_HOLD_SESSIONS))
 
 $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -190,10 +193,29 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
-	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+	env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
 	  || { grep -q "DRT-1231" $(ECO_DIR)/route.log && echo "pin without access point, every net is routed again" \
-	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route_all.log 2>&1; }; \
-	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/route*.log
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl \
+	    > $(ECO_DIR)/route_all.log 2>&1; }; \
+	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/route*.log; \
+	env EXTRACT_ODB=$(ECO_DIR)/rerouted.odb EXTRACT_PREFIX=$(ECO_DIR)/rerouted $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract_rerouted.log 2>&1 || { tail $(ECO_DIR)/extract_rerouted.log; exit 1; }; \
+	input=$(ECO_DIR)/rerouted.odb; \
+	for session in $(ECO_HOLD_SESSIONS); do \
+	  IFS=: read mode corner check <<< "$$session"; \
+	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
+	  output=$(ECO_DIR)/$$name.odb; \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    ECO_PARASITICS=$(ECO_DIR)/rerouted $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
+	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
+	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
+	  input=$$output; \
+	done; \
+	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/hold_route.log 2>&1 \
+	  || { grep -q "DRT-1231" $(ECO_DIR)/hold_route.log && echo "pin without access point, every net is routed again" \
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl \
+	    > $(ECO_DIR)/hold_route_all.log 2>&1; }; \
+	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/hold_route*.log
 	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
 
 # setup, hold, slew and capacitance of every mode and corner as the ECO reads them
