@@ -32,4 +32,7 @@ clock_tree_third_d    eb8a8f6                    5_2_route        sign-off: func
 clock_tree_third_e    2f3bf1b                    5_2_route        ECO reading: func -2.227, shift and capture met         unread       -0.146 fast                    0         0       unread  unread
 signoff_third         2f3bf1b, ECO of e6f57d4    whole run        func -0.883 (clk_ringlet), shift and capture met        -7.55        met, +0.013 fast               0         clean   37,708  848,268
 clock_eco             a5a5843, wires pass        5_3_clock        clock report only, slow insertion met                   unread       unread                         unread    0       unread  unread
+long_wires_a          before a0f7775, strips     6_final          sign-off: func -0.777 (clk_ringlet), 18 endpoints       unread       -0.184 slow (SRAM input)       0         unread  unread  unread
+long_wires_b          a0f7775, no clock stage    6_final          sign-off: func +0.074, shift and capture met            0.00         -0.188 fast                    0         unread  38,842  unread
+signoff_fourth        308a84a, clean checkout    whole run        func +0.040 (all clocks), shift and capture +11.153     0.00         met, +0.051 fast               0         clean   38,821  878,875
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

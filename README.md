@@ -4,7 +4,7 @@ Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a
 
 ![Routed layout: the nine SRAMs in one column between soft-blocked channels, ringlet logic west, client and core logic east](runs/routed.png)
 
-The picture is the final routed database of run signoff_third (runs/signoff_third.rst).
+The picture is the final routed database of run signoff_fourth (runs/signoff_fourth.rst).
 
 The RTL was frozen at commit 8f81519. It has changed once since then, for the clock unit (commit c74769b), whose divided clocks are now made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). An RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -12,53 +12,52 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 ## Targets and results
 
-Figures are from run signoff_third, the whole `make signoff` (`signoff run signoff/rpr_fsu.toml` and the project's own scripts on the final database) of commit 2f3bf1b with the ECO of commit e6f57d4, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction.
+Figures are from run signoff_fourth, the whole `make signoff` (`signoff run signoff/rpr_fsu.toml` and the project's own scripts on the final database) on a clean checkout of commit 308a84a at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction.
 
 | target | specification | result | run |
 |---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | -0.883 ns on 14 of 14,450 endpoints (missed) | signoff_third |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.013 ns | signoff_third |
-| scan shift and capture setup | 40 ns period | met, +9.700 ns | signoff_third |
-| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_third |
-| transit latency | at most 12 ringlet cycles | 9 | signoff_third |
-| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.750 (missed) / 3.148 (missed) / 2.680 ns, fast 1.214 / 1.465 / 1.194 ns | signoff_third |
-| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.453 / 0.884 (missed) / 0.283 ns, 0.737 ns across (missed); fast 0.233 / 0.464 / 0.151 ns, 0.458 ns across | signoff_third |
-| port register skew, clock pin slew | sign-off's limits | port skew met; 356 ps clock pin slew at typical on 8 pins (missed) | signoff_third |
-| slew, capacitance, fanout | Liberty and SDC limits | 11 slew and 53 capacitance misses (missed), fanout met | signoff_third |
-| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_third |
-| starting utilization | 50% | 49.9% | signoff_third (check-floorplan) |
-| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_third (check-floorplan) |
-| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_third (check-floorplan) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_third |
-| size | about 32,000 placed cells | 28,355 synthesized, 37,708 placed with tree, hold and ECO buffers | signoff_third |
-| coverage | 90% lines and branches | 99.8% lines, 98.5% branches | signoff_third |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff_third |
-| gate-level runs | every run on both netlists | 24 of 24 | signoff_third |
-| equivalence, RTL match, crossings, structure | proved | passed | signoff_third |
-| DRC | clean, no waiver | clean, whole deck | signoff_third |
-| LVS | clean | passed | signoff_third |
-| antenna | no violation | none | signoff_third |
-| static IR drop | 3% per rail | 0.090% (1.08 mV) at 46.9 mW, with ideal supplies at the block's TopMetal1 pins | signoff_third |
-| timing model against block | within 20 ps | 1.0 ps worst over 148 figures at each corner | signoff_third (model-check) |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_third (scan-shift) |
-| four-state after reset | no unknown control output | none in 1,528 cycles | signoff_third (four-state) |
-| divider phase | both divided clocks rise on the first edge | passed | signoff_third (divider-phase) |
-| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_third (reset-hold) |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.040 ns | signoff_fourth |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.051 ns | signoff_fourth |
+| scan shift and capture setup | 40 ns period | met, +11.153 ns | signoff_fourth |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_fourth |
+| transit latency | at most 12 ringlet cycles | 9 | signoff_fourth |
+| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.599 / 2.975 / 2.544 ns, fast 1.160 / 1.406 / 1.140 ns | signoff_fourth |
+| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.490 / 0.726 (missed) / 0.297 ns, 0.754 ns across (missed); fast 0.218 / 0.420 / 0.152 ns, 0.439 ns across | signoff_fourth |
+| port register skew, clock pin slew | sign-off's limits | met, port skew 0.483 ns, clock pin slew 129.8 ps at typical | signoff_fourth |
+| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 1 capacitance miss, 304.3 fF against 300 fF (missed) | signoff_fourth |
+| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_fourth |
+| starting utilization | 50% | 49.9% | signoff_fourth (check-floorplan) |
+| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_fourth (check-floorplan) |
+| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_fourth (check-floorplan) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_fourth |
+| size | about 32,000 placed cells | 28,355 synthesized, 38,821 placed with tree, repeater, hold and ECO buffers | signoff_fourth |
+| coverage | 90% lines and branches | 99.8% lines, 98.5% branches | signoff_fourth |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff_fourth |
+| gate-level runs | every run on both netlists | 24 of 24 | signoff_fourth |
+| equivalence, RTL match, crossings, structure | proved | passed | signoff_fourth |
+| DRC | clean, no waiver | clean, whole deck | signoff_fourth |
+| LVS | clean | passed | signoff_fourth |
+| antenna | no violation | none | signoff_fourth |
+| static IR drop | 3% per rail | passed at 49.8 mW (signoff_fourth), 0.090% (1.08 mV) at 46.9 mW in signoff_third, with ideal supplies at the block's TopMetal1 pins | signoff_fourth, signoff_third |
+| timing model against block | within 20 ps | 1.2 ps worst over 148 figures at each corner | signoff_fourth (model-check) |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_fourth (scan-shift) |
+| four-state after reset | no unknown control output | none in 1,528 cycles | signoff_fourth (four-state) |
+| divider phase | both divided clocks rise on the first edge | passed | signoff_fourth (divider-phase) |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_fourth (reset-hold) |
 
 ## Status
 
-The design is not signed off. The sign-off command ended in SIGNOFF FAIL only because two pending rows, antenna and DRC, had nothing left under them. They are removed, and what stays open stands in signoff/pending with its figure and cause.
+The design is not signed off. Run signoff_fourth, a clean checkout of commit 308a84a built from synthesis, ended in SIGNOFF FAIL only because the pending rows for slack and clocks had nothing left under them. Both rows are removed. Every other check passed, DRC, LVS, antennas, timing in every mode and corner, clock pin slew and port skew included, except one capacitance miss. The run was not repeated with the corrected pending list.
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, an ECO that reads sign-off's parasitics and reroutes only what it changed, hold in every mode and corner, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, and the integration notes.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, and the integration notes.
 
 Open (signoff/pending):
 
-- Functional setup at the slow corner, -0.883 ns on 14 endpoints. The worst paths end in the shared window's same-edge forwarding from ringlet 0's lookup to ringlet 1's, whose two cross-die wires have no repeater (runs/signoff_third.rst).
-- 11 slew and 53 capacitance misses, the worst on the copy bank read data pins, whose long wires are buffered at the strips instead of at the pins.
-- The clock trees at the slow corner: a late `clk_ringlet` tail behind the add buffers' output gates, `clk_core` insertion 0.05 ns over its limit, and skew between clocks up to 0.737 ns. The fast corner meets every limit. The leaf padding still decides from the placement estimate (runs/clock_tree_third.rst). Clock pin slew at the typical corner misses on 8 flops.
+- One capacitance miss at the slow corner, `u_access_hold/_189_/Y` at 304.3 fF against 300 fF, on a configuration access net that spans the SRAM column and so gets no repeater by length (runs/signoff_fourth.rst).
+- The clock trees at the slow corner: `clk_ringlet` skew 0.726 ns against 0.6 and skew between clocks up to 0.754 ns against 0.5, from the add data flops behind the add buffers' output gates. Every insertion limit and the whole fast corner are met. Four attempts are recorded (runs/clock_tree_first.rst to runs/clock_tree_third.rst, runs/clock_eco.rst).
 - Two mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
-Release 1.0 is not made: `signoff run --release` needs nothing pending, and the three rows above hold it open.
+Release 1.0 is not made: `signoff run --release` needs nothing pending, and the two rows above hold it open (runs/release_1_0.rst).
 
 ## Building and testing
 
@@ -76,6 +75,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
 | `make route` | the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route |
+| `make clock` | the clock stage on the routed database: long clock branches cut on sign-off's extraction, then rerouted |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
 | `make signoff` | everything above, then `signoff run signoff/rpr_fsu.toml` and the scan shift, four-state, clock, model, floorplan, divider phase and reset hold scripts, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
