@@ -3,7 +3,7 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is not signed off. The misses that the chip must know about are listed under Not signed off.
 
-Figures are taken from run signoff_third (runs/signoff_third.rst), the whole ``make signoff`` that built the views, unless another run is named. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+The clock arrivals and the open items are taken from run signoff_fourth (runs/signoff_fourth.rst), the whole ``make signoff`` on a clean checkout that built the current views. The port margins, chains and IR drop figures are still those of run signoff_third (runs/signoff_third.rst) and were not recomputed from signoff_fourth, unless another run is named. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Outline
 -------
@@ -52,9 +52,9 @@ Neighbours on the same tree balance to the mean clock arrival at each domain's r
 =============== ====================== ====================== ====================== ============================
 domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
 =============== ====================== ====================== ====================== ============================
-``clk_core``    2.321                  1.493                  1.011                  2.750 / 1.214
-``clk_ringlet`` 2.538                  1.645                  1.128                  3.148 / 1.465
-``clk_cfg``     2.339                  1.505                  1.017                  2.680 / 1.194
+``clk_core``    2.110                  1.375                  0.945                  2.599 / 1.160
+``clk_ringlet`` 2.254                  1.465                  1.012                  2.975 / 1.406
+``clk_cfg``     2.161                  1.400                  0.956                  2.544 / 1.140
 =============== ====================== ====================== ====================== ============================
 
 Note that the latest ``clk_core`` and ``clk_ringlet`` sinks lie above the specification's insertion limits (2.7 and 3.0 ns) at the slow corner, while the means are well within them (see Not signed off). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 2.099 to 2.527 ns slow, 1.336 to 1.630 ns typical and 0.892 to 1.109 ns fast (rising edge).
@@ -176,7 +176,7 @@ The chip must not route over the block below TopMetal2 and must connect every si
 Views
 -----
 
-``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_third. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_fourth. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
 
 =============================================== ========================================= ==================================================================
 file                                            content                                   source and estimate
@@ -204,15 +204,13 @@ The constraint files source the sign-off command's sdc.tcl for the mean clock ar
 Not signed off
 --------------
 
-The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing must allow for them until a later run closes them. Hold, DRC, LVS, antennas, fanout, port register skew and the gate-level runs passed in run signoff_third.
+The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing must allow for them until a later run closes them. Setup and hold in every mode and corner, slew, fanout, clock pin slew, port register skew, DRC, LVS, antennas and the gate-level runs passed in run signoff_fourth.
 
 ====================================== ==========================================================================================
 item                                   figure and run
 ====================================== ==========================================================================================
-functional setup, slow                 -0.883 ns on 14 of 14,450 endpoints, worst into the shared window forwarding from ringlet 0's lookup to ringlet 1's (signoff_third)
-slew and capacitance                   11 slew misses (worst 2.834 ns against 2.507 ns) and 53 capacitance misses, worst on the copy bank read data pins (signoff_third)
-clock pin slew, typical                356 ps against 150 ps on 8 flops of ``u_ringlet0_receive`` (signoff_third)
-clock trees, slow                      latest ``clk_core`` sink 2.750 ns against 2.7, latest ``clk_ringlet`` sink 3.148 ns against 3.0, ``clk_ringlet`` skew 0.884 ns against 0.6, skew between clocks up to 0.737 ns against 0.5 (make clock-report, signoff_third)
+capacitance                            1 miss, ``u_access_hold/_189_/Y`` at 304.3 fF against 300 fF at the slow corner (signoff_fourth)
+clock trees, slow                      ``clk_ringlet`` skew 0.726 ns against 0.6, skew between clocks up to 0.754 ns against 0.5; every insertion limit met (make clock-report, signoff_fourth)
 IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
 timing model                           setup and hold requirements without the block's OCV (see Views)
 ====================================== ==========================================================================================
