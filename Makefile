@@ -130,10 +130,11 @@ $(eval $(call own_stage,5_1_grt,$(STAGE_DIR)/4_2_hold.odb,global_route))
 $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 
 # The clock stage reads the routed wires as sign-off extracts them, cuts long clock
-# branches and reroutes the nets that it marked. The padding pass (balance) missed
-# once routed and is left out (runs/clock_eco.rst).
+# branches, gives late branches at the end of long shared wires a driver of their own
+# on the re-extracted wires, and reroutes the nets that each pass marked. The padding
+# pass (balance) missed once routed and is left out (runs/clock_eco.rst).
 CLOCK_ECO_DIR := $(STAGE_DIR)/clock_eco
-CLOCK_ECO_PASSES := wires
+CLOCK_ECO_PASSES := wires lift
 CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/clock_eco.tcl flow/eco_route.tcl \
   flow/extract.tcl flow/parasitics.tcl
 
@@ -169,9 +170,10 @@ ECO_DIR := $(STAGE_DIR)/eco
 ROUTED ?= $(STAGE_DIR)/5_3_clock.odb
 ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold capture:slow:hold shift:slow:hold func:slow:setup \
   func:fast:hold func:slow:hold
-# Hold is checked again on the extracted wires of the reroute, because the repairs'
-# new nets and the changed clock nets are timed without wires until then.
-ECO_HOLD_SESSIONS := func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
+# Capacitance and slew, then hold, are checked again on the extracted wires of the
+# reroute, because the repairs' new nets and the changed clock nets are timed without
+# wires until then.
+ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 

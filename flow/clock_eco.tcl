@@ -294,6 +294,51 @@ if {$pass eq "wires"} {
   }
 }
 
+if {$pass eq "lift"} {
+
+  # late branches on shared wires
+  # A branch cell that sits at the far end of a long, shared wire takes the wire's
+  # delay on top of its driver's. Where the latest sink below it is later than the
+  # target and its wire from the driver takes more than the lift limit, the branch
+  # gets a driver of its own: a copy of the driving clock buffer, beside it and on
+  # the same input net, so that the branch passes through the same cell types at the
+  # same depth but over a wire of its own. The clock unit's cells are left alone.
+  set lifts {}
+  dict for {node below} $children {
+    set inst [$node getInst]
+    if {[[$inst getMaster] getName] ni $clock_buffers || [string match u_clock_reset/* [$inst getName]]
+        || [$node getNet] eq $port_net} {
+      continue
+    }
+    set driver [output_iterm $inst]
+    foreach load $below {
+      if {[dict exists $sinks $load] || [dict get $latest $load] <= $target} {
+        continue
+      }
+      set wire [expr {[arrival $load] - [arrival $driver]}]
+      if {$wire >= $clock_lift_wire} {
+        lappend lifts [list $node $load $wire]
+      }
+    }
+  }
+  set nets {}
+  foreach entry $lifts {
+    lappend nets [[lindex $entry 0] getNet] [[lindex $entry 1] getNet]
+  }
+  remove_diodes $nets
+  foreach entry $lifts {
+    lassign $entry node load wire
+    lassign [[$node getInst] getLocation] x y
+    set name [unique_name clock_lift]
+    set output [new_cell [[[$node getInst] getMaster] getName] $name $x $y [$node getNet]]
+    set late [dict get $latest $load]
+    move_load $load $output
+    puts [format "clock eco: %s beside %s for %s, wire %.3f ns, latest sink %.3f ns" $name \
+      [[$node getInst] getName] [pin_name $load] $wire $late]
+  }
+  puts "clock eco: [llength $lifts] branches lifted"
+}
+
 if {$pass eq "balance"} {
 
   # early branches

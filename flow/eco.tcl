@@ -168,8 +168,8 @@ proc port_buffer_input {port} {
 # Repair cannot rebuffer a net whose wires come from the extracted SPEF (RSZ-0075), so a
 # small gate was left driving a routed wire of over 200 fF on the worst paths. Each
 # driver on a failing setup path that carries more than the strong load, and each
-# driver of a net over its capacitance or slew limit, gets a strong buffer beside it
-# that takes over the wire. The new nets have no extracted wires in this session, so
+# driver of a net over its slew limit or above a share of its capacitance limit, gets
+# a strong buffer beside it that takes over the wire. The new nets have no extracted wires in this session, so
 # this is the last change of the setup session.
 proc total_capacitance {net_name} {
   tee -quiet -variable text [list report_net -digits 4 $net_name]
@@ -188,7 +188,8 @@ proc net_driver {iterm} {
   return ""
 }
 
-proc buffer_weak_drivers {} {
+# drivers on failing setup paths that carry more than the strong load
+proc path_drivers {} {
   set drivers [dict create]
   set ends [find_timing_paths -path_delay max -slack_max $::eco_setup_margin -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -210,21 +211,51 @@ proc buffer_weak_drivers {} {
       }
     }
   }
-  set on_paths [dict size $drivers]
-  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  return $drivers
+}
+
+# Drivers of nets over their slew or capacitance limit, and of nets whose load is
+# above the capacitance ratio of the limit: a reroute of a near net, or a delay cell
+# at one of its pins, took such a net over its limit after the last check.
+proc electrical_drivers {} {
+  set drivers [dict create]
+  set pins {}
+  tee -quiet -variable text {report_check_types -max_slew -violators}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
-      continue
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend pins $name
     }
+  }
+  set_cmd_units -capacitance fF
+  tee -quiet -variable text {report_check_types -max_capacitance -max_count 100000}
+  set_cmd_units -capacitance pF
+  set read 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit cap]} {
+      incr read
+      if {$cap > $::eco_cap_ratio * $limit} {
+        lappend pins $name
+      }
+    }
+  }
+  if {$read == 0} {
+    error "no capacitance check read"
+  }
+  foreach name $pins {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {![$iterm isOutputSignal]} {
       set iterm [net_driver $iterm]
     }
-    if {$iterm eq "" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    if {$iterm eq "" || [[$iterm getNet] getSigType] ne "SIGNAL"
+        || [[[$iterm getInst] getMaster] getName] eq $::eco_strong_buffer} {
       continue
     }
     dict set drivers [[$iterm getNet] getName] $iterm
   }
+  return $drivers
+}
+
+proc buffer_weak_drivers {drivers} {
   set added 0
   dict for {net_name iterm} $drivers {
     lassign [$iterm getAvgXY] found x y
@@ -233,7 +264,7 @@ proc buffer_weak_drivers {} {
     insert_buffer -buffer_cell $::eco_strong_buffer -net [get_full_name [get_nets -of_objects $pin]] \
       -location [list [microns $x] [microns $y]] -buffer_name eco_drive_$added -net_name eco_drive_net_$added
   }
-  puts "eco strong buffers: $added, $on_paths of them on failing paths"
+  return $added
 }
 
 if {$check eq "report"} {
@@ -241,6 +272,9 @@ if {$check eq "report"} {
 }
 if {$check eq "setup"} {
   set worst [sta::worst_slack_cmd max]
+} elseif {$check eq "electrical"} {
+  set worst 0
+  set electrical [dict size [electrical_drivers]]
 } else {
   set worst [sta::worst_slack_cmd min]
   set electrical 0
@@ -283,7 +317,12 @@ if {$check eq "setup"} {
   split_clock_fanout
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-  buffer_weak_drivers
+  set drivers [path_drivers]
+  set on_paths [dict size $drivers]
+  set drivers [dict merge $drivers [electrical_drivers]]
+  puts "eco strong buffers: [buffer_weak_drivers $drivers], $on_paths of them on failing paths"
+} elseif {$check eq "electrical"} {
+  puts "eco strong buffers: [buffer_weak_drivers [electrical_drivers]] for slew and capacitance"
 } else {
   repair_hold_at_pins
 }

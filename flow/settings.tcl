@@ -88,6 +88,8 @@ set clock_sink_slew 0.18
 set clock_branch_slew 0.30
 set clock_branch_diameter 150.0
 set clock_balance_window 0.33
+# wire delay at the slow corner above which a late branch gets a driver of its own (ns)
+set clock_lift_wire 0.15
 set clock_padding_tolerance 0.03
 set clock_padding_chain 4
 set clock_padding_delays {sg13g2_buf_8 0.11 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.70}
@@ -97,3 +99,5 @@ set eco_setup_margin 0.02
 set eco_strong_buffer sg13g2_buf_16
 set eco_strong_cells {sg13g2_buf_8 sg13g2_buf_16}
 set eco_strong_load 100.0
+# share of a capacitance limit above which a net gets a strong driver
+set eco_cap_ratio 0.9
