@@ -72,6 +72,7 @@ proc is_sink {iterm} {
 # clock network from the port
 # Each node is an input pin of the network, with the latest sink arrival below it.
 set children [dict create]
+set parent [dict create]
 set latest [dict create]
 set sinks [dict create]
 proc walk {net} {
@@ -84,6 +85,9 @@ proc walk {net} {
         set late [expr {max($late, [dict get $::latest $child])}]
       }
       dict set ::children $iterm $below
+      foreach child $below {
+        dict set ::parent $child $iterm
+      }
     } elseif {[is_sink $iterm]} {
       set clocks [get_property [get_pins [pin_name $iterm]] clocks]
       if {[llength $clocks] != 1} {
@@ -303,11 +307,34 @@ if {$pass eq "lift"} {
   # gets a driver of its own: a copy of the driving clock buffer, beside it and on
   # the same input net, so that the branch passes through the same cell types at the
   # same depth but over a wire of its own. The clock unit's cells are left alone.
+  proc earliest_sink {node} {
+    if {[dict exists $::earliest $node]} {
+      return [dict get $::earliest $node]
+    }
+    if {[dict exists $::sinks $node]} {
+      set early [dict get $::latest $node]
+    } else {
+      set early 1e30
+      foreach child [dict get $::children $node] {
+        set early [expr {min($early, [earliest_sink $child])}]
+      }
+    }
+    dict set ::earliest $node $early
+    return $early
+  }
+  set earliest [dict create]
   set lifts {}
+  set lifted {}
   dict for {node below} $children {
     set inst [$node getInst]
     if {[[$inst getMaster] getName] ni $clock_buffers || [string match u_clock_reset/* [$inst getName]]
         || [$node getNet] eq $port_net} {
+      continue
+    }
+    # The copy loads the node's input net, so that net must come from a clock buffer
+    # and not from a clock gate, whose output stage is weak.
+    if {![dict exists $parent $node]
+        || [[[[dict get $parent $node] getInst] getMaster] getName] ni $clock_buffers} {
       continue
     }
     set driver [output_iterm $inst]
@@ -316,14 +343,169 @@ if {$pass eq "lift"} {
         continue
       }
       set wire [expr {[arrival $load] - [arrival $driver]}]
-      if {$wire >= $clock_lift_wire} {
+      if {$wire >= $clock_lift_wire && [earliest_sink $load] - $wire >= [lindex $arrivals 0]} {
         lappend lifts [list $node $load $wire]
+        lappend lifted $load
       }
     }
   }
-  set nets {}
+
+  # late branches far from their tree
+  # A branch buffer that the tree's clustering left far from its own tree nodes is
+  # reached over extra levels. Where its latest sink is later than the target, it
+  # moves to the latest clock buffer within the lift distance that carries the same
+  # clock through the same gates, is not below it, has room under the fanout limit
+  # and brings its input in earlier by at least the lift gain. None of its sinks may
+  # fall below the median of all sinks, and none of a lifted branch's below the
+  # earliest sink.
+  proc gates_above {node} {
+    set gates {}
+    while {[dict exists $::parent $node]} {
+      set node [dict get $::parent $node]
+      if {[[[$node getInst] getMaster] getName] ni $::clock_buffers} {
+        lappend gates [[$node getInst] getName]
+      }
+    }
+    return $gates
+  }
+  proc is_above {upper node} {
+    while {[dict exists $::parent $node]} {
+      set node [dict get $::parent $node]
+      if {$node eq $upper} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc depth {node} {
+    set depth 0
+    while {[dict exists $::parent $node]} {
+      set node [dict get $::parent $node]
+      incr depth
+    }
+    return $depth
+  }
+  # Branches are taken deepest first, and none above or below a changed branch is
+  # changed as well, so that each estimate holds for the arrivals it was made on.
+  # Nets that a lifted branch hangs on are no candidates.
+  set changed $lifted
+  set busy {}
   foreach entry $lifts {
+    lappend busy [[lindex $entry 0] getInst] [[lindex $entry 1] getInst]
+  }
+  set late_nodes {}
+  dict for {node below} $children {
+    if {[dict exists $sinks $node] || [dict get $latest $node] <= $target || $node in $lifted
+        || ![dict exists $parent $node]
+        || [[[$node getInst] getMaster] getName] ni $clock_buffers
+        || [string match u_clock_reset/* [[$node getInst] getName]]} {
+      continue
+    }
+    lappend late_nodes [list $node [depth $node]]
+  }
+  set fanout [dict create]
+  set moves {}
+  foreach entry [lsort -integer -decreasing -index 1 $late_nodes] {
+    set node [lindex $entry 0]
+    set related 0
+    foreach other $changed {
+      if {[is_above $other $node] || [is_above $node $other]} {
+        set related 1
+        break
+      }
+    }
+    if {$related} {
+      continue
+    }
+    set gates [gates_above $node]
+    set now [arrival $node]
+    lassign [$node getAvgXY] found x y
+    set best ""
+    set best_arrival -1e30
+    dict for {candidate candidate_below} $children {
+      set cell [$candidate getInst]
+      if {[dict exists $sinks $candidate] || $candidate eq $node || $candidate eq [dict get $parent $node]
+          || [[$cell getMaster] getName] ni $clock_buffers || [string match u_clock_reset/* [$cell getName]]
+          || $cell in $busy} {
+        continue
+      }
+      lassign [$cell getLocation] cell_x cell_y
+      set distance [microns [expr {abs($cell_x - $x) + abs($cell_y - $y)}]]
+      if {$distance > $clock_lift_distance} {
+        continue
+      }
+      set output [output_iterm $cell]
+      set count [expr {[dict exists $fanout $output] ? [dict get $fanout $output]
+        : [llength [input_loads [$output getNet]]]}]
+      if {$count >= $clock_fanout_limit} {
+        continue
+      }
+      set estimate [expr {[arrival $output] + $distance * $clock_lift_wire_per_um}]
+      if {$estimate > $now - $clock_lift_gain || $estimate <= $best_arrival
+          || [earliest_sink $node] - ($now - $estimate) < $median} {
+        continue
+      }
+      if {[gates_above $candidate] ne $gates || [is_above $node $candidate]} {
+        continue
+      }
+      set best $output
+      set best_arrival $estimate
+    }
+    if {$best ne ""} {
+      dict set fanout $best [expr {([dict exists $fanout $best] ? [dict get $fanout $best]
+        : [llength [input_loads [$best getNet]]]) + 1}]
+      lappend moves [list $node $best [expr {$now - $best_arrival}]]
+      lappend changed $node
+    }
+  }
+
+  # early leaves and early domains
+  # A leaf buffer whose sinks are all earlier than the pad floor gets one clock
+  # buffer in front of it, beside it, so that its sinks come in by that buffer's
+  # delay later; with one cell on a short net the delay is known. A domain that is
+  # early as a whole gets one more stage in the delay chain at its root, ahead of
+  # the chain's first cell.
+  set pads {}
+  dict for {node below} $children {
+    set inst [$node getInst]
+    if {[dict exists $sinks $node] || [llength $below] == 0 || $node in $changed
+        || [[$inst getMaster] getName] ni $clock_buffers || [string match u_clock_reset/* [$inst getName]]
+        || [dict get $latest $node] >= $clock_pad_floor} {
+      continue
+    }
+    set leaf 1
+    foreach child $below {
+      if {![dict exists $sinks $child]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend pads [list $node clock_early]
+    }
+  }
+  foreach {chain stages} $clock_pad_chains {
+    set last -1
+    foreach inst [[block] getInsts] {
+      if {[regexp "^${chain}_(\\d+)\$" [$inst getName]  -> number] && $number > $last} {
+        set last $number
+      }
+    }
+    if {$last < 0} {
+      error "no delay chain $chain"
+    }
+    set head [[block] findInst ${chain}_$last]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lappend pads [list [$head findITerm A] ${chain}_[expr {$last + $stage}]]
+    }
+  }
+
+  set nets {}
+  foreach entry [concat $lifts $moves] {
     lappend nets [[lindex $entry 0] getNet] [[lindex $entry 1] getNet]
+  }
+  foreach entry $pads {
+    lappend nets [[lindex $entry 0] getNet]
   }
   remove_diodes $nets
   foreach entry $lifts {
@@ -336,7 +518,25 @@ if {$pass eq "lift"} {
     puts [format "clock eco: %s beside %s for %s, wire %.3f ns, latest sink %.3f ns" $name \
       [[$node getInst] getName] [pin_name $load] $wire $late]
   }
-  puts "clock eco: [llength $lifts] branches lifted"
+  foreach entry $moves {
+    lassign $entry node output gain
+    set net [$output getNet]
+    set late [dict get $latest $node]
+    lappend touched $net
+    move_load $node $net
+    puts [format "clock eco: %s moved to %s, about %.3f ns earlier, latest sink %.3f ns" [pin_name $node] \
+      [$net getName] $gain $late]
+  }
+  foreach entry $pads {
+    lassign $entry node prefix
+    lassign [[$node getInst] getLocation] x y
+    set name [expr {$prefix eq "clock_early" ? [unique_name clock_early] : $prefix}]
+    set output [new_cell $clock_pad_buffer $name $x $y [$node getNet]]
+    set late [expr {[dict exists $latest $node] ? [dict get $latest $node] : 0}]
+    move_load $node $output
+    puts [format "clock eco: %s in front of %s, latest sink %.3f ns" $name [pin_name $node] $late]
+  }
+  puts "clock eco: [llength $lifts] branches lifted, [llength $moves] moved, [llength $pads] padded"
 }
 
 if {$pass eq "balance"} {

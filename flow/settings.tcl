@@ -89,7 +89,22 @@ set clock_branch_slew 0.30
 set clock_branch_diameter 150.0
 set clock_balance_window 0.33
 # wire delay at the slow corner above which a late branch gets a driver of its own (ns)
-set clock_lift_wire 0.15
+set clock_lift_wire 0.12
+# A late branch moves to a clock buffer within this distance (um) that brings it in
+# earlier by the gain (ns); the wire is estimated per um at the slow corner.
+set clock_lift_distance 150.0
+set clock_lift_gain 0.15
+set clock_lift_wire_per_um 0.0004
+set clock_fanout_limit 8
+# A leaf whose latest sink at the slow corner is earlier than the floor (ns) gets one
+# pad buffer in front. The earliest clk_core leaves capture from the clk_ringlet
+# reset's running flag, which arrives at 2.66 ns, and the limit between clocks is
+# 0.5 ns (runs/clock_eco.rst).
+set clock_pad_floor 2.20
+set clock_pad_buffer sg13g2_buf_8
+# Stages added to a domain's root delay chain: clk_cfg launches into the late
+# clk_ringlet lookup registers 0.52 ns ahead of them (runs/clock_eco.rst).
+set clock_pad_chains {cfg_delay 1}
 set clock_padding_tolerance 0.03
 set clock_padding_chain 4
 set clock_padding_delays {sg13g2_buf_8 0.11 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.70}
