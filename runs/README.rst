@@ -35,4 +35,6 @@ clock_eco             a5a5843, wires pass        5_3_clock        clock report o
 long_wires_a          before a0f7775, strips     6_final          sign-off: func -0.777 (clk_ringlet), 18 endpoints       unread       -0.184 slow (SRAM input)       0         unread  unread  unread
 long_wires_b          a0f7775, no clock stage    6_final          sign-off: func +0.074, shift and capture met            0.00         -0.188 fast                    0         unread  38,842  unread
 signoff_fourth        308a84a, clean checkout    whole run        func +0.040 (all clocks), shift and capture +11.153     0.00         met, +0.051 fast               0         clean   38,821  878,875
+eco_capacitance       29b1945, fourth clock db   6_final          sign-off: func +0.020 (all clocks), 6 threads           unread       met, +0.052 fast               unread    unread  unread  unread
+clock_lift            bee17b8, lift by hand      5_3_clock        clock report only, both corners met                     unread       unread                         unread    0       unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

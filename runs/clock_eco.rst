@@ -60,7 +60,39 @@ A second pass (``balance``) pads early branches on the re-extracted arrivals of 
 
 ``make clock`` was run once with ``CLOCK_ECO_PASSES := wires balance`` (``make -o .../5_2_route.odb NUM_CORES=4 CLOCK_ECO_DIR=... clock``) and took 32 minutes at 4 threads: about 23 minutes for the wires pass reroute with its two antenna rounds and 8 minutes for the padding pass reroute. The wires pass alone takes about 25 minutes. The rule with the wires pass alone was not run through ``make`` again after the passes were cut to ``wires``.
 
+Lift pass
+---------
+
+State: the routed database of the wires pass of run signoff_fourth (``clock_eco/wires_routed.odb`` of that clean build of 308a84a), taken through the lift pass by ``flow/clock_eco.tcl`` with ``CLOCK_ECO_PASS=lift`` on the extraction of that database, rerouted by ``flow/eco_route.tcl`` and judged by ``flow/clock_report.tcl`` at each corner, all at 8 threads. The first try was built by ``make clock`` with the pass list cut to ``lift``. The later tries ran the same three scripts by hand into a scratch folder, since an ECO run held the build folder. The committed stage runs ``wires lift`` from ``5_2_route.odb``, which gives the same input to the lift pass.
+
+Cause. On sign-off's extraction in signoff_fourth the late ``clk_ringlet`` sinks came from three kinds of branch, read from the clock paths of the latest sinks and from a count of the sinks over 2.80 ns grouped by the worst wire on their path:
+
+- long shared wires: ``clknet_2_0_0_clk_ringlet`` carries 429 fF of wire to eight loads, and its far loads saw 0.23 to 0.34 ns of wire and slews up to 0.66 ns. The ringlet 1 add buffer's gate branch (``clock_branch_11``) reached its input 0.28 ns after the driver, while the same branch of ringlet 0 on a straight wire took 0.04 ns. After that was mended, 105 of the 113 sinks over 2.80 ns hung on ``clock_branch_3`` (the ringlet 0 lookup's held gate), 0.14 ns behind ``clkbuf_2_2_0_clk_ringlet``.
+- a leaf far from its tree: ``clkbuf_leaf_80_clk_ringlet_regs`` at x = 275 um hangs, through a wires-pass buffer, on ``clkbuf_6_25__f_clk_ringlet_regs`` at x = 907 um, 13 levels from the port with no long wire left, so its eight ``u_ringlet1_receive/hold_data[1]`` sinks arrive at 2.89 ns.
+- crossings with early sinks: ``u_clock_reset/u_ringlet_reset/running`` (``clk_ringlet``, 2.66 ns) reaches ``u_ringlet0_add_buffer/write_index`` and ``u_copy_merge`` registers on the earliest ``clk_core`` leaves (2.12 to 2.15 ns), and the ``clk_cfg`` registers (from 2.24 ns) reach the late ringlet lookup registers, 0.52 ns after them.
+
+Fix. The lift pass takes branches whose latest sink is over the target of the stage (2.622 ns here):
+
+- a branch buffer whose wire from its driver takes 0.12 ns or more gets a copy of that driver beside the driver, on the driver's input net, and that copy drives it alone. Only a driver whose own input comes from a clock buffer is copied, and none of the branch's sinks may fall below the earliest sink.
+- a late branch buffer moves to the clock buffer within 150 um that carries the same clock through the same gates, is not below it, has room under the fanout limit of 8 and brings its input at least 0.15 ns earlier on an estimate of 0.4 ps per um of wire. Deepest branches go first, none above or below a changed branch changes too, and none of its sinks may fall below the median.
+- every leaf whose sinks are all earlier than 2.20 ns gets one ``sg13g2_buf_8`` in front of it, and the ``clk_cfg`` root delay chain one more stage (``cfg_delay_2``).
+
+Slow corner, insertion range and skew in ns, and the worst skew of each failing crossing:
+
+============================ ======================= ======================= ======================= ===============================================
+database                     clk_core                clk_ringlet             clk_cfg                 crossings
+============================ ======================= ======================= ======================= ===============================================
+signoff_fourth, 6_final      2.110-2.599, 0.490      2.249-2.975, 0.726      2.247-2.544, 0.297      core to ringlet 0.754, cfg to ringlet 0.621
+lift, wire limit 0.15        2.124-2.601, 0.478      2.256-2.915, 0.659      2.243-2.536, 0.293      ringlet to core -0.533, cfg to ringlet 0.615
+lift, copies on a gate       2.124-2.601, 0.478      2.273-3.166, 0.893      2.243-2.536, 0.293      ringlet to core -0.529, cfg to ringlet 0.902
+lift, moves                  2.124-2.601, 0.478      2.273-2.788, 0.515      2.243-2.536, 0.293      ringlet to core -0.525, cfg to ringlet 0.524
+lift, committed              2.207-2.597, 0.390      2.273-2.804, 0.532      2.343-2.636, 0.293      none; worst core to ringlet 0.459
+limit                        2.7, 0.6                3.0, 0.6                3.0, 0.6                0.5
+============================ ======================= ======================= ======================= ===============================================
+
+The first try lifted two branches (``clock_branch_11`` and ``clkbuf_leaf_216_clk_ringlet_regs``) and met the ``clk_core`` to ``clk_ringlet`` limit. The second lowered the wire limit to 0.12 ns and added moves, but copied ``clkbuf_0_u_ringlet1_lookup/update_clk`` four times onto the output of its ``sg13g2_slgcp_1`` gate, which then drove four ``sg13g2_buf_16`` inputs, and its latest sink came in at 3.166 ns, against 2.788 ns in the next try, which made copies only where a clock buffer drives the net. The committed pass lifted four branches, moved eleven, put a buffer in front of seven leaves and added one chain stage. At the fast corner the committed database reads ``clk_core`` 0.947-1.160, ``clk_ringlet`` 1.001-1.295, ``clk_cfg`` 1.030-1.180 ns, and at most 0.260 ns between clocks. The clock report of the committed database passes at both corners, with 0.041 ns left under the tightest limit (``clk_core`` to ``clk_ringlet``). The reroute of the 33 marked nets took two antenna rounds and about 10 minutes. The figures on the final database of a whole run are in the record of that run.
+
 Not done
 --------
 
-The slow-corner skews are left open. The next step is to hang the late gate branches (the add buffers' output gates) on an earlier net near them, rather than on a buffer halfway across the column, and to pad from an extraction of the padded database in a further pass. Sign-off's own checks, the ECO and the final stage were not run on ``5_3_clock.odb``, so setup, hold and port register skew after this stage are not known.
+The padding pass (``balance``) stays out of the stage. The lift pass reads each estimate from arrivals before any of its own changes, and the moves were judged only by the clock report after the reroute.
