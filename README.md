@@ -75,7 +75,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
 | `make route` | the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route |
-| `make clock` | the clock stage on the routed database: long clock branches cut on sign-off's extraction, then rerouted |
+| `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
 | `make signoff` | everything above, then `signoff run signoff/rpr_fsu.toml` and the scan shift, four-state, clock, model, floorplan, divider phase and reset hold scripts, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
