@@ -37,4 +37,6 @@ long_wires_b          a0f7775, no clock stage    6_final          sign-off: func
 signoff_fourth        308a84a, clean checkout    whole run        func +0.040 (all clocks), shift and capture +11.153     0.00         met, +0.051 fast               0         clean   38,821  878,875
 eco_capacitance       29b1945, fourth clock db   6_final          sign-off: func +0.020 (all clocks), 6 threads           unread       met, +0.052 fast               unread    unread  unread  unread
 clock_lift            bee17b8, lift by hand      5_3_clock        clock report only, both corners met                     unread       unread                         unread    0       unread  unread
+signoff_fifth         1edebc7, clean checkout    whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               0         clean   38,922  881,971
+clock_pad_floor       1edebc7 and patch, 6 thr.  whole run        func +0.029 (all clocks), clock report missed           0.00         met, +0.050 fast               unread    clean   38,983  883,428
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -87,10 +87,11 @@ lift, wire limit 0.15        2.124-2.601, 0.478      2.256-2.915, 0.659      2.2
 lift, copies on a gate       2.124-2.601, 0.478      2.273-3.166, 0.893      2.243-2.536, 0.293      ringlet to core -0.529, cfg to ringlet 0.902
 lift, moves                  2.124-2.601, 0.478      2.273-2.788, 0.515      2.243-2.536, 0.293      ringlet to core -0.525, cfg to ringlet 0.524
 lift, committed              2.207-2.597, 0.390      2.273-2.804, 0.532      2.343-2.636, 0.293      none; worst core to ringlet 0.459
+signoff_fifth, 6_final       2.196-2.602, 0.406      2.278-2.826, 0.548      2.348-2.646, 0.298      none; worst ringlet to core -0.487
 limit                        2.7, 0.6                3.0, 0.6                3.0, 0.6                0.5
 ============================ ======================= ======================= ======================= ===============================================
 
-The first try lifted two branches (``clock_branch_11`` and ``clkbuf_leaf_216_clk_ringlet_regs``) and met the ``clk_core`` to ``clk_ringlet`` limit. The second lowered the wire limit to 0.12 ns and added moves, but copied ``clkbuf_0_u_ringlet1_lookup/update_clk`` four times onto the output of its ``sg13g2_slgcp_1`` gate, which then drove four ``sg13g2_buf_16`` inputs, and its latest sink came in at 3.166 ns, against 2.788 ns in the next try, which made copies only where a clock buffer drives the net. The committed pass lifted four branches, moved eleven, put a buffer in front of seven leaves and added one chain stage. At the fast corner the committed database reads ``clk_core`` 0.947-1.160, ``clk_ringlet`` 1.001-1.295, ``clk_cfg`` 1.030-1.180 ns, and at most 0.260 ns between clocks. The clock report of the committed database passes at both corners, with 0.041 ns left under the tightest limit (``clk_core`` to ``clk_ringlet``). The reroute of the 33 marked nets took two antenna rounds and about 10 minutes. The figures on the final database of a whole run are in the record of that run.
+The first try lifted two branches (``clock_branch_11`` and ``clkbuf_leaf_216_clk_ringlet_regs``) and met the ``clk_core`` to ``clk_ringlet`` limit. The second lowered the wire limit to 0.12 ns and added moves, but copied ``clkbuf_0_u_ringlet1_lookup/update_clk`` four times onto the output of its ``sg13g2_slgcp_1`` gate, which then drove four ``sg13g2_buf_16`` inputs, and its latest sink came in at 3.166 ns, against 2.788 ns in the next try, which made copies only where a clock buffer drives the net. The committed pass lifted four branches, moved eleven, put a buffer in front of seven leaves and added one chain stage. At the fast corner the committed database reads ``clk_core`` 0.947-1.160, ``clk_ringlet`` 1.001-1.295, ``clk_cfg`` 1.030-1.180 ns, and at most 0.260 ns between clocks. The clock report of the committed database passes at both corners, with 0.041 ns left under the tightest limit (``clk_core`` to ``clk_ringlet``). The reroute of the 33 marked nets took two antenna rounds and about 10 minutes. On the final database of run signoff_fifth, a clean build of commit 1edebc7 at 8 threads, the clock report on the clock stage's database (``5_3_clock.odb``, slow corner, 3 threads) gave the same figures as the committed try, and after the ECO the report passes at both corners with 13 ps left between clocks (last row; runs/signoff_fifth.rst). The ECO took 11 ps off the earliest ``clk_core`` sink, added 22 ps to the latest ``clk_ringlet`` sink and moved ``clk_ringlet`` to ``clk_core`` from -0.437 to -0.487 ns. A run with a raised ``clk_core`` pad floor lost its margin in the ECO's clock buffer split and missed by 3 ps (runs/clock_pad_floor.rst).
 
 Not done
 --------

@@ -1,15 +1,15 @@
 name,figure,value
 rpr_fsu,bench_decision_cycles,8
 rpr_fsu,bench_transit_latency,9
-rpr_fsu,cell_area_um2,878875
+rpr_fsu,cell_area_um2,881971
 rpr_fsu,core_area_um2,2.68532e+06
 rpr_fsu,die_area_um2,2.75628e+06
 rpr_fsu,excepted_endpoints,0
 rpr_fsu,exceptions,6
-rpr_fsu,hold_slack_ns,0.051176
+rpr_fsu,hold_slack_ns,0.051204
 rpr_fsu,period_ns,7.5
-rpr_fsu,power_mw,49.7535
-rpr_fsu,setup_slack_ns,0.040173
+rpr_fsu,power_mw,49.9889
+rpr_fsu,setup_slack_ns,0.071672
 rpr_fsu,synth_cells,28355
 rpr_fsu,timed_endpoints,51728
-rpr_fsu,wire_length_um,4.68738e+06
+rpr_fsu,wire_length_um,4.68725e+06
