@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is not signed off. The misses that the chip must know about are listed under Not signed off.
+``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is signed off: release 1.0 (commit 1edebc7) passed sign-off from a clean checkout in run signoff_fifth (runs/signoff_fifth.rst). What the chip must still allow for is listed under Open items.
 
-The clock arrivals and the open items are taken from run signoff_fourth (runs/signoff_fourth.rst), the whole ``make signoff`` on a clean checkout that built the current views. The port margins, chains and IR drop figures are still those of run signoff_third (runs/signoff_third.rst) and were not recomputed from signoff_fourth, unless another run is named. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+The clock arrivals, chains, IR drop figures and open items are taken from run signoff_fifth, the whole ``make signoff`` on a clean checkout of release 1.0 that built the current views. The port margins are still those of run signoff_third (runs/signoff_third.rst) and were not recomputed from a later run. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Outline
 -------
@@ -52,12 +52,12 @@ Neighbours on the same tree balance to the mean clock arrival at each domain's r
 =============== ====================== ====================== ====================== ============================
 domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
 =============== ====================== ====================== ====================== ============================
-``clk_core``    2.110                  1.375                  0.945                  2.599 / 1.160
-``clk_ringlet`` 2.254                  1.465                  1.012                  2.975 / 1.406
-``clk_cfg``     2.161                  1.400                  0.956                  2.544 / 1.140
+``clk_core``    2.111                  1.376                  0.946                  2.602 / 1.161
+``clk_ringlet`` 2.256                  1.469                  1.016                  2.826 / 1.302
+``clk_cfg``     2.258                  1.462                  1.000                  2.646 / 1.186
 =============== ====================== ====================== ====================== ============================
 
-Note that the latest ``clk_core`` and ``clk_ringlet`` sinks lie above the specification's insertion limits (2.7 and 3.0 ns) at the slow corner, while the means are well within them (see Not signed off). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 2.099 to 2.527 ns slow, 1.336 to 1.630 ns typical and 0.892 to 1.109 ns fast (rising edge).
+Every latest sink lies within the specification's insertion limits (2.7 ns for ``clk_core``, 3.0 ns for the divided clocks) at both corners, and the skew within each domain and between clocks meets 0.6 and 0.5 ns, with 13 ps left between clocks at the slow corner (``make clock-report``, run signoff_fifth). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 1.907 to 2.352 ns slow, 1.218 to 1.506 ns typical and 0.822 to 1.058 ns fast (rising edge).
 
 Divided ports in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +136,7 @@ shift      1             1           ``scan_clk``   shift SDC    every port but 
 capture    1             0           ``scan_clk``   capture SDC  as in shift
 ========== ============= =========== ============== ============ ============================================================
 
-``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script on the final database of run signoff_third. No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on that final netlist shifted all eight chains with no mismatch.
+``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script on the final database of run signoff_fifth. No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on that final netlist shifted all eight chains with no mismatch.
 
 ===== =============== ====== =============== ================
 chain domain          length scan input      scan output
@@ -158,7 +158,7 @@ Power
 
 The block has one supply, VDD at 1.2 V, with VSS. Its supply pins are the TopMetal1 straps in the pin table, 5.00 um wide and running north to south over the whole core height, with VDD and VSS alternating every 37.8 um. Below them, the rows' Metal1 rails reach the straps through via stacks, and Metal5 straps (2.0 um at a 40 um pitch) run east to west over the SRAMs, where they join the macros' Metal4 supply pins. The block has no ring and nothing on TopMetal2. The chip connects its TopMetal2 grid to the straps with vias where its straps cross them.
 
-The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_third measured 1.08 mV (0.090%) on the worst rail at 46.9 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 3.0% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
+The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_fifth measured 0.80 mV (0.067%) on the worst rail at 50.0 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 2.2% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
 
 Keep-outs and routing layers
 ----------------------------
@@ -176,7 +176,7 @@ The chip must not route over the block below TopMetal2 and must connect every si
 Views
 -----
 
-``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_fourth. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_fifth. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
 
 =============================================== ========================================= ==================================================================
 file                                            content                                   source and estimate
@@ -191,7 +191,7 @@ file                                            content                         
 ``rpr_fsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode                  the flow's own, read with the netlist and SPEF
 =============================================== ========================================= ==================================================================
 
-The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 1.0 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
+The timing model is an abstract of the block and an estimate. Each arc agrees with the block's own timing on the same parasitics within 1.2 ps at every corner (``make model-check``, 148 figures on 48 ports, tolerance 20 ps). The tolerance covers the model's interpolation between its load points and is well below the 50 ps hold uncertainty, so a lost arc, a wrong corner or a wrong clock shows. The model has these limits:
 
 - It holds nominal delays, because write_timing_model leaves out the block's 5% OCV. A cell delay derate at the chip applies to the model's clock-to-output arcs as to any cell's, so the chip's own OCV covers them (the block's OCV added up to 0.233 ns to them at the slow corner on the database of run signoff_second). The setup and hold requirements are timing checks, which a cell delay derate leaves unchanged. On the database of run signoff_second, OCV added up to 0.465 ns to a setup requirement and 0.284 ns to a hold requirement at the slow corner, and 0.187 and 0.123 ns at the fast corner. The chip must keep this margin at the block's inputs or time the block from its netlist and SPEF.
 - It gives one clock-to-output delay for each output, which serves for hold as well, because every output is driven from one register and its shortest and longest paths differ by at most 8 ps.
@@ -201,16 +201,16 @@ The timing model is an abstract of the block and an estimate. Each arc agrees wi
 
 The constraint files source the sign-off command's sdc.tcl for the mean clock arrival (``at_mean_arrival``), so they can be read only where that command is installed. They name the block's own pins and ports and are meant for timing the block flat within the chip.
 
-Not signed off
---------------
+Open items
+----------
 
-The block has not passed sign-off. These items stand open on the database that the views come from, and the chip's timing must allow for them until a later run closes them. Setup and hold in every mode and corner, slew, fanout, clock pin slew, port register skew, DRC, LVS, antennas and the gate-level runs passed in run signoff_fourth.
+Nothing is pending in sign-off: run signoff_fifth passed every check, setup and hold in every mode and corner, slew, capacitance, fanout, clock pin slew, port register skew, DRC, LVS, antennas and the gate-level runs included, and the project's clock report met every limit at both corners. These items are not sign-off misses, but the chip must know them:
 
 ====================================== ==========================================================================================
 item                                   figure and run
 ====================================== ==========================================================================================
-capacitance                            1 miss, ``u_access_hold/_189_/Y`` at 304.3 fF against 300 fF at the slow corner (signoff_fourth)
-clock trees, slow                      ``clk_ringlet`` skew 0.726 ns against 0.6, skew between clocks up to 0.754 ns against 0.5; every insertion limit met (make clock-report, signoff_fourth)
+skew between clocks, slow              0.487 ns against 0.5, 13 ps left (make clock-report, signoff_fifth); a run of the same flow with a raised pad floor missed by 3 ps (runs/clock_pad_floor.rst)
 IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
 timing model                           setup and hold requirements without the block's OCV (see Views)
+port margins                           computed on the database of run signoff_third, not recomputed on release 1.0
 ====================================== ==========================================================================================

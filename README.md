@@ -4,60 +4,62 @@ Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a
 
 ![Routed layout: the nine SRAMs in one column between soft-blocked channels, ringlet logic west, client and core logic east](runs/routed.png)
 
-The picture is the final routed database of run signoff_fourth (runs/signoff_fourth.rst).
+The picture is the final routed database of run signoff_fifth (runs/signoff_fifth.rst), the database of release 1.0.
 
 The RTL was frozen at commit 8f81519. It has changed once since then, for the clock unit (commit c74769b), whose divided clocks are now made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). An RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 The block is built and signed off flat, so no hierarchy timing applies. Its outline is fixed at a 1,384.80 x 1,939.14 um core and a 1,404.96 x 1,961.82 um die.
 
+## Release 1.0
+
+Release 1.0 is commit 1edebc7. Its build and sign-off are run signoff_fifth: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of that commit, in an empty build folder and with an empty HOME, ended in SIGNOFF PASS, and the project's scan shift, four-state, clock report, model check, floorplan, divider phase and reset hold scripts passed. `signoff run signoff/rpr_fsu.toml --release` on the same build then gave SIGNOFF PASS as a release (runs/release_1_0.rst). Later commits change only the documents and run records.
+
 ## Targets and results
 
-Figures are from run signoff_fourth, the whole `make signoff` (`signoff run signoff/rpr_fsu.toml` and the project's own scripts on the final database) on a clean checkout of commit 308a84a at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction.
+Figures are from run signoff_fifth, the whole `make signoff` (`signoff run signoff/rpr_fsu.toml` and the project's own scripts on the final database) on a clean checkout of commit 1edebc7 at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction.
 
 | target | specification | result | run |
 |---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.040 ns | signoff_fourth |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.051 ns | signoff_fourth |
-| scan shift and capture setup | 40 ns period | met, +11.153 ns | signoff_fourth |
-| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_fourth |
-| transit latency | at most 12 ringlet cycles | 9 | signoff_fourth |
-| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.599 / 2.975 / 2.544 ns, fast 1.160 / 1.406 / 1.140 ns | signoff_fourth |
-| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.490 / 0.726 (missed) / 0.297 ns, 0.754 ns across (missed); fast 0.218 / 0.420 / 0.152 ns, 0.439 ns across | signoff_fourth |
-| port register skew, clock pin slew | sign-off's limits | met, port skew 0.483 ns, clock pin slew 129.8 ps at typical | signoff_fourth |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 1 capacitance miss, 304.3 fF against 300 fF (missed) | signoff_fourth |
-| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_fourth |
-| starting utilization | 50% | 49.9% | signoff_fourth (check-floorplan) |
-| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_fourth (check-floorplan) |
-| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_fourth (check-floorplan) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_fourth |
-| size | about 32,000 placed cells | 28,355 synthesized, 38,821 placed with tree, repeater, hold and ECO buffers | signoff_fourth |
-| coverage | 90% lines and branches | 99.8% lines, 98.5% branches | signoff_fourth |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff_fourth |
-| gate-level runs | every run on both netlists | 24 of 24 | signoff_fourth |
-| equivalence, RTL match, crossings, structure | proved | passed | signoff_fourth |
-| DRC | clean, no waiver | clean, whole deck | signoff_fourth |
-| LVS | clean | passed | signoff_fourth |
-| antenna | no violation | none | signoff_fourth |
-| static IR drop | 3% per rail | passed at 49.8 mW (signoff_fourth), 0.090% (1.08 mV) at 46.9 mW in signoff_third, with ideal supplies at the block's TopMetal1 pins | signoff_fourth, signoff_third |
-| timing model against block | within 20 ps | 1.2 ps worst over 148 figures at each corner | signoff_fourth (model-check) |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_fourth (scan-shift) |
-| four-state after reset | no unknown control output | none in 1,528 cycles | signoff_fourth (four-state) |
-| divider phase | both divided clocks rise on the first edge | passed | signoff_fourth (divider-phase) |
-| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_fourth (reset-hold) |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.072 ns | signoff_fifth |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.051 ns | signoff_fifth |
+| scan shift and capture setup | 40 ns period | met, +11.253 ns | signoff_fifth |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_fifth |
+| transit latency | at most 12 ringlet cycles | 9 | signoff_fifth |
+| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.602 / 2.826 / 2.646 ns, fast 1.161 / 1.302 / 1.186 ns | signoff_fifth |
+| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.406 / 0.548 / 0.298 ns, 0.487 ns across; fast 0.219 / 0.298 / 0.153 ns, 0.263 ns across | signoff_fifth |
+| port register skew, clock pin slew | sign-off's limits | met, port skew 0.323 ns, clock pin slew 129.1 ps at typical | signoff_fifth |
+| slew, capacitance, fanout | Liberty and SDC limits | met | signoff_fifth |
+| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_fifth |
+| starting utilization | 50% | 49.9% | signoff_fifth (check-floorplan) |
+| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_fifth (check-floorplan) |
+| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_fifth (check-floorplan) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_fifth |
+| size | about 32,000 placed cells | 28,355 synthesized, 38,922 placed with tree, repeater, hold and ECO buffers | signoff_fifth |
+| coverage | 90% lines and branches | 99.8% lines, 98.5% branches | signoff_fifth |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff_fifth |
+| gate-level runs | every run on both netlists | 24 of 24 | signoff_fifth |
+| equivalence, RTL match, crossings, structure | proved | passed | signoff_fifth |
+| DRC | clean, no waiver | clean, whole deck | signoff_fifth |
+| LVS | clean | passed | signoff_fifth |
+| antenna | no violation | none | signoff_fifth |
+| static IR drop | 3% per rail | 0.067% (0.80 mV) at 50.0 mW, with ideal supplies at the block's TopMetal1 pins | signoff_fifth |
+| timing model against block | within 20 ps | 1.2 ps worst over 148 figures at each corner | signoff_fifth (model-check) |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_fifth (scan-shift) |
+| four-state after reset | no unknown control output | none in 1,528 cycles | signoff_fifth (four-state) |
+| divider phase | both divided clocks rise on the first edge | passed | signoff_fifth (divider-phase) |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_fifth (reset-hold) |
 
 ## Status
 
-The design is not signed off. Run signoff_fourth, a clean checkout of commit 308a84a built from synthesis, ended in SIGNOFF FAIL only because the pending rows for slack and clocks had nothing left under them. Both rows are removed. Every other check passed, DRC, LVS, antennas, timing in every mode and corner, clock pin slew and port skew included, except one capacitance miss. The run was not repeated with the corrected pending list.
+The design is signed off. Run signoff_fifth ended in SIGNOFF PASS with every check passed, the whole DRC deck included, and every project script passed with its failing case. signoff/pending is empty. The release run passed as well.
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, and the integration notes.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, and the integration notes.
 
-Open (signoff/pending):
+Open, none of them a sign-off item:
 
-- One capacitance miss at the slow corner, `u_access_hold/_189_/Y` at 304.3 fF against 300 fF, on a configuration access net that spans the SRAM column and so gets no repeater by length (runs/signoff_fourth.rst).
-- The clock trees at the slow corner: `clk_ringlet` skew 0.726 ns against 0.6 and skew between clocks up to 0.754 ns against 0.5, from the add data flops behind the add buffers' output gates. Every insertion limit and the whole fast corner are met. Four attempts are recorded (runs/clock_tree_first.rst to runs/clock_tree_third.rst, runs/clock_eco.rst).
-- Two mutants survive (doc/verification.rst), the Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
-
-Release 1.0 is not made: `signoff run --release` needs nothing pending, and the two rows above hold it open (runs/release_1_0.rst).
+- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5). The same flow with a raised `clk_core` pad floor, run at 6 threads, missed it by 3 ps on the final database, because the ECO splits clock buffers over the fanout limit after the clock stage has balanced the tree (runs/clock_pad_floor.rst). Moving that split into the clock stage is the next step and was not run. The release rebuilds exactly at 8 threads.
+- Two mutants survive (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge.
+- The Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, the SRAM figures rest on the kit's SRAM Liberty views, and the port margins of the integration notes are from run signoff_third.
 
 ## Building and testing
 
