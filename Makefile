@@ -9,6 +9,20 @@ STAGE_DIR := $(FLOW_DIR)/$(FLOW_VARIANT)
 STAMP_DIR := $(STAGE_DIR)/stamps
 
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+
+# Release 1.1 is an ECO on release 1.0's final database (variant base), in a variant
+# of its own. That variant synthesizes the patched copy of the RTL for the equivalence
+# check and takes no other stage of its own before the ECO.
+ECO_VARIANT := hop_mismatch
+ECO_SOURCE := $(ROOT)/build/eco_source
+ECO_SIGNOFF := signoff/rpr_fsu_hop_mismatch.toml
+RELEASE_DIR := $(FLOW_DIR)/base
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
+DESIGN_JSON := eco/design.json
+else
+DESIGN_JSON := design.json
+endif
 ORFS_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rpr_fsu/$(FLOW_VARIANT)
 ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -41,6 +55,10 @@ $(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
 .PHONY: synth
 synth: $(ORFS_RESULTS)/1_synth.odb
 
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+$(STAMP_DIR)/synth.stamp: eco-source
+endif
+
 # own OpenROAD stages, each saving a database
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
 
@@ -62,7 +80,13 @@ $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
 $(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
 $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+PLACED = $(STAGE_DIR)/6_final.odb
+FLOORPLAN_ODB = $(RELEASE_DIR)/2_5_pdn.odb
+else
 PLACED = $(STAGE_DIR)/3_3_repair.odb
+FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
+endif
 
 .PHONY: floorplan place check-place
 floorplan: $(STAGE_DIR)/2_5_pdn.odb
@@ -89,7 +113,7 @@ CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(PLACED)
-	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl $(STAGE_DIR)/2_5_pdn.odb
+	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl $(FLOORPLAN_ODB)
 
 check-floorplan-cases: $(PLACED)
 	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/turned_macro.odb \
@@ -177,6 +201,50 @@ ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fa
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+# The functional ECO of release 1.1 edits release 1.0's final database: one gate for
+# each ringlet in sites of removed fill, and only the nets that it changed rerouted.
+# Every mode is timed at both corners on sign-off's parasitics before and after.
+HOP_ECO_INPUTS := $(RELEASE_DIR)/6_final.odb $(STAGE_COMMON) flow/hop_mismatch_eco.tcl flow/hop_mismatch_route.tcl \
+  flow/hop_mismatch_timing.tcl flow/extract.tcl flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc)
+TIMING_SESSION = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
+  openroad -no_init -no_splash -exit -threads 2 flow/hop_mismatch_timing.tcl
+
+.PHONY: release-database
+release-database:
+	$(MAKE) --no-print-directory FLOW_VARIANT=base final
+
+$(STAMP_DIR)/6_1_eco.stamp: release-database FORCE
+	$(call stamp,$(HOP_ECO_INPUTS),$(NUM_CORES))
+
+$(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	env ECO_INPUT=$(RELEASE_DIR)/6_final.odb ECO_OUTPUT=$(ECO_DIR)/edited.odb ECO_REPORT=$(ECO_DIR)/edit.rpt \
+	  $(OPENROAD) flow/hop_mismatch_eco.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail $(ECO_DIR)/edit.log; exit 1; }
+	cat $(ECO_DIR)/edit.rpt
+	env ECO_INPUT=$(ECO_DIR)/edited.odb ECO_OUTPUT=$(ECO_DIR)/routed.odb $(OPENROAD) flow/hop_mismatch_route.tcl \
+	  > $(ECO_DIR)/route.log 2>&1 || { tail $(ECO_DIR)/route.log; exit 1; }
+	grep -E "^eco route" $(ECO_DIR)/route.log
+	env EXTRACT_ODB=$(ECO_DIR)/routed.odb EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
+	for label in before after; do \
+	  if [ $$label = before ]; then odb=$(RELEASE_DIR)/6_final.odb; wires=$(RELEASE_DIR)/6_final; \
+	  else odb=$(ECO_DIR)/routed.odb; wires=$(ECO_DIR)/routed; fi; \
+	  for mode in func shift capture; do for corner in slow fast; do \
+	    name=$(ECO_DIR)/timing_$${label}_$${mode}_$$corner; \
+	    env TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LABEL=$$label TIMING_ODB=$$odb TIMING_PARASITICS=$$wires \
+	      TIMING_REPORT=$$name.rpt $(TIMING_SESSION) > $$name.log 2>&1 & \
+	  done; done; \
+	  wait; \
+	done
+	for label in before after; do for mode in func shift capture; do for corner in slow fast; do \
+	  name=$(ECO_DIR)/timing_$${label}_$${mode}_$$corner; \
+	  test -s $$name.rpt || { tail $$name.log; exit 1; }; \
+	  cat $$name.rpt; \
+	done; done; done | tee $(ECO_DIR)/timing.rpt
+	cp $(ECO_DIR)/routed.odb $@
+	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
+else
 $(STAMP_DIR)/6_1_eco.stamp: $(ROUTED) FORCE
 	$(call stamp,$(ECO_INPUTS),$(NUM_CORES) $(ECO_SESSIONS) $(ECO_HOLD_SESSIONS))
 
@@ -219,6 +287,7 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	    > $(ECO_DIR)/hold_route_all.log 2>&1; }; \
 	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/hold_route*.log
 	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
+endif
 
 # setup, hold, slew and capacitance of every mode and corner as the ECO reads them
 ECO_TIMING_ODB ?= $(STAGE_DIR)/6_final.odb
@@ -280,7 +349,7 @@ gds: $(GDS)
 
 # hand-off views: GDS, abstract, a timing model for each corner written in a session
 # of its own, the final netlist, parasitics and the constraints of every mode
-VIEWS_DIR := $(ROOT)/build/views
+VIEWS_DIR := $(ROOT)/build/views$(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),_$(ECO_VARIANT))
 
 .PHONY: views
 views: $(GDS)
@@ -321,6 +390,21 @@ model-check-case:
 	  --block $(STAGE_DIR)/model_block_slow.csv > $(STAGE_DIR)/case_model_shifted.log 2>&1
 	grep -q "^FAIL client_add_valid setup rise: .* beyond" $(STAGE_DIR)/case_model_shifted.log
 	@echo "model check fails on the shifted arc"
+
+# port margins of the integration notes, from the files of make model-check
+MARGIN_FIGURES = --slow-csv $(STAGE_DIR)/model_block_slow.csv --fast-csv $(STAGE_DIR)/model_block_fast.csv \
+  --slow-log $(STAGE_DIR)/model_check_slow.log --fast-log $(STAGE_DIR)/model_check_fast.log
+
+.PHONY: port-margins port-margins-case
+port-margins:
+	python3 scripts/port_margins.py $(MARGIN_FIGURES) --output doc/integration_margins.rst
+
+port-margins-case:
+	! python3 scripts/port_margins.py $(MARGIN_FIGURES) --slow-csv tests/cases/model_block_no_ocv.csv \
+	  --output $(STAGE_DIR)/case_port_margins.rst > $(STAGE_DIR)/case_port_margins.log 2>&1
+	grep -q "FAIL tests/cases/model_block_no_ocv.csv: missing column ocv_ns" $(STAGE_DIR)/case_port_margins.log
+	test ! -e $(STAGE_DIR)/case_port_margins.rst
+	@echo "port margins fail on the missing column"
 
 # pin table of the integration notes, from the final database
 .PHONY: pin-table
@@ -401,18 +485,34 @@ divider-phase-case:
 
 # The whole sign-off: every stage from a clean build to GDS and the views, then the
 # command and the project's own scripts on the final database. Every step runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. make signoff judges release 1.1 (the ECO on
+# release 1.0's database) and make signoff-1.0 release 1.0 alone.
 SIGNOFF_DIR := $(ROOT)/build/signoff
 SIGNOFF_ARGS ?=
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+SIGNOFF_CONFIG := $(ECO_SIGNOFF)
+SIGNOFF_INPUTS := eco-source synth views
+else
+SIGNOFF_CONFIG := signoff/rpr_fsu.toml
+SIGNOFF_INPUTS := views
+endif
 
-.PHONY: signoff
-signoff: views
+.PHONY: signoff signoff-1.0 signoff-variant
+signoff:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) signoff-variant
+
+signoff-1.0:
+	$(MAKE) --no-print-directory FLOW_VARIANT=base signoff-variant
+
+signoff-variant: $(SIGNOFF_INPUTS)
 	status=0; \
-	signoff run signoff/rpr_fsu.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ROOT)/build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(ROOT)/build/signoff_$(FLOW_VARIANT).log || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-case SCAN_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-case || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(STAGE_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory model-check model-check-case || status=1; \
+	$(MAKE) --no-print-directory port-margins port-margins-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
 	$(MAKE) --no-print-directory reset-hold reset-hold-case || status=1; \
@@ -427,8 +527,9 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+ci: bench eco-bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk
 include model/model.mk
+include eco/eco.mk

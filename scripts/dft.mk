@@ -25,7 +25,8 @@ scan-shift-case: scan-shift
 
 # four-state simulation of the RTL from reset, and its failure on a flop without reset
 FOUR_STATE_DIR := $(SCAN_DIR)/four_state
-FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FOUR_STATE_PATCH_DIR := $(patsubst %/,%,$(dir $(firstword $(FOUR_STATE_RTL))))/..
 FOUR_STATE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 FOUR_STATE_SRAMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
   1P_256x64_c2_bm_bist.v 1P_256x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
@@ -34,7 +35,7 @@ FOUR_STATE_SRAMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veri
 # each run compiles a copy of the RTL, so that a failing case can patch it
 define four_state_run
 	rm -rf $(1) && mkdir -p $(1) && cp --parents $(FOUR_STATE_RTL) $(1)/
-	for fix in $(2); do patch -s -d $(1) -p1 < $$fix; done
+	for fix in $(2); do patch -s -d $(1)/$(FOUR_STATE_PATCH_DIR) -p1 < $$fix; done
 	cd $(1) && iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o sim $(ROOT)/tests/four_state/four_state_tb.sv \
 	  $(FOUR_STATE_RTL) $(FOUR_STATE_CELLS)/sg13g2_udp.v -l $(FOUR_STATE_CELLS)/sg13g2_stdcell.v \
 	  $(addprefix -l ,$(FOUR_STATE_SRAMS)) > build.log 2>&1 || { cat build.log; exit 1; }
