@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
+source $flow_dir/parasitics.tcl
 set ::clock_tree_built 1
 set corner $::env(MODEL_CORNER)
 set figures_file $::env(MODEL_FIGURES)
@@ -56,7 +57,9 @@ foreach name $sample {
 }
 sdc_set_input_delay 0 -clock clk_core $inputs
 sdc_set_output_delay 0 -clock clk_core $outputs
-read_spef $stage_dir/6_final_$corner.spef
+# The flat names hold slashes, and the SPEF declares another divider for them, so it
+# is read as the flow reads it. A plain read_spef left the gated clock nets unannotated.
+read_corner_parasitics $stage_dir/6_final $corner
 
 # A setup path from a clk_core input is launched one clk_core period before the first
 # edge of its capture clock, and a hold path at the common edge at time 0. Output

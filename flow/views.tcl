@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
+source $flow_dir/parasitics.tcl
 set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -19,7 +20,9 @@ proc create_generated_clock {args} {
   sdc_create_generated_clock {*}$args
 }
 read_constraints $flow_dir/rpr_fsu_func.sdc
-read_spef $stage_dir/6_final_$corner.spef
+# The flat names hold slashes, and the SPEF declares another divider for them, so it
+# is read as the flow reads it. A plain read_spef left the gated clock nets unannotated.
+read_corner_parasitics $stage_dir/6_final $corner
 
 # timing model
 # write_timing_model writes arcs only against clocks that have a port among their
