@@ -3,6 +3,8 @@ Interface
 
 This chapter gives what is seen at the ports and registers of ``rpr_fsu``. Cycle counts are rising edges of the clock named in each section. A transfer on a valid/ready port takes place at a rising edge where both valid and ready are high. Every output is driven by a register, and no input reaches an output without passing a register.
 
+The chapter describes release 1.1, which differs from release 1.0 only in that a duplicate (rule 5 of the receive decision) no longer counts ``hop_mismatch``.
+
 Ports
 -----
 
@@ -149,7 +151,7 @@ Every frame received on a ringlet gets one decision with two results: transit (t
 8   any other frame                                                yes     (c)   transit
 === ============================================================== ======= ===== =====================
 
-(t) means that the frame is sent on unless ``destination`` equals ``station`` or ``ttl`` is 1 on arrival. A duplicate that returns after a wrap must still reach the stations behind this one, so only its copy is suppressed. A duplicate that is sent on counts both ``duplicate`` and ``transit``. (c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back to the window tables of both ringlets. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A frame that is configured, passes rules 1 to 4 and hits the station table with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch``, duplicates included. Neither changes the decision.
+(t) means that the frame is sent on unless ``destination`` equals ``station`` or ``ttl`` is 1 on arrival. A duplicate that returns after a wrap must still reach the stations behind this one, so only its copy is suppressed. A duplicate that is sent on counts both ``duplicate`` and ``transit``. (c) means that the frame is copied when configured and it is a flood, or a multicast whose filter bit is 1. A station hit means that the station table entry at the frame's station index is valid and its tag equals ``source``. When configured and a station hit and the frame reached rule 6, 7 or 8, the window accepted the frame and its updated entry is written back to the window tables of both ringlets. A frame that is configured, passes rules 1 to 4 and misses the station table counts a ``station_miss``. A frame that is configured, passes rules 1 to 4 and hits the station table with ``ttl_base - ttl`` (modulo 256) different from the entry's hop count counts a ``hop_mismatch`` unless rule 5 rejects it. After a wrap the second copy of a frame arrives over the other path with that path's hop count, which station software would otherwise read as a change of topology. Neither count changes the decision.
 
 Transit frames leave with ``ttl`` decremented by one in beat 0 and the header check of beat 2 regenerated over the new beats 0 and 1. All other bits, and ``first``, ``last`` and ``bytes``, are unchanged. The first beat of a frame sampled at the receive port on ``clk_ringlet`` rising edge n stands at the transit port after rising edge n + 9, and the following beats follow one a cycle. The transit latency is therefore 9 ``clk_ringlet`` cycles. Copies carry the frame exactly as received.
 
@@ -277,7 +279,7 @@ ringlet index name                    counts frames
 9             ``destination_strip``   rule 6
 10            ``ttl_expired``         rule 7
 11            ``station_miss``        configured, past rule 4, station table miss
-12            ``hop_mismatch``        station hit with a hop count that differs
+12            ``hop_mismatch``        station hit with another hop count, not rule 5
 ============= ======================= ===================================================
 
 ============ ======================= ===================================================

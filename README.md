@@ -59,7 +59,7 @@ Open, none of them a sign-off item:
 
 - The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5). The same flow with a raised `clk_core` pad floor, run at 6 threads, missed it by 3 ps on the final database, because the ECO splits clock buffers over the fanout limit after the clock stage has balanced the tree (runs/clock_pad_floor.rst). Moving that split into the clock stage is the next step and was not run. The release rebuilds exactly at 8 threads.
 - Two mutants survive (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge.
-- The Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, the SRAM figures rest on the kit's SRAM Liberty views, and the port margins of the integration notes are from run signoff_third.
+- The Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
 
