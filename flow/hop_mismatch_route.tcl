@@ -39,7 +39,47 @@ foreach net $marked {
 }
 global_route -end_incremental -allow_congestion
 
+# The incremental global route leaves a new net without guides when all its pins lie
+# in one routing cell, and the detailed router then leaves it open. Such a net gets the
+# guides that a full global route gives a local net: each pin's cell on Metal1 and the
+# cells between the pins on Metal2 and Metal3.
+set grid [[block] getGCellGrid]
+set cell_x [lindex [$grid getGridX] 1]
+set cell_y [lindex [$grid getGridY] 1]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set metal3 [[ord::get_db_tech] findLayer Metal3]
+foreach net $marked {
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  set span {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $cell_x * $cell_x}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $cell_y * $cell_y}]
+    set cell [odb::new_Rect $x $y [expr {$x + $cell_x}] [expr {$y + $cell_y}]]
+    odb::dbGuide_create $net $metal1 $metal2 $cell 0
+    if {$span eq ""} {
+      set span [list $x $y [expr {$x + $cell_x}] [expr {$y + $cell_y}]]
+    } else {
+      lassign $span left bottom right top
+      set span [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] \
+        [expr {max($right, $x + $cell_x)}] [expr {max($top, $y + $cell_y)}]]
+    }
+  }
+  set area [odb::new_Rect {*}$span]
+  odb::dbGuide_create $net $metal2 $metal2 $area 0
+  odb::dbGuide_create $net $metal3 $metal3 $area 0
+  puts "eco route: [$net getName] given local guides"
+}
+
 detailed_route -output_drc $route_dir/route_drc.rpt -verbose 1
+foreach net $marked {
+  if {[$net getWire] eq "NULL"} {
+    error "[$net getName] has no wire after the ECO route"
+  }
+}
 
 # A diode would need free sites, and there are none, so an antenna violation on the
 # new wires stops the stage.
