@@ -59,7 +59,8 @@ def clock_domain(inst):
         master = source.getInst().getMaster().getName()
         if "gcp" in master:
             net = source.getInst().findITerm("CLK").getNet()
-        elif master.startswith("sg13g2_buf"):
+        elif master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
+            # the clock stage pads early leaves with delay cells
             net = source.getInst().findITerm("A").getNet()
         else:
             return None
