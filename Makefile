@@ -527,7 +527,7 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench eco-bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+ci: bench eco-bench eco-term-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk

@@ -3,6 +3,8 @@ Verification
 
 The block is verified at its ports by one self-checking testbench (``tb/rpr_fsu_tb.sv``, module ``rpr_fsu_tb``) and a reference model in Python (``model/rpr_fsu_model.py``). Both were written from the interface chapter, not from the RTL. The testbench instantiates ``rpr_fsu`` with its default parameters, drives ``clk_core`` only, and configures the block only through ``cfg_in`` and ``cfg_out`` packets.
 
+The testbench and the model as committed are those of release 1.0 and still check release 1.0. Release 1.1 changes them by patches to a copy, as the Release 1.1 section describes.
+
 Testbench
 ---------
 
@@ -48,7 +50,7 @@ Each run is selected by ``+test=NAME``. The sign-off command adds ``+period_ns=7
      - Frames of 1 to 7 beats mixed with minimum frames, back to back on both ringlets, from the reference model's script and then at random. The script ends with 1-beat frames each followed at once by an 8-beat multicast. Before the random part the testbench clears ``configured``, writes its own stations, windows and group filter words, and sets it again.
      - 3
    * - ``window``
-     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script. Then the window shared by both ringlets: a flood accepted on ringlet 0 that returns on ringlet 1 (copied once, sent on by ringlet 1 and counted there as a duplicate), both copies of a flood decided at the same edge, one edge apart with either ringlet first and four edges apart, two sequence numbers decided at one edge, a ringlet 0 frame rejected at a shared edge because it carries the number its entry was written with, ringlet 0 frames 5 behind at a shared edge both new and already taken, and a write through target 3 read back through target 4 and the reverse, each followed by frames on the other ringlet.
+     - Sequence numbers that wrap, duplicates over a short and a long path, late frames inside and outside the window, a first arrival 16 behind, a gap of 32,768 and the entry rewritten after it, against the reference model's script. Then the window shared by both ringlets: a flood accepted on ringlet 0 that returns on ringlet 1 (copied once, sent on by ringlet 1 and counted there as a duplicate), both copies of a flood decided at the same edge, one edge apart with either ringlet first and four edges apart, two sequence numbers decided at one edge, a ringlet 0 frame rejected at a shared edge because it carries the number its entry was written with, ringlet 0 frames 5 behind at a shared edge both new and already taken, and a write through target 3 read back through target 4 and the reverse, each followed by frames on the other ringlet. In release 1.1 the run ends with the hop cases.
      -
    * - ``add_paths``
      - Header rewrite for one-ringlet adds, the default ringlet, floods with unequal shares and with an empty share, frames of 1 to 3 beats, then frames of 188 beats on each ringlet and flooded while ``ringletN_add_ready`` is low at times. Last, a burst of 1-beat client frames with ``station_count`` and ``cleave_point`` at 1, where floods go to both ringlets and every other frame to none. Floods and discarded frames alternate until ``add_ringlet0``, ``add_ringlet1`` and ``add_discarded`` all read with bit 17 set.
@@ -102,6 +104,61 @@ Reference model
 
 ``model/make_cases.py`` writes the scripts in ``tests/cases`` (``decisions.hex``, ``short_frames.hex``, ``window.hex``, ``add_cases.hex``). Each line is an operation (configuration write, frame with its expected rule and copy, client frame with its expected headers per ringlet, drain, counter or table entry to read back). The testbench plays the script, reads every expected counter and table entry from the block and compares it with the model's value, and compares its own in-line model with the model's expected rule, copy and headers for each frame. The in-line model then checks the block in the random runs. The scripts must be regenerated with the script whenever the model changes.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one count. A frame that rule 5 rejects as a duplicate no longer counts ``hop_mismatch``, because after a wrap its second copy arrives over the other path with that path's hop count (Receive decision section of the interface chapter). The RTL, model and testbench changes are the patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``. ``make eco-source`` applies them to a copy of ``rtl``, ``tb``, ``model`` and ``tests`` in ``build/eco_source``, and the ECO's design file and sign-off configuration (``signoff/rpr_fsu_hop_mismatch.toml``) point at that copy.
+
+The model patch compares the hop count only when the window accepts the frame, and the testbench patch does the same in the in-line model. The model's self-test gains a check of the rule: frames accepted ahead and behind with another hop count count ``hop_mismatch``, while a duplicate with another hop count on ringlet 1 and a duplicate with an equal hop count on ringlet 0 count ``duplicate`` alone. The scripts in ``tests/cases`` do not change under the new model, since none of their duplicates carries another hop count. The testbench reads the committed scripts, so ``make eco-source`` also runs the self-test, writes the scripts again inside the copy and fails when they differ from the committed ones.
+
+In the random mix of the patched testbench, a duplicate whose ``ttl`` is odd carries a hop count one above its station's, so about half of the random duplicates test the rule in every random run.
+
+Hop cases
+~~~~~~~~~
+
+The ``window`` run ends with five cases on one fresh station, whose entry gives 5 hops on ringlet 0 and 9 on ringlet 1, with its window written to ``last_sequence`` 99. Before and after each case every counter of both ringlets is read at a quiet point. Each counter must move by exactly the count in the table, which was worked out by hand from the rule, and every counter not named must stay. A frame's hop count is ``ttl_base - ttl``, and frames are 8 beats long with ``ttl`` 12 unless stated. The pairs of the shared edge case are started together after a drain, and the run fails unless both frames of a pair are decided at one edge. In the fourth case the ringlet 1 frame must be decided one edge later. Last, the window entry must read ``last_sequence`` 105 with ``seen`` 0x013F (105 to 100 and 97 taken) through both window targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - case
+     - frames (sequence number, hop count)
+     - counts
+   * - accepted with a differing hop count
+     - Ringlet 0 sends 100 (6 hops), then ringlet 1 a flood 101 (12), then ringlet 0 sends 97 (9), which the window accepts 4 behind.
+     - Ringlet 0: received 2, transit 2, ``hop_mismatch`` 2. Ringlet 1: received 1, transit 1, copied 1, ``hop_mismatch`` 1.
+   * - duplicate with a differing hop count
+     - Ringlet 0 with 9 hops sends 101, a flood 97 and 100 addressed to the station. Ringlet 1 with 5 hops sends 100, a flood 101 and a flood 97 with ``ttl`` 1.
+     - Each ringlet: received 3, duplicate 3, transit 2.
+   * - shared edge duplicate with a differing hop count
+     - Three pairs decided at one edge: floods 102 (5 and 5), floods 103 (7 and 12), then 103 on ringlet 0 (7) against a flood 104 on ringlet 1 (12).
+     - Ringlet 0: received 3, transit 3, copied 2, duplicate 1, ``hop_mismatch`` 1. Ringlet 1: received 3, transit 3, copied 1, duplicate 2, ``hop_mismatch`` 1.
+   * - duplicate one edge behind with a differing hop count
+     - A 1-beat frame on ringlet 1, then floods 105 on both ringlets (5 and 12).
+     - Ringlet 0: received 1, transit 1, copied 1. Ringlet 1: received 2, short 1, transit 1, duplicate 1.
+   * - duplicate with an equal hop count
+     - Ringlet 0 sends 104 (5), ringlet 1 sends 102 addressed to the station (9).
+     - Ringlet 0: received 1, transit 1, duplicate 1. Ringlet 1: received 1, duplicate 1.
+
+Check against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-term-case`` shows that the hop cases catch the removal of the new term. It copies the sources with the model and testbench patches but without the RTL patch, so the copy holds release 1.0's RTL, and builds one bench from it and one from ``build/eco_source`` with ``verilator --binary --timing``. Both are built at the same time with two jobs each, and the generated code is compiled without optimization because the bench becomes one C++ file of about 27 MB that takes a quarter of an hour to optimize. The ``window`` run must fail on release 1.0's RTL with both of these messages:
+
+- ``duplicate with a differing hop count: ringlet 0 hop_mismatch counted N``
+- ``shared edge duplicate with a differing hop count: ringlet 1 hop_mismatch counted N``
+
+It must then pass on the patched copy. The target takes about 80 s on a loaded machine. On release 1.0's RTL the run reports::
+
+   duplicate with a differing hop count: ringlet 0 hop_mismatch counted 3, expected 0
+   duplicate with a differing hop count: ringlet 1 hop_mismatch counted 3, expected 0
+   shared edge duplicate with a differing hop count: ringlet 0 hop_mismatch counted 2, expected 1
+   shared edge duplicate with a differing hop count: ringlet 1 hop_mismatch counted 3, expected 1
+   duplicate one edge behind with a differing hop count: ringlet 1 hop_mismatch counted 1, expected 0
+
+The random duplicates catch it as well. ``workload``, ``short_frames`` and ``copy_order`` of the patched testbench fail on release 1.0's RTL with ``hop_mismatch`` out of its bounds on both ringlets.
+
 Tolerances
 ----------
 
@@ -111,7 +168,7 @@ Where the interface chapter leaves the order free, the testbench accepts either 
 - A filter or window write made during traffic may be seen by frames read between the request and the response, and the outcomes must switch only once.
 - A frame waiting in a queue may still start at its port up to 6 ``clk_core`` cycles after a reset of the other domain.
 - A copy may be dropped only when the testbench's estimate of the bank or descriptor queue is within 24 beats or 3 frames of full, or while the copy path reopens after a reset.
-- A duplicate that is sent on counts as ``duplicate``. The interface chapter does not say whether it also counts as ``transit``, so the testbench and the reference model's scripts accept the ``transit`` counter with or without it.
+- A duplicate that is sent on counts as both ``duplicate`` and ``transit`` by the Receive decision section of the interface chapter. The testbench's in-line model and the reference model's scripts still accept the ``transit`` counter with or without it. Only the hop cases of release 1.1 check it exactly.
 - A counter read during traffic must lie between the count 24 ``clk_ringlet`` cycles before the request and the count 24 cycles after the response.
 - A register or table read during traffic is compared with the testbench's model as it stood in the cycle of the response, before a reset asserted at that edge clears the model.
 - While ``control`` is written with ``configured`` at 1, the client is held between frames, because a frame accepted during the write may take either default ringlet. While ``configured`` is 0, a frame accepted during the write takes the new default ringlet, since no frame is accepted before the new value is in force.
@@ -124,7 +181,7 @@ Not covered
 - Test mode, scan shift and ``scan_clk`` (``test_mode`` and ``scan_en`` are held at 0). The scan shift simulation covers them.
 - Receive beats that break the framing rule (valid outside a frame), except the beats that follow a first beat lost in reset.
 - The values on data, ``first``, ``last`` and ``bytes`` outputs while valid is low, and ``bytes`` on beats other than the last on the add and copy ports, since the interface chapter does not define them.
-- ``hop_mismatch`` on frames stripped by rules 1 to 4 or received while not configured. The testbench never sends such a frame with a hit and a differing hop count, because the interface chapter does not say whether it is counted.
+- ``hop_mismatch`` on frames stripped by rules 2 to 4 or received while not configured. No run sends such a frame with a station hit and a differing hop count, so a block that counts them is not caught. Short frames (rule 1) with a hit and a differing hop count do come from the random mix, in ``workload``, ``short_frames``, ``config_meet`` and ``reset_each``, and must not count.
 - The exact cycle in which a queue reopens after a reset. The add queues are held to the bound above, and the copy queue only to the order of events.
 - The ``status`` register except at quiet points, where both paths must read open, and after the add queues reopen, where bit 1 must read 1.
 
@@ -152,6 +209,8 @@ With the first three cases every mutant of the draw before the merge was caught.
 
 Known weaknesses
 ----------------
+
+No mutant of the release 1.1 draw lies on the new term, so its removal is caught only through ``make eco-term-case``, which is not part of the sign-off command. That target builds with the kit's Verilog cell models, not with the models that sign-off derives from Liberty, and runs only ``window``. The hop cases use one station and fixed sequence numbers. After a reset the random sequence numbers move 64 ahead, so no duplicate with another hop count meets a window entry that the reset left without its last write-back.
 
 The configuration waits are seen only through the response, to the nearest two ``clk_ringlet`` cycles, and they assume that a write on an idle block always takes the same time, which the ``config_wait`` run checks. The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
 
@@ -205,3 +264,24 @@ other eleven runs, both netlists  pass                                    pass  
 ================================= ======================================= ======================== ======================
 
 With these changes ``signoff run signoff/rpr_fsu.toml --only bench,coverage,mutants`` passes 16 of 16 bench items, covers 99.8% of lines (849 of 851) and 98.5% of branches (389 of 395), and catches 28 of 30 mutants over all modules and 20 of 20 control mutants. The two survivors are the ones above. ``--only gatesim`` passes 24 of 24 items, every run on both netlists from three random starts and from all ones.
+
+Release 1.1 runs
+~~~~~~~~~~~~~~~~
+
+``make eco-source`` followed by ``signoff run signoff/rpr_fsu_hop_mismatch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_eco_tb`` judges the patched copy (run ``signoff_eco_tb``). ``signoff run signoff/rpr_fsu.toml --only design,bench -j 4 --out build/signoff_base_tb`` judges release 1.0's RTL with the testbench as committed (run ``signoff_base_tb``).
+
+=============================== ===================================== =====================================
+check                           release 1.0, ``signoff_base_tb``      release 1.1, ``signoff_eco_tb``
+=============================== ===================================== =====================================
+lock                            not run                               pass
+design                          14 of 14 items                        14 of 14 items
+bench                           16 of 16 items, twelve runs pass      16 of 16 items, twelve runs pass
+decision figure, latency        8 cycles, 9 cycles                    8 cycles, 9 cycles
+simulation time of the runs     7.0 s, ``window`` 0.27 s              6.0 s, ``window`` 0.29 s
+lines covered                   not run                               99.8% (850 of 852)
+branches covered                not run                               98.5% (389 of 395)
+mutants over all modules        not run                               28 of 30 caught
+control mutants                 not run                               20 of 20 caught
+=============================== ===================================== =====================================
+
+A further 19 drawn mutants were set aside by the command's own rule (a RAM's idle pins, unused reads or scan mode) and drawn again. The two survivors are the two of release 1.0 in the Mutants section (bit 21 of the ringlet counter read value at ``u_ringlet_count_hold``, and bit 5 of the held window entry in ringlet 1's repeat of ringlet 0's window test). The simulation times were taken on a loaded machine with 4 threads. Gate-level runs of release 1.1 were not part of these runs.
