@@ -103,3 +103,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 6
+
+# the mutant that removes the ECO's new term
+[[fault]]
+patch = "tests/faults/hop_term_removed.patch"
+build = "make eco-source"
+fails = "bench"
