@@ -39,4 +39,10 @@ eco_capacitance       29b1945, fourth clock db   6_final          sign-off: func
 clock_lift            bee17b8, lift by hand      5_3_clock        clock report only, both corners met                     unread       unread                         unread    0       unread  unread
 signoff_fifth         1edebc7, clean checkout    whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               0         clean   38,922  881,971
 clock_pad_floor       1edebc7 and patch, 6 thr.  whole run        func +0.029 (all clocks), clock report missed           0.00         met, +0.050 fast               unread    clean   38,983  883,428
+hop_eco_trial         b847f7d, ECO on 1.0        6_final, opens   sign-off: func +0.072 (all clocks), 2 nets open         0.00         met, +0.051 fast               unread    0       38,924  881,989
+hop_eco               1b55829, ECO on 1.0        6_final          sign-off: func +0.072 (all clocks), shift +11.254       0.00         met, +0.051 fast               unread    0       38,924  881,989
+signoff_sixth         5850471, release 1.1       whole run        func +0.072 (all clocks), shift and capture +11.254     0.00         met, +0.051 fast               unread    clean   38,924  881,989
+eco_route_corridor    hop_eco + patch            ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
+eco_gate_clearance    hop_eco + two patches      ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
+eco_route_upper       hop_eco + patch            ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

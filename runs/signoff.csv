@@ -13,3 +13,17 @@ rpr_fsu,setup_slack_ns,0.071672
 rpr_fsu,synth_cells,28355
 rpr_fsu,timed_endpoints,51728
 rpr_fsu,wire_length_um,4.68725e+06
+rpr_fsu_hop_mismatch,bench_decision_cycles,8
+rpr_fsu_hop_mismatch,bench_transit_latency,9
+rpr_fsu_hop_mismatch,cell_area_um2,881989
+rpr_fsu_hop_mismatch,core_area_um2,2.68532e+06
+rpr_fsu_hop_mismatch,die_area_um2,2.75628e+06
+rpr_fsu_hop_mismatch,excepted_endpoints,0
+rpr_fsu_hop_mismatch,exceptions,6
+rpr_fsu_hop_mismatch,hold_slack_ns,0.051204
+rpr_fsu_hop_mismatch,period_ns,7.5
+rpr_fsu_hop_mismatch,power_mw,49.9902
+rpr_fsu_hop_mismatch,setup_slack_ns,0.071672
+rpr_fsu_hop_mismatch,synth_cells,28591
+rpr_fsu_hop_mismatch,timed_endpoints,51728
+rpr_fsu_hop_mismatch,wire_length_um,4.68776e+06
