@@ -6,7 +6,7 @@ The block is full scan. Every flop is an ``sg13g2_sdfrbpq`` whose scan enable is
 Chains
 ------
 
-The figures below are traced from the netlist of the final database of run signoff_third by the scan shift script. The scan shift script traced the same chain lengths on the final database of run signoff_fifth, release 1.0. The chains are shared among the domains by their flop counts, and each domain's flops evenly among its chains.
+The figures below are traced from the netlist of the final database of run signoff_third by the scan shift script. The scan shift script traced the same chain lengths on the final databases of run signoff_fifth (release 1.0) and run signoff_sixth (release 1.1). The chains are shared among the domains by their flop counts, and each domain's flops evenly among its chains.
 
 ===== =============== ====== ============== ===============
 chain domain          length scan input     scan output

@@ -1,9 +1,16 @@
 Integration notes
 =================
 
-``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. The block is signed off: release 1.0 (commit 1edebc7) passed sign-off from a clean checkout in run signoff_fifth (runs/signoff_fifth.rst). What the chip must still allow for is listed under Open items.
+``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth (runs/signoff_sixth.rst) but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. That miss changes no timing, electrical or physical figure. What the chip must still allow for is listed under Open items.
 
-The clock arrivals, chains, IR drop figures and open items are taken from run signoff_fifth, the whole ``make signoff`` on a clean checkout of release 1.0 that built the current views. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+The clock arrivals, chains, port margins, IR drop figures and open items are taken from run signoff_sixth, the whole ``make signoff`` of release 1.1 that built the current views. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function alone. A frame that rule 5 rejects as a duplicate no longer counts ``hop_mismatch`` (interface chapter, Receive decision). The change is an ECO on release 1.0's routed database that adds one gate for each ringlet in sites that held fill. Pins, pin order, outline, supply pins, clocks, resets, test modes and scan chains are those of release 1.0, and sign-off's frozen check holds the pins, the clock trees and the placement of every cell of release 1.0. The views keep release 1.0's ports and arcs.
+
+The timing models of release 1.1 are not those of release 1.0 with a gate added. Release 1.0's models and model-check figures were written with a plain SPEF read, which left 2,039 gated clock nets without their parasitics, so their clock arrivals were too early. Release 1.1's views read each corner's SPEF as the flow does. The mean arrivals rise by 0.021 to 0.123 ns and the clock tree arcs by up to 0.098 ns, and the chip must take release 1.1's models even for a block built from release 1.0.
 
 Outline
 -------
@@ -52,12 +59,12 @@ Neighbours on the same tree balance to the mean clock arrival at each domain's r
 =============== ====================== ====================== ====================== ============================
 domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
 =============== ====================== ====================== ====================== ============================
-``clk_core``    2.111                  1.376                  0.946                  2.602 / 1.161
-``clk_ringlet`` 2.256                  1.469                  1.016                  2.826 / 1.302
-``clk_cfg``     2.258                  1.462                  1.000                  2.646 / 1.186
+``clk_core``    2.234                  1.454                  0.997                  2.602 / 1.161
+``clk_ringlet`` 2.303                  1.500                  1.037                  2.826 / 1.302
+``clk_cfg``     2.304                  1.494                  1.024                  2.646 / 1.186
 =============== ====================== ====================== ====================== ============================
 
-Every latest sink lies within the specification's insertion limits (2.7 ns for ``clk_core``, 3.0 ns for the divided clocks) at both corners, and the skew within each domain and between clocks meets 0.6 and 0.5 ns, with 13 ps left between clocks at the slow corner (``make clock-report``, run signoff_fifth). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 1.907 to 2.352 ns slow, 1.218 to 1.506 ns typical and 0.822 to 1.058 ns fast (rising edge).
+Every latest sink lies within the specification's insertion limits (2.7 ns for ``clk_core``, 3.0 ns for the divided clocks) at both corners, and the skew within each domain and between clocks meets 0.6 and 0.5 ns, with 13 ps left between clocks at the slow corner (``make clock-report``, run signoff_sixth, equal to release 1.0's). The timing model gives the ``clk_core`` tree as clock tree arcs on the ``clk_core`` pin, at nominal delay: 2.005 to 2.393 ns slow, 1.292 to 1.565 ns typical and 0.868 to 1.078 ns fast (rising edge).
 
 Divided ports in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +82,7 @@ The table below is generated by scripts/port_margins.py from the block's OCV fig
 
 .. include:: integration_margins.rst
 
-The margins are those of run signoff_fifth, on the final database of release 1.0, and every sampled port meets its budget at both corners.
+The margins are those of run signoff_sixth, on the final database of release 1.1, and every sampled port meets its budget at both corners.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -123,7 +130,7 @@ shift      1             1           ``scan_clk``   shift SDC    every port but 
 capture    1             0           ``scan_clk``   capture SDC  as in shift
 ========== ============= =========== ============== ============ ============================================================
 
-``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script on the final database of run signoff_fifth. No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on that final netlist shifted all eight chains with no mismatch.
+``scan_clk`` runs at 25 MHz (40 ns) with 1.2 ns of setup and 50 ps of hold uncertainty. The chains below were traced by the scan shift script on the final database of run signoff_sixth. No chain mixes clock domains, and none ends on a synchronizer's first stage. The scan shift simulation on that final netlist shifted all eight chains with no mismatch.
 
 ===== =============== ====== =============== ================
 chain domain          length scan input      scan output
@@ -145,7 +152,7 @@ Power
 
 The block has one supply, VDD at 1.2 V, with VSS. Its supply pins are the TopMetal1 straps in the pin table, 5.00 um wide and running north to south over the whole core height, with VDD and VSS alternating every 37.8 um. Below them, the rows' Metal1 rails reach the straps through via stacks, and Metal5 straps (2.0 um at a 40 um pitch) run east to west over the SRAMs, where they join the macros' Metal4 supply pins. The block has no ring and nothing on TopMetal2. The chip connects its TopMetal2 grid to the straps with vias where its straps cross them.
 
-The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_fifth measured 0.80 mV (0.067%) on the worst rail at 50.0 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 2.2% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
+The static IR drop limit is 3% of 1.2 V (36 mV) per rail, and it is the block's own share. The chip's drop comes on top of it. Run signoff_sixth measured 0.80 mV (0.067%) on the worst rail at 50.0 mW, the power of the testbench's sustained workload at the typical corner. The supplies were ideal along the whole length of every TopMetal1 strap, so the block's figure takes 2.2% of its budget on that model. The feed points where the chip's TopMetal2 straps cross the TopMetal1 straps have not been modelled, and the drop will be larger with them.
 
 Keep-outs and routing layers
 ----------------------------
@@ -163,7 +170,7 @@ The chip must not route over the block below TopMetal2 and must connect every si
 Views
 -----
 
-``make views`` writes every view from the final database into build/views, one corner a session for the timing model. The views named here come from the final database of run signoff_fifth. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model, and ``make views FLOW_VARIANT=hop_mismatch`` writes release 1.1's into build/views_hop_mismatch. The views named here come from the final database of run signoff_sixth. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
 
 =============================================== ========================================= ==================================================================
 file                                            content                                   source and estimate
@@ -191,12 +198,12 @@ The constraint files source the sign-off command's sdc.tcl for the mean clock ar
 Open items
 ----------
 
-Nothing is pending in sign-off: run signoff_fifth passed every check, setup and hold in every mode and corner, slew, capacitance, fanout, clock pin slew, port register skew, DRC, LVS, antennas and the gate-level runs included, and the project's clock report met every limit at both corners. These items are not sign-off misses, but the chip must know them:
+Run signoff_sixth passed every sign-off check, setup and hold in every mode and corner, slew, capacitance, fanout, clock pin slew, port register skew, DRC, LVS, antennas and the gate-level runs included, and the project's clock report met every limit at both corners. One goal of the ECO is pending: the router moved the wires of 9 nets against the 6 that the change touches, one of them a clock leaf net whose cells, sinks and clock report are unchanged. These items are not sign-off misses, but the chip must know them:
 
 ====================================== ==========================================================================================
 item                                   figure and run
 ====================================== ==========================================================================================
-skew between clocks, slow              0.487 ns against 0.5, 13 ps left (make clock-report, signoff_fifth); a run of the same flow with a raised pad floor missed by 3 ps (runs/clock_pad_floor.rst)
+skew between clocks, slow              0.487 ns against 0.5, 13 ps left (make clock-report, signoff_sixth); a run of the same flow with a raised pad floor missed by 3 ps (runs/clock_pad_floor.rst)
 IR drop feed points                    measured with ideal supplies along the straps, not at the chip's TopMetal2 crossings
 timing model                           setup and hold requirements without the block's OCV (see Views)
 ====================================== ==========================================================================================
