@@ -11,7 +11,15 @@ Sign-off run
 Release run
 -----------
 
-@@RELEASE@@
+``signoff run signoff/rpr_fsu_hop_mismatch.toml --release -j 6 -D variant=hop_mismatch --out build/signoff_release`` on the same checkout and build, with the pending row in place, gave::
+
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 9 (at most 6) [open: 9 against 6 (run signoff_sixth): ...]
+   PASS  faults       1 of 1 items passed, 147 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rpr_fsu_hop_mismatch (not signed off): 31 passed; failed: goals; not applicable: rebuilt, levels
+
+A release admits no open row, so the pending goal fails it. Every other check passed, ``lock`` and ``record`` (16 of 16 figures agree with runs/signoff.csv) among them, and DRC ran the main deck without the kit's extra rules (868 s), as a release of over 10,000 cells does. The whole deck passed in run signoff_sixth.
 
 Verdict
 -------
