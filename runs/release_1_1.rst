@@ -6,7 +6,7 @@ Release 1.1 is commit 5850471: release 1.0 with the ECO ``hop_mismatch`` (runs/e
 Sign-off run
 ------------
 
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` judged ``signoff/rpr_fsu_hop_mismatch.toml``. Every check passed but ``goals``, which failed on ``nets_rerouted`` (9, at most 6), and the project's own scripts all passed on the ECO's database. With the miss listed in signoff/pending the verdict is SIGNOFF OPEN.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` judged ``signoff/rpr_fsu_hop_mismatch.toml``. Every check passed but ``goals``, which failed on ``nets_rerouted`` (9, at most 6), and the project's own scripts all passed on the ECO's database. The miss was then listed in signoff/pending.
 
 Release run
 -----------

@@ -20,7 +20,7 @@ Verdict
    PASS  faults       1 of 1 items passed, 128 s
    SIGNOFF FAIL rpr_fsu_hop_mismatch (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, record
 
-Every check passed but the ECO goal ``nets_rerouted``: the detailed router moved the wires of three nets beside the new gates as well as the six that the change touches (runs/eco_hop_mismatch.rst). The row now in signoff/pending turns the verdict into SIGNOFF OPEN. ``lock`` passed, since the checkout stood beside the locked limits. ``record`` was not applicable because ``--record`` wrote the rows of ``rpr_fsu_hop_mismatch`` into runs/signoff.csv. The fault that drops the new term from eco/rtl.patch was caught by the ``workload`` run.
+Every check passed but the ECO goal ``nets_rerouted``: the detailed router moved the wires of three nets beside the new gates as well as the six that the change touches (runs/eco_hop_mismatch.rst). The miss was then listed in signoff/pending, and the release run read it as open. The plain run was not repeated with the row in place. ``lock`` passed, since the checkout stood beside the locked limits. ``record`` was not applicable because ``--record`` wrote the rows of ``rpr_fsu_hop_mismatch`` into runs/signoff.csv. The fault that drops the new term from eco/rtl.patch was caught by the ``workload`` run.
 
 The project's own scripts passed on the ECO's database, each with its failing case: scan shift (8 chains, 6,918 flops, no mismatch), four-state on the patched RTL (1,528 ``clk_core`` cycles), the clock report at both corners (equal to release 1.0's line for line), the model check at each corner (1.2 ps worst over 148 figures), the port margins, the floorplan and scan checks, the divider phase and the reset hold check.
 

@@ -19,7 +19,7 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 Release 1.1 is the ECO `hop_mismatch` (runs/eco_hop_mismatch.rst). It adds one sg13g2_and2_1 for each ringlet in sites that held fill, in front of the `hop_mismatch` counter register, and reroutes the six nets that it changes. Sign-off's frozen check holds ports, pins, pin order, outline, clock trees and the placement of every cell of release 1.0. Its figures meet three of the ECO's goals (2 cells added, none removed or moved) and miss the fourth: the detailed router rerouted 9 nets against the 6 that the netlist change touches. The stages of release 1.0 are unchanged, so `make` at 8 threads rebuilds its database exactly, and `make signoff-1.0` builds and signs off release 1.0 alone.
 
-Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_sixth.rst says how the checkout was advanced once release 1.0's stages had been built). For `signoff/rpr_fsu_hop_mismatch.toml` it passed 30 checks, the lock, the frozen check, the fault, the gate-level runs and the whole DRC deck among them, and failed only the goal `nets_rerouted` (9, at most 6), which stands in signoff/pending, so the verdict with that row is SIGNOFF OPEN. The project's scan shift, four-state (on the patched RTL), clock report, model check, port margins, floorplan, divider phase and reset hold scripts passed on the ECO's database. `signoff run --release` cannot pass while the row is open (runs/release_1_1.rst).
+Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_sixth.rst says how the checkout was advanced once release 1.0's stages had been built). For `signoff/rpr_fsu_hop_mismatch.toml` it passed 30 checks, the lock, the frozen check, the fault, the gate-level runs and the whole DRC deck among them, and failed only the goal `nets_rerouted` (9, at most 6), which now stands in signoff/pending (the release run read it as open, and the plain run was not repeated with it). The project's scan shift, four-state (on the patched RTL), clock report, model check, port margins, floorplan, divider phase and reset hold scripts passed on the ECO's database. `signoff run --release` cannot pass while the row is open (runs/release_1_1.rst).
 
 ## Targets and results
 
