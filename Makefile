@@ -205,8 +205,10 @@ ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
 # The functional ECO of release 1.1 edits release 1.0's final database: one gate for
 # each ringlet in sites of removed fill, and only the nets that it changed rerouted.
 # Every mode is timed at both corners on sign-off's parasitics before and after.
-HOP_ECO_INPUTS := $(RELEASE_DIR)/6_final.odb $(STAGE_COMMON) flow/hop_mismatch_eco.tcl flow/hop_mismatch_route.tcl \
+HOP_ECO_INPUTS := $(RELEASE_DIR)/6_final.odb $(RELEASE_DIR)/6_final.def $(STAGE_COMMON) flow/hop_mismatch_eco.tcl \
+  flow/hop_mismatch_route.tcl flow/hop_mismatch_held_route.tcl flow/hop_mismatch_splice.tcl scripts/eco_def.py \
   flow/hop_mismatch_timing.tcl flow/extract.tcl flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc)
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 TIMING_SESSION = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
   openroad -no_init -no_splash -exit -threads 2 flow/hop_mismatch_timing.tcl
 
@@ -217,14 +219,36 @@ release-database:
 $(STAMP_DIR)/6_1_eco.stamp: release-database FORCE
 	$(call stamp,$(HOP_ECO_INPUTS),$(NUM_CORES))
 
+# The edit places each gate in the nearest fill sites whose pins no other net's Metal2
+# wire covers. The route takes guides from an incremental global route, routes the six
+# nets in a scratch database that holds every other net as fixed special wiring, copies
+# their wires back, checks that they are the same, and runs the router's rule check over
+# their region.
 $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	python3 scripts/eco_def.py shapes --lef $(TECH_LEF) --def $(RELEASE_DIR)/6_final.def --layers Metal2 \
+	  --out $(ECO_DIR)/wire_shapes.txt
 	env ECO_INPUT=$(RELEASE_DIR)/6_final.odb ECO_OUTPUT=$(ECO_DIR)/edited.odb ECO_REPORT=$(ECO_DIR)/edit.rpt \
+	  ECO_WIRE_SHAPES=$(ECO_DIR)/wire_shapes.txt \
 	  $(OPENROAD) flow/hop_mismatch_eco.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail $(ECO_DIR)/edit.log; exit 1; }
 	cat $(ECO_DIR)/edit.rpt
-	env ECO_INPUT=$(ECO_DIR)/edited.odb ECO_OUTPUT=$(ECO_DIR)/routed.odb $(OPENROAD) flow/hop_mismatch_route.tcl \
+	env ECO_INPUT=$(ECO_DIR)/edited.odb ECO_ROUTE_DIR=$(ECO_DIR) $(OPENROAD) flow/hop_mismatch_route.tcl \
 	  > $(ECO_DIR)/route.log 2>&1 || { tail $(ECO_DIR)/route.log; exit 1; }
 	grep -E "^eco route" $(ECO_DIR)/route.log
+	python3 scripts/eco_def.py hold --lef $(TECH_LEF) --def $(ECO_DIR)/route_in.def --nets $(ECO_DIR)/route_nets.txt \
+	  --out $(ECO_DIR)/route_held.def
+	env ECO_ROUTE_DIR=$(ECO_DIR) $(OPENROAD) flow/hop_mismatch_held_route.tcl > $(ECO_DIR)/held_route.log 2>&1 \
+	  || { grep -E "^eco held|Error" $(ECO_DIR)/held_route.log; cat $(ECO_DIR)/route_drc.rpt; exit 1; }
+	grep -E "^eco held|Number of violations" $(ECO_DIR)/held_route.log
+	python3 scripts/eco_def.py splice --def $(ECO_DIR)/route_held_routed.def --nets $(ECO_DIR)/route_nets.txt \
+	  --out $(ECO_DIR)/route_wires.tcl
+	env ECO_INPUT=$(ECO_DIR)/edited.odb ECO_OUTPUT=$(ECO_DIR)/routed.odb ECO_ROUTE_DIR=$(ECO_DIR) \
+	  $(OPENROAD) flow/hop_mismatch_splice.tcl > $(ECO_DIR)/splice.log 2>&1 || { tail $(ECO_DIR)/splice.log; exit 1; }
+	grep -E "^eco route" $(ECO_DIR)/splice.log
+	python3 scripts/eco_def.py compare $(ECO_DIR)/route_held_routed.def $(ECO_DIR)/route_spliced.def \
+	  --nets $(ECO_DIR)/route_nets.txt
+	python3 scripts/eco_def.py wires --before $(RELEASE_DIR)/6_final.def --after $(ECO_DIR)/route_spliced.def \
+	  --nets $(ECO_DIR)/route_nets.txt | tee $(ECO_DIR)/wires.rpt
 	env EXTRACT_ODB=$(ECO_DIR)/routed.odb EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
 	for label in before after; do \

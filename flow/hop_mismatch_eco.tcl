@@ -10,6 +10,9 @@ foreach name $fill_cells {
   lappend fill_masters [[ord::get_db] findMaster $name]
 }
 set one_site_fill [[ord::get_db] findMaster sg13g2_fill_1]
+# how far from its register a gate may go, and how far its pins reach from its site
+set site_search [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gate_reach [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 # fill runs, each a list of abutting fill cells in one row
 proc fill_runs {} {
@@ -38,13 +41,63 @@ proc fill_runs {} {
   return $runs
 }
 
+# Other nets' Metal2 wires near the counter registers, from release 1.0's DEF
+# (scripts/eco_def.py shapes). The ECO routes the changed nets around every other net's
+# wires without moving them, so a gate whose pins lie under another net's Metal2 wire
+# could not be reached: such sites are passed over.
+set pin_clearance [expr {round(0.35 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+proc read_wire_shapes {path window} {
+  lassign $window left bottom right top
+  set shapes {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "wire shapes: line not understood: $line"
+    }
+    lassign $line net layer x1 y1 x2 y2
+    if {$layer eq "Metal2" && $x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top} {
+      lappend shapes [list $net $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  if {[llength $shapes] == 0} {
+    error "wire shapes: no Metal2 shape near the registers in $path"
+  }
+  return $shapes
+}
+
+# the other nets' Metal2 shapes within the clearance of a placed cell's signal pins
+proc pin_blockers {inst ignored} {
+  set blockers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set left [expr {[$box xMin] - $::pin_clearance}]
+    set right [expr {[$box xMax] + $::pin_clearance}]
+    set bottom [expr {[$box yMin] - $::pin_clearance}]
+    set top [expr {[$box yMax] + $::pin_clearance}]
+    foreach shape $::wire_shapes {
+      lassign $shape net x1 y1 x2 y2
+      if {$x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top && $net ni $ignored} {
+        lappend blockers "[[$iterm getMTerm] getName]:$net"
+      }
+    }
+  }
+  return [lsort -unique $blockers]
+}
+
 # Every free site holds fill, so a new cell takes the place of the fill cells nearest
-# to its load, and a site of the last fill cell that it covers is filled again.
-# No other cell moves.
-proc place_in_fill {inst x_target y_target} {
+# to its load whose sites leave its pins clear of other nets' Metal2 wires, and a site
+# of the last fill cell that it covers is filled again. No other cell moves.
+proc place_in_fill {inst x_target y_target ignored} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set best ""
+  set candidates {}
   foreach run [fill_runs] {
     set last [lindex $run end]
     set run_end [expr {[lindex [$last getLocation] 0] + [[$last getMaster] getWidth]}]
@@ -54,14 +107,33 @@ proc place_in_fill {inst x_target y_target} {
         break
       }
       set distance [expr {abs($x + $width / 2 - $x_target) + abs($y + $height / 2 - $y_target)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [lrange $run $i end]]
+      if {$distance <= $::site_search} {
+        lappend candidates [list $distance [lrange $run $i end]]
       }
     }
   }
-  if {$best eq ""} {
-    error "no run of fill cells is wide enough for [$inst getName]"
+  set best ""
+  set passed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set first [lindex $candidate 1 0]
+    $inst setOrient [$first getOrient]
+    $inst setLocation {*}[$first getLocation]
+    set blockers [pin_blockers $inst $ignored]
+    if {[llength $blockers] == 0} {
+      set best $candidate
+      break
+    }
+    if {$passed < 3} {
+      puts $::report [format "passed over %.2f %.2f, %.1f um from its load: %s" \
+        [microns [lindex [$first getLocation] 0]] [microns [lindex [$first getLocation] 1]] \
+        [microns [lindex $candidate 0]] [join $blockers ", "]]
+    }
+    incr passed
   }
+  if {$best eq ""} {
+    error "no run of fill cells within [microns $::site_search] um leaves the pins of [$inst getName] clear"
+  }
+  puts $::report "passed over $passed nearer sites with pins under other nets' Metal2 wires"
 
   set cells [lindex $best 1]
   set first [lindex $cells 0]
@@ -133,7 +205,13 @@ foreach ringlet {0 1} {
   puts $report "$prefix: [$gate getName] = [$count_net getName] & [$term_net getName] into [$count_flop getName]/D"
 
   set box [$count_flop getBBox]
-  place_in_fill $gate [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x_target [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y_target [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ::wire_shapes [read_wire_shapes $::env(ECO_WIRE_SHAPES) [list \
+    [expr {$x_target - $site_search - $gate_reach}] [expr {$y_target - $site_search - $gate_reach}] \
+    [expr {$x_target + $site_search + $gate_reach}] [expr {$y_target + $site_search + $gate_reach}]]]
+  # the wires of the nets that the ECO reroutes are removed, so they block no site
+  place_in_fill $gate $x_target $y_target [list [$count_net getName] [$term_net getName]]
   foreach net [list $count_net $term_net $next_net] {
     mark_for_route $net
   }

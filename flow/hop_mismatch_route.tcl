@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-set route_dir [file dirname $::env(ECO_OUTPUT)]
+set route_dir $::env(ECO_ROUTE_DIR)
 
 read_db $::env(ECO_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -40,15 +40,18 @@ foreach net $marked {
 global_route -end_incremental -allow_congestion
 
 # The incremental global route leaves a new net without guides when all its pins lie
-# in one routing cell, and the detailed router then leaves it open. Such a net gets the
-# guides that a full global route gives a local net: each pin's cell on Metal1 and the
-# cells between the pins on Metal2 and Metal3.
+# in one routing cell, and the detailed router then leaves it open. Such a net gets
+# guides like those that a full global route gives a local net: each pin's cell on
+# Metal1 and the cells between the pins on Metal2 to Metal4. Metal4 is there because a
+# register's D pin may be reachable only by a via stack, as release 1.0's route to the
+# ringlet 0 counter register was.
 set grid [[block] getGCellGrid]
 set cell_x [lindex [$grid getGridX] 1]
 set cell_y [lindex [$grid getGridY] 1]
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set metal2 [[ord::get_db_tech] findLayer Metal2]
 set metal3 [[ord::get_db_tech] findLayer Metal3]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach net $marked {
   if {[llength [$net getGuides]] > 0} {
     continue
@@ -69,29 +72,37 @@ foreach net $marked {
     }
   }
   set area [odb::new_Rect {*}$span]
-  odb::dbGuide_create $net $metal2 $metal2 $area 0
-  odb::dbGuide_create $net $metal3 $metal3 $area 0
+  foreach layer [list $metal2 $metal3 $metal4] {
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
   puts "eco route: [$net getName] given local guides"
 }
 
-detailed_route -output_drc $route_dir/route_drc.rpt -verbose 1
+# The detailed router moves other nets' wires while it clears its own violations, and
+# neither wire type FIXED nor dont_touch stops it. So the six nets are routed in a
+# scratch database in which every other net is special wiring, which the router reads
+# as fixed (flow/hop_mismatch_held_route.tcl), and only their wires are copied back
+# into this database (flow/hop_mismatch_splice.tcl). This step writes the DEF without
+# the marked nets' wires, their names and their guides.
+set names [open $route_dir/route_nets.txt w]
+set guides [open $route_dir/route_nets.guide w]
 foreach net $marked {
-  if {[$net getWire] eq "NULL"} {
-    error "[$net getName] has no wire after the ECO route"
+  puts $names [$net getName]
+  puts $guides [$net getName]
+  puts $guides "("
+  set count 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    incr count
   }
+  puts $guides ")"
+  if {$count == 0} {
+    error "[$net getName] has no guide"
+  }
+  puts "eco route: [$net getName] has $count guides"
 }
-
-# A diode would need free sites, and there are none, so an antenna violation on the
-# new wires stops the stage.
-set violations [check_antennas]
-puts "eco route: $violations antenna violations"
-if {$violations > 0} {
-  error "antenna violations after the ECO route"
-}
-
-foreach net $marked {
-  odb::dbProperty_destroy [odb::dbBoolProperty_find $net eco_reroute]
-}
-check_placement -verbose
-write_db $::env(ECO_OUTPUT)
-puts "saved $::env(ECO_OUTPUT)"
+close $names
+close $guides
+write_def $route_dir/route_in.def
+puts "eco route: wrote $route_dir/route_in.def"
