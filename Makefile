@@ -480,6 +480,18 @@ picture: $(STAGE_DIR)/6_final.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 	convert $(STAGE_DIR)/routed_full.png -resize 50% -colors 8 runs/routed.png
 
+# pictures of the ECO's final database: the whole die and a close view of each new gate
+.PHONY: eco-picture
+eco-picture: $(STAGE_DIR)/6_final.odb
+	rm -rf $(STAGE_DIR)/eco_picture && mkdir -p $(STAGE_DIR)/eco_picture
+	env PICTURE_ODB=$< PICTURE_DIR=$(STAGE_DIR)/eco_picture QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(STAGE_DIR)/eco_picture/picture.log 2>&1
+	for view in die gate0 gate1; do test -s $(STAGE_DIR)/eco_picture/eco_$$view.png; done
+	convert $(STAGE_DIR)/eco_picture/eco_gate0.png $(STAGE_DIR)/eco_picture/eco_gate1.png -append \
+	  -resize x$$(identify -format %h $(STAGE_DIR)/eco_picture/eco_die.png) $(STAGE_DIR)/eco_picture/gates.png
+	convert $(STAGE_DIR)/eco_picture/eco_die.png $(STAGE_DIR)/eco_picture/gates.png +append -colors 64 \
+	  runs/eco_layout.png
+
 # sign-off's early checks on the placed database
 .PHONY: early
 early: $(PLACED)
