@@ -247,7 +247,7 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	grep -E "^eco route" $(ECO_DIR)/splice.log
 	python3 scripts/eco_def.py compare $(ECO_DIR)/route_held_routed.def $(ECO_DIR)/route_spliced.def \
 	  --nets $(ECO_DIR)/route_nets.txt
-	python3 scripts/eco_def.py wires --before $(RELEASE_DIR)/6_final.def --after $(ECO_DIR)/route_spliced.def \
+	python3 scripts/eco_def.py wires --lef $(TECH_LEF) --before $(RELEASE_DIR)/6_final.def --after $(ECO_DIR)/route_spliced.def \
 	  --nets $(ECO_DIR)/route_nets.txt | tee $(ECO_DIR)/wires.rpt
 	env EXTRACT_ODB=$(ECO_DIR)/routed.odb EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }

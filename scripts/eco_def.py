@@ -190,9 +190,10 @@ def paths(name, route):
     return result
 
 
-def special_wiring(name, routes, widths, via_layers):
-    """Special wiring lines that draw the same shapes as a net's regular wiring."""
-    lines = []
+def walk(name, routes, widths, via_layers):
+    """The wiring of one net as segments, vias and patches, each on its layer:
+    ('segment', layer, start, end), ('via', layer, x, y, via) or
+    ('rect', layer, x1, y1, x2, y2), a point being ('point', x, y, ext)."""
     for route in routes:
         for layer, items in paths(name, route):
             if layer not in widths:
@@ -201,15 +202,14 @@ def special_wiring(name, routes, widths, via_layers):
             for item in items:
                 if item[0] == "point":
                     if previous is not None:
-                        box = segment_box(name, widths[layer], previous, item)
-                        lines.extend(special_shape(name, layer, box))
+                        yield ("segment", layer, previous, item)
                     previous = item
                 elif item[0] == "via":
                     if previous is None:
                         raise DefError(f"net {name}: via {item[1]} without a point")
                     if item[1] not in via_layers:
                         raise DefError(f"net {name}: via {item[1]} is not defined")
-                    lines.append(f"+ ROUTED {layer} 0 ( {previous[1]} {previous[2]} ) {item[1]}")
+                    yield ("via", layer, previous[1], previous[2], item[1])
                     metals = [l for l in via_layers[item[1]] if l in widths]
                     others = [l for l in metals if l != layer]
                     if layer not in metals or len(others) != 1:
@@ -221,7 +221,21 @@ def special_wiring(name, routes, widths, via_layers):
                         raise DefError(f"net {name}: RECT without a point")
                     _, dx1, dy1, dx2, dy2 = item
                     x, y = previous[1], previous[2]
-                    lines.extend(special_shape(name, layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
+                    yield ("rect", layer, x + dx1, y + dy1, x + dx2, y + dy2)
+
+
+def special_wiring(name, routes, widths, via_layers):
+    """Special wiring lines that draw the same shapes as a net's regular wiring."""
+    lines = []
+    for shape in walk(name, routes, widths, via_layers):
+        if shape[0] == "segment":
+            _, layer, start, end = shape
+            lines.extend(special_shape(name, layer, segment_box(name, widths[layer], start, end)))
+        elif shape[0] == "via":
+            _, layer, x, y, via = shape
+            lines.append(f"+ ROUTED {layer} 0 ( {x} {y} ) {via}")
+        else:
+            lines.extend(special_shape(name, shape[1], shape[2:]))
     return lines
 
 
@@ -279,33 +293,18 @@ def segment_box(name, width_um, start, end):
 
 def wire_shapes(name, routes, widths, via_rects):
     """Every rectangle of a net's regular wiring: (layer, x1, y1, x2, y2)."""
+    via_layers = {via: [layer for layer, _ in rects] for via, rects in via_rects.items()}
     result = []
-    for route in routes:
-        for layer, items in paths(name, route):
-            previous = None
-            for item in items:
-                if item[0] == "point":
-                    if previous is not None:
-                        result.append((layer, *segment_box(name, widths[layer], previous, item)))
-                    previous = item
-                elif item[0] == "via":
-                    if previous is None or item[1] not in via_rects:
-                        raise DefError(f"net {name}: via {item[1]} is not a technology via at a point")
-                    x, y = previous[1], previous[2]
-                    metals = []
-                    for via_layer, (x1, y1, x2, y2) in via_rects[item[1]]:
-                        result.append((via_layer, x + x1, y + y1, x + x2, y + y2))
-                        if via_layer in widths:
-                            metals.append(via_layer)
-                    others = [l for l in metals if l != layer]
-                    if layer not in metals or len(others) != 1:
-                        raise DefError(f"net {name}: via {item[1]} does not leave {layer}")
-                    layer = others[0]
-                    previous = ("point", x, y, None)
-                else:
-                    _, dx1, dy1, dx2, dy2 = item
-                    x, y = previous[1], previous[2]
-                    result.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+    for shape in walk(name, routes, widths, via_layers):
+        if shape[0] == "segment":
+            _, layer, start, end = shape
+            result.append((layer, *segment_box(name, widths[layer], start, end)))
+        elif shape[0] == "via":
+            _, _, x, y, via = shape
+            for via_layer, (x1, y1, x2, y2) in via_rects[via]:
+                result.append((via_layer, x + x1, y + y1, x + x2, y + y2))
+        else:
+            result.append(shape[1:])
     return result
 
 
@@ -358,25 +357,23 @@ def compare(args):
     print(f"eco def: the wiring of {len(names)} nets is the same in both DEFs")
 
 
-def wire_figures(name, routes):
+def wire_figures(name, routes, widths, via_layers):
     """Length in um on each layer and the number of vias of a net's wiring."""
     lengths = {}
     vias = 0
-    for route in routes:
-        for layer, items in paths(name, route):
-            previous = None
-            for item in items:
-                if item[0] == "point":
-                    if previous is not None:
-                        length = abs(item[1] - previous[1]) + abs(item[2] - previous[2])
-                        lengths[layer] = lengths.get(layer, 0) + length / 1000
-                    previous = item
-                elif item[0] == "via":
-                    vias += 1
+    for shape in walk(name, routes, widths, via_layers):
+        if shape[0] == "segment":
+            _, layer, start, end = shape
+            length = abs(end[1] - start[1]) + abs(end[2] - start[2])
+            lengths[layer] = lengths.get(layer, 0) + length / 1000
+        elif shape[0] == "via":
+            vias += 1
     return lengths, vias
 
 
 def wires(args):
+    widths, via_layers = lef_layers(read_text(args.lef))
+    via_layers = def_vias(read_text(args.after), via_layers)
     names = read_names(args.nets)
     before = net_routes(args.before, names)
     after = net_routes(args.after, names)
@@ -389,7 +386,7 @@ def wires(args):
             if name not in found:
                 print(f"{name:40} {label:7} (no such net)")
                 continue
-            lengths, vias = wire_figures(name, found[name])
+            lengths, vias = wire_figures(name, found[name], widths, via_layers)
             print(f"{name:40} {label:7} " + " ".join(f"{lengths.get(l, 0):8.1f}" for l in layers)
                   + f" {sum(lengths.values()):8.1f} {vias:5d}")
 
@@ -443,14 +440,8 @@ def hold(args):
 
 
 def splice(args):
-    text = read_text(args.defin)
     routed = read_names(args.nets)
-    _, n_body, n_end, _ = section(text, "NETS")
-    found = {}
-    for tokens in statements(text[n_body:n_end]):
-        name, _, _, routes = split_net(tokens)
-        if name in routed:
-            found[name] = routes
+    found = net_routes(args.defin, routed)
     lines = [f"# wire encoder calls for {len(routed)} nets, written by scripts/eco_def.py "
              f"from {args.defin}"]
     for name in routed:
@@ -497,6 +488,7 @@ def main():
     compared.add_argument("defs", nargs=2)
     compared.add_argument("--nets", required=True)
     reported = commands.add_parser("wires")
+    reported.add_argument("--lef", required=True, help="technology LEF")
     reported.add_argument("--before", required=True)
     reported.add_argument("--after", required=True)
     reported.add_argument("--nets", required=True)
