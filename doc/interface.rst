@@ -3,7 +3,7 @@ Interface
 
 This chapter gives what is seen at the ports and registers of ``rpr_fsu``. Cycle counts are rising edges of the clock named in each section. A transfer on a valid/ready port takes place at a rising edge where both valid and ready are high. Every output is driven by a register, and no input reaches an output without passing a register.
 
-The chapter describes release 1.1, which differs from release 1.0 only in that a duplicate (rule 5 of the receive decision) no longer counts ``hop_mismatch``.
+The chapter describes releases 1.1 and 1.1.1, which have the same function and differ from release 1.0 only in that a duplicate (rule 5 of the receive decision) no longer counts ``hop_mismatch``.
 
 Ports
 -----

@@ -3,7 +3,7 @@ Khouribga-FSU specification
 
 Khouribga-FSU (level and top module ``rpr_fsu``) is the flood, multicast and strip unit of a two-ringlet RPR MAC. It takes 64-bit beats from ringlet 0 and ringlet 1, decides for every frame whether it is stripped, copied to the client, sent on (transit), or copied and sent on, rewrites ``ttl`` and the header check of every transit frame, and sends client frames onto one ringlet or both. It also carries the traffic manager's 144-bit bus across the die through two registers. The block is built flat in IHP SG13G2 with nine SRAM macros. The ports, registers, frame format and every rule seen at the ports are in the Interface chapter. This chapter gives the structure, the timing inside the block, the floorplan and the budgets.
 
-The chapter describes release 1.1, which is release 1.0 with one change made as an ECO on its routed database. A frame that rule 5 of the receive decision rejects as a duplicate no longer counts ``hop_mismatch`` (Interface, Receive decision).
+The chapter describes releases 1.1 and 1.1.1, which are release 1.0 with one change made as an ECO on its routed database (1.1.1 routes the same change without moving any other net). A frame that rule 5 of the receive decision rejects as a duplicate no longer counts ``hop_mismatch`` (Interface, Receive decision).
 
 Clocks
 ------

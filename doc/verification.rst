@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench (``tb/rpr_fsu_tb.sv``, module ``rpr_fsu_tb``) and a reference model in Python (``model/rpr_fsu_model.py``). Both were written from the interface chapter, not from the RTL. The testbench instantiates ``rpr_fsu`` with its default parameters, drives ``clk_core`` only, and configures the block only through ``cfg_in`` and ``cfg_out`` packets.
 
-The testbench and the model as committed are those of release 1.0 and still check release 1.0. Release 1.1 changes them by patches to a copy, as the Release 1.1 section describes.
+The testbench and the model as committed are those of release 1.0 and still check release 1.0. Releases 1.1 and 1.1.1, which share the patches, change them by patches to a copy, as the Release 1.1 section describes.
 
 Testbench
 ---------

@@ -45,4 +45,8 @@ signoff_sixth         5850471, release 1.1       whole run        func +0.072 (a
 eco_route_corridor    hop_eco + patch            ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
 eco_gate_clearance    hop_eco + two patches      ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
 eco_route_upper       hop_eco + patch            ECO route only   not timed, 8 nets rerouted                              unread       unread                         unread    0       38,924  unread
+held_sites            fdbebdd draft, sixth build ECO route only   not timed, 5 router violations left                     unread       unread                         unread    5       38,924  unread
+held_paths            fdbebdd, sixth build       6_final          ECO timing: func +0.072 (all clocks), 6 nets rerouted   0.00         met, +0.051 fast               unread    0       38,924  unread
+held_eco              32a3690, sixth build       whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               unread    clean   38,924  881,989
+signoff_seventh       288c368, release 1.1.1     whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               unread    clean   38,924  881,989
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

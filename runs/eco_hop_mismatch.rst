@@ -1,6 +1,8 @@
 ECO hop_mismatch (release 1.1)
 ==============================
 
+This record is of release 1.1 as it was made. Release 1.1.1 makes the same change with new gate sites and a route that holds every other net's wires (runs/eco_hop_mismatch_1_1_1.rst), and its scripts replace the route described here.
+
 Release 1.1 stops counting ``hop_mismatch`` for a frame that rule 5 rejects as a duplicate. The change was made as an ECO on the final routed database of release 1.0 (variant ``base``, run signoff_fifth), in the flow variant ``hop_mismatch`` (``make FLOW_VARIANT=hop_mismatch final``). The RTL change is eco/rtl.patch. The stages of release 1.0 are unchanged, and their databases rebuilt bit for bit at 8 threads (3_3_repair, 4_2_hold and 5_1_grt compared by SHA-256 between the build of signoff_fifth and a new clean build).
 
 Netlist change

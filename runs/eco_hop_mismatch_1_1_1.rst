@@ -1,7 +1,7 @@
 ECO hop_mismatch, held route (release 1.1.1)
 =============================================
 
-Release 1.1.1 makes the same functional change as release 1.1 (runs/eco_hop_mismatch.rst): one sg13g2_and2_1 for each ringlet in front of the ``hop_mismatch`` counter register, the AND of that register's old D net and ``decide_update``. The patches in eco/, the netlist change and the goals of signoff/rpr_fsu_hop_mismatch.toml (2 cells added, 0 removed, 0 moved, 6 nets rerouted) are unchanged. What changed is how the gates are placed and how their six nets are routed, so that no other net's wires move. The figures below are from the ECO stage of run signoff_seventh (build/flow/hop_mismatch/eco), which repeated the development runs held_sites and held_paths on signoff_sixth's build to the byte in every report named here.
+Release 1.1.1 makes the same functional change as release 1.1 (runs/eco_hop_mismatch.rst): one sg13g2_and2_1 for each ringlet in front of the ``hop_mismatch`` counter register, the AND of that register's old D net and ``decide_update``. The patches in eco/, the netlist change and the goals of signoff/rpr_fsu_hop_mismatch.toml (2 cells added, 0 removed, 0 moved, 6 nets rerouted) are unchanged. What changed is how the gates are placed and how their six nets are routed, so that no other net's wires move. The figures below are from the ECO stage of run signoff_seventh (build/flow/hop_mismatch/eco). That stage gave the same edit report, guides, router report, wiring, wire table, timing report and final DEF, byte for byte, as the trial held_paths on signoff_sixth's build.
 
 Why release 1.1 moved other nets
 --------------------------------
@@ -32,7 +32,7 @@ The route is a scripted part of the variant's ECO stage (Makefile, ``6_1_eco.odb
 
 1. flow/hop_mismatch_route.tcl, on the edited database: the six marked nets lose their wires, the incremental global route gives them guides, and the two new nets, whose pins lie in one routing cell, get local guides: their pins' cells on Metal1 and the cells between on Metal2 to Metal4. Metal4 is there because the ringlet 0 counter register's D pin was reached in release 1.0 by a via stack to Metal4. The step writes the DEF, the six net names and their guides.
 2. ``scripts/eco_def.py hold`` copies the DEF with every other net, clock and scan nets included, turned into a special net whose wires are special wires (38,635 nets, 726,431 wires). The detailed router reads special wiring as fixed and does not route it. It also extends every special wire by half its width at both ends of its long side, so each rectangle is written as a path that much shorter, and a rectangle of odd width (the 0.155 um patches at pin vias) as two paths of the even width below it. Without that, the router read the wire of ``net5858`` 0.1 um too long at the ringlet 0 register and reported a spacing violation that the real layout does not have (run held_sites).
-3. flow/hop_mismatch_held_route.tcl reads that DEF and the guides in a scratch session and runs the detailed router. Its first pass left 17 violations and its second none; it wrote an empty violation report and stopped after 14 s. Any violation line in the report, or a marked net without a wire, stops the stage.
+3. flow/hop_mismatch_held_route.tcl reads that DEF and the guides in a scratch session and runs the detailed router. Its first pass left 17 violations and its second none, and it wrote an empty violation report; the scratch session takes under a minute at 8 threads. Any violation line in the report, or a marked net without a wire, stops the stage.
 4. ``scripts/eco_def.py splice`` writes the six nets' wiring from the routed scratch DEF as wire encoder calls, and flow/hop_mismatch_splice.tcl runs them on the edited database, where no other net's wires are touched. There the router's own rule check (``drt::check_drc``) runs over each changed net's extent plus 5 um on the real wires: 0 violations in all six regions. check_antennas finds none.
 5. ``scripts/eco_def.py compare`` checks that the six nets' wiring in the ECO database's DEF is the same as the router's. It failed, as it should, on a copy of the routed DEF with one point of ``u_ringlet1_lookup/hop_mismatch_next`` moved by one track. The region rule check failed, as it should, when the held route's wires for release 1.1's gate sites (run held_sites) were copied into release 1.1's edited database: two shorts between ``u_ringlet0_lookup/decide_update`` and clock leaf 201 at the gate's B pin.
 
@@ -61,9 +61,16 @@ No other net's wiring changed: the ECO session writes wires only for the six net
 The long input of ringlet 1's gate
 ----------------------------------
 
-``u_ringlet1_lookup/decide_update`` is driven by ``_4649_``, an sg13g2_nor2_1 at (1129, 595) um, beside ``update_valid`` and the update clock gate. The counter register whose D the new gate drives is at (1160, 367) um, and ``_0010_``'s driver ``_4913_`` (sg13g2_a21oi_1) at (1121, 253) um. The new branch of ``decide_update`` leaves the net's old wires at their south end, at (1124.16, 599.76) um, and runs 276 um to the gate's B pin, against 274 um of Manhattan distance, so no tap nearer the gate exists. At the slow corner the net now carries 0.071 pF (release 1.0: 0.017 pF), and its slew at the update gate's enable is 0.93 ns rising (release 1.0: 0.31 ns; release 1.1: 1.04 ns at 0.08 pF), within its limit.
+``u_ringlet1_lookup/decide_update`` is driven by ``_4649_``, an sg13g2_nor2_1 at (1129, 595) um, beside ``update_valid`` and the update clock gate. The counter register whose D the new gate drives is at (1160, 367) um, and ``_0010_``'s driver ``_4913_`` (sg13g2_a21oi_1) at (1121, 253) um. The new branch of ``decide_update`` leaves the net's old wires at their south end, at (1124.16, 599.76) um, and runs 276 um to the gate's B pin, against 274 um of Manhattan distance, so no tap nearer the gate exists. At the slow corner, on sign-off's extraction of the ECO's routed database (read with OpenSTA's report_net and pin slews on the trial held_paths, whose wiring is that of signoff_seventh), the net carries 0.071 pF (release 1.0: 0.017 pF), and its slew at the update gate's enable is 0.93 ns rising (release 1.0: 0.31 ns; release 1.1: 1.04 ns at 0.08 pF), within its limit. Ringlet 0's ``decide_update``, driven by an sg13g2_a21oi_1, carries 0.077 pF with 1.07 ns rising at the gate (release 1.0: 0.043 pF, 0.68 ns).
 
 Another fill site would not shorten the three nets together. The gate joins the end of ``_0010_`` and the start of ``hop_mismatch_next`` at the register, 230 um south of ``decide_update``. A site further north shortens ``decide_update`` by as much as it lengthens ``_0010_`` (driven by a weaker sg13g2_a21oi_1) and ``hop_mismatch_next``. The gate therefore stays beside the register, and the enable keeps 1.056 ns of setup slack at the slow corner.
+
+Picture
+-------
+
+runs/eco_layout.png is the ECO's final database of run signoff_seventh, drawn by flow/eco_picture.tcl with the commands of ``make eco-picture``: the whole die with its rows, the nine SRAMs named and the two gates marked, and beside it a close view of each gate (ringlet 0 above, ringlet 1 below) with the nets of its A, B and X pins in green, yellow and cyan.
+
+.. image:: eco_layout.png
 
 Timing
 ------

@@ -23,7 +23,7 @@ rpr_fsu_hop_mismatch,exceptions,6
 rpr_fsu_hop_mismatch,hold_slack_ns,0.051204
 rpr_fsu_hop_mismatch,period_ns,7.5
 rpr_fsu_hop_mismatch,power_mw,49.9902
-rpr_fsu_hop_mismatch,setup_slack_ns,0.071672
+rpr_fsu_hop_mismatch,setup_slack_ns,0.071675
 rpr_fsu_hop_mismatch,synth_cells,28591
 rpr_fsu_hop_mismatch,timed_endpoints,51728
-rpr_fsu_hop_mismatch,wire_length_um,4.68776e+06
+rpr_fsu_hop_mismatch,wire_length_um,4.68775e+06

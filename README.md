@@ -2,9 +2,9 @@
 
 Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die. The block runs on a 133.3 MHz core clock with /2 and /4 domains, holds nine SRAMs and is built flat from RTL to GDS.
 
-![Routed layout: the nine SRAMs in one column between soft-blocked channels, ringlet logic west, client and core logic east](runs/routed.png)
+![Routed layout of release 1.1.1: the whole die with its rows and the nine SRAMs named, the two ECO gates marked, and a close view of each gate with its three changed nets](runs/eco_layout.png)
 
-The picture is the final routed database of release 1.1 (run signoff_sixth, runs/signoff_sixth.rst), which is release 1.0's layout with two gates added.
+The picture is the final routed database of release 1.1.1 (run signoff_seventh, runs/signoff_seventh.rst), which is release 1.0's layout with two gates added, drawn by flow/eco_picture.tcl, the script of `make eco-picture`. On the right, each gate (red) with the nets of its A (green), B (yellow) and X (cyan) pins; ringlet 0 above, ringlet 1 below. runs/routed.png is the plain view of the same database (`make picture`).
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on release 1.0's routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
@@ -14,61 +14,63 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 | release | commit | change | sign-off | command |
 |---|---|---|---|---|
-| 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` |
+| 1.1.1 | 288c368 | the change of release 1.1, made again on release 1.0's routed database with a route that moves no other net | run signoff_seventh: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_1_1.rst) | `make signoff` |
+| 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` at 5850471 |
 | 1.0 | 1edebc7 | first release | run signoff_fifth: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_0.rst) | `make signoff-1.0` |
 
-Release 1.1 is the ECO `hop_mismatch` (runs/eco_hop_mismatch.rst). It adds one sg13g2_and2_1 for each ringlet in sites that held fill, in front of the `hop_mismatch` counter register, and reroutes the six nets that it changes. Sign-off's frozen check holds ports, pins, pin order, outline, clock trees and the placement of every cell of release 1.0. Its figures meet three of the ECO's goals (2 cells added, none removed or moved) and miss the fourth: the detailed router rerouted 9 nets against the 6 that the netlist change touches. The stages of release 1.0 are unchanged, so `make` at 8 threads rebuilds its database exactly, and `make signoff-1.0` builds and signs off release 1.0 alone.
+Release 1.1.1 is the same ECO with a new placement of the two gates and a new route (runs/eco_hop_mismatch_1_1_1.rst). Each gate takes the nearest fill sites whose pins no other net's Metal2 wire covers, and the six changed nets are routed in a scratch database in which every other net, clock nets included, is fixed special wiring; only their wires are copied back into the ECO's database, and the router's rule check over their region finds no violation. Run signoff_seventh is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_seventh.rst says how the checkout was advanced once release 1.0's stages had been built). It gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml` with every goal met (2 cells added, 0 removed, 0 moved, 6 nets rerouted), signoff/pending empty and every project script passing on the ECO's database, and `signoff run --release` then gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.1.1 changes the function, pins, outline and clocks of release 1.1 in nothing, and its timing models and views replace release 1.1's.
 
-Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_sixth.rst says how the checkout was advanced once release 1.0's stages had been built). For `signoff/rpr_fsu_hop_mismatch.toml` it passed 30 checks, the lock, the frozen check, the fault, the gate-level runs and the whole DRC deck among them, and failed only the goal `nets_rerouted` (9, at most 6), which now stands in signoff/pending (the release run read it as open, and the plain run was not repeated with it). The project's scan shift, four-state (on the patched RTL), clock report, model check, port margins, floorplan, divider phase and reset hold scripts passed on the ECO's database. `signoff run --release` cannot pass while the row is open (runs/release_1_1.rst).
+Release 1.1 is the ECO `hop_mismatch` (runs/eco_hop_mismatch.rst). It adds one sg13g2_and2_1 for each ringlet in sites that held fill, in front of the `hop_mismatch` counter register, and reroutes the six nets that it changes. Sign-off's frozen check holds ports, pins, pin order, outline, clock trees and the placement of every cell of release 1.0. Its figures meet three of the ECO's goals (2 cells added, none removed or moved) and miss the fourth: the detailed router rerouted 9 nets against the 6 that the netlist change touches. The stages of release 1.0 are unchanged, so `make` at 8 threads rebuilds its layout exactly: in run signoff_seventh the final DEF and netlist were byte for byte those of signoff_sixth, though the database files differed from signoff_sixth's in scattered bytes from the clock stage on (runs/signoff_seventh.rst). `make signoff-1.0` builds and signs off release 1.0 alone.
+
+Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_sixth.rst says how the checkout was advanced once release 1.0's stages had been built). For `signoff/rpr_fsu_hop_mismatch.toml` it passed 30 checks, the lock, the frozen check, the fault, the gate-level runs and the whole DRC deck among them, and failed only the goal `nets_rerouted` (9, at most 6), which stood in signoff/pending until release 1.1.1 (the release run read it as open, and the plain run was not repeated with it). The project's scan shift, four-state (on the patched RTL), clock report, model check, port margins, floorplan, divider phase and reset hold scripts passed on the ECO's database. `signoff run --release` cannot pass while the row is open (runs/release_1_1.rst).
 
 ## Targets and results
 
-Figures are from run signoff_sixth, the whole `make signoff` of release 1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
+Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
 
 | target | specification | result | run |
 |---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.072 ns | signoff_sixth |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.051 ns | signoff_sixth |
-| scan shift and capture setup | 40 ns period | met, +11.254 ns (release 1.0: +11.253) | signoff_sixth |
-| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_sixth |
-| transit latency | at most 12 ringlet cycles | 9 | signoff_sixth |
-| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.602 / 2.826 / 2.646 ns, fast 1.161 / 1.302 / 1.186 ns | signoff_sixth |
-| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.406 / 0.548 / 0.298 ns, 0.487 ns across; fast 0.219 / 0.298 / 0.153 ns, 0.263 ns across | signoff_sixth |
-| port register skew, clock pin slew | sign-off's limits | met, port skew 0.323 ns, clock pin slew 129.1 ps at typical | signoff_sixth |
-| slew, capacitance, fanout | Liberty and SDC limits | met | signoff_sixth |
-| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_sixth |
-| starting utilization | 50% | 49.9% | signoff_sixth (check-floorplan) |
-| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_sixth (check-floorplan) |
-| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_sixth (check-floorplan) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_sixth |
-| size | about 32,000 placed cells | 28,591 synthesized from the patched RTL, 38,924 placed with tree, repeater, hold and ECO buffers (release 1.0: 38,922) | signoff_sixth |
-| ECO size (frozen check) | goals set from the netlist change: 2 cells added, 0 removed, 0 moved, 6 nets rerouted | 2, 0, 0, **9, missed** (pending); ports, pins, pin order, outline, clock trees and placement unchanged | signoff_sixth |
-| coverage | 90% lines and branches | 99.8% lines, 98.5% branches (patched RTL) | signoff_sixth |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL), and the fault that removes the new term is caught | signoff_sixth |
-| gate-level runs | every run on both netlists | 24 of 24 | signoff_sixth |
-| equivalence, RTL match, crossings, structure | proved | passed, against the patched RTL and its synthesis | signoff_sixth |
-| DRC | clean, no waiver | clean, whole deck | signoff_sixth |
-| LVS | clean | passed | signoff_sixth |
-| antenna | no violation | none | signoff_sixth |
-| static IR drop | 3% per rail | 0.067% (0.80 mV) at 50.0 mW, with ideal supplies at the block's TopMetal1 pins | signoff_sixth |
-| timing model against block | within 20 ps | 1.2 ps worst over 148 figures at each corner | signoff_sixth (model-check) |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_sixth (scan-shift) |
-| four-state after reset | no unknown control output | none in 1,528 cycles, patched RTL | signoff_sixth (four-state) |
-| divider phase | both divided clocks rise on the first edge | passed | signoff_sixth (divider-phase) |
-| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_sixth (reset-hold) |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.072 ns | signoff_seventh |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.051 ns | signoff_seventh |
+| scan shift and capture setup | 40 ns period | met, +11.253 ns (release 1.1: +11.254) | signoff_seventh |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_seventh |
+| transit latency | at most 12 ringlet cycles | 9 | signoff_seventh |
+| insertion delay | 2.7 ns core, 3.0 ns divided | slow 2.602 / 2.826 / 2.646 ns, fast 1.161 / 1.302 / 1.186 ns | signoff_seventh |
+| skew | 0.6 ns in a domain, 0.5 ns across | slow 0.406 / 0.548 / 0.298 ns, 0.487 ns across; fast 0.219 / 0.298 / 0.153 ns, 0.263 ns across | signoff_seventh |
+| port register skew, clock pin slew | sign-off's limits | met, port skew 0.323 ns, clock pin slew 129.1 ps at typical | signoff_seventh |
+| slew, capacitance, fanout | Liberty and SDC limits | met | signoff_seventh |
+| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_seventh |
+| starting utilization | 50% | 49.9% | signoff_seventh (check-floorplan) |
+| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_seventh (check-floorplan) |
+| pin sides | ringlets west, client east, configuration north, pass-through north and south | held | signoff_seventh (check-floorplan) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_seventh |
+| size | about 32,000 placed cells | 28,591 synthesized from the patched RTL, 38,924 placed with tree, repeater, hold and ECO buffers (release 1.0: 38,922) | signoff_seventh |
+| ECO size (frozen check) | goals set from the netlist change: 2 cells added, 0 removed, 0 moved, 6 nets rerouted | met: 2, 0, 0, 6 (release 1.1: 9 nets rerouted); ports, pins, pin order, outline, clock trees and placement unchanged | signoff_seventh |
+| coverage | 90% lines and branches | 99.8% lines, 98.5% branches (patched RTL) | signoff_seventh |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL), and the fault that removes the new term is caught | signoff_seventh |
+| gate-level runs | every run on both netlists | 24 of 24 | signoff_seventh |
+| equivalence, RTL match, crossings, structure | proved | passed, against the patched RTL and its synthesis | signoff_seventh |
+| DRC | clean, no waiver | clean, 862 KLayout rules (sign-off notes that density was not checked); the release run's 590 main rules clean too | signoff_seventh |
+| LVS | clean | passed | signoff_seventh |
+| antenna | no violation | none | signoff_seventh |
+| static IR drop | 3% per rail | 0.067% (0.80 mV) at 50.0 mW, with ideal supplies at the block's TopMetal1 pins | signoff_seventh |
+| timing model against block | within 20 ps | 1.2 ps worst over 148 figures at each corner | signoff_seventh (model-check) |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,918 flops, no mismatch on the final netlist | signoff_seventh (scan-shift) |
+| four-state after reset | no unknown control output | none in 1,528 cycles, patched RTL | signoff_seventh (four-state) |
+| divider phase | both divided clocks rise on the first edge | passed | signoff_seventh (divider-phase) |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_seventh (reset-hold) |
 
 ## Status
 
-Release 1.1 is not signed off. Run signoff_sixth passed every check of `signoff/rpr_fsu_hop_mismatch.toml` but the ECO goal `nets_rerouted`, and every project script passed on the ECO's database with its failing case. The goal is missed by 3 nets. Rerouting the six nets that the change touches made the detailed router move the wires of three neighbours beside the new gates, one of them a clock leaf net, and four further routes of the ECO (runs/eco_hop_mismatch.rst) moved at best two. The miss stands in signoff/pending with its figure and cause, and release 1.1 is the database of run signoff_sixth. Release 1.0 stays signed off (run signoff_fifth).
+Release 1.1.1 is signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and release 1.1 as a functional ECO with its patched bench, frozen check and views.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires.
 
 Open:
 
-- Release 1.1's ECO goal `nets_rerouted`: 9 against 6 in run signoff_sixth, 8 at best in the route trials (pending, above).
-- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5), in both releases. The same flow with a raised `clk_core` pad floor, run at 6 threads, missed it by 3 ps on the final database, because the closure ECO splits clock buffers over the fanout limit after the clock stage has balanced the tree (runs/clock_pad_floor.rst). Moving that split into the clock stage was not run, because it would change release 1.0's stages. The releases rebuild exactly at 8 threads.
-- Two mutants survive on both RTLs (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge. No mutant of the draw lies on release 1.1's new term. Its removal is a sign-off fault of the ECO configuration, which the bench catches, and `make eco-term-case` shows the same on release 1.0's RTL.
-- Release 1.0's timing models were written with 2,039 gated clock nets left without parasitics by a plain SPEF read. The views of release 1.1 read the SPEF as the flow does, and their clock arrivals are up to 0.123 ns later (integration notes, Release 1.1).
+- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5), in every release. The same flow with a raised `clk_core` pad floor, run at 6 threads, missed it by 3 ps on the final database, because the closure ECO splits clock buffers over the fanout limit after the clock stage has balanced the tree (runs/clock_pad_floor.rst). Moving that split into the clock stage was not run, because it would change release 1.0's stages. The releases rebuild exactly at 8 threads.
+- Two mutants survive on both RTLs (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge. No mutant of the draw lies on the new term of releases 1.1 and 1.1.1. Its removal is a sign-off fault of the ECO configuration, which the bench catches, and `make eco-term-case` shows the same on release 1.0's RTL.
+- Release 1.0's timing models were written with 2,039 gated clock nets left without parasitics by a plain SPEF read. The views of releases 1.1 and 1.1.1 read the SPEF as the flow does, and their clock arrivals are up to 0.123 ns later (integration notes, Release 1.1).
 - The Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
@@ -77,7 +79,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched copy, for release 1.1, the check that the patched bench fails on release 1.0's RTL, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched copy, for releases 1.1 and 1.1.1, the check that the patched bench fails on release 1.0's RTL, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case |
 | `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` |
 | `make eco-source` | the copy of rtl, tb, model and tests in build/eco_source with the patches of eco/ applied, the patched model's self-test, and a check that the model's scripts in tests/cases do not change |
 | `make eco-bench` | `signoff run signoff/rpr_fsu_hop_mismatch.toml --only lock,design,bench,coverage,mutants` on the patched copy |
@@ -91,10 +93,11 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
 | `make route` | the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route |
 | `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted |
-| `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1's into build/views_hop_mismatch) |
+| `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1.1's into build/views_hop_mismatch) |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
-| `make signoff` | release 1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, reroute of the changed nets, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 1.1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, the changed nets routed with every other net held, the router's rule check over their region, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff run signoff/rpr_fsu.toml` |
+| `make eco-picture` | the layout picture of the ECO's final database, runs/eco_layout.png: the whole die with rows, macros named and the new gates marked, and a close view of each gate with its changed nets (with `FLOW_VARIANT=hop_mismatch`) |
 | `make port-margins` | the port margins table of the integration notes (doc/integration_margins.rst), from the files of `make model-check` |
 | `make clock-report` | insertion delay and skew of each domain and between clocks, one corner a session (`CLOCK_ODB` picks the database) |
 | `make mode-timing` | setup and hold of each mode at each corner, one session each |
@@ -112,5 +115,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 - doc/verification.rst: the testbench runs and the reference model
 - doc/dft.rst: the scan chains and the scan shift and four-state simulations
 - doc/integration.rst: the integration notes for the chip team, with the outline, pins, clocks, port budgets, resets, test modes, power, views and open items
-- eco/: the patches of release 1.1 (RTL, model, testbench), its design file and its make rules
+- eco/: the patches of releases 1.1 and 1.1.1 (RTL, model, testbench), their design file and make rules
 - runs/: the table of runs and a record of each run that decided something
