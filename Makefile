@@ -23,6 +23,19 @@ DESIGN_JSON := eco/design.json
 else
 DESIGN_JSON := design.json
 endif
+# Release 1.2 is a full rebuild of release 1.1.1's function (the patched copy) in a
+# variant of its own, whose stage scripts and settings are in flow/recovery: scripts of
+# its own, or links to the flow's scripts, which then read its settings over the flow's.
+# The other variants run the scripts in flow/ with the inputs that they always had.
+RECOVERY_VARIANT := recovery
+RECOVERY_SIGNOFF := signoff/rpr_fsu_recovery.toml
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
+DESIGN_JSON := eco/design.json
+FS := flow/recovery
+else
+FS := flow
+endif
 ORFS_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rpr_fsu/$(FLOW_VARIANT)
 ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -55,19 +68,22 @@ $(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
 .PHONY: synth
 synth: $(ORFS_RESULTS)/1_synth.odb
 
-ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(ECO_VARIANT) $(RECOVERY_VARIANT)),)
 $(STAMP_DIR)/synth.stamp: eco-source
 endif
 
 # own OpenROAD stages, each saving a database
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+STAGE_COMMON += $(FS)/stage.tcl $(FS)/settings.tcl
+endif
 
 define own_stage
 $(STAMP_DIR)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) $(STAGE_COMMON) flow/$(3).tcl $(4),$(NUM_CORES) $(5))
+	$$(call stamp,$(2) $(STAGE_COMMON) $(FS)/$(3).tcl $(4),$(NUM_CORES) $(5))
 
 $(STAGE_DIR)/$(1).odb: $(STAMP_DIR)/$(1).stamp
-	$(5) $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(STAGE_DIR)/$(1).log | grep -E "^(\[ERROR|Error|saved)" || true
+	$(5) $(OPENROAD) $(FS)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/$(1).log | grep -E "^(\[ERROR|Error|saved)" || true
 	test $(STAGE_DIR)/$(1).odb -nt $(STAMP_DIR)/$(1).stamp
 endef
 
@@ -80,9 +96,17 @@ $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
 $(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
 $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 
+# release 1.2 sets the long-wire repeaters back to a small drive after placement repair
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+$(eval $(call own_stage,3_4_resize,$(STAGE_DIR)/3_3_repair.odb,resize))
+endif
+
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
 PLACED = $(STAGE_DIR)/6_final.odb
 FLOORPLAN_ODB = $(RELEASE_DIR)/2_5_pdn.odb
+else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+PLACED = $(STAGE_DIR)/3_4_resize.odb
+FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
 else
 PLACED = $(STAGE_DIR)/3_3_repair.odb
 FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
@@ -159,8 +183,8 @@ $(eval $(call own_stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,detail_route))
 # pass (balance) missed once routed and is left out (runs/clock_eco.rst).
 CLOCK_ECO_DIR := $(STAGE_DIR)/clock_eco
 CLOCK_ECO_PASSES := wires lift
-CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) flow/clock_eco.tcl flow/eco_route.tcl \
-  flow/extract.tcl flow/parasitics.tcl
+CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) $(FS)/clock_eco.tcl $(FS)/eco_route.tcl \
+  $(FS)/extract.tcl flow/parasitics.tcl
 
 $(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),$(NUM_CORES) $(CLOCK_ECO_PASSES))
@@ -169,14 +193,14 @@ $(STAGE_DIR)/5_3_clock.odb: $(STAMP_DIR)/5_3_clock.stamp
 	rm -rf $(CLOCK_ECO_DIR) && mkdir -p $(CLOCK_ECO_DIR)
 	input=$(STAGE_DIR)/5_2_route.odb; \
 	for pass in $(CLOCK_ECO_PASSES); do \
-	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) flow/extract.tcl \
+	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) $(FS)/extract.tcl \
 	    > $(CLOCK_ECO_DIR)/$${pass}_extract.log 2>&1 || { tail $(CLOCK_ECO_DIR)/$${pass}_extract.log; exit 1; }; \
 	  env CLOCK_ECO_PASS=$$pass CLOCK_ECO_INPUT=$$input CLOCK_ECO_PARASITICS=$(CLOCK_ECO_DIR)/$$pass \
-	    CLOCK_ECO_OUTPUT=$(CLOCK_ECO_DIR)/$$pass.odb $(OPENROAD) flow/clock_eco.tcl 2>&1 \
+	    CLOCK_ECO_OUTPUT=$(CLOCK_ECO_DIR)/$$pass.odb $(OPENROAD) $(FS)/clock_eco.tcl 2>&1 \
 	    | tee $(CLOCK_ECO_DIR)/$$pass.log | grep -E "^(\[ERROR|Error|clock eco [a-z]*:|saved)" || true; \
 	  test $(CLOCK_ECO_DIR)/$$pass.odb -nt $(STAMP_DIR)/5_3_clock.stamp; \
 	  env ECO_INPUT=$(CLOCK_ECO_DIR)/$$pass.odb ECO_OUTPUT=$(CLOCK_ECO_DIR)/$${pass}_routed.odb \
-	    $(OPENROAD) flow/eco_route.tcl > $(CLOCK_ECO_DIR)/$${pass}_route.log 2>&1 \
+	    $(OPENROAD) $(FS)/eco_route.tcl > $(CLOCK_ECO_DIR)/$${pass}_route.log 2>&1 \
 	    || { tail $(CLOCK_ECO_DIR)/$${pass}_route.log; exit 1; }; \
 	  grep -hE "^eco route|^saved" $(CLOCK_ECO_DIR)/$${pass}_route.log; \
 	  input=$(CLOCK_ECO_DIR)/$${pass}_routed.odb; \
@@ -198,7 +222,7 @@ ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold 
 # reroute, because the repairs' new nets and the changed clock nets are timed without
 # wires until then.
 ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
-ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl \
+ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) $(FS)/eco.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
@@ -274,7 +298,7 @@ $(STAMP_DIR)/6_1_eco.stamp: $(ROUTED) FORCE
 
 $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	env EXTRACT_ODB=$(ROUTED) EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
+	env EXTRACT_ODB=$(ROUTED) EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) $(FS)/extract.tcl \
 	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
 	input=$(ROUTED); step=0; \
 	for session in $(ECO_SESSIONS); do \
@@ -282,17 +306,17 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
 	  output=$(ECO_DIR)/$$name.odb; \
 	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    ECO_PARASITICS=$(ECO_DIR)/routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
+	    ECO_PARASITICS=$(ECO_DIR)/routed $(OPENROAD) $(FS)/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
 	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
-	env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+	env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
 	  || { grep -q "DRT-1231" $(ECO_DIR)/route.log && echo "pin without access point, every net is routed again" \
-	    && env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl \
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
 	    > $(ECO_DIR)/route_all.log 2>&1; }; \
 	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/route*.log; \
-	env EXTRACT_ODB=$(ECO_DIR)/rerouted.odb EXTRACT_PREFIX=$(ECO_DIR)/rerouted $(OPENROAD) flow/extract.tcl \
+	env EXTRACT_ODB=$(ECO_DIR)/rerouted.odb EXTRACT_PREFIX=$(ECO_DIR)/rerouted $(OPENROAD) $(FS)/extract.tcl \
 	  > $(ECO_DIR)/extract_rerouted.log 2>&1 || { tail $(ECO_DIR)/extract_rerouted.log; exit 1; }; \
 	input=$(ECO_DIR)/rerouted.odb; \
 	for session in $(ECO_HOLD_SESSIONS); do \
@@ -300,14 +324,14 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
 	  output=$(ECO_DIR)/$$name.odb; \
 	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    ECO_PARASITICS=$(ECO_DIR)/rerouted $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
+	    ECO_PARASITICS=$(ECO_DIR)/rerouted $(OPENROAD) $(FS)/eco.tcl 2>&1 | tee $(ECO_DIR)/$$name.log \
 	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
-	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/hold_route.log 2>&1 \
+	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_DIR)/hold_route.log 2>&1 \
 	  || { grep -q "DRT-1231" $(ECO_DIR)/hold_route.log && echo "pin without access point, every net is routed again" \
-	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl \
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
 	    > $(ECO_DIR)/hold_route_all.log 2>&1; }; \
 	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/hold_route*.log
 	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
@@ -373,7 +397,7 @@ gds: $(GDS)
 
 # hand-off views: GDS, abstract, a timing model for each corner written in a session
 # of its own, the final netlist, parasitics and the constraints of every mode
-VIEWS_DIR := $(ROOT)/build/views$(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),_$(ECO_VARIANT))
+VIEWS_DIR := $(ROOT)/build/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 .PHONY: views
 views: $(GDS)
@@ -521,20 +545,27 @@ divider-phase-case:
 
 # The whole sign-off: every stage from a clean build to GDS and the views, then the
 # command and the project's own scripts on the final database. Every step runs, and
-# the target fails if any of them failed. make signoff judges release 1.1 (the ECO on
-# release 1.0's database) and make signoff-1.0 release 1.0 alone.
+# the target fails if any of them failed. make signoff judges release 1.2 (variant
+# recovery), make signoff-1.1.1 release 1.1.1 (the ECO on release 1.0's database) and
+# make signoff-1.0 release 1.0 alone.
 SIGNOFF_DIR := $(ROOT)/build/signoff
 SIGNOFF_ARGS ?=
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
 SIGNOFF_CONFIG := $(ECO_SIGNOFF)
 SIGNOFF_INPUTS := eco-source synth views
+else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+SIGNOFF_CONFIG := $(RECOVERY_SIGNOFF)
+SIGNOFF_INPUTS := eco-source views
 else
 SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-1.0 signoff-variant
+.PHONY: signoff signoff-1.1.1 signoff-1.0 signoff-variant
 signoff:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RECOVERY_VARIANT) signoff-variant
+
+signoff-1.1.1:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) signoff-variant
 
 signoff-1.0:
@@ -569,3 +600,4 @@ ci: bench eco-bench eco-term-case place check-place check-place-case check-floor
 include scripts/dft.mk
 include model/model.mk
 include eco/eco.mk
+include scripts/account.mk

@@ -1,0 +1,1 @@
+../floorplan.tcl
