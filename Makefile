@@ -467,14 +467,14 @@ CLOCK_ODB ?= $(STAGE_DIR)/4_2_hold.odb
 .PHONY: clock-report clock-report-case
 clock-report: $(CLOCK_ODB)
 	status=0; for corner in slow fast; do \
-	  env CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) flow/clock_report.tcl \
+	  env CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) $(FS)/clock_report.tcl \
 	    > $(STAGE_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	  cat $(STAGE_DIR)/clock_$$corner.rpt; echo; \
 	done; exit $$status
 
 clock-report-case: $(CLOCK_ODB)
 	! env CLOCK_CORNER=fast CLOCK_ODB=$(CLOCK_ODB) CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
-	  $(OPENROAD) flow/clock_report.tcl > $(STAGE_DIR)/case_clock_limits.log 2>&1
+	  $(OPENROAD) $(FS)/clock_report.tcl > $(STAGE_DIR)/case_clock_limits.log 2>&1
 	grep -q "clk_core insertion .* over 0.50 ns" $(STAGE_DIR)/case_clock_limits.log
 	grep -q "skew .* beyond 0.05 ns" $(STAGE_DIR)/case_clock_limits.log
 	@echo "clock report fails on the tight limits"

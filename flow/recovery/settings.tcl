@@ -11,3 +11,9 @@ set repeater_cell sg13g2_buf_2
 
 # hold
 set port_delay_cell sg13g2_dlygate4sd3_1
+
+# clock tree limits of release 1.2, read by the clock report
+set insertion_limit_core 2.65
+set insertion_limit_divided 2.95
+set skew_limit_domain 0.55
+set skew_limit_cross 0.45
