@@ -601,3 +601,4 @@ include scripts/dft.mk
 include model/model.mk
 include eco/eco.mk
 include scripts/account.mk
+include scripts/picture.mk
