@@ -186,6 +186,17 @@ CLOCK_ECO_PASSES := wires lift
 CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) $(FS)/clock_eco.tcl $(FS)/eco_route.tcl \
   $(FS)/extract.tcl flow/parasitics.tcl
 
+# Release 1.2 splits the clock nets over the fanout limit ahead of the other passes, so
+# that the lift pass measures the tree that sign-off reads, and the stage stops if any
+# clock net ends over the limit (runs/clock_split.rst).
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+CLOCK_ECO_PASSES := split wires lift
+CLOCK_ECO_INPUTS += $(FS)/clock_split.tcl
+CLOCK_ECO_CHECK = env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$$input $(OPENROAD) $(FS)/clock_split.tcl \
+  > $(CLOCK_ECO_DIR)/check.log 2>&1 || { grep -E "^clock eco check|^Error" $(CLOCK_ECO_DIR)/check.log; exit 1; }; \
+  grep "^clock eco check" $(CLOCK_ECO_DIR)/check.log;
+endif
+
 $(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),$(NUM_CORES) $(CLOCK_ECO_PASSES))
 
@@ -193,10 +204,11 @@ $(STAGE_DIR)/5_3_clock.odb: $(STAMP_DIR)/5_3_clock.stamp
 	rm -rf $(CLOCK_ECO_DIR) && mkdir -p $(CLOCK_ECO_DIR)
 	input=$(STAGE_DIR)/5_2_route.odb; \
 	for pass in $(CLOCK_ECO_PASSES); do \
-	  env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) $(FS)/extract.tcl \
+	  script=$(FS)/clock_eco.tcl; [ $$pass != split ] || script=$(FS)/clock_split.tcl; \
+	  [ $$pass = split ] || env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) $(FS)/extract.tcl \
 	    > $(CLOCK_ECO_DIR)/$${pass}_extract.log 2>&1 || { tail $(CLOCK_ECO_DIR)/$${pass}_extract.log; exit 1; }; \
 	  env CLOCK_ECO_PASS=$$pass CLOCK_ECO_INPUT=$$input CLOCK_ECO_PARASITICS=$(CLOCK_ECO_DIR)/$$pass \
-	    CLOCK_ECO_OUTPUT=$(CLOCK_ECO_DIR)/$$pass.odb $(OPENROAD) $(FS)/clock_eco.tcl 2>&1 \
+	    CLOCK_ECO_OUTPUT=$(CLOCK_ECO_DIR)/$$pass.odb $(OPENROAD) $$script 2>&1 \
 	    | tee $(CLOCK_ECO_DIR)/$$pass.log | grep -E "^(\[ERROR|Error|clock eco [a-z]*:|saved)" || true; \
 	  test $(CLOCK_ECO_DIR)/$$pass.odb -nt $(STAMP_DIR)/5_3_clock.stamp; \
 	  env ECO_INPUT=$(CLOCK_ECO_DIR)/$$pass.odb ECO_OUTPUT=$(CLOCK_ECO_DIR)/$${pass}_routed.odb \
@@ -205,6 +217,7 @@ $(STAGE_DIR)/5_3_clock.odb: $(STAMP_DIR)/5_3_clock.stamp
 	  grep -hE "^eco route|^saved" $(CLOCK_ECO_DIR)/$${pass}_route.log; \
 	  input=$(CLOCK_ECO_DIR)/$${pass}_routed.odb; \
 	done; \
+	$(CLOCK_ECO_CHECK) \
 	cp $$input $@
 	test $@ -nt $(STAMP_DIR)/5_3_clock.stamp
 
@@ -222,6 +235,12 @@ ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold 
 # reroute, because the repairs' new nets and the changed clock nets are timed without
 # wires until then.
 ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
+# In release 1.2 the clock stage leaves no clock net over the fanout limit, and the
+# ECO's setup session must then split none.
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ECO_CLOCK_CHECK = for log in $(ECO_DIR)/*_setup.log; do test -s $$log || exit 1; \
+  ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done;
+endif
 ECO_INPUTS := $(ROUTED) $(STAGE_COMMON) $(FS)/eco.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl flow/parasitics.tcl \
   $(wildcard flow/rpr_fsu_*.sdc)
 
@@ -311,6 +330,7 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
+	$(ECO_CLOCK_CHECK) \
 	env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
 	  || { grep -q "DRT-1231" $(ECO_DIR)/route.log && echo "pin without access point, every net is routed again" \
 	    && env ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/rerouted.odb ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
@@ -336,6 +356,16 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	grep -hE "^eco |^saved|DRT-1231" $(ECO_DIR)/hold_route*.log
 	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
 endif
+
+# a clock leaf with nine sinks stops the clock stage's fanout check
+.PHONY: clock-split-case
+clock-split-case: $(STAGE_DIR)/5_3_clock.odb
+	env GOOD_ODB=$< BAD_ODB=$(CLOCK_ECO_DIR)/case_over.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_fanout_over.tcl > $(CLOCK_ECO_DIR)/case_over_odb.log 2>&1
+	! env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$(CLOCK_ECO_DIR)/case_over.odb $(OPENROAD) $(FS)/clock_split.tcl \
+	  > $(CLOCK_ECO_DIR)/case_over.log 2>&1
+	grep -q "has 9 loads .* over the fanout limit of 8" $(CLOCK_ECO_DIR)/case_over.log
+	@echo "clock fanout check fails on the leaf with nine sinks"
 
 # setup, hold, slew and capacitance of every mode and corner as the ECO reads them
 ECO_TIMING_ODB ?= $(STAGE_DIR)/6_final.odb
@@ -556,6 +586,7 @@ SIGNOFF_INPUTS := eco-source synth views
 else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
 SIGNOFF_CONFIG := $(RECOVERY_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
+SIGNOFF_CASES := clock-split-case
 else
 SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
@@ -583,6 +614,7 @@ signoff-variant: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
 	$(MAKE) --no-print-directory reset-hold reset-hold-case || status=1; \
+	$(if $(SIGNOFF_CASES),$(MAKE) --no-print-directory $(SIGNOFF_CASES) || status=1;) \
 	exit $$status
 
 # sign-off's function checks on the RTL and bench
