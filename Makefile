@@ -546,6 +546,23 @@ eco-picture: $(STAGE_DIR)/6_final.odb
 	convert $(STAGE_DIR)/eco_picture/eco_die.png $(STAGE_DIR)/eco_picture/gates.png +append -colors 64 \
 	  runs/eco_layout.png
 
+# a build's stage stamps against the stamps that this checkout writes, on the build's
+# own databases
+STAGE_STAMPS ?= $(STAMP_DIR)
+
+.PHONY: stage-inputs stage-inputs-case
+stage-inputs:
+	python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_STAMPS)
+
+stage-inputs-case:
+	rm -rf $(STAGE_DIR)/case_stamps && mkdir -p $(STAGE_DIR)/case_stamps
+	cp $(STAGE_STAMPS)/$$(ls $(STAGE_STAMPS) | grep -m1 "^2_.*stamp$$") $(STAGE_DIR)/case_stamps/
+	sed -i '1s/^/1/' $(STAGE_DIR)/case_stamps/*.stamp
+	! python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_DIR)/case_stamps \
+	  > $(STAGE_DIR)/case_stamps.log 2>&1
+	grep -q "^DIFFERENT .*: line 1:" $(STAGE_DIR)/case_stamps.log
+	@echo "stage input check fails on the changed stamp"
+
 # sign-off's early checks on the placed database
 .PHONY: early
 early: $(PLACED)
