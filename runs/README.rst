@@ -49,4 +49,9 @@ held_sites            fdbebdd draft, sixth build ECO route only   not timed, 5 r
 held_paths            fdbebdd, sixth build       6_final          ECO timing: func +0.072 (all clocks), 6 nets rerouted   0.00         met, +0.051 fast               unread    0       38,924  unread
 held_eco              32a3690, sixth build       whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               unread    clean   38,924  881,989
 signoff_seventh       288c368, release 1.1.1     whole run        func +0.072 (all clocks), shift and capture +11.253     0.00         met, +0.051 fast               unread    clean   38,924  881,989
+cell_account          288c368 build, read only   6_final, read    not run                                                 unread       unread                         unread    unread  38,924  881,989
+metal5_grid_core      16310a8 grid, 1.1.1 dbs    5_1_grt, grid    not run                                                 unread       unread                         0         unread  unread  unread
+clock_split           1.1.1 route, recovery      5_3_clock        clock report only, 0.458 ns across (slow)               unread       unread                         unread    0       unread  unread
+recovery_grt          8e78bcd tree trial 4 thr   5_1_grt          placement: 0.335 (all clocks) at 3_4_resize             0.00         0.045 func, 0.044 capture      0         not run 37,019  unread
+dev12                 8e78bcd, tree trial        6_1_eco, stopped ECO reading: func +0.088 after setup repair             unread       unread                         0         0       unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -1,0 +1,23 @@
+Stage inputs of releases 1.0 and 1.1.1
+======================================
+
+State: ``make stage-inputs`` (scripts/stage_inputs.py) in a checkout of commit 92aec5b, the commit that release 1.2's sign-off run builds, at the path of run signoff_seventh's checkout, with its build folder holding links to that run's databases. The stamps compared are those that run signoff_seventh's ``make signoff`` left for variants ``base`` (release 1.0's layout) and ``hop_mismatch`` (release 1.1.1's ECO), written at commit 288c368.
+
+A stamp holds the settings string of its stage and the SHA-256 and path of every input, and make reruns a stage only when its stamp changes. The script takes from ``make -n`` the stamp recipe that the checkout writes for each stamp of the folder, hashes the inputs that it names and compares every line. Release 1.2's flow lives in variant ``recovery``, whose stage scripts and settings are in flow/recovery, so a change to it reaches neither of the older variants.
+
+::
+
+   make stage-inputs FLOW_VARIANT=base STAGE_STAMPS=.../signoff_seventh/flow/base/stamps
+   same      base 2_1_floorplan: 5 inputs
+   ...
+   same      base 6_final: 6 inputs
+   same      base synth: 22 inputs
+   stage inputs: 19 of 19 stamps of base equal
+
+   make stage-inputs FLOW_VARIANT=hop_mismatch STAGE_STAMPS=.../signoff_seventh/flow/hop_mismatch/stamps
+   same      hop_mismatch 6_1_eco: 16 inputs
+   same      hop_mismatch 6_final: 6 inputs
+   same      hop_mismatch synth: 22 inputs
+   stage inputs: 3 of 3 stamps of hop_mismatch equal
+
+Every stage of both variants has the inputs that it had at commit 288c368, so ``make signoff-1.0`` and ``make signoff-1.1.1`` rebuild those releases as before. ``make stage-inputs-case`` copies one stamp with its settings line changed and shows the script failing on it (``DIFFERENT base 2_1_floorplan: line 1``), and a stamp with its thread count changed from 8 to 4 failed in the same way.
