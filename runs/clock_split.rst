@@ -55,9 +55,27 @@ release 1.2 target                slow     2.65, 0.55         2.95, 0.55        
 
 The worst pair at the slow corner is now ``u_clock_reset/u_core_reset/running`` to ``u_ringlet0_add_buffer/add_data[63]`` (``clk_core`` to ``clk_ringlet``, 0.458 ns), and the report passes the flow's own limits at both corners. Against the targets of release 1.2 the trial misses the skew between clocks by 8 ps and the ``clk_ringlet`` skew by 26 ps at the slow corner. The later ``clk_ringlet`` tail came with the wires pass, whose reroute gave a latest sink of 2.996 ns where run signoff_seventh had 2.952 ns, and with the three refused lifts; which of the two set the final 2.853 ns was not traced.
 
+On release 1.2's route
+----------------------
+
+The stage then ran in ``make signoff`` of run signoff_eighth (commit 92aec5b), on release 1.2's own routed database, with the split pass wired into the loop and the ``clk_core`` pad floor raised to 2.28 ns with up to two pad buffers a leaf (record Raised pad floor for clk_core). The split pass took two nets, the check passed at the end (``clock eco check: 2647 clock nets within the fanout limit of 8``), and the ECO's setup session split none (``eco clock buffers split: 0``). The tree itself came out far worse than release 1.1.1's. The lift pass measured 2.078 to 2.871 ns, lifted one branch and padded 44 leaves, and the reroute of the 56 nets that it marked left the ``clk_core`` leaves behind ``clkbuf_4_2_0_clk_root_regs`` at up to 2.99 ns. That buffer stands at (684, 624) um and drives leaves at (185, 832) and (116, 900) um, and its routed net took 0.86 ns.
+
+A second trial (cktrial) ran the stage by ``make`` at 6 threads on the same ``5_2_route.odb`` with the flow's floor of 2.20 ns and one pad a leaf. It padded 3 leaves, and the tree still missed. Release 1.2's placement therefore gives a tree that the clock stage cannot bring within the limits, whatever the floor. The early end is the four ringlet lookup SRAM clock pins (2.14 to 2.23 ns behind their tree stage pads) and the late end the ``clk_core`` leaves of the west strip on the long nets of ``clkbuf_4_2_0_clk_root_regs``.
+
+=========================== ======== ================== ================== ================== ==============
+database                    corner   clk_core           clk_ringlet        clk_cfg            between clocks
+=========================== ======== ================== ================== ================== ==============
+signoff_eighth, 5_3_clock   slow     2.246-2.990, 0.744 2.137-2.861, 0.724 2.462-2.701, 0.239 0.694
+cktrial, 5_3_clock          slow     2.186-2.842, 0.657 2.137-2.861, 0.724 2.462-2.701, 0.239 0.547
+signoff_eighth, 5_3_clock   fast     0.978-1.515, 0.537 0.952-1.290, 0.337 1.083-1.209, 0.125 0.497
+cktrial, 5_3_clock          fast     0.939-1.296, 0.357 0.952-1.290, 0.337 1.083-1.209, 0.125 0.238
+=========================== ======== ================== ================== ================== ==============
+
+Both figures are from ``flow/recovery/clock_report.tcl`` at each corner, one corner a session at 2 threads, on the stage's database.
+
 Not done
 --------
 
-The stage was not run through ``make``, since the pass is not yet in the stage's loop, and the trial ran on release 1.1.1's placement, so its clock figures only show the method. The closure ECO was not run on the trial's database. That its split finds nothing is read from the check, which counts the same pins on a wider set of nets.
+The first trial ran on release 1.1.1's placement, outside ``make``, so its clock figures only show the method. The closure ECO was not run on the trial's database. That its split finds nothing is read from the check, which counts the same pins on a wider set of nets.
 
 Antenna diodes can still take a clock net over the limit after the split pass, where a later pass marks a long trunk for rerouting and the repair puts a diode beside each of its loads, as happened to ``clknet_4_10_0_clk_root_regs`` in run signoff_seventh. It did not happen in the trial. The check then stops the stage.
