@@ -96,17 +96,9 @@ $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
 $(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
 $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 
-# release 1.2 sets the long-wire repeaters back to a small drive after placement repair
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
-$(eval $(call own_stage,3_4_resize,$(STAGE_DIR)/3_3_repair.odb,resize))
-endif
-
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
 PLACED = $(STAGE_DIR)/6_final.odb
 FLOORPLAN_ODB = $(RELEASE_DIR)/2_5_pdn.odb
-else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
-PLACED = $(STAGE_DIR)/3_4_resize.odb
-FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
 else
 PLACED = $(STAGE_DIR)/3_3_repair.odb
 FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
