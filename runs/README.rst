@@ -54,4 +54,7 @@ metal5_grid_core      16310a8 grid, 1.1.1 dbs    5_1_grt, grid    not run       
 clock_split           1.1.1 route, recovery      5_3_clock        clock report only, 0.458 ns across (slow)               unread       unread                         unread    0       unread  unread
 recovery_grt          8e78bcd tree trial 4 thr   5_1_grt          placement: 0.335 (all clocks) at 3_4_resize             0.00         0.045 func, 0.044 capture      0         not run 37,019  unread
 dev12                 8e78bcd, tree trial        6_1_eco, stopped ECO reading: func +0.088 after setup repair             unread       unread                         0         0       unread  unread
+signoff_eighth        92aec5b, release 1.2 try   whole run        func -0.281 (clk_ringlet), shift and capture +11.141    -1.67        met, +0.044 fast               0         clean   39,045  881,838
+cktrial               eighth route, flow floor   5_3_clock        clock report only, 0.547 ns across (slow)               unread       unread                         unread    0       unread  unread
+repair_fix            3a3e2f9, 4 threads         4_1_cts          tree stage: 0.061, 0.187, 0.291, not run                0.00         not run                        not run   not run unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

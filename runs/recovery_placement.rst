@@ -6,12 +6,14 @@ State: variant ``recovery`` (release 1.2) built from synthesis of the patched RT
 Changes
 -------
 
-Long-wire repeaters. ``repair_design -max_wire_length`` sizes each repeater for the library's target slew, and release 1.1.1 had 1,690 ``sg13g2_buf_8`` and 399 ``sg13g2_buf_16`` repeaters drawing 8.08 mW, 4.94 mW of it on the pass-through bus. A new stage ``3_4_resize`` (flow/recovery/resize.tcl) sets every repeater back to ``sg13g2_buf_2`` after placement repair and repairs setup again with the same 0.3 ns margin. The stage log reads::
+Long-wire repeaters. ``repair_design -max_wire_length`` sizes each repeater for the library's target slew, and release 1.1.1 had 1,690 ``sg13g2_buf_8`` and 399 ``sg13g2_buf_16`` repeaters drawing 8.08 mW, 4.94 mW of it on the pass-through bus. A new stage ``3_4_resize`` set every repeater back to ``sg13g2_buf_2`` after placement repair and repairs setup again with the same 0.3 ns margin. The stage log reads::
 
    1494 long-wire repeaters set to sg13g2_buf_2
    [INFO RSZ-0094] Found 26 endpoints with setup violations.
    [INFO RSZ-0051] Resized 10 instances: 10 up, 0 up match, 0 down, 0 VT
    worst slack max 0.335
+
+The tree stage, though, reads ``3_3_repair.odb`` by name, so in runs dev12 and signoff_eighth every later stage went on from the unresized database and the repeaters reached the final database as ``sg13g2_buf_8`` and ``sg13g2_buf_16`` (runs/signoff_eighth.rst). The repair stage of the recovery variant now resizes the repeaters itself, ahead of its last setup repair, and the separate stage is gone. Built to the tree stage at 4 threads, it set 2,039 repeaters to ``sg13g2_buf_2``, setup repair found 43 endpoints and resized 15 cells, and ``4_1_cts.odb`` keeps 2,045 of the 2,055 repeaters at ``sg13g2_buf_2`` with setup at +0.061 ns (``clk_core``, slow corner, placement estimate).
 
 Tree builder, tried and left out. The builder inserted 435 dummy loads (0.68 mW) and drove every leaf with ``sg13g2_buf_16`` (5.7 mW on the leaves). Run dev12 built the tree with ``-dont_use_dummy_load`` and ``-sink_clustering_buffer sg13g2_buf_8``, and its padding passes then padded 118, 45 and 5 leaves instead of 271, 76 and 5. Once routed and through the clock stage, though, the tree spread far wider than release 1.1.1's (``make clock-report`` on dev12's ``5_3_clock.odb``, below). The four ringlet lookup SRAM clock pins came in at 2.05 to 2.10 ns and the ``u_ringlet0_lookup`` entry gate's subtree at up to 2.96 ns, and the lift pass mended neither. The cause was not traced in the time, so the recovery variant builds the tree as release 1.1.1 does.
 

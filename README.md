@@ -14,9 +14,14 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 | release | commit | change | sign-off | command |
 |---|---|---|---|---|
-| 1.1.1 | 288c368 | the change of release 1.1, made again on release 1.0's routed database with a route that moves no other net | run signoff_seventh: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_1_1.rst) | `make signoff` |
+| 1.2 | 92aec5b | a full rebuild of release 1.1.1's function (variant `recovery`): Metal5 straps across the core, clock buffers split in the clock stage, repeater, tree and hold recovery | run signoff_eighth: SIGNOFF FAIL, not signed off (runs/signoff_eighth.rst) | `make signoff` |
+| 1.1.1 | 288c368 | the change of release 1.1, made again on release 1.0's routed database with a route that moves no other net | run signoff_seventh: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_1_1.rst) | `make signoff-1.1.1` |
 | 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` at 5850471 |
 | 1.0 | 1edebc7 | first release | run signoff_fifth: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_0.rst) | `make signoff-1.0` |
+
+Release 1.2 is built from synthesis of the patched RTL in a flow variant of its own, `recovery`, whose stage scripts and settings are in flow/recovery (runs/cell_account.rst, runs/recovery_placement.rst, runs/metal5_grid_core.rst, runs/clock_split.rst). Its outline, pins, constraints, modes and macro placement are release 1.1.1's, and the stage inputs of releases 1.0 and 1.1.1 are unchanged (runs/stage_inputs.rst). Run signoff_eighth built it from a clean checkout and failed on setup (-0.281 ns at the slow corner), one antenna ratio and three of the release's goals, and the clock report missed at both corners. The new grid passed every check that reads it (grid, IR drop 0.106%, DRC and LVS). The picture below is its final database, drawn by `make grid-picture` (flow/grid_picture.tcl): the die with rows, SRAMs named and the Metal5 and TopMetal1 straps, and a close view of the core with the rails, straps and via stacks.
+
+![Release 1.2 attempt, run signoff_eighth: the whole die with the Metal5 straps across the core and the TopMetal1 straps, and a 120 um close view of the grid beside the group filter SRAM](runs/grid_layout.png)
 
 Release 1.1.1 is the same ECO with a new placement of the two gates and a new route (runs/eco_hop_mismatch_1_1_1.rst). Each gate takes the nearest fill sites whose pins no other net's Metal2 wire covers, and the six changed nets are routed in a scratch database in which every other net, clock nets included, is fixed special wiring; only their wires are copied back into the ECO's database, and the router's rule check over their region finds no violation. Run signoff_seventh is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_seventh.rst says how the checkout was advanced once release 1.0's stages had been built). It gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml` with every goal met (2 cells added, 0 removed, 0 moved, 6 nets rerouted), signoff/pending empty and every project script passing on the ECO's database, and `signoff run --release` then gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.1.1 changes the function, pins, outline and clocks of release 1.1 in nothing, and its timing models and views replace release 1.1's.
 
@@ -26,7 +31,7 @@ Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an em
 
 ## Targets and results
 
-Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
+Release 1.2's figures against its own targets and release 1.1.1's are in runs/signoff_eighth.rst. Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -62,16 +67,17 @@ Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 
 
 ## Status
 
-Release 1.1.1 is signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
+Release 1.1.1 is signed off and stays the release to integrate. Release 1.2 (run signoff_eighth) is not signed off: setup -0.281 ns at the slow corner from the clock tree's skew between `clk_cfg` and `clk_ringlet`, one antenna ratio of 224.6 against 200, 39,045 placed cells against 35,200, 50.3 mW against 47.5, and a clock report with 0.752 ns of skew in `clk_core` and 0.701 ns between clocks. Each stands in signoff/pending with its cause. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
 
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires.
 
 Open:
 
-- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5), in every release. The same flow with a raised `clk_core` pad floor, run at 6 threads, missed it by 3 ps on the final database, because the closure ECO splits clock buffers over the fanout limit after the clock stage has balanced the tree (runs/clock_pad_floor.rst). Moving that split into the clock stage was not run, because it would change release 1.0's stages. The releases rebuild exactly at 8 threads.
+- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5) in releases 1.0 to 1.1.1. The clock buffer split now runs in release 1.2's clock stage, and the closure ECO splits none there (runs/clock_split.rst), but release 1.2's tree missed by far more for other causes. The releases rebuild exactly at 8 threads.
+- Release 1.2's tree: the ringlet lookup SRAM clock pins come in early and the `clk_core` leaves of the west strip late, and the clock stage lifts only one branch. The long-wire repeater recovery did not reach release 1.2's layout, because the tree stage read the unresized database. The repair stage now resizes them (commit 3a3e2f9), checked to the tree stage only.
 - Two mutants survive on both RTLs (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge. No mutant of the draw lies on the new term of releases 1.1 and 1.1.1. Its removal is a sign-off fault of the ECO configuration, which the bench catches, and `make eco-term-case` shows the same on release 1.0's RTL.
 - Release 1.0's timing models were written with 2,039 gated clock nets left without parasitics by a plain SPEF read. The views of releases 1.1 and 1.1.1 read the SPEF as the flow does, and their clock arrivals are up to 0.123 ns later (integration notes, Release 1.1).
-- The Metal5 straps stand over the macros only (runs/metal5_grid.rst), the IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
+- In releases 1.0 to 1.1.1 the Metal5 straps stand over the macros only (runs/metal5_grid.rst). Release 1.2's straps cross the core. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
 ## Building and testing
 
@@ -95,8 +101,12 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1.1's into build/views_hop_mismatch) |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
-| `make signoff` | release 1.1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, the changed nets routed with every other net held, the router's rule check over their region, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 1.2: variant `recovery` from synthesis of the patched copy to GDS and views, then `signoff run signoff/rpr_fsu_recovery.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase, reset hold and clock fanout scripts on its final database, each with its failing case (`SIGNOFF_ARGS=--record` adds its rows to runs/signoff.csv) |
+| `make signoff-1.1.1` | release 1.1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, the changed nets routed with every other net held, the router's rule check over their region, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff run signoff/rpr_fsu.toml` |
+| `make grid-picture` | the layout picture runs/grid_layout.png of a final database with its power grid (`GRID_PICTURE_ODB` picks another database) |
+| `make cell-account` | the cells added after synthesis by stage and kind, with area and workload power from sign-off's power report (runs/cell_account.rst for release 1.1.1, runs/cell_account_1_2.rst for run signoff_eighth) |
+| `make stage-inputs` | a build's stage stamps against those that the checkout writes (`STAGE_STAMPS` picks the folder), with `make stage-inputs-case` |
 | `make eco-picture` | the layout picture of the ECO's final database, runs/eco_layout.png: the whole die with rows, macros named and the new gates marked, and a close view of each gate with its changed nets (with `FLOW_VARIANT=hop_mismatch`) |
 | `make port-margins` | the port margins table of the integration notes (doc/integration_margins.rst), from the files of `make model-check` |
 | `make clock-report` | insertion delay and skew of each domain and between clocks, one corner a session (`CLOCK_ODB` picks the database) |
