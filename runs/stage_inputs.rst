@@ -1,7 +1,7 @@
 Stage inputs of releases 1.0 and 1.1.1
 ======================================
 
-State: ``make stage-inputs`` (scripts/stage_inputs.py) in a checkout of commit 92aec5b, the commit that release 1.2's sign-off run builds, at the path of run signoff_seventh's checkout, with its build folder holding links to that run's databases. The stamps compared are those that run signoff_seventh's ``make signoff`` left for variants ``base`` (release 1.0's layout) and ``hop_mismatch`` (release 1.1.1's ECO), written at commit 288c368.
+State: scripts/stage_inputs.py in a checkout of commit 92aec5b, the commit that run signoff_eighth built, and ``make stage-inputs`` in a checkout of commit 425ced5, which holds the later fix of the recovery repair stage. Each checkout stood at the path of run signoff_seventh's checkout, with its build folder holding links to that run's databases. Both gave the lines below. The stamps compared are those that run signoff_seventh's ``make signoff`` left for variants ``base`` (release 1.0's layout) and ``hop_mismatch`` (release 1.1.1's ECO), written at commit 288c368.
 
 A stamp holds the settings string of its stage and the SHA-256 and path of every input, and make reruns a stage only when its stamp changes. The script takes from ``make -n`` the stamp recipe that the checkout writes for each stamp of the folder, hashes the inputs that it names and compares every line. Release 1.2's flow lives in variant ``recovery``, whose stage scripts and settings are in flow/recovery, so a change to it reaches neither of the older variants.
 
@@ -20,4 +20,4 @@ A stamp holds the settings string of its stage and the SHA-256 and path of every
    same      hop_mismatch synth: 22 inputs
    stage inputs: 3 of 3 stamps of hop_mismatch equal
 
-Every stage of both variants has the inputs that it had at commit 288c368, so ``make signoff-1.0`` and ``make signoff-1.1.1`` rebuild those releases as before. ``make stage-inputs-case`` copies one stamp with its settings line changed and shows the script failing on it (``DIFFERENT base 2_1_floorplan: line 1``), and a stamp with its thread count changed from 8 to 4 failed in the same way.
+Every stage of both variants has the inputs that it had at commit 288c368, so ``make signoff-1.0`` and ``make signoff-1.1.1`` rebuild those releases as before. ``make stage-inputs-case`` copies one stamp with its settings line changed and shows the script failing on it (``DIFFERENT base 2_1_floorplan: line 1: '18 ' against '8 '``), and a stamp with its thread count changed from 8 to 4 failed in the same way.
