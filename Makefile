@@ -26,7 +26,9 @@ endif
 # Release 1.2 is a full rebuild of release 1.1.1's function (the patched copy) in a
 # variant of its own, whose stage scripts and settings are in flow/recovery: scripts of
 # its own, or links to the flow's scripts, which then read its settings over the flow's.
-# The other variants run the scripts in flow/ with the inputs that they always had.
+# The other variants run the scripts in flow/ with the inputs that they always had, so a
+# script that release 1.2 changes is a copy of the flow's with the change.
+# make stage-inputs shows that their stamps are unchanged.
 RECOVERY_VARIANT := recovery
 RECOVERY_SIGNOFF := signoff/rpr_fsu_recovery.toml
 ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
