@@ -229,6 +229,12 @@ ECO_SESSIONS := func:fast:hold capture:fast:hold shift:fast:hold func:slow:hold 
 # reroute, because the repairs' new nets and the changed clock nets are timed without
 # wires until then.
 ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
+# In release 1.2 the reroute took func setup from -0.036 to -0.268 ns at the slow corner
+# (run signoff_eighth), so setup is repaired once more on the rerouted wires, ahead of
+# the hold sessions.
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ECO_HOLD_SESSIONS := func:slow:electrical func:slow:setup func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
+endif
 # In release 1.2 the clock stage leaves no clock net over the fanout limit, and the
 # ECO's setup session must then split none.
 ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
@@ -343,6 +349,7 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	  test $$output -nt $(STAMP_DIR)/6_1_eco.stamp; \
 	  input=$$output; \
 	done; \
+	$(ECO_CLOCK_CHECK) \
 	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_DIR)/hold_route.log 2>&1 \
 	  || { grep -q "DRT-1231" $(ECO_DIR)/hold_route.log && echo "pin without access point, every net is routed again" \
 	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
