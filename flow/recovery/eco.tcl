@@ -273,6 +273,9 @@ if {$check eq "report"} {
 # The recovery variant repairs setup towards a target above zero, since the reroute
 # after the repairs moves the slack (run signoff_eighth: -0.036 ns after the setup
 # session, -0.268 ns once rerouted) and the release asks for +0.050 ns at sign-off.
+# The target is set here and not in the variant's settings, which every stage reads.
+# The hold repair keeps the flow's eco_setup_margin.
+set eco_setup_target 0.08
 if {$check eq "setup"} {
   set worst [expr {[sta::worst_slack_cmd max] - $eco_setup_target}]
 } elseif {$check eq "electrical"} {

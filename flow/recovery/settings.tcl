@@ -36,7 +36,3 @@ set skew_limit_cross 0.45
 set clock_gate_lift_margin 0.0
 set clock_gate_lift_stage 0.10
 set clock_gate_lift_rounds 3
-
-# ECO: setup slack at the slow corner that the setup sessions repair towards (ns); the
-# hold repair keeps the flow's eco_setup_margin
-set eco_setup_target 0.08
