@@ -358,6 +358,48 @@ $(STAGE_DIR)/6_1_eco.odb: $(STAMP_DIR)/6_1_eco.stamp
 	test $@ -nt $(STAMP_DIR)/6_1_eco.stamp
 endif
 
+# Release 1.2: the ECO's last route can itself take a net over its electrical limits or
+# a path back under the setup target. In run signoff_ninth its antenna rounds left
+# fanout9010 (sg13g2_buf_2) driving 769 fF over 1,970 um with eight diodes, and func
+# setup read -0.100 ns at sign-off against +0.059 ns before that route. The recovery
+# variant therefore runs one more round of sessions on the routed ECO database, with
+# its own extraction, and routes only the nets that round changes.
+ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ECO_LAST_DIR := $(STAGE_DIR)/eco_last
+ECO_LAST_SESSIONS := func:slow:electrical func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
+FINAL_INPUT := $(STAGE_DIR)/6_2_eco.odb
+
+$(STAMP_DIR)/6_2_eco.stamp: $(STAGE_DIR)/6_1_eco.odb FORCE
+	$(call stamp,$(STAGE_DIR)/6_1_eco.odb $(STAGE_COMMON) $(FS)/eco.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl \
+	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc),$(NUM_CORES) $(ECO_LAST_SESSIONS))
+
+$(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
+	rm -rf $(ECO_LAST_DIR) && mkdir -p $(ECO_LAST_DIR)
+	env EXTRACT_ODB=$(STAGE_DIR)/6_1_eco.odb EXTRACT_PREFIX=$(ECO_LAST_DIR)/routed $(OPENROAD) $(FS)/extract.tcl \
+	  > $(ECO_LAST_DIR)/extract.log 2>&1 || { tail $(ECO_LAST_DIR)/extract.log; exit 1; }
+	input=$(STAGE_DIR)/6_1_eco.odb; step=0; \
+	for session in $(ECO_LAST_SESSIONS); do \
+	  IFS=: read mode corner check <<< "$$session"; \
+	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
+	  output=$(ECO_LAST_DIR)/$$name.odb; \
+	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    ECO_PARASITICS=$(ECO_LAST_DIR)/routed $(OPENROAD) $(FS)/eco.tcl 2>&1 | tee $(ECO_LAST_DIR)/$$name.log \
+	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
+	  test $$output -nt $(STAMP_DIR)/6_2_eco.stamp; \
+	  input=$$output; \
+	done; \
+	for log in $(ECO_LAST_DIR)/*_setup.log; do test -s $$log || exit 1; \
+	  ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done; \
+	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_LAST_DIR)/route.log 2>&1 \
+	  || { grep -q "DRT-1231" $(ECO_LAST_DIR)/route.log && echo "pin without access point, every net is routed again" \
+	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
+	    > $(ECO_LAST_DIR)/route_all.log 2>&1; }; \
+	grep -hE "^eco |^saved|DRT-1231" $(ECO_LAST_DIR)/route*.log
+	test $@ -nt $(STAMP_DIR)/6_2_eco.stamp
+else
+FINAL_INPUT := $(STAGE_DIR)/6_1_eco.odb
+endif
+
 # a clock leaf with nine sinks stops the clock stage's fanout check
 .PHONY: clock-split-case
 clock-split-case: $(STAGE_DIR)/5_3_clock.odb
@@ -392,7 +434,7 @@ eco-parasitics-case:
 	grep -q "no capacitance unit of 1 PF" $(ECO_TIMING_DIR)/case_scaled.log
 	@echo "extraction fails on the scaled SPEF"
 
-$(eval $(call own_stage,6_final,$(STAGE_DIR)/6_1_eco.odb,final,flow/parasitics.tcl))
+$(eval $(call own_stage,6_final,$(FINAL_INPUT),final,flow/parasitics.tcl))
 
 .PHONY: cts grt route clock final gds
 cts: $(STAGE_DIR)/4_2_hold.odb

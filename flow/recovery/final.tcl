@@ -1,1 +1,35 @@
-../final.tcl
+source [file join [file dirname [info script]] stage.tcl]
+source $flow_dir/parasitics.tcl
+set ::clock_tree_built 1
+
+read_libraries
+# the recovery variant ends its ECO with one more round of sessions (6_2_eco)
+read_db $stage_dir/6_2_eco.odb
+plain_names
+
+save_stage 6_final
+write_def $stage_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/6_final_pg.v
+
+# parasitics of each corner as sign-off extracts them, the typical one also under the
+# plain name
+write_corner_parasitics $stage_dir/6_final
+file copy -force $stage_dir/6_final_typ.spef $stage_dir/6_final.spef
+
+# timing with extracted wires
+foreach corner {slow fast} {
+  read_corner_parasitics $stage_dir/6_final $corner
+}
+read_constraints $flow_dir/rpr_fsu_func.sdc
+report_clock_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells without fill, macros included
+set cells 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells} {
+    incr cells
+  }
+}
+puts "final cells $cells"
