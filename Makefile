@@ -362,16 +362,32 @@ endif
 # a path back under the setup target. In run signoff_ninth its antenna rounds left
 # fanout9010 (sg13g2_buf_2) driving 769 fF over 1,970 um with eight diodes, and func
 # setup read -0.100 ns at sign-off against +0.059 ns before that route. The recovery
-# variant therefore runs one more round of sessions on the routed ECO database, with
-# its own extraction, and routes only the nets that round changes.
+# variant therefore runs one more round on the routed ECO database, with its own
+# extraction and its own copy of the ECO script (flow/recovery/eco_last.tcl), whose
+# setup session buffers weak drivers on the extracted wires before repair_timing and
+# runs no repair_design. After that round's route the wires are extracted again, and
+# nets over their electrical limits get strong buffers and a last route.
 ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
 ECO_LAST_DIR := $(STAGE_DIR)/eco_last
-ECO_LAST_SESSIONS := func:slow:electrical func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
+ECO_LAST_SESSIONS := func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
+ECO_LAST_CHECKS := func:slow:electrical
 FINAL_INPUT := $(STAGE_DIR)/6_2_eco.odb
+# one ECO session: step, mode:corner:check, input, parasitics prefix, output
+ECO_LAST_SESSION = IFS=: read mode corner check <<< "$(2)"; name=$(1)_$${mode}_$${corner}_$$check; \
+  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$(3) ECO_OUTPUT=$(5) \
+    ECO_PARASITICS=$(4) $(OPENROAD) $(FS)/eco_last.tcl 2>&1 | tee $(ECO_LAST_DIR)/$$name.log \
+    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
+  test $(5) -nt $(STAMP_DIR)/6_2_eco.stamp
+# ECO route: input, output, log name
+ECO_LAST_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_LAST_DIR)/$(3).log 2>&1 \
+  || { grep -q "DRT-1231" $(ECO_LAST_DIR)/$(3).log && echo "pin without access point, every net is routed again" \
+    && env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
+    > $(ECO_LAST_DIR)/$(3)_all.log 2>&1; }; \
+  grep -hE "^eco |^saved|DRT-1231" $(ECO_LAST_DIR)/$(3)*.log
 
 $(STAMP_DIR)/6_2_eco.stamp: $(STAGE_DIR)/6_1_eco.odb FORCE
-	$(call stamp,$(STAGE_DIR)/6_1_eco.odb $(STAGE_COMMON) $(FS)/eco.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl \
-	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc),$(NUM_CORES) $(ECO_LAST_SESSIONS))
+	$(call stamp,$(STAGE_DIR)/6_1_eco.odb $(STAGE_COMMON) $(FS)/eco_last.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl \
+	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc),$(NUM_CORES) $(ECO_LAST_SESSIONS) $(ECO_LAST_CHECKS))
 
 $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	rm -rf $(ECO_LAST_DIR) && mkdir -p $(ECO_LAST_DIR)
@@ -379,22 +395,22 @@ $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	  > $(ECO_LAST_DIR)/extract.log 2>&1 || { tail $(ECO_LAST_DIR)/extract.log; exit 1; }
 	input=$(STAGE_DIR)/6_1_eco.odb; step=0; \
 	for session in $(ECO_LAST_SESSIONS); do \
-	  IFS=: read mode corner check <<< "$$session"; \
-	  step=$$((step + 1)); name=$${step}_$${mode}_$${corner}_$$check; \
-	  output=$(ECO_LAST_DIR)/$$name.odb; \
-	  env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    ECO_PARASITICS=$(ECO_LAST_DIR)/routed $(OPENROAD) $(FS)/eco.tcl 2>&1 | tee $(ECO_LAST_DIR)/$$name.log \
-	    | grep -E "^(\[ERROR|Error|eco |saved)" || true; \
-	  test $$output -nt $(STAMP_DIR)/6_2_eco.stamp; \
+	  step=$$((step + 1)); output=$(ECO_LAST_DIR)/$$step.odb; \
+	  $(call ECO_LAST_SESSION,$${step},$$session,$$input,$(ECO_LAST_DIR)/routed,$$output); \
 	  input=$$output; \
 	done; \
 	for log in $(ECO_LAST_DIR)/*_setup.log; do test -s $$log || exit 1; \
 	  ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done; \
-	env ECO_INPUT=$$input ECO_OUTPUT=$@ $(OPENROAD) $(FS)/eco_route.tcl > $(ECO_LAST_DIR)/route.log 2>&1 \
-	  || { grep -q "DRT-1231" $(ECO_LAST_DIR)/route.log && echo "pin without access point, every net is routed again" \
-	    && env ECO_INPUT=$$input ECO_OUTPUT=$@ ECO_REROUTE_ALL=1 $(OPENROAD) $(FS)/eco_route.tcl \
-	    > $(ECO_LAST_DIR)/route_all.log 2>&1; }; \
-	grep -hE "^eco |^saved|DRT-1231" $(ECO_LAST_DIR)/route*.log
+	$(call ECO_LAST_ROUTE,$$input,$(ECO_LAST_DIR)/routed_1.odb,route_1)
+	env EXTRACT_ODB=$(ECO_LAST_DIR)/routed_1.odb EXTRACT_PREFIX=$(ECO_LAST_DIR)/rerouted $(OPENROAD) $(FS)/extract.tcl \
+	  > $(ECO_LAST_DIR)/extract_rerouted.log 2>&1 || { tail $(ECO_LAST_DIR)/extract_rerouted.log; exit 1; }
+	input=$(ECO_LAST_DIR)/routed_1.odb; step=10; \
+	for session in $(ECO_LAST_CHECKS); do \
+	  step=$$((step + 1)); output=$(ECO_LAST_DIR)/$$step.odb; \
+	  $(call ECO_LAST_SESSION,$${step},$$session,$$input,$(ECO_LAST_DIR)/rerouted,$$output); \
+	  input=$$output; \
+	done; \
+	$(call ECO_LAST_ROUTE,$$input,$@,route_2)
 	test $@ -nt $(STAMP_DIR)/6_2_eco.stamp
 else
 FINAL_INPUT := $(STAGE_DIR)/6_1_eco.odb
