@@ -29,15 +29,15 @@ rpr_fsu_hop_mismatch,timed_endpoints,51728
 rpr_fsu_hop_mismatch,wire_length_um,4.68775e+06
 rpr_fsu_recovery,bench_decision_cycles,8
 rpr_fsu_recovery,bench_transit_latency,9
-rpr_fsu_recovery,cell_area_um2,881838
+rpr_fsu_recovery,cell_area_um2,851801
 rpr_fsu_recovery,core_area_um2,2.68532e+06
 rpr_fsu_recovery,die_area_um2,2.75628e+06
 rpr_fsu_recovery,excepted_endpoints,0
 rpr_fsu_recovery,exceptions,6
-rpr_fsu_recovery,hold_slack_ns,0.043694
+rpr_fsu_recovery,hold_slack_ns,0.042453
 rpr_fsu_recovery,period_ns,7.5
-rpr_fsu_recovery,power_mw,50.3056
-rpr_fsu_recovery,setup_slack_ns,-0.28086
+rpr_fsu_recovery,power_mw,48.254
+rpr_fsu_recovery,setup_slack_ns,0.078245
 rpr_fsu_recovery,synth_cells,28591
 rpr_fsu_recovery,timed_endpoints,51728
-rpr_fsu_recovery,wire_length_um,4.72905e+06
+rpr_fsu_recovery,wire_length_um,4.76042e+06
