@@ -8,9 +8,9 @@ The clock arrivals, chains, port margins, IR drop figures and open items are tak
 Release 1.2
 -----------
 
-Release 1.2 is a rebuild of release 1.1.1's function from synthesis, and it is not signed off (run signoff_eighth, runs/signoff_eighth.rst). Its views are written by ``make views`` into build/views_recovery, but they are not for integration, and the chip must keep release 1.1.1's. What follows says what release 1.2 would change for the chip, as its run measured it.
+Release 1.2 is a rebuild of release 1.1.1's function from synthesis, and it is not signed off (runs signoff_eighth and signoff_ninth, runs/signoff_ninth.rst). Its views are written by ``make views`` into build/views_recovery, but they are not for integration, and the chip must keep release 1.1.1's. What follows says what release 1.2 would change for the chip, as run signoff_ninth measured it.
 
-Pins, pin order, outline, supply pins, clocks, resets, test modes, constraints and port budgets are those of release 1.1.1. The block grid gains Metal5 straps across the whole core, 1.0 um wide, every 37.8 um for each net, between the Metal1 rails and the TopMetal1 straps, which stay the supply pins. The static IR drop on that grid was 0.106% (1.28 mV) on the worst rail at 50.3 mW, with ideal supplies at the TopMetal1 pins as before. The timing models change with the new placement. The mean clock arrivals at the slow corner were 2.424 ns (``clk_core``), 2.314 ns (``clk_ringlet``) and 2.409 ns (``clk_cfg``), and at the fast corner 1.091, 1.048 and 1.069 ns (``make model-check``, 0.9 ps worst difference). The port margins of that run are in doc/integration_margins_1_2.rst, generated like the table under Port budgets. Its clock tree misses the release's own limits (0.752 ns of skew in ``clk_core`` and 0.701 ns between clocks at the slow corner), and its func setup misses by 0.281 ns.
+Pins, pin order, outline, supply pins, clocks, resets, test modes, constraints and port budgets are those of release 1.1.1, and the abstract LEF of run signoff_ninth is byte for byte release 1.1.1's. The block grid gains Metal5 straps across the whole core, 1.0 um wide, every 37.8 um for each net, between the Metal1 rails and the TopMetal1 straps, which stay the supply pins. The static IR drop on that grid was 0.111% (1.33 mV) on the worst rail at 48.254 mW, with ideal supplies at the TopMetal1 pins as before. The timing models change with the new placement. The mean clock arrivals at the slow corner were 2.351 ns (``clk_core``), 2.323 ns (``clk_ringlet``) and 2.370 ns (``clk_cfg``), and at the fast corner 1.045, 1.026 and 1.044 ns (``make model-check``, 1.4 ps worst difference at the slow corner, 1.5 ps at the fast). The port margins of that run are in doc/integration_margins_1_2.rst, generated like the table under Port budgets; the client inputs keep the least setup margin, 0.355 ns against 0.652 ns in the first attempt. The run met func setup (+0.078 ns) and hold (+0.042 ns) in every mode and corner, but its clock tree misses the release's own limits at the slow corner (0.693 ns of skew in ``clk_core``, 0.640 ns between clocks), and it misses the release's goals for the cell count and power.
 
 Release 1.1.1
 -------------

@@ -57,4 +57,7 @@ dev12                 8e78bcd, tree trial        6_1_eco, stopped ECO reading: f
 signoff_eighth        92aec5b, release 1.2 try   whole run        func -0.281 (clk_ringlet), shift and capture +11.141    -1.67        met, +0.044 fast               0         clean   39,045  881,838
 cktrial               eighth route, flow floor   5_3_clock        clock report only, 0.547 ns across (slow)               unread       unread                         unread    0       unread  unread
 repair_fix            3a3e2f9, 4 threads         4_1_cts          tree stage: 0.061, 0.187, 0.291, not run                0.00         not run                        not run   not run unread  unread
+clock_gate_lift       39b0c83 placement, 4 thr.  4_1_cts          tree stage only: 0.441 ns across (slow, estimate)       unread       unread                         unread    unread  unread  unread
+gate_lift_routed      ninth wires pass + patch   5_3_clock        clock report only, 0.666 ns across (slow)               unread       unread                         unread    unread  unread  unread
+signoff_ninth         713ae57, release 1.2 try   whole run        func +0.078 (all clocks), shift and capture +12.221     0.00         met, +0.042 fast               0         clean   39,599  851,801
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

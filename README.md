@@ -14,14 +14,14 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 | release | commit | change | sign-off | command |
 |---|---|---|---|---|
-| 1.2 | 92aec5b | a full rebuild of release 1.1.1's function (variant `recovery`): Metal5 straps across the core, clock buffers split in the clock stage, repeater, tree and hold recovery | run signoff_eighth: SIGNOFF FAIL, not signed off (runs/signoff_eighth.rst) | `make signoff` |
+| 1.2 | 713ae57 | a full rebuild of release 1.1.1's function (variant `recovery`): Metal5 straps across the core, clock buffers split in the clock stage, repeaters at sg13g2_buf_2, late clock gates lifted, hold and ECO recovery | runs signoff_eighth and signoff_ninth: SIGNOFF FAIL, not signed off; signoff_ninth met timing, DRC, LVS and antennas and missed the cell count and power goals (runs/signoff_ninth.rst) | `make signoff` |
 | 1.1.1 | 288c368 | the change of release 1.1, made again on release 1.0's routed database with a route that moves no other net | run signoff_seventh: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_1_1.rst) | `make signoff-1.1.1` |
 | 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` at 5850471 |
 | 1.0 | 1edebc7 | first release | run signoff_fifth: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_0.rst) | `make signoff-1.0` |
 
-Release 1.2 is built from synthesis of the patched RTL in a flow variant of its own, `recovery`, whose stage scripts and settings are in flow/recovery (runs/cell_account.rst, runs/recovery_placement.rst, runs/metal5_grid_core.rst, runs/clock_split.rst). Its outline, pins, constraints, modes and macro placement are release 1.1.1's, and the stage inputs of releases 1.0 and 1.1.1 are unchanged (runs/stage_inputs.rst). Run signoff_eighth built it from a clean checkout and failed on setup (-0.281 ns at the slow corner), one antenna ratio and three of the release's goals, and the clock report missed at both corners. The new grid passed every check that reads it (grid, IR drop 0.106%, DRC and LVS). The picture below is its final database, drawn by `make grid-picture` (flow/grid_picture.tcl): the die with rows, SRAMs named and the Metal5 and TopMetal1 straps, and a close view of the core with the rails, straps and via stacks.
+Release 1.2 is built from synthesis of the patched RTL in a flow variant of its own, `recovery`, whose stage scripts and settings are in flow/recovery (runs/cell_account.rst, runs/recovery_placement.rst, runs/metal5_grid_core.rst, runs/clock_split.rst, runs/clock_gate_lift.rst). Its outline, pins, constraints, modes and macro placement are release 1.1.1's, and the stage inputs of releases 1.0 and 1.1.1 are unchanged (runs/stage_inputs.rst). Run signoff_eighth built it from a clean checkout and failed on setup (-0.281 ns at the slow corner), one antenna ratio and three of the release's goals, and the clock report missed at both corners. Run signoff_ninth, from a clean checkout advanced in steps to commit 713ae57 (runs/signoff_ninth.rst), met func setup (+0.078 ns) and hold (+0.042 ns) with DRC, LVS, antenna and electrical checks clean and a cell area of 851,801 um2, and missed the release's goals for placed cells (39,599 against 35,200) and power (48.254 mW against 47.5); its clock report met every limit at the fast corner and missed at the slow one (0.640 ns between clocks). The new grid passed every check that reads it (grid, IR drop 0.111%, DRC and LVS). The picture below is run signoff_ninth's final database, drawn by `make grid-picture` (flow/grid_picture.tcl): the die with rows, SRAMs named and the Metal5 and TopMetal1 straps, and a close view of the core with the rails, straps and via stacks.
 
-![Release 1.2 attempt, run signoff_eighth: the whole die with the Metal5 straps across the core and the TopMetal1 straps, and a 120 um close view of the grid beside the group filter SRAM](runs/grid_layout.png)
+![Release 1.2 attempt, run signoff_ninth: the whole die with the Metal5 straps across the core and the TopMetal1 straps, and a 120 um close view of the grid beside the group filter SRAM](runs/grid_layout.png)
 
 Release 1.1.1 is the same ECO with a new placement of the two gates and a new route (runs/eco_hop_mismatch_1_1_1.rst). Each gate takes the nearest fill sites whose pins no other net's Metal2 wire covers, and the six changed nets are routed in a scratch database in which every other net, clock nets included, is fixed special wiring; only their wires are copied back into the ECO's database, and the router's rule check over their region finds no violation. Run signoff_seventh is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_seventh.rst says how the checkout was advanced once release 1.0's stages had been built). It gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml` with every goal met (2 cells added, 0 removed, 0 moved, 6 nets rerouted), signoff/pending empty and every project script passing on the ECO's database, and `signoff run --release` then gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.1.1 changes the function, pins, outline and clocks of release 1.1 in nothing, and its timing models and views replace release 1.1's.
 
@@ -31,7 +31,7 @@ Run signoff_sixth is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` with an em
 
 ## Targets and results
 
-Release 1.2's figures against its own targets and release 1.1.1's are in runs/signoff_eighth.rst. Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
+Release 1.2's figures against its own targets and release 1.1.1's are in runs/signoff_ninth.rst (and, for the first attempt, runs/signoff_eighth.rst). Figures are from run signoff_seventh, the whole `make signoff` of release 1.1.1 (`signoff run signoff/rpr_fsu_hop_mismatch.toml` and the project's own scripts on the ECO's final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. They equal release 1.0's (run signoff_fifth) but for the rows marked, because the ECO changed no clock and no path that limits timing.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -67,14 +67,15 @@ Release 1.2's figures against its own targets and release 1.1.1's are in runs/si
 
 ## Status
 
-Release 1.1.1 is signed off and stays the release to integrate. Release 1.2 (run signoff_eighth) is not signed off: setup -0.281 ns at the slow corner from the clock tree's skew between `clk_cfg` and `clk_ringlet`, one antenna ratio of 224.6 against 200, 39,045 placed cells against 35,200, 50.3 mW against 47.5, and a clock report with 0.752 ns of skew in `clk_core` and 0.701 ns between clocks. Each stands in signoff/pending with its cause. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
+Release 1.1.1 is signed off and stays the release to integrate. Release 1.2 is not signed off. Its second attempt, run signoff_ninth, met every timing, electrical, DRC, LVS and antenna check and missed two of the release's goals, 39,599 placed cells against 35,200 and 48.254 mW against 47.5, and its clock report misses at the slow corner (0.693 ns of skew in `clk_core`, 0.640 ns between clocks, 2.860 ns `clk_core` insertion against 2.65). Each stands in signoff/pending with its figure and cause, after three attempts at each, so release 1.2 stays as made and not signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
 
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires.
 
 Open:
 
 - The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5) in releases 1.0 to 1.1.1. The clock buffer split now runs in release 1.2's clock stage, and the closure ECO splits none there (runs/clock_split.rst), but release 1.2's tree missed by far more for other causes. The releases rebuild exactly at 8 threads.
-- Release 1.2's tree: the ringlet lookup SRAM clock pins come in early and the `clk_core` leaves of the west strip late, and the clock stage lifts only one branch. The long-wire repeater recovery did not reach release 1.2's layout, because the tree stage read the unresized database. The repair stage now resizes them (commit 3a3e2f9), checked to the tree stage only.
+- Release 1.2's tree at the slow corner: the tree stage's gate lift (runs/clock_gate_lift.rst) took the routed tree's late end in, but after the clock stage the `u_ringlet1_add_buffer` entry gates of the west strip still come 0.3 ns after the `clk_core` median, and `u_copy_merge/core_run` to `order_write[2]` sets 0.640 ns between clocks. The same lift on the routed database over-lifted gates and was left out.
+- Release 1.2's cell count has a floor of about 34,900 from the fanout limit, ties, port and SRAM pin buffers and trees before hold and antenna repair (runs/recovery_placement.rst), and its power is 0.75 mW over the goal, most of the clock network's 13.90 mW in an sg13g2_buf_16 on every tree leaf.
 - Two mutants survive on both RTLs (doc/verification.rst): bit 21 of a ringlet counter, which no run reaches in the time allowed, and one bit of ringlet 1's repeat of the window test whose fault shows only in a cycle that cannot occur at a shared edge. No mutant of the draw lies on the new term of releases 1.1 and 1.1.1. Its removal is a sign-off fault of the ECO configuration, which the bench catches, and `make eco-term-case` shows the same on release 1.0's RTL.
 - Release 1.0's timing models were written with 2,039 gated clock nets left without parasitics by a plain SPEF read. The views of releases 1.1 and 1.1.1 read the SPEF as the flow does, and their clock arrivals are up to 0.123 ns later (integration notes, Release 1.1).
 - In releases 1.0 to 1.1.1 the Metal5 straps stand over the macros only (runs/metal5_grid.rst). Release 1.2's straps cross the core. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
@@ -105,7 +106,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make signoff-1.1.1` | release 1.1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, the changed nets routed with every other net held, the router's rule check over their region, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff run signoff/rpr_fsu.toml` |
 | `make grid-picture` | the layout picture runs/grid_layout.png of a final database with its power grid (`GRID_PICTURE_ODB` picks another database) |
-| `make cell-account` | the cells added after synthesis by stage and kind, with area and workload power from sign-off's power report (runs/cell_account.rst for release 1.1.1, runs/cell_account_1_2.rst for run signoff_eighth) |
+| `make cell-account` | the cells added after synthesis by stage and kind, with area and workload power from sign-off's power report (runs/cell_account.rst for release 1.1.1, runs/cell_account_1_2.rst for run signoff_eighth, runs/cell_account_ninth.rst for run signoff_ninth) |
 | `make stage-inputs` | a build's stage stamps against those that the checkout writes (`STAGE_STAMPS` picks the folder), with `make stage-inputs-case` |
 | `make eco-picture` | the layout picture of the ECO's final database, runs/eco_layout.png: the whole die with rows, macros named and the new gates marked, and a close view of each gate with its changed nets (with `FLOW_VARIANT=hop_mismatch`) |
 | `make port-margins` | the port margins table of the integration notes (doc/integration_margins.rst), from the files of `make model-check` |
