@@ -29,12 +29,19 @@ endif
 # The other variants run the scripts in flow/ with the inputs that they always had, so a
 # script that release 1.2 changes is a copy of the flow's with the change.
 # make stage-inputs shows that their stamps are unchanged.
+# Release 1.3 (variant planned) rebuilds the same function with a clock distribution
+# planned for the floorplan, clock gate copies at their registers, spare cells and
+# planned high-fanout trees. Its folder flow/planned holds scripts of its own and links
+# to release 1.2's scripts, which then read its settings over release 1.2's.
 RECOVERY_VARIANT := recovery
 RECOVERY_SIGNOFF := signoff/rpr_fsu_recovery.toml
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+PLANNED_VARIANT := planned
+PLANNED_SIGNOFF := signoff/rpr_fsu_planned.toml
+REBUILD_VARIANTS := $(RECOVERY_VARIANT) $(PLANNED_VARIANT)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/design.json
-FS := flow/recovery
+FS := flow/$(FLOW_VARIANT)
 else
 FS := flow
 endif
@@ -70,7 +77,7 @@ $(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
 .PHONY: synth
 synth: $(ORFS_RESULTS)/1_synth.odb
 
-ifneq ($(filter $(FLOW_VARIANT),$(ECO_VARIANT) $(RECOVERY_VARIANT)),)
+ifneq ($(filter $(FLOW_VARIANT),$(ECO_VARIANT) $(REBUILD_VARIANTS)),)
 $(STAMP_DIR)/synth.stamp: eco-source
 endif
 
@@ -78,6 +85,9 @@ endif
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
 ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
 STAGE_COMMON += $(FS)/stage.tcl $(FS)/settings.tcl
+endif
+ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl $(FS)/stage.tcl $(FS)/settings.tcl
 endif
 
 define own_stage
@@ -183,7 +193,7 @@ CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) $(FS)/clock_eco.t
 # Release 1.2 splits the clock nets over the fanout limit ahead of the other passes, so
 # that the lift pass measures the tree that sign-off reads, and the stage stops if any
 # clock net ends over the limit (runs/clock_split.rst).
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 CLOCK_ECO_PASSES := split wires lift
 CLOCK_ECO_INPUTS += $(FS)/clock_split.tcl
 CLOCK_ECO_CHECK = env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$$input $(OPENROAD) $(FS)/clock_split.tcl \
@@ -232,12 +242,12 @@ ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fa
 # In release 1.2 the reroute took func setup from -0.036 to -0.268 ns at the slow corner
 # (run signoff_eighth), so setup is repaired once more on the rerouted wires, ahead of
 # the hold sessions.
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 ECO_HOLD_SESSIONS := func:slow:electrical func:slow:setup func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
 endif
 # In release 1.2 the clock stage leaves no clock net over the fanout limit, and the
 # ECO's setup session must then split none.
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 ECO_CLOCK_CHECK = for log in $(ECO_DIR)/*_setup.log; do test -s $$log || exit 1; \
   ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done;
 endif
@@ -367,7 +377,7 @@ endif
 # setup session buffers weak drivers on the extracted wires before repair_timing and
 # runs no repair_design. After that round's route the wires are extracted again, and
 # nets over their electrical limits get strong buffers and a last route.
-ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 ECO_LAST_DIR := $(STAGE_DIR)/eco_last
 ECO_LAST_SESSIONS := func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
 ECO_LAST_CHECKS := func:slow:electrical
@@ -651,9 +661,10 @@ divider-phase-case:
 
 # The whole sign-off: every stage from a clean build to GDS and the views, then the
 # command and the project's own scripts on the final database. Every step runs, and
-# the target fails if any of them failed. make signoff judges release 1.2 (variant
-# recovery), make signoff-1.1.1 release 1.1.1 (the ECO on release 1.0's database) and
-# make signoff-1.0 release 1.0 alone.
+# the target fails if any of them failed. make signoff judges the newest signed-off
+# release, 1.1.1 (the ECO on release 1.0's database, variant hop_mismatch). make
+# signoff-1.3 judges release 1.3 (variant planned), make signoff-1.2 release 1.2
+# (variant recovery) and make signoff-1.0 release 1.0 alone.
 SIGNOFF_DIR := $(ROOT)/build/signoff
 SIGNOFF_ARGS ?=
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
@@ -663,13 +674,22 @@ else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
 SIGNOFF_CONFIG := $(RECOVERY_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
 SIGNOFF_CASES := clock-split-case
+else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
+SIGNOFF_INPUTS := eco-source views
+SIGNOFF_CASES := clock-split-case
 else
 SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-1.1.1 signoff-1.0 signoff-variant
-signoff:
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
+signoff: signoff-1.1.1
+
+signoff-1.3:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(PLANNED_VARIANT) signoff-variant
+
+signoff-1.2:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(RECOVERY_VARIANT) signoff-variant
 
 signoff-1.1.1:

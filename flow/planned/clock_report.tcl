@@ -1,0 +1,1 @@
+../recovery/clock_report.tcl

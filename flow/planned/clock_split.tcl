@@ -1,0 +1,1 @@
+../recovery/clock_split.tcl

@@ -1,0 +1,1 @@
+../recovery/detail_route.tcl

@@ -1,0 +1,1 @@
+../recovery/global_place.tcl

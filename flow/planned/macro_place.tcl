@@ -1,0 +1,1 @@
+../recovery/macro_place.tcl

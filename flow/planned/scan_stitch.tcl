@@ -1,0 +1,1 @@
+../recovery/scan_stitch.tcl
