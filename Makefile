@@ -104,8 +104,14 @@ $(eval $(call own_stage,2_2_macros,$(STAGE_DIR)/2_1_floorplan.odb,macro_place,fl
 $(eval $(call own_stage,2_3_pins,$(STAGE_DIR)/2_2_macros.odb,pins))
 $(eval $(call own_stage,2_4_scan,$(STAGE_DIR)/2_3_pins.odb,scan_swap))
 $(eval $(call own_stage,2_5_pdn,$(STAGE_DIR)/2_4_scan.odb,pdn))
-$(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place))
-$(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch))
+# Release 1.3's placement and stitch stages run release 1.2's scripts, then add the
+# spare islands and the planned high-fanout trees.
+ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+PLACE_INPUTS := flow/recovery/global_place.tcl
+STITCH_INPUTS := flow/recovery/scan_stitch.tcl $(FS)/fanout_trees.tcl
+endif
+$(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place,$(PLACE_INPUTS)))
+$(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch,$(STITCH_INPUTS)))
 $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
@@ -172,7 +178,13 @@ reset-hold-case: $(PLACED)
 	@echo "reset hold check fails on the configuration values without their hold"
 
 # clock trees, routing and the final database
-$(eval $(call own_stage,4_1_cts,$(PLACED),cts))
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+CTS_INPUTS := flow/recovery/clock_unit.tcl
+endif
+ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+CTS_INPUTS += $(FS)/fanout_trees.tcl
+endif
+$(eval $(call own_stage,4_1_cts,$(PLACED),cts,$(CTS_INPUTS)))
 # hold in each mode at the fast corner, then func setup at the slow corner into 4_2_hold
 $(eval $(call own_stage,4_2_hold_func,$(STAGE_DIR)/4_1_cts.odb,hold,,HOLD_MODE=func HOLD_FROM=4_1_cts HOLD_TO=4_2_hold_func))
 $(eval $(call own_stage,4_2_hold_capture,$(STAGE_DIR)/4_2_hold_func.odb,hold,flow/rpr_fsu_capture.sdc,HOLD_MODE=capture HOLD_FROM=4_2_hold_func HOLD_TO=4_2_hold_capture))
@@ -199,6 +211,11 @@ CLOCK_ECO_INPUTS += $(FS)/clock_split.tcl
 CLOCK_ECO_CHECK = env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$$input $(OPENROAD) $(FS)/clock_split.tcl \
   > $(CLOCK_ECO_DIR)/check.log 2>&1 || { grep -E "^clock eco check|^Error" $(CLOCK_ECO_DIR)/check.log; exit 1; }; \
   grep "^clock eco check" $(CLOCK_ECO_DIR)/check.log;
+endif
+# Release 1.3's tree is balanced by its structure, so its clock stage only splits the
+# leaf nets that antenna diodes took over the fanout limit, with no lifts or pads.
+ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+CLOCK_ECO_PASSES := split
 endif
 
 $(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
@@ -677,7 +694,7 @@ SIGNOFF_CASES := clock-split-case
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
-SIGNOFF_CASES := clock-split-case
+SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case SPARE_ODB=$(STAGE_DIR)/6_final.odb
 else
 SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
@@ -730,3 +747,4 @@ include model/model.mk
 include eco/eco.mk
 include scripts/account.mk
 include scripts/picture.mk
+include scripts/spares.mk

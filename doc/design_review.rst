@@ -127,3 +127,123 @@ The plan was reviewed before design work by readings that had only the requireme
      - minor
      - ``test_mode`` changes only with ``clk_core`` and ``scan_clk`` stopped low and ``rst_n`` asserted across the change (Design for test chapter). Faults on the divider's enable paths are not tested by scan, which is recorded there.
      - Not covered by a test. It is a rule for the tester.
+
+Release 1.3 clock plan
+----------------------
+
+The plan of release 1.3 had one reading before it was filed, whose five findings are rows 24 to 28. Once the planned distribution was written into the Clock trees section and first tried at the tree stage, it had a second reading, other than its author's, which hunted faults in the structure, the gate copies, routing, electrical limits, power and legality, on the text, the code and a trial database. That reading came after the first tree-stage trials (t1 to t15) and not before them. Its findings are rows 29 to 40. Rows 41 to 44 are the other risks of the new tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - A tree builder given the domain roots buffers a hand-built trunk again and pads every branch to the slowest gated one (1.0 to 1.3 ns and more in the first tree trials). Given the tap nets, it balances nothing between them.
+     - serious
+     - No tree builder. Every level down to the leaf buffers is built by plan, and one step adds pass buffers to a quadrant as a whole (Clock trees in the specification).
+     - Clock report at both corners on the routed database, after route and after the clock stage (runs/clock_plan_1_3.rst).
+   * - 25
+     - A gate copy driving eight flops directly gives about 180 ps of clock pin slew at typical with their wiring, against sign-off's 150 ps.
+     - serious
+     - A copy drives two leaf buffers beside it, each with at most eight sinks.
+     - Sign-off's clocks check on the final database.
+   * - 26
+     - The clock stage's split pass counts antenna diodes as loads and cuts a clock net over eight pins, so a hand-built net that picks up diodes is rebuilt after the tree was judged.
+     - serious
+     - Every hand-built net above the heads drives at most four loads.
+     - The split pass's log on the clock stage and the ECO's clock split check (``eco clock buffers split: 0``).
+   * - 27
+     - Spare flops kept out of the chains fail the floorplan and scan shift checks, and an unclocked spare flop fails sign-off's constrained check.
+     - serious
+     - Spare flops are scan flops with a tied data input, clocked by their domain and stitched into its chains.
+     - ``make check-floorplan``, ``make spare-cells`` and its failing case, ``make scan-shift`` on the final database, sign-off's constrained check.
+   * - 28
+     - Release 1.2's open rows would still stand at release 1.3's recorded run and its release run, which allows nothing open.
+     - serious
+     - Release 1.2's rows leave the pending list before release 1.3's recorded run; its misses stay in its records and the README.
+     - Release 1.3's release run.
+   * - 29
+     - The clock stage's lift pass stopped on the planned tree (no ``cfg_delay`` chain), and with that removed it would pad leaves, lift branches and buffer trunk legs, so that some quadrants gain a stage.
+     - serious
+     - The planned variant's clock stage runs the split pass alone.
+     - The clock stage's logs of the planned variant.
+   * - 30
+     - Five of nine trunk repeaters stood in the channels of the macro column, and their north to south legs could not cross the copy banks: with a global route the quadrant medians ran from 2.296 to 2.697 ns and ``clk_core`` ended at 2.829 ns.
+     - serious
+     - A trunk runs along the clock unit's row, over the macros on Metal5, and turns north or south only in its strip, where its repeater stands. The trunk nets take a double-width rule.
+     - Clock report on the routed trial database (runs/clock_plan_1_3.rst).
+   * - 31
+     - The first trial left 78 ps of ``clk_core`` insertion margin at placement, and the estimate's clock wire differs from routed wires, so routing could exceed 2.65 ns.
+     - serious
+     - Trunk geometry as above, the tree stage's estimate on Metal4 wires, and a target of about 2.45 ns at the tree stage (trial t20: 2.42 ns).
+     - Clock report after route and on the final database.
+   * - 32
+     - 293 leaves drive exactly eight sinks, so one antenna diode takes a leaf over the fanout limit and the split pass or the ECO's clock split adds copies on the head's net.
+     - serious
+     - Left at eight. No clock net carried a diode after detailed routing of the first routed trial (0 of 2,317 clock drivers); where one does, the split copies stand beside the leaf, on the same head, so the stage count is unchanged.
+     - The split pass's log on the clock stage and the ECO's clock split check. Open until the final database shows them.
+   * - 33
+     - A free ``sg13g2_buf_2`` leaf drove the window SRAM's clock pin alone, 149 um away, with 0.307 ns of slew at typical after a global route.
+     - serious
+     - Free leaves are ``sg13g2_buf_4``, and every SRAM clock pin has a head and a leaf of its own at the pin.
+     - Sign-off's clocks check on the final database.
+   * - 34
+     - Gate copies spread an enable net over up to 1,387 um with weak drivers, and a copy's clock leads its sinks by about 0.4 ns, so the enable pins became the worst ``clk_core`` setup endpoints under a global route (-0.12 ns).
+     - moderate
+     - Repair in the tree stage and the ECO's setup sessions buffer and size these nets like any other.
+     - Sign-off's slack check (clock gating setup and hold at every copy, every mode and corner) on the final database.
+   * - 35
+     - Two-level quadrants had a pass buffer with no wire where three-level quadrants had a level that drives a wire, and the specification named the wrong cell for one level.
+     - moderate
+     - Every quadrant is built to the full depth, a node takes at least two children, and the specification lists each level's cell.
+     - Per-quadrant arrival figures in runs/clock_plan_1_3.rst.
+   * - 36
+     - The first trial ran older scripts than those read, the cited record did not exist, and the stage's summary line mixed domains.
+     - moderate
+     - Trials rerun on the current scripts, each recorded with its settings in runs/clock_plan_1_3.rst.
+     - The record.
+   * - 37
+     - The first trials had no spare cells, whose 40 flops become free sinks at the channel ends.
+     - moderate
+     - Trials from t16 on use release 1.3's own placement with the islands.
+     - Trials t16 to t20 in runs/clock_plan_1_3.rst.
+   * - 38
+     - The clock power estimate of the trials could not be confirmed from the plan.
+     - moderate
+     - The estimate takes each copy's activity from its gate (a gated leaf's input switches about 450 times less often than a free one's). The figure that counts is sign-off's.
+     - Sign-off's power check (clock group) on the final database.
+   * - 39
+     - The specification described a trunk rule and figures that the code did not follow.
+     - minor
+     - Corrected with the trunk change.
+     - The specification's Clock trees section.
+   * - 40
+     - Legalization moved 126 heads and nodes by more than 10 um (72 um at worst).
+     - minor
+     - Stated in the specification. No cell lands in a macro or its halo.
+     - ``check_placement`` in the tree stage.
+   * - 41
+     - The enable of every gate copy must meet the clock gating check at both corners in every mode.
+     - serious
+     - As row 34.
+     - Sign-off's slack check on the final database.
+   * - 42
+     - Every copy must keep its test enable, so that shift and capture clock every register.
+     - serious
+     - Each copy's test enable joins the planned scan enable tree at its nearest leaf, and the tree is checked within its limits in the tree stage.
+     - ``make scan-shift`` through all eight chains on the final netlist, sign-off's shift and capture timing.
+   * - 43
+     - Copied gates and spare cells must not break equivalence or structure.
+     - serious
+     - A copy is the same cell on the same enable and test enable. Spare inputs are tied and their outputs open.
+     - Sign-off's equiv, rtl and structure checks on the final netlist.
+   * - 44
+     - Hold in shift and capture must hold on the new tree.
+     - serious
+     - Hold is repaired in each mode at the fast corner in the tree stages and the ECO.
+     - Sign-off's slack check in shift and capture.

@@ -366,6 +366,35 @@ Insertion delay is at most 2.7 ns to ``clk_core`` sinks and 3.0 ns to ``clk_ring
 
 Every branch from the root to a sink passes the root multiplexer, one domain gate and the ``sg13g2_buf_16`` beside it that drives the domain's tree, so the three domains differ only in their trees below that buffer. Every clock net, the nets behind the functional clock gates included, is built as a tree of its own without the tree builder's balancing chains. Before the trees are built each functional clock gate is moved to the middle of its sinks, so that its parent tree reaches it where its own tree starts. A tree buffer with more than 8 sinks is split in two. A domain whose median sink leads the latest domain median gets ``sg13g2_buf_8`` stages between its tree driver and its tree (``clk_cfg``, whose tree has fewer levels, and ``clk_ringlet``). A leaf whose sinks still lead that median by more than 0.25 ns, mostly the SRAM clock pins on short branches, is then padded with delay cells in front of its leaf buffer, or in front of the sink where the leaf buffer also drives clock gates. The divider flops are ordinary ``clk_core`` sinks. The clock report reads the routed wires as sign-off extracts them, with the kit's cut resistances.
 
+Planned distribution (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds every domain's tree by plan, with no tree builder, so that balance comes from the structure and not from pads, delay stages or lifts after the fact. The clock unit stands east of the group filter at about (744, 1021) um, near the die's middle, and its port buffer is an ``sg13g2_buf_16``. The release limits are tighter than the ones above: at most 2.65 ns to ``clk_core`` sinks and 2.95 ns to the divided ones, 0.55 ns of skew in a domain and 0.45 ns between clocks, at both corners.
+
+The sinks of a domain are split into four quadrants: the west and the east strip (split at x = 700 um, so channel sinks join the nearer strip), each cut at the die's middle row. A quadrant with fewer than eight heads joins the domain's largest quadrant. Every path from a domain's drive buffer to a sink then passes these cells:
+
+=================== ============================ ============================================ ==================================
+level               cell                         loads                                        wire from its driver
+=================== ============================ ============================================ ==================================
+drive               ``sg13g2_buf_16``            one trunk repeater for each quadrant          330 to 600 um along the unit's row
+trunk repeater      ``sg13g2_buf_16``            the quadrant's root                           280 to 590 um along the strip
+root                ``sg13g2_buf_16``            2 to 4 nodes                                  200 to 400 um
+upper node          ``sg13g2_buf_16``            2 to 4 lower nodes                            150 to 300 um
+lower node          ``sg13g2_buf_8``             2 to 4 taps                                   100 to 200 um
+tap                 ``sg13g2_buf_8``             up to 4 heads                                 50 to 150 um
+head                gate copy or delay cell      two leaf buffers beside it                    a few um, up to 70 um legalized
+leaf                ``sg13g2_buf_8`` gated,      at most 8 sinks                               gated up to 350 um across,
+                    ``sg13g2_buf_4`` free                                                      free up to 250 um across
+=================== ============================ ============================================ ==================================
+
+Every quadrant has the root, both node levels and the tap level, whatever its size (24 to 120 heads on release 1.3's placement, where one quadrant could take 256). A node takes at least two children, so that every level drives a wire. The SRAMs block every routing layer but Metal5, which runs east to west over them, so a trunk crosses the macro column along the clock unit's row and turns north or south only in its strip. Its repeater stands at that turn, and the drive and trunk nets are routed at twice the minimum width and spacing. Every hand-built net above the heads has at most four loads, so that the clock stage's split pass, which counts antenna diodes as loads and cuts nets over eight, takes none of them.
+
+A head is a copy of the register group's clock gate (``sg13g2_slgcp_1`` on the gate's own enable, with its test enable on the planned scan enable tree), or an ``sg13g2_dlygate4sd1_1`` where the registers have no gate. The delay cell with two ``sg13g2_buf_4`` leaves matches a gate copy with two ``sg13g2_buf_8`` leaves to within about 0.03 ns at the slow corner. A gate's registers are cut by quadrant into groups of at most 16 within 350 um, and free registers into groups of at most 16 within 250 um, each group split between the head's two leaves. Each SRAM clock pin has a head and leaf of its own at the pin. Gating at the leaves keeps every register behind the same cells. The workload enables a gated register in about 1.5% of cycles (run signoff_ninth's activity, weighted by sinks: ``clk_core`` 1.5%, ``clk_ringlet`` 1.7%, ``clk_cfg`` 12.4%), so gated leaf nets may be long while free ones are kept compact, and the part that switches on every edge is the tree down to the heads.
+
+After the tree is built, a quadrant whose sinks' median arrival at the slow corner leads the latest quadrant's median gets one ``sg13g2_buf_4`` pass above its root for each 0.19 ns of the lead, rounded. The estimate for this step takes the clock nets as Metal4 wires. This is the only balancing step, and it acts on a quadrant as a whole. The clock stage on the routed database runs only the split pass.
+
+Arrival at the slow corner with placement parasitics, from tree-stage trial t20 on release 1.3's own placement (runs/clock_plan_1_3.rst): mux output 0.49 ns, domain gate 0.73 ns, drive 0.93 ns, trunk repeater about 1.2 ns, taps 1.6 to 1.9 ns, sinks 2.08 to 2.42 ns.
+
 Power
 -----
 

@@ -110,7 +110,8 @@ foreach launch {clk_core clk_ringlet clk_cfg} {
     foreach end $ends {
       set capture_pin [get_full_name [[$end target_clk_path] pin]]
       if {![dict exists $arrival $capture_pin]} {
-        if {[string match *_gate/u_cell/CLK $capture_pin]} {
+        set capture_inst [[sta::sta_to_db_pin [[$end target_clk_path] pin]] getInst]
+        if {[[$capture_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
           incr gate_ends
           continue
         }

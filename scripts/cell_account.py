@@ -54,6 +54,13 @@ KINDS = [
     (r"^eco_drive_\d+$", "ECO drive buffer", "strong driver"),
     (r"^ANTENNA_", "antenna diode", "repair_antennas"),
     (r"^hop_mismatch_gate$", "hop_mismatch gate", "functional ECO"),
+    (r"^spare_\d+_", "spare cell", "spare cell step"),
+    (r"^clock_gate_copy_\d+$", "clock gate copy", "planned tree"),
+    (r"^clock_free_\d+$", "free head delay cell", "planned tree"),
+    (r"^clock_leaf_\d+$", "clock leaf buffer", "planned tree"),
+    (r"^clock_\w+_(east|west)_(north|south)_(n\d*|trunk)$", "planned tree node", "planned tree"),
+    (r"^clock_\w+_(east|west)_(north|south)_align\d+$", "quadrant pass buffer", "planned tree"),
+    (r"_(root|crossing|tap|repeater|branch_\d+|leaf)_\d+$", "planned fanout tree buffer", "planned fanout trees"),
 ]
 MADE_BY = {kind: command for _, kind, command in KINDS}
 

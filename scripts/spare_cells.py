@@ -1,0 +1,243 @@
+# usage: openroad -python -no_splash -exit scripts/spare_cells.py --settings FILE [--settings FILE ...]
+#          --command COMMAND DATABASE RECORD
+import argparse
+import collections
+import os
+import re
+import sys
+
+import odb
+
+SPARE = re.compile(r"^spare_(\d+)_")
+TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+REPEATER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+DOMAIN_GATES = ("core", "ringlet", "cfg")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}").split()
+    for name in ("spare_islands", "spare_cells", "tie_fanout", "scan_flop"):
+        if name not in settings:
+            print(f"FAIL: {name} is set in none of {', '.join(paths)}")
+            sys.exit(1)
+    return settings
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def upstream(net):
+    """The net in front of a repeater that drives this one, if any."""
+    source = driver(net)
+    if source is None or not REPEATER.match(source.getInst().getMaster().getName()):
+        return None
+    return source.getInst().findITerm("A").getNet()
+
+
+def clock_domain(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(32):
+        source = driver(net) if net else None
+        if source is None:
+            return None
+        name = source.getInst().getName()
+        for domain in DOMAIN_GATES:
+            if name.endswith(f"u_clock_reset/u_{domain}_gate/u_cell"):
+                return domain
+        if "gcp" in source.getInst().getMaster().getName():
+            net = source.getInst().findITerm("CLK").getNet()
+        else:
+            net = upstream(net)
+    return None
+
+
+def reaches_port(net, port):
+    for _ in range(32):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        net = upstream(net)
+    return False
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def check_island(number, cells, expected, settings, stitched):
+    name = f"spare_{number:02d}"
+    masters = collections.Counter(inst.getMaster().getName() for inst in cells if inst.getMaster().getName() not in TIES)
+    for master, count in expected.items():
+        if masters[master] < count:
+            fail(f"island {name} lacks {count - masters[master]} {master}")
+    for master, count in masters.items():
+        if count > expected.get(master, 0):
+            fail(f"island {name} has {count - expected.get(master, 0)} {master} more than planned")
+
+    members = {inst.getName() for inst in cells}
+    scan_flop = settings["scan_flop"][0]
+    domain = None
+    for inst in cells:
+        master = inst.getMaster().getName()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
+            fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+        if (master == scan_flop) == inst.isDoNotTouch():
+            fail(f"{inst.getName()} is {'' if inst.isDoNotTouch() else 'not '}dont_touch")
+        for iterm in inst.getITerms():
+            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if master in TIES:
+                    loads = [other for other in net.getITerms() if other.isInputSignal()] if net else []
+                    if not loads:
+                        fail(f"{pin} drives nothing")
+                    if len(loads) > int(settings["tie_fanout"][0]):
+                        fail(f"{pin} drives {len(loads)} pins, more than {settings['tie_fanout'][0]}")
+                    if any(load.getInst().getName() not in members for load in loads):
+                        fail(f"{pin} drives a pin outside island {name}")
+                    if net and not net.isDoNotTouch():
+                        fail(f"tie net {net.getName()} is not dont_touch")
+                elif master != scan_flop and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                    fail(f"{pin} is connected to {net.getName()}")
+                continue
+            if not iterm.isInputSignal():
+                continue
+            port = iterm.getMTerm().getName()
+            if master == scan_flop and port == "CLK":
+                domain = clock_domain(inst)
+                if domain is None:
+                    fail(f"{pin} reaches no domain clock gate")
+                continue
+            if master == scan_flop and port == "SCE":
+                if not reaches_port(net, "scan_en"):
+                    fail(f"{pin} is not on the scan enable")
+                continue
+            if master == scan_flop and port == "SCD":
+                if net is None and stitched:
+                    fail(f"{pin} is open and the other flops are stitched")
+                continue
+            if net is None:
+                fail(f"{pin} is open")
+                continue
+            source = driver(net)
+            level = "high" if master == scan_flop and port == "RESET_B" else "low"
+            if source is None or TIES.get(source.getInst().getMaster().getName()) != level:
+                fail(f"{pin} is not tied {level}")
+            elif source.getInst().getName() not in members:
+                fail(f"{pin} is tied by {source.getInst().getName()}, outside island {name}")
+    return domain
+
+
+def table(rows, header):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def spoken(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--command", required=True)
+    parser.add_argument("database")
+    parser.add_argument("record")
+    args = parser.parse_args()
+    settings = read_settings(args.settings)
+    pairs = settings["spare_cells"]
+    expected = {pairs[i]: int(pairs[i + 1]) for i in range(0, len(pairs), 2)}
+
+    if not os.path.isfile(args.database):
+        print(f"FAIL: {args.database} is missing")
+        sys.exit(1)
+    db = odb.dbDatabase.create()
+    try:
+        odb.read_db(db, args.database)
+    except Exception as error:
+        print(f"FAIL: cannot read {args.database}: {error}")
+        sys.exit(1)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        print(f"FAIL: no design in {args.database}")
+        sys.exit(1)
+    block = chip.getBlock()
+
+    islands = collections.defaultdict(list)
+    stitched = False
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            islands[int(match.group(1))].append(inst)
+        elif inst.getMaster().getName() == settings["scan_flop"][0] and inst.findITerm("SCD").getNet() is not None:
+            stitched = True
+    planned = int(settings["spare_islands"][0])
+    if len(islands) != planned:
+        fail(f"{len(islands)} spare islands, {planned} planned")
+    elif sorted(islands) != list(range(planned)):
+        fail(f"spare islands are not numbered from spare_00 to spare_{planned - 1:02d}")
+
+    rows = []
+    domains = collections.Counter()
+    area = 0.0
+    for number in sorted(islands):
+        cells = sorted(islands[number], key=lambda inst: inst.getName())
+        domain = check_island(number, cells, expected, settings, stitched)
+        domains[domain] += 1
+        boxes = [inst.getBBox() for inst in cells]
+        x = microns(block, (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2)
+        y = microns(block, (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2)
+        for index, inst in enumerate(cells):
+            master = inst.getMaster()
+            area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+            first = index == 0
+            rows.append((f"spare_{number:02d}", f"{x:.1f}" if first else "", f"{y:.1f}" if first else "",
+                         (domain or "none") if first else "", inst.getName(), master.getName()))
+
+    for message in failures:
+        print(f"FAIL: {message}")
+    if failures:
+        sys.exit(1)
+
+    count = sum(len(cells) for cells in islands.values())
+    out = [f".. generated by {args.command}, do not edit\n\n"]
+    out.append("Spare cells\n===========\n\n")
+    clocked = [f"by {domain} in {domains[domain]}" for domain in DOMAIN_GATES if domains[domain]]
+    clocked[0] += " islands"
+    out.append(
+        f"The database {args.database} holds {len(islands)} spare islands with {count} cells of "
+        f"{area:,.0f} um2, ties included. Besides ties of its own, every island holds "
+        + spoken([f"{n} {m}" for m, n in expected.items()])
+        + ". Their scan flops are clocked " + spoken(clocked)
+        + ". The location is the centre of the island's cells, and the domain is the one "
+        "that its scan flop's clock is traced to.\n\n")
+    out.append(table(rows, ("island", "x (um)", "y (um)", "domain", "instance", "master")))
+    with open(args.record, "w") as handle:
+        handle.write("".join(out))
+    print(f"spare cells: {len(islands)} islands, {count} cells, {area:,.0f} um2, "
+          + ", ".join(f"{d} {n}" for d, n in sorted(domains.items())) + f", written to {args.record}")
+
+
+main()
