@@ -391,7 +391,7 @@ Every quadrant has the root, both node levels and the tap level, whatever its si
 
 A head is a copy of the register group's clock gate (``sg13g2_slgcp_1`` on the gate's own enable, with its test enable on the planned scan enable tree), or an ``sg13g2_dlygate4sd1_1`` where the registers have no gate. The delay cell with two ``sg13g2_buf_4`` leaves matches a gate copy with two ``sg13g2_buf_8`` leaves to within about 0.03 ns at the slow corner. A gate's registers are cut by quadrant into groups of at most 16 within 350 um, and free registers into groups of at most 16 within 250 um, each group split between the head's two leaves. Each SRAM clock pin has a head and leaf of its own at the pin. Gating at the leaves keeps every register behind the same cells. The workload enables a gated register in about 1.5% of cycles (run signoff_ninth's activity, weighted by sinks: ``clk_core`` 1.5%, ``clk_ringlet`` 1.7%, ``clk_cfg`` 12.4%), so gated leaf nets may be long while free ones are kept compact, and the part that switches on every edge is the tree down to the heads.
 
-After the tree is built, a quadrant whose sinks' median arrival at the slow corner leads the latest quadrant's median gets one ``sg13g2_buf_4`` pass above its root for each 0.19 ns of the lead, rounded. The estimate for this step takes the clock nets as Metal4 wires. This is the only balancing step, and it acts on a quadrant as a whole. The clock stage on the routed database runs only the split pass.
+After the tree is built, a domain whose sinks' median arrival at the slow corner leads the latest domain's median gets one ``sg13g2_buf_4`` pass above each of its quadrant roots for each 0.19 ns of the lead, rounded. This is the only balancing step, and it acts on a domain as a whole: ``clk_cfg``, whose drive carries one trunk where the others carry four and whose tree is compact, takes one or two. Quadrants are not aligned one by one, since the estimate (which takes the clock nets as Metal4 wires) misjudges the routed delay of a quadrant by more than a pass buffer. The clock stage on the routed database runs only the split pass.
 
 Arrival at the slow corner with placement parasitics, from tree-stage trial t20 on release 1.3's own placement (runs/clock_plan_1_3.rst): mux output 0.49 ns, domain gate 0.73 ns, drive 0.93 ns, trunk repeater about 1.2 ns, taps 1.6 to 1.9 ns, sinks 2.08 to 2.42 ns.
 

@@ -404,10 +404,13 @@ create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spa
 foreach net [lsort -unique $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-# quadrant delay
-# A quadrant whose sinks' median arrival at the slow corner leads the latest
-# quadrant's median gets one pass buffer above its root for each pass delay of the
-# lead, rounded, since a compact quadrant's short wires make its levels faster.
+# domain delay
+# A domain whose sinks' median arrival at the slow corner leads the latest domain's
+# median gets one pass buffer above each of its quadrant roots for each pass delay of
+# the lead, rounded. The clk_cfg drive carries one trunk where the others carry four,
+# and its compact tree has short wires. Quadrants are not aligned one by one: on
+# trial r2 the estimate put a quadrant 0.14 ns early that routed 0.05 ns late, and
+# its pass buffer made it the latest (runs/clock_plan_1_3.rst).
 set ::clock_tree_built 1
 read_constraints $flow_dir/rpr_fsu_func.sdc
 proc sinks_below {net} {
@@ -424,19 +427,26 @@ proc sinks_below {net} {
   return $sinks
 }
 estimate_parasitics -placement
-set medians [dict create]
+set arrivals [dict create]
 dict for {key root} $roots {
+  lassign $key domain
   set input [lindex $root 0]
-  set arrivals [lsort -real [lmap pin [sinks_below [[output_iterm [$input getInst]] getNet]] \
-    {get_property $pin arrival_max_rise}]]
-  dict set medians $key [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  foreach pin [sinks_below [[output_iterm [$input getInst]] getNet]] {
+    dict lappend arrivals $domain [get_property $pin arrival_max_rise]
+  }
 }
+set medians [dict map {domain times} $arrivals {
+  set times [lsort -real $times]
+  lindex $times [expr {[llength $times] / 2}]
+}]
 set latest [tcl::mathfunc::max {*}[dict values $medians]]
 set added 0
-dict for {key median} $medians {
-  set passes [expr {int(floor(($latest - $median) / $clock_align_step + 0.5))}]
-  puts $plan [format "quadrant %s median %.3f ns, latest %.3f ns, %d pass buffers" $key $median $latest $passes]
+dict for {key root} $roots {
   lassign $key domain side
+  set median [dict get $medians $domain]
+  set passes [expr {int(floor(($latest - $median) / $clock_align_step + 0.5))}]
+  puts $plan [format "quadrant %s %s: domain median %.3f ns, latest %.3f ns, %d pass buffers" $domain $side \
+    $median $latest $passes]
   for {set pass 0} {$pass < $passes} {incr pass} {
     set input [lindex [dict get $roots $key] 0]
     lassign [[$input getInst] getLocation] x y
