@@ -748,3 +748,4 @@ include eco/eco.mk
 include scripts/account.mk
 include scripts/picture.mk
 include scripts/spares.mk
+include scripts/clock_picture.mk

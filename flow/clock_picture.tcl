@@ -9,6 +9,14 @@ proc centre {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+proc bounds {insts} {
+  set boxes [lmap inst $insts {$inst getBBox}]
+  return [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $::dbu}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $::dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $::dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $::dbu}]]
+}
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -33,7 +41,8 @@ proc loads {inst} {
 }
 
 # trunk repeaters of each domain
-set domains {core clk_core "#ff5a5a" ringlet clk_ringlet "#40b4ff" cfg clk_cfg "#5adc5a"}
+set clocks {core clk_core ringlet clk_ringlet cfg clk_cfg}
+set colours {core "#ff5a5a" ringlet "#40b4ff" cfg "#5adc5a"}
 set trunks [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clock_([a-z]+)_[a-z]+_[a-z]+_trunk$} [$inst getName] -> domain]} {
@@ -41,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 set missing {}
-foreach {domain clock colour} $domains {
+dict for {domain clock} $clocks {
   if {![dict exists $trunks $domain]} {
     lappend missing $clock
   }
@@ -53,7 +62,8 @@ if {[llength $missing] > 0} {
 
 # flight lines
 # Level 0 is the trunk from the drive buffer through the repeater and any pass buffers
-# to the quadrant root, and each node level below the root adds one.
+# to the quadrant root, and each node level below the root adds one. A node without
+# tree loads is a tap, and its clock gate loads are the gate copies.
 set edges {}
 set markers {}
 set taps [dict create]
@@ -112,11 +122,11 @@ set width 1400
 set margin 16
 set top_band 64
 set bottom_band 112
-set die [$block getDieArea]
-set die_x0 [expr {[$die xMin] / $dbu}]
-set die_y1 [expr {[$die yMax] / $dbu}]
-set die_width [expr {[$die dx] / $dbu}]
-set die_height [expr {[$die dy] / $dbu}]
+set die_box [$block getDieArea]
+set die_x0 [expr {[$die_box xMin] / $dbu}]
+set die_y1 [expr {[$die_box yMax] / $dbu}]
+set die_width [expr {[$die_box dx] / $dbu}]
+set die_height [expr {[$die_box dy] / $dbu}]
 set scale [expr {($width - 2 * $margin) / $die_width}]
 set height [expr {round($top_band + $die_height * $scale + $bottom_band)}]
 
@@ -128,31 +138,34 @@ proc py {y} {
   return [format %.1f [expr {$::top_band + ($::die_y1 - $y) * $::scale}]]
 }
 
+proc frame {corners pad style} {
+  lassign $corners x0 y0 x1 y1
+  return "$style rectangle [expr {[px $x0] - $pad}],[expr {[py $y1] - $pad}]\
+    [expr {[px $x1] + $pad}],[expr {[py $y0] + $pad}]"
+}
+
 proc caption {x y size colour anchor string} {
   return "push graphic-context font 'DejaVu-Sans' font-size $size fill '$colour' stroke none\
     text-anchor $anchor text $x,$y '$string' pop graphic-context"
 }
 
 set draw [list "viewbox 0 0 $width $height" "fill '#0c0f14' rectangle 0,0 $width,$height"]
-lappend draw "fill none stroke '#707888' stroke-width 1 rectangle [px $die_x0],[py $die_y1]\
-  [px [expr {$die_x0 + $die_width}]],[py [expr {$die_y1 - $die_height}]]"
-set core [$block getCoreArea]
-lappend draw "fill none stroke '#3a4250' stroke-width 1 rectangle\
-  [px [expr {[$core xMin] / $dbu}]],[py [expr {[$core yMax] / $dbu}]]\
-  [px [expr {[$core xMax] / $dbu}]],[py [expr {[$core yMin] / $dbu}]]"
+foreach {box colour} [list $die_box "#707888" [$block getCoreArea] "#3a4250"] {
+  lappend draw [frame [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}] \
+    0 "fill none stroke '$colour' stroke-width 1"]
+}
 
 # macros
+# Names stand in the upper part of a macro, clear of the trunks along the unit's row,
+# and are drawn last.
 set names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend draw "fill '#262d3a' stroke '#8290a4' stroke-width 1.5 rectangle\
-      [px [expr {[$box xMin] / $dbu}]],[py [expr {[$box yMax] / $dbu}]]\
-      [px [expr {[$box xMax] / $dbu}]],[py [expr {[$box yMin] / $dbu}]]"
-    # Names stand in the upper part of the macro, clear of the trunks along the unit's row.
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {[py [expr {[$box yMax] / $dbu}]] + 0.3 * ([$box yMax] - [$box yMin]) / $dbu * $scale + 6}]
-    lappend names [caption [px $x] $y 17 "#e8ecf0" middle [string map {/u_macro ""} [$inst getName]]]
+    set corners [bounds [list $inst]]
+    lassign $corners x0 y0 x1 y1
+    lappend draw [frame $corners 0 "fill '#262d3a' stroke '#8290a4' stroke-width 1.5"]
+    lappend names [caption [px [expr {($x0 + $x1) / 2}]] [py [expr {$y1 - 0.3 * ($y1 - $y0) - 6 / $scale}]] 17 \
+      "#e8ecf0" middle [string map {/u_macro ""} [$inst getName]]]
   }
 }
 
@@ -160,44 +173,29 @@ foreach inst [$block getInsts] {
 set islands [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} {
-    set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[dict exists $islands $island]} {
-      lassign [dict get $islands $island] x0 y0 x1 y1
-      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-    dict set islands $island $corners
+    dict lappend islands $island $inst
   }
 }
-dict for {island corners} $islands {
-  lassign [lmap value $corners {expr {$value / $dbu}}] x0 y0 x1 y1
-  lappend draw "fill none stroke '#d68cff' stroke-width 1.5 rectangle\
-    [expr {[px $x0] - 2}],[expr {[py $y1] - 2}] [expr {[px $x1] + 2}],[expr {[py $y0] + 2}]"
-  lappend draw [caption [px [expr {($x0 + $x1) / 2}]] [expr {[py $y0] + 15}] 12 "#d68cff" middle $island]
+set spare_colour "#d68cff"
+dict for {island cells} $islands {
+  set corners [bounds $cells]
+  lassign $corners x0 y0 x1 y1
+  lappend draw [frame $corners 2 "fill none stroke '$spare_colour' stroke-width 1.5"]
+  lappend draw [caption [px [expr {($x0 + $x1) / 2}]] [expr {[py $y0] + 15}] 12 $spare_colour middle $island]
 }
 
-# trees, widest first
+# trees, upper levels on top
 # The trunks of the three domains share the unit's row, so each domain's trunk is
 # drawn narrower than the one before it and all stay visible where they overlap.
 set trunk_widths {core 8 ringlet 5 cfg 2}
-foreach level {3 2 1} {
-  foreach {domain clock colour} $domains {
+foreach level {3 2 1 0} {
+  dict for {domain colour} $colours {
+    set line_width [expr {$level == 0 ? [dict get $trunk_widths $domain] : 1.0 + 0.5 * (3 - $level)}]
     foreach edge $edges {
       lassign $edge edge_domain edge_level x0 y0 x1 y1
       if {$edge_domain eq $domain && min($edge_level, 3) == $level} {
-        lappend draw "stroke '$colour' stroke-width [expr {1.0 + 0.5 * (3 - $level)}]\
-          line [px $x0],[py $y0] [px $x1],[py $y1]"
+        lappend draw "stroke '$colour' stroke-width $line_width line [px $x0],[py $y0] [px $x1],[py $y1]"
       }
-    }
-  }
-}
-foreach {domain clock colour} $domains {
-  foreach edge $edges {
-    lassign $edge edge_domain edge_level x0 y0 x1 y1
-    if {$edge_domain eq $domain && $edge_level == 0} {
-      lappend draw "stroke '$colour' stroke-width [dict get $trunk_widths $domain]\
-        line [px $x0],[py $y0] [px $x1],[py $y1]"
     }
   }
 }
@@ -214,74 +212,62 @@ foreach {name location} $heads {
 }
 
 # taps, trunk repeaters and roots
-foreach {domain clock colour} $domains {
-  foreach tap [dict get $taps $domain] {
-    lassign $tap x y
+dict for {domain points} $taps {
+  set colour [dict get $colours $domain]
+  foreach point $points {
+    lassign $point x y
     lappend draw "fill '$colour' stroke '#000000' stroke-width 1 circle [px $x],[py $y] [expr {[px $x] + 4.5}],[py $y]"
   }
 }
 foreach marker $markers {
   lassign $marker domain x y
-  set colour [lindex $domains [expr {[lsearch $domains $domain] + 2}]]
-  lappend draw "fill '$colour' stroke '#ffffff' stroke-width 1 rectangle\
+  lappend draw "fill '[dict get $colours $domain]' stroke '#ffffff' stroke-width 1 rectangle\
     [expr {[px $x] - 5}],[expr {[py $y] - 5}] [expr {[px $x] + 5}],[expr {[py $y] + 5}]"
 }
-
 set draw [concat $draw $names]
 
 # clock unit
-set unit_box {}
-foreach inst [lsort -unique $unit] {
-  set box [$inst getBBox]
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {$unit_box ne ""} {
-    lassign $unit_box x0 y0 x1 y1
-    set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-  set unit_box $corners
-}
-lassign [lmap value $unit_box {expr {$value / $dbu}}] x0 y0 x1 y1
-lappend draw "fill none stroke '#ffffff' stroke-width 2 rectangle\
-  [expr {[px $x0] - 6}],[expr {[py $y1] - 6}] [expr {[px $x1] + 6}],[expr {[py $y0] + 6}]"
-lappend draw "push graphic-context fill '#0c0f14c0' stroke none rectangle\
-  [expr {[px $x1] + 10}],[expr {[py $y1] - 34}] [expr {[px $x1] + 182}],[expr {[py $y1] - 12}] pop graphic-context"
+set corners [bounds [lsort -unique $unit]]
+lassign $corners x0 y0 x1 y1
+lappend draw [frame $corners 6 "fill none stroke '#ffffff' stroke-width 2"]
+lappend draw "fill '#0c0f14c0' stroke none rectangle\
+  [expr {[px $x1] + 10}],[expr {[py $y1] - 34}] [expr {[px $x1] + 220}],[expr {[py $y1] - 12}]"
 lappend draw [caption [expr {[px $x1] + 14}] [expr {[py $y1] - 17}] 17 "#ffffff" start "clock unit, u_clock_reset"]
 
 # title and legend
 set title [format "%s planned clock trees (%s), die %.1f x %.1f um" [$block getName] \
   [file tail $::env(PICTURE_ODB)] $die_width $die_height]
 lappend draw [caption [expr {$width / 2}] 28 20 "#ffffff" middle $title]
-lappend draw [caption [expr {$width / 2}] 52 15 "#b4bcc8" middle \
-  "straight lines from each tree driver to its loads, drive buffer to trunk repeater to root, then down to the taps"]
+lappend draw [caption [expr {$width / 2}] 52 15 "#b4bcc8" middle "straight lines from each tree driver to its loads,\
+  drive buffer to trunk repeater to quadrant root, then down to the taps"]
 
 set row [expr {$height - $bottom_band + 40}]
-set column 40
-foreach {domain clock colour} $domains {
-  set count [llength [dict get $taps $domain]]
-  lappend draw "stroke '$colour' stroke-width 5 line $column,[expr {$row - 6}] [expr {$column + 40}],[expr {$row - 6}]"
-  lappend draw [caption [expr {$column + 50}] $row 17 $colour start \
-    "$clock, [dict get $quadrants $domain] [expr {[dict get $quadrants $domain] == 1 ? "quadrant" : "quadrants"}], $count taps"]
-  incr column 440
+set x 40
+dict for {domain clock} $clocks {
+  set colour [dict get $colours $domain]
+  set count [dict get $quadrants $domain]
+  lappend draw "stroke '$colour' stroke-width 5 line $x,[expr {$row - 6}] [expr {$x + 40}],[expr {$row - 6}]"
+  lappend draw [caption [expr {$x + 50}] $row 17 $colour start [format "%s, %d %s, %d taps" $clock $count \
+    [expr {$count == 1 ? "quadrant" : "quadrants"}] [llength [dict get $taps $domain]]]]
+  incr x 440
 }
+
 set row [expr {$row + 40}]
-set x 46
-lappend draw "fill '#c8c8c8' stroke '#000000' stroke-width 1 circle $x,[expr {$row - 6}] [expr {$x + 4}],[expr {$row - 6}]"
-lappend draw [caption [expr {$x + 14}] $row 16 "#c8c8c8" start "tap"]
-set x 126
-lappend draw "fill '#c8c8c8' stroke '#ffffff' stroke-width 1 rectangle\
-  [expr {$x - 5}],[expr {$row - 11}] [expr {$x + 5}],[expr {$row - 1}]"
-lappend draw [caption [expr {$x + 14}] $row 16 "#c8c8c8" start "trunk repeater, quadrant root"]
-set x 420
-lappend draw "fill '$gate_colour' stroke none circle $x,[expr {$row - 6}] [expr {$x + 2.5}],[expr {$row - 6}]"
-lappend draw [caption [expr {$x + 12}] $row 16 $gate_colour start \
-  "clock gate heads, [expr {[llength $heads] / 2}] ($copies copies)"]
-set x 780
-lappend draw "fill none stroke '#d68cff' stroke-width 1.5 rectangle [expr {$x - 12}],[expr {$row - 11}] $x,[expr {$row - 1}]"
-lappend draw [caption [expr {$x + 10}] $row 16 "#d68cff" start "spare islands, [dict size $islands]"]
-set x 1000
-lappend draw "fill '#262d3a' stroke '#8290a4' stroke-width 1.5 rectangle [expr {$x - 12}],[expr {$row - 11}] $x,[expr {$row - 1}]"
-lappend draw [caption [expr {$x + 10}] $row 16 "#c8c8c8" start "SRAM macros"]
+set middle [expr {$row - 6}]
+set grey "#c8c8c8"
+set entries [list \
+  46 "fill '$grey' stroke '#000000' stroke-width 1 circle 46,$middle 50,$middle" $grey "tap" \
+  126 "fill '$grey' stroke '#ffffff' stroke-width 1 rectangle 121,[expr {$middle - 5}] 131,[expr {$middle + 5}]" \
+    $grey "trunk repeater, quadrant root" \
+  420 "fill '$gate_colour' stroke none circle 420,$middle 422.5,$middle" $gate_colour \
+    "clock gate heads, [expr {[llength $heads] / 2}] ($copies copies)" \
+  774 "fill none stroke '$spare_colour' stroke-width 1.5 rectangle 768,[expr {$middle - 5}] 780,[expr {$middle + 5}]" \
+    $spare_colour "spare islands, [dict size $islands]" \
+  994 "fill '#262d3a' stroke '#8290a4' stroke-width 1.5 rectangle 988,[expr {$middle - 5}] 1000,[expr {$middle + 5}]" \
+    $grey "SRAM macros"]
+foreach {x shape colour text} $entries {
+  lappend draw $shape [caption [expr {$x + 14}] $row 16 $colour start $text]
+}
 
 set file [open $out/clock_tree.mvg w]
 puts $file [join $draw \n]
