@@ -8,14 +8,19 @@ ACCOUNT_STAGES ?= $(STAGE_DIR)
 ACCOUNT_SYNTH ?= $(ORFS_RESULTS)/1_synth.odb
 ACCOUNT_AFTER ?=
 endif
+# the rebuilt releases' last ECO round comes between the ECO and the final database
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ACCOUNT_LAST_ROUND ?= $(STAGE_DIR)/6_2_eco.odb
+endif
 ACCOUNT_FINAL ?= $(STAGE_DIR)/6_final.odb
 ACCOUNT_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
 ACCOUNT_REPORT ?= $(SIGNOFF_DIR)/report.json
 ACCOUNT_OUT ?= $(STAGE_DIR)/cell_account.rst
 ACCOUNT_DIR ?= $(STAGE_DIR)/account
 CELL_ACCOUNT = openroad -python -no_splash -exit -threads 2 scripts/cell_account.py
-ACCOUNT_SETTINGS = FLOW_VARIANT ACCOUNT_STAGES ACCOUNT_SYNTH ACCOUNT_AFTER ACCOUNT_FINAL ACCOUNT_POWER ACCOUNT_REPORT ACCOUNT_OUT
+ACCOUNT_SETTINGS = FLOW_VARIANT ACCOUNT_STAGES ACCOUNT_SYNTH ACCOUNT_AFTER ACCOUNT_LAST_ROUND ACCOUNT_FINAL ACCOUNT_POWER ACCOUNT_REPORT ACCOUNT_OUT
 ACCOUNT_ARGS = --synth $(ACCOUNT_SYNTH) --stages $(ACCOUNT_STAGES) $(addprefix --after ,$(ACCOUNT_AFTER)) \
+  $(addprefix --before-final ,$(ACCOUNT_LAST_ROUND)) \
   --final $(ACCOUNT_FINAL) --report $(ACCOUNT_REPORT)
 
 .PHONY: cell-account cell-account-case

@@ -1,5 +1,5 @@
 # usage: openroad -python -no_splash -exit scripts/cell_account.py --synth ODB --stages DIR --final ODB
-#          [--after ODB ...] --power TSV --report JSON --out RST
+#          [--after ODB ...] [--before-final ODB ...] --power TSV --report JSON --out RST
 import argparse
 import collections
 import json
@@ -18,7 +18,7 @@ STAGES = [
 # The clock stage and the closure ECO keep a database of each pass or session in a
 # folder of their own. Where the folder is there, its databases split the stage.
 PASSES = {
-    "5_3_clock": ("clock_eco", ["wires", "wires_routed", "lift", "lift_routed"]),
+    "5_3_clock": ("clock_eco", ["split", "split_routed", "wires", "wires_routed", "lift", "lift_routed"]),
     "6_1_eco": ("eco", None),
 }
 
@@ -123,9 +123,15 @@ def snapshot(path):
     return masters
 
 
-def stage_list(stage_dir, after):
+def stage_list(stage_dir, after, before_final):
     steps = []
     for stage in STAGES:
+        if stage == "6_final":
+            for path in before_final:
+                label = os.path.basename(path)[:-4]
+                if not os.path.isfile(path):
+                    fail(f"stage database {path} is missing")
+                steps.append((label, label, path))
         path = os.path.join(stage_dir, f"{stage}.odb")
         if not os.path.isfile(path):
             fail(f"stage database {path} is missing")
@@ -243,6 +249,7 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--after", action="append", default=[])
+    parser.add_argument("--before-final", action="append", default=[])
     parser.add_argument("--final", required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--report", required=True)
@@ -254,7 +261,7 @@ def main():
     if not os.path.isfile(args.report):
         fail(f"sign-off report {args.report} is missing")
     figures = json.load(open(args.report))["figures"]
-    steps = stage_list(args.stages, args.after)
+    steps = stage_list(args.stages, args.after, args.before_final)
 
     # final database
     db, block = open_block(args.final)
