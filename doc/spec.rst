@@ -387,7 +387,7 @@ leaf                ``sg13g2_buf_8`` gated,      at most 8 sinks                
                     ``sg13g2_buf_4`` free                                                      free up to 250 um across
 =================== ============================ ============================================ ==================================
 
-Every quadrant has the root, both node levels and the tap level, whatever its size (24 to 120 heads on release 1.3's placement, where one quadrant could take 256). A node takes at least two children, so that every level drives a wire. The SRAMs block every routing layer but Metal5, which runs east to west over them, so a trunk crosses the macro column along the clock unit's row and turns north or south only in its strip. Its repeater stands at that turn, and the drive and trunk nets are routed at twice the minimum width and spacing. Every hand-built net above the heads has at most four loads, so that the clock stage's split pass, which counts antenna diodes as loads and cuts nets over eight, takes none of them.
+Every quadrant has the root, both node levels and the tap level, whatever its size (24 to 120 heads on release 1.3's placement, where one quadrant could take 256). A node takes at least two children, so that every level drives a wire. The SRAMs block every routing layer but Metal5, which runs east to west over them, so a trunk crosses the macro column along the clock unit's row and turns north or south only in its strip. Its repeater stands at that turn. The trunks keep the minimum width: with a double-width rule on them, the ECO's second incremental route found their pins unconnected. Every hand-built net above the heads has at most four loads, so that the clock stage's split pass, which counts antenna diodes as loads and cuts nets over eight, takes none of them.
 
 A head is a copy of the register group's clock gate (``sg13g2_slgcp_1`` on the gate's own enable, with its test enable on the planned scan enable tree), or an ``sg13g2_dlygate4sd1_1`` where the registers have no gate. The delay cell with two ``sg13g2_buf_4`` leaves matches a gate copy with two ``sg13g2_buf_8`` leaves to within about 0.03 ns at the slow corner. A gate's registers are cut by quadrant into groups of at most 16 within 350 um, and free registers into groups of at most 16 within 250 um, each group split between the head's two leaves. Each SRAM clock pin has a head and leaf of its own at the pin. Gating at the leaves keeps every register behind the same cells. The workload enables a gated register in about 1.5% of cycles (run signoff_ninth's activity, weighted by sinks: ``clk_core`` 1.5%, ``clk_ringlet`` 1.7%, ``clk_cfg`` 12.4%), so gated leaf nets may be long while free ones are kept compact, and the part that switches on every edge is the tree down to the heads.
 

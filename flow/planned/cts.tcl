@@ -376,13 +376,13 @@ dict for {key entry} $depths {
 # The SRAMs block every layer but Metal5, which runs east to west over them, so a
 # trunk crosses the macro column along the clock unit's row and turns north or south
 # only in its strip. Its repeater stands at that turn, straight west or east of the
-# unit and in line with the quadrant's root. The trunk nets take the double-width
-# rule, since their spans are the longest in the tree.
+# unit and in line with the quadrant's root. The trunks keep the minimum width: with a
+# double-width rule on them, the ECO's second route found their pins unconnected
+# (DRT-0206) on run signoff_tenth's first attempt.
 proc distance {x0 y0 x1 y1} {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-set trunk_nets {}
 dict for {key root} $roots {
   lassign $key domain side
   lassign $root input root_x root_y
@@ -394,15 +394,10 @@ dict for {key root} $roots {
   [$cell findITerm X] connect $net
   $input connect $net
   [$cell findITerm A] connect [[$drive findITerm X] getNet]
-  lappend trunk_nets $net [[$drive findITerm X] getNet]
   lassign [$cell getLocation] turn_x turn_y
   puts $plan [format "trunk %s %s: %.0f um across, %.0f um along the strip to the root at %.1f %.1f" $domain $side \
     [microns [distance $unit_x $unit_y $turn_x $turn_y]] [microns [distance $turn_x $turn_y $root_x $root_y]] \
     [microns $root_x] [microns $root_y]]
-}
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
-foreach net [lsort -unique $trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 # domain delay
 # A domain whose sinks' median arrival at the slow corner leads the latest domain's

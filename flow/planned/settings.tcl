@@ -20,9 +20,6 @@ set clock_pass_cell sg13g2_buf_4
 set clock_align_step 0.19
 set clock_estimate_layer Metal4
 set clock_trunk_cell sg13g2_buf_16
-# twice the Metal2 to Metal5 minimum width and spacing
-set clock_trunk_width 0.4
-set clock_trunk_spacing 0.42
 set clock_port_cell sg13g2_buf_16
 
 # spare cells
