@@ -7,6 +7,22 @@ read_libraries
 read_db $stage_dir/6_2_eco.odb
 plain_names
 
+# Verilog keeps nets and instances in one namespace, and the planned trees of release
+# 1.3 name a buffer's output net after the buffer, so such a net takes a suffix.
+set renamed 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their drivers"
+
 save_stage 6_final
 write_def $stage_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/6_final.v
