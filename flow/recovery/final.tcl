@@ -23,6 +23,32 @@ foreach net [[block] getNets] {
 }
 puts "$renamed nets renamed apart from their drivers"
 
+# global_connect passes over kept cells, and release 1.3's spare gates and ties are
+# kept from the moment they are placed, so their supply pins are connected here with
+# every kept cell released.
+set kept {}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set open 0
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+if {$open > 0} {
+  error "$open supply pins on no net"
+}
+
 save_stage 6_final
 write_def $stage_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/6_final.v
