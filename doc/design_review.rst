@@ -131,7 +131,7 @@ The plan was reviewed before design work by readings that had only the requireme
 Release 1.3 clock plan
 ----------------------
 
-The plan of release 1.3 had one reading before it was filed, whose five findings are rows 24 to 28. Once the planned distribution was written into the Clock trees section and first tried at the tree stage, it had a second reading, other than its author's, which hunted faults in the structure, the gate copies, routing, electrical limits, power and legality, on the text, the code and a trial database. That reading came after the first tree-stage trials (t1 to t15) and not before them. Its findings are rows 29 to 40. Rows 41 to 44 are the other risks of the new tree.
+The plan of release 1.3 had one reading before it was filed, whose five findings are rows 24 to 28. Once the planned distribution was written into the Clock trees section and first tried at the tree stage, it had a second reading, other than its author's, which hunted faults in the structure, the gate copies, routing, electrical limits, power and legality, on the text, the code and a trial database. That reading came after the first tree-stage trials (t1 to t15) and not before them. Its findings are rows 29 to 40. Rows 41 to 44 are the other risks of the new tree. Rows 45 to 48 are faults that the first sign-off attempts of release 1.3 found (run signoff_tenth), which no reading had.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,23 @@ The plan of release 1.3 had one reading before it was filed, whose five findings
      - serious
      - Hold is repaired in each mode at the fast corner in the tree stages and the ECO.
      - Sign-off's slack check in shift and capture.
+   * - 45
+     - The tree stage put every gate copy's test enable, and the gate's own, on the planned scan enable tree. The lookups' four gates and the group filter's capture gate take ``ringlet_memory_off`` (the scan enable or the ringlet hold) instead, so 416 registers loaded while their ringlet was held.
+     - serious
+     - Each copy keeps its gate's own test enable net where that net is not the scan enable tree.
+     - Sign-off's equiv and rtl checks (416 and 725 registers differed on run signoff_tenth). The fixed tree has not yet run through sign-off.
+   * - 46
+     - Every net of the planned tree and the planned fanout trees bore its driver's name. Verilog keeps both in one namespace, so yosys stopped on the final netlist, and the extraction lost 1,999 nets: the clock stage, the ECO and every clock report read them without wires.
+     - serious
+     - Nets are named apart from their drivers where they are made, and the final stage renames any net that still shares an instance's name.
+     - Sign-off's parasitics check and the yosys-based checks. Clock reports of the earlier routed trials read again on renamed copies (runs/clock_plan_1_3.rst).
+   * - 47
+     - The spare gates and ties are kept from placement on, and ``global_connect`` passes over kept cells, so 1,040 supply pins were on no net.
+     - serious
+     - The final stage connects supply pins with every kept cell released, and stops on a supply pin left on no net.
+     - Sign-off's grid check; the final stage's own check.
+   * - 48
+     - Trunk and drive nets on a double-width rule: the ECO's second incremental route stopped with their pins unvisited (DRT-0206), also with the rule taken off the nets before it.
+     - serious
+     - The trunks keep the minimum width.
+     - The ECO stage of run signoff_tenth's later attempts.

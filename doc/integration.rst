@@ -5,6 +5,11 @@ Integration notes
 
 The clock arrivals, chains, port margins, IR drop figures and open items are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1 that built the current views. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds release 1.1.1's function with a clock tree built by plan, spare cell islands and planned buffer trees on the scan enable, resets and holds, and it is not signed off (run signoff_tenth, runs/signoff_tenth.rst). Its views are written by ``make views`` into build/views_planned, but they are not for integration, and the chip must keep release 1.1.1's. Pins, pin order, outline, supply pins, clocks, resets, test modes, constraints and port budgets are release 1.1.1's, and the grid is release 1.2's. As run signoff_tenth's last attempt measured it, the block would draw 42.564 mW on the typical workload (9.209 mW in the clock network), with a static IR drop of 0.070% (0.84 mV), and its clock arrivals at the slow corner would lie between 2.12 and 2.79 ns. That attempt's final database still has the two faults that the next run must show fixed, so no timing model or port margin of release 1.3 is given here.
+
 Release 1.2
 -----------
 

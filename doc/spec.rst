@@ -12,14 +12,14 @@ One clock port, ``clk_core``, feeds the clock unit. A test multiplexer at the ro
 
 Because the three domains leave the root through the same gate cell at the same depth, their trees start together at every corner. The divider's clock-to-output delay is in the enable paths only and never in a clock path. An enable path starts at a ``clk_core`` sink, up to 2.7 ns into the tree, and ends at a gate next to the root, which leaves it about 4 ns at the slow corner. The divider and its synchronizer are reset by ``rst_n`` alone, never by ``rst_core_n``, so a ``clk_core`` domain reset never moves the phase of the divided clocks. Like the domain synchronizers, the divider's synchronizer passes ``rst_n`` straight through in test mode. The gates' latches hold an unknown value until the first low phase of the root clock, which is harmless because ``rst_n`` must be asserted while the clock runs.
 
-=============== ================ ======= ============= ============= =====
-clock           source           period  setup uncert. hold uncert.  mode
-=============== ================ ======= ============= ============= =====
-``clk_core``    port             7.5 ns  0.225 ns      0.05 ns       func
+=============== ================= ======= ============= ============= =====
+clock           source            period  setup uncert. hold uncert.  mode
+=============== ================= ======= ============= ============= =====
+``clk_core``    port              7.5 ns  0.225 ns      0.05 ns       func
 ``clk_ringlet`` gate, count 00/10 15 ns   0.45 ns       0.05 ns       func
-``clk_cfg``     gate, count 00   30 ns   0.9 ns        0.05 ns       func
-``scan_clk``    port             40 ns   1.2 ns        0.05 ns       shift
-=============== ================ ======= ============= ============= =====
+``clk_cfg``     gate, count 00    30 ns   0.9 ns        0.05 ns       func
+``scan_clk``    port              40 ns   1.2 ns        0.05 ns       shift
+=============== ================= ======= ============= ============= =====
 
 The sign-off modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture every flop runs on ``scan_clk`` through the functional paths and the same three gates, so the trees are the same as in ``func``. Hold between the trees is repaired and signed off in ``capture`` as well.
 
@@ -391,9 +391,9 @@ Every quadrant has the root, both node levels and the tap level, whatever its si
 
 A head is a copy of the register group's clock gate (``sg13g2_slgcp_1`` on the gate's own enable, with its test enable on the planned scan enable tree), or an ``sg13g2_dlygate4sd1_1`` where the registers have no gate. The delay cell with two ``sg13g2_buf_4`` leaves matches a gate copy with two ``sg13g2_buf_8`` leaves to within about 0.03 ns at the slow corner. A gate's registers are cut by quadrant into groups of at most 16 within 350 um, and free registers into groups of at most 16 within 250 um, each group split between the head's two leaves. Each SRAM clock pin has a head and leaf of its own at the pin. Gating at the leaves keeps every register behind the same cells. The workload enables a gated register in about 1.5% of cycles (run signoff_ninth's activity, weighted by sinks: ``clk_core`` 1.5%, ``clk_ringlet`` 1.7%, ``clk_cfg`` 12.4%), so gated leaf nets may be long while free ones are kept compact, and the part that switches on every edge is the tree down to the heads.
 
-After the tree is built, a domain whose sinks' median arrival at the slow corner leads the latest domain's median gets one ``sg13g2_buf_4`` pass above each of its quadrant roots for each 0.19 ns of the lead, rounded. This is the only balancing step, and it acts on a domain as a whole: ``clk_cfg``, whose drive carries one trunk where the others carry four and whose tree is compact, takes one or two. Quadrants are not aligned one by one, since the estimate (which takes the clock nets as Metal4 wires) misjudges the routed delay of a quadrant by more than a pass buffer. The clock stage on the routed database runs only the split pass.
+After the tree is built, a domain whose sinks' median arrival at the slow corner leads the latest domain's median gets one ``sg13g2_buf_4`` pass above each of its quadrant roots for each 0.19 ns of the lead, rounded. This is the only balancing step, and it acts on a domain as a whole: ``clk_cfg``, whose drive carries one trunk where the others carry four and whose tree is compact, takes one or two. Quadrants are not aligned one by one, since the placement estimate (which takes the clock nets as Metal4 wires) misjudges the routed delay of a quadrant by more than a pass buffer (runs/clock_plan_1_3.rst). Every net of the tree is named apart from the buffer that drives it, since Verilog and the SPEF keep both in one namespace. The clock stage on the routed database runs only the split pass.
 
-Arrival at the slow corner with placement parasitics, from tree-stage trial t20 on release 1.3's own placement (runs/clock_plan_1_3.rst): mux output 0.49 ns, domain gate 0.73 ns, drive 0.93 ns, trunk repeater about 1.2 ns, taps 1.6 to 1.9 ns, sinks 2.08 to 2.42 ns.
+Arrival at the slow corner with placement parasitics, from tree-stage trial t20 on release 1.3's own placement (runs/clock_plan_1_3.rst): mux output 0.49 ns, domain gate 0.73 ns, drive 0.93 ns, trunk repeater about 1.2 ns, taps 1.6 to 1.9 ns, sinks 2.08 to 2.42 ns. Routed and extracted (trial r2), the sinks came at 2.10 to 2.55 ns.
 
 Power
 -----

@@ -60,4 +60,9 @@ repair_fix            3a3e2f9, 4 threads         4_1_cts          tree stage: 0.
 clock_gate_lift       39b0c83 placement, 4 thr.  4_1_cts          tree stage only: 0.441 ns across (slow, estimate)       unread       unread                         unread    unread  unread  unread
 gate_lift_routed      ninth wires pass + patch   5_3_clock        clock report only, 0.666 ns across (slow)               unread       unread                         unread    unread  unread  unread
 signoff_ninth         713ae57, release 1.2 try   whole run        func +0.078 (all clocks), shift and capture +12.221     0.00         met, +0.042 fast               0         clean   39,599  851,801
+clock_plan t1-t21     ninth and 1.3 placements   4_1_cts          tree stage: 0.294 ns across at t21 (slow, estimate)     unread       unread                         unread    unread  unread  unread
+clock_plan r1         f5d95c7, t18 tree stage    5_3_clock        clock report: 0.623 ns across (slow)                    unread       unread                         0         0       37,244  776,302
+clock_plan r2         t20 tree stage             5_3_clock        clock report: 0.416 ns across, limits met               unread       unread                         0         0       unread  unread
+clock_plan r3         9f80e8d, fixed names       5_3_clock        clock report: 0.408 across, core 2.736 ns               unread       unread                         0         0       unread  unread
+signoff_tenth         9f80e8d, 1.3 attempt       whole run        func -0.617 (gate copy enable)                          unread       -0.022 fast                    0         clean   38,255  787,740
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

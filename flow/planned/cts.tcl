@@ -189,6 +189,19 @@ proc side_of {x y} {
   return [expr {$x < [dbu $::clock_plan_split_x] ? "west" : "east"}]_[expr {$y < $middle ? "south" : "north"}]
 }
 
+# Most gates take the scan enable as their test enable, and their copies join its
+# planned tree. The lookup and group filter gates take the ringlet's memory off signal
+# (the scan enable or the ringlet hold), which keeps their registers clocked while the
+# ringlet is held, so their copies share the gate's own test enable net.
+proc on_scan_enable {gate} {
+  set net [[$gate findITerm SCE] getNet]
+  set driver [fanout_tree_driver $net]
+  if {$driver eq ""} {
+    return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0}]
+  }
+  return [expr {[fanout_tree_kind scan_en [$driver getInst]] ne ""}]
+}
+
 proc make_head {domain first sinks} {
   lassign [centre $sinks] x y
   set head_net [make_net clock_head_$::head_count]
@@ -218,7 +231,11 @@ proc make_head {domain first sinks} {
       set head [make_cell sg13g2_slgcp_1 clock_gate_copy_$::copy_count $x $y]
       incr ::copy_count
       [$head findITerm GATE] connect [[$first findITerm GATE] getNet]
-      lappend ::test_enables [$head findITerm SCE]
+      if {[dict get $::test_enable_kind $first]} {
+        lappend ::test_enables [$head findITerm SCE]
+      } else {
+        [$head findITerm SCE] connect [[$first findITerm SCE] getNet]
+      }
       dict lappend ::copies $first $head
       puts $::plan "copy [$head getName] of [$first getName]"
     } else {
@@ -226,8 +243,11 @@ proc make_head {domain first sinks} {
       set old [[$head findITerm GCLK] getNet]
       [$head findITerm GCLK] disconnect
       [$head findITerm CLK] disconnect
-      [$head findITerm SCE] disconnect
-      lappend ::test_enables [$head findITerm SCE]
+      dict set ::test_enable_kind $head [on_scan_enable $head]
+      if {[dict get $::test_enable_kind $head]} {
+        [$head findITerm SCE] disconnect
+        lappend ::test_enables [$head findITerm SCE]
+      }
       lassign [legal_point $x $y] x y
       $head setLocation $x $y
       dict set ::copies $first {}
@@ -254,6 +274,7 @@ proc registers {sinks} {
 set copies [dict create]
 set emptied {}
 set test_enables {}
+set test_enable_kind [dict create]
 dict for {inst entry} $gated {
   lassign $entry domain sinks
   set parts [dict create]
@@ -318,7 +339,7 @@ proc node_cell {height} {
 }
 
 proc build_node {domain side items depth path} {
-  set net [make_net clock_${domain}_${side}_${path}]
+  set net [make_net clock_${domain}_${side}_${path}_net]
   if {$depth == 0} {
     lassign [centre $items] x y
     foreach item $items {
@@ -390,7 +411,7 @@ dict for {key root} $roots {
   lassign [$drive getLocation] unit_x unit_y
   set name clock_${domain}_${side}_trunk
   set cell [make_cell $clock_trunk_cell $name $root_x $unit_y]
-  set net [make_net $name]
+  set net [make_net ${name}_net]
   [$cell findITerm X] connect $net
   $input connect $net
   [$cell findITerm A] connect [[$drive findITerm X] getNet]
@@ -447,7 +468,7 @@ dict for {key root} $roots {
     lassign [[$input getInst] getLocation] x y
     set name clock_${domain}_${side}_align$pass
     set cell [make_cell $clock_pass_cell $name $x $y]
-    set net [make_net $name]
+    set net [make_net ${name}_net]
     set upper [$input getNet]
     $input disconnect
     $input connect $net

@@ -190,7 +190,7 @@ proc fanout_tree_buffer {tree kind cell x y nodes} {
   lassign [fanout_tree_legal_point $x $y $master] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   [$inst findITerm X] connect $net
   foreach node $nodes {
     fanout_tree_join $tree $net $x $y $node

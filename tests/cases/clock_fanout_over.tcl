@@ -2,10 +2,13 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[string match clknet_leaf_* [$net getName]] || [regexp {^clock_leaf_\d+_out$} [$net getName]]} {
     set leaf $net
     break
   }
+}
+if {![info exists leaf]} {
+  error "no clock leaf net in $::env(GOOD_ODB)"
 }
 set sinks 0
 foreach iterm [$leaf getITerms] {

@@ -14,10 +14,15 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 
 | release | commit | change | sign-off | command |
 |---|---|---|---|---|
-| 1.2 | 713ae57 | a full rebuild of release 1.1.1's function (variant `recovery`): Metal5 straps across the core, clock buffers split in the clock stage, repeaters at sg13g2_buf_2, late clock gates lifted, hold and ECO recovery | runs signoff_eighth and signoff_ninth: SIGNOFF FAIL, not signed off; signoff_ninth met timing, DRC, LVS and antennas and missed the cell count and power goals (runs/signoff_ninth.rst) | `make signoff` |
+| 1.3 | in work | release 1.2's rebuild (variant `planned`) with a clock tree built by plan for the floorplan (quadrant trees, a copy of each clock gate at its register groups, one head and two leaves above every register), 40 spare cell islands and planned buffer trees on the scan enable, domain resets and holds | run signoff_tenth, four attempts: SIGNOFF FAIL, not signed off; its last attempt met DRC, LVS, antennas, IR drop, gate-level runs and the power, clock power and area goals (42.564 mW, 9.209 mW, 787,740 um2), and failed equiv, rtl and setup on two faults that are fixed since and not yet run; its clock report misses by 45 ps in `clk_ringlet` and 8 ps between clocks at the slow corner (runs/signoff_tenth.rst) | `make signoff-1.3` |
+| 1.2 | 713ae57 | a full rebuild of release 1.1.1's function (variant `recovery`): Metal5 straps across the core, clock buffers split in the clock stage, repeaters at sg13g2_buf_2, late clock gates lifted, hold and ECO recovery | runs signoff_eighth and signoff_ninth: SIGNOFF FAIL, not signed off; signoff_ninth met timing, DRC, LVS and antennas and missed the cell count and power goals (runs/signoff_ninth.rst) | `make signoff-1.2` |
 | 1.1.1 | 288c368 | the change of release 1.1, made again on release 1.0's routed database with a route that moves no other net | run signoff_seventh: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_1_1.rst) | `make signoff-1.1.1` |
 | 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` at 5850471 |
 | 1.0 | 1edebc7 | first release | run signoff_fifth: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_0.rst) | `make signoff-1.0` |
+
+Release 1.3 is release 1.2's rebuild with a clock tree built by plan, in variant `planned` (flow/planned, Clock trees in the specification). Each domain's sinks are split into four quadrants, reached from the clock unit by trunks that cross the macro column along the unit's row and turn in their strip, and every register and SRAM clock pin sits behind the same cells below the quadrant's root: two node levels, a tap, a head (a copy of its clock gate, or a delay cell where it has none) and a leaf buffer. No tree builder, leaf pad, dummy load or lift remains. Spare islands (runs/spare_cells.rst) and planned buffer trees on the scan enable, the domain resets and the domain holds come in at placement. The tree-stage and routed trials are in runs/clock_plan_1_3.rst, and the picture below, drawn by `make clock-picture` (flow/clock_picture.tcl), is the final database of run signoff_tenth's last attempt. Run signoff_tenth (runs/signoff_tenth.rst) built it four times from a clean checkout and did not sign it off: the first attempt's ECO route stopped on the trunks' double-width rule, and sign-off then found the planned nets named after their drivers (which the extraction lost), the spare cells' supply pins on no net, and nine gates whose test enable is a functional signal. The fixes are in, and the release has not yet had a run with them.
+
+![Release 1.3 attempt, run signoff_tenth: the die with the SRAMs named, each domain's trunks and tree nets down to the taps drawn from driver to load, the taps, the clock gate copies and the spare islands](runs/clock_tree_1_3.png)
 
 Release 1.2 is built from synthesis of the patched RTL in a flow variant of its own, `recovery`, whose stage scripts and settings are in flow/recovery (runs/cell_account.rst, runs/recovery_placement.rst, runs/metal5_grid_core.rst, runs/clock_split.rst, runs/clock_gate_lift.rst). Its outline, pins, constraints, modes and macro placement are release 1.1.1's, and the stage inputs of releases 1.0 and 1.1.1 are unchanged (runs/stage_inputs.rst). Run signoff_eighth built it from a clean checkout and failed on setup (-0.281 ns at the slow corner), one antenna ratio and three of the release's goals, and the clock report missed at both corners. Run signoff_ninth, from a clean checkout advanced in steps to commit 713ae57 (runs/signoff_ninth.rst), met func setup (+0.078 ns) and hold (+0.042 ns) with DRC, LVS, antenna and electrical checks clean and a cell area of 851,801 um2, and missed the release's goals for placed cells (39,599 against 35,200) and power (48.254 mW against 47.5); its clock report met every limit at the fast corner and missed at the slow one (0.640 ns between clocks). The new grid passed every check that reads it (grid, IR drop 0.111%, DRC and LVS). The picture below is run signoff_ninth's final database, drawn by `make grid-picture` (flow/grid_picture.tcl): the die with rows, SRAMs named and the Metal5 and TopMetal1 straps, and a close view of the core with the rails, straps and via stacks.
 
@@ -69,10 +74,13 @@ Release 1.2's figures against its own targets and release 1.1.1's are in runs/si
 
 Release 1.1.1 is signed off and stays the release to integrate. Release 1.2 is not signed off. Its second attempt, run signoff_ninth, met every timing, electrical, DRC, LVS and antenna check and missed two of the release's goals, 39,599 placed cells against 35,200 and 48.254 mW against 47.5, and its clock report misses at the slow corner (0.693 ns of skew in `clk_core`, 0.640 ns between clocks, 2.860 ns `clk_core` insertion against 2.65). Each stands in signoff/pending with its figure and cause, after three attempts at each, so release 1.2 stays as made and not signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
 
+Release 1.3 is in work and not signed off (run signoff_tenth, runs/signoff_tenth.rst). Its planned tree, spare islands and fanout trees built and routed from a clean checkout, and its last attempt met DRC, LVS, antennas, IR drop (0.070%), the gate-level runs and the goals for power (42.564 mW against 46.0), clock power (9.209 mW against 10.0) and cell area (787,740 um2 against 845,000). It failed equiv and rtl, because the tree stage gave nine gate copies the scan enable where their gates take a functional test enable, and setup (-0.617 ns) and hold (-0.022 ns), because its ECO read an extraction that had lost the planned nets. Both are fixed in the flow and wait for the next run. Its clock report misses the release's limits at the slow corner by 45 ps (`clk_ringlet` skew 0.595 ns) and 8 ps (0.458 ns between clocks), against release 1.2's 0.692 and 0.640 ns. These stand in signoff/pending.
+
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires.
 
 Open:
 
+- Release 1.3's tree: routed, its quadrants lie up to 0.25 ns apart, and a quadrant's heads up to 0.3 ns, which the placement estimate does not see (runs/clock_plan_1_3.rst). The trunks' double-width rule took 0.1 to 0.2 ns off the latest sinks, but the ECO's second route stops on it (DRT-0206), and neither the estimate's quadrant step nor a routed one (runs/clock_align_routed.patch) closed the gap. The run with the fixes to the test enables and net names has not been made.
 - The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5) in releases 1.0 to 1.1.1. The clock buffer split now runs in release 1.2's clock stage, and the closure ECO splits none there (runs/clock_split.rst), but release 1.2's tree missed by far more for other causes. The releases rebuild exactly at 8 threads.
 - Release 1.2's tree at the slow corner: the tree stage's gate lift (runs/clock_gate_lift.rst) took the routed tree's late end in, but after the clock stage the `u_ringlet1_add_buffer` entry gates of the west strip still come 0.3 ns after the `clk_core` median, and `u_copy_merge/core_run` to `order_write[2]` sets 0.640 ns between clocks. The same lift on the routed database over-lifted gates and was left out.
 - Release 1.2's cell count has a floor of about 34,900 from the fanout limit, ties, port and SRAM pin buffers and trees before hold and antenna repair (runs/recovery_placement.rst), and its power is 0.75 mW over the goal, most of the clock network's 13.90 mW in an sg13g2_buf_16 on every tree leaf.
