@@ -80,3 +80,5 @@ Faults found
 - **Enable timing.** func setup at the slow corner missed by 0.617 ns from ``u_clock_reset/u_ringlet_reset/running`` to ``clock_gate_copy_122/GATE`` (37 endpoints, 12.7 ns in all), and hold by 0.022 ns at one SRAM data pin. The ECO had repaired on parasitics that lacked the planned nets, so it saw neither.
 
 The fixes are in the tree stage and the planned fanout trees (every net named apart from its driver, and each copy keeps its gate's own test enable net where that is not the scan enable), and they have not yet run through sign-off.
+
+Pictures: runs/clock_tree_1_3.png (``make clock-picture``) and runs/grid_layout_1_3.png (``make grid-picture GRID_PICTURE_PNG=runs/grid_layout_1_3.png``), both of the second attempt's final database, whose cells and wires the later attempts kept.

@@ -20,7 +20,7 @@ The block is built and signed off flat, so no hierarchy timing applies. Its outl
 | 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch` (interface chapter, Receive decision), made as an ECO on release 1.0's routed database | run signoff_sixth: every check passed but one ECO goal, which stays pending (9 nets rerouted against 6), so not signed off (runs/release_1_1.rst) | `make signoff` at 5850471 |
 | 1.0 | 1edebc7 | first release | run signoff_fifth: SIGNOFF PASS, then SIGNOFF PASS as a release (runs/release_1_0.rst) | `make signoff-1.0` |
 
-Release 1.3 is release 1.2's rebuild with a clock tree built by plan, in variant `planned` (flow/planned, Clock trees in the specification). Each domain's sinks are split into four quadrants, reached from the clock unit by trunks that cross the macro column along the unit's row and turn in their strip, and every register and SRAM clock pin sits behind the same cells below the quadrant's root: two node levels, a tap, a head (a copy of its clock gate, or a delay cell where it has none) and a leaf buffer. No tree builder, leaf pad, dummy load or lift remains. Spare islands (runs/spare_cells.rst) and planned buffer trees on the scan enable, the domain resets and the domain holds come in at placement. The tree-stage and routed trials are in runs/clock_plan_1_3.rst, and the picture below, drawn by `make clock-picture` (flow/clock_picture.tcl), is the final database of run signoff_tenth's last attempt. Run signoff_tenth (runs/signoff_tenth.rst) built it four times from a clean checkout and did not sign it off: the first attempt's ECO route stopped on the trunks' double-width rule, and sign-off then found the planned nets named after their drivers (which the extraction lost), the spare cells' supply pins on no net, and nine gates whose test enable is a functional signal. The fixes are in, and the release has not yet had a run with them.
+Release 1.3 is release 1.2's rebuild with a clock tree built by plan, in variant `planned` (flow/planned, Clock trees in the specification). Each domain's sinks are split into four quadrants, reached from the clock unit by trunks that cross the macro column along the unit's row and turn in their strip, and every register and SRAM clock pin sits behind the same cells below the quadrant's root: two node levels, a tap, a head (a copy of its clock gate, or a delay cell where it has none) and a leaf buffer. No tree builder, leaf pad, dummy load or lift remains. Spare islands (runs/spare_cells.rst) and planned buffer trees on the scan enable, the domain resets and the domain holds come in at placement. The tree-stage and routed trials are in runs/clock_plan_1_3.rst, and the picture below, drawn by `make clock-picture` (flow/clock_picture.tcl), is the final database of run signoff_tenth's second attempt (the later attempts changed only net names and supply pin connections at the final stage). Run signoff_tenth (runs/signoff_tenth.rst) built it four times from a clean checkout and did not sign it off: the first attempt's ECO route stopped on the trunks' double-width rule, and sign-off then found the planned nets named after their drivers (which the extraction lost), the spare cells' supply pins on no net, and nine gates whose test enable is a functional signal. The fixes are in, and the release has not yet had a run with them.
 
 ![Release 1.3 attempt, run signoff_tenth: the die with the SRAMs named, each domain's trunks and tree nets down to the taps drawn from driver to load, the taps, the clock gate copies and the spare islands](runs/clock_tree_1_3.png)
 
