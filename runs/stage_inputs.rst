@@ -23,3 +23,5 @@ A stamp holds the settings string of its stage and the SHA-256 and path of every
 Every stage of both variants has the inputs that it had at commit 288c368, so ``make signoff-1.0`` and ``make signoff-1.1.1`` rebuild those releases as before. ``make stage-inputs-case`` copies one stamp with its settings line changed and shows the script failing on it (``DIFFERENT base 2_1_floorplan: line 1: '18 ' against '8 '``), and a stamp with its thread count changed from 8 to 4 failed in the same way.
 
 The same two commands in a checkout of commit 004ad41, which holds release 1.2's second attempt (run signoff_ninth: the tree stage's gate lift, the ECO's setup target and last round, all in variant ``recovery``), against the same stamps of run signoff_seventh, gave the same lines: ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``. The Makefile's new stage ``6_2_eco`` and the final stage's input are set for variant ``recovery`` alone, and the final stage of the other variants keeps ``6_1_eco.odb`` as its input.
+
+The same two commands in a checkout of commit 73f674e, which holds release 1.3's variant ``planned`` (its own folder flow/planned, the shared clock unit script flow/recovery/clock_unit.tcl, the cell account's new option and the clock report's gate endpoints found by cell), against the same stamps, gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``.
