@@ -212,10 +212,12 @@ CLOCK_ECO_CHECK = env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$$input $(OPENROAD) $
   > $(CLOCK_ECO_DIR)/check.log 2>&1 || { grep -E "^clock eco check|^Error" $(CLOCK_ECO_DIR)/check.log; exit 1; }; \
   grep "^clock eco check" $(CLOCK_ECO_DIR)/check.log;
 endif
-# Release 1.3's tree is balanced by its structure, so its clock stage only splits the
-# leaf nets that antenna diodes took over the fanout limit, with no lifts or pads.
+# Release 1.3's tree is balanced by its structure, so its clock stage splits the leaf
+# nets that antenna diodes took over the fanout limit and then trims the routed tree by
+# leaf and free head sizes alone (flow/planned/clock_trim.tcl), with no lifts or pads.
 ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
-CLOCK_ECO_PASSES := split
+CLOCK_ECO_PASSES := split trim
+CLOCK_ECO_INPUTS += $(FS)/clock_trim.tcl
 endif
 
 $(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
@@ -226,6 +228,7 @@ $(STAGE_DIR)/5_3_clock.odb: $(STAMP_DIR)/5_3_clock.stamp
 	input=$(STAGE_DIR)/5_2_route.odb; \
 	for pass in $(CLOCK_ECO_PASSES); do \
 	  script=$(FS)/clock_eco.tcl; [ $$pass != split ] || script=$(FS)/clock_split.tcl; \
+	  [ $$pass != trim ] || script=$(FS)/clock_trim.tcl; \
 	  [ $$pass = split ] || env EXTRACT_ODB=$$input EXTRACT_PREFIX=$(CLOCK_ECO_DIR)/$$pass $(OPENROAD) $(FS)/extract.tcl \
 	    > $(CLOCK_ECO_DIR)/$${pass}_extract.log 2>&1 || { tail $(CLOCK_ECO_DIR)/$${pass}_extract.log; exit 1; }; \
 	  env CLOCK_ECO_PASS=$$pass CLOCK_ECO_INPUT=$$input CLOCK_ECO_PARASITICS=$(CLOCK_ECO_DIR)/$$pass \

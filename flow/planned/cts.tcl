@@ -397,12 +397,17 @@ dict for {key entry} $depths {
 # The SRAMs block every layer but Metal5, which runs east to west over them, so a
 # trunk crosses the macro column along the clock unit's row and turns north or south
 # only in its strip. Its repeater stands at that turn, straight west or east of the
-# unit and in line with the quadrant's root. The trunks keep the minimum width: with a
-# double-width rule on them, the ECO's second route found their pins unconnected
-# (DRT-0206) on run signoff_tenth's first attempt.
+# unit and in line with the quadrant's root. The trunk nets and the domain drive nets
+# take the double-width rule, since their spans are the longest in the tree: on the
+# routed trials the trunks at the minimum width left the quadrants of a domain up to
+# 0.25 ns apart (runs/clock_plan_1_3.rst). Every incremental route of a later stage
+# routes these nets again whole (flow/recovery/eco_route.tcl), since the detailed
+# router cannot take their kept wires (DRT-0206, run signoff_tenth's first attempt).
 proc distance {x0 y0 x1 y1} {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
+
+set trunk_nets {}
 
 dict for {key root} $roots {
   lassign $key domain side
@@ -415,18 +420,23 @@ dict for {key root} $roots {
   [$cell findITerm X] connect $net
   $input connect $net
   [$cell findITerm A] connect [[$drive findITerm X] getNet]
+  lappend trunk_nets $net [[$drive findITerm X] getNet]
   lassign [$cell getLocation] turn_x turn_y
   puts $plan [format "trunk %s %s: %.0f um across, %.0f um along the strip to the root at %.1f %.1f" $domain $side \
     [microns [distance $unit_x $unit_y $turn_x $turn_y]] [microns [distance $turn_x $turn_y $root_x $root_y]] \
     [microns $root_x] [microns $root_y]]
 }
-# domain delay
-# A domain whose sinks' median arrival at the slow corner leads the latest domain's
-# median gets one pass buffer above each of its quadrant roots for each pass delay of
-# the lead, rounded. The clk_cfg drive carries one trunk where the others carry four,
-# and its compact tree has short wires. Quadrants are not aligned one by one: on
-# trial r2 the estimate put a quadrant 0.14 ns early that routed 0.05 ns late, and
-# its pass buffer made it the latest (runs/clock_plan_1_3.rst).
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+# quadrant delay
+# A quadrant whose sinks' median arrival at the slow corner leads the latest
+# quadrant's median gets one pass buffer above its root for each pass delay of the
+# lead, rounded, since a compact quadrant's short wires make its levels faster. This
+# is trial r2's step, which met every clock limit once routed; the step by whole
+# domains (run signoff_tenth) did not (runs/clock_plan_1_3.rst). What the estimate
+# leaves, the clock stage's trim pass takes on the routed wires.
 set ::clock_tree_built 1
 read_constraints $flow_dir/rpr_fsu_func.sdc
 proc sinks_below {net} {
@@ -443,26 +453,19 @@ proc sinks_below {net} {
   return $sinks
 }
 estimate_parasitics -placement
-set arrivals [dict create]
+set medians [dict create]
 dict for {key root} $roots {
-  lassign $key domain
   set input [lindex $root 0]
-  foreach pin [sinks_below [[output_iterm [$input getInst]] getNet]] {
-    dict lappend arrivals $domain [get_property $pin arrival_max_rise]
-  }
+  set arrivals [lsort -real [lmap pin [sinks_below [[output_iterm [$input getInst]] getNet]] \
+    {get_property $pin arrival_max_rise}]]
+  dict set medians $key [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
-set medians [dict map {domain times} $arrivals {
-  set times [lsort -real $times]
-  lindex $times [expr {[llength $times] / 2}]
-}]
 set latest [tcl::mathfunc::max {*}[dict values $medians]]
 set added 0
-dict for {key root} $roots {
-  lassign $key domain side
-  set median [dict get $medians $domain]
+dict for {key median} $medians {
   set passes [expr {int(floor(($latest - $median) / $clock_align_step + 0.5))}]
-  puts $plan [format "quadrant %s %s: domain median %.3f ns, latest %.3f ns, %d pass buffers" $domain $side \
-    $median $latest $passes]
+  puts $plan [format "quadrant %s median %.3f ns, latest %.3f ns, %d pass buffers" $key $median $latest $passes]
+  lassign $key domain side
   for {set pass 0} {$pass < $passes} {incr pass} {
     set input [lindex [dict get $roots $key] 0]
     lassign [[$input getInst] getLocation] x y

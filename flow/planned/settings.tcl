@@ -20,6 +20,9 @@ set clock_pass_cell sg13g2_buf_4
 set clock_align_step 0.19
 set clock_estimate_layer Metal4
 set clock_trunk_cell sg13g2_buf_16
+# twice the Metal2 to Metal5 minimum width and spacing
+set clock_trunk_width 0.4
+set clock_trunk_spacing 0.42
 set clock_port_cell sg13g2_buf_16
 
 # spare cells
@@ -51,3 +54,8 @@ set fanout_tree_trunk_cells {sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
 # check limits: slew (ns) and share of the capacitance limit
 set fanout_tree_slew_limit 0.5
 set fanout_tree_load_share 0.5
+
+# clock stage trim pass (flow/planned/clock_trim.tcl): the spread of the three domains'
+# clock pins together that it stops at (ns), and the most steps that it takes
+set clock_trim_target 0.40
+set clock_trim_steps 800

@@ -17,7 +17,16 @@ foreach net [[block] getNets] {
   }
 }
 
-puts "eco route: [llength $marked] nets to reroute"
+# Nets with a non-default rule (the planned trunks at double width) are routed again
+# whole in every incremental route: the detailed router finds the pins of their kept
+# wires unvisited (DRT-0206) when it reads them back (run signoff_tenth, attempt a).
+set ruled {}
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [lsearch -exact $marked $net] < 0} {
+    lappend ruled $net
+  }
+}
+puts "eco route: [llength $marked] nets to reroute, [llength $ruled] nets with a non-default rule routed again"
 if {[llength $marked] == 0} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   file mtime $::env(ECO_OUTPUT) [clock seconds]
@@ -38,7 +47,7 @@ if {[info exists ::env(ECO_REROUTE_ALL)]} {
     }
   }
 }
-foreach net $marked {
+foreach net [concat $marked $ruled] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
