@@ -265,5 +265,20 @@ The plan of release 1.3 had one reading before it was filed, whose five findings
    * - 48
      - Trunk and drive nets on a double-width rule: the ECO's second incremental route stopped with their pins unvisited (DRT-0206), also with the rule taken off the nets before it.
      - serious
-     - The trunks keep the minimum width.
-     - The ECO stage of run signoff_tenth's later attempts.
+     - First the trunks kept the minimum width, and the quadrants of a domain then routed up to 0.25 ns apart. Now every incremental route routes the nets with a non-default rule again whole, which the router takes (a replay of the failing route on its input database, runs/clock_plan_1_3.rst), and the rule is back.
+     - The replay; the ECO stage of the next recorded run.
+   * - 49
+     - The east strip's Metal4 and Metal2 are 60 to 80% used once routed, against 30 to 55% in the west strip, and the east trunk and root nets detour to up to twice their length. The placement estimate sees none of it, so a quadrant's routed arrival can be 0.2 ns off the estimate that set its pass buffers.
+     - serious
+     - The clock stage's trim pass narrows the routed spread by leaf and free head sizes, with no new cell.
+     - ``make clock-report`` after the clock stage and on the final database of the next recorded run.
+   * - 50
+     - The trim pass resizes clock cells after the routed timing that the tree stage and the first hold repair saw.
+     - moderate
+     - The ECO that follows repairs hold and setup on the extracted wires of the trimmed tree, in every mode and at both corners.
+     - Sign-off's slack check on the final database.
+   * - 51
+     - Every ECO route routes the twelve trunk and drive nets again, so the trunks that the trim pass measured can route differently, and antenna diodes can land on them.
+     - moderate
+     - None beyond reading the clock report on the final database.
+     - ``make clock-report`` on the final database.

@@ -387,11 +387,11 @@ leaf                ``sg13g2_buf_8`` gated,      at most 8 sinks                
                     ``sg13g2_buf_4`` free                                                      free up to 250 um across
 =================== ============================ ============================================ ==================================
 
-Every quadrant has the root, both node levels and the tap level, whatever its size (24 to 120 heads on release 1.3's placement, where one quadrant could take 256). A node takes at least two children, so that every level drives a wire. The SRAMs block every routing layer but Metal5, which runs east to west over them, so a trunk crosses the macro column along the clock unit's row and turns north or south only in its strip. Its repeater stands at that turn. The trunks keep the minimum width: with a double-width rule on them, the ECO's second incremental route found their pins unconnected. Every hand-built net above the heads has at most four loads, so that the clock stage's split pass, which counts antenna diodes as loads and cuts nets over eight, takes none of them.
+Every quadrant has the root, both node levels and the tap level, whatever its size (24 to 120 heads on release 1.3's placement, where one quadrant could take 256). A node takes at least two children, so that every level drives a wire. The SRAMs block every routing layer but Metal5, which runs east to west over them, so a trunk crosses the macro column along the clock unit's row and turns north or south only in its strip. Its repeater stands at that turn, and the drive and trunk nets are routed at twice the minimum width and spacing. The detailed router cannot take the kept wires of nets with such a rule in an incremental route (it finds their pins unconnected, DRT-0206), so every incremental route of the clock stage and the ECO routes those twelve nets again whole. Every hand-built net above the heads has at most four loads, so that the clock stage's split pass, which counts antenna diodes as loads and cuts nets over eight, takes none of them.
 
 A head is a copy of the register group's clock gate (``sg13g2_slgcp_1`` on the gate's own enable, with its test enable on the planned scan enable tree), or an ``sg13g2_dlygate4sd1_1`` where the registers have no gate. The delay cell with two ``sg13g2_buf_4`` leaves matches a gate copy with two ``sg13g2_buf_8`` leaves to within about 0.03 ns at the slow corner. A gate's registers are cut by quadrant into groups of at most 16 within 350 um, and free registers into groups of at most 16 within 250 um, each group split between the head's two leaves. Each SRAM clock pin has a head and leaf of its own at the pin. Gating at the leaves keeps every register behind the same cells. The workload enables a gated register in about 1.5% of cycles (run signoff_ninth's activity, weighted by sinks: ``clk_core`` 1.5%, ``clk_ringlet`` 1.7%, ``clk_cfg`` 12.4%), so gated leaf nets may be long while free ones are kept compact, and the part that switches on every edge is the tree down to the heads.
 
-After the tree is built, a domain whose sinks' median arrival at the slow corner leads the latest domain's median gets one ``sg13g2_buf_4`` pass above each of its quadrant roots for each 0.19 ns of the lead, rounded. This is the only balancing step, and it acts on a domain as a whole: ``clk_cfg``, whose drive carries one trunk where the others carry four and whose tree is compact, takes one or two. Quadrants are not aligned one by one, since the placement estimate (which takes the clock nets as Metal4 wires) misjudges the routed delay of a quadrant by more than a pass buffer (runs/clock_plan_1_3.rst). Every net of the tree is named apart from the buffer that drives it, since Verilog and the SPEF keep both in one namespace. The clock stage on the routed database runs only the split pass.
+After the tree is built, a quadrant whose sinks' median arrival at the slow corner leads the latest quadrant's median gets one ``sg13g2_buf_4`` pass above its root for each 0.19 ns of the lead, rounded. This is the tree stage's only balancing step. The placement estimate (which takes the clock nets as Metal4 wires) misjudges a routed quadrant by up to about 0.2 ns: the east strip's Metal4 and Metal2 are 60 to 80% used once routed, against 30 to 55% in the west strip, and the east trunk and root nets detour to up to twice their length (runs/clock_plan_1_3.rst). What is left is taken by the clock stage's trim pass on the routed wires (below). Every net of the tree is named apart from the buffer that drives it, since Verilog and the SPEF keep both in one namespace. The clock stage on the routed database runs the split pass and then the trim pass (``flow/planned/clock_trim.tcl``), which adds no cell. On sign-off's extraction at the slow corner, it takes in turn the latest and the earliest clock pin of the three domains together and steps one size: the two leaves of its head together, its free head (``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` share one width), or its leaf alone. A step is kept only where it moves that pin the way wanted, keeps every pin that it moves within the spread and keeps every clock pin's slew within the tree's worst before the pass. Below a gate copy a stronger leaf loads the weak ``sg13g2_slgcp_1`` and comes later, so leaves are tried both ways. Each side stops when its extreme pin has no step left, or at a spread of 0.40 ns. Resized cells are legalized with every other cell locked, and their nets are routed again.
 
 Arrival at the slow corner with placement parasitics, from tree-stage trial t20 on release 1.3's own placement (runs/clock_plan_1_3.rst): mux output 0.49 ns, domain gate 0.73 ns, drive 0.93 ns, trunk repeater about 1.2 ns, taps 1.6 to 1.9 ns, sinks 2.08 to 2.42 ns. Routed and extracted (trial r2), the sinks came at 2.10 to 2.55 ns.
 

@@ -54,6 +54,32 @@ east, north     1.919 (1.899-2.065)     1.956 (1.913-2.059)     1.852 (1.843-1.9
 
 The quadrants of a domain lie up to 0.25 ns apart, and the heads of one quadrant up to 0.3 ns; the east quadrants, which also take the channel sinks east of x = 700 um, come later than the west ones once routed, where the estimate had them earlier. r2 and r3 differ mainly in the trunks' double-width rule, which took 0.1 to 0.2 ns off the latest sinks and which the ECO's second route cannot take (runs/signoff_tenth.rst). The quadrant step on the estimate padded the wrong quadrants in r3 (``clk_core`` east-north, the latest once routed, took a pass buffer), and the routed pass of b+align, whose reroute of the trunk nets added 81 antenna diodes, made every quadrant later. Neither is kept: the tree stage's delay step acts on whole domains, which gives ``clk_cfg`` the passes that its single trunk and compact tree need, and the spread between quadrants stays open with the trunk wiring.
 
+Where the routed spread comes from
+----------------------------------
+
+The arrival at each level of r3's tree (its 5_3 database, nets named apart, on sign-off's extraction at the slow corner) was set beside the same tree estimated from a global route of its 4_1 database (``estimate_parasitics -global_routing``). The west quadrants routed 0.045 to 0.062 ns later than that estimate, the east ones 0.106 to 0.196 ns later, and most of the east excess lies in the first two levels below the trunk repeater. A reading of the routed wires (length of each tree net against its pins' half perimeter) shows why: the east trunk and root nets detour, for instance ``clock_core_east_south_trunk_net`` 770 um for 455, ``clock_core_east_south_n_net`` 940 for 519, ``clock_ringlet_east_south_trunk_net`` 983 for 547 and ``clock_cfg_east_north_trunk_net`` 1,023 for 522, running north or south along the core's east edge and back, while every west trunk routes within 1% of its half perimeter. Routed wire per 50 um square, against the tracks there, puts Metal4 at 60 to 82% and Metal2 at 60 to 77% over most of the east strip (x from 1,000 to 1,400 um), against 30 to 55% and 45 to 65% in the west strip; the vertical layers of the east strip are full, so long vertical clock spans there go round.
+
+The double-width rule again
+---------------------------
+
+The rule was taken off in run signoff_tenth because the ECO's second route stopped on it (DRT-0206, pins of the ruled nets unvisited), also with the rule taken off the nets before that route. A replay of that route on its input database, with the rule put back on the twelve nets and their wires removed so that the incremental route routes them again whole, finished (781 marked nets and the 12, two antenna rounds, exit 0). ``flow/recovery/eco_route.tcl`` now does this in every incremental route that has marked nets, and the tree stage gives the drive and trunk nets the rule again, with the quadrant step of t20 and r2.
+
+Trim pass
+---------
+
+Leaf and free head sizes are the only cells that the clock stage changes (Clock trees in the specification). Trials of ``flow/planned/clock_trim.tcl`` on routed databases, figures at the slow corner of all three domains' clock pins together:
+
+========================================= =========== =========== ========================================================
+database                                  before      after       steps, and the figures once routed again
+========================================= =========== =========== ========================================================
+r3 5_3, first version (leaves one way)    2.140-2.764 2.171-2.736 17 head swaps; routed again: ``clk_core`` 2.202-2.750,
+                                                                  ``clk_ringlet`` 2.172-2.714, 0.354 ns between clocks
+run signoff_eleventh 5_3                  2.116-2.745 2.173-2.707 57 steps on 106 cells, not routed
+run signoff_twelfth 5_2 (the clock stage) 2.104-2.646 2.130-2.527 17 steps on 23 cells
+========================================= =========== =========== ========================================================
+
+Leaves stepped one way only did little, since below a gate copy a stronger leaf loads the weak ``sg13g2_slgcp_1`` and comes later; leaves are now tried both ways. The pass cannot take a late domain's insertion down where the latest pin sits below a gate copy: on signoff_eleventh's database ``clk_core`` stayed at 2.707 ns. Its gains survive the reroute of the resized cells' nets within about 0.015 ns (r3).
+
 What the tree still needs
 -------------------------
 
