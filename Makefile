@@ -400,6 +400,10 @@ endif
 ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 ECO_LAST_DIR := $(STAGE_DIR)/eco_last
 ECO_LAST_SESSIONS := func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
+# Release 1.3 checks hold in capture mode at the fast corner in the last round too.
+ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+ECO_LAST_SESSIONS += capture:fast:hold
+endif
 ECO_LAST_CHECKS := func:slow:electrical
 FINAL_INPUT := $(STAGE_DIR)/6_2_eco.odb
 # one ECO session: step, mode:corner:check, input, parasitics prefix, output

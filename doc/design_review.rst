@@ -282,3 +282,8 @@ The plan of release 1.3 had one reading before it was filed, whose five findings
      - moderate
      - None beyond reading the clock report on the final database.
      - ``make clock-report`` on the final database.
+   * - 52
+     - The ECO's hold sessions act only when a mode's worst hold slack is below zero, while release 1.3 asks for +0.030 ns at sign-off. Run signoff_twelfth's last round saw +0.004 ns in shift at the fast corner and left it, and sign-off read +0.009 ns in shift and capture.
+     - serious
+     - The last round's hold sessions act below +0.040 ns and repair every pin below the flow's 0.05 ns hold margin, and the last round checks capture mode at the fast corner too.
+     - Sign-off's hold goal on the final database of the next recorded run; a replay of the last round's shift session on run signoff_twelfth's database put delay cells at 4 pins.

@@ -279,6 +279,12 @@ if {$check eq "report"} {
 # The target is set here and not in the variant's settings, which every stage reads.
 # The hold repair keeps the flow's eco_setup_margin.
 set eco_setup_target 0.08
+# Its hold sessions act below a target above zero as well: in run signoff_twelfth the
+# last round's shift session saw +0.004 ns at the fast corner and, acting only below
+# zero, left it, and sign-off read +0.009 ns in shift and capture (cfg_in_data[3] to
+# u_cfg_handler/cfg_access_data[3]) against release 1.3's hold goal of +0.030 ns.
+# Pins below the flow's hold_margin then get their delay cells, as in any hold session.
+set eco_hold_target 0.04
 # The last round also buffers drivers of lighter routed loads on those paths: the
 # nand4_1 on the worst path of run signoff_ninth drove 94 fF with a 1.69 ns slew.
 set eco_strong_load 80.0
@@ -288,7 +294,7 @@ if {$check eq "setup"} {
   set worst 0
   set electrical [dict size [electrical_drivers]]
 } else {
-  set worst [sta::worst_slack_cmd min]
+  set worst [expr {[sta::worst_slack_cmd min] - $eco_hold_target * 1e-9}]
   set electrical 0
 }
 if {$worst >= 0 && $electrical == 0} {
