@@ -4,6 +4,31 @@ set route_dir [file dirname $::env(ECO_OUTPUT)]
 
 read_db $::env(ECO_INPUT)
 remove_fillers
+
+# Cells of fixed or firm placement (the macros, the spare islands) must keep it. The
+# antenna repair's diode legalization set spare_04_sdfrbpq_1_0 from FIRM to PLACED in
+# place in run signoff_twelfth's clock stage, and the spare cell check then failed, so
+# each such cell gets its status back below, and one that moved stops the route.
+set held [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    dict set held $inst [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+  }
+}
+proc restore_held {} {
+  set restored 0
+  dict for {inst entry} $::held {
+    lassign $entry status x y
+    if {[$inst getLocation] ne [list $x $y]} {
+      error "eco route: [$inst getName] of $status placement moved from $x $y to [$inst getLocation]"
+    }
+    if {[$inst getPlacementStatus] ne $status} {
+      $inst setPlacementStatus $status
+      incr restored
+    }
+  }
+  puts "eco route: [dict size $::held] cells of fixed or firm placement, $restored given their status back"
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -96,6 +121,7 @@ foreach net $marked {
 # fill after routing, so that diodes found room
 filler_placement $fill_cells
 global_connect
+restore_held
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
 puts "saved $::env(ECO_OUTPUT)"
