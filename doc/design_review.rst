@@ -287,3 +287,8 @@ The plan of release 1.3 had one reading before it was filed, whose five findings
      - serious
      - The last round's hold sessions act below +0.040 ns and repair every pin below the flow's 0.05 ns hold margin, and the last round checks capture mode at the fast corner too.
      - Sign-off's hold goal on the final database of the next recorded run; a replay of the last round's shift session on run signoff_twelfth's database put delay cells at 4 pins.
+   * - 53
+     - The antenna repair of an incremental route legalizes its diodes and set a spare flop of firm placement to PLACED in place (``spare_04_sdfrbpq_1_0``, run signoff_twelfth's clock stage), so the spare cell check failed on the final database.
+     - moderate
+     - Every incremental route gives cells of fixed or firm placement their status back and stops if one moved.
+     - ``make spare-cells`` on the final database of the next recorded run.

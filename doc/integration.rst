@@ -1,19 +1,37 @@
 Integration notes
 =================
 
-``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). What the chip must still allow for is listed under Open items.
+``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-The clock arrivals, chains, port margins, IR drop figures and open items are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1 that built the current views. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+Release 1.3's clock arrivals, power, IR drop and port margins are in its section below, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Release 1.3
 -----------
 
-Release 1.3 rebuilds release 1.1.1's function with a clock tree built by plan, spare cell islands and planned buffer trees on the scan enable, resets and holds, and it is not signed off (run signoff_tenth, runs/signoff_tenth.rst). Its views are written by ``make views`` into build/views_planned, but they are not for integration, and the chip must keep release 1.1.1's. Pins, pin order, outline, supply pins, clocks, resets, test modes, constraints and port budgets are release 1.1.1's, and the grid is release 1.2's. As run signoff_tenth's last attempt measured it, the block would draw 42.564 mW on the typical workload (9.209 mW in the clock network), with a static IR drop of 0.070% (0.84 mV), and its clock arrivals at the slow corner would lie between 2.12 and 2.79 ns. That attempt's final database still has the two faults that the next run must show fixed, so no timing model or port margin of release 1.3 is given here.
+Release 1.3 is signed off and is the release to integrate (commit 012a29d, run signoff_fifteenth, runs/signoff_fifteenth.rst and runs/release_1_3.rst). It rebuilds release 1.1.1's function from synthesis with a clock tree built by plan, spare cell islands and planned buffer trees on the scan enable, resets and holds (specification, Clock trees). Its views are written by ``make views`` into build/views_planned, and they replace release 1.1.1's for the chip.
+
+What did not change: pins, pin order, pin layers and places, outline, supply pins, clocks, resets, test modes, scan ports, constraints and port budgets are release 1.1.1's, and the abstract LEF of run signoff_fifteenth is byte for byte release 1.1.1's. The block grid is release 1.2's, with Metal5 straps across the core between the Metal1 rails and the TopMetal1 straps, which stay the supply pins.
+
+What changed for the chip: the timing models, written from the new placement and tree, and the clock arrivals, power and IR drop below. The scan chains hold 40 spare flops more (6,958 flops in eight chains), each in its own domain's chains. The spare islands (runs/spare_cells.rst) are for metal-only changes of the block.
+
+=============== ====================== ====================== ====================== ============================
+domain          mean, slow (ns)        mean, typical (ns)     mean, fast (ns)        latest sink, slow / fast (ns)
+=============== ====================== ====================== ====================== ============================
+``clk_core``    2.096                  1.345                  0.908                  2.512 / 1.081
+``clk_ringlet`` 2.124                  1.360                  0.913                  2.549 / 1.112
+``clk_cfg``     2.261                  1.480                  1.017                  2.638 / 1.166
+=============== ====================== ====================== ====================== ============================
+
+The means are those of ``make model-check`` (the timing model against the block within 1.1 ps at each corner), and the latest sinks those of ``make clock-report``, both on sign-off's extraction of run signoff_fifteenth's final database. The skew within each domain is at most 0.427 ns at the slow corner and 0.216 ns at the fast one, and 0.421 and 0.222 ns between clocks, within the release's limits of 0.55 and 0.45 ns; every latest sink lies within 2.65 ns (``clk_core``) and 2.95 ns (divided clocks) at the slow corner. On the typical workload the block draws 42.954 mW, 9.189 mW of it in the clock network (release 1.1.1: 50.0 and 13.67 mW). The static IR drop is 0.077% (0.92 mV) on the worst rail with ideal supplies at the TopMetal1 pins. Func setup is met by +0.091 ns at the slow corner and hold by +0.048 ns in every mode and corner.
+
+The port margins of run signoff_fifteenth, generated like the table under Port budgets:
+
+.. include:: integration_margins_1_3.rst
 
 Release 1.2
 -----------
 
-Release 1.2 is a rebuild of release 1.1.1's function from synthesis, and it is not signed off (runs signoff_eighth and signoff_ninth, runs/signoff_ninth.rst). Its views are written by ``make views`` into build/views_recovery, but they are not for integration, and the chip must keep release 1.1.1's. What follows says what release 1.2 would change for the chip, as run signoff_ninth measured it.
+Release 1.2 is a rebuild of release 1.1.1's function from synthesis, and it is not signed off (runs signoff_eighth and signoff_ninth, runs/signoff_ninth.rst). Its views are written by ``make views`` into build/views_recovery, but they are not for integration. What follows says what release 1.2 would change for the chip, as run signoff_ninth measured it.
 
 Pins, pin order, outline, supply pins, clocks, resets, test modes, constraints and port budgets are those of release 1.1.1, and the abstract LEF of run signoff_ninth is byte for byte release 1.1.1's. The block grid gains Metal5 straps across the whole core, 1.0 um wide, every 37.8 um for each net, between the Metal1 rails and the TopMetal1 straps, which stay the supply pins. The static IR drop on that grid was 0.111% (1.33 mV) on the worst rail at 48.254 mW, with ideal supplies at the TopMetal1 pins as before. The timing models change with the new placement. The mean clock arrivals at the slow corner were 2.351 ns (``clk_core``), 2.323 ns (``clk_ringlet``) and 2.370 ns (``clk_cfg``), and at the fast corner 1.045, 1.026 and 1.044 ns (``make model-check``, 1.4 ps worst difference at the slow corner, 1.5 ps at the fast). The port margins of that run are in doc/integration_margins_1_2.rst, generated like the table under Port budgets; the client inputs keep the least setup margin, 0.355 ns against 0.652 ns in the first attempt. The run met func setup (+0.078 ns) and hold (+0.042 ns) in every mode and corner, but its clock tree misses the release's own limits at the slow corner (0.693 ns of skew in ``clk_core``, 0.640 ns between clocks), and it misses the release's goals for the cell count and power.
 
@@ -187,7 +205,7 @@ The chip must not route over the block below TopMetal2 and must connect every si
 Views
 -----
 
-``make views`` writes every view from the final database into build/views, one corner a session for the timing model, and ``make views FLOW_VARIANT=hop_mismatch`` writes release 1.1.1's into build/views_hop_mismatch. The views named here come from the final database of run signoff_seventh. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
+``make views`` writes every view from the final database into build/views, one corner a session for the timing model; ``make views FLOW_VARIANT=planned`` writes release 1.3's into build/views_planned (the views to integrate, from the final database of run signoff_fifteenth, with the same files as below), and ``make views FLOW_VARIANT=hop_mismatch`` writes release 1.1.1's into build/views_hop_mismatch. The sizes and estimates named in the table come from the final database of run signoff_seventh. ``make model-check`` compares the timing model with the block after ``make views``, and ``make pin-table`` writes the pin table above.
 
 =============================================== ========================================= ==================================================================
 file                                            content                                   source and estimate

@@ -65,4 +65,8 @@ clock_plan r1         f5d95c7, t18 tree stage    5_3_clock        clock report: 
 clock_plan r2         t20 tree stage             5_3_clock        clock report: 0.416 ns across, limits met               unread       unread                         0         0       unread  unread
 clock_plan r3         9f80e8d, fixed names       5_3_clock        clock report: 0.408 across, core 2.736 ns               unread       unread                         0         0       unread  unread
 signoff_tenth         9f80e8d, 1.3 attempt       whole run        func -0.617 (gate copy enable)                          unread       -0.022 fast                    0         clean   38,255  787,740
+signoff_eleventh      5fbe893, 1.3 attempt       6_1_eco stopped  clock report at 5_3: 0.380 across, core 2.707 ns        unread       unread                         0         0       unread  unread
+signoff_twelfth       9877699, 1.3 attempt       whole run        func +0.091 (all clocks), clock limits met              unread       +0.009 fast (shift, capture)   0         clean   38,602  792,305
+signoff_thirteenth    9707724, 1.3 attempt       6_1_eco stopped  equal to signoff_twelfth to ECO step 9                  unread       unread                         0         0       unread  unread
+signoff_fourteenth    a5bfbb9, 1.3 attempt       5_2 stopped      none                                                    none         none                           0         none    none    none
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -83,17 +83,18 @@ Leaves stepped one way only did little, since below a gate copy a stronger leaf 
 What the tree still needs
 -------------------------
 
-=================================== ============================ ============================
-item                                release 1.2 (signoff_ninth)  release 1.3 (r2)
-=================================== ============================ ============================
-leaf pads                           390                          0
-dummy loads                         422                          0
-domain and quadrant delay stages    3 chains                     2 pass buffers (t21: 1)
-routed lifts and splits             1 lift, splits at the stage  0 (split pass: 0 nets)
-hold buffers at the tree stage      1,136                        296
-cells and area at 4_2_hold          38,362, 835,965 um2          37,244, 776,302 um2 (r1)
-=================================== ============================ ============================
+=================================== ============================ ============================ ============================
+item                                release 1.2 (signoff_ninth)  release 1.3 (r2)             release 1.3 (signoff_twelfth)
+=================================== ============================ ============================ ============================
+leaf pads                           390                          0                            0
+dummy loads                         422                          0                            0
+domain and quadrant delay stages    3 chains                     2 pass buffers (t21: 1)      2 pass buffers
+routed lifts and splits             1 lift, splits at the stage  0 (split pass: 0 nets)       0 (split pass: 0 nets)
+routed trim steps                   none                         none                         17 steps on 23 cells
+hold buffers at the tree stage      1,136                        296                          296
+cells at 4_2_hold                   38,362                       37,244 (r1)                  36,750
+=================================== ============================ ============================ ============================
 
 The split pass of every clock stage here found no clock net over the fanout limit, and no clock net carried an antenna diode after detailed routing in r1 (0 of 2,317 clock drivers). The 296 hold buffers of r2's tree stage (142 in func, 154 in capture, none in shift) compare with 1,136 for release 1.2 (778, 355 and 3). Release 1.2's 299 extra tree-stage hold cells over its first attempt were not traced on its own tree; on the planned tree the count fell by three quarters, which points at the skew between gated and free branches that the gate lifts of release 1.2 left.
 
-Not run here: the ECO and the final database of r1 and r2, and any sign-off check.
+Not run here: the ECO and the final database of r1 and r2, and any sign-off check. Run signoff_twelfth (runs/signoff_twelfth.rst) took r2's tree with the trim pass through the ECO to a final database that meets every clock limit of the release at both corners.

@@ -27,6 +27,20 @@ rpr_fsu_hop_mismatch,setup_slack_ns,0.071675
 rpr_fsu_hop_mismatch,synth_cells,28591
 rpr_fsu_hop_mismatch,timed_endpoints,51728
 rpr_fsu_hop_mismatch,wire_length_um,4.68775e+06
+rpr_fsu_planned,bench_decision_cycles,8
+rpr_fsu_planned,bench_transit_latency,9
+rpr_fsu_planned,cell_area_um2,792363
+rpr_fsu_planned,core_area_um2,2.68532e+06
+rpr_fsu_planned,die_area_um2,2.75628e+06
+rpr_fsu_planned,excepted_endpoints,0
+rpr_fsu_planned,exceptions,6
+rpr_fsu_planned,hold_slack_ns,0.048106
+rpr_fsu_planned,period_ns,7.5
+rpr_fsu_planned,power_mw,42.9538
+rpr_fsu_planned,setup_slack_ns,0.091334
+rpr_fsu_planned,synth_cells,28591
+rpr_fsu_planned,timed_endpoints,52875
+rpr_fsu_planned,wire_length_um,4.62774e+06
 rpr_fsu_recovery,bench_decision_cycles,8
 rpr_fsu_recovery,bench_transit_latency,9
 rpr_fsu_recovery,cell_area_um2,851801

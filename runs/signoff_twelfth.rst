@@ -1,5 +1,5 @@
-Runs signoff_eleventh to signoff_thirteenth: release 1.3, second to fourth attempts
-===================================================================================
+Runs signoff_eleventh to signoff_fourteenth: release 1.3, second to fifth attempts
+==================================================================================
 
 State: each run is a clean clone of the commit named below with an empty build folder and an empty HOME, running ``make signoff-1.3 NUM_CORES=8 SIGNOFF_ARGS=--record``. Times are UTC, 26 December. Synthesis to the routed database took about 25 minutes on this machine, the ECO and its last round about 50, and sign-off about 55 (its DRC 2,434 s).
 
@@ -12,6 +12,8 @@ signoff_twelfth     9877699   0 to 7        double-width drive and trunk nets ag
 signoff_thirteenth  9707724   8 to 14       the same stage inputs as signoff_twelfth with the clock report's row taken out of signoff/pending;
                                             stopped by hand in the ECO when signoff_twelfth's verdict came; its ECO log to step 9 equals
                                             signoff_twelfth's figure for figure
+signoff_fourteenth  a5bfbb9   0 to 7        the last ECO round's hold sessions act below +0.040 ns; stopped by hand in 5_2_route once
+                                            signoff_twelfth's spare cell check had failed (below)
 =================== ========= ============= ================================================================================================
 
 Run signoff_eleventh
@@ -74,4 +76,4 @@ database                    clk_core    clk_ringlet clk_cfg     between
 
 The trim pass took the three domains' spread from 0.542 to 0.397 ns on the routed database (17 steps on 23 cells). The clock stage's route then routed the twelve ruled nets again, and ``clock_cfg_east_north_trunk_net`` came out at 1,164 um with an antenna diode, against 967 um before, which set ``clk_cfg`` 0.155 ns later (review row 51); the other trunks stayed within 35 um. The split pass found no clock net over the fanout limit, and no leaf pad, dummy load or routed lift was needed.
 
-The project's scripts passed with their failing cases (scan shift, four-state, clock report, model check, port margins, floorplan and scan check, divider phase, reset hold, clock fanout, spare cells).
+The project's scripts passed with their failing cases (scan shift, four-state, clock report, model check within 1.1 ps at each corner, port margins, floorplan and scan check, divider phase, reset hold, clock fanout) up to the spare cell check, which failed: ``FAIL: spare_04_sdfrbpq_1_0 is PLACED, not fixed``. The flop stood where it was placed, but the clock stage's route had set it from FIRM to PLACED: its leaf net was one of the trim pass's, and the diode legalization of that route's antenna repair (97 violations, 155 diodes) changes the status of cells in its window. make stopped there, so the spare cell check's failing case did not run. Commit 012a29d makes every incremental route give cells of fixed or firm placement their status back and stop if one moved; a replay of that route on this run's clock stage database gave the flop its status back (``569 cells of fixed or firm placement, 1 given their status back``). The mean clock arrivals of ``make model-check`` were 2.096, 2.124 and 2.261 ns at the slow corner for ``clk_core``, ``clk_ringlet`` and ``clk_cfg``.

@@ -25,3 +25,5 @@ Every stage of both variants has the inputs that it had at commit 288c368, so ``
 The same two commands in a checkout of commit 004ad41, which holds release 1.2's second attempt (run signoff_ninth: the tree stage's gate lift, the ECO's setup target and last round, all in variant ``recovery``), against the same stamps of run signoff_seventh, gave the same lines: ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``. The Makefile's new stage ``6_2_eco`` and the final stage's input are set for variant ``recovery`` alone, and the final stage of the other variants keeps ``6_1_eco.odb`` as its input.
 
 The same two commands in a checkout of commit 73f674e, which holds release 1.3's variant ``planned`` (its own folder flow/planned, the shared clock unit script flow/recovery/clock_unit.tcl, the cell account's new option and the clock report's gate endpoints found by cell), against the same stamps, gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``.
+
+The same two commands in a checkout of commit 012a29d, release 1.3 as run signoff_fifteenth built it (the planned tree with double-width trunks and the trim pass, and the recovery scripts' changes to the ECO route and the last ECO round), against the same stamps, gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``.
