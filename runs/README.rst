@@ -69,4 +69,5 @@ signoff_eleventh      5fbe893, 1.3 attempt       6_1_eco stopped  clock report a
 signoff_twelfth       9877699, 1.3 attempt       whole run        func +0.091 (all clocks), clock limits met              unread       +0.009 fast (shift, capture)   0         clean   38,602  792,305
 signoff_thirteenth    9707724, 1.3 attempt       6_1_eco stopped  equal to signoff_twelfth to ECO step 9                  unread       unread                         0         0       unread  unread
 signoff_fourteenth    a5bfbb9, 1.3 attempt       5_2 stopped      none                                                    none         none                           0         none    none    none
+signoff_fifteenth     012a29d, release 1.3       whole run        func +0.091 (all clocks), shift and capture +12.759     0.00         met, +0.048 fast               0         clean   38,606  792,363
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

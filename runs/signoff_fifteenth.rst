@@ -91,3 +91,11 @@ Project scripts
 Every script passed with its failing case: scan shift (8 chains, 6,958 flops with the 40 spare flops, no mismatch on the final netlist; fails on swapped scan inputs and with test_mode low), four-state (1,528 ``clk_core`` cycles; fails on ``cfg_out_valid`` without reset), clock report (every limit met, above), model check (1.1 ps worst over 148 figures at each corner, tolerance 20 ps; fails on a shifted arc), port margins (doc/integration_margins_1_3.rst; fails on a missing column), floorplan and scan checks (fail on both bad inputs), divider phase (fails on the wrong ``clk_cfg`` enable), reset hold (fails on the configuration values without their hold), clock fanout (fails on a leaf with nine sinks) and spare cells (40 islands, 560 cells, 6,967 um2; fails on a missing multiplexer and an open input).
 
 The abstract LEF of this run's views is byte for byte release 1.1.1's (``cmp`` against run signoff_seventh's), so every pin keeps its layer, place and order. The cell account of the final database is runs/cell_account_1_3.rst, the spare islands are listed in runs/spare_cells.rst (written by this run's ``make spare-cells``), the port margins are doc/integration_margins_1_3.rst and the pictures runs/clock_tree_1_3.png and runs/grid_layout_1_3.png (``make clock-picture`` and ``make grid-picture`` on a copy of this run's final database named signoff_fifteenth_6_final.odb).
+
+Known weaknesses
+----------------
+
+- The margin between clocks at the slow corner is 29 ps. Every incremental route routes the twelve double-width drive and trunk nets again whole, and the clock stage's route set the ``clk_cfg`` trunk 197 um longer with an antenna diode (967 to 1,164 um in this run, as in run signoff_twelfth), which moved ``clk_cfg`` about 0.155 ns later (review row 51).
+- The ECO and its last round (flow/recovery/eco.tcl and eco_last.tcl) decide whether to run a setup session by subtracting the setup target in ns from a slack in seconds, so every setup session runs. It is left as the runs built it.
+- ``duplicates`` flags the legalization and net marking block that flow/planned/clock_trim.tcl shares with flow/recovery/clock_split.tcl and clock_eco.tcl. It is left as it is, so that the stage inputs of the built release stay as they are.
+- The trim pass came after the tree plan's reading for faults; its risks are review rows 49 to 51, and no separate reading of it was made.

@@ -74,7 +74,7 @@ Figures are from run signoff_fifteenth, the whole `make signoff-1.3` of release 
 
 ## Status
 
-Release 1.1.1 is signed off and stays the release to integrate. Release 1.2 is not signed off. Its second attempt, run signoff_ninth, met every timing, electrical, DRC, LVS and antenna check and missed two of the release's goals, 39,599 placed cells against 35,200 and 48.254 mW against 47.5, and its clock report misses at the slow corner (0.693 ns of skew in `clk_core`, 0.640 ns between clocks, 2.860 ns `clk_core` insertion against 2.65). Each stands in signoff/pending with its figure and cause, after three attempts at each, so release 1.2 stays as made and not signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
+Release 1.1.1 is signed off; release 1.3 (below) is signed off too and replaces it as the release to integrate. Release 1.2 is not signed off. Its second attempt, run signoff_ninth, met every timing, electrical, DRC, LVS and antenna check and missed two of the release's goals, 39,599 placed cells against 35,200 and 48.254 mW against 47.5, and its clock report misses at the slow corner (0.693 ns of skew in `clk_core`, 0.640 ns between clocks, 2.860 ns `clk_core` insertion against 2.65). Each stands in signoff/pending with its figure and cause, after three attempts at each, so release 1.2 stays as made and not signed off. Run signoff_seventh gave SIGNOFF PASS for `signoff/rpr_fsu_hop_mismatch.toml`, every ECO goal met and nothing pending, and every project script passed on the ECO's database with its failing case; `signoff run --release` on the same build gave SIGNOFF PASS (runs/release_1_1_1.rst). Release 1.0 stays signed off (run signoff_fifth). Release 1.1 stays as it was made: not signed off, for 9 nets rerouted against 6 (run signoff_sixth).
 
 Release 1.3 (commit 012a29d, run signoff_fifteenth) is signed off and is the release to integrate: `make signoff` judges it. Its final database meets every target of the release (runs/signoff_fifteenth.rst): power 42.954 mW against 46.0 (9.189 mW in the clock network, against 10.0), cell area 792,363 um2 against 845,000, func setup +0.091 ns and hold +0.048 ns against +0.050 and +0.030, and its clock report at the slow corner gives `clk_core` 2.111 to 2.512 ns (skew 0.401), `clk_ringlet` 2.123 to 2.549 ns (skew 0.427), `clk_cfg` 2.313 to 2.638 ns (skew 0.325) and 0.421 ns between clocks (at most 2.65 ns core insertion, 2.95 divided, 0.55 in a domain and 0.45 between clocks; fast corner: skews 0.165, 0.216 and 0.125 ns, 0.222 ns between clocks). Release 1.1.1 stays signed off as it was made, and `make signoff-1.1.1` rebuilds it. Release 1.2 stays not signed off.
 
@@ -83,6 +83,7 @@ Closed: the specification, the review table with every finding covered, the Murp
 Open:
 
 - Release 1.3's clock margins are thin where the east strip's congestion reaches the tree: every incremental route routes the twelve double-width drive and trunk nets again whole, since the detailed router cannot always take their kept wires (DRT-0206), and in the clock stage of runs signoff_twelfth and signoff_fifteenth the `clk_cfg` trunk came out 197 um longer with an antenna diode, which set `clk_cfg` 0.155 ns later; the margin between clocks at the slow corner is 29 ps (runs/clock_plan_1_3.rst, review rows 49 to 51). The east strip's Metal4 and Metal2 are 60 to 80% used, and its trunk and root nets detour to up to twice their length. The trim pass cannot take a late domain's insertion down below a gate copy.
+- The ECO of releases 1.2 and 1.3 and its last round decide whether to run a setup session by subtracting a target in ns from a slack in seconds, so every setup session runs; it is left as the runs built it (runs/signoff_fifteenth.rst).
 - The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5) in releases 1.0 to 1.1.1. The clock buffer split now runs in release 1.2's clock stage, and the closure ECO splits none there (runs/clock_split.rst), but release 1.2's tree missed by far more for other causes. The releases rebuild exactly at 8 threads.
 - Release 1.2's tree at the slow corner: the tree stage's gate lift (runs/clock_gate_lift.rst) took the routed tree's late end in, but after the clock stage the `u_ringlet1_add_buffer` entry gates of the west strip still come 0.3 ns after the `clk_core` median, and `u_copy_merge/core_run` to `order_write[2]` sets 0.640 ns between clocks. The same lift on the routed database over-lifted gates and was left out.
 - Release 1.2's cell count has a floor of about 34,900 from the fanout limit, ties, port and SRAM pin buffers and trees before hold and antenna repair (runs/recovery_placement.rst), and its power is 0.75 mW over the goal, most of the clock network's 13.90 mW in an sg13g2_buf_16 on every tree leaf.
