@@ -70,4 +70,5 @@ signoff_twelfth       9877699, 1.3 attempt       whole run        func +0.091 (a
 signoff_thirteenth    9707724, 1.3 attempt       6_1_eco stopped  equal to signoff_twelfth to ECO step 9                  unread       unread                         0         0       unread  unread
 signoff_fourteenth    a5bfbb9, 1.3 attempt       5_2 stopped      none                                                    none         none                           0         none    none    none
 signoff_fifteenth     012a29d, release 1.3       whole run        func +0.091 (all clocks), shift and capture +12.759     0.00         met, +0.048 fast               0         clean   38,606  792,363
+release_1_3           012a29d, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.048 fast               unread    clean   38,606  792,363
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
