@@ -71,6 +71,27 @@ port skew, slow (ns)              0.323              0.352              0.187
 
 The worst func setup path runs from ``u_clock_reset/u_core_reset/running`` to ``u_copy_merge/order_write[3]``; the worst hold is +0.048 ns in shift and capture at the fast corner, from ``cfg_in_data[4]`` to ``u_cfg_handler/cfg_access_data[4]``, and +0.050 ns in func. The ECO's last round read +0.004 ns in shift mode at the fast corner, as run signoff_twelfth's did, and now put delay cells at 4 pins there; its capture session then read +0.048 ns and found nothing to do. The macros stand where they stand in release 1.1.1's final database (their names, places and orientations compared).
 
+Cells added after synthesis, by kind, from the "By kind" tables of the three cell accounts (runs/cell_account.rst, runs/cell_account_ninth.rst and runs/cell_account_1_3.rst), summed by group with their workload power; each sum adds the accounts' rounded lines:
+
+======================================== ====================== ====================== ======================
+kind                                     release 1.1.1          release 1.2            release 1.3
+                                         (signoff_seventh)      (signoff_ninth)        (signoff_fifteenth)
+======================================== ====================== ====================== ======================
+clock tree                               2,813, 13.42 mW        2,899, 13.65 mW        2,150, 8.93 mW
+long-wire repeaters                      2,266, 8.62 mW         2,213, 6.35 mW         2,183, 6.25 mW
+fanout buffers and planned fanout trees  3,529, 1.80 mW         3,578, 2.05 mW         3,518, 2.03 mW
+port and SRAM pin buffers                1,630, 1.55 mW         1,627, 1.61 mW         1,627, 1.53 mW
+ties                                     770, 0.00 mW           770, 0.00 mW           770, 0.00 mW
+hold buffers                             1,107, 0.96 mW         1,289, 1.09 mW         488, 0.47 mW
+antenna diodes                           593, 0.00 mW           767, 0.00 mW           829, 0.00 mW
+other repair and ECO buffers             292, 0.72 mW           329, 0.64 mW           354, 0.67 mW
+spare cells                              0                      0                      560, 0.18 mW
+functional ECO gates                     2, 0.00 mW             0                      0
+all added cells                          13,002, 27.07 mW       13,472, 25.39 mW       12,479, 20.06 mW
+======================================== ====================== ====================== ======================
+
+The planned tree has 2,150 cells where the tree builder's had 2,813 and 2,899, and no leaf pad or dummy load; release 1.3's tree stage needed 296 hold buffers and the ECO 192, against 1,031 and 76 in release 1.1.1. The 560 spare cells are counted apart.
+
 Clock report on the final database
 ----------------------------------
 
