@@ -110,7 +110,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make scan-shift` | traces the eight chains in the placed netlist and shifts random patterns through them (`SCAN_ODB` picks another database) |
 | `make four-state` | Icarus simulation of the RTL through each reset, failing on an unknown control output |
 | `make route` | the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route |
-| `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted |
+| `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted (release 1.3, `FLOW_VARIANT=planned`: the split pass, then the trim pass of leaf and free head sizes) |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1.1's into build/views_hop_mismatch) |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
 | `make signoff` | the newest signed-off release (`make signoff-1.3`) |
@@ -119,7 +119,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make signoff-1.1.1` | release 1.1.1: release 1.0's database, the `hop_mismatch` ECO on it (edit, the changed nets routed with every other net held, the router's rule check over their region, timing of every mode at both corners before and after), its final database, GDS and views, the patched RTL's synthesis, then `signoff run signoff/rpr_fsu_hop_mismatch.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase and reset hold scripts on the ECO's database, each with its failing case (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff run signoff/rpr_fsu.toml` |
 | `make grid-picture` | the layout picture runs/grid_layout.png of a final database with its power grid (`GRID_PICTURE_ODB` picks another database) |
-| `make cell-account` | the cells added after synthesis by stage and kind, with area and workload power from sign-off's power report (runs/cell_account.rst for release 1.1.1, runs/cell_account_1_2.rst for run signoff_eighth, runs/cell_account_ninth.rst for run signoff_ninth) |
+| `make cell-account` | the cells added after synthesis by stage and kind, with area and workload power from sign-off's power report (runs/cell_account.rst for release 1.1.1, runs/cell_account_1_2.rst for run signoff_eighth, runs/cell_account_ninth.rst for run signoff_ninth, runs/cell_account_1_3.rst for release 1.3) |
 | `make spare-cells` | checks the spare islands of a planned database (every cell, tie, fixed placement, open output, chained flop) and writes runs/spare_cells.rst (`SPARE_ODB` picks the database), with `make spare-cells-case` |
 | `make clock-picture` | the picture runs/clock_tree_1_3.png of a planned database's clock trees: macros named, each domain's trunks and tree nets down to the taps as lines from driver to load, taps, gate copies and spare islands marked (`CLOCK_PICTURE_ODB` picks the database), with `make clock-picture-case` |
 | `make stage-inputs` | a build's stage stamps against those that the checkout writes (`STAGE_STAMPS` picks the folder), with `make stage-inputs-case` |
