@@ -220,7 +220,7 @@ target  resource                          width   data words  access
 8       client counters                   32      2           read
 ======= ================================= ======= =========== =============
 
-A write has as many data words as the target's width needs. A read has none. A request with another opcode or a target above 8 is taken as two words long and answered with status 1. So is a request whose address has a bit of 15:8 set, or names a register or counter that does not exist, and a write to targets 6 to 8. The data words of a refused write are still taken.
+A write has as many data words as the target's width needs. A read has none. A request with another opcode or a target above 8 is taken as two words long and answered with status 1. So is a request whose address has a bit of 15:8 set, or names a register or counter that does not exist, and a write to targets 6 to 8 or, from release 1.4, to ``status``. The data words of a refused write are still taken.
 
 Response
 ~~~~~~~~
@@ -242,7 +242,7 @@ address  name                    access bits
 6        ``status``              r      0 copy path open, 1 add path open, 15:2 read as 0
 ======== ======================= ====== ============================================================
 
-A write to ``status`` is answered with status 0 and changes nothing.
+A write to ``status`` changes nothing. From release 1.4 it is refused with status 1, and its data word is still taken. Releases up to 1.3 answer it with status 0.
 
 Every register is cleared by the ``clk_cfg`` domain reset. ``configured`` enables source strip, destination strip, the sequence window, copies and ``client_add_ready``. Software must write it last, after the registers and tables. Rules 1 to 3 and 7 of the receive decision do not depend on it. The ringlets use the register values in force when a frame is decided, and the add path uses those in force when a frame's first beat is accepted.
 
