@@ -1,5 +1,5 @@
-Stage inputs of releases 1.0 and 1.1.1
-======================================
+Stage inputs of releases 1.0, 1.1.1 and 1.3
+===========================================
 
 State: scripts/stage_inputs.py in a checkout of commit 92aec5b, the commit that run signoff_eighth built, and ``make stage-inputs`` in a checkout of commit 425ced5, which holds the later fix of the recovery repair stage. Each checkout stood at the path of run signoff_seventh's checkout, with its build folder holding links to that run's databases. Both gave the lines below. The stamps compared are those that run signoff_seventh's ``make signoff`` left for variants ``base`` (release 1.0's layout) and ``hop_mismatch`` (release 1.1.1's ECO), written at commit 288c368.
 
@@ -27,3 +27,22 @@ The same two commands in a checkout of commit 004ad41, which holds release 1.2's
 The same two commands in a checkout of commit 73f674e, which holds release 1.3's variant ``planned`` (its own folder flow/planned, the shared clock unit script flow/recovery/clock_unit.tcl, the cell account's new option and the clock report's gate endpoints found by cell), against the same stamps, gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``.
 
 The same two commands in a checkout of commit 012a29d, release 1.3 as run signoff_fifteenth built it (the planned tree with double-width trunks and the trim pass, and the recovery scripts' changes to the ECO route and the last ECO round), against the same stamps, gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal``.
+
+Release 1.3's stages (variant ``planned``) are compared in the same way. Run signoff_fifteenth wrote their stamps at commit 012a29d in a checkout at another path, so the script now takes the writing checkout's path from each stamp, hashes the build's files in the folder that holds the stamps (``STAGE_BUILD``, by default three levels above ``STAGE_STAMPS``) and every other input in the checkout that runs it. ``make -n`` takes synthesis and the release database as up to date, because make runs their recipe lines even under ``-n`` and the synthesis line writes its log into the build folder. In a checkout of commit 2958f5f with this change:
+
+::
+
+   make stage-inputs FLOW_VARIANT=planned STAGE_STAMPS=.../signoff_fifteenth/flow/planned/stamps
+   same      planned 2_1_floorplan: 9 inputs
+   ...
+   same      planned 6_2_eco: 15 inputs
+   same      planned 6_final: 10 inputs
+   same      planned synth: 22 inputs
+   stamps written in /work/rel13f, databases read in .../signoff_fifteenth
+   stage inputs: 20 of 20 stamps of planned equal
+
+   make stage-inputs-case FLOW_VARIANT=planned STAGE_STAMPS=.../signoff_fifteenth/flow/planned/stamps
+   DIFFERENT planned 2_1_floorplan: line 1: '18 ' against '8 '
+   stage input check fails on the changed stamp
+
+The same checkout gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal`` against run signoff_seventh's stamps, now without a checkout at that run's path. A copy of the ``6_2_eco`` stamp with the hash of flow/planned/eco_last.tcl changed failed on its line 10. Release 1.3's stages therefore rebuild unchanged as long as the scripts and settings of variant ``planned`` stay as they are.

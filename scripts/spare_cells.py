@@ -1,5 +1,7 @@
 # usage: openroad -python -no_splash -exit scripts/spare_cells.py --settings FILE [--settings FILE ...]
-#          --command COMMAND DATABASE RECORD
+#          [--used FILE] --command COMMAND DATABASE RECORD
+# The list of used spares holds a line "instance pin net" for each signal pin of a spare
+# gate that a change uses, and '#' comments.
 import argparse
 import collections
 import os
@@ -10,6 +12,7 @@ import odb
 
 SPARE = re.compile(r"^spare_(\d+)_")
 TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+TIE_MASTERS = {level: master for master, level in TIES.items()}
 REPEATER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 DOMAIN_GATES = ("core", "ringlet", "cfg")
 
@@ -18,6 +21,28 @@ failures = []
 
 def fail(message):
     failures.append(message)
+
+
+def read_used(path):
+    used = collections.defaultdict(dict)
+    if path is None:
+        return used
+    if not os.path.isfile(path):
+        print(f"FAIL: list of used spares {path} is missing")
+        sys.exit(1)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                print(f"FAIL: {path} line {number} is not 'instance pin net': {line.strip()}")
+                sys.exit(1)
+            instance, pin, net = fields
+            if pin in used[instance]:
+                fail(f"{instance}/{pin} is listed twice in {path}")
+            used[instance][pin] = net
+    return used
 
 
 def read_settings(paths):
@@ -77,49 +102,111 @@ def reaches_port(net, port):
     return False
 
 
+def tied_pins(db, expected, scan_flop):
+    """Pins that an island ties low and high, as the placement stage counts them."""
+    pins = collections.Counter()
+    for name, count in expected.items():
+        if name == scan_flop:
+            pins["low"] += count
+            pins["high"] += count
+            continue
+        master = db.findMaster(name)
+        if master is None:
+            print(f"FAIL: spare master {name} is not in the libraries")
+            sys.exit(1)
+        inputs = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == "INPUT"]
+        pins["low"] += count * len(inputs)
+    return pins
+
+
+def logic_pins(inst, scan_flop):
+    """Pins of an unlisted spare that carry logic: a tied input that no tie drives, or a
+    gate output with loads."""
+    found = []
+    master = inst.getMaster().getName()
+    for iterm in inst.getITerms():
+        port = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.isOutputSignal():
+            if master != scan_flop and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                found.append(f"{port} drives {net.getName()}")
+            continue
+        if not iterm.isInputSignal() or (master == scan_flop and port not in ("D", "RESET_B")):
+            continue
+        source = driver(net)
+        if net.getBTerms() or (source is not None and source.getInst().getMaster().getName() not in TIES):
+            found.append(f"{port} on {net.getName()}")
+    return found
+
+
+def tie_loads(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return [other for other in iterm.getNet().getITerms() if other.isInputSignal()]
+    return []
+
+
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def check_island(number, cells, expected, settings, stitched):
+def check_island(number, cells, expected, ties, settings, stitched, used):
     name = f"spare_{number:02d}"
-    masters = collections.Counter(inst.getMaster().getName() for inst in cells if inst.getMaster().getName() not in TIES)
-    for master, count in expected.items():
+    masters = collections.Counter(inst.getMaster().getName() for inst in cells)
+    for master, count in list(expected.items()) + [(TIE_MASTERS[level], count) for level, count in ties.items()]:
         if masters[master] < count:
             fail(f"island {name} lacks {count - masters[master]} {master}")
     for master, count in masters.items():
-        if count > expected.get(master, 0):
-            fail(f"island {name} has {count - expected.get(master, 0)} {master} more than planned")
+        planned = expected.get(master, 0) + ties.get(TIES.get(master), 0)
+        if count > planned:
+            fail(f"island {name} has {count - planned} {master} more than planned")
 
     members = {inst.getName() for inst in cells}
     scan_flop = settings["scan_flop"][0]
+    in_use = any(inst.getName() in used for inst in cells)
     domain = None
     for inst in cells:
         master = inst.getMaster().getName()
+        listed = used.get(inst.getName())
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
             fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
-        if (master == scan_flop) == inst.isDoNotTouch():
+        if listed is None and (master == scan_flop) == inst.isDoNotTouch():
             fail(f"{inst.getName()} is {'' if inst.isDoNotTouch() else 'not '}dont_touch")
+        if master in TIES:
+            for iterm in inst.getITerms():
+                kind = iterm.getMTerm().getSigType()
+                if kind in ("POWER", "GROUND") and (iterm.getNet() is None or iterm.getNet().getSigType() != kind):
+                    fail(f"{inst.getName()}/{iterm.getMTerm().getName()} is not on the {kind.lower()} net")
+        if listed is None and master not in TIES:
+            carried = logic_pins(inst, scan_flop)
+            if carried:
+                fail(f"used spare {inst.getName()} is not listed: {', '.join(carried)}")
+                continue
         for iterm in inst.getITerms():
-            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            port = iterm.getMTerm().getName()
+            pin = f"{inst.getName()}/{port}"
             net = iterm.getNet()
+            if listed is not None and port in listed:
+                continue
             if iterm.isOutputSignal():
                 if master in TIES:
-                    loads = [other for other in net.getITerms() if other.isInputSignal()] if net else []
-                    if not loads:
+                    # A tie that a used spare left without a load stays placed on its supply.
+                    loads = tie_loads(inst)
+                    if not loads and not in_use:
                         fail(f"{pin} drives nothing")
                     if len(loads) > int(settings["tie_fanout"][0]):
                         fail(f"{pin} drives {len(loads)} pins, more than {settings['tie_fanout'][0]}")
                     if any(load.getInst().getName() not in members for load in loads):
                         fail(f"{pin} drives a pin outside island {name}")
-                    if net and not net.isDoNotTouch():
+                    if loads and not net.isDoNotTouch():
                         fail(f"tie net {net.getName()} is not dont_touch")
                 elif master != scan_flop and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
                     fail(f"{pin} is connected to {net.getName()}")
                 continue
             if not iterm.isInputSignal():
                 continue
-            port = iterm.getMTerm().getName()
             if master == scan_flop and port == "CLK":
                 domain = clock_domain(inst)
                 if domain is None:
@@ -155,6 +242,10 @@ def table(rows, header):
     return "\n".join(lines) + "\n"
 
 
+def counted(number, noun):
+    return f"{number} {noun}{'' if number == 1 else 's'}"
+
+
 def spoken(items):
     return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
 
@@ -162,6 +253,7 @@ def spoken(items):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--used", help="list of used spares")
     parser.add_argument("--command", required=True)
     parser.add_argument("database")
     parser.add_argument("record")
@@ -169,6 +261,7 @@ def main():
     settings = read_settings(args.settings)
     pairs = settings["spare_cells"]
     expected = {pairs[i]: int(pairs[i + 1]) for i in range(0, len(pairs), 2)}
+    used = read_used(args.used)
 
     if not os.path.isfile(args.database):
         print(f"FAIL: {args.database} is missing")
@@ -184,6 +277,28 @@ def main():
         print(f"FAIL: no design in {args.database}")
         sys.exit(1)
     block = chip.getBlock()
+    scan_flop = settings["scan_flop"][0]
+    fanout = int(settings["tie_fanout"][0])
+    ties = {level: (pins + fanout - 1) // fanout for level, pins in tied_pins(db, expected, scan_flop).items()}
+
+    # used spares on their listed nets
+    for instance, pins in sorted(used.items()):
+        inst = block.findInst(instance)
+        if inst is None:
+            fail(f"listed spare {instance} is not in the database")
+            continue
+        master = inst.getMaster().getName()
+        if not SPARE.match(instance) or master not in expected:
+            fail(f"listed spare {instance} ({master}) is not a spare gate")
+            continue
+        for port, name in sorted(pins.items()):
+            iterm = inst.findITerm(port)
+            if iterm is None or iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                fail(f"listed pin {instance}/{port} is no signal pin of {master}")
+            elif iterm.getNet() is None:
+                fail(f"{instance}/{port} is open, listed on {name}")
+            elif iterm.getNet().getName() != name:
+                fail(f"{instance}/{port} is on {iterm.getNet().getName()}, listed on {name}")
 
     islands = collections.defaultdict(list)
     stitched = False
@@ -191,7 +306,7 @@ def main():
         match = SPARE.match(inst.getName())
         if match:
             islands[int(match.group(1))].append(inst)
-        elif inst.getMaster().getName() == settings["scan_flop"][0] and inst.findITerm("SCD").getNet() is not None:
+        elif inst.getMaster().getName() == scan_flop and inst.findITerm("SCD").getNet() is not None:
             stitched = True
     planned = int(settings["spare_islands"][0])
     if len(islands) != planned:
@@ -204,7 +319,7 @@ def main():
     area = 0.0
     for number in sorted(islands):
         cells = sorted(islands[number], key=lambda inst: inst.getName())
-        domain = check_island(number, cells, expected, settings, stitched)
+        domain = check_island(number, cells, expected, ties, settings, stitched, used)
         domains[domain] += 1
         boxes = [inst.getBBox() for inst in cells]
         x = microns(block, (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2)
@@ -214,7 +329,8 @@ def main():
             area += microns(block, master.getWidth()) * microns(block, master.getHeight())
             first = index == 0
             rows.append((f"spare_{number:02d}", f"{x:.1f}" if first else "", f"{y:.1f}" if first else "",
-                         (domain or "none") if first else "", inst.getName(), master.getName()))
+                         (domain or "none") if first else "", inst.getName(), master.getName())
+                        + (("used" if inst.getName() in used else "",) if used else ()))
 
     for message in failures:
         print(f"FAIL: {message}")
@@ -233,11 +349,28 @@ def main():
         + ". Their scan flops are clocked " + spoken(clocked)
         + ". The location is the centre of the island's cells, and the domain is the one "
         "that its scan flop's clock is traced to.\n\n")
-    out.append(table(rows, ("island", "x (um)", "y (um)", "domain", "instance", "master")))
+    header = ("island", "x (um)", "y (um)", "domain", "instance", "master")
+    out.append(table(rows, header + (("use",) if used else ())))
+    if used:
+        users = {int(SPARE.match(instance).group(1)) for instance in used}
+        idle = [inst for number in users for inst in islands[number]
+                if inst.getMaster().getName() in TIES and not tie_loads(inst)]
+        out.append("\nUsed spares\n-----------\n\n")
+        out.append(
+            f"The list {args.used} names {counted(len(used), 'spare gate')} in {counted(len(users), 'island')}, "
+            "marked used above. Each listed pin is on its listed net. The ties of these islands are "
+            "still placed on their supply"
+            + (f", and {spoken(sorted(inst.getName() for inst in idle))} now drive{'s' if len(idle) == 1 else ''} "
+               "no load" if idle else "")
+            + ". Every other spare cell keeps its ties.\n\n")
+        pins = [(instance, block.findInst(instance).getMaster().getName(), port, net)
+                for instance in sorted(used) for port, net in sorted(used[instance].items())]
+        out.append(table(pins, ("instance", "master", "pin", "net")))
     with open(args.record, "w") as handle:
         handle.write("".join(out))
     print(f"spare cells: {len(islands)} islands, {count} cells, {area:,.0f} um2, "
-          + ", ".join(f"{d} {n}" for d, n in sorted(domains.items())) + f", written to {args.record}")
+          + ", ".join(f"{d} {n}" for d, n in sorted(domains.items()))
+          + (f", {len(used)} used" if used else "") + f", written to {args.record}")
 
 
 main()
