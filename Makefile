@@ -38,9 +38,19 @@ RECOVERY_SIGNOFF := signoff/rpr_fsu_recovery.toml
 PLANNED_VARIANT := planned
 PLANNED_SIGNOFF := signoff/rpr_fsu_planned.toml
 REBUILD_VARIANTS := $(RECOVERY_VARIANT) $(PLANNED_VARIANT)
+# Release 1.4 (variant status_write) is a metal-only ECO on release 1.3's final
+# database. It synthesizes the copy with release 1.4's patches too, for the
+# equivalence check, and takes no other stage of its own before the ECO.
+STATUS_VARIANT := status_write
+STATUS_SIGNOFF := signoff/rpr_fsu_status_write.toml
+STATUS_SOURCE := $(ROOT)/build/eco_source_status_write
 ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/design.json
+FS := flow/$(FLOW_VARIANT)
+else ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+RTL_FILES := $(patsubst $(ROOT)/%,$(STATUS_SOURCE)/%,$(RTL_FILES))
+DESIGN_JSON := eco/status_write/design.json
 FS := flow/$(FLOW_VARIANT)
 else
 FS := flow
@@ -80,6 +90,9 @@ synth: $(ORFS_RESULTS)/1_synth.odb
 ifneq ($(filter $(FLOW_VARIANT),$(ECO_VARIANT) $(REBUILD_VARIANTS)),)
 $(STAMP_DIR)/synth.stamp: eco-source
 endif
+ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+$(STAMP_DIR)/synth.stamp: status-write-source
+endif
 
 # own OpenROAD stages, each saving a database
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
@@ -88,6 +101,10 @@ STAGE_COMMON += $(FS)/stage.tcl $(FS)/settings.tcl
 endif
 ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl $(FS)/stage.tcl $(FS)/settings.tcl
+endif
+ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
+  $(FS)/stage.tcl $(FS)/settings.tcl
 endif
 
 define own_stage
@@ -117,6 +134,9 @@ $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
 PLACED = $(STAGE_DIR)/6_final.odb
 FLOORPLAN_ODB = $(RELEASE_DIR)/2_5_pdn.odb
+else ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+PLACED = $(STAGE_DIR)/6_final.odb
+FLOORPLAN_ODB = $(FLOW_DIR)/$(PLANNED_VARIANT)/2_5_pdn.odb
 else
 PLACED = $(STAGE_DIR)/3_3_repair.odb
 FLOORPLAN_ODB = $(STAGE_DIR)/2_5_pdn.odb
@@ -450,6 +470,96 @@ else
 FINAL_INPUT := $(STAGE_DIR)/6_1_eco.odb
 endif
 
+ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+# Release 1.4's ECO edits release 1.3's final database with spare gates alone. The
+# changed nets keep their wires: the held route routes only the branches to new pins,
+# on Metal2 to Metal4, in a scratch database that holds every other wire as fixed, and
+# the splice copies them back with a rule check over each changed net's region. An
+# antenna violation that the splice finds is fixed by a jumper in the next held route,
+# up to three routes. Every mode is timed at both corners before and after.
+STATUS_RELEASE_DIR := $(FLOW_DIR)/$(PLANNED_VARIANT)
+STATUS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STATUS_ECO_INPUTS := $(STATUS_RELEASE_DIR)/6_final.odb $(STATUS_RELEASE_DIR)/6_final.def $(STAGE_COMMON) \
+  $(FS)/edit.tcl $(FS)/held_route.tcl $(FS)/splice.tcl $(FS)/timing.tcl flow/hop_mismatch_splice.tcl \
+  scripts/eco_branch.py scripts/eco_def.py scripts/status_terms.py flow/extract.tcl flow/parasitics.tcl \
+  $(wildcard flow/rpr_fsu_*.sdc)
+STATUS_BRANCH = python3 scripts/eco_branch.py --lef $(STATUS_TECH_LEF)
+STATUS_TIMING = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
+  openroad -no_init -no_splash -exit -threads 2 $(FS)/timing.tcl
+FINAL_INPUT := $(STAGE_DIR)/6_2_eco.odb
+
+.PHONY: status-release-database
+status-release-database:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(PLANNED_VARIANT) final gds
+
+$(STAMP_DIR)/6_2_eco.stamp: status-release-database FORCE
+	$(call stamp,$(STATUS_ECO_INPUTS),$(NUM_CORES))
+
+# The database takes the name that release 1.3's final stage script reads.
+$(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/splice
+	openroad -python -no_splash -exit -threads 1 scripts/status_terms.py --settings $(FS)/settings.tcl \
+	  $(STATUS_RELEASE_DIR)/6_final.odb | tee $(ECO_DIR)/terms.rpt
+	$(STATUS_BRANCH) shapes --def $(STATUS_RELEASE_DIR)/6_final.def --layers Metal2 --out $(ECO_DIR)/wire_shapes.txt
+	env ECO_INPUT=$(STATUS_RELEASE_DIR)/6_final.odb ECO_OUTPUT=$(ECO_DIR)/edited.odb ECO_DIR=$(ECO_DIR) \
+	  ECO_WIRE_SHAPES=$(ECO_DIR)/wire_shapes.txt $(OPENROAD) $(FS)/edit.tcl > $(ECO_DIR)/edit.log 2>&1 \
+	  || { cat $(ECO_DIR)/edit.rpt; tail $(ECO_DIR)/edit.log; exit 1; }
+	cat $(ECO_DIR)/edit.rpt
+	$(STATUS_BRANCH) cut --def $(ECO_DIR)/route_in.def --nets $(ECO_DIR)/changed_nets.txt --pins $(ECO_DIR)/pins.txt \
+	  --out $(ECO_DIR)/route_cut.def | tee $(ECO_DIR)/cut.rpt
+	$(STATUS_BRANCH) hold --def $(ECO_DIR)/route_cut.def --nets $(ECO_DIR)/changed_nets.txt --pins $(ECO_DIR)/pins.txt \
+	  --out $(ECO_DIR)/route_held.def --routed $(ECO_DIR)/route_nets.txt
+	sed 's/ [a-z]*$$//' $(ECO_DIR)/changed_nets.txt > $(ECO_DIR)/splice/route_nets.txt
+	for round in 1 2 3; do \
+	  env ECO_DIR=$(ECO_DIR) $(OPENROAD) $(FS)/held_route.tcl > $(ECO_DIR)/held_route_$$round.log 2>&1 \
+	    || { grep -E "^eco held|Error" $(ECO_DIR)/held_route_$$round.log; cat $(ECO_DIR)/route_drc.rpt; exit 1; }; \
+	  grep -E "^eco held|Number of violations" $(ECO_DIR)/held_route_$$round.log; \
+	  $(STATUS_BRANCH) splice --kept $(ECO_DIR)/route_cut.def --routed $(ECO_DIR)/route_held_routed.def \
+	    --nets $(ECO_DIR)/changed_nets.txt --out $(ECO_DIR)/splice/route_wires.tcl; \
+	  env ECO_INPUT=$(ECO_DIR)/edited.odb ECO_OUTPUT=$(ECO_DIR)/routed.odb ECO_ROUTE_DIR=$(ECO_DIR)/splice \
+	    $(OPENROAD) $(FS)/splice.tcl > $(ECO_DIR)/splice_$$round.log 2>&1 || { tail $(ECO_DIR)/splice_$$round.log; exit 1; }; \
+	  grep -E "^eco route|^eco splice" $(ECO_DIR)/splice_$$round.log; \
+	  test -e $(ECO_DIR)/splice/antenna_nets.txt; \
+	  if [ ! -s $(ECO_DIR)/splice/antenna_nets.txt ]; then break; fi; \
+	  if [ $$round = 3 ]; then echo "antenna violations after three routes"; exit 1; fi; \
+	  { cat $(ECO_DIR)/splice/antenna_nets.txt; echo; } >> $(ECO_DIR)/jumper_nets.txt; \
+	done
+	test $(ECO_DIR)/routed.odb -nt $(STAMP_DIR)/6_2_eco.stamp
+	$(STATUS_BRANCH) compare --kept $(ECO_DIR)/route_cut.def --routed $(ECO_DIR)/route_held_routed.def \
+	  --spliced $(ECO_DIR)/splice/route_spliced.def --nets $(ECO_DIR)/changed_nets.txt
+	$(STATUS_BRANCH) wires --before $(STATUS_RELEASE_DIR)/6_final.def --after $(ECO_DIR)/splice/route_spliced.def \
+	  --nets $(ECO_DIR)/changed_nets.txt | tee $(ECO_DIR)/wires.rpt
+	env EXTRACT_ODB=$(ECO_DIR)/routed.odb EXTRACT_PREFIX=$(ECO_DIR)/routed $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract.log 2>&1 || { tail $(ECO_DIR)/extract.log; exit 1; }
+	for label in before after; do \
+	  if [ $$label = before ]; then odb=$(STATUS_RELEASE_DIR)/6_final.odb; wires=$(STATUS_RELEASE_DIR)/6_final; spares=; \
+	  else odb=$(ECO_DIR)/routed.odb; wires=$(ECO_DIR)/routed; spares=TIMING_SPARES=$(ECO_DIR)/used_spares.txt; fi; \
+	  for mode in func shift capture; do for corner in slow fast; do \
+	    name=$(ECO_DIR)/timing_$${label}_$${mode}_$$corner; \
+	    env TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LABEL=$$label TIMING_ODB=$$odb TIMING_PARASITICS=$$wires \
+	      TIMING_REPORT=$$name.rpt $$spares $(STATUS_TIMING) > $$name.log 2>&1 & \
+	  done; done; \
+	  wait; \
+	done
+	for label in before after; do for mode in func shift capture; do for corner in slow fast; do \
+	  name=$(ECO_DIR)/timing_$${label}_$${mode}_$$corner; \
+	  test -s $$name.rpt || { tail $$name.log; exit 1; }; \
+	  cat $$name.rpt; \
+	done; done; done | tee $(ECO_DIR)/timing.rpt
+	cp $(ECO_DIR)/routed.odb $@
+	test $@ -nt $(STAMP_DIR)/6_2_eco.stamp
+endif
+
+# a refusal term read through its inverter stops the term check
+.PHONY: status-terms-case
+status-terms-case:
+	test -s $(FLOW_DIR)/$(PLANNED_VARIANT)/6_final.odb
+	mkdir -p $(STAGE_DIR)
+	! openroad -python -no_splash -exit -threads 1 scripts/status_terms.py --settings tests/cases/status_terms_inverted.tcl \
+	  $(FLOW_DIR)/$(PLANNED_VARIANT)/6_final.odb > $(STAGE_DIR)/case_status_terms.log 2>&1
+	grep -q "^FAIL: refused net u_cfg_handler/_0586_ differs from the RTL's refused in 131072 of" $(STAGE_DIR)/case_status_terms.log
+	@echo "term check fails on the inverted refusal"
+
 # a clock leaf with nine sinks stops the clock stage's fanout check
 .PHONY: clock-split-case
 clock-split-case: $(STAGE_DIR)/5_3_clock.odb
@@ -639,19 +749,34 @@ eco-picture: $(STAGE_DIR)/6_final.odb
 	convert $(STAGE_DIR)/eco_picture/eco_die.png $(STAGE_DIR)/eco_picture/gates.png +append -colors 64 \
 	  runs/eco_layout.png
 
+# pictures of release 1.4's final database: the die with the changed nets and the used
+# spares, and a close view of each used spare
+.PHONY: status-picture
+status-picture: $(STAGE_DIR)/6_final.odb
+	rm -rf $(STAGE_DIR)/status_picture && mkdir -p $(STAGE_DIR)/status_picture
+	env PICTURE_ODB=$< PICTURE_DIR=$(STAGE_DIR)/status_picture PICTURE_SPARES=$(ECO_DIR)/used_spares.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/status_write/picture.tcl \
+	  > $(STAGE_DIR)/status_picture/picture.log 2>&1 || { tail $(STAGE_DIR)/status_picture/picture.log; exit 1; }
+	for view in die gate0 gate1 gate2 gate3; do test -s $(STAGE_DIR)/status_picture/$$view.png; done
+	cd $(STAGE_DIR)/status_picture && convert \( gate0.png gate1.png +append \) \( gate2.png gate3.png +append \) \
+	  -append -resize x$$(identify -format %h die.png) gates.png
+	convert $(STAGE_DIR)/status_picture/die.png $(STAGE_DIR)/status_picture/gates.png +append -resize 50% -colors 64 \
+	  runs/eco_status_write.png
+
 # a build's stage stamps against the stamps that this checkout writes, on the build's
 # own databases
 STAGE_STAMPS ?= $(STAMP_DIR)
+STAGE_BUILD ?= $(abspath $(STAGE_STAMPS)/../../..)
 
 .PHONY: stage-inputs stage-inputs-case
 stage-inputs:
-	python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_STAMPS)
+	python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_STAMPS) --build $(STAGE_BUILD)
 
 stage-inputs-case:
 	rm -rf $(STAGE_DIR)/case_stamps && mkdir -p $(STAGE_DIR)/case_stamps
 	cp $(STAGE_STAMPS)/$$(ls $(STAGE_STAMPS) | grep -m1 "^2_.*stamp$$") $(STAGE_DIR)/case_stamps/
 	sed -i '1s/^/1/' $(STAGE_DIR)/case_stamps/*.stamp
-	! python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_DIR)/case_stamps \
+	! python3 scripts/stage_inputs.py --variant $(FLOW_VARIANT) --stamps $(STAGE_DIR)/case_stamps --build $(STAGE_BUILD) \
 	  > $(STAGE_DIR)/case_stamps.log 2>&1
 	grep -q "^DIFFERENT .*: line 1:" $(STAGE_DIR)/case_stamps.log
 	@echo "stage input check fails on the changed stamp"
@@ -698,6 +823,11 @@ else ifeq ($(FLOW_VARIANT),$(RECOVERY_VARIANT))
 SIGNOFF_CONFIG := $(RECOVERY_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
 SIGNOFF_CASES := clock-split-case
+else ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
+SIGNOFF_CONFIG := $(STATUS_SIGNOFF)
+SIGNOFF_INPUTS := status-write-source synth views
+SIGNOFF_CASES := status-terms-case spare-cells spare-cells-case spare-used-case mask-list mask-list-case \
+  SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_USED=$(ECO_DIR)/used_spares.txt
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
@@ -707,8 +837,11 @@ SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
 signoff: signoff-1.3
+
+signoff-1.4:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(STATUS_VARIANT) signoff-variant
 
 signoff-1.3:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(PLANNED_VARIANT) signoff-variant
@@ -746,13 +879,15 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench eco-bench eco-term-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+ci: bench eco-bench eco-term-case status-write-bench status-write-term-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk
 include model/model.mk
 include eco/eco.mk
+include eco/status_write/status_write.mk
 include scripts/account.mk
 include scripts/picture.mk
 include scripts/spares.mk
+include scripts/masks.mk
 include scripts/clock_picture.mk

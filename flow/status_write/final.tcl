@@ -1,0 +1,1 @@
+../recovery/final.tcl
