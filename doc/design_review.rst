@@ -292,3 +292,58 @@ The plan of release 1.3 had one reading before it was filed, whose five findings
      - moderate
      - Every incremental route gives cells of fixed or firm placement their status back and stops if one moved.
      - ``make spare-cells`` on the final database of the next recorded run.
+
+Release 1.4 metal-only ECO
+--------------------------
+
+The plan of release 1.4, a metal-only ECO on release 1.3's routed database, had one reading before it was filed. Its four findings are rows 54 to 57. Rows 58 to 61 are faults that the first trials of the ECO found on release 1.3's final database (trials s1 to s4, runs/eco_status_write.rst), which the reading did not have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 54
+     - A changed net stripped whole and routed again moves its Metal5 and Via4 wires. The new term reads nets that also leave the configuration handler across the macro column, where Metal5 carries west-east signals, so sign-off's frozen check on Metal5 and Via4 fails, and a route capped at Metal4 with Metal5 guides stops (DRT-0155).
+     - serious
+     - A changed net keeps its release 1.3 wires. The segment to a pin that leaves it is cut back below Via4 (``scripts/eco_branch.py cut``), and only the branch to each new pin is routed, on Metal2 to Metal4, in a scratch database in which the kept wires are fixed.
+     - Sign-off's frozen check with layers Via4, Metal5, TopVia1 and TopMetal1; ``make mask-list``; the router's rule check over each changed net's region and the shape-for-shape comparison of the spliced wires, in the ECO stage.
+   * - 55
+     - A spare chosen by distance alone can have its pins under another net's Metal2, which the held route cannot move.
+     - serious
+     - A spare gate is used only when no other net's Metal2 lies within 0.35 um of any pin that the edit connects, read from release 1.3's DEF without the changed nets' wires. Otherwise the same gate of the next nearest island is used.
+     - The edit report (spares passed over and chosen); the held route's empty violation report; sign-off's DRC and LVS.
+   * - 56
+     - A net tapped for the new term can already drive eight loads, and no buffer may be added under the fanout limit of 8.
+     - minor
+     - Every net that gains a load has at most seven before the edit, and the edit stops otherwise. The edit report gives each count.
+     - The edit report; sign-off's electrical check.
+   * - 57
+     - The spare cell check fails an island whose cells have logic inputs or a driven output, so it fails on every used spare.
+     - minor
+     - The check reads the ECO's list of used spare pins, checks those on their listed nets with the island's ties still placed, checks the rest as before, and fails a used spare that is not listed.
+     - ``make spare-cells`` on the ECO's final database, with ``make spare-used-case``.
+   * - 58
+     - The Metal2 rule of row 55 passed over every gate of the four islands nearest to the configuration handler, whose pins lie under clock leaf, reset and data nets. The chosen gates stand 263 to 541 um from the handler's cells, and the branches to them start 352 to 557 um from the kept wires that they join.
+     - moderate
+     - None in the edit. The term runs in the ``clk_cfg`` domain, whose 30 ns period leaves more than 22 ns of setup slack at each used spare's output.
+     - The timing of every mode at both corners before and after the edit, in the ECO stage.
+   * - 59
+     - Two long branches break the antenna rule: ``u_cfg_handler/_0797_`` into ``spare_24_nand2_1_1/A`` (Metal3 ratio 290 against 200) and then ``status_request_n`` into ``spare_39_nor2_1_0/B``. No diode may be added.
+     - serious
+     - The splice lists the changed nets over the rule, and the next held route blocks Metal2 and Metal3 across each such net's longest Metal3 guide three routing cells from the gate, so that the branch takes a Metal4 jumper there. Up to three routes.
+     - The splice's antenna check in the ECO stage; sign-off's antenna check.
+   * - 60
+     - An antenna check in the scratch database flags nets that pass on the real one, because the kept wires there are not joined to their driver, and jumpers added for those nets made a short at a blocked pin row.
+     - moderate
+     - The antenna check is made on the edited database after the splice, and only the nets that fail there get jumpers.
+     - The splice's antenna check.
+   * - 61
+     - The incremental global route on release 1.3's database kept each changed net's old guides and gave the new nets none, so a branch had no guide to its new pin.
+     - moderate
+     - The global route runs in the scratch database on Metal2 to Metal4, where the nets to route are the only regular nets, each joined to its kept wires through a block pin on them.
+     - The held route's guide counts and empty violation report in the ECO stage.

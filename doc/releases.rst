@@ -1,0 +1,152 @@
+Release history
+===============
+
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.3 is the release to integrate.
+
+The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
+
+=========== ======== ========================================= ========================================================
+release     commit   sign-off                                  make target
+=========== ======== ========================================= ========================================================
+1.4         none yet in progress, no run                       ``make signoff-1.4``
+1.3         012a29d  signoff_fifteenth, SIGNOFF PASS, release  ``make signoff`` (``make signoff-1.3``)
+                     run SIGNOFF PASS
+1.2         713ae57  signoff_eighth and signoff_ninth, SIGNOFF ``make signoff-1.2``
+                     FAIL
+1.1.1       288c368  signoff_seventh, SIGNOFF PASS, release    ``make signoff-1.1.1``
+                     run SIGNOFF PASS
+1.1         5850471  signoff_sixth, SIGNOFF FAIL on one goal   ``make signoff`` at 5850471
+1.0         1edebc7  signoff_fifth, SIGNOFF PASS, release run  ``make signoff-1.0``
+                     SIGNOFF PASS
+=========== ======== ========================================= ========================================================
+
+Release 1.4
+-----------
+
+Release 1.4 (variant ``status_write``, ``make signoff-1.4``) is a metal-only ECO on release 1.3's routed database. After it, the configuration handler refuses a write to the read-only ``status`` register. The ECO is in progress and has no sign-off run yet, so release 1.3 stays the release to integrate.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit 012a29d) is release 1.2's rebuild with a clock tree built by plan for the floorplan, in variant ``planned`` (flow/planned, Clock trees in the specification). It has quadrant trees on double-width trunks, a copy of each clock gate at its register groups, one head and two leaves above every register, a routed trim of leaf and head sizes, 40 spare cell islands and planned buffer trees on the scan enable, the domain resets and the domain holds.
+
+Each domain's sinks are split into four quadrants. The quadrants are reached from the clock unit by trunks at twice the minimum width and spacing, which cross the macro column along the unit's row and turn in their strip. Every register and SRAM clock pin sits behind the same cells below the quadrant's root: two node levels, a tap, a head (a copy of its clock gate, or a delay cell where it has none) and a leaf buffer. No tree builder, leaf pad, dummy load or lift remains. The clock stage only steps leaf and free head sizes on the routed wires. This trim pass took the three domains' spread from 0.542 to 0.397 ns on the routed database in 17 steps on 23 cells. Spare islands (runs/spare_cells.rst) and the planned buffer trees come in at placement. The tree-stage and routed trials are in runs/clock_plan_1_3.rst.
+
+Run signoff_fifteenth (runs/signoff_fifteenth.rst) built the release from a clean checkout of commit 012a29d with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, and the release run then gave SIGNOFF PASS (runs/release_1_3.rst). Runs signoff_tenth to signoff_fourteenth before it did not pass. They found and fixed the faults that kept the release from passing (runs/signoff_tenth.rst, runs/signoff_twelfth.rst). ``make signoff`` judges release 1.3 (``make signoff-1.3``), and it replaces release 1.1.1 as the release to integrate.
+
+The picture below is the final database of run signoff_fifteenth, drawn by ``make clock-picture`` (flow/clock_picture.tcl).
+
+.. figure:: ../runs/clock_tree_1_3.png
+   :alt: Release 1.3 clock trees and spare islands
+
+   Release 1.3, run signoff_fifteenth: the die with the SRAMs named, each domain's trunks and tree nets down to the taps drawn from driver to load, the taps, the clock gate copies and the spare islands.
+
+Its final database meets every target of the release (runs/signoff_fifteenth.rst).
+
+============================== ============ ===================
+figure                         release goal signoff_fifteenth
+============================== ============ ===================
+power, typical workload (mW)   46.0         42.954
+clock network power (mW)       10.0         9.189
+cell area (um2)                845,000      792,363
+func setup, slow (ns)          +0.050       +0.091
+hold, every mode (ns)          +0.030       +0.048
+============================== ============ ===================
+
+The clock report gives these arrivals. The release's limits are 2.65 ns of core insertion, 2.95 ns of divided insertion, 0.55 ns of skew in a domain and 0.45 ns between clocks.
+
+=============== ============================ =================
+domain          slow (ns)                    fast, skew (ns)
+=============== ============================ =================
+``clk_core``    2.111 to 2.512, skew 0.401   0.165
+``clk_ringlet`` 2.123 to 2.549, skew 0.427   0.216
+``clk_cfg``     2.313 to 2.638, skew 0.325   0.125
+between clocks  0.421                        0.222
+=============== ============================ =================
+
+Open items of release 1.3:
+
+- The clock margins are thin where the east strip's congestion reaches the tree. Every incremental route routes the twelve double-width drive and trunk nets again whole, since the detailed router cannot always take their kept wires (DRT-0206). In the clock stage of runs signoff_twelfth and signoff_fifteenth the ``clk_cfg`` trunk came out 197 um longer with an antenna diode, which set ``clk_cfg`` 0.155 ns later. The margin between clocks at the slow corner is 29 ps (runs/clock_plan_1_3.rst, review rows 49 to 51).
+- The east strip's Metal4 and Metal2 are 60 to 80% used, and its trunk and root nets detour to up to twice their length.
+- The trim pass cannot take a late domain's insertion down below a gate copy.
+- The ECO of releases 1.2 and 1.3 and its last round decide whether to run a setup session by subtracting a target in ns from a slack in seconds, so every setup session runs. It is left as the runs built it (runs/signoff_fifteenth.rst).
+
+Release 1.2
+-----------
+
+Release 1.2 (commit 713ae57) is a full rebuild of release 1.1.1's function in a flow variant of its own, ``recovery``. It has Metal5 straps across the core, clock buffers split in the clock stage, repeaters at sg13g2_buf_2, late clock gates lifted, and hold and ECO recovery. It is built from synthesis of the patched RTL, and its stage scripts and settings are in flow/recovery (runs/cell_account.rst, runs/recovery_placement.rst, runs/metal5_grid_core.rst, runs/clock_split.rst, runs/clock_gate_lift.rst). Its outline, pins, constraints, modes and macro placement are release 1.1.1's, and the stage inputs of releases 1.0 and 1.1.1 are unchanged (runs/stage_inputs.rst). ``make signoff-1.2`` builds it and runs ``signoff run signoff/rpr_fsu_recovery.toml``.
+
+Run signoff_eighth built it from a clean checkout. It failed on setup (-0.281 ns at the slow corner), one antenna ratio and three of the release's goals, and the clock report missed at both corners.
+
+Run signoff_ninth started from a clean checkout advanced in steps to commit 713ae57 (runs/signoff_ninth.rst). It met func setup (+0.078 ns) and hold (+0.042 ns) with DRC, LVS, antenna and electrical checks clean and a cell area of 851,801 um2. Both runs ended in SIGNOFF FAIL, so release 1.2 is not signed off.
+
+============================================ ============ =============
+figure, run signoff_ninth                    release goal result
+============================================ ============ =============
+placed cells                                 35,200       39,599
+power, typical workload (mW)                 47.5         48.254
+``clk_core`` insertion, slow (ns)            2.65         2.860
+``clk_core`` skew, slow (ns)                              0.693
+between clocks, slow (ns)                                 0.640
+============================================ ============ =============
+
+Its clock report met every limit at the fast corner and missed at the slow one. The new grid passed every check that reads it (grid, IR drop 0.111%, DRC and LVS).
+
+Each miss stood in signoff/pending with its figure and cause, after three attempts at each, so release 1.2 stays as made and not signed off. Its rows left signoff/pending before release 1.3's recorded run, and its open rows are kept in its records.
+
+The picture below is run signoff_ninth's final database, drawn by ``make grid-picture`` (flow/grid_picture.tcl). It shows the die with rows, the SRAMs named and the Metal5 and TopMetal1 straps, and a close view of the core with the rails, straps and via stacks.
+
+.. figure:: ../runs/grid_layout.png
+   :alt: Release 1.2 power grid
+
+   Release 1.2 attempt, run signoff_ninth: the whole die with the Metal5 straps across the core and the TopMetal1 straps, and a 120 um close view of the grid beside the group filter SRAM.
+
+Open items of release 1.2:
+
+- The tree misses at the slow corner. The tree stage's gate lift (runs/clock_gate_lift.rst) took the routed tree's late end in, but after the clock stage the ``u_ringlet1_add_buffer`` entry gates of the west strip still come 0.3 ns after the ``clk_core`` median, and ``u_copy_merge/core_run`` to ``order_write[2]`` sets 0.640 ns between clocks. The same lift on the routed database over-lifted gates and was left out.
+- The cell count has a floor of about 34,900 from the fanout limit, ties, port and SRAM pin buffers and trees before hold and antenna repair (runs/recovery_placement.rst).
+- The power is 0.75 mW over the goal, and most of the clock network's 13.90 mW is in an sg13g2_buf_16 on every tree leaf.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 (commit 288c368) makes the change of release 1.1 again on release 1.0's routed database, with a route that moves no other net. It is the same ECO with a new placement of the two gates and a new route (runs/eco_hop_mismatch_1_1_1.rst). Each gate takes the nearest fill sites whose pins no other net's Metal2 wire covers. The six changed nets are routed in a scratch database in which every other net, clock nets included, is fixed special wiring. Only their wires are copied back into the ECO's database, and the router's rule check over their region finds no violation. ``make signoff-1.1.1`` rebuilds it.
+
+Run signoff_seventh is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` with an empty HOME in a clean checkout and an empty build folder. Its record (runs/signoff_seventh.rst) says how the checkout was advanced once release 1.0's stages had been built, and holds release 1.1.1's own table of figures. It gave SIGNOFF PASS for ``signoff/rpr_fsu_hop_mismatch.toml`` with every ECO goal met (2 cells added, 0 removed, 0 moved, 6 nets rerouted), signoff/pending empty and every project script passing on the ECO's database with its failing case. ``signoff run --release`` on the same build then gave SIGNOFF PASS (runs/release_1_1_1.rst).
+
+Release 1.1.1 changes the function, pins, outline and clocks of release 1.1 in nothing, and its timing models and views replace release 1.1's. It stays signed off as it was made. It was the release to integrate until release 1.3 was signed off.
+
+The picture below is the final routed database of release 1.1.1 (run signoff_seventh), which is release 1.0's layout with two gates added. It is drawn by flow/eco_picture.tcl, the script of ``make eco-picture``. On the right, each gate (red) is shown with the nets of its A (green), B (yellow) and X (cyan) pins, ringlet 0 above and ringlet 1 below. runs/routed.png is the plain view of the same database (``make picture``).
+
+.. figure:: ../runs/eco_layout.png
+   :alt: Release 1.1.1 routed layout with the ECO gates
+
+   Routed layout of release 1.1.1: the whole die with its rows and the nine SRAMs named, the two ECO gates marked, and a close view of each gate with its three changed nets.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 5850471) is the ECO ``hop_mismatch`` on release 1.0's routed database (runs/eco_hop_mismatch.rst). After it, a duplicate no longer counts ``hop_mismatch`` (interface chapter, Receive decision). It adds one sg13g2_and2_1 for each ringlet in sites that held fill, in front of the ``hop_mismatch`` counter register, and reroutes the six nets that it changes. Sign-off's frozen check holds ports, pins, pin order, outline, clock trees and the placement of every cell of release 1.0. Its figures meet three of the ECO's goals (2 cells added, none removed or moved) and miss the fourth, because the detailed router rerouted 9 nets against the 6 that the netlist change touches. It is built by ``make signoff`` at commit 5850471.
+
+Run signoff_sixth is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` with an empty HOME in a clean checkout and an empty build folder (runs/signoff_sixth.rst says how the checkout was advanced once release 1.0's stages had been built). For ``signoff/rpr_fsu_hop_mismatch.toml`` it passed 30 checks, the lock, the frozen check, the fault, the gate-level runs and the whole DRC deck among them. It failed only the goal ``nets_rerouted`` (9, at most 6), which stood in signoff/pending until release 1.1.1. The release run read it as open, and the plain run was not repeated with it. The project's scan shift, four-state (on the patched RTL), clock report, model check, port margins, floorplan, divider phase and reset hold scripts passed on the ECO's database. ``signoff run --release`` cannot pass while the row is open (runs/release_1_1.rst).
+
+Release 1.1 stays as it was made. It is not signed off, for 9 nets rerouted against 6.
+
+Open items of releases 1.1 and 1.1.1:
+
+- Two mutants survive on both RTLs (doc/verification.rst). One is bit 21 of a ringlet counter, which no run reaches in the time allowed. The other is one bit of ringlet 1's repeat of the window test, whose fault shows only in a cycle that cannot occur at a shared edge. No mutant of the draw lies on the new term of releases 1.1 and 1.1.1. Its removal is a sign-off fault of the ECO configuration, which the bench catches, and ``make eco-term-case`` shows the same on release 1.0's RTL.
+- The views of releases 1.1 and 1.1.1 read the SPEF as the flow does, and their clock arrivals are up to 0.123 ns later than release 1.0's (integration notes, Release 1.1).
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 1edebc7) is the first release. Run signoff_fifth gave SIGNOFF PASS, and the release run then gave SIGNOFF PASS (runs/release_1_0.rst). Release 1.0 stays signed off. ``make signoff-1.0`` builds and signs off release 1.0 alone.
+
+The stages of release 1.0 are unchanged, so ``make`` at 8 threads rebuilds its layout exactly. In run signoff_seventh the final DEF and netlist were byte for byte those of signoff_sixth, though the database files differed from signoff_sixth's in scattered bytes from the clock stage on (runs/signoff_seventh.rst).
+
+Open items of releases 1.0 to 1.1.1:
+
+- The margin between clocks at the slow corner is 13 ps (0.487 ns against 0.5) in releases 1.0 to 1.1.1. The clock buffer split now runs in release 1.2's clock stage, and the closure ECO splits none there (runs/clock_split.rst), but release 1.2's tree missed by far more for other causes. The releases rebuild exactly at 8 threads.
+- Release 1.0's timing models were written with 2,039 gated clock nets left without parasitics by a plain SPEF read.
+- In releases 1.0 to 1.1.1 the Metal5 straps stand over the macros only (runs/metal5_grid.rst). Release 1.2's straps cross the core.
+- The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
