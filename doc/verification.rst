@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench (``tb/rpr_fsu_tb.sv``, module ``rpr_fsu_tb``) and a reference model in Python (``model/rpr_fsu_model.py``). Both were written from the interface chapter, not from the RTL. The testbench instantiates ``rpr_fsu`` with its default parameters, drives ``clk_core`` only, and configures the block only through ``cfg_in`` and ``cfg_out`` packets.
 
-The testbench and the model as committed are those of release 1.0 and still check release 1.0. Releases 1.1 and 1.1.1, which share the patches, change them by patches to a copy, as the Release 1.1 section describes.
+The testbench and the model as committed are those of release 1.0 and still check release 1.0. Releases 1.1 and 1.1.1, which share the patches, change them by patches to a copy, as the Release 1.1 section describes, and release 1.4 adds its own patches after those (Release 1.4 section).
 
 Testbench
 ---------
@@ -159,6 +159,15 @@ It must then pass on the patched copy. The target takes about 80 s on a loaded m
 
 The random duplicates catch it as well. ``workload``, ``short_frames`` and ``copy_order`` of the patched testbench fail on release 1.0's RTL with ``hop_mismatch`` out of its bounds on both ringlets.
 
+Release 1.4
+-----------
+
+Release 1.4 refuses a write to the read-only ``status`` register with status 1 and still takes its data word (Request and Registers sections of the interface chapter). Its patches are in ``eco/status_write`` and are applied after release 1.1's. ``make status-write-source`` builds the copy in ``build/eco_source_status_write``, and ``signoff/rpr_fsu_status_write.toml`` points at it. The model's ``serve`` refuses the write, and its self-test checks that the write is refused with its data word counted and no register changed, that ``status`` still reads back, that registers 0 to 5 are written and read back and that writes to targets 7 and 8 are still refused. The scripts in ``tests/cases`` do not change.
+
+The testbench checks the rule in ``config_meet``, since the bench already holds twelve runs. After the run's traffic it writes ``status`` four times, and each write must be answered with status 1 and a header-only response. One write carries a data word that would read as a read request header if it were not taken. After the writes it reads ``status``, reads register 3, writes a counter target (refused as before), writes register 4 and reads back registers 0 to 5.
+
+``make status-write-term-case`` builds the patched testbench with release 1.3's RTL and with release 1.4's copy. On release 1.3's RTL ``config_meet`` fails with ``write to status answered with status 0, expected 1 (refused)``, and on the copy it passes. Sign-off's fault ``tests/faults/status_term_removed.patch``, which removes the new term from the RTL patch, fails ``config_meet`` with the response header 10c1 where 11c1 is expected.
+
 Tolerances
 ----------
 
@@ -211,6 +220,8 @@ Known weaknesses
 ----------------
 
 No mutant of the release 1.1 draw lies on the new term, so its removal is caught only through ``make eco-term-case``, which is not part of the sign-off command. That target builds with the kit's Verilog cell models, not with the models that sign-off derives from Liberty, and runs only ``window``. The hop cases use one station and fixed sequence numbers. After a reset the random sequence numbers move 64 ahead, so no duplicate with another hop count meets a window entry that the reset left without its last write-back.
+
+No mutant of the release 1.4 draw lies on its new term either. Eight hand-made mutants of the term (the write inverted or held high, the comparison inverted or held, and address 7, 4, 2 and 14 in place of 6) each fail ``config_meet`` on the copy. They were run by hand and are not part of the sign-off command.
 
 The configuration waits are seen only through the response, to the nearest two ``clk_ringlet`` cycles, and they assume that a write on an idle block always takes the same time, which the ``config_wait`` run checks. The copy drop rule is checked loosely, as a drop near a full bank is accepted without proof that the bank was full. ``client_add_ready`` is required high only when both add buffers are empty, so a buffer that reports full too early by a few entries is not caught. The reset runs use frames of at most 12 beats so that a reset can be placed between frames. Duplicates and hop mismatches during the reset runs are limited, because the window entries of stations in flight are uncertain after a reset and the sequence numbers are moved 64 ahead to settle them.
 

@@ -132,7 +132,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 - doc/dft.rst: the scan chains and the scan shift and four-state simulations
 - doc/integration.rst: the integration notes for the chip team, with the outline, pins, clocks, port budgets, resets, test modes, power, views and open items (with the generated tables doc/integration_pins.rst and doc/integration_margins*.rst)
 - doc/releases.rst: the release history, with each release's change, sign-off runs, pictures and open items
-- eco/: the patches of releases 1.1 and 1.1.1 (RTL, model, testbench), their design file and make rules
+- eco/: the patches of releases 1.1 and 1.1.1 (RTL, model, testbench), their design file and make rules, and in eco/status_write those of release 1.4
+- runs/eco_status_write.rst: release 1.4's ECO, with the spares chosen, the changed nets' wires before and after, the route's trials, timing before and after and the mask list
 - runs/README.rst: the table of runs, with runs/signoff.csv holding the figures that sign-off's record check compares
 - runs/signoff_*.rst and runs/release_*.rst: the sign-off and release runs of each release
 - runs/: a record of each other run that decided something, and the cell accounts, the spare cell list and the layout pictures
