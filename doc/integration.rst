@@ -3,12 +3,37 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-Release 1.3's clock arrivals, power, IR drop and port margins are in its section below, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+
+Release 1.4
+-----------
+
+Release 1.4 is signed off and is the release to integrate (commit 65c4755, run signoff_sixteenth, runs/signoff_sixteenth.rst, runs/eco_status_write.rst and runs/release_1_4.rst). It changes one answer of the configuration handler. A write to the read-only ``status`` register (target 0, address 6) was answered with status 0 (done) up to release 1.3, and from release 1.4 it is refused with status 1, as a write to targets 6 to 8 is. Its data word is still taken, so the request length and ``cfg_in_ready`` are as before, and the write changes nothing in either release. Software that writes ``status`` must take status 1 as the answer. Reads of ``status`` and every other request are answered as before (interface chapter, Request and Registers).
+
+The change is made on release 1.3's routed database by metal layers alone, with four spare gates of release 1.3's spare islands. No cell is added, removed, moved or resized, and sign-off's frozen check holds the ports, pins, pin order, outline, clock trees, placement and base layers of release 1.3, and its wires and vias on Via4, Metal5, TopVia1 and TopMetal1. A chip that has taken release 1.3's base masks needs these masks again (``make mask-list``, XOR of the two GDS files per layer), and every other mask is release 1.3's:
+
+============== ==== ==============
+layer          GDS  XOR area (um2)
+============== ==== ==============
+Metal1         8/0  0.011
+Via1           19/0 0.217
+Metal2         10/0 264.564
+Via2           29/0 4.368
+Metal3         30/0 443.760
+Via3           49/0 2.310
+Metal4         50/0 205.964
+============== ==== ==============
+
+The abstract LEF is byte for byte release 1.3's. The timing models, netlist, SPEF and SDC are written again by ``make views`` into build/views_status_write, and the model check passed within 1.1 ps at each corner. The clock report gives release 1.3's arrivals and skews to within 0.001 ns at both corners (runs/signoff_sixteenth.rst), so release 1.3's clock table below stands. On the typical workload the block draws 42.958 mW, 9.190 mW of it in the clock network. Func setup is met by +0.091 ns at the slow corner and hold by +0.048 ns in every mode and corner, as in release 1.3. The used spares are marked in runs/spare_cells.rst. Thirty-six islands are untouched, and the four used islands keep their other gates for later changes.
+
+The port margins of run signoff_sixteenth, generated like the table under Port budgets. They differ from release 1.3's by at most 1 ps, on the configuration ports:
+
+.. include:: integration_margins_1_4.rst
 
 Release 1.3
 -----------
 
-Release 1.3 is signed off and is the release to integrate (commit 012a29d, run signoff_fifteenth, runs/signoff_fifteenth.rst and runs/release_1_3.rst). It rebuilds release 1.1.1's function from synthesis with a clock tree built by plan, spare cell islands and planned buffer trees on the scan enable, resets and holds (specification, Clock trees). Its views are written by ``make views`` into build/views_planned, and they replace release 1.1.1's for the chip.
+Release 1.3 is signed off (commit 012a29d, run signoff_fifteenth, runs/signoff_fifteenth.rst and runs/release_1_3.rst), and release 1.4 replaces it for integration. It rebuilds release 1.1.1's function from synthesis with a clock tree built by plan, spare cell islands and planned buffer trees on the scan enable, resets and holds (specification, Clock trees). Its views are written by ``make views`` into build/views_planned, and they replace release 1.1.1's for the chip.
 
 What did not change: pins, pin order, pin layers and places, outline, supply pins, clocks, resets, test modes, scan ports, constraints and port budgets are release 1.1.1's, and the abstract LEF of run signoff_fifteenth is byte for byte release 1.1.1's. The block grid is release 1.2's, with Metal5 straps across the core between the Metal1 rails and the TopMetal1 straps, which stay the supply pins.
 

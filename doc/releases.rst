@@ -1,15 +1,16 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.3 is the release to integrate.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.4 is the release to integrate.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-1.4         none yet in progress, no run                       ``make signoff-1.4``
-1.3         012a29d  signoff_fifteenth, SIGNOFF PASS, release  ``make signoff`` (``make signoff-1.3``)
+1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff`` (``make signoff-1.4``)
+                     run SIGNOFF PASS
+1.3         012a29d  signoff_fifteenth, SIGNOFF PASS, release  ``make signoff-1.3``
                      run SIGNOFF PASS
 1.2         713ae57  signoff_eighth and signoff_ninth, SIGNOFF ``make signoff-1.2``
                      FAIL
@@ -23,7 +24,39 @@ release     commit   sign-off                                  make target
 Release 1.4
 -----------
 
-Release 1.4 (variant ``status_write``, ``make signoff-1.4``) is a metal-only ECO on release 1.3's routed database. After it, the configuration handler refuses a write to the read-only ``status`` register. The ECO is in progress and has no sign-off run yet, so release 1.3 stays the release to integrate.
+Release 1.4 (commit 65c4755, variant ``status_write``) is a metal-only ECO on release 1.3's routed database. The configuration handler now refuses a write to the read-only ``status`` register with status 1 and still takes its data word, where release 1.3 answered it with status 0 (interface chapter, Request and Registers). The RTL, model and testbench changes are patches in eco/status_write, applied after release 1.1's to a copy of the sources. The ECO (runs/eco_status_write.rst) proves the terms that it taps against the request registers, makes the new term from four spare gates (two nand2, a nor2 and a mux2 of islands 22, 24, 39 and 36), and changes 18 nets. The changed nets keep their release 1.3 wires, and only the branches to the new pins are routed, on Metal2 to Metal4, in a scratch database that holds every other wire as fixed. Two long branches took a Metal4 jumper against the antenna rule. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and Via1 to Via3 change.
+
+Run signoff_sixteenth (runs/signoff_sixteenth.rst) built release 1.3 from synthesis and then the ECO, from a clean checkout of commit 65c4755 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS for ``signoff/rpr_fsu_status_write.toml`` with signoff/pending empty, and every project script passed with its failing case, the term check, the spare cell check with the used spares and the mask list included. The release run then gave SIGNOFF PASS (runs/release_1_4.rst). ``make signoff`` judges release 1.4 (``make signoff-1.4``), and it replaces release 1.3 as the release to integrate.
+
+The picture below is the final database of run signoff_sixteenth, drawn by ``make status-picture`` (flow/status_write/picture.tcl).
+
+.. figure:: ../runs/eco_status_write.png
+   :alt: Release 1.4 used spares and changed nets
+
+   Release 1.4, run signoff_sixteenth: the die with the SRAMs named, the changed nets highlighted and the four used spare gates named, and a close view of each used gate with the nets on its pins.
+
+============================== ============ ===================
+figure                         release goal signoff_sixteenth
+============================== ============ ===================
+cells added, removed, moved    0            0
+or resized
+nets rerouted                  18           18
+power, typical workload (mW)   46.0         42.958
+clock network power (mW)       10.0         9.190
+cell area (um2)                845,000      792,363
+func setup, slow (ns)          +0.050       +0.091
+hold, every mode (ns)          +0.030       +0.048
+============================== ============ ===================
+
+The clock report gives release 1.3's figures to within 0.001 ns at both corners, and the abstract LEF is byte for byte release 1.3's.
+
+Open items of release 1.4:
+
+- The Metal2 rule of the spare choice passed over every gate of the four islands nearest to the configuration handler, so the used gates stand 263 to 541 um away and the branches run up to 557 um. The term has more than 22 ns of setup slack in the ``clk_cfg`` domain, but two branches needed antenna jumpers (review rows 58 and 59).
+- The held route does not see the cuts of the kept vias where a branch joins a kept wire. The splice's rule check over each changed net's region and sign-off's DRC cover them.
+- No mutant of the sign-off draw lies on the new term. Eight hand-made mutants of it each fail the patched bench (doc/verification.rst), and the fault that removes the term fails it in sign-off.
+- The held route and the timing sessions of release 1.4 repeat parts of release 1.1.1's scripts, and scripts/eco_branch.py repeats scripts/eco_def.py's path reader with tapers added, because release 1.1.1's stage inputs must not change.
+- Release 1.3's open items stand, since release 1.4 keeps its clock trees and ECO results.
 
 Release 1.3
 -----------
@@ -32,7 +65,7 @@ Release 1.3 (commit 012a29d) is release 1.2's rebuild with a clock tree built by
 
 Each domain's sinks are split into four quadrants. The quadrants are reached from the clock unit by trunks at twice the minimum width and spacing, which cross the macro column along the unit's row and turn in their strip. Every register and SRAM clock pin sits behind the same cells below the quadrant's root: two node levels, a tap, a head (a copy of its clock gate, or a delay cell where it has none) and a leaf buffer. No tree builder, leaf pad, dummy load or lift remains. The clock stage only steps leaf and free head sizes on the routed wires. This trim pass took the three domains' spread from 0.542 to 0.397 ns on the routed database in 17 steps on 23 cells. Spare islands (runs/spare_cells.rst) and the planned buffer trees come in at placement. The tree-stage and routed trials are in runs/clock_plan_1_3.rst.
 
-Run signoff_fifteenth (runs/signoff_fifteenth.rst) built the release from a clean checkout of commit 012a29d with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, and the release run then gave SIGNOFF PASS (runs/release_1_3.rst). Runs signoff_tenth to signoff_fourteenth before it did not pass. They found and fixed the faults that kept the release from passing (runs/signoff_tenth.rst, runs/signoff_twelfth.rst). ``make signoff`` judges release 1.3 (``make signoff-1.3``), and it replaces release 1.1.1 as the release to integrate.
+Run signoff_fifteenth (runs/signoff_fifteenth.rst) built the release from a clean checkout of commit 012a29d with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, and the release run then gave SIGNOFF PASS (runs/release_1_3.rst). Runs signoff_tenth to signoff_fourteenth before it did not pass. They found and fixed the faults that kept the release from passing (runs/signoff_tenth.rst, runs/signoff_twelfth.rst). ``make signoff-1.3`` judges release 1.3, which replaced release 1.1.1 as the release to integrate until release 1.4.
 
 The picture below is the final database of run signoff_fifteenth, drawn by ``make clock-picture`` (flow/clock_picture.tcl).
 

@@ -71,4 +71,8 @@ signoff_thirteenth    9707724, 1.3 attempt       6_1_eco stopped  equal to signo
 signoff_fourteenth    a5bfbb9, 1.3 attempt       5_2 stopped      none                                                    none         none                           0         none    none    none
 signoff_fifteenth     012a29d, release 1.3       whole run        func +0.091 (all clocks), shift and capture +12.759     0.00         met, +0.048 fast               0         clean   38,606  792,363
 release_1_3           012a29d, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.048 fast               unread    clean   38,606  792,363
+status_trials         s1 to s4, release 1.3 db   6_2_eco of 1.4   ECO route trials: guides, held wires, jumpers            unread       unread                         none      s2: 2   38,606  792,363
+status_trial_signoff  tree before 9d23246, s4 db sign-off only    FAIL on nets_rerouted 18 (placeholder 0) and record     0.00         met, +0.048 fast               none      clean   38,606  792,363
+signoff_sixteenth     65c4755, release 1.4       whole run        func +0.091 (all clocks), shift and capture +12.758     0.00         met, +0.048 fast               0         clean   38,606  792,363
+release_1_4           65c4755, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.048 fast               unread    clean   38,606  792,363
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

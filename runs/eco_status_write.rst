@@ -76,7 +76,7 @@ route jumpers                                              splice
 
 A jumper is a blockage on Metal2 and Metal3, a quarter routing cell wide and 17 cells high, across the net's longest Metal3 guide three cells from the gate, in the scratch database alone. The branch crosses it on Metal4, which breaks the Metal3 run that the gate sees before Metal4 is made.
 
-Trials s1 to s4 found the method:
+A sign-off run on trial s4's database (before the ``nets_rerouted`` goal was set, with a placeholder of 0) passed every check but that goal, which read 18, and the record check, which had no row yet. Trials s1 to s4 found the method:
 
 - s1: an incremental global route on release 1.3's database kept each changed net's stored guides and gave the new nets none, so a branch had no guide to its new pin. The global route moved into the scratch database (review row 61).
 - s2: with only the nearest kept shape as the block pin and the rest of the kept wires left out of the scratch database, the splice's rule check found a short between ``cfg_access_address[2]`` and ``_0797_`` on Metal3 and a same-net spacing violation at the end of ``_0797_``'s block pin. The kept wires are now held as their own special nets, and the block pin takes every shape that touches the nearest one on its layer.

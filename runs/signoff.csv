@@ -55,3 +55,17 @@ rpr_fsu_recovery,setup_slack_ns,0.078245
 rpr_fsu_recovery,synth_cells,28591
 rpr_fsu_recovery,timed_endpoints,51728
 rpr_fsu_recovery,wire_length_um,4.76042e+06
+rpr_fsu_status_write,bench_decision_cycles,8
+rpr_fsu_status_write,bench_transit_latency,9
+rpr_fsu_status_write,cell_area_um2,792363
+rpr_fsu_status_write,core_area_um2,2.68532e+06
+rpr_fsu_status_write,die_area_um2,2.75628e+06
+rpr_fsu_status_write,excepted_endpoints,0
+rpr_fsu_status_write,exceptions,6
+rpr_fsu_status_write,hold_slack_ns,0.047977
+rpr_fsu_status_write,period_ns,7.5
+rpr_fsu_status_write,power_mw,42.9585
+rpr_fsu_status_write,setup_slack_ns,0.091334
+rpr_fsu_status_write,synth_cells,27842
+rpr_fsu_status_write,timed_endpoints,52875
+rpr_fsu_status_write,wire_length_um,4.63218e+06

@@ -46,3 +46,5 @@ Release 1.3's stages (variant ``planned``) are compared in the same way. Run sig
    stage input check fails on the changed stamp
 
 The same checkout gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal`` against run signoff_seventh's stamps, now without a checkout at that run's path. A copy of the ``6_2_eco`` stamp with the hash of flow/planned/eco_last.tcl changed failed on its line 10. Release 1.3's stages therefore rebuild unchanged as long as the scripts and settings of variant ``planned`` stay as they are.
+
+Release 1.4 adds its own variant and leaves these stages alone. In the checkout of run signoff_sixteenth (commit 65c4755, release 1.4), ``make stage-inputs FLOW_VARIANT=planned`` gave ``stage inputs: 20 of 20 stamps of planned equal`` against run signoff_fifteenth's stamps and against the stamps that run signoff_sixteenth itself wrote, and the release 1.3 final DEF that it built is byte for byte run signoff_fifteenth's. At the head that records it, base gave 19 of 19 and hop_mismatch 3 of 3 against run signoff_seventh's stamps, and planned 20 of 20 against run signoff_fifteenth's.

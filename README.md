@@ -2,49 +2,49 @@
 
 Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die.
 
-The block runs on a 133.3 MHz core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Its outline is fixed at a 1,384.80 x 1,939.14 um core and a 1,404.96 x 1,961.82 um die. Release 1.3, the release to integrate, has 38,606 placed cells, 560 of them in 40 spare islands kept for changes made by metal layers alone. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
+The block runs on a 133.3 MHz core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Its outline is fixed at a 1,384.80 x 1,939.14 um core and a 1,404.96 x 1,961.82 um die. Release 1.4, the release to integrate, is release 1.3 with one change made by metal layers alone. It has 38,606 placed cells, 560 of them in 40 spare islands kept for such changes, of which it uses four gates. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
 
-<img src="runs/clock_tree_1_3.png" width="360" alt="Release 1.3, run signoff_fifteenth: the die with the SRAMs named, each domain's clock trunks and tree nets down to the taps, the clock gate copies and the spare islands">
+<img src="runs/eco_status_write.png" width="480" alt="Release 1.4, run signoff_sixteenth: the die with the changed nets and the four used spare gates, and a close view of each used gate">
 
-Release 1.3's final database (run signoff_fifteenth) with the nine SRAMs, each domain's clock trunks and tree nets down to the taps, the clock gate copies and the 40 spare islands, drawn by `make clock-picture`.
+Release 1.4's final database (run signoff_sixteenth) with the SRAMs named, the 18 nets that its metal-only change touches and the four spare gates that it uses, beside a close view of each gate, drawn by `make status-picture`.
 
 ## Targets and results
 
-Figures are from run signoff_fifteenth, the whole `make signoff-1.3` of release 1.3 (`signoff run signoff/rpr_fsu_planned.toml` and the project's own scripts on the final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. Release 1.3's figures beside release 1.1.1's and 1.2's are in runs/signoff_fifteenth.rst. Release 1.1.1's own table is in runs/signoff_seventh.rst, and release 1.2's is in runs/signoff_ninth.rst.
+Figures are from run signoff_sixteenth, the whole `make signoff-1.4` of release 1.4 (release 1.3 built from synthesis, the ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's own scripts on the final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. Release 1.4's ECO is recorded in runs/eco_status_write.rst, and release 1.3's figures beside release 1.1.1's and 1.2's are in runs/signoff_fifteenth.rst. Release 1.1.1's own table is in runs/signoff_seventh.rst, and release 1.2's is in runs/signoff_ninth.rst.
 
 | target | specification | result | run |
 |---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.091 ns (release goal +0.050) | signoff_fifteenth |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.048 ns (release goal +0.030) | signoff_fifteenth |
-| scan shift and capture setup | 40 ns period | met, +12.759 ns | signoff_fifteenth |
-| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_fifteenth |
-| transit latency | at most 12 ringlet cycles | 9 | signoff_fifteenth |
-| insertion delay | 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95 at slow) | slow 2.512 / 2.549 / 2.638 ns, fast 1.081 / 1.112 / 1.166 ns | signoff_fifteenth |
-| skew | 0.6 ns in a domain, 0.5 ns across (release: 0.55 / 0.45 at each corner) | slow 0.401 / 0.427 / 0.325 ns, 0.421 ns across; fast 0.165 / 0.216 / 0.125 ns, 0.222 ns across | signoff_fifteenth |
-| port register skew, clock pin slew | sign-off's limits | met, port skew 0.187 ns, clock pin slew 97.1 ps at typical | signoff_fifteenth |
-| slew, capacitance, fanout | Liberty and SDC limits | met | signoff_fifteenth |
-| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_fifteenth |
-| starting utilization | 50% | 50.0% | signoff_fifteenth (check-floorplan) |
-| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_fifteenth (check-floorplan) |
-| pin sides | ringlets west, client east, configuration north, pass-through north and south | held; abstract LEF byte for byte release 1.1.1's | signoff_fifteenth (check-floorplan) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_fifteenth |
-| size | about 32,000 placed cells | 28,591 synthesized from the patched RTL, 38,606 placed with tree, repeater, hold, ECO and 560 spare cells (runs/cell_account_1_3.rst) | signoff_fifteenth |
-| cell area | release goal 845,000 um2 | 792,363 um2, spares included | signoff_fifteenth |
-| power, typical workload | release goal 46.0 mW, clock network 10.0 mW | 42.954 mW, clock network 9.189 mW | signoff_fifteenth |
-| coverage | 90% lines and branches | 99.8% lines, 98.5% branches (patched RTL) | signoff_fifteenth |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL) | signoff_fifteenth |
-| gate-level runs | every run on both netlists | 24 of 24 | signoff_fifteenth |
-| equivalence, RTL match, crossings, structure | proved | passed, against the patched RTL and its synthesis | signoff_fifteenth |
-| DRC | clean, no waiver | clean, 862 KLayout rules (sign-off notes that density was not checked) | signoff_fifteenth |
-| LVS | clean | passed | signoff_fifteenth |
-| antenna | no violation | none | signoff_fifteenth |
-| static IR drop | 3% per rail | 0.077% (0.92 mV) at 42.954 mW, with ideal supplies at the block's TopMetal1 pins, Metal5 straps across the core | signoff_fifteenth |
-| timing model against block | within 20 ps | 1.1 ps worst over 148 figures at each corner | signoff_fifteenth (model-check) |
-| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,958 flops (40 of them spare), no mismatch on the final netlist | signoff_fifteenth (scan-shift) |
-| four-state after reset | no unknown control output | none in 1,528 cycles, patched RTL | signoff_fifteenth (four-state) |
-| divider phase | both divided clocks rise on the first edge | passed | signoff_fifteenth (divider-phase) |
-| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_fifteenth (reset-hold) |
-| spare cells | about 1% of the cells, for metal-only changes | 40 islands, 560 cells, 6,967 um2, fixed, flops chained (runs/spare_cells.rst) | signoff_fifteenth (spare-cells) |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.091 ns (release goal +0.050) | signoff_sixteenth |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.048 ns (release goal +0.030) | signoff_sixteenth |
+| scan shift and capture setup | 40 ns period | met, +12.759 ns | signoff_sixteenth |
+| decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_sixteenth |
+| transit latency | at most 12 ringlet cycles | 9 | signoff_sixteenth |
+| insertion delay | 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95 at slow) | slow 2.512 / 2.549 / 2.639 ns, fast 1.081 / 1.112 / 1.166 ns | signoff_sixteenth |
+| skew | 0.6 ns in a domain, 0.5 ns across (release: 0.55 / 0.45 at each corner) | slow 0.401 / 0.427 / 0.325 ns, 0.422 ns across; fast 0.165 / 0.216 / 0.125 ns, 0.223 ns across | signoff_sixteenth |
+| port register skew, clock pin slew | sign-off's limits | met, port skew 0.187 ns, clock pin slew 97.1 ps at typical | signoff_sixteenth |
+| slew, capacitance, fanout | Liberty and SDC limits | met | signoff_sixteenth |
+| die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_sixteenth |
+| starting utilization | 50% | 50.0% | signoff_sixteenth (check-floorplan) |
+| aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_sixteenth (check-floorplan) |
+| pin sides | ringlets west, client east, configuration north, pass-through north and south | held; abstract LEF byte for byte release 1.3's and 1.1.1's | signoff_sixteenth (check-floorplan) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_sixteenth |
+| size | about 32,000 placed cells | 28,591 synthesized from release 1.3's patched RTL, 38,606 placed with tree, repeater, hold, ECO and 560 spare cells (runs/cell_account_1_3.rst) | signoff_fifteenth and signoff_sixteenth |
+| cell area | release goal 845,000 um2 | 792,363 um2, spares included | signoff_sixteenth |
+| power, typical workload | release goal 46.0 mW, clock network 10.0 mW | 42.958 mW, clock network 9.190 mW | signoff_sixteenth |
+| coverage | 90% lines and branches | 99.8% lines, 98.5% branches (release 1.4's patched RTL) | signoff_sixteenth |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (release 1.4's patched RTL) | signoff_sixteenth |
+| gate-level runs | every run on both netlists | 24 of 24 | signoff_sixteenth |
+| equivalence, RTL match, crossings, structure | proved | passed, against release 1.4's patched RTL and its synthesis | signoff_sixteenth |
+| DRC | clean, no waiver | clean, 862 KLayout rules (sign-off notes that density was not checked) | signoff_sixteenth |
+| LVS | clean | passed | signoff_sixteenth |
+| antenna | no violation | none | signoff_sixteenth |
+| static IR drop | 3% per rail | 0.077% (0.92 mV) at 42.958 mW, with ideal supplies at the block's TopMetal1 pins, Metal5 straps across the core | signoff_sixteenth |
+| timing model against block | within 20 ps | 1.1 ps worst over 148 figures at each corner | signoff_sixteenth (model-check) |
+| scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,958 flops (40 of them spare), no mismatch on the final netlist | signoff_sixteenth (scan-shift) |
+| four-state after reset | no unknown control output | none in 1,528 cycles, release 1.4's patched RTL | signoff_sixteenth (four-state) |
+| divider phase | both divided clocks rise on the first edge | passed | signoff_sixteenth (divider-phase) |
+| domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_sixteenth (reset-hold) |
+| spare cells | about 1% of the cells, for metal-only changes | 40 islands, 560 cells, 6,967 um2, fixed, flops chained, 4 gates used by release 1.4 (runs/spare_cells.rst) | signoff_sixteenth (spare-cells) |
 
 The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
@@ -52,8 +52,8 @@ The IR drop is measured with ideal supplies at the block's pins, and the SRAM fi
 
 | release | commit | change | sign-off | make target |
 |---|---|---|---|---|
-| 1.4 | in progress | metal-only ECO on release 1.3 (variant `status_write`) that refuses a write to the read-only `status` register | in progress, no run yet | `make signoff-1.4` |
-| 1.3 | 012a29d | release 1.2's rebuild (variant `planned`) with a clock tree planned for the floorplan, 40 spare islands and planned buffer trees | signoff_fifteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff` (`make signoff-1.3`) |
+| 1.4 | 65c4755 | metal-only ECO on release 1.3 (variant `status_write`) that refuses a write to the read-only `status` register, with four spare gates and Metal1 to Metal4 | signoff_sixteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff` (`make signoff-1.4`) |
+| 1.3 | 012a29d | release 1.2's rebuild (variant `planned`) with a clock tree planned for the floorplan, 40 spare islands and planned buffer trees | signoff_fifteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff-1.3` |
 | 1.2 | 713ae57 | full rebuild of release 1.1.1's function (variant `recovery`) with Metal5 straps across the core | signoff_eighth and signoff_ninth, SIGNOFF FAIL (signoff_ninth on the placed cell and power goals), not signed off | `make signoff-1.2` |
 | 1.1.1 | 288c368 | release 1.1's change made again on release 1.0's routed database with a route that moves no other net | signoff_seventh, SIGNOFF PASS and release SIGNOFF PASS | `make signoff-1.1.1` |
 | 1.1 | 5850471 | a duplicate no longer counts `hop_mismatch`, as an ECO on release 1.0's routed database | signoff_sixth, SIGNOFF FAIL on one ECO goal (9 nets rerouted against 6), not signed off | `make signoff` at 5850471 |
@@ -63,15 +63,15 @@ Each release's change, runs, pictures and open items are described in the releas
 
 ## Status
 
-Release 1.3 is signed off and is the release to integrate, and `make signoff` judges it. The figures above come from commit 012a29d, built in run signoff_fifteenth from a clean checkout with an empty build folder and an empty HOME, and signoff/pending is empty. Release 1.4 is in progress and has no sign-off run yet. Releases 1.0 and 1.1.1 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off.
+Release 1.4 is signed off and is the release to integrate, and `make signoff` judges it (`make signoff-1.4`). The figures above come from commit 65c4755, built in run signoff_sixteenth from a clean checkout with an empty build folder and an empty HOME, and signoff/pending is empty. That run built release 1.3 from synthesis and then release 1.4's ECO on it, and the release run that followed passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off.
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares.
 
-Open in release 1.3:
+Open in release 1.4:
 
-- The margin between clocks at the slow corner is 29 ps. Where the east strip's congestion reaches the tree, the `clk_cfg` trunk came out 197 um longer with an antenna diode in the clock stage's route (review rows 49 to 51).
-- The ECO and its last round subtract a setup target in ns from a slack in seconds, so every setup session runs. It is left as the runs built it.
-- Two mutants survive on both RTLs (doc/verification.rst). No run reaches the one on bit 21 of a ringlet counter in the time allowed. The other, on one bit of ringlet 1's repeat of the window test, shows only in a cycle that cannot occur at a shared edge.
+- The Metal2 rule of the spare choice passed over every gate of the four islands nearest to the configuration handler, so the used gates stand 263 to 541 um away, and two long branches needed a Metal4 jumper against the antenna rule (review rows 58 and 59). The term keeps more than 22 ns of setup slack.
+- No mutant of the sign-off draw lies on the new term. Eight hand-made mutants of it fail the patched bench.
+- Release 1.3's open items stand: the margin between clocks at the slow corner is 29 ps (0.422 ns against 0.45), the ECO and its last round subtract a setup target in ns from a slack in seconds, and two mutants survive on both RTLs (doc/verification.rst).
 
 The open items of every release, the earlier ones included, are listed in the release history.
 
@@ -100,7 +100,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted (release 1.3, `FLOW_VARIANT=planned`: the split pass, then the trim pass of leaf and free head sizes) |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1.1's into build/views_hop_mismatch) |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
-| `make signoff` | the newest signed-off release (`make signoff-1.3`) |
+| `make signoff` | the newest signed-off release (`make signoff-1.4`) |
 | `make signoff-1.4` | release 1.4: release 1.3 built from synthesis (`make signoff-1.3`'s stages), then the `status_write` ECO on its final database (term check, spare choice, edit, cut-back, held route of the branches on Metal2 to Metal4, splice with the rule and antenna checks, timing of every mode at both corners before and after), its final database, GDS and views, the synthesis of release 1.4's copy, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's scripts with their failing cases, the term check, the spare cell check with the used spares and the mask list included |
 | `make signoff-1.3` | release 1.3: variant `planned` from synthesis of the patched copy to GDS and views (spare islands, planned fanout trees, the planned clock tree, the clock stage's split and trim passes, the ECO and its last round), then `signoff run signoff/rpr_fsu_planned.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase, reset hold, clock fanout and spare cell scripts with their failing cases |
 | `make signoff-1.2` | release 1.2: variant `recovery`, the same way with `signoff run signoff/rpr_fsu_recovery.toml`; release 1.2's open rows are in its records, not in signoff/pending |
