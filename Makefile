@@ -44,6 +44,19 @@ REBUILD_VARIANTS := $(RECOVERY_VARIANT) $(PLANNED_VARIANT)
 STATUS_VARIANT := status_write
 STATUS_SIGNOFF := signoff/rpr_fsu_status_write.toml
 STATUS_SOURCE := $(ROOT)/build/eco_source_status_write
+# Release 2.0 (variant grade150) is the 150 MHz grade of release 1.4's function: a
+# full rebuild from synthesis of release 1.4's patched copy with the grade's own timing
+# patches on top (eco/grade150), at the grade's clocks and on release 1.4's outline and
+# pins. It runs release 1.3's stage scripts (links in flow/grade150 to flow/planned)
+# with its own settings and constraints, and scripts of its own where the grade changes
+# them. The checks that read flow_dir's constraints run from its folder as well (FT).
+GRADE_VARIANT := grade150
+GRADE_SIGNOFF := signoff/rpr_fsu_grade150.toml
+GRADE_SOURCE := $(ROOT)/build/eco_source_grade150
+# variants that run release 1.3's flow, and those that rebuild release 1.1.1's function
+PLANNED_LIKE := $(PLANNED_VARIANT) $(GRADE_VARIANT)
+REBUILD_LIKE := $(REBUILD_VARIANTS) $(GRADE_VARIANT)
+FT := flow
 ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/design.json
@@ -52,6 +65,11 @@ else ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
 RTL_FILES := $(patsubst $(ROOT)/%,$(STATUS_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/status_write/design.json
 FS := flow/$(FLOW_VARIANT)
+else ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+RTL_FILES := $(patsubst $(ROOT)/%,$(GRADE_SOURCE)/%,$(RTL_FILES))
+DESIGN_JSON := eco/grade150/design.json
+FS := flow/$(FLOW_VARIANT)
+FT := $(FS)
 else
 FS := flow
 endif
@@ -59,7 +77,11 @@ ORFS_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rpr_fsu/$(FLOW_VARIANT)
 ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)" \
-  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad)
+  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) $(ORFS_GRADE)
+# The grade synthesizes against its own functional SDC and maps for its clock period.
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ORFS_GRADE := SDC_FILE=$(ROOT)/$(FS)/rpr_fsu_func.sdc ABC_CLOCK_PERIOD_IN_PS=6667
+endif
 OPENROAD = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -75,9 +97,12 @@ endef
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rpr_fsu_func.sdc
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+SYNTH_INPUTS += $(FS)/rpr_fsu_func.sdc
+endif
 
 $(STAMP_DIR)/synth.stamp: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES) ADD_DEPTH=$(ADD_DEPTH))
+	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES) ADD_DEPTH=$(ADD_DEPTH)$(if $(ORFS_GRADE), $(ORFS_GRADE)))
 
 $(ORFS_RESULTS)/1_synth.odb: $(STAMP_DIR)/synth.stamp
 	$(ORFS) clean_synth
@@ -93,6 +118,9 @@ endif
 ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
 $(STAMP_DIR)/synth.stamp: status-write-source
 endif
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+$(STAMP_DIR)/synth.stamp: grade150-source
+endif
 
 # own OpenROAD stages, each saving a database
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
@@ -105,6 +133,10 @@ endif
 ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
 STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
   $(FS)/stage.tcl $(FS)/settings.tcl
+endif
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
+  $(FS)/stage.tcl $(FS)/settings.tcl $(FS)/rpr_fsu_func.sdc
 endif
 
 define own_stage
@@ -123,7 +155,7 @@ $(eval $(call own_stage,2_4_scan,$(STAGE_DIR)/2_3_pins.odb,scan_swap))
 $(eval $(call own_stage,2_5_pdn,$(STAGE_DIR)/2_4_scan.odb,pdn))
 # Release 1.3's placement and stitch stages run release 1.2's scripts, then add the
 # spare islands and the planned high-fanout trees.
-ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 PLACE_INPUTS := flow/recovery/global_place.tcl
 STITCH_INPUTS := flow/recovery/scan_stitch.tcl $(FS)/fanout_trees.tcl
 endif
@@ -149,7 +181,7 @@ place: $(PLACED)
 # unconstrained endpoints, unmatched constraints, illegal macros and loose supplies
 check-place: $(PLACED)
 	for mode in func shift capture; do \
-	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_place.tcl > $(STAGE_DIR)/check_$$mode.log 2>&1 \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) $(FT)/check_place.tcl > $(STAGE_DIR)/check_$$mode.log 2>&1 \
 	    || { grep -E "ERROR|Error|FAIL" $(STAGE_DIR)/check_$$mode.log; exit 1; }; \
 	  tail -1 $(STAGE_DIR)/check_$$mode.log; \
 	done
@@ -158,7 +190,7 @@ check-place: $(PLACED)
 .PHONY: check-place-case
 check-place-case: $(PLACED)
 	! env SIGNOFF_MODE=func SDC=tests/cases/constraints_unknown_port.sdc \
-	  $(OPENROAD) flow/check_place.tcl > $(STAGE_DIR)/case_unknown_port.log 2>&1
+	  $(OPENROAD) $(FT)/check_place.tcl > $(STAGE_DIR)/case_unknown_port.log 2>&1
 	grep -q "match nothing: .*client_add_strobe" $(STAGE_DIR)/case_unknown_port.log
 	@echo "check-place fails on the unknown port"
 
@@ -183,7 +215,7 @@ check-floorplan-cases: $(PLACED)
 # no domain clear reaches another domain or the domain's own SRAM enables while it is held
 .PHONY: reset-hold reset-hold-case
 reset-hold: $(PLACED)
-	env HOLD_ODB=$(PLACED) $(OPENROAD) flow/reset_hold_check.tcl > $(STAGE_DIR)/reset_hold.log 2>&1 \
+	env HOLD_ODB=$(PLACED) $(OPENROAD) $(FT)/reset_hold_check.tcl > $(STAGE_DIR)/reset_hold.log 2>&1 \
 	  || { cat $(STAGE_DIR)/reset_hold.rpt; tail -1 $(STAGE_DIR)/reset_hold.log; exit 1; }
 	cat $(STAGE_DIR)/reset_hold.rpt
 	tail -1 $(STAGE_DIR)/reset_hold.log
@@ -192,16 +224,16 @@ reset-hold-case: $(PLACED)
 	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/loose_hold.odb \
 	  openroad -no_init -no_splash -exit tests/cases/reset_hold_cut.tcl > $(STAGE_DIR)/case_loose_hold_odb.log 2>&1
 	! env HOLD_ODB=$(STAGE_DIR)/loose_hold.odb HOLD_REPORT=$(STAGE_DIR)/case_loose_hold.rpt \
-	  $(OPENROAD) flow/reset_hold_check.tcl > $(STAGE_DIR)/case_loose_hold.log 2>&1
+	  $(OPENROAD) $(FT)/reset_hold_check.tcl > $(STAGE_DIR)/case_loose_hold.log 2>&1
 	grep -A1 "^cfg clear" $(STAGE_DIR)/case_loose_hold.rpt | grep -q " [1-9][0-9]* outside the domain"
 	grep -q "clk_core u_cfg_handler/.* to u_add_dispatch/" $(STAGE_DIR)/case_loose_hold.rpt
 	@echo "reset hold check fails on the configuration values without their hold"
 
 # clock trees, routing and the final database
-ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_LIKE)),)
 CTS_INPUTS := flow/recovery/clock_unit.tcl
 endif
-ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 CTS_INPUTS += $(FS)/fanout_trees.tcl
 endif
 $(eval $(call own_stage,4_1_cts,$(PLACED),cts,$(CTS_INPUTS)))
@@ -225,7 +257,7 @@ CLOCK_ECO_INPUTS := $(STAGE_DIR)/5_2_route.odb $(STAGE_COMMON) $(FS)/clock_eco.t
 # Release 1.2 splits the clock nets over the fanout limit ahead of the other passes, so
 # that the lift pass measures the tree that sign-off reads, and the stage stops if any
 # clock net ends over the limit (runs/clock_split.rst).
-ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_LIKE)),)
 CLOCK_ECO_PASSES := split wires lift
 CLOCK_ECO_INPUTS += $(FS)/clock_split.tcl
 CLOCK_ECO_CHECK = env CLOCK_ECO_PASS=check CLOCK_ECO_INPUT=$$input $(OPENROAD) $(FS)/clock_split.tcl \
@@ -235,7 +267,7 @@ endif
 # Release 1.3's tree is balanced by its structure, so its clock stage splits the leaf
 # nets that antenna diodes took over the fanout limit and then trims the routed tree by
 # leaf and free head sizes alone (flow/planned/clock_trim.tcl), with no lifts or pads.
-ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 CLOCK_ECO_PASSES := split trim
 CLOCK_ECO_INPUTS += $(FS)/clock_trim.tcl
 endif
@@ -282,12 +314,12 @@ ECO_HOLD_SESSIONS := func:slow:electrical func:fast:hold func:slow:hold shift:fa
 # In release 1.2 the reroute took func setup from -0.036 to -0.268 ns at the slow corner
 # (run signoff_eighth), so setup is repaired once more on the rerouted wires, ahead of
 # the hold sessions.
-ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_LIKE)),)
 ECO_HOLD_SESSIONS := func:slow:electrical func:slow:setup func:fast:hold func:slow:hold shift:fast:hold shift:slow:hold
 endif
 # In release 1.2 the clock stage leaves no clock net over the fanout limit, and the
 # ECO's setup session must then split none.
-ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_LIKE)),)
 ECO_CLOCK_CHECK = for log in $(ECO_DIR)/*_setup.log; do test -s $$log || exit 1; \
   ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done;
 endif
@@ -417,11 +449,11 @@ endif
 # setup session buffers weak drivers on the extracted wires before repair_timing and
 # runs no repair_design. After that round's route the wires are extracted again, and
 # nets over their electrical limits get strong buffers and a last route.
-ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
+ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_LIKE)),)
 ECO_LAST_DIR := $(STAGE_DIR)/eco_last
 ECO_LAST_SESSIONS := func:slow:setup func:fast:hold func:slow:hold shift:fast:hold
 # Release 1.3 checks hold in capture mode at the fast corner in the last round too.
-ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 ECO_LAST_SESSIONS += capture:fast:hold
 endif
 ECO_LAST_CHECKS := func:slow:electrical
@@ -637,7 +669,7 @@ views: $(GDS)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  test -s $(STAGE_DIR)/6_final_$$corner.spef; \
-	  env VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	  env VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) $(FT)/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
 	  cp $(STAGE_DIR)/6_final_$$corner.spef $(VIEWS_DIR)/rpr_fsu_$$corner.spef; \
@@ -645,7 +677,7 @@ views: $(GDS)
 	test -s $(VIEWS_DIR)/rpr_fsu.lef
 	cp $(GDS) $(VIEWS_DIR)/rpr_fsu.gds
 	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
-	cp flow/rpr_fsu_*.sdc $(VIEWS_DIR)/
+	cp $(FT)/rpr_fsu_*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
 # the timing model of each corner against the block's own timing on the same
@@ -654,7 +686,7 @@ views: $(GDS)
 model-check:
 	for corner in slow typ fast; do \
 	  test -s $(VIEWS_DIR)/rpr_fsu_$$corner.lib; \
-	  env MODEL_CORNER=$$corner MODEL_FIGURES=$(STAGE_DIR)/model_block_$$corner.csv $(OPENROAD) flow/model_check.tcl \
+	  env MODEL_CORNER=$$corner MODEL_FIGURES=$(STAGE_DIR)/model_block_$$corner.csv $(OPENROAD) $(FT)/model_check.tcl \
 	    > $(STAGE_DIR)/model_check_$$corner.log 2>&1 || { tail -20 $(STAGE_DIR)/model_check_$$corner.log; exit 1; }; \
 	done
 	status=0; for corner in slow typ fast; do \
@@ -725,7 +757,7 @@ TIMING_ODB ?= $(STAGE_DIR)/4_2_hold.odb
 mode-timing: $(TIMING_ODB)
 	status=0; for mode in func shift capture; do for corner in slow fast; do \
 	  rm -f $(STAGE_DIR)/timing_$${mode}_$$corner.rpt; \
-	  env TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_ODB=$(TIMING_ODB) $(OPENROAD) flow/mode_timing.tcl \
+	  env TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_ODB=$(TIMING_ODB) $(OPENROAD) $(FT)/mode_timing.tcl \
 	    > $(STAGE_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	  cat $(STAGE_DIR)/timing_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
@@ -830,6 +862,10 @@ SIGNOFF_CONFIG := $(STATUS_SIGNOFF)
 SIGNOFF_INPUTS := status-write-source synth views
 SIGNOFF_CASES := status-terms-case spare-cells spare-cells-case spare-used-case mask-list mask-list-case \
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_USED=$(ECO_DIR)/used_spares.txt
+else ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+SIGNOFF_CONFIG := $(GRADE_SIGNOFF)
+SIGNOFF_INPUTS := grade150-source views
+SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case SPARE_ODB=$(STAGE_DIR)/6_final.odb
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
@@ -839,11 +875,14 @@ SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
+.PHONY: signoff signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
 signoff: signoff-1.4
 
 signoff-1.4:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(STATUS_VARIANT) signoff-variant
+
+signoff-2.0:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) signoff-variant
 
 signoff-1.3:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(PLANNED_VARIANT) signoff-variant
@@ -888,6 +927,7 @@ include scripts/dft.mk
 include model/model.mk
 include eco/eco.mk
 include eco/status_write/status_write.mk
+include eco/grade150/grade150.mk
 include scripts/account.mk
 include scripts/picture.mk
 include scripts/spares.mk

@@ -1,0 +1,36 @@
+# release 2.0, the 150 MHz grade: release 1.4's patched copy (release 1.1's and
+# release 1.4's patches) with the grade's own timing patches applied last, in the
+# order of their numbers. A timing patch moves work between cycles inside the block
+# and changes no port's behaviour and no register's software view, so the model and
+# the bench are release 1.4's.
+GRADE_PATCHES := $(STATUS_WRITE_PATCHES) $(sort $(wildcard eco/grade150/[0-9]*.patch))
+
+# The bench reads the committed scripts in tests/cases, so the patched model must
+# write the same ones.
+.PHONY: grade150-source
+grade150-source:
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb model tests $(GRADE_SOURCE)/
+	for fix in $(GRADE_PATCHES); do patch -s -d $(GRADE_SOURCE) -p1 < $$fix; done
+	python3 $(GRADE_SOURCE)/model/rpr_fsu_model.py --self-test
+	python3 $(GRADE_SOURCE)/model/make_cases.py > /dev/null
+	diff -r tests/cases $(GRADE_SOURCE)/tests/cases > /dev/null || { echo "the patched model changes the scripts in tests/cases" >&2; exit 1; }
+	@echo "patched copy in $(GRADE_SOURCE): $(GRADE_PATCHES)"
+
+# function checks of the grade's configuration on its copy
+.PHONY: grade150-bench
+grade150-bench: grade150-source
+	signoff run $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_grade150_bench
+
+# The trial to placement of the Release 2.0 plan: synthesis at the grade's clock,
+# placement, scan and placement repair, then setup at the slow corner by clock pair with
+# the extra uncertainty between clocks (flow/grade150/trial_timing.tcl).
+GRADE_STAGE_DIR := $(FLOW_DIR)/$(GRADE_VARIANT)
+
+.PHONY: grade150-trial
+grade150-trial:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) place
+	env FLOW_VARIANT=$(GRADE_VARIANT) STAGE_DIR=$(GRADE_STAGE_DIR) TRIAL_ODB=$(GRADE_STAGE_DIR)/3_3_repair.odb \
+	  TRIAL_REPORT=$(GRADE_STAGE_DIR)/trial.rpt openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/grade150/trial_timing.tcl > $(GRADE_STAGE_DIR)/trial.log 2>&1 || { tail -20 $(GRADE_STAGE_DIR)/trial.log; exit 1; }
+	cat $(GRADE_STAGE_DIR)/trial.rpt

@@ -1,0 +1,1 @@
+../planned/clock_eco.tcl

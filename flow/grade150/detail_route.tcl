@@ -1,0 +1,1 @@
+../planned/detail_route.tcl

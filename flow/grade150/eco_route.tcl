@@ -1,0 +1,1 @@
+../planned/eco_route.tcl

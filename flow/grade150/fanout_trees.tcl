@@ -1,0 +1,1 @@
+../planned/fanout_trees.tcl

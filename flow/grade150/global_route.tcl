@@ -1,0 +1,1 @@
+../planned/global_route.tcl

@@ -1,0 +1,1 @@
+../macro_check.tcl

@@ -1,0 +1,1 @@
+../planned/macro_place.tcl

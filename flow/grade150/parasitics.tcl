@@ -1,0 +1,1 @@
+../parasitics.tcl

@@ -1,0 +1,1 @@
+../planned/pdn.tcl

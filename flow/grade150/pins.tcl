@@ -1,0 +1,1 @@
+../planned/pins.tcl

@@ -1,0 +1,1 @@
+../rpr_fsu_capture.sdc

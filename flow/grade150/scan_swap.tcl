@@ -1,0 +1,1 @@
+../planned/scan_swap.tcl

@@ -1,0 +1,7 @@
+# Settings of the grade150 variant (release 2.0) that differ from the planned
+# variant's (flow/planned/settings.tcl, read first).
+
+# clocks of the grade (its functional SDC): setup uncertainty by clock, and the skew
+# between clocks that placement adds to paths between two clocks (ns)
+set grade_setup_uncertainty {clk_core 0.2 clk_ringlet 0.4 clk_cfg 0.8}
+set grade_cross_skew 0.45
