@@ -72,10 +72,10 @@ puts $report "worst endpoints"
 set paths [find_timing_paths -path_delay max -group_path_count 60 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -slack_max 1e30 -sort_by_slack]
 foreach path $paths {
-  set start [get_full_name [$path startpoint]]
-  set end [get_full_name [$path endpoint]]
-  set launch [get_name [$path startpoint_clock]]
-  set capture [get_name [$path endpoint_clock]]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set launch [get_name [get_property $path startpoint_clock]]
+  set capture [get_name [get_property $path endpoint_clock]]
   puts $report [format "%8.3f %-11s %-11s %-14s %-14s %s -> %s" [expr {[$path slack] * 1e9}] $launch $capture \
     [unit_of $start] [unit_of $end] $start $end]
 }
