@@ -159,6 +159,11 @@ ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 PLACE_INPUTS := flow/recovery/global_place.tcl
 STITCH_INPUTS := flow/recovery/scan_stitch.tcl $(FS)/fanout_trees.tcl
 endif
+# The grade's placement runs release 1.3's, then puts the copy banks' capture flops at
+# their pins.
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+PLACE_INPUTS += flow/planned/global_place.tcl
+endif
 $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place,$(PLACE_INPUTS)))
 $(eval $(call own_stage,3_2_scan_chains,$(STAGE_DIR)/3_1_place.odb,scan_stitch,$(STITCH_INPUTS)))
 $(eval $(call own_stage,3_3_repair,$(STAGE_DIR)/3_2_scan_chains.odb,repair))

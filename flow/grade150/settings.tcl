@@ -5,3 +5,8 @@
 # between clocks that placement adds to paths between two clocks (ns)
 set grade_setup_uncertainty {clk_core 0.2 clk_ringlet 0.4 clk_cfg 0.8}
 set grade_cross_skew 0.45
+
+# placement
+# capture flops of the copy banks' read data, placed at their pins
+set capture_bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set capture_bank_pins B_DOUT*

@@ -29,6 +29,10 @@ proc add_cross_uncertainty {} {
   }
 }
 
+# A script that sources another variant's stage setup first defines load_stage again.
+if {[info commands planned_load_stage] ne ""} {
+  rename planned_load_stage ""
+}
 rename load_stage planned_load_stage
 proc load_stage {odb} {
   planned_load_stage $odb
