@@ -19,6 +19,19 @@ set report [open $report_file w]
 puts $report "trial timing of [file tail $odb], func mode, slow corner, ideal clocks,\
   [format %.2f $::grade_cross_skew] ns more setup uncertainty between clocks"
 
+# standard cells, taps and fill aside
+set cells 0
+set area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts $report [format "cells %d, area %.0f um2" $cells $area]
+
 proc pair_line {report label ends} {
   set worst 1e30
   set total 0.0

@@ -1,0 +1,40 @@
+Release 2.0 trials to placement
+===============================
+
+The 150 MHz grade is first taken to placement only: synthesis at 6.667 ns, floorplan, scan flops, placement with the spare islands and planned buffer trees, scan stitch and placement repair, with 5% OCV and the grade's setup uncertainty. Placement times ideal clocks, so paths between two clocks carry another 0.45 ns of setup uncertainty, the release's skew between clocks (flow/grade150/stage.tcl). ``make grade150-trial`` builds the stages and writes the report (flow/grade150/trial_timing.tcl): worst and total slack at the slow corner by launch and capture clock, port paths by clock, and the worst endpoints. The whole flow starts only once every clock pair has at least +0.25 ns after repair.
+
+Cells are the standard cells of the placed database, taps and fill aside, spare islands and repair buffers included. Synthesized cells are Yosys's count, the nine SRAMs included.
+
+Trial t0: release 1.4's function at the grade's clocks
+------------------------------------------------------
+
+Commit e17f64f, 4 threads. The copy is release 1.4's with no timing patch of the grade. Synthesis gave 27,851 cells. The placed count of this trial was not taken (the report line came later, in t1, on the same netlist).
+
+==========================  ========  ========  =======
+pair                        WNS (ns)  TNS (ns)  failing
+==========================  ========  ========  =======
+clk_core to clk_core        -1.014    -1.014    1
+clk_core to clk_ringlet     -0.390    -4.329    31
+clk_core to clk_cfg         +0.279    0         0
+clk_ringlet to clk_core     -0.810    -0.810    1
+clk_ringlet to clk_ringlet  +0.433    0         0
+clk_ringlet to clk_cfg      +6.700    0         0
+clk_cfg to clk_core         +0.746    0         0
+clk_cfg to clk_ringlet      +0.122    0         0
+clk_cfg to clk_cfg          +6.036    0         0
+==========================  ========  ========  =======
+
+The worst paths, by family:
+
+- ``client_add_valid`` to ``u_add_dispatch/client_add_ready`` (-1.014 ns). The port arrives at 3.4 ns and passes eleven cells, buffers included, among them a ``sg13g2_nand3_1`` that drives 139 fF with a 1.89 ns transition, before the ready flop.
+- ``u_clock_reset/u_core_reset/running`` (``clk_core``) to ``u_ringlet0_counters/g_counter[3].u_gate``, ``u_copy_merge/order_write``, ``g_order[*].stored``, the descriptor space flags and ``u_ringlet0_copy_writer/write_pointer`` (``clk_ringlet``), -0.390 to +0.2 ns: the run state of the core domain, fanned out over the die.
+- ``u_clock_reset/u_ringlet_reset/running`` through the ringlet hold tree (about 1.8 ns of buffers), ``u_ringlet1_add_buffer/u_read_pointer_hold`` and the add buffer's logic to ``client_add_ready`` (-0.810 ns).
+- Copy bank read data, ``B_DOUT`` to ``u_copy_merge/g_capture[*].stored`` (+0.048 to +0.27 ns): the read data ran through the placement repair's ``sg13g2_buf_8`` at each SRAM output to flops placed by the global placer.
+- ``u_clock_reset/u_cfg_reset/running`` (``clk_cfg``) to ``u_ringlet1_lookup/update_value`` (+0.122 ns).
+
+Trial t1: capture flops at the copy banks
+-----------------------------------------
+
+Commit 1efda08, 4 threads, the same netlist. The grade's placement puts each of the 128 capture flops in the channel past the keep-out at its ``B_DOUT`` pin and keeps it firm, and its placement repair gives those outputs no buffer. The farthest flop stands 26.6 um from its pin. The read data paths went from +0.048 ns to +0.598 ns. The other pairs did not change (clk_core to clk_core -1.007, clk_core to clk_ringlet -0.390, clk_ringlet to clk_core -0.809 ns). 34,096 cells, 715,587 um2.
+
+The same database taken through the tree stage and its hold and setup repair (``make cts``) read -1.209 ns on ``client_add_ready`` and -0.605 ns from ``u_core_reset/running`` to the ringlet clock gates' copies and ``write_pointer``, with propagated clocks and no extra uncertainty. The clock report of that database met the release limits at both corners (``clk_core`` 2.118 to 2.503 ns and 0.359 ns between clocks at the slow corner).
