@@ -276,6 +276,10 @@ ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 CLOCK_ECO_PASSES := split trim
 CLOCK_ECO_INPUTS += $(FS)/clock_trim.tcl
 endif
+# The grade's split and trim passes share one legalization procedure.
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+CLOCK_ECO_INPUTS += $(FS)/clock_legalize.tcl
+endif
 
 $(STAMP_DIR)/5_3_clock.stamp: $(STAGE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),$(NUM_CORES) $(CLOCK_ECO_PASSES))
