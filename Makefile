@@ -717,16 +717,27 @@ model-check-case:
 MARGIN_FIGURES = --slow-csv $(STAGE_DIR)/model_block_slow.csv --fast-csv $(STAGE_DIR)/model_block_fast.csv \
   --slow-log $(STAGE_DIR)/model_check_slow.log --fast-log $(STAGE_DIR)/model_check_fast.log
 
+MARGIN_OUTPUT := doc/integration_margins.rst
+# the grade's margins at its own clocks (flow/grade150/rpr_fsu_func.sdc), in a table of their own
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+MARGIN_CLOCKS := --clocks clk_core:6.667:0.2,clk_ringlet:13.334:0.4,clk_cfg:26.668:0.8
+MARGIN_OUTPUT := doc/integration_margins_2_0.rst
+endif
+
 .PHONY: port-margins port-margins-case
 port-margins:
-	python3 scripts/port_margins.py $(MARGIN_FIGURES) --output doc/integration_margins.rst
+	python3 scripts/port_margins.py $(MARGIN_FIGURES) $(MARGIN_CLOCKS) --output $(MARGIN_OUTPUT)
 
 port-margins-case:
-	! python3 scripts/port_margins.py $(MARGIN_FIGURES) --slow-csv tests/cases/model_block_no_ocv.csv \
+	! python3 scripts/port_margins.py $(MARGIN_FIGURES) $(MARGIN_CLOCKS) --slow-csv tests/cases/model_block_no_ocv.csv \
 	  --output $(STAGE_DIR)/case_port_margins.rst > $(STAGE_DIR)/case_port_margins.log 2>&1
 	grep -q "FAIL tests/cases/model_block_no_ocv.csv: missing column ocv_ns" $(STAGE_DIR)/case_port_margins.log
 	test ! -e $(STAGE_DIR)/case_port_margins.rst
-	@echo "port margins fail on the missing column"
+	! python3 scripts/port_margins.py $(MARGIN_FIGURES) --clocks clk_core:6.667:0.2,clk_ringlet:13.334,clk_cfg:26.668:0.8 \
+	  --output $(STAGE_DIR)/case_port_clocks.rst > $(STAGE_DIR)/case_port_clocks.log 2>&1
+	grep -q "FAIL --clocks .*: 'clk_ringlet:13.334' is not clock:period:uncertainty" $(STAGE_DIR)/case_port_clocks.log
+	test ! -e $(STAGE_DIR)/case_port_clocks.rst
+	@echo "port margins fail on the missing column and on a clock without its uncertainty"
 
 # pin table of the integration notes, from the final database
 .PHONY: pin-table
@@ -856,7 +867,8 @@ divider-phase-case:
 # make signoff-1.4 does, and make signoff-1.3 judges release 1.3 (variant planned).
 # make signoff-1.1.1 judges release 1.1.1 (the ECO on release 1.0's database, variant
 # hop_mismatch), make signoff-1.2 release 1.2 (variant recovery) and make signoff-1.0
-# release 1.0 alone.
+# release 1.0 alone. make signoff-2.0 also holds the stage inputs of releases 1.0,
+# 1.1.1, 1.3 and 1.4 to their committed stamps (runs/stamps).
 SIGNOFF_DIR := $(ROOT)/build/signoff
 SIGNOFF_ARGS ?=
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
@@ -875,6 +887,7 @@ else ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 SIGNOFF_CONFIG := $(GRADE_SIGNOFF)
 SIGNOFF_INPUTS := grade150-source views
 SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case SPARE_ODB=$(STAGE_DIR)/6_final.odb
+SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
@@ -918,6 +931,7 @@ signoff-variant: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory divider-phase divider-phase-case || status=1; \
 	$(MAKE) --no-print-directory reset-hold reset-hold-case || status=1; \
 	$(if $(SIGNOFF_CASES),$(MAKE) --no-print-directory $(SIGNOFF_CASES) || status=1;) \
+	$(if $(SIGNOFF_RELEASES),$(MAKE) --no-print-directory $(SIGNOFF_RELEASES) || status=1;) \
 	exit $$status
 
 # sign-off's function checks on the RTL and bench
@@ -942,3 +956,4 @@ include scripts/picture.mk
 include scripts/spares.mk
 include scripts/masks.mk
 include scripts/clock_picture.mk
+include scripts/stage_inputs.mk

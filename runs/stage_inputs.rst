@@ -48,3 +48,35 @@ Release 1.3's stages (variant ``planned``) are compared in the same way. Run sig
 The same checkout gave ``stage inputs: 19 of 19 stamps of base equal`` and ``stage inputs: 3 of 3 stamps of hop_mismatch equal`` against run signoff_seventh's stamps, now without a checkout at that run's path. A copy of the ``6_2_eco`` stamp with the hash of flow/planned/eco_last.tcl changed failed on its line 10. Release 1.3's stages therefore rebuild unchanged as long as the scripts and settings of variant ``planned`` stay as they are.
 
 Release 1.4 adds its own variant and leaves these stages alone. In the checkout of run signoff_sixteenth (commit 65c4755, release 1.4), ``make stage-inputs FLOW_VARIANT=planned`` gave ``stage inputs: 20 of 20 stamps of planned equal`` against run signoff_fifteenth's stamps and against the stamps that run signoff_sixteenth itself wrote, and the release 1.3 final DEF that it built is byte for byte run signoff_fifteenth's. At the head that records it, base gave 19 of 19 and hop_mismatch 3 of 3 against run signoff_seventh's stamps, and planned 20 of 20 against run signoff_fifteenth's.
+
+Stage inputs in a clean build
+-----------------------------
+
+Release 2.0 is signed off in an empty build folder, which holds no database of the earlier releases, so ``make stage-inputs`` has nothing there to hash. The stamps of the signed-off builds are therefore committed in runs/stamps (runs/stamps/README.rst), and ``make stage-inputs-releases`` compares this checkout with them for variants ``base``, ``hop_mismatch``, ``planned`` and ``status_write``. With ``--recorded-databases`` the script compares a file of the build's flow folder that the build lacks by its path alone, with the hash that the stamp records, and reports how many it did not hash. A database that the build does hold is hashed as before. The patched copies of the sources (build/eco_source and build/eco_source_status_write) are not databases: the target builds them first with ``make eco-source`` and ``make status-write-source`` and hashes them, so that a change to rtl/ or to a patch shows in the synthesis stamps. ``--all-stages`` also fails on a stamp that the checkout writes for the variant (``make -n final`` and synthesis) and the committed folder lacks. ``--default-settings`` reads the Makefile without the calling make's command-line variables, because ``make signoff-2.0 NUM_CORES=4`` would otherwise change the thread count in every stamp. ``make signoff-2.0`` runs the target and its case.
+
+In a checkout of this change with an empty build folder:
+
+::
+
+   make stage-inputs-releases
+   same      base 2_1_floorplan: 5 inputs, 1 database not hashed
+   ...
+   same      base synth: 22 inputs
+   stamps written in /work/rel111, databases read in .../build
+   not hashed: 18 databases missing from .../build, compared by path with the hash in their stamp
+   stage inputs: 19 of 19 stamps of base equal
+   not hashed: 3 databases missing from .../build, compared by path with the hash in their stamp
+   stage inputs: 3 of 3 stamps of hop_mismatch equal
+   not hashed: 19 databases missing from .../build, compared by path with the hash in their stamp
+   stage inputs: 20 of 20 stamps of planned equal
+   not hashed: 3 databases missing from .../build, compared by path with the hash in their stamp
+   stage inputs: 3 of 3 stamps of status_write equal
+
+   make stage-inputs-releases-case
+   DIFFERENT hop_mismatch 6_1_eco: line 7: '00000000d4c09fcf...  flow/hop_mismatch_eco.tcl' against '3e518f51d4c09fcf...  flow/hop_mismatch_eco.tcl'
+   DIFFERENT hop_mismatch 6_1_eco: line 2: 'f848cbee...  /work/rel111/build/flow/base/5_3_clock.odb' against '(not in the stamp)  /work/rel111/build/flow/base/6_final.odb'
+   release stage input check fails on the changed script and on the moved database
+
+A line added to rtl/add_buffer.sv failed the synthesis stamp of all four variants, the two patched copies included, and a blank line added to flow/planned/eco_last.tcl failed ``planned 6_2_eco`` on its line 10. ``make stage-inputs`` against the build folders of runs signoff_seventh and signoff_sixteenth still gave 19 of 19 (base), 3 of 3 (hop_mismatch), 20 of 20 (planned) and 3 of 3 (status_write), with the same lines as before the change.
+
+The check cannot see a database of the right path with other content, since it takes that hash from the stamp. The stage that writes the database is held to its own stamp, so the chain of stages is covered from synthesis on. No stamp records the tools' versions.
