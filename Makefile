@@ -225,8 +225,15 @@ reset-hold: $(PLACED)
 	cat $(STAGE_DIR)/reset_hold.rpt
 	tail -1 $(STAGE_DIR)/reset_hold.log
 
+# The grade gives each unit its own hold of the configuration values, and the case
+# takes the one in front of the add dispatch.
+RESET_HOLD_CUT := u_values_hold
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+RESET_HOLD_CUT := u_add_values_hold
+endif
+
 reset-hold-case: $(PLACED)
-	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/loose_hold.odb \
+	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/loose_hold.odb CUT_HOLD=$(RESET_HOLD_CUT) \
 	  openroad -no_init -no_splash -exit tests/cases/reset_hold_cut.tcl > $(STAGE_DIR)/case_loose_hold_odb.log 2>&1
 	! env HOLD_ODB=$(STAGE_DIR)/loose_hold.odb HOLD_REPORT=$(STAGE_DIR)/case_loose_hold.rpt \
 	  $(OPENROAD) $(FT)/reset_hold_check.tcl > $(STAGE_DIR)/case_loose_hold.log 2>&1
@@ -943,7 +950,7 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench eco-bench eco-term-case status-write-bench status-write-term-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk

@@ -3,8 +3,9 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set loose [odb::dbNet_create $block case_loose_hold]
+set cut [expr {[info exists ::env(CUT_HOLD)] ? $::env(CUT_HOLD) : "u_values_hold"}]
 foreach inst [$block getInsts] {
-  if {![string match u_values_hold/* [$inst getName]]} {
+  if {![string match $cut/* [$inst getName]] || [string match $cut/running* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
