@@ -38,3 +38,27 @@ Trial t1: capture flops at the copy banks
 Commit 1efda08, 4 threads, the same netlist. The grade's placement puts each of the 128 capture flops in the channel past the keep-out at its ``B_DOUT`` pin and keeps it firm, and its placement repair gives those outputs no buffer. The farthest flop stands 26.6 um from its pin. The read data paths went from +0.048 ns to +0.598 ns. The other pairs did not change (clk_core to clk_core -1.007, clk_core to clk_ringlet -0.390, clk_ringlet to clk_core -0.809 ns). 34,096 cells, 715,587 um2.
 
 The same database taken through the tree stage and its hold and setup repair (``make cts``) read -1.209 ns on ``client_add_ready`` and -0.605 ns from ``u_core_reset/running`` to the ringlet clock gates' copies and ``write_pointer``, with propagated clocks and no extra uncertainty. The clock report of that database met the release limits at both corners (``clk_core`` 2.118 to 2.503 ns and 0.359 ns between clocks at the slow corner).
+
+Trial t2: patches 01 to 04
+--------------------------
+
+Commit 512ec70, 4 threads. The grade's first four patches (eco/grade150) take the ports' ready to the flops' data selects and give every hold gate its own copy of its domain's running flop. Synthesis gave 29,241 cells, placement 35,465 cells and 726,547 um2.
+
+==========================  ========  ========  =======
+pair                        WNS (ns)  TNS (ns)  failing
+==========================  ========  ========  =======
+clk_core to clk_core        +0.310    0         0
+clk_core to clk_ringlet     +0.354    0         0
+clk_core to clk_cfg         +0.372    0         0
+clk_ringlet to clk_core     +0.292    0         0
+clk_ringlet to clk_ringlet  -0.013    -0.013    1
+clk_ringlet to clk_cfg      +6.238    0         0
+clk_cfg to clk_core         +0.363    0         0
+clk_cfg to clk_ringlet      +0.340    0         0
+clk_cfg to clk_cfg          +5.558    0         0
+inputs to clk_core          +0.462    0         0
+==========================  ========  ========  =======
+
+``client_add_valid`` to ``client_add_ready`` now has +1.5 ns, and the worst path through ``client_copy_ready`` +0.469 ns. The ready fans out to about 75 data selects, and placement repair gave it four levels of ``sg13g2_buf_2`` (1.2 ns). The worst crossings start at the local running copies (``u_copy_merge/u_ringlet_side_hold/running`` to ``g_release[0].count``, +0.292 ns), and the copy banks' ``B_MEN`` and ``B_REN`` have more than +0.9 ns.
+
+One pair is short. ``u_ringlet0_receive/hold_data[4][32]`` to ``u_ringlet1_lookup/decision_copy`` (-0.013 ns; +0.433 ns in t0 on another placement) is ringlet 1's window test at an edge shared with ringlet 0. It runs ringlet 0's sequence from the north of the die to ringlet 1's lookup in the south (about 1.5 ns of wire and repeaters) and then through two 16-bit window tests in series, each a ripple subtraction and compare (about 10 ns). The decision has no cycle to spare (``bench_decision_cycles`` is 8.0 against 8), so the fix must stay in the cycle.
