@@ -62,3 +62,27 @@ inputs to clk_core          +0.462    0         0
 ``client_add_valid`` to ``client_add_ready`` now has +1.5 ns, and the worst path through ``client_copy_ready`` +0.469 ns. The ready fans out to about 75 data selects, and placement repair gave it four levels of ``sg13g2_buf_2`` (1.2 ns). The worst crossings start at the local running copies (``u_copy_merge/u_ringlet_side_hold/running`` to ``g_release[0].count``, +0.292 ns), and the copy banks' ``B_MEN`` and ``B_REN`` have more than +0.9 ns.
 
 One pair is short. ``u_ringlet0_receive/hold_data[4][32]`` to ``u_ringlet1_lookup/decision_copy`` (-0.013 ns; +0.433 ns in t0 on another placement) is ringlet 1's window test at an edge shared with ringlet 0. It runs ringlet 0's sequence from the north of the die to ringlet 1's lookup in the south (about 1.5 ns of wire and repeaters) and then through two 16-bit window tests in series, each a ripple subtraction and compare (about 10 ns). The decision has no cycle to spare (``bench_decision_cycles`` is 8.0 against 8), so the fix must stay in the cycle.
+
+Trial t3: patch 05
+------------------
+
+Commit of patch 05, 4 threads. Ringlet 1's second window test at a shared edge now runs on both possible last sequences in parallel with the first test, which only selects between them (a SAT proof of ``ringlet_lookup`` old against new passed for both ringlets). Placement gave 35,700 cells and 728,405 um2.
+
+==========================  ========  ========  =======
+pair                        WNS (ns)  TNS (ns)  failing
+==========================  ========  ========  =======
+clk_core to clk_core        +0.264    0         0
+clk_core to clk_ringlet     +0.244    0         0
+clk_core to clk_cfg         +0.313    0         0
+clk_ringlet to clk_core     +0.360    0         0
+clk_ringlet to clk_ringlet  +0.305    0         0
+clk_ringlet to clk_cfg      +5.459    0         0
+clk_cfg to clk_core         +1.147    0         0
+clk_cfg to clk_ringlet      +0.287    0         0
+clk_cfg to clk_cfg          +4.848    0         0
+inputs to clk_core          +0.353    0         0
+==========================  ========  ========  =======
+
+The window path from ringlet 0's hold line went from -0.013 to +1.354 ns, and ringlet 1's ``decision_copy`` has +0.630 ns. Every pair but one reaches +0.25 ns. ``u_ringlet0_bank_release_hold/running`` (``clk_core``) to ``u_copy_merge/ringlet0_descriptor_space`` (``clk_ringlet``) has +0.244 ns, 6 ps short: it passes the copy writer's release compare and then about 0.9 ns of wire repeaters to the copy merge's descriptor count, against 6.667 ns less 0.85 ns of uncertainty between clocks. It had +0.376 ns in t2, on a placement that the larger lookup has since moved.
+
+This is the third trial with a change of its own (t1, t2 and t3), and t3 is the best. The whole flow starts from it with the one crossing 6 ps short of the trial's +0.25 ns, since at the tree the crossing takes its real skew between the two clocks in place of the extra 0.45 ns.
