@@ -99,6 +99,10 @@ set leaf_ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set head_ladder {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set leaf_of [dict create]
 set head_of [dict create]
+# The tap above a head steps up only for a latest sink that has no other step, as
+# below a gate copy, whose sg13g2_slgcp_1 is never changed.
+set node_ladder {sg13g2_buf_8 sg13g2_buf_16}
+set node_of [dict create]
 dict for {sink clock} $sinks {
   set leaf [driver_inst $sink]
   if {$leaf eq "" || [[$leaf getMaster] getName] ni $leaf_ladder} {
@@ -108,6 +112,12 @@ dict for {sink clock} $sinks {
   set head [driver_inst [input_iterm $leaf]]
   if {$head ne "" && [[$head getMaster] getName] in $head_ladder} {
     dict set head_of $sink $head
+  }
+  if {$head ne ""} {
+    set node [driver_inst [input_iterm $head]]
+    if {$node ne "" && [[$node getMaster] getName] in $node_ladder} {
+      dict set node_of $sink $node
+    }
   }
 }
 
@@ -263,6 +273,9 @@ proc faster {sink low high} {
     if {[dict exists $::leaf_of $sink] && [try_step [list [dict get $::leaf_of $sink]] $::leaf_ladder $step $sink earlier $low $high]} {
       return 1
     }
+  }
+  if {[dict exists $::node_of $sink] && [try_step [list [dict get $::node_of $sink]] $::node_ladder 1 $sink earlier $low $high]} {
+    return 1
   }
   return 0
 }
