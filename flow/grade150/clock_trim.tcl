@@ -149,11 +149,17 @@ proc slew {iterm} {
   return [get_property [pin_of $iterm] slew_max]
 }
 
+# A step keeps every sink's slew at the slow corner within the limit, or no worse than
+# it was where the routed tree already passed it, since sign-off holds clock pins to
+# 150 ps at the typical corner.
 set arrivals [dict create]
-set slew_limit 0.0
+set slews [dict create]
+set slew_limit $clock_trim_slew_limit
+set worst_slew 0.0
 dict for {sink clock} $sinks {
   dict set arrivals $sink [arrival $sink]
-  set slew_limit [expr {max($slew_limit, [slew $sink])}]
+  dict set slews $sink [slew $sink]
+  set worst_slew [expr {max($worst_slew, [slew $sink])}]
 }
 proc spread {} {
   set values [dict values $::arrivals]
@@ -173,10 +179,11 @@ proc domain_figures {} {
   return $text
 }
 lassign [spread] first_min first_max
-puts [format "clock trim: %d sinks, %d with a leaf buffer, %d with a free head; slow corner%s; worst clock pin slew %.3f ns" \
-  [dict size $sinks] [dict size $leaf_of] [dict size $head_of] [domain_figures] $slew_limit]
+puts [format "clock trim: %d sinks, %d with a leaf buffer, %d with a free head; slow corner%s; worst clock pin slew %.3f ns, limit %.3f ns" \
+  [dict size $sinks] [dict size $leaf_of] [dict size $head_of] [domain_figures] $worst_slew $slew_limit]
 
 lassign [start_clock_edit] kept before
+
 
 # One step moves a group of cells one place each along their ladder: a leaf, the two
 # leaves of a head together (so that the head's load changes the same way for both),
@@ -207,7 +214,8 @@ proc try_step {cells ladder step sink want low high} {
   foreach iterm [lsort -unique $affected] {
     set value [arrival $iterm]
     dict set new $iterm $value
-    if {$value < $low - 1e-4 || $value > $high + 1e-4 || [slew $iterm] > $::slew_limit + 1e-4} {
+    set allowed [expr {max($::slew_limit, [dict get $::slews $iterm])}]
+    if {$value < $low - 1e-4 || $value > $high + 1e-4 || [slew $iterm] > $allowed + 1e-4} {
       set ::last_refusal [format "%s to %s moves %s to %.3f ns, slew %.3f ns" [join [lmap cell $cells {$cell getName}] ","] \
         [lindex $targets 0] [[$iterm getInst] getName] $value [slew $iterm]]
       set ok 0
@@ -231,6 +239,7 @@ proc try_step {cells ladder step sink want low high} {
   }
   dict for {iterm value} $new {
     dict set ::arrivals $iterm $value
+    dict set ::slews $iterm [slew $iterm]
   }
   foreach cell $cells master $masters {
     if {![dict exists $::changed $cell]} {
@@ -313,6 +322,20 @@ set changed [dict create]
 set steps 0
 set late_done 0
 set early_done 0
+
+# leaves of sinks over the slew limit one step stronger first
+set strengthened 0
+dict for {sink clock} $sinks {
+  if {[dict get $slews $sink] > $slew_limit && [dict exists $leaf_of $sink]} {
+    lassign [spread] low high
+    if {[try_step [list [dict get $leaf_of $sink]] $leaf_ladder 1 $sink earlier $low $high]} {
+      incr strengthened
+    }
+  }
+}
+puts [format "clock trim: %d leaves stronger for slew, worst clock pin slew %.3f ns" $strengthened \
+  [tcl::mathfunc::max {*}[dict values $slews]]]
+
 while {$steps < $clock_trim_steps && !($late_done && $early_done)} {
   lassign [spread] low high
   if {$high - $low <= $clock_trim_target} {
