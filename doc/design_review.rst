@@ -347,3 +347,58 @@ The plan of release 1.4, a metal-only ECO on release 1.3's routed database, had 
      - moderate
      - The global route runs in the scratch database on Metal2 to Metal4, where the nets to route are the only regular nets, each joined to its kept wires through a block pin on them.
      - The held route's guide counts and empty violation report in the ECO stage.
+
+Release 2.0, the 150 MHz grade
+------------------------------
+
+The plan of release 2.0 had one reading before it was filed, across ordinary operation, limits and mode changes, and budgets. Its seven findings are rows 62 to 68 (findings 23 to 29 of that reading). Row 69 is a fault that the first whole run of the grade found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 62
+     - ``client_copy_ready`` used 3.574 ns in release 1.3 against the grade's 3.067 ns (6.667 - 3.4 - 0.2), about 0.51 ns short before the port's driver. It fed ``port_free``, ``skid_push``, ``skid_pop`` and ``port_load``, and through them the clock gate enables of the skid entries and the port register and the skid counters.
+     - serious
+     - Grade patch 01: the port register loses its clock gate, the skid pointers and count take next values prepared for the port free and stalled, and the ready only selects among them. The skid entry gates write a captured beat whether or not it is pushed, so their enable no longer waits for the ready. The port's valid and ready behaviour is unchanged.
+     - The grade's port margins (doc/integration_margins_2_0.rst, ``make port-margins`` on the grade's final database); the locked bench's ``copy_order`` run and the rest of ``make grade150-bench`` on the grade's copy.
+   * - 63
+     - The trial gate let the whole flow start about 0.6 ns short: placement times ideal clocks, and this project lost 0.14 to 0.26 ns between placement and the routed database.
+     - serious
+     - The whole flow starts at placed setup of at least +0.25 ns in every clock pair, with paths between clocks carrying 0.45 ns more uncertainty in the trial.
+     - The trials t0 to t3 by clock pair (runs/grade150_trial.rst), beside the signed-off setup of the whole runs.
+   * - 64
+     - An early ``B_CLK`` on the copy banks costs the crossings into their ``B_MEN`` and ``B_REN``, adds to the skew between clocks and fights the trim pass, and is not needed: the bank's clock to output leaves about 0.45 ns after the flop's setup at one flop's load.
+     - serious
+     - No deliberately early sink. The capture flops stand at the ``B_DOUT`` pins with no buffer between. The ringlet side of the read enables starts at a local copy of the ringlet's running flop (grade patch 03) instead of the clock unit's hold tree.
+     - Signed-off setup of the copy bank reads and of the ``B_MEN`` and ``B_REN`` endpoints at the slow corner; the clock report's skew between clocks at both corners.
+   * - 65
+     - The planned spare rule cannot be met on spare flops or on tied gate inputs: a chained flop's D lies within 0.35 um of its own SCD wiring, and a gate's unconnected output lies as close to its tied inputs.
+     - serious
+     - The rule is to be held against nets that do not connect to the island, at the pins of the spare gates only, and spare flops keep their chain and clock connections. The route's keep-out pass and the spare cell check's keep-out option are not yet in the flow, so the grade's spare gates are as free as release 1.3's.
+     - Open: the keep-out check on the grade's final database with its failing case. The spare cell check without it and the scan shift simulation through every chain ran in runs signoff_seventeenth and signoff_eighteenth.
+   * - 66
+     - The plan put release 1.3's worst path (``running`` to ``order_write[3]``) in ``clk_core``, but ``order_write`` is clocked by ``clk_ringlet``.
+     - minor
+     - The row is a crossing, with 6.667 ns less the ringlet's uncertainty and the skew between clocks. Grade patch 03 starts it at a local copy of the running flop.
+     - Setup by clock pair in the trials and in the signed-off timing.
+   * - 67
+     - Release 1.3's long-wire stage puts an ``sg13g2_buf_8`` on every SRAM output and the channels are soft placement blockages, so the copy banks' read data would again run out to capture flops in the strips.
+     - minor
+     - The grade's placement puts each capture flop in the channel right past the keep-out at its ``B_DOUT`` pin, firm, and the grade's placement repair gives those outputs no buffer.
+     - The placed distance from each ``B_DOUT`` pin to its capture flop (at most 26.6 um, runs/grade150_trial.rst) and the path's signed-off setup.
+   * - 68
+     - Release 1.4's fault is built by release 1.4's source target, so the grade's bench would pass with the fault planted and the faults check would fail.
+     - minor
+     - The grade's sign-off configuration builds the fault with ``make grade150-source``, into the grade's own copy.
+     - Sign-off's faults check on signoff/rpr_fsu_grade150.toml.
+   * - 69
+     - The capture flops in the channels hang below gate copies fed by taps of ``sg13g2_buf_8`` that drive 0.32 pF at 0.25 ns of slew. The trim pass could not step a gate copy, and the first whole run's final database put the latest ``clk_core`` sink at 2.668 ns against the release's 2.65 ns.
+     - moderate
+     - The grade's trim pass may step a latest sink's tap up to ``sg13g2_buf_16`` when it has no leaf or head step left.
+     - The clock report at both corners on the grade's final database.
