@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area.
+Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area. The trials of release 2.0 (grade150_t*) count standard cells alone, taps aside, and time paths between clocks with 0.45 ns more uncertainty (runs/grade150_trial.rst).
 
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
 run                   commit or state            stage reached    WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells   area (um2)
@@ -75,4 +75,9 @@ status_trials         s1 to s4, release 1.3 db   6_2_eco of 1.4   ECO route tria
 status_trial_signoff  tree before 9d23246, s4 db sign-off only    FAIL on nets_rerouted 18 (placeholder 0) and record     0.00         met, +0.048 fast               none      clean   38,606  792,363
 signoff_sixteenth     65c4755, release 1.4       whole run        func +0.091 (all clocks), shift and capture +12.758     0.00         met, +0.048 fast               0         clean   38,606  792,363
 release_1_4           65c4755, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.048 fast               unread    clean   38,606  792,363
+grade150_t0           e17f64f, 150 MHz trial     3_3_repair       core -1.014, core>ringlet -0.390, ringlet>core -0.810   -5.34        not timed                      not run   not run unread  unread
+grade150_t1           1efda08, capture flops     3_3_repair       core -1.007, core>ringlet -0.390, ringlet>core -0.809   unread       not timed                      not run   not run 34,096  715,587
+grade150_t2           512ec70, patches 01 to 04  3_3_repair       ringlet -0.013, every other pair +0.292 or more         -0.013       not timed                      not run   not run 35,465  726,547
+grade150_t3           ef445dd, patch 05          3_3_repair       core>ringlet +0.244, every other pair +0.264 or more    0.00         not timed                      not run   not run 35,700  728,405
+signoff_seventeenth   320496f, release 2.0       whole run        func +0.099 (all clocks), shift and capture +14.387     0.00         met, +0.051 fast               0         clean   39,070  793,297
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

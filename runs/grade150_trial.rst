@@ -66,7 +66,7 @@ One pair is short. ``u_ringlet0_receive/hold_data[4][32]`` to ``u_ringlet1_looku
 Trial t3: patch 05
 ------------------
 
-Commit of patch 05, 4 threads. Ringlet 1's second window test at a shared edge now runs on both possible last sequences in parallel with the first test, which only selects between them (a SAT proof of ``ringlet_lookup`` old against new passed for both ringlets). Placement gave 35,700 cells and 728,405 um2.
+Commit ef445dd, 4 threads. Ringlet 1's second window test at a shared edge now runs on both possible last sequences in parallel with the first test, which only selects between them (a SAT proof of ``ringlet_lookup`` old against new passed for both ringlets). Placement gave 35,700 cells and 728,405 um2.
 
 ==========================  ========  ========  =======
 pair                        WNS (ns)  TNS (ns)  failing
