@@ -34,3 +34,21 @@ grade150-trial:
 	  TRIAL_REPORT=$(GRADE_STAGE_DIR)/trial.rpt openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/grade150/trial_timing.tcl > $(GRADE_STAGE_DIR)/trial.log 2>&1 || { tail -20 $(GRADE_STAGE_DIR)/trial.log; exit 1; }
 	cat $(GRADE_STAGE_DIR)/trial.rpt
+
+# The grade keeps release 1.4's abstract byte for byte. The hash is that of run
+# signoff_sixteenth's LEF (build/views_status_write/rpr_fsu.lef), written by sha256sum.
+GRADE_VIEWS := $(ROOT)/build/views_$(GRADE_VARIANT)
+GRADE_LEF_HASH := $(ROOT)/eco/grade150/release_1_4_lef.sha256
+
+.PHONY: grade150-lef grade150-lef-case
+grade150-lef:
+	test -s $(GRADE_VIEWS)/rpr_fsu.lef
+	cd $(GRADE_VIEWS) && sha256sum --check --strict $(GRADE_LEF_HASH)
+
+grade150-lef-case:
+	test -s $(GRADE_VIEWS)/rpr_fsu.lef
+	rm -rf $(GRADE_VIEWS)/case_lef && mkdir -p $(GRADE_VIEWS)/case_lef
+	sed '0,/SIZE/s/SIZE \([0-9.]*\)/SIZE 1\1/' $(GRADE_VIEWS)/rpr_fsu.lef > $(GRADE_VIEWS)/case_lef/rpr_fsu.lef
+	! { cd $(GRADE_VIEWS)/case_lef && sha256sum --check --strict $(GRADE_LEF_HASH); } > $(GRADE_VIEWS)/case_lef/check.log 2>&1
+	grep -q "rpr_fsu.lef: FAILED" $(GRADE_VIEWS)/case_lef/check.log
+	@echo "abstract check fails on the LEF with a changed size"
