@@ -893,8 +893,9 @@ SIGNOFF_CASES := status-terms-case spare-cells spare-cells-case spare-used-case 
 else ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 SIGNOFF_CONFIG := $(GRADE_SIGNOFF)
 SIGNOFF_INPUTS := grade150-source views
-SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spare-cells-case \
-  SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_0.rst
+SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spare-cells-case spare-keepout-case \
+  SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_0.rst \
+  SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'
 SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)

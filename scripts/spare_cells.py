@@ -1,5 +1,5 @@
 # usage: openroad -python -no_splash -exit scripts/spare_cells.py --settings FILE [--settings FILE ...]
-#          [--used FILE] --command COMMAND DATABASE RECORD
+#          [--used FILE] [--keepout MICRONS] --command COMMAND DATABASE RECORD
 # The list of used spares holds a line "instance pin net" for each signal pin of a spare
 # gate that a change uses, and '#' comments.
 import argparse
@@ -232,6 +232,90 @@ def check_island(number, cells, expected, ties, settings, stitched, used):
     return domain
 
 
+def via_metal2(via, cache):
+    name = via.getName()
+    if name not in cache:
+        cache[name] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()
+                       if box.getTechLayer() is not None and box.getTechLayer().getName() == "Metal2"]
+    return cache[name]
+
+
+def metal2_shapes(net, cache):
+    """Metal2 rectangles of a net's wires: segments, patches and via enclosures."""
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    items = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    items.begin(wire)
+    while items.getNextPath(path):
+        while items.getNextShape(part):
+            shape = part.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                shapes += [(x + x1, y + y1, x + x2, y + y2) for x1, y1, x2, y2 in via_metal2(via, cache)]
+            elif shape.getTechLayer().getName() == "Metal2":
+                shapes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+def check_keepout(block, islands, gates, distance):
+    """Fails every spare gate pin whose box, grown by the distance, holds Metal2 of a
+    net that connects to no cell of the gate's island. Returns the pins and gates."""
+    reach = round(distance * block.getDbUnitsPerMicron())
+    step = 10 * block.getDbUnitsPerMicron()
+    pins = []
+    grid = collections.defaultdict(list)
+    for number, cells in islands.items():
+        for inst in cells:
+            if inst.getMaster().getName() not in gates:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() != "SIGNAL":
+                    continue
+                box = iterm.getBBox()
+                left, bottom, right, top = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                for x in range((left - reach) // step, (right + reach) // step + 1):
+                    for y in range((bottom - reach) // step, (top + reach) // step + 1):
+                        grid[x, y].append(len(pins))
+                pins.append((number, f"{inst.getName()}/{iterm.getMTerm().getName()}", left, bottom, right, top))
+
+    cache = {}
+    closest = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        members = None
+        for x1, y1, x2, y2 in metal2_shapes(net, cache):
+            near = set()
+            for x in range(x1 // step, x2 // step + 1):
+                for y in range(y1 // step, y2 // step + 1):
+                    near.update(grid.get((x, y), ()))
+            for index in near:
+                number, pin, left, bottom, right, top = pins[index]
+                if not (x2 > left - reach and x1 < right + reach and y2 > bottom - reach and y1 < top + reach):
+                    continue
+                if members is None:
+                    members = {int(SPARE.match(iterm.getInst().getName()).group(1)) for iterm in net.getITerms()
+                               if SPARE.match(iterm.getInst().getName())}
+                if number in members:
+                    continue
+                gap = max(0, left - x2, x1 - right, bottom - y2, y1 - top)
+                key = (pin, net.getName())
+                closest[key] = min(gap, closest.get(key, gap))
+    for (pin, name), gap in sorted(closest.items()):
+        fail(f"{pin} has Metal2 of {name} {microns(block, gap):.3f} um away, within the keep-out of {distance} um")
+    if closest:
+        blocked = {pin for pin, _ in closest}
+        fail(f"{counted(len({pin.split('/')[0] for pin in blocked}), 'spare gate')} with "
+             f"{counted(len(blocked), 'pin')} in reach of Metal2 of "
+             f"{counted(len({name for _, name in closest}), 'net')} outside their islands")
+    return len(pins), len({pin[1].split("/")[0] for pin in pins})
+
+
 def table(rows, header):
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -254,6 +338,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--used", help="list of used spares")
+    parser.add_argument("--keepout", type=float, help="distance (um) from a spare gate pin that no Metal2 of a net "
+                        "outside the gate's island may come within")
     parser.add_argument("--command", required=True)
     parser.add_argument("database")
     parser.add_argument("record")
@@ -332,6 +418,10 @@ def main():
                          (domain or "none") if first else "", inst.getName(), master.getName())
                         + (("used" if inst.getName() in used else "",) if used else ()))
 
+    if args.keepout is not None:
+        gates = {master for master in expected if master != scan_flop}
+        keepout_pins, keepout_gates = check_keepout(block, islands, gates, args.keepout)
+
     for message in failures:
         print(f"FAIL: {message}")
     if failures:
@@ -366,11 +456,20 @@ def main():
         pins = [(instance, block.findInst(instance).getMaster().getName(), port, net)
                 for instance in sorted(used) for port, net in sorted(used[instance].items())]
         out.append(table(pins, ("instance", "master", "pin", "net")))
+    if args.keepout is not None:
+        out.append("\nKeep-out\n--------\n\n")
+        out.append(
+            f"No Metal2 of a net outside its island lies within {args.keepout} um of any of the {keepout_pins:,} "
+            f"signal pins of the {keepout_gates} spare gates, measured from the pin's box in x and y. The island's "
+            "own nets (ties, used inputs and outputs, and the scan flop's chain, clock, reset and scan "
+            "enable) and the supplies are not counted.\n")
     with open(args.record, "w") as handle:
         handle.write("".join(out))
     print(f"spare cells: {len(islands)} islands, {count} cells, {area:,.0f} um2, "
           + ", ".join(f"{d} {n}" for d, n in sorted(domains.items()))
-          + (f", {len(used)} used" if used else "") + f", written to {args.record}")
+          + (f", {len(used)} used" if used else "")
+          + (f", {keepout_pins:,} gate pins clear by {args.keepout} um" if args.keepout is not None else "")
+          + f", written to {args.record}")
 
 
 main()

@@ -8,16 +8,30 @@ source [file join [file dirname [info script]] stage.tcl]
 set odb $::env(TRIAL_ODB)
 set report_file $::env(TRIAL_REPORT)
 
+# With TRIAL_SPEF, a routed database is read with its extracted wires and propagated
+# clocks instead, for the same report by clock pair.
 read_corner slow
 read_db $odb
+set routed [info exists ::env(TRIAL_SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_constraints $flow_dir/rpr_fsu_func.sdc
-add_cross_uncertainty
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(TRIAL_SPEF)
+} else {
+  add_cross_uncertainty
+  estimate_parasitics -placement
+}
 
 set report [open $report_file w]
-puts $report "trial timing of [file tail $odb], func mode, slow corner, ideal clocks,\
-  [format %.2f $::grade_cross_skew] ns more setup uncertainty between clocks"
+if {$routed} {
+  puts $report "timing of [file tail $odb], func mode, slow corner, propagated clocks, [file tail $::env(TRIAL_SPEF)]"
+} else {
+  puts $report "trial timing of [file tail $odb], func mode, slow corner, ideal clocks,\
+    [format %.2f $::grade_cross_skew] ns more setup uncertainty between clocks"
+}
 
 # standard cells, taps and fill aside
 set cells 0
