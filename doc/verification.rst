@@ -168,6 +168,13 @@ The testbench checks the rule in ``config_meet``, since the bench already holds 
 
 ``make status-write-term-case`` builds the patched testbench with release 1.3's RTL and with release 1.4's copy. On release 1.3's RTL ``config_meet`` fails with ``write to status answered with status 0, expected 1 (refused)``, and on the copy it passes. Sign-off's fault ``tests/faults/status_term_removed.patch``, which removes the new term from the RTL patch, fails ``config_meet`` with the response header 10c1 where 11c1 is expected.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.4's function at 150 MHz. Its timing patches (``eco/grade150``, numbered 01 to 05) are applied after release 1.4's to the copy in ``build/eco_source_grade150`` (``make grade150-source``), and ``signoff/rpr_fsu_grade150.toml`` points at it. They move where a port's ready and the domains' running flags enter the logic and restructure ringlet 1's window test, and they change no port's behaviour and no register, so the model, the testbench and the scripts in ``tests/cases`` are release 1.4's, unchanged. ``make grade150-bench`` runs the locked bench, coverage and mutants on the copy at the grade's 6.667 ns, and CI runs it. It gave 8.0 decision cycles and a transit latency of 9.0 (bounds 8 and 12), 99.8% of lines and 98.3% of branches, and 29 of 30 mutants and 20 of 20 in control logic. The survivor holds ``held_window[5]`` at 0 in ringlet 1's first window test (``seen[behind]``), a line that no grade patch changes: the bench has no shared-edge case where ringlet 0's sequence lies behind the window with that bit set. Patch 05 was proved equal to the old ``ringlet_lookup`` for both ringlets by a SAT equivalence check in Yosys, which also failed on a deliberately broken copy. That check is not part of the repository. Sign-off's fault is release 1.4's ``tests/faults/status_term_removed.patch``, built into the grade's copy by ``make grade150-source``, and it fails the bench there.
+
+Each hold gate of the grade keeps its own copy of its domain's running flop, with the synchronizer's D, clock and clear. The grade's reset hold check (flow/grade150/reset_hold_check.tcl) holds every such copy with the synchronizer, finds the copies by name and clock, and stops if a copy does not have the synchronizer's first stage in its fan-in. Its case cuts the add dispatch's own configuration values hold.
+
 Tolerances
 ----------
 

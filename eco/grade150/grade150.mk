@@ -52,3 +52,15 @@ grade150-lef-case:
 	! { cd $(GRADE_VIEWS)/case_lef && sha256sum --check --strict $(GRADE_LEF_HASH); } > $(GRADE_VIEWS)/case_lef/check.log 2>&1
 	grep -q "rpr_fsu.lef: FAILED" $(GRADE_VIEWS)/case_lef/check.log
 	@echo "abstract check fails on the LEF with a changed size"
+
+# worst setup path of each clock pair on the grade's final database, with its
+# extracted wires (flow/grade150/pair_paths.tcl)
+.PHONY: grade150-paths
+grade150-paths:
+	test -s $(GRADE_STAGE_DIR)/6_final.odb
+	rm -f $(GRADE_STAGE_DIR)/pairs_paths.rpt
+	env FLOW_VARIANT=$(GRADE_VARIANT) STAGE_DIR=$(GRADE_STAGE_DIR) PAIRS_ODB=$(GRADE_STAGE_DIR)/6_final.odb \
+	  PAIRS_SPEF=$(GRADE_STAGE_DIR)/6_final_slow.spef PAIRS_REPORT=$(GRADE_STAGE_DIR)/pairs.rpt \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/grade150/pair_paths.tcl > $(GRADE_STAGE_DIR)/pairs.log 2>&1 \
+	  || { tail -20 $(GRADE_STAGE_DIR)/pairs.log; exit 1; }
+	cat $(GRADE_STAGE_DIR)/pairs.rpt
