@@ -1,13 +1,15 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.4 is the release to integrate.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.4 is the release to integrate, and release 2.0, its 150 MHz grade, is built but not yet signed off.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
+2.0         3dffe87  signoff_eighteenth, SIGNOFF PASS, spare   ``make signoff-2.0``
+                     keep-out open, not signed off
 1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff`` (``make signoff-1.4``)
                      run SIGNOFF PASS
 1.3         012a29d  signoff_fifteenth, SIGNOFF PASS, release  ``make signoff-1.3``
@@ -20,6 +22,28 @@ release     commit   sign-off                                  make target
 1.0         1edebc7  signoff_fifth, SIGNOFF PASS, release run  ``make signoff-1.0``
                      SIGNOFF PASS
 =========== ======== ========================================= ========================================================
+
+Release 2.0
+-----------
+
+Release 2.0 (variant ``grade150``) is the 150 MHz grade of release 1.4's function: ``clk_core`` at 6.667 ns with its /2 and /4, rebuilt from synthesis on release 1.4's outline, pins and grid and judged against its own locked limits (signoff/rpr_fsu_grade150.limits.toml, signoff/rpr_fsu_grade150.toml). Release 1.4 stays the 133.3 MHz grade.
+
+Five timing patches of the grade's own (eco/grade150, 01 to 05) are applied after release 1.4's, and the locked bench passes on the copy unchanged. The client ports' ready only selects next values in front of ungated flops (01 and 02), every hold gate keeps a local copy of its domain's running flop so that each crossing starts nearby (03 and 04), and ringlet 1's second window test at a shared edge runs in parallel with the first (05). Trials to placement (runs/grade150_trial.rst) took the worst clock pair from -1.014 ns to +0.244 ns with ideal clocks and 0.45 ns more uncertainty between clocks, 6 ps short of the trial's goal on one crossing after three trials with a change of their own. The copy banks' capture flops stand at their ``B_DOUT`` pins with no buffer, and the grade's own flow files fix release 1.3's ECO trigger units, share one legalization procedure between the clock stage's passes and let the trim pass step a tap and hold clock pin slew.
+
+Run signoff_seventeenth (runs/signoff_seventeenth.rst), the first whole run, froze the patch series and failed only on the clock pin slew at typical and on the clock report (``clk_core`` at 2.668 ns against 2.65). Run signoff_eighteenth (runs/signoff_eighteenth.rst), with the trim pass's two fixes, gave SIGNOFF PASS with every project script passing, at +0.111 ns of setup, +0.045 ns of hold, 47.256 mW and 792,920 um2. Release 2.0 is not signed off: the grade's spare gates are not kept clear of other nets' Metal2 (576 pins of 249 gates in reach), and the one keep-out pass tried did not converge (runs/spare_keepout.rst). That run was also moved to a later commit during its route and finished its scripts on its own databases, so a clean run of one commit remains to be made.
+
+.. figure:: ../runs/grade150_layout.png
+   :alt: Release 2.0 routed layout
+
+   Release 2.0, run signoff_eighteenth: the final database, drawn by flow/picture.tcl.
+
+Open items of release 2.0:
+
+- The spare gate keep-out (signoff/pending).
+- A whole run of one commit from a clean checkout, and the release run.
+- The survivor mutant on ringlet 1's first window test (verification chapter).
+- Paths into gate copies' enables carry the copies' early clock, which the trials with ideal clocks do not see (runs/grade150_paths.rst).
+- The read enables' crossing term is not registered as the plan says. Their ringlet side starts at the local running copies of patch 03, with +0.195 ns or more at ``B_MEN`` and ``B_REN`` (runs/signoff_eighteenth.rst).
 
 Release 1.4
 -----------

@@ -80,4 +80,5 @@ grade150_t1           1efda08, capture flops     3_3_repair       core -1.007, c
 grade150_t2           512ec70, patches 01 to 04  3_3_repair       ringlet -0.013, every other pair +0.292 or more         -0.013       not timed                      not run   not run 35,465  726,547
 grade150_t3           ef445dd, patch 05          3_3_repair       core>ringlet +0.244, every other pair +0.264 or more    0.00         not timed                      not run   not run 35,700  728,405
 signoff_seventeenth   320496f, release 2.0       whole run        func +0.099 (all clocks), shift and capture +14.387     0.00         met, +0.051 fast               0         clean   39,070  793,297
+signoff_eighteenth    47dfef1 to 3dffe87, 2.0    whole run        func +0.111 (all clocks), shift and capture +14.361     0.00         met, +0.045 fast               0         clean   39,085  792,920
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -64,3 +64,12 @@ grade150-paths:
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/grade150/pair_paths.tcl > $(GRADE_STAGE_DIR)/pairs.log 2>&1 \
 	  || { tail -20 $(GRADE_STAGE_DIR)/pairs.log; exit 1; }
 	cat $(GRADE_STAGE_DIR)/pairs.rpt
+
+# copy bank read paths on the grade's final database (flow/grade150/bank_paths.tcl)
+.PHONY: grade150-banks
+grade150-banks:
+	test -s $(GRADE_STAGE_DIR)/6_final.odb
+	env FLOW_VARIANT=$(GRADE_VARIANT) STAGE_DIR=$(GRADE_STAGE_DIR) BANKS_ODB=$(GRADE_STAGE_DIR)/6_final.odb \
+	  BANKS_SPEF=$(GRADE_STAGE_DIR)/6_final_slow.spef openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/grade150/bank_paths.tcl > $(GRADE_STAGE_DIR)/banks.log 2>&1 || { tail -20 $(GRADE_STAGE_DIR)/banks.log; exit 1; }
+	grep "^bank " $(GRADE_STAGE_DIR)/banks.log
