@@ -43,6 +43,7 @@ Open items of release 2.0:
 - A whole run of one commit from a clean checkout, and the release run.
 - The survivor mutant on ringlet 1's first window test (verification chapter).
 - Paths into gate copies' enables carry the copies' early clock, which the trials with ideal clocks do not see (runs/grade150_paths.rst).
+- ``duplicates`` finds the grade's eco.tcl, eco_last.tcl, clock_split.tcl, clock_trim.tcl, repair.tcl and reset_hold_check.tcl to be near copies of release 1.2's and 1.3's scripts, each with its one change, and the legalization procedure still repeated in the release scripts. They stay so, because the earlier releases' stage inputs must not change.
 - The read enables' crossing term is not registered as the plan says. Their ringlet side starts at the local running copies of patch 03, with +0.195 ns or more at ``B_MEN`` and ``B_REN`` (runs/signoff_eighteenth.rst).
 
 Release 1.4
