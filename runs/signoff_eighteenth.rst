@@ -7,7 +7,7 @@ Sign-off, 14:26 to 15:11::
 
    SIGNOFF PASS rpr_fsu_grade150: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-signoff/pending was empty at that commit. The first of the project's scripts then asked make for the final database, and make, seeing the settings file changed since the early stages' stamps, began to build the flow again from the floorplan. It was stopped in the detailed route. The stages it had rebuilt (2_1_floorplan to 5_1_grt) came out byte for byte as run signoff_seventeenth built them from the same inputs, and the databases from the detailed route on, the final database, the GDS and the views are those that sign-off read. The project's scripts were then run on them with make told not to rebuild them (``make -o`` on the stage databases, /var/cache/rpr_fsu/eighteenth_scripts.sh on the build machine): scan shift, four-state, clock report, model check, port margins, floorplan, divider phase, reset hold, clock fanout, spare cells and the stage inputs of releases 1.0, 1.1.1, 1.3 and 1.4, each with its failing case. All passed. The two checks added after commit 3dffe87 were run from the head on the same files: the abstract is byte for byte release 1.4's (``rpr_fsu.lef: OK``), and the spare keep-out check fails::
+signoff/pending was empty at that commit. The first of the project's scripts then asked make for the final database, and make, seeing the settings file changed since the early stages' stamps, began to build the flow again from the floorplan. It was stopped in the detailed route. The stages it had rebuilt (2_1_floorplan to 5_1_grt) came out byte for byte as run signoff_seventeenth built them from the same inputs, and the databases from the detailed route on, the final database, the GDS and the views are those that sign-off read. The project's scripts were then run on them with make told not to rebuild them (the targets and variables of ``signoff-variant`` one by one, as ``make FLOW_VARIANT=grade150 NUM_CORES=8`` with ``-o`` on the databases of stages 2_5_pdn, 3_3_repair, 5_2_route, 5_3_clock and 6_final and on the GDS): scan shift, four-state, clock report, model check, port margins, floorplan, divider phase, reset hold, clock fanout, spare cells and the stage inputs of releases 1.0, 1.1.1, 1.3 and 1.4, each with its failing case. All passed. The two checks added after commit 3dffe87 were run from the head on the same files: the abstract is byte for byte release 1.4's (``rpr_fsu.lef: OK``), and the spare keep-out check fails::
 
    FAIL: 249 spare gates with 576 pins in reach of Metal2 of 403 nets outside their islands
 
