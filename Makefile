@@ -487,9 +487,49 @@ ECO_LAST_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FS)/eco_route.
     > $(ECO_LAST_DIR)/$(3)_all.log 2>&1; }; \
   grep -hE "^eco |^saved|DRT-1231" $(ECO_LAST_DIR)/$(3)*.log
 
+# The grade keeps other nets' Metal2 clear of the spare gates' pins (Release 2.0 plan,
+# Floorplan, clock tree and spares). After the last route, the nets in reach are routed
+# again on their own guides in a scratch database that holds every other wire as
+# fixed, around a Metal2 blockage over each pin's keep-out, and their wires are copied
+# back; the splice stops
+# on a pin still in reach or a new rule violation. A net that the route takes over the
+# antenna rule gets diodes in sites of removed fill and is routed again, in up to three
+# rounds.
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+KEEPOUT_DIR := $(STAGE_DIR)/keepout
+KEEPOUT_INPUTS := $(FS)/spare_keepout.tcl $(FS)/keepout_select.tcl flow/hop_mismatch_held_route.tcl \
+  $(FS)/keepout_splice.tcl scripts/keepout_wires.py scripts/eco_branch.py scripts/eco_def.py
+KEEPOUT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KEEPOUT_BRANCH = python3 scripts/eco_branch.py --lef $(KEEPOUT_TECH_LEF)
+# keep-out route: input, output
+KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
+  input=$(1); antenna=; for round in 1 2 3; do \
+    dir=$(KEEPOUT_DIR)/$$round; mkdir -p $$dir; \
+    env KEEPOUT_DIR=$$dir KEEPOUT_INPUT=$$input KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_ANTENNA=$$antenna \
+      $(OPENROAD) $(FS)/keepout_select.tcl > $$dir/select.log 2>&1 || { tail $$dir/select.log; exit 1; }; \
+    grep "^spare keep-out" $$dir/select.log; \
+    if [ ! -s $$dir/route_nets.txt ]; then cp $$dir/marked.odb $(2); break; fi; \
+    $(KEEPOUT_BRANCH) hold --def $$dir/route_in.def --nets $$dir/changed_nets.txt --pins $$dir/pins.txt \
+      --out $$dir/route_held.def --routed $$dir/route_held_nets.txt || exit 1; \
+    env ECO_ROUTE_DIR=$$dir $(OPENROAD) flow/hop_mismatch_held_route.tcl > $$dir/held_route.log 2>&1 \
+      || { grep -E "^eco held|Error" $$dir/held_route.log; cat $$dir/route_drc.rpt; exit 1; }; \
+    grep -E "^eco held|Number of violations" $$dir/held_route.log; \
+    python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
+      --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
+    env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
+      $(OPENROAD) $(FS)/keepout_splice.tcl > $$dir/splice.log 2>&1 || { grep -E "^spare keep-out|Error" $$dir/splice.log; exit 1; }; \
+    grep -E "^spare keep-out|^saved" $$dir/splice.log; \
+    $(KEEPOUT_BRANCH) compare --kept $$dir/route_in.def --routed $$dir/route_held_routed.def \
+      --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
+    input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
+    if [ ! -s $$antenna ]; then cp $$input $(2); break; fi; \
+    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi; \
+  done
+endif
+
 $(STAMP_DIR)/6_2_eco.stamp: $(STAGE_DIR)/6_1_eco.odb FORCE
 	$(call stamp,$(STAGE_DIR)/6_1_eco.odb $(STAGE_COMMON) $(FS)/eco_last.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl \
-	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc),$(NUM_CORES) $(ECO_LAST_SESSIONS) $(ECO_LAST_CHECKS))
+	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc) $(KEEPOUT_INPUTS),$(NUM_CORES) $(ECO_LAST_SESSIONS) $(ECO_LAST_CHECKS))
 
 $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	rm -rf $(ECO_LAST_DIR) && mkdir -p $(ECO_LAST_DIR)
@@ -512,7 +552,8 @@ $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	  $(call ECO_LAST_SESSION,$${step},$$session,$$input,$(ECO_LAST_DIR)/rerouted,$$output); \
 	  input=$$output; \
 	done; \
-	$(call ECO_LAST_ROUTE,$$input,$@,route_2)
+	$(call ECO_LAST_ROUTE,$$input,$(if $(KEEPOUT_INPUTS),$(ECO_LAST_DIR)/routed_2.odb,$@),route_2)
+	$(if $(KEEPOUT_INPUTS),$(call KEEPOUT_ROUTE,$(ECO_LAST_DIR)/routed_2.odb,$@))
 	test $@ -nt $(STAMP_DIR)/6_2_eco.stamp
 else
 FINAL_INPUT := $(STAGE_DIR)/6_1_eco.odb
