@@ -380,8 +380,8 @@ The plan of release 2.0 had one reading before it was filed, across ordinary ope
    * - 65
      - The planned spare rule cannot be met on spare flops or on tied gate inputs: a chained flop's D lies within 0.35 um of its own SCD wiring, and a gate's unconnected output lies as close to its tied inputs.
      - serious
-     - The rule is to be held against nets that do not connect to the island, at the pins of the spare gates only, and spare flops keep their chain and clock connections. The route's keep-out pass and the spare cell check's keep-out option are not yet in the flow, so the grade's spare gates are as free as release 1.3's.
-     - Open: the keep-out check on the grade's final database with its failing case. The spare cell check without it and the scan shift simulation through every chain ran in runs signoff_seventeenth and signoff_eighteenth.
+     - The rule is held against nets that do not connect to the island, at the pins of the spare gates only, and spare flops keep their chain and clock connections. The grade's last ECO stage routes the nets in reach again with every other wire, the islands' own included, held as fixed, around a Metal2 blockage over each pin's keep-out (runs/spare_keepout.rst).
+     - ``make spare-cells`` with ``SPARE_KEEPOUT=0.35`` on run signoff_twentieth's final database: all 1,040 spare gate pins clear (runs/spare_cells_2_0.rst), with its failing case ``make spare-keepout-case``; the scan shift simulation through every chain in the same run.
    * - 66
      - The plan put release 1.3's worst path (``running`` to ``order_write[3]``) in ``clk_core``, but ``order_write`` is clocked by ``clk_ringlet``.
      - minor

@@ -3,12 +3,12 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-The 150 MHz grade (release 2.0) has a section of its own, from run signoff_eighteenth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Release 2.0, the 150 MHz grade
 ------------------------------
 
-Release 2.0 is release 1.4's function for the chip's faster grade, rebuilt from synthesis in variant ``grade150``. It is not signed off yet: run signoff_eighteenth gave SIGNOFF PASS and every project script passed, but the spare gates are not kept clear of other nets' Metal2, which the grade requires (signoff/pending, runs/spare_keepout.rst). Release 1.4 stays the release to integrate for the 133.3 MHz grade. The figures below are those of run signoff_eighteenth (runs/signoff_eighteenth.rst), and its views are written by ``make views`` into build/views_grade150.
+Release 2.0 is release 1.4's function for the chip's faster grade, rebuilt from synthesis in variant ``grade150``. It is signed off (commit d2bd205, run signoff_twentieth, runs/signoff_twentieth.rst and runs/release_2_0.rst) and is the release to integrate for the 150 MHz grade; release 1.4 stays the release to integrate for the 133.3 MHz grade. The figures below are those of run signoff_twentieth, and its views are written by ``make views`` into build/views_grade150.
 
 ================= ============ ======================== =================
 clock             period (ns)  setup uncertainty (ns)   hold uncertainty
@@ -21,16 +21,16 @@ clock             period (ns)  setup uncertainty (ns)   hold uncertainty
 
 ``clk_ringlet`` and ``clk_cfg`` come from the same divider as in release 1.4, and the constraints are in flow/grade150/rpr_fsu_func.sdc, with shift and capture unchanged. The port budgets stay in absolute ns (ringlets 6.0, client 3.4, configuration 15.0, pass-through 4.1, resets and test ports as before), because the neighbours' delays do not change with this block's clock.
 
-What does not change: pins, pin order, pin layers and places, outline, supply pins, resets, test modes, scan ports and the block grid are release 1.4's, and the abstract LEF is byte for byte release 1.4's (``make grade150-lef``). No port's cycle behaviour and no register changes. The timing models are written at the grade's clocks, and the model check passed within 0.8 ps at each corner.
+What does not change: pins, pin order, pin layers and places, outline, supply pins, resets, test modes, scan ports and the block grid are release 1.4's, and the abstract LEF is byte for byte release 1.4's (``make grade150-lef``). No port's cycle behaviour and no register changes. The timing models are written at the grade's clocks, one corner a session, and the model check passed within 0.8 ps at each corner. The spare islands are release 1.3's, and no Metal2 of a net outside an island lies within 0.35 um of a spare gate's pin (runs/spare_cells_2_0.rst), so a later metal-only change can reach every spare gate.
 
-What changes for the chip: the timing models, the clock arrivals (means at the slow corner 2.073 ns for ``clk_core``, 2.086 ns for ``clk_ringlet`` and 2.153 ns for ``clk_cfg``, the latest sinks 2.557, 2.512 and 2.459 ns), the power and the port margins. On the typical workload at the grade's clocks the block draws 47.256 mW, 10.258 mW of it in the clock network, and the static IR drop is 0.096% with ideal supplies at the TopMetal1 pins. Func setup is met by +0.111 ns at the slow corner and hold by +0.045 ns in every mode and corner. The client inputs keep the least setup margin, 0.347 ns on ``client_copy_ready``.
+What changes for the chip: the timing models, the clock arrivals (means at the slow corner 2.073 ns for ``clk_core``, 2.099 ns for ``clk_ringlet`` and 2.153 ns for ``clk_cfg``, the latest sinks 2.559, 2.510 and 2.460 ns), the power and the port margins. On the typical workload at the grade's clocks the block draws 47.255 mW, 10.259 mW of it in the clock network, and the static IR drop is 0.096% with ideal supplies at the TopMetal1 pins. Func setup is met by +0.104 ns at the slow corner and hold by +0.039 ns in every mode and corner. The client inputs keep the least setup margin, 0.346 ns on ``client_copy_ready``.
 
 .. include:: integration_margins_2_0.rst
 
 Release 1.4
 -----------
 
-Release 1.4 is signed off and is the release to integrate (commit 65c4755, run signoff_sixteenth, runs/signoff_sixteenth.rst, runs/eco_status_write.rst and runs/release_1_4.rst). It changes one answer of the configuration handler. A write to the read-only ``status`` register (target 0, address 6) was answered with status 0 (done) up to release 1.3, and from release 1.4 it is refused with status 1, as a write to targets 6 to 8 is. Its data word is still taken, so the request length and ``cfg_in_ready`` are as before, and the write changes nothing in either release. Software that writes ``status`` must take status 1 as the answer. Reads of ``status`` and every other request are answered as before (interface chapter, Request and Registers).
+Release 1.4 is signed off and is the release to integrate for the 133.3 MHz grade (commit 65c4755, run signoff_sixteenth, runs/signoff_sixteenth.rst, runs/eco_status_write.rst and runs/release_1_4.rst). It changes one answer of the configuration handler. A write to the read-only ``status`` register (target 0, address 6) was answered with status 0 (done) up to release 1.3, and from release 1.4 it is refused with status 1, as a write to targets 6 to 8 is. Its data word is still taken, so the request length and ``cfg_in_ready`` are as before, and the write changes nothing in either release. Software that writes ``status`` must take status 1 as the answer. Reads of ``status`` and every other request are answered as before (interface chapter, Request and Registers).
 
 The change is made on release 1.3's routed database by metal layers alone, with four spare gates of release 1.3's spare islands. No cell is added, removed, moved or resized, and sign-off's frozen check holds the ports, pins, pin order, outline, clock trees, placement and base layers of release 1.3, and its wires and vias on Via4, Metal5, TopVia1 and TopMetal1. A chip that has taken release 1.3's base masks needs these masks again (``make mask-list``, XOR of the two GDS files per layer), and every other mask is release 1.3's:
 

@@ -1,16 +1,16 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 1.4 is the release to integrate, and release 2.0, its 150 MHz grade, is built but not yet signed off.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-2.0         3dffe87  signoff_eighteenth, SIGNOFF PASS, spare   ``make signoff-2.0``
-                     keep-out open, not signed off
-1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff`` (``make signoff-1.4``)
+2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff`` (``make signoff-2.0``)
+                     run SIGNOFF PASS
+1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff-1.4``
                      run SIGNOFF PASS
 1.3         012a29d  signoff_fifteenth, SIGNOFF PASS, release  ``make signoff-1.3``
                      run SIGNOFF PASS
@@ -30,28 +30,31 @@ Release 2.0 (variant ``grade150``) is the 150 MHz grade of release 1.4's functio
 
 Five timing patches of the grade's own (eco/grade150, 01 to 05) are applied after release 1.4's, and the locked bench passes on the copy unchanged. The client ports' ready only selects next values in front of ungated flops (01 and 02), every hold gate keeps a local copy of its domain's running flop so that each crossing starts nearby (03 and 04), and ringlet 1's second window test at a shared edge runs in parallel with the first (05). Trials to placement (runs/grade150_trial.rst) took the worst clock pair from -1.014 ns to +0.244 ns with ideal clocks and 0.45 ns more uncertainty between clocks, 6 ps short of the trial's goal on one crossing after three trials with a change of their own. The copy banks' capture flops stand at their ``B_DOUT`` pins with no buffer, and the grade's own flow files fix release 1.3's ECO trigger units, share one legalization procedure between the clock stage's passes and let the trim pass step a tap and hold clock pin slew.
 
-Run signoff_seventeenth (runs/signoff_seventeenth.rst), the first whole run, froze the patch series and failed only on the clock pin slew at typical and on the clock report (``clk_core`` at 2.668 ns against 2.65). Run signoff_eighteenth (runs/signoff_eighteenth.rst), with the trim pass's two fixes, gave SIGNOFF PASS with every project script passing, at +0.111 ns of setup, +0.045 ns of hold, 47.256 mW and 792,920 um2. Release 2.0 is not signed off: the grade's spare gates are not kept clear of other nets' Metal2 (576 pins of 249 gates in reach), and the one keep-out pass tried did not converge (runs/spare_keepout.rst). That run was also moved to a later commit during its route and finished its scripts on its own databases, so a clean run of one commit remains to be made.
+Run signoff_seventeenth (runs/signoff_seventeenth.rst), the first whole run, froze the patch series and failed only on the clock pin slew at typical and on the clock report (``clk_core`` at 2.668 ns against 2.65). Run signoff_eighteenth (runs/signoff_eighteenth.rst), with the trim pass's two fixes, gave SIGNOFF PASS with every project script passing, but the grade's spare gates were not kept clear of other nets' Metal2 (576 pins of 249 gates in reach), and that run had been moved to a later commit during its route. Run signoff_nineteenth (runs/signoff_nineteenth.rst), a clean run of one commit, gave the same figures and the same keep-out failure.
+
+The grade's last ECO stage now ends with a keep-out route (runs/spare_keepout.rst): the nets in reach are routed again on their own guides in a scratch database that holds every other wire as fixed, around a Metal2 blockage over each spare gate pin's keep-out, as release 1.1.1's ECO routed its nets, and their wires are copied back with a rule check. Nets that the route takes over the antenna rule get diodes in removed fill and are routed again. A first pass that put obstructions into the routed database and rerouted in place had not converged, and a held route with the scratch database's own global route had lengthened a ringlet clock trunk and missed setup.
+
+Run signoff_twentieth (runs/signoff_twentieth.rst) built release 2.0 from a clean checkout of commit d2bd205 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, every project script passed with its failing case, the spare cell check with the keep-out among them, and the release run then gave SIGNOFF PASS (runs/release_2_0.rst): +0.104 ns of setup, +0.039 ns of hold, 47.255 mW, 10.259 mW in the clock network and 793,067 um2, against goals of +0.050, +0.030, 52.0, 11.5 and 870,000. ``make signoff`` judges release 2.0 (``make signoff-2.0``), and release 1.4 stays signed off as the 133.3 MHz grade (``make signoff-1.4``).
 
 .. figure:: ../runs/grade150_layout.png
    :alt: Release 2.0 routed layout
 
-   Release 2.0, run signoff_eighteenth: the final database, drawn by flow/picture.tcl.
+   Release 2.0, run signoff_twentieth: the final database, drawn by flow/picture.tcl.
 
 Open items of release 2.0:
 
-- The spare gate keep-out (signoff/pending).
-- A whole run of one commit from a clean checkout, and the release run.
 - The survivor mutant on ringlet 1's first window test (verification chapter).
-- Paths into gate copies' enables carry the copies' early clock, which the trials with ideal clocks do not see (runs/grade150_paths.rst).
-- ``duplicates`` finds the grade's eco.tcl, eco_last.tcl, clock_split.tcl, clock_trim.tcl, repair.tcl and reset_hold_check.tcl to be near copies of release 1.2's and 1.3's scripts, each with its one change, and the legalization procedure still repeated in the release scripts. They stay so, because the earlier releases' stage inputs must not change.
-- The read enables' crossing term is not registered as the plan says. Their ringlet side starts at the local running copies of patch 03, with +0.195 ns or more at ``B_MEN`` and ``B_REN`` (runs/signoff_eighteenth.rst).
+- Paths into gate copies' enables carry the copies' early clock, which the trials with ideal clocks do not see. The worst path of the release (+0.104 ns) runs into one (runs/grade150_paths.rst).
+- ``duplicates`` finds the grade's eco.tcl, eco_last.tcl, clock_split.tcl, clock_trim.tcl, repair.tcl and reset_hold_check.tcl to be near copies of release 1.2's and 1.3's scripts, each with its one change, and the legalization procedure still repeated in the release scripts; it also finds the keep-out route's wire encoder procedures (flow/grade150/keepout_splice.tcl) and guide writing (flow/grade150/keepout_select.tcl) to be near copies of release 1.1.1's ECO route scripts. They stay so, because the earlier releases' stage inputs must not change.
+- The read enables' crossing term is not registered as the plan says. Their ringlet side starts at the local running copies of patch 03, with +0.186 ns or more at ``B_MEN`` and ``B_REN`` (runs/signoff_twentieth.rst).
+- The keep-out route repairs no timing: it took setup from +0.111 to +0.104 ns and the worst crossing from ``clk_ringlet`` into ``clk_core`` from +0.173 to +0.116 ns. Its rule check lets notches of a double-width trunk against itself pass to sign-off's DRC (four new ones on ``clock_ringlet_east_north_trunk_net``, which DRC passed), and its message on a failing keep-out counts pin and net pairs as pins.
 
 Release 1.4
 -----------
 
 Release 1.4 (commit 65c4755, variant ``status_write``) is a metal-only ECO on release 1.3's routed database. The configuration handler now refuses a write to the read-only ``status`` register with status 1 and still takes its data word, where release 1.3 answered it with status 0 (interface chapter, Request and Registers). The RTL, model and testbench changes are patches in eco/status_write, applied after release 1.1's to a copy of the sources. The ECO (runs/eco_status_write.rst) proves the terms that it taps against the request registers, makes the new term from four spare gates (two nand2, a nor2 and a mux2 of islands 22, 24, 39 and 36), and changes 18 nets. The changed nets keep their release 1.3 wires, and only the branches to the new pins are routed, on Metal2 to Metal4, in a scratch database that holds every other wire as fixed. Two long branches took a Metal4 jumper against the antenna rule. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and Via1 to Via3 change.
 
-Run signoff_sixteenth (runs/signoff_sixteenth.rst) built release 1.3 from synthesis and then the ECO, from a clean checkout of commit 65c4755 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS for ``signoff/rpr_fsu_status_write.toml`` with signoff/pending empty, and every project script passed with its failing case, the term check, the spare cell check with the used spares and the mask list included. The release run then gave SIGNOFF PASS (runs/release_1_4.rst). ``make signoff`` judges release 1.4 (``make signoff-1.4``), and it replaces release 1.3 as the release to integrate.
+Run signoff_sixteenth (runs/signoff_sixteenth.rst) built release 1.3 from synthesis and then the ECO, from a clean checkout of commit 65c4755 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS for ``signoff/rpr_fsu_status_write.toml`` with signoff/pending empty, and every project script passed with its failing case, the term check, the spare cell check with the used spares and the mask list included. The release run then gave SIGNOFF PASS (runs/release_1_4.rst). It replaced release 1.3 as the release to integrate, and ``make signoff`` judged it until release 2.0; ``make signoff-1.4`` judges it, and it stays the 133.3 MHz grade.
 
 The picture below is the final database of run signoff_sixteenth, drawn by ``make status-picture`` (flow/status_write/picture.tcl).
 

@@ -81,4 +81,9 @@ grade150_t2           512ec70, patches 01 to 04  3_3_repair       ringlet -0.013
 grade150_t3           ef445dd, patch 05          3_3_repair       core>ringlet +0.244, every other pair +0.264 or more    0.00         not timed                      not run   not run 35,700  728,405
 signoff_seventeenth   320496f, release 2.0       whole run        func +0.099 (all clocks), shift and capture +14.387     0.00         met, +0.051 fast               0         clean   39,070  793,297
 signoff_eighteenth    47dfef1 to 3dffe87, 2.0    whole run        func +0.111 (all clocks), shift and capture +14.361     0.00         met, +0.045 fast               0         clean   39,085  792,920
+signoff_nineteenth    e5dcb9d, clean checkout    whole run        func +0.111 (all clocks), shift and capture +14.361     0.00         met, +0.045 fast               0         clean   39,085  792,920
+keepout_k1            scratch route, 6_2_eco     keep-out route   func -0.012 (ringlet>core), flow's extraction           unread       +0.035 fast                    not run   0       unread  unread
+keepout_k3            own guides, 6_2_eco        keep-out route   func +0.104 (all clocks), flow's extraction             unread       +0.054 fast (func)             not run   0       unread  unread
+signoff_twentieth     d2bd205, release 2.0       whole run        func +0.104 (all clocks), shift and capture +14.341     0.00         met, +0.039 fast               0         clean   39,112  793,067
+release_2_0           d2bd205, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.039 fast               unread    clean   39,112  793,067
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -15,18 +15,18 @@ rpr_fsu,timed_endpoints,51728
 rpr_fsu,wire_length_um,4.68725e+06
 rpr_fsu_grade150,bench_decision_cycles,8
 rpr_fsu_grade150,bench_transit_latency,9
-rpr_fsu_grade150,cell_area_um2,792920
+rpr_fsu_grade150,cell_area_um2,793067
 rpr_fsu_grade150,core_area_um2,2.68532e+06
 rpr_fsu_grade150,die_area_um2,2.75628e+06
 rpr_fsu_grade150,excepted_endpoints,0
 rpr_fsu_grade150,exceptions,6
-rpr_fsu_grade150,hold_slack_ns,0.045189
+rpr_fsu_grade150,hold_slack_ns,0.03886
 rpr_fsu_grade150,period_ns,6.667
-rpr_fsu_grade150,power_mw,47.2564
-rpr_fsu_grade150,setup_slack_ns,0.110523
+rpr_fsu_grade150,power_mw,47.2552
+rpr_fsu_grade150,setup_slack_ns,0.104304
 rpr_fsu_grade150,synth_cells,29659
 rpr_fsu_grade150,timed_endpoints,53038
-rpr_fsu_grade150,wire_length_um,4.43083e+06
+rpr_fsu_grade150,wire_length_um,4.4315e+06
 rpr_fsu_hop_mismatch,bench_decision_cycles,8
 rpr_fsu_hop_mismatch,bench_transit_latency,9
 rpr_fsu_hop_mismatch,cell_area_um2,881989

@@ -2,7 +2,7 @@
 
 Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die.
 
-The block runs on a 133.3 MHz core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Its outline is fixed at a 1,384.80 x 1,939.14 um core and a 1,404.96 x 1,961.82 um die. Release 1.4, the release to integrate, is release 1.3 with one change made by metal layers alone. It has 38,606 placed cells, 560 of them in 40 spare islands kept for such changes, of which it uses four gates. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
+The block runs on a 133.3 MHz core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Its outline is fixed at a 1,384.80 x 1,939.14 um core and a 1,404.96 x 1,961.82 um die. Release 2.0 is the chip's 150 MHz grade of the same function (`clk_core` at 6.667 ns), rebuilt from synthesis on the same outline and pins, and is signed off. Release 1.4, the 133.3 MHz grade, is release 1.3 with one change made by metal layers alone. It has 38,606 placed cells, 560 of them in 40 spare islands kept for such changes, of which it uses four gates. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
 
 <img src="runs/eco_status_write.png" width="480" alt="Release 1.4, run signoff_sixteenth: the die with the changed nets and the four used spare gates, and a close view of each used gate">
 
@@ -10,27 +10,27 @@ Release 1.4's final database (run signoff_sixteenth) with the SRAMs named, the 1
 
 ## Targets and results
 
-The 133.3 MHz figures are from run signoff_sixteenth, the whole `make signoff-1.4` of release 1.4 (release 1.3 built from synthesis, the ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's own scripts on the final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. Release 1.4's ECO is recorded in runs/eco_status_write.rst, and release 1.3's figures beside release 1.1.1's and 1.2's are in runs/signoff_fifteenth.rst. Release 1.1.1's own table is in runs/signoff_seventh.rst, and release 1.2's is in runs/signoff_ninth.rst. The 150 MHz figures are from run signoff_eighteenth of release 2.0 (runs/signoff_eighteenth.rst), at the grade's clocks (6.667, 13.334 and 26.668 ns, setup uncertainty 3% of each period) with the same port budgets in ns.
+The 133.3 MHz figures are from run signoff_sixteenth, the whole `make signoff-1.4` of release 1.4 (release 1.3 built from synthesis, the ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's own scripts on the final database) at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from `make clock-report` in the same run, on sign-off's extraction. Release 1.4's ECO is recorded in runs/eco_status_write.rst, and release 1.3's figures beside release 1.1.1's and 1.2's are in runs/signoff_fifteenth.rst. Release 1.1.1's own table is in runs/signoff_seventh.rst, and release 1.2's is in runs/signoff_ninth.rst. The 150 MHz figures are from run signoff_twentieth of release 2.0 (runs/signoff_twentieth.rst), the whole `make signoff-2.0` from a clean checkout of commit d2bd205, at the grade's clocks (6.667, 13.334 and 26.668 ns, setup uncertainty 3% of each period) with the same port budgets in ns.
 
-| target | specification | release 1.4, 133.3 MHz | run | release 2.0, 150 MHz (signoff_eighteenth) |
+| target | specification | release 1.4, 133.3 MHz | run | release 2.0, 150 MHz (signoff_twentieth) |
 |---|---|---|---|---|
-| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.091 ns (release goal +0.050) | signoff_sixteenth | met, +0.111 ns (goal +0.050) |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.048 ns (release goal +0.030) | signoff_sixteenth | met, worst +0.045 ns (goal +0.030) |
-| scan shift and capture setup | 40 ns period | met, +12.759 ns | signoff_sixteenth | met, +14.361 ns |
+| functional setup, slow | 7.5 / 15 / 30 ns periods | met, +0.091 ns (release goal +0.050) | signoff_sixteenth | met, +0.104 ns (goal +0.050) |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | met, worst +0.048 ns (release goal +0.030) | signoff_sixteenth | met, worst +0.039 ns (goal +0.030) |
+| scan shift and capture setup | 40 ns period | met, +12.759 ns | signoff_sixteenth | met, +14.341 ns |
 | decisions on minimum frames | at most 8 ringlet cycles | 8.000 | signoff_sixteenth | 8.000 |
 | transit latency | at most 12 ringlet cycles | 9 | signoff_sixteenth | 9 |
-| insertion delay | 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95 at slow) | slow 2.512 / 2.549 / 2.639 ns, fast 1.081 / 1.112 / 1.166 ns | signoff_sixteenth | slow 2.557 / 2.512 / 2.459 ns, fast 1.118 / 1.124 / 1.040 ns |
-| skew | 0.6 ns in a domain, 0.5 ns across (release: 0.55 / 0.45 at each corner) | slow 0.401 / 0.427 / 0.325 ns, 0.422 ns across; fast 0.165 / 0.216 / 0.125 ns, 0.223 ns across | signoff_sixteenth | slow 0.454 / 0.390 / 0.296 ns, 0.324 ns across; fast 0.215 / 0.217 / 0.116 ns, 0.150 ns across |
-| port register skew, clock pin slew | sign-off's limits | met, port skew 0.187 ns, clock pin slew 97.1 ps at typical | signoff_sixteenth | met, port skew 0.247 ns, clock pin slew 99.0 ps at typical |
+| insertion delay | 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95 at slow) | slow 2.512 / 2.549 / 2.639 ns, fast 1.081 / 1.112 / 1.166 ns | signoff_sixteenth | slow 2.559 / 2.510 / 2.460 ns, fast 1.118 / 1.122 / 1.040 ns |
+| skew | 0.6 ns in a domain, 0.5 ns across (release: 0.55 / 0.45 at each corner) | slow 0.401 / 0.427 / 0.325 ns, 0.422 ns across; fast 0.165 / 0.216 / 0.125 ns, 0.223 ns across | signoff_sixteenth | slow 0.457 / 0.389 / 0.297 ns, 0.318 ns across; fast 0.216 / 0.207 / 0.116 ns, 0.150 ns across |
+| port register skew, clock pin slew | sign-off's limits | met, port skew 0.187 ns, clock pin slew 97.1 ps at typical | signoff_sixteenth | met, port skew 0.241 ns, clock pin slew 98.8 ps at typical |
 | slew, capacitance, fanout | Liberty and SDC limits | met | signoff_sixteenth | met |
 | die area | at most 2,756,300 um2 | 2,756,279 um2, fixed outline | signoff_sixteenth | 2,756,279 um2, release 1.4's outline |
 | starting utilization | 50% | 50.0% | signoff_sixteenth (check-floorplan) | 50.0% (same outline) |
 | aspect ratio | 1.4:1, long side north-south | 1.400 | signoff_sixteenth (check-floorplan) | 1.400 |
 | pin sides | ringlets west, client east, configuration north, pass-through north and south | held; abstract LEF byte for byte release 1.3's and 1.1.1's | signoff_sixteenth (check-floorplan) | held; abstract LEF byte for byte release 1.4's (make grade150-lef) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held, routing check clean | signoff_sixteenth | held, routing check clean |
-| size | about 32,000 placed cells | 28,591 synthesized from release 1.3's patched RTL, 38,606 placed with tree, repeater, hold, ECO and 560 spare cells (runs/cell_account_1_3.rst) | signoff_fifteenth and signoff_sixteenth | 29,659 synthesized, 39,085 placed |
-| cell area | release goal 845,000 um2 | 792,363 um2, spares included | signoff_sixteenth | 792,920 um2 (goal 870,000) |
-| power, typical workload | release goal 46.0 mW, clock network 10.0 mW | 42.958 mW, clock network 9.190 mW | signoff_sixteenth | 47.256 mW, clock network 10.258 mW (goals 52.0, 11.5) |
+| size | about 32,000 placed cells | 28,591 synthesized from release 1.3's patched RTL, 38,606 placed with tree, repeater, hold, ECO and 560 spare cells (runs/cell_account_1_3.rst) | signoff_fifteenth and signoff_sixteenth | 29,659 synthesized, 39,112 placed (27 keep-out diodes) |
+| cell area | release goal 845,000 um2 | 792,363 um2, spares included | signoff_sixteenth | 793,067 um2 (goal 870,000) |
+| power, typical workload | release goal 46.0 mW, clock network 10.0 mW | 42.958 mW, clock network 9.190 mW | signoff_sixteenth | 47.255 mW, clock network 10.259 mW (goals 52.0, 11.5) |
 | coverage | 90% lines and branches | 99.8% lines, 98.5% branches (release 1.4's patched RTL) | signoff_sixteenth | 99.8% lines, 98.3% branches |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (release 1.4's patched RTL) | signoff_sixteenth | 29 of 30, 20 of 20 |
 | gate-level runs | every run on both netlists | 24 of 24 | signoff_sixteenth | 24 of 24 |
@@ -38,13 +38,13 @@ The 133.3 MHz figures are from run signoff_sixteenth, the whole `make signoff-1.
 | DRC | clean, no waiver | clean, 862 KLayout rules (sign-off notes that density was not checked) | signoff_sixteenth | clean |
 | LVS | clean | passed | signoff_sixteenth | passed |
 | antenna | no violation | none | signoff_sixteenth | none |
-| static IR drop | 3% per rail | 0.077% (0.92 mV) at 42.958 mW, with ideal supplies at the block's TopMetal1 pins, Metal5 straps across the core | signoff_sixteenth | 0.096% (1.16 mV) at 47.256 mW |
+| static IR drop | 3% per rail | 0.077% (0.92 mV) at 42.958 mW, with ideal supplies at the block's TopMetal1 pins, Metal5 straps across the core | signoff_sixteenth | 0.096% (1.15 mV) at 47.255 mW |
 | timing model against block | within 20 ps | 1.1 ps worst over 148 figures at each corner | signoff_sixteenth (model-check) | 0.8 ps worst at each corner |
 | scan shift | every chain flushed, synchronizers zeroed | 8 chains, 6,958 flops (40 of them spare), no mismatch on the final netlist | signoff_sixteenth (scan-shift) | passed on the final netlist |
 | four-state after reset | no unknown control output | none in 1,528 cycles, release 1.4's patched RTL | signoff_sixteenth (four-state) | none in 1,528 cycles |
 | divider phase | both divided clocks rise on the first edge | passed | signoff_sixteenth (divider-phase) | passed |
 | domain clear held from other domains and SRAM enables | none reaches them | no endpoint | signoff_sixteenth (reset-hold) | no endpoint (the grade's check holds the local running copies) |
-| spare cells | about 1% of the cells, for metal-only changes | 40 islands, 560 cells, 6,967 um2, fixed, flops chained, 4 gates used by release 1.4 (runs/spare_cells.rst) | signoff_sixteenth (spare-cells) | 40 islands, 560 cells; keep-out not met: 576 pins of 249 gates within 0.35 um of other nets' Metal2 (open) |
+| spare cells | about 1% of the cells, for metal-only changes | 40 islands, 560 cells, 6,967 um2, fixed, flops chained, 4 gates used by release 1.4 (runs/spare_cells.rst) | signoff_sixteenth (spare-cells) | 40 islands, 560 cells; no other net's Metal2 within 0.35 um of the 1,040 spare gate pins (runs/spare_cells_2_0.rst) |
 
 The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views.
 
@@ -52,8 +52,8 @@ The IR drop is measured with ideal supplies at the block's pins, and the SRAM fi
 
 | release | commit | change | sign-off | make target |
 |---|---|---|---|---|
-| 2.0 | 3dffe87 | the 150 MHz grade of release 1.4's function (variant `grade150`), rebuilt from synthesis with five timing patches of its own | signoff_eighteenth, SIGNOFF PASS with every script passing; not signed off while the spare keep-out is open | `make signoff-2.0` |
-| 1.4 | 65c4755 | metal-only ECO on release 1.3 (variant `status_write`) that refuses a write to the read-only `status` register, with four spare gates and Metal1 to Metal4 | signoff_sixteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff` (`make signoff-1.4`) |
+| 2.0 | d2bd205 | the 150 MHz grade of release 1.4's function (variant `grade150`), rebuilt from synthesis with five timing patches of its own and its spare gates kept clear | signoff_twentieth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff` (`make signoff-2.0`) |
+| 1.4 | 65c4755 | metal-only ECO on release 1.3 (variant `status_write`) that refuses a write to the read-only `status` register, with four spare gates and Metal1 to Metal4 | signoff_sixteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff-1.4` |
 | 1.3 | 012a29d | release 1.2's rebuild (variant `planned`) with a clock tree planned for the floorplan, 40 spare islands and planned buffer trees | signoff_fifteenth, SIGNOFF PASS and release SIGNOFF PASS | `make signoff-1.3` |
 | 1.2 | 713ae57 | full rebuild of release 1.1.1's function (variant `recovery`) with Metal5 straps across the core | signoff_eighth and signoff_ninth, SIGNOFF FAIL (signoff_ninth on the placed cell and power goals), not signed off | `make signoff-1.2` |
 | 1.1.1 | 288c368 | release 1.1's change made again on release 1.0's routed database with a route that moves no other net | signoff_seventh, SIGNOFF PASS and release SIGNOFF PASS | `make signoff-1.1.1` |
@@ -64,17 +64,18 @@ Each release's change, runs, pictures and open items are described in the releas
 
 ## Status
 
-Release 1.4 is signed off and is the release to integrate, and `make signoff` judges it (`make signoff-1.4`). Its figures above come from commit 65c4755, built in run signoff_sixteenth from a clean checkout with an empty build folder and an empty HOME, and the release run that followed passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off.
+Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off.
 
-Release 2.0, the 150 MHz grade, is built but not signed off. Its figures come from run signoff_eighteenth, a clean clone of commit 47dfef1 moved on to 3dffe87 during its route (runs/signoff_eighteenth.rst). Sign-off gave SIGNOFF PASS and every project script passed with its failing case. The grade's spare gates are not kept clear of other nets' Metal2, so that item stands in signoff/pending. The whole run of one commit and the release run have not been made.
+Run signoff_nineteenth, the same command at commit e5dcb9d, gave SIGNOFF PASS but failed the spare keep-out (runs/signoff_nineteenth.rst); commit d2bd205 adds the keep-out route to the grade's last ECO stage (runs/spare_keepout.rst).
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, a keep-out route that holds every other wire and keeps other nets' Metal2 clear of the spare gates' pins, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out.
 
 Open in release 2.0:
 
-- The spare gate keep-out: 576 pins of 249 of the 360 spare gates lie within 0.35 um of other nets' Metal2, and the one keep-out pass tried did not converge (runs/spare_keepout.rst).
-- A whole run of one commit from a clean checkout, then the release run.
 - The read enables' crossing term starts at local running copies instead of a register of its own (doc/releases.rst).
+- Paths into gate copies' enables carry the copies' early clock: the worst path (+0.104 ns) runs into one (runs/grade150_paths.rst). Hold is +0.039 ns against the goal of +0.030.
+- The keep-out route repairs no timing and took setup from +0.111 to +0.104 ns; its rule check lets a double-width trunk's notches against itself pass to sign-off's DRC, which passed them (runs/spare_keepout.rst).
+- One mutant survives on ringlet 1's first window test (doc/verification.rst).
 
 Open in release 1.4:
 
@@ -114,7 +115,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make clock` | the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted (release 1.3, `FLOW_VARIANT=planned`: the split pass, then the trim pass of leaf and free head sizes) |
 | `make views` | the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with `FLOW_VARIANT=hop_mismatch`, release 1.1.1's into build/views_hop_mismatch) |
 | `make model-check` | the timing model of each corner against the block's own timing at sampled ports of every interface |
-| `make signoff` | the newest signed-off release (`make signoff-1.4`) |
+| `make signoff` | the newest signed-off release (`make signoff-2.0`) |
 | `make signoff-2.0` | release 2.0: variant `grade150` from synthesis of the grade's copy to GDS and views, then `signoff run signoff/rpr_fsu_grade150.toml` and the project's scripts with their failing cases, the abstract check, the spare cell check with the keep-out and the stage inputs of the earlier releases included |
 | `make signoff-1.4` | release 1.4: release 1.3 built from synthesis (`make signoff-1.3`'s stages), then the `status_write` ECO on its final database (term check, spare choice, edit, cut-back, held route of the branches on Metal2 to Metal4, splice with the rule and antenna checks, timing of every mode at both corners before and after), its final database, GDS and views, the synthesis of release 1.4's copy, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's scripts with their failing cases, the term check, the spare cell check with the used spares and the mask list included |
 | `make signoff-1.3` | release 1.3: variant `planned` from synthesis of the patched copy to GDS and views (spare islands, planned fanout trees, the planned clock tree, the clock stage's split and trim passes, the ECO and its last round), then `signoff run signoff/rpr_fsu_planned.toml` and the scan shift, four-state, clock, model, port margins, floorplan, divider phase, reset hold, clock fanout and spare cell scripts with their failing cases |
