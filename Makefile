@@ -53,9 +53,20 @@ STATUS_SOURCE := $(ROOT)/build/eco_source_status_write
 GRADE_VARIANT := grade150
 GRADE_SIGNOFF := signoff/rpr_fsu_grade150.toml
 GRADE_SOURCE := $(ROOT)/build/eco_source_grade150
-# variants that run release 1.3's flow, and those that rebuild release 1.1.1's function
-PLANNED_LIKE := $(PLANNED_VARIANT) $(GRADE_VARIANT)
-REBUILD_LIKE := $(REBUILD_VARIANTS) $(GRADE_VARIANT)
+# Release 3.0 (variant filter1024) is release 2.0 with the 1,024-entry group filter, a
+# full rebuild from synthesis of release 2.0's copy with the derivative's patches on top
+# (eco/filter1024), on an outline of its own. It runs release 2.0's stage scripts (links
+# in flow/filter1024) with its own settings, masters and band list, and the macro list
+# of its settings reaches synthesis on the command line.
+FILTER_VARIANT := filter1024
+FILTER_SIGNOFF := signoff/rpr_fsu_filter1024.toml
+FILTER_SOURCE := $(ROOT)/build/eco_source_filter1024
+FILTER_MACROS := $(shell sed -n 's/^set library_masters {\(.*\)}$$/\1/p' flow/filter1024/masters.tcl)
+# variants at the grade's clocks, those that run release 1.3's flow, and those that
+# rebuild release 1.1.1's function
+GRADE_LIKE := $(GRADE_VARIANT) $(FILTER_VARIANT)
+PLANNED_LIKE := $(PLANNED_VARIANT) $(GRADE_LIKE)
+REBUILD_LIKE := $(REBUILD_VARIANTS) $(GRADE_LIKE)
 FT := flow
 ifneq ($(filter $(FLOW_VARIANT),$(REBUILD_VARIANTS)),)
 RTL_FILES := $(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(RTL_FILES))
@@ -70,6 +81,11 @@ RTL_FILES := $(patsubst $(ROOT)/%,$(GRADE_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/grade150/design.json
 FS := flow/$(FLOW_VARIANT)
 FT := $(FS)
+else ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+RTL_FILES := $(sort $(patsubst $(ROOT)/%,$(FILTER_SOURCE)/%,$(RTL_FILES)) $(FILTER_SOURCE)/rtl/sram_sp_1024x32.sv)
+DESIGN_JSON := eco/filter1024/design.json
+FS := flow/$(FLOW_VARIANT)
+FT := $(FS)
 else
 FS := flow
 endif
@@ -81,6 +97,9 @@ ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 # The grade synthesizes against its own functional SDC and maps for its clock period.
 ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 ORFS_GRADE := SDC_FILE=$(ROOT)/$(FS)/rpr_fsu_func.sdc ABC_CLOCK_PERIOD_IN_PS=6667
+endif
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+ORFS_GRADE := SDC_FILE=$(ROOT)/$(FS)/rpr_fsu_func.sdc ABC_CLOCK_PERIOD_IN_PS=6667 MACROS="$(FILTER_MACROS)"
 endif
 OPENROAD = env FLOW_VARIANT=$(FLOW_VARIANT) STAGE_DIR=$(STAGE_DIR) ORFS_RESULTS=$(ORFS_RESULTS) \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -97,8 +116,11 @@ endef
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rpr_fsu_func.sdc
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 SYNTH_INPUTS += $(FS)/rpr_fsu_func.sdc
+endif
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+SYNTH_INPUTS += $(FS)/masters.tcl
 endif
 
 $(STAMP_DIR)/synth.stamp: FORCE
@@ -121,6 +143,9 @@ endif
 ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 $(STAMP_DIR)/synth.stamp: grade150-source
 endif
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+$(STAMP_DIR)/synth.stamp: filter1024-source
+endif
 
 # own OpenROAD stages, each saving a database
 STAGE_COMMON = flow/stage.tcl flow/settings.tcl flow/rpr_fsu_func.sdc
@@ -137,6 +162,11 @@ endif
 ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
   $(FS)/stage.tcl $(FS)/settings.tcl $(FS)/rpr_fsu_func.sdc
+endif
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
+  flow/grade150/stage.tcl flow/grade150/settings.tcl $(FS)/stage.tcl $(FS)/masters.tcl $(FS)/settings.tcl \
+  $(FS)/rpr_fsu_func.sdc
 endif
 
 define own_stage
@@ -161,7 +191,7 @@ STITCH_INPUTS := flow/recovery/scan_stitch.tcl $(FS)/fanout_trees.tcl
 endif
 # The grade's placement runs release 1.3's, then puts the copy banks' capture flops at
 # their pins.
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 PLACE_INPUTS += flow/planned/global_place.tcl
 endif
 $(eval $(call own_stage,3_1_place,$(STAGE_DIR)/2_5_pdn.odb,global_place,$(PLACE_INPUTS)))
@@ -201,15 +231,20 @@ check-place-case: $(PLACED)
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
+# The derivative's own outline and die limit are read over the flow's settings.
+FLOORPLAN_SETTINGS := flow/settings.tcl
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+FLOORPLAN_SETTINGS := flow/settings.tcl,$(FS)/settings.tcl
+endif
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(PLACED)
-	$(CHECK_FLOORPLAN) $(PLACED) flow/settings.tcl $(FLOORPLAN_ODB)
+	$(CHECK_FLOORPLAN) $(PLACED) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_ODB)
 
 check-floorplan-cases: $(PLACED)
 	env GOOD_ODB=$(PLACED) BAD_ODB=$(STAGE_DIR)/turned_macro.odb \
 	  openroad -no_init -no_splash -exit tests/cases/floorplan_turned_macro.tcl > /dev/null
-	! $(CHECK_FLOORPLAN) $(STAGE_DIR)/turned_macro.odb flow/settings.tcl > $(STAGE_DIR)/case_turned_macro.log 2>&1
+	! $(CHECK_FLOORPLAN) $(STAGE_DIR)/turned_macro.odb $(FLOORPLAN_SETTINGS) > $(STAGE_DIR)/case_turned_macro.log 2>&1
 	grep -q "group_filter/u_filter/u_macro in R180" $(STAGE_DIR)/case_turned_macro.log
 	grep -q "chain 7 does not reach scan_out" $(STAGE_DIR)/case_turned_macro.log
 	! $(CHECK_FLOORPLAN) $(PLACED) tests/cases/floorplan_settings_square.tcl > $(STAGE_DIR)/case_square.log 2>&1
@@ -228,7 +263,7 @@ reset-hold: $(PLACED)
 # The grade gives each unit its own hold of the configuration values, and the case
 # takes the one in front of the add dispatch.
 RESET_HOLD_CUT := u_values_hold
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 RESET_HOLD_CUT := u_add_values_hold
 endif
 
@@ -284,7 +319,7 @@ CLOCK_ECO_PASSES := split trim
 CLOCK_ECO_INPUTS += $(FS)/clock_trim.tcl
 endif
 # The grade's split and trim passes share one legalization procedure.
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 CLOCK_ECO_INPUTS += $(FS)/clock_legalize.tcl
 endif
 
@@ -495,9 +530,14 @@ ECO_LAST_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FS)/eco_route.
 # on a pin still in reach or a new rule violation. A net that the route takes over the
 # antenna rule gets diodes in sites of removed fill and is routed again, in up to three
 # rounds.
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+# The derivative's held route reads its own masters (flow/filter1024/held_route.tcl).
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 KEEPOUT_DIR := $(STAGE_DIR)/keepout
-KEEPOUT_INPUTS := $(FS)/spare_keepout.tcl $(FS)/keepout_select.tcl flow/hop_mismatch_held_route.tcl \
+KEEPOUT_HELD_ROUTE := flow/hop_mismatch_held_route.tcl
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+KEEPOUT_HELD_ROUTE := $(FS)/held_route.tcl
+endif
+KEEPOUT_INPUTS := $(FS)/spare_keepout.tcl $(FS)/keepout_select.tcl $(KEEPOUT_HELD_ROUTE) \
   $(FS)/keepout_splice.tcl scripts/keepout_wires.py scripts/eco_branch.py scripts/eco_def.py
 KEEPOUT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KEEPOUT_BRANCH = python3 scripts/eco_branch.py --lef $(KEEPOUT_TECH_LEF)
@@ -511,7 +551,7 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
     if [ ! -s $$dir/route_nets.txt ]; then cp $$dir/marked.odb $(2); break; fi; \
     $(KEEPOUT_BRANCH) hold --def $$dir/route_in.def --nets $$dir/changed_nets.txt --pins $$dir/pins.txt \
       --out $$dir/route_held.def --routed $$dir/route_held_nets.txt || exit 1; \
-    env ECO_ROUTE_DIR=$$dir $(OPENROAD) flow/hop_mismatch_held_route.tcl > $$dir/held_route.log 2>&1 \
+    env ECO_ROUTE_DIR=$$dir $(OPENROAD) $(KEEPOUT_HELD_ROUTE) > $$dir/held_route.log 2>&1 \
       || { grep -E "^eco held|Error" $$dir/held_route.log; cat $$dir/route_drc.rpt; exit 1; }; \
     grep -E "^eco held|Number of violations" $$dir/held_route.log; \
     python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
@@ -696,6 +736,9 @@ final: $(STAGE_DIR)/6_final.odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+SRAM_MACROS := $(FILTER_MACROS)
+endif
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
@@ -767,9 +810,12 @@ MARGIN_FIGURES = --slow-csv $(STAGE_DIR)/model_block_slow.csv --fast-csv $(STAGE
 
 MARGIN_OUTPUT := doc/integration_margins.rst
 # the grade's margins at its own clocks (flow/grade150/rpr_fsu_func.sdc), in a table of their own
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 MARGIN_CLOCKS := --clocks clk_core:6.667:0.2,clk_ringlet:13.334:0.4,clk_cfg:26.668:0.8
 MARGIN_OUTPUT := doc/integration_margins_2_0.rst
+endif
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+MARGIN_OUTPUT := doc/integration_margins_3_0.rst
 endif
 
 .PHONY: port-margins port-margins-case
@@ -788,10 +834,15 @@ port-margins-case:
 	@echo "port margins fail on the missing column and on a clock without its uncertainty"
 
 # pin table of the integration notes, from the final database
+PIN_TABLE_OUTPUT := doc/integration_pins.rst
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+PIN_TABLE_OUTPUT := doc/integration_pins_3_0.rst
+endif
+
 .PHONY: pin-table
 pin-table:
 	test -s $(STAGE_DIR)/6_final.odb
-	env PIN_ODB=$(STAGE_DIR)/6_final.odb PIN_TABLE=$(ROOT)/doc/integration_pins.rst \
+	env PIN_ODB=$(STAGE_DIR)/6_final.odb PIN_TABLE=$(ROOT)/$(PIN_TABLE_OUTPUT) \
 	  openroad -no_init -no_splash -exit -threads 1 flow/pin_table.tcl
 
 # insertion delay and skew of the clock trees, one corner a session
@@ -940,6 +991,14 @@ SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spa
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_0.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'
 SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
+else ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+SIGNOFF_CONFIG := $(FILTER_SIGNOFF)
+SIGNOFF_INPUTS := filter1024-source views
+SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case spare-keepout-case \
+  SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_3_0.rst \
+  SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl \
+  flow/grade150/settings.tcl $(FS)/settings.tcl'
+SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
 else ifeq ($(FLOW_VARIANT),$(PLANNED_VARIANT))
 SIGNOFF_CONFIG := $(PLANNED_SIGNOFF)
 SIGNOFF_INPUTS := eco-source views
@@ -949,7 +1008,7 @@ SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
 signoff: signoff-2.0
 
 signoff-1.4:
@@ -957,6 +1016,9 @@ signoff-1.4:
 
 signoff-2.0:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) signoff-variant
+
+signoff-3.0:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FILTER_VARIANT) signoff-variant
 
 signoff-1.3:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(PLANNED_VARIANT) signoff-variant
@@ -995,7 +1057,8 @@ bench:
 
 # the test command of the README, run by CI
 .PHONY: ci
-ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench filter1024-bench \
+  filter1024-filter-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \
   scan-shift scan-shift-case four-state four-state-case
 include scripts/dft.mk
@@ -1003,6 +1066,8 @@ include model/model.mk
 include eco/eco.mk
 include eco/status_write/status_write.mk
 include eco/grade150/grade150.mk
+include eco/filter1024/function.mk
+include eco/filter1024/filter1024.mk
 include scripts/account.mk
 include scripts/picture.mk
 include scripts/spares.mk

@@ -402,3 +402,43 @@ The plan of release 2.0 had one reading before it was filed, across ordinary ope
      - moderate
      - The grade's trim pass may step a latest sink's tap up to ``sg13g2_buf_16`` when it has no leaf or head step left.
      - The clock report at both corners on the grade's final database.
+
+Release 3.0, the 1,024-entry group filter
+-----------------------------------------
+
+The plan of release 3.0 had one reading before it was filed, across ordinary operation, limits and mode changes, and budgets. It found two serious and three minor faults, rows 70 to 74 (findings 30 to 34 of that reading), and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 70
+     - The stimulus files in tests/cases expect copies at the base product's filter positions. In ``decisions.hex`` a ringlet 0 multicast to b9b6442e3d43 (fold 0xc0db) hits word 0x1b, bit 27, which line 18 of the file writes, so a copy is expected. The derivative looks that address up at word 0x318, bit 29, decides no copy, and the bench stops at the first such frame. This affects 4 of the 8 expected multicast copies in ``decisions.hex`` and 36 of 158 in ``short_frames.hex``. Writing new files into tests/cases would change inputs that releases 1.0 to 2.0 read and the lock holds, and the source check would stop on them. The model's self-test also expects the old positions.
+     - serious
+     - The derivative keeps its own ``decisions.hex`` and ``short_frames.hex`` in eco/filter1024/cases, written by its patched model, and its source check compares the model's output with them. tests/cases stays as it is. The model patch changes the self-test's known hash answers.
+     - The derivative's bench on its copy with its own stimulus files (``make filter1024-bench``); ``signoff lock`` with tests/cases unchanged; the benches of releases 1.0 to 2.0 in CI, unchanged.
+   * - 71
+     - Release 2.0's stage scripts cannot place or time the new macro. ``flow/stage.tcl`` reads Liberty for the 1P_256x64, 1P_256x32 and 2P_256x32 masters only, and ``flow/macro_place.tcl`` looks for band 3 as ``*group_filter*`` of RM_IHPSG13_1P_256x32 and stops when nothing matches. ``MACROS`` in ``flow/config.mk`` and the Makefile's LEF and GDS lists name the same three masters, and the floorplan check fails a die above 2,756,300 um2. All of these files are stage inputs of releases 1.0 to 2.0.
+     - serious
+     - The variant takes its masters, Liberty, LEF, GDS and band list from its own files in flow/filter1024 and passes the macro list to synthesis on the command line. The floorplan check reads the die limit and the core from the variant's settings. The shared files are not edited.
+     - The derivative's whole run (synthesis, macro placement, LVS with the new macro's GDS, the floorplan check on its own core); ``make stage-inputs-releases`` for releases 1.0 to 2.0.
+   * - 72
+     - Each strip grows by about 30 um, not 20, as the column's west side moves from x = 302.40 um to about 331.20 um. With the clock unit left 40 um north of the old middle, the farthest sinks of the north quadrants would move about 110 um and those of the south quadrants about 30 um. The difference of 0.04 to 0.07 ns between north and south would fall to the trim pass alone, against release 2.0's 0.457 ns of ``clk_core`` skew and a limit of 0.55 ns.
+     - minor
+     - The strip widths are corrected. The clock unit stands at the new die's middle row, and the trunks are sized for each quadrant from the placed sinks.
+     - The clock report at both corners on the derivative's final database (insertion, skew in each domain and between clocks), in the derivative's whole run.
+   * - 73
+     - The planned filter test cannot catch the planned fault. A test that writes word 300 and sends a hit and a miss to it still passes with address bits 9:8 dropped, because the write and both lookups then land on word 44 together.
+     - minor
+     - Each tested word is written together with the three words that differ from it in bit 8, bit 9 or both, with other values. All four are read back, and each gets a hit and a miss. A fault that drops address bits 9:8 in the group filter (tests/faults/filter_bits_dropped.patch) is built into the derivative's copy and must fail the bench.
+     - Sign-off's faults check on signoff/rpr_fsu_filter1024.toml, with the dropped-bits fault in the derivative's copy.
+   * - 74
+     - The requirements fix one 256x32 group filter, so the derivative's memory does not match them as written.
+     - minor
+     - The specification states that the requirements' filter is the base product's (releases 1.0 to 2.0) and gives the derivative's own filter in its section on release 3.0. Every other requirement holds for the derivative unchanged.
+     - The specification, section Release 3.0: 1,024-entry group filter.

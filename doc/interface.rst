@@ -133,6 +133,13 @@ The station index of a frame is taken from its source address ``s`` and the filt
 - filter word = ``fold(d)[15:8] ^ fold(d)[7:0]``
 - filter bit = ``fold(d)[12:8] ^ fold(d)[4:0]``
 
+In release 3.0 the group filter has 1,024 words, and the filter position is taken as follows:
+
+- filter word = ``fold(d)[15:6] ^ {5'b00000, fold(d)[4:0]}`` (10 bits)
+- filter bit = ``fold(d)[9:5] ^ fold(d)[4:0]``
+
+The station index is the same in every release.
+
 Receive decision
 ----------------
 
@@ -221,6 +228,8 @@ target  resource                          width   data words  access
 ======= ================================= ======= =========== =============
 
 A write has as many data words as the target's width needs. A read has none. A request with another opcode or a target above 8 is taken as two words long and answered with status 1. So is a request whose address has a bit of 15:8 set, or names a register or counter that does not exist, and a write to targets 6 to 8 or, from release 1.4, to ``status``. The data words of a refused write are still taken.
+
+In release 3.0 a request to target 5 takes its filter entry, 0 to 1,023, from bits 9:0 of the address word and is refused when any of bits 15:10 is set. A request to any other target keeps its register number or entry in bits 7:0 and is refused when any of bits 15:8 is set, as in releases 1.0 to 2.0.
 
 Response
 ~~~~~~~~

@@ -416,3 +416,99 @@ Verification figures
 The testbench's workload run prints ``FIGURE decision_cycles X``, the mean ``clk_ringlet`` cycles per decision over back-to-back minimum frames on both ringlets, and ``FIGURE transit_latency X``, the largest number of ``clk_ringlet`` cycles from a frame's first beat in to its first beat out. The specification bounds them at 8 and 12.
 
 The window rule, the completion order and the table and filter slot rules were model-checked before the RTL was written. The models, their sizes, what they leave out and their counterexamples are in the Protocol models chapter.
+
+Release 3.0: 1,024-entry group filter
+-------------------------------------
+
+Release 3.0 is a derivative of release 2.0 for rings that carry many multicast groups. Its group filter is a 1,024 x 32 SRAM (32,768 bits) in place of the 256 x 32 macro (8,192 bits). Everything else is release 2.0's: the function, the clocks (``clk_core`` at 6.667 ns, ``clk_ringlet`` at 13.334 ns and ``clk_cfg`` at 26.668 ns), the absolute port budgets, the other eight SRAMs, the pin sides and order, the planned clock distribution, the spare islands and the flow. The release is rebuilt from synthesis in flow variant ``filter1024`` and judged by signoff/rpr_fsu_filter1024.toml against its own locked limits (signoff/rpr_fsu_filter1024.limits.toml).
+
+The requirements fix one 256x32 group filter. That memory is the base product's, releases 1.0 to 2.0. Release 3.0 has the filter stated in this section, and every other requirement holds for it unchanged.
+
+Sources
+~~~~~~~
+
+The derivative starts from release 2.0's copy (rtl/ with the patches of releases 1.1, 1.4 and 2.0) and applies its own patch series in eco/filter1024 last:
+
+=============================== =====================================================
+patch                           content
+=============================== =====================================================
+01_group_filter_1024.patch      RTL: filter position, address width, wrapper
+02_model.patch                  reference model and its self-test answers
+03_tb.patch                     testbench
+=============================== =====================================================
+
+``make filter1024-source`` builds the copy in build/eco_source_filter1024. The stimulus files in tests/cases hold filter writes and expected decisions at the base product's filter positions, and releases 1.0 to 2.0 read them, so they do not change. The derivative reads its own ``decisions.hex`` and ``short_frames.hex`` in eco/filter1024/cases, which its patched model writes.
+
+Group filter memory
+~~~~~~~~~~~~~~~~~~~
+
+=================== ================================= ==================== ============ ================================ ========================
+instance            macro                             size (um)            per          written                          read
+=================== ================================= ==================== ============ ================================ ========================
+group filter        RM_IHPSG13_1P_1024x32_c2_bm_bist  416.64 x 336.46      shared       configuration                    both ringlets
+=================== ================================= ==================== ============ ================================ ========================
+
+The macro is as wide as the 256-word one and 217.68 um taller. It takes 140,183 um2 against 49,488 um2, so the nine macros take 810,587 um2. Its wrapper ``sram_sp_1024x32`` replaces ``sram_sp_256x32`` in ``group_filter`` and is built like the other wrappers. A_DLY is tied to 1, the BIST inputs are tied inactive, the bit mask is all ones, and the memory enable is held off while ``scan_en`` is high.
+
+Slot arbitration, the cycle in which the filter bit is registered, the holds and the resets are those of the base product (Group filter slots, Hold). The filter's access hold (``u_filter_access_hold``) carries the wider address and grows from 78 to 80 bits.
+
+Filter position and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter position takes 15 bits of ``fold(d)``. The 10-bit filter word comes from bits 15:6 and the 5-bit filter bit from bits 9:5, and bits 4:0 are XORed into the low five bits of each (``filter_word`` and ``filter_bit`` in ``rpr_fsu_pkg``, rule in Interface, Hashes). A change of any single bit of ``fold(d)`` moves the position, and all 32,768 positions are reached. The station index does not change.
+
+``cfg_handler`` takes the entry of a request to target 5 from bits 9:0 of the address word, and the other targets from bits 7:0 (Interface, Request). ``cfg_access_address`` is 10 bits wide. The station and window tables receive bits 7:0 through their access holds, and they never see an entry above 255, because a request to them with any of bits 15:8 set is refused.
+
+Outline
+~~~~~~~
+
+The outline was sized at the derivative's first synthesis by the rule of the Floorplan section: a starting utilization of 50% counted with the scan-inserted cells, a 1.4:1 rectangle with the long side north to south, the site width and row height, and release 1.0's die margins of 10.08 um on the west and east sides and whole rows on the south and north sides. The variant's settings (flow/filter1024/settings.tcl) hold the core, so a later synthesis or repair change moves the utilization, not the outline, and the floorplan check holds the derivative's own core and die limit.
+
+============================== ============================ ============================
+figure                         release 2.0                  release 3.0
+============================== ============================ ============================
+scan-inserted standard cells                                628,327 um2, 6,956 flops
+macros                         719,893 um2                  810,587 um2
+core                           1,384.80 x 1,939.14 um       1,433.76 x 2,007.18 um
+starting utilization           0.500                        0.500
+die                            1,404.96 x 1,961.82 um       1,453.92 x 2,029.86 um
+die area limit                 2,756,300 um2                3,060,000 um2
+============================== ============================ ============================
+
+The derivative's die takes 2,951,254 um2. Its limit holds up to 680,000 um2 of scan-inserted cells, and its macro area must be at least 810,000 um2.
+
+Floorplan
+~~~~~~~~~
+
+The macro column keeps its five bands, with the 1,024-word filter alone in band 3, placed in R0 with its origin at (331.20, 886.62) um. Its pins are on its south edge and face the channel that the filter arbiter and the clock unit use. The column runs from x = 331.20 um to x = 1,115.68 um, because it keeps a 0.49 share of the free width on its west side, snapped to the global router's 7.2 um grid. The channels stay 80 um high, and the taller filter leaves 61.4 um for each gap between bands (98.8 um in release 2.0). West-east routes therefore have fewer Metal1 to Metal4 tracks through the column outside the channels.
+
+============== ============== ==============
+strip          release 2.0    release 3.0
+============== ============== ==============
+west           about 292 um   about 321 um
+east           about 308 um   about 328 um
+============== ============== ==============
+
+Ringlet 0 stays in the north half and ringlet 1 in the south half of the west strip, and the ``clk_core`` logic and the pass-through corridor stay in the east strip. The pins keep their sides, order and layers and are spread over the new edges by the rules of release 1.0, so the abstract LEF is new. The power grid keeps its widths and pitches.
+
+The clock unit stands east of the filter in band 3 at the die's middle row (y about 1,014.9 um) and not at the filter's middle, so that the north and south quadrants are alike. The quadrants are split between the strips at x = 728.8 um, which keeps release 1.3's place in the column, 397.6 um east of its west side. The trunks are sized for each quadrant from the placed sinks. The release limits of the planned distribution apply unchanged (2.65 ns to ``clk_core`` sinks, 2.95 ns to the divided ones, 0.55 ns of skew in a domain and 0.45 ns between clocks, at both corners). The 40 spare islands are placed by release 1.3's rule on the new floorplan, and release 2.0's keep-out route keeps other nets' Metal2 0.35 um from every spare gate pin.
+
+Budgets
+~~~~~~~
+
+Every budget not listed here is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+     - plan
+   * - group filter read to the filter bit register (``clk_ringlet``)
+     - 13.334 - 0.4 = 12.934 ns. The macro's A_CLK to A_DOUT at one flop's load is 7.25 ns in its slow Liberty (5.13 ns for the 256x32), 7.61 ns with 5% OCV.
+     - bit select and filter bit register beside the macro's pins in band 3
+   * - lookup hash to the filter's address and enable (``clk_ringlet``)
+     - 12.934 ns less the macro's setup, over up to about 1,000 um from the west strip
+     - arbiter in band 3, one registered stage
+
+The release goals are those of release 2.0: setup of at least +0.050 ns and hold of at least +0.030 ns in every mode and corner, a cell area of at most 870,000 um2, and at most 52.0 mW, of which at most 11.5 mW in the clock network, on the typical workload.

@@ -1,4 +1,5 @@
-# usage: openroad -python -exit scripts/check_floorplan.py DATABASE SETTINGS [FLOORPLAN_DATABASE]
+# usage: openroad -python -exit scripts/check_floorplan.py DATABASE SETTINGS[,SETTINGS...] [FLOORPLAN_DATABASE]
+# Later settings files override earlier ones, as in the flow.
 import re
 import sys
 
@@ -20,15 +21,20 @@ def fail(message):
     failures.append(message)
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
+    for path in paths.split(","):
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
             if match:
                 value = match.group(2).strip("{}")
                 settings[match.group(1)] = value.split() if " " in value else value
-    return settings
 
 
 def microns(block, value):
@@ -87,8 +93,9 @@ def check_area(block, settings):
         fail(f"core {width:.2f} x {height:.2f} um, fixed at {fixed_width:.2f} x {fixed_height:.2f}")
     die = block.getDieArea()
     die_area = microns(block, die.xMax() - die.xMin()) * microns(block, die.yMax() - die.yMin())
-    if die_area > DIE_AREA_LIMIT:
-        fail(f"die {die_area:,.0f} um2 over the specification's {DIE_AREA_LIMIT:,.0f} um2")
+    die_limit = float(settings.get("die_area_limit", DIE_AREA_LIMIT))
+    if die_area > die_limit:
+        fail(f"die {die_area:,.0f} um2 over the specification's {die_limit:,.0f} um2")
     if abs(utilization - 0.50) > TOLERANCE:
         fail(f"starting utilization {utilization:.3f} against 0.50")
     aspect = height / width
@@ -287,7 +294,7 @@ def check_layers(block, settings):
 
 def main():
     if len(sys.argv) not in (3, 4):
-        print("usage: check_floorplan.py DATABASE SETTINGS [FLOORPLAN_DATABASE]")
+        print("usage: check_floorplan.py DATABASE SETTINGS[,SETTINGS...] [FLOORPLAN_DATABASE]")
         sys.exit(2)
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])

@@ -29,7 +29,7 @@ FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 FOUR_STATE_PATCH_DIR := $(patsubst %/,%,$(dir $(firstword $(FOUR_STATE_RTL))))/..
 FOUR_STATE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 FOUR_STATE_SRAMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
-  1P_256x64_c2_bm_bist.v 1P_256x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
+  1P_256x64_c2_bm_bist.v 1P_256x32_c2_bm_bist.v 1P_1024x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
   1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
 
 # each run compiles a copy of the RTL, so that a failing case can patch it

@@ -1,13 +1,13 @@
 # stage inputs of the signed-off releases against their committed stamps
 RELEASE_STAMPS := runs/stamps
-RELEASE_STAMP_VARIANTS := base hop_mismatch planned status_write
+RELEASE_STAMP_VARIANTS := base hop_mismatch planned status_write grade150
 
 # The stamps hold the Makefile's default settings (8 threads), so the check reads the
 # Makefile without this make's command-line variables.
 RELEASE_INPUTS = python3 scripts/stage_inputs.py --build $(ROOT)/build --recorded-databases --default-settings
 
 .PHONY: stage-inputs-releases stage-inputs-releases-case
-stage-inputs-releases: eco-source status-write-source
+stage-inputs-releases: eco-source status-write-source grade150-source
 	status=0; for variant in $(RELEASE_STAMP_VARIANTS); do \
 	  $(RELEASE_INPUTS) --all-stages --variant $$variant --stamps $(RELEASE_STAMPS)/$$variant || status=1; \
 	done; exit $$status

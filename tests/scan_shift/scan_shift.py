@@ -18,6 +18,7 @@ SRAM_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs
 SRAM_MACROS = [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
