@@ -175,6 +175,19 @@ Release 2.0 is release 1.4's function at 150 MHz. Its timing patches (``eco/grad
 
 Each hold gate of the grade keeps its own copy of its domain's running flop, with the synchronizer's D, clock and clear. The grade's reset hold check (flow/grade150/reset_hold_check.tcl) holds every such copy with the synchronizer, finds the copies by name and clock, and stops if a copy does not have the synchronizer's first stage in its fan-in. Its case cuts the add dispatch's own configuration values hold.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 with the 1,024-word group filter (release 3.0 section of the specification). Its patches (``eco/filter1024``: 01 the RTL, 02 the model, 03 the testbench) are applied after release 2.0's to the copy in ``build/eco_source_filter1024`` (``make filter1024-source``), and ``signoff/rpr_fsu_filter1024.toml`` points at it. The model patch gives the model the new filter position and the refusal rules of the interface chapter, and its self-test checks the new hash answers. The testbench patch does the same in the in-line model.
+
+The new hash moves every group filter write and multicast decision of ``decisions.hex`` and ``short_frames.hex``, which releases 1.0 to 2.0 read from ``tests/cases``. The derivative therefore carries its own two files in ``eco/filter1024/cases``, written by its patched model, and its testbench reads them from there. ``make filter1024-source`` writes the scripts again inside the copy and fails when ``decisions.hex`` or ``short_frames.hex`` differs from the derivative's set or any other script differs from ``tests/cases``. ``window.hex`` and ``add_cases.hex`` do not change.
+
+After power-up every run writes all 1,024 filter words. The ``filter_wide`` run checks the wider filter. It writes three sets of four words that differ only in address bits 8 and 9 (among them 255, 511, 767 and 1,023, and 256, 512 and 768), each word with its own value, and reads all four of each set back. Each word then gets a multicast that hits and one that misses, at ``ttl`` 1 and above 1, on both ringlets, and the copy and strip decisions are checked. A filter write or read at address 1,023 must be done and one at 1,024 refused, and station, window, register and counter requests at addresses with bit 8 or 9 set must be refused with no table changed. Random traffic follows. The design check allows twelve runs, so ``filter_wide`` takes the place of the second ``reset_min`` seed (``+seed=6``) in the derivative's list; the eleven other runs are release 2.0's.
+
+``make filter1024-filter-case`` builds the derivative's testbench with release 2.0's RTL and with the derivative's copy. On release 2.0's RTL ``filter_wide`` fails with ``filter write to word 256 answered with status 1, expected 0 (done)`` (the clear of all 1,024 words at power-up already fails there), and on the copy it passes. CI runs it. Sign-off's fault ``tests/faults/filter_bits_dropped.patch`` ties the macro's address bits 9:8 to 0 in the wrapper, so that words 256 to 1,023 land on words 0 to 255. It fails ``filter_wide``, which reads back word 255 after its aliases were written, and the other eleven runs pass with it.
+
+The mutant draw on the copy left the survivor of release 2.0, bit 5 of the held window entry in ringlet 1's first window test. No test was added for it. As the Mutants section gives, it changes a result only when a cross write from ringlet 0 meets ringlet 1's decision cycle at a shared edge, which the design cannot produce, because two decisions of one ringlet are at least 8 cycles apart. Release 2.0's note above, that the bench has no such shared-edge case, does not hold: the ``window`` run has ringlet 0 frames 5 behind at a shared edge, both new and already taken, and the mutant passes them. The survivor is therefore taken as equivalent at the ports and stays listed. No mutant of the draw lies on the new refusal term; a hand-made copy that applies the filter's rule for bits 15:10 to every target fails ``filter_wide``, and was run by hand.
+
 Tolerances
 ----------
 
