@@ -1056,7 +1056,11 @@ bench:
 	signoff run signoff/rpr_fsu.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES)
 
 # the test command of the README, run by CI
+# The signed-off releases' mutant runs are part of their make signoff-X, whose inputs
+# the lock holds, so CI runs their lock, design, bench and coverage checks alone and
+# the derivative's function checks in full.
 .PHONY: ci
+ci: SIGNOFF_FUNCTION = lock,design,bench,coverage
 ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench filter1024-bench \
   filter1024-filter-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case \

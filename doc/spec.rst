@@ -435,6 +435,7 @@ patch                           content
 01_group_filter_1024.patch      RTL: filter position, address width, wrapper
 02_model.patch                  reference model and its self-test answers
 03_tb.patch                     testbench
+04_window_select.patch          RTL: ringlet 1's window select in a module of its own
 =============================== =====================================================
 
 ``make filter1024-source`` builds the copy in build/eco_source_filter1024. The stimulus files in tests/cases hold filter writes and expected decisions at the base product's filter positions, and releases 1.0 to 2.0 read them, so they do not change. The derivative reads its own ``decisions.hex`` and ``short_frames.hex`` in eco/filter1024/cases, which its patched model writes.
@@ -491,7 +492,7 @@ east           about 308 um   about 328 um
 
 Ringlet 0 stays in the north half and ringlet 1 in the south half of the west strip, and the ``clk_core`` logic and the pass-through corridor stay in the east strip. The pins keep their sides, order and layers and are spread over the new edges by the rules of release 1.0, so the abstract LEF is new. The power grid keeps its widths and pitches.
 
-The clock unit stands east of the filter in band 3 at the die's middle row (y about 1,014.9 um) and not at the filter's middle, so that the north and south quadrants are alike. The quadrants are split between the strips at x = 728.8 um, which keeps release 1.3's place in the column, 397.6 um east of its west side. The trunks are sized for each quadrant from the placed sinks. The release limits of the planned distribution apply unchanged (2.65 ns to ``clk_core`` sinks, 2.95 ns to the divided ones, 0.55 ns of skew in a domain and 0.45 ns between clocks, at both corners). The 40 spare islands are placed by release 1.3's rule on the new floorplan, and release 2.0's keep-out route keeps other nets' Metal2 0.35 um from every spare gate pin.
+The clock unit stands east of the filter in band 3 at the die's middle row (y = 1,013.04 um, on the row grid) and not at the filter's middle, so that the north and south quadrants are alike. The quadrants are split between the strips at x = 728.8 um, which keeps release 1.3's place in the column, 397.6 um east of its west side. Release 1.3's tree stage derives each quadrant's tree and pass buffers from the placed sinks. The release limits of the planned distribution apply unchanged (2.65 ns to ``clk_core`` sinks, 2.95 ns to the divided ones, 0.55 ns of skew in a domain and 0.45 ns between clocks, at both corners). The 40 spare islands are placed by release 1.3's rule on the new floorplan, and release 2.0's keep-out route keeps other nets' Metal2 0.35 um from every spare gate pin.
 
 Budgets
 ~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area. The trials of release 2.0 (grade150_t*) count standard cells alone, taps aside, and time paths between clocks with 0.45 ns more uncertainty (runs/grade150_trial.rst).
+Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area. The trials of releases 2.0 and 3.0 (grade150_t*, filter1024_t*) count standard cells alone, taps aside, and time paths between clocks with 0.45 ns more uncertainty (runs/grade150_trial.rst, runs/filter1024_trial.rst).
 
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
 run                   commit or state            stage reached    WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells   area (um2)
@@ -86,4 +86,11 @@ keepout_k1            scratch route, 6_2_eco     keep-out route   func -0.012 (r
 keepout_k3            own guides, 6_2_eco        keep-out route   func +0.104 (all clocks), flow's extraction             unread       +0.054 fast (func)             not run   0       unread  unread
 signoff_twentieth     d2bd205, release 2.0       whole run        func +0.104 (all clocks), shift and capture +14.341     0.00         met, +0.039 fast               0         clean   39,112  793,067
 release_2_0           d2bd205, release run       sign-off only    signoff --release on the same database: PASS            unread       met, +0.039 fast               unread    clean   39,112  793,067
+filter1024_t1         before 6b5d281             3_3_repair       core -0.032, ringlet +0.140, others +0.292 or more      -0.032       not timed                      not run   not run 34,803  723,966
+filter1024_t2         before 6b5d281, timing     3_3_repair       core>ringlet -0.329, others +0.302 or more              -4.253       not timed                      not run   not run 34,929  717,655
+filter1024_t3         before 6b5d281, density    3_3_repair       ringlet +0.078, core -0.010, core>ringlet +0.147        -0.010       not timed                      not run   not run 34,572  721,371
+filter1024_t4         6b5d281                    3_3_repair       ringlet +0.270, every other pair +0.306 or more         0.00         not timed                      not run   not run 34,918  717,497
+signoff_twentyfirst   6b5d281, release 3.0       whole run        func -0.281 (ringlet), shift and capture +12.305        -1.608       met, +0.049 fast               0         clean   38,617  788,482
+filter1024_t6         87d1557, patch 04          3_3_repair       core>ringlet -0.234, every other pair +0.289 or more    -0.638       not timed                      not run   not run 35,560  722,057
+filter1024_t7         87d1557, wirelength        3_3_repair       core -0.451, ringlet>core +0.062                        -0.451       not timed                      not run   not run 35,378  728,429
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

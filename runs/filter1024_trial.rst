@@ -94,3 +94,28 @@ inputs to clk_core          +0.306    0         0
 ==========================  ========  ========  =======
 
 Every pair reaches +0.25 ns. The worst endpoint is the window path of t1 (``hold_data[5][37]`` to ``update_value[12]``, +0.270 ns), then pass-through inputs (+0.306 ns). The whole flow starts from t4's settings. No timing patch was needed, so the derivative's RTL series is patch 01 alone.
+
+After the first whole run
+-------------------------
+
+The first whole run (runs/signoff_twentyfirst.rst, commit 6b5d281) built t4's placement and missed setup by -0.249 ns after its last ECO route, on ringlet 1's window update: ``u_ringlet0_receive/hold_data[5][34]`` to ``u_ringlet1_lookup/update_value[10]``. Ringlet 0's readiness reaches ringlet 1's lookup at 8.1 ns, and 20 gates (5.5 ns) follow it, because synthesis of the lookup takes its inputs as arriving at the clock and merged the select of the two window tests into the tests. Timing patch 04 (eco/filter1024/04_window_select.patch, commit 87d1557) puts the select into a module of its own, which hierarchical synthesis keeps. The trials below place that netlist. Synthesis gave 29,424 cells, 107 of them in each of the two select modules.
+
+==========================  ========  ========  ========
+pair                        t4        t5/t6     t7
+==========================  ========  ========  ========
+clk_core to clk_core        +0.306    +0.289    -0.451
+clk_core to clk_ringlet     +0.330    -0.234    +0.194
+clk_core to clk_cfg         +0.503    +0.635    +0.324
+clk_ringlet to clk_core     +0.632    +0.793    +0.062
+clk_ringlet to clk_ringlet  +0.270    +0.532    +0.384
+clk_ringlet to clk_cfg      +6.179    +5.933    +6.628
+clk_cfg to clk_core         +1.108    +1.284    +1.268
+clk_cfg to clk_ringlet      +0.561    +1.685    +0.490
+clk_cfg to clk_cfg          +4.460    +5.116    +6.303
+inputs to clk_core          +0.306    +0.300    -0.451
+==========================  ========  ========  ========
+
+- t5 (6 threads) and t6 (8 threads) are t4's timing-driven placement with patch 04, 35,560 cells and 722,057 um2. They gave the same report, so the placement does not depend on the thread count. The window pair rose to +0.532 ns. Four crossings from ``u_ringlet1_bank_release_hold/running`` through the copy writer's release compare to the copy merge's descriptor registers fell to -0.234 ns.
+- t7 is t6 with release 2.0's wirelength-driven placement, 35,378 cells and 728,429 um2. ``client_add_valid`` to ``client_add_ready`` fell to -0.451 ns, the detour of t1 again.
+
+In t4's whole run the same crossing had +0.46 ns after the route, against +0.330 in the trial, because the real skew between the clocks is smaller than the 0.45 ns that the trial adds. The second whole run (commit 87d1557) starts from t6, the best of the three, with the crossing 0.48 ns short of the trial's +0.25 ns. The placer's own timing view in these runs reads a worst slack of about -10 ns (GPL-0106). A session that loads the placement stage's libraries and constraints as the placer does shows the cause: a slew of 12.7 ns at the copy banks' write enable pins and -14.8 ns into ``u_ringlet1_copy_bank_high``'s ``A_WEN``, which the trial's report (slow corner alone) does not show. The placer's net weights therefore go partly to paths that are not critical. That was not corrected in this release.

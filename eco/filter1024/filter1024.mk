@@ -31,3 +31,21 @@ filter1024-banks:
 	  $(FILTER_OPENROAD) flow/filter1024/bank_paths.tcl > $(FILTER_STAGE_DIR)/banks.log 2>&1 \
 	  || { tail -20 $(FILTER_STAGE_DIR)/banks.log; exit 1; }
 	grep "^bank " $(FILTER_STAGE_DIR)/banks.log
+
+# the macro column, the space between its macros and the strips on the final database
+.PHONY: filter1024-column
+filter1024-column:
+	test -s $(FILTER_STAGE_DIR)/6_final.odb
+	env COLUMN_ODB=$(FILTER_STAGE_DIR)/6_final.odb openroad -no_init -no_splash -exit -threads 1 \
+	  flow/filter1024/column_report.tcl > $(FILTER_STAGE_DIR)/column.log 2>&1 || { tail -20 $(FILTER_STAGE_DIR)/column.log; exit 1; }
+	grep -E "^(macro|u_|space|column)" $(FILTER_STAGE_DIR)/column.log
+
+# layout picture of the final database, every macro named and the filter outlined
+.PHONY: filter1024-picture
+filter1024-picture:
+	test -s $(FILTER_STAGE_DIR)/6_final.odb
+	env PICTURE_ODB=$(FILTER_STAGE_DIR)/6_final.odb PICTURE_PNG=$(FILTER_STAGE_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/filter1024/picture.tcl > $(FILTER_STAGE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FILTER_STAGE_DIR)/picture.log; exit 1; }
+	test -s $(FILTER_STAGE_DIR)/layout_full.png
+	convert $(FILTER_STAGE_DIR)/layout_full.png -resize 70% -colors 32 runs/filter1024_layout.png

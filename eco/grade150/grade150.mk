@@ -20,7 +20,7 @@ grade150-source:
 # function checks of the grade's configuration on its copy
 .PHONY: grade150-bench
 grade150-bench: grade150-source
-	signoff run $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_grade150_bench
+	signoff run $(GRADE_SIGNOFF) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff_grade150_bench
 
 # The trial to placement of the Release 2.0 plan: synthesis at the grade's clock,
 # placement, scan and placement repair, then setup at the slow corner by clock pair with

@@ -19,7 +19,7 @@ status-write-source:
 # function checks of release 1.4's configuration on the patched copy
 .PHONY: status-write-bench
 status-write-bench: status-write-source
-	signoff run signoff/rpr_fsu_status_write.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/rpr_fsu_status_write.toml --only $(SIGNOFF_FUNCTION) -j 4 \
 	  --out build/signoff_status_write_bench
 
 # the status write check on release 1.3's RTL and on the patched copy
