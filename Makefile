@@ -763,6 +763,12 @@ gds: $(GDS)
 # hand-off views: GDS, abstract, a timing model for each corner written in a session
 # of its own, the final netlist, parasitics and the constraints of every mode
 VIEWS_DIR := $(ROOT)/build/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+# The derivative's views carry each mode's constraints for each corner with the port
+# delays as numbers (make filter1024-view-sdc), the others the flow's constraints.
+VIEWS_SDC = cp $(FT)/rpr_fsu_*.sdc $(VIEWS_DIR)/
+ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
+VIEWS_SDC = $(MAKE) --no-print-directory filter1024-view-sdc
+endif
 
 .PHONY: views
 views: $(GDS)
@@ -777,7 +783,7 @@ views: $(GDS)
 	test -s $(VIEWS_DIR)/rpr_fsu.lef
 	cp $(GDS) $(VIEWS_DIR)/rpr_fsu.gds
 	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
-	cp $(FT)/rpr_fsu_*.sdc $(VIEWS_DIR)/
+	$(VIEWS_SDC)
 	ls -l $(VIEWS_DIR)
 
 # the timing model of each corner against the block's own timing on the same
@@ -995,6 +1001,7 @@ else ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
 SIGNOFF_CONFIG := $(FILTER_SIGNOFF)
 SIGNOFF_INPUTS := filter1024-source views
 SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case spare-keepout-case \
+  filter1024-view-sdc-check filter1024-view-sdc-case \
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_3_0.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl \
   flow/grade150/settings.tcl $(FS)/settings.tcl'
