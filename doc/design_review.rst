@@ -442,3 +442,8 @@ The plan of release 3.0 had one reading before it was filed, across ordinary ope
      - minor
      - The specification states that the requirements' filter is the base product's (releases 1.0 to 2.0) and gives the derivative's own filter in its section on release 3.0. Every other requirement holds for the derivative unchanged.
      - The specification, section Release 3.0: 1,024-entry group filter.
+   * - 75
+     - The derivative's first whole run (runs/signoff_twentyfirst.rst) missed setup by 0.281 ns on ringlet 1's window update. Ringlet 0's readiness reaches ringlet 1's lookup at 8.1 ns, and synthesis, which takes a module's inputs as arriving at the clock, had merged the select between the two window tests into the tests, so 20 gates followed it. The same RTL had +0.453 ns in release 2.0.
+     - serious
+     - Timing patch 04 puts the select into a module of its own, which hierarchical synthesis keeps, so the readiness passes one AND and the select. The trial's window pair went from +0.270 to +0.532 ns.
+     - The derivative's second whole run (commit 87d1557) and its setup at the slow corner.

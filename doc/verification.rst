@@ -186,6 +186,8 @@ After power-up every run writes all 1,024 filter words. The ``filter_wide`` run 
 
 ``make filter1024-filter-case`` builds the derivative's testbench with release 2.0's RTL and with the derivative's copy. On release 2.0's RTL ``filter_wide`` fails with ``filter write to word 256 answered with status 1, expected 0 (done)`` (the clear of all 1,024 words at power-up already fails there), and on the copy it passes. CI runs it. Sign-off's fault ``tests/faults/filter_bits_dropped.patch`` ties the macro's address bits 9:8 to 0 in the wrapper, so that words 256 to 1,023 land on words 0 to 255. It fails ``filter_wide``, which reads back word 255 after its aliases were written, and the other eleven runs pass with it.
 
+Timing patch 04 (``eco/filter1024/04_window_select.patch``) moves ringlet 1's select between its two window tests into a module of its own (``window_select``) and changes no function. ``signoff run signoff/rpr_fsu_filter1024.toml --only lock,design,bench`` passed on the copy with it, with 8 decision cycles and a transit latency of 9, and the whole run of commit 87d1557 ran every check on it.
+
 The mutant draw on the copy left the survivor of release 2.0, bit 5 of the held window entry in ringlet 1's first window test. No test was added for it. As the Mutants section gives, it changes a result only when a cross write from ringlet 0 meets ringlet 1's decision cycle at a shared edge, which the design cannot produce, because two decisions of one ringlet are at least 8 cycles apart. Release 2.0's note above, that the bench has no such shared-edge case, does not hold: the ``window`` run has ringlet 0 frames 5 behind at a shared edge, both new and already taken, and the mutant passes them. The survivor is therefore taken as equivalent at the ports and stays listed. No mutant of the draw lies on the new refusal term; a hand-made copy that applies the filter's rule for bits 15:10 to every target fails ``filter_wide``, and was run by hand.
 
 Tolerances
