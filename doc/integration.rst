@@ -3,7 +3,31 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+
+Release 3.0, the 1,024-entry group filter
+-----------------------------------------
+
+Release 3.0 is release 2.0 with a 1,024 x 32 group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, rebuilt from synthesis in variant ``filter1024``. It is not signed off: its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) missed setup by 0.281 ns at the slow corner, and the run of its timing patch had not ended when this was written (doc/releases.rst). The figures below are those of run signoff_twentyfirst and stand for that commit's database. A chip that plans for the derivative can take the outline, pins and clocks from here, while timing and power may still change with the patched layout.
+
+========= =================== ===================== ========================================
+area      width x height (um) lower left (um)       note
+========= =================== ===================== ========================================
+die       1,453.92 x 2,029.86 0, 0                  2,951,254 um2
+core      1,433.76 x 2,007.18 10.08, 11.34          rows of 3.78 um, sites of 0.48 um
+========= =================== ===================== ========================================
+
+The pins keep release 2.0's sides, order and layers and are spread over the new edges by the same rules, so every pin moves and the abstract LEF is new. The pin table below is generated from run signoff_twentyfirst's final database by ``make pin-table FLOW_VARIANT=filter1024``. The supply pins are the TopMetal1 straps, with release 2.0's widths and pitches over the larger die.
+
+The function differs from release 2.0 in the group filter alone. A multicast's filter position is a 10-bit word and a 5-bit bit taken from all 16 bits of ``fold(d)`` (interface chapter, Hashes), so a chip's driver that fills the filter must use the derivative's hash. A configuration request to target 5 takes its entry from bits 9:0 of the address word (0 to 1,023) and is refused with any of bits 15:10 set. Every other target is unchanged and is still refused above 255. The clocks, port budgets, resets and test modes are release 2.0's.
+
+On the typical workload at the grade's clocks the block drew 45.658 mW, 10.255 mW of it in the clock network, and the static IR drop was 0.064% with ideal supplies at the TopMetal1 pins. The latest clock sinks at the slow corner were 2.446 ns (``clk_core``) and 2.456 ns (``clk_ringlet``), with 0.366 ns between clocks, and the model check agreed with the block within 1.0 ps at every corner. The hand-off SDCs of the derivative carry each mode for each corner with the port delays as numbers (``make filter1024-view-sdc``), so that they load in a plain STA session, and ``make filter1024-view-sdc-check`` reads them so.
+
+The port margins of run signoff_twentyfirst at the grade's clocks:
+
+.. include:: integration_margins_3_0.rst
+
+.. include:: integration_pins_3_0.rst
 
 Release 2.0, the 150 MHz grade
 ------------------------------

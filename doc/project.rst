@@ -220,9 +220,9 @@ Tests and sources
    * - command
      - what it does
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for release 2.0, the checks that each patched bench fails on the RTL before its change, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case
+     - the test command: sign-off's lock, design, bench and coverage checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for release 2.0, the same with mutants for release 3.0, the checks that each patched bench fails on the RTL before its change, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case
    * - ``make bench``
-     - ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants``
+     - ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants``. In ``make ci`` this and the bench targets of releases 1.1 to 2.0 run without mutants (``SIGNOFF_FUNCTION``), since the mutant runs of the signed-off releases are part of their ``make signoff-X``
    * - ``make eco-source``
      - the copy of rtl, tb, model and tests in build/eco_source with the patches of eco/ applied, the patched model's self-test, and a check that the model's scripts in tests/cases do not change
    * - ``make eco-bench``

@@ -1,13 +1,15 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
+3.0         963ab9d  not signed off: signoff_twentyfirst,       ``make signoff-3.0``
+                     SIGNOFF FAIL on setup (-0.281 ns)
 2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff`` (``make signoff-2.0``)
                      run SIGNOFF PASS
 1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff-1.4``
@@ -22,6 +24,23 @@ release     commit   sign-off                                  make target
 1.0         1edebc7  signoff_fifth, SIGNOFF PASS, release run  ``make signoff-1.0``
                      SIGNOFF PASS
 =========== ======== ========================================= ========================================================
+
+Release 3.0
+-----------
+
+Release 3.0 (variant ``filter1024``) is release 2.0 with the 1,024-entry group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, judged against its own locked limits (signoff/rpr_fsu_filter1024.limits.toml, signoff/rpr_fsu_filter1024.toml). It is not signed off, and ``make signoff`` still judges release 2.0.
+
+The derivative's patches (eco/filter1024) are applied after release 2.0's: 01 the filter position over 15 bits of ``fold(d)``, the 10-bit address of target 5 and the wrapper ``sram_sp_1024x32``, 02 the model, 03 the testbench with the ``filter_wide`` run, and 04 a timing patch that keeps ringlet 1's window select at the last gate. The derivative reads its own ``decisions.hex`` and ``short_frames.hex`` (eco/filter1024/cases). The core was sized at the first synthesis, 1,433.76 x 2,007.18 um at a starting utilization of 0.500, in a die of 2,951,254 um2 (runs/filter1024_trial.rst). The variant runs release 2.0's stage scripts through links in flow/filter1024, with its own masters (masters.tcl, which also reaches synthesis on the command line), band list, outline, clock unit at the die's middle row, timing-driven placement, held route and ECO scripts. The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged (``make stage-inputs-releases``, 19, 3, 20, 3 and 20 stamps equal in run signoff_twentyfirst).
+
+Trials t1 to t4 reached +0.270 ns in every clock pair at placement with timing-driven placement (t4). Run signoff_twentyfirst (runs/signoff_twentyfirst.rst), the first whole run, from a clean checkout of commit 6b5d281, gave SIGNOFF FAIL on setup alone: -0.281 ns at the slow corner on ringlet 1's window update, with every other check and every project script passing, DRC and LVS with the new macro clean, 788,482 um2, 45.658 mW and 10.255 mW in the clock network. The first run froze the patch series at 01 to 03, and patch 04 followed from its report (review row 75). Its trials t5 to t7 raised the window pair from +0.270 to +0.532 ns but left four crossings from ringlet 1's bank release flag to the copy merge at -0.234 ns, the best of three. Run signoff_twentysecond, a clean checkout of commit 87d1557, stopped in its first ECO round's reroute with ODB-0372 on a spare island's tie net, a net kept dont-touch (runs/signoff_twentysecond.rst). Commit 963ab9d clears and restores that mark in the variant's ECO route, and run signoff_twentythird of that commit had not ended when this record was written.
+
+Open items of release 3.0:
+
+- Setup at the slow corner: -0.281 ns in run signoff_twentyfirst, against the goal of +0.050 ns. It stands in signoff/pending.
+- The whole run with patch 04 has not ended, so whether patch 04 meets setup, and what the crossings at -0.234 ns in the trial come to, is not known.
+- The placer's timing view reads about -10 ns on paths into the copy banks' write enables (runs/filter1024_trial.rst), so timing-driven placement weighs paths that are not critical.
+- ``duplicates`` finds near copies in flow/filter1024: eco.tcl, eco_last.tcl and eco_route.tcl (one fix each), macro_place.tcl (the band list from the settings), held_route.tcl (the masters), the library readers and the clock unit's placing procedure in stage.tcl, and the picture's annotation procedure. They stay so, because the earlier releases' stage inputs must not change.
+- The mutant that survives on ringlet 1's first window test also survives in the derivative, and the verification chapter gives why no test at the ports can kill it.
 
 Release 2.0
 -----------

@@ -16,17 +16,23 @@ Each figure is from the release's whole sign-off run from a clean checkout, at 8
 |---|---|---|---|---|---|---|---|
 | 1.4 | 7.5 ns | signoff_sixteenth (65c4755) | +0.091 ns (+0.050) | +0.048 ns (+0.030) | 792,363 (845,000) | 42.958, 9.190 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 2.0 | 6.667 ns | signoff_twentieth (d2bd205) | +0.104 ns (+0.050) | +0.039 ns (+0.030) | 793,067 (870,000) | 47.255, 10.259 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 3.0 | 6.667 ns | (figure of the signed-off run) | (figure of the signed-off run) (+0.050) | (figure of the signed-off run) (+0.030) | (figure of the signed-off run) (870,000) | (figure of the signed-off run) (52.0, 11.5) | 2,951,254 outline (3,060,000) |
+| 3.0, not signed off | 6.667 ns | signoff_twentyfirst (6b5d281), SIGNOFF FAIL | -0.281 ns (+0.050) | +0.049 ns (+0.030) | 788,482 (870,000) | 45.658, 10.255 (52.0, 11.5) | 2,951,254 (3,060,000) |
 
 Releases 1.4 and 2.0 meet every other target of the specification in the same runs: 8.000 ringlet cycles per decision on minimum frames, a transit latency of 9 cycles, clock insertion and skew within the release limits at both corners, DRC, LVS and antennas clean (for release 1.4's DRC sign-off notes that density was not checked), static IR drop under 0.1%, a timing model within 1.1 ps of the block, and coverage, mutants, gate-level runs, scan shift, four-state, divider phase, reset hold and spare cell checks passing. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views. The whole table of targets against results, with the run behind each figure, is in doc/project.rst. Every release with its commit, sign-off run and make target is in the release history (doc/releases.rst).
 
 ## Status
 
-Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0 has had no whole run yet (`make signoff-3.0`).
+Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off, and `make signoff` still judges release 2.0. Its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) passed every check and project script but setup, -0.281 ns at the slow corner on ringlet 1's window update, which stands in signoff/pending. Timing patch 04 follows from that report. The run of its commit 87d1557 stopped in the ECO's reroute on a spare island's tie net (runs/signoff_twentysecond.rst), and the run of the fix, commit 963ab9d (run signoff_twentythird), had not ended at this commit.
 
 Run signoff_nineteenth, the same command at commit e5dcb9d, gave SIGNOFF PASS but failed the spare keep-out (runs/signoff_nineteenth.rst). Commit d2bd205 adds the keep-out route to the grade's last ECO stage (runs/spare_keepout.rst).
 
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, a keep-out route that holds every other wire and keeps other nets' Metal2 clear of the spare gates' pins, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out.
+
+Open in release 3.0:
+
+- Setup at the slow corner (-0.281 ns in run signoff_twentyfirst) and a whole run with timing patch 04 that has ended (doc/releases.rst).
+- The placer's timing view reads about -10 ns into the copy banks' write enables, so timing-driven placement weighs paths that are not critical (runs/filter1024_trial.rst).
+- Near copies of release scripts in flow/filter1024, kept so that the earlier releases' stage inputs stay unchanged (doc/releases.rst).
 
 Open in release 2.0:
 
@@ -53,7 +59,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make signoff-3.0` | release 3.0: variant `filter1024` from synthesis of the derivative's copy to GDS and views, then `signoff run signoff/rpr_fsu_filter1024.toml` and the project's scripts with their failing cases |
 | `make signoff-2.0` | release 2.0: variant `grade150` from synthesis of the grade's copy to GDS and views, then `signoff run signoff/rpr_fsu_grade150.toml` and the project's scripts with their failing cases |
 | `make signoff-1.4` | release 1.4: release 1.3 from synthesis, the `status_write` ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's scripts with their failing cases |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.1.1, 1.4 and 2.0, the patched benches' failing cases, the flow through placement, the early sign-off, and the floorplan, scan, reset hold, divider phase, scan shift and four-state checks with their failing cases |
+| `make ci` | the test command: sign-off's lock, design, bench and coverage checks of releases 1.0, 1.1 and 1.1.1, 1.4 and 2.0, the same with mutants for release 3.0, the patched benches' failing cases, the flow through placement, the early sign-off, and the floorplan, scan, reset hold, divider phase, scan shift and four-state checks with their failing cases. The mutant runs of the signed-off releases, whose inputs the lock holds, are part of their `make signoff-X` |
 | `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` on release 1.0 |
 | `make eco-bench`, `make status-write-bench`, `make grade150-bench` | the same checks of releases 1.1 and 1.1.1, 1.4 and 2.0 on their patched copies |
 | `make filter1024-bench` | the same checks of release 3.0 (`signoff/rpr_fsu_filter1024.toml`) on the derivative's copy, which `make filter1024-source` builds in build/eco_source_filter1024 |
