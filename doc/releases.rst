@@ -34,6 +34,11 @@ The derivative's patches (eco/filter1024) are applied after release 2.0's: 01 th
 
 Trials t1 to t4 reached +0.270 ns in every clock pair at placement with timing-driven placement (t4). Run signoff_twentyfirst (runs/signoff_twentyfirst.rst), the first whole run, from a clean checkout of commit 6b5d281, gave SIGNOFF FAIL on setup alone: -0.281 ns at the slow corner on ringlet 1's window update, with every other check and every project script passing, DRC and LVS with the new macro clean, 788,482 um2, 45.658 mW and 10.255 mW in the clock network. The first run froze the patch series at 01 to 03, and patch 04 followed from its report (review row 75). Its trials t5 to t7 raised the window pair from +0.270 to +0.532 ns but left four crossings from ringlet 1's bank release flag to the copy merge at -0.234 ns, the best of three. Run signoff_twentysecond, a clean checkout of commit 87d1557, stopped in its first ECO round's reroute with ODB-0372 on a spare island's tie net, a net kept dont-touch (runs/signoff_twentysecond.rst). Commit 963ab9d clears and restores that mark in the variant's ECO route, and run signoff_twentythird of that commit had not ended when this record was written.
 
+.. figure:: ../runs/filter1024_layout.png
+   :alt: Release 3.0 routed layout
+
+   Release 3.0, run signoff_twentyfirst: the final database with every macro named and the group filter outlined, drawn by ``make filter1024-picture``.
+
 Open items of release 3.0:
 
 - Setup at the slow corner: -0.281 ns in run signoff_twentyfirst, against the goal of +0.050 ns. It stands in signoff/pending.
