@@ -8,7 +8,7 @@ The 1,024-entry group filter derivative (release 3.0, not signed off) has a sect
 Release 3.0, the 1,024-entry group filter
 -----------------------------------------
 
-Release 3.0 is release 2.0 with a 1,024 x 32 group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, rebuilt from synthesis in variant ``filter1024``. It is not signed off: its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) missed setup by 0.281 ns at the slow corner, and the run of its timing patch had not ended when this was written (doc/releases.rst). The figures below are those of run signoff_twentyfirst and stand for that commit's database. A chip that plans for the derivative can take the outline, pins and clocks from here, while timing and power may still change with the patched layout.
+Release 3.0 is release 2.0 with a 1,024 x 32 group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, rebuilt from synthesis in variant ``filter1024``. It is not signed off: its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) missed setup by 0.281 ns at the slow corner, and the run of its timing patch missed by more (doc/releases.rst). The figures below are those of run signoff_twentyfirst and stand for that commit's database. A chip that plans for the derivative can take the outline, pins and clocks from here, while timing and power may still change with the patched layout.
 
 ========= =================== ===================== ========================================
 area      width x height (um) lower left (um)       note

@@ -22,7 +22,7 @@ Releases 1.4 and 2.0 meet every other target of the specification in the same ru
 
 ## Status
 
-Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off, and `make signoff` still judges release 2.0. Its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) passed every check and project script but setup, -0.281 ns at the slow corner on ringlet 1's window update, which stands in signoff/pending. Timing patch 04 follows from that report. The run of its commit 87d1557 stopped in the ECO's reroute on a spare island's tie net (runs/signoff_twentysecond.rst), and the run of the fix, commit 963ab9d (run signoff_twentythird), had not ended at this commit.
+Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off, and `make signoff` still judges release 2.0. Its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) passed every check and project script but setup, -0.281 ns at the slow corner on ringlet 1's window update, which stands in signoff/pending. Timing patch 04 follows from that report. The run of its commit 87d1557 stopped in the ECO's reroute on a spare island's tie net (runs/signoff_twentysecond.rst), and the run of the fix, commit 963ab9d (run signoff_twentythird, runs/signoff_twentythird.rst), cleared the window path but ended its ECO at -0.881 ns on crossings that its placement left short. Run signoff_twentyfirst's database stays the derivative's best.
 
 Run signoff_nineteenth, the same command at commit e5dcb9d, gave SIGNOFF PASS but failed the spare keep-out (runs/signoff_nineteenth.rst). Commit d2bd205 adds the keep-out route to the grade's last ECO stage (runs/spare_keepout.rst).
 
@@ -30,7 +30,7 @@ Closed: the specification, the review table with every finding covered, the Murp
 
 Open in release 3.0:
 
-- Setup at the slow corner (-0.281 ns in run signoff_twentyfirst) and a whole run with timing patch 04 that has ended (doc/releases.rst).
+- Setup at the slow corner: -0.281 ns in run signoff_twentyfirst, its best. Patch 04 clears the window path, but the placement that came with it left crossings 0.88 ns short (runs/signoff_twentythird.rst, doc/releases.rst).
 - The placer's timing view reads about -10 ns into the copy banks' write enables, so timing-driven placement weighs paths that are not critical (runs/filter1024_trial.rst).
 - Near copies of release scripts in flow/filter1024, kept so that the earlier releases' stage inputs stay unchanged (doc/releases.rst).
 
