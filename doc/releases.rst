@@ -42,7 +42,7 @@ Trials t1 to t4 reached +0.270 ns in every clock pair at placement with timing-d
 Open items of release 3.0:
 
 - Setup at the slow corner: -0.281 ns in run signoff_twentyfirst, against the goal of +0.050 ns. It stands in signoff/pending.
-- Patch 04 needs a placement that keeps the crossings of trial t4. With t6's placement the crossings and the add buffer's write side ended 0.88 ns short in run signoff_twentythird. The three well-founded attempts at setup so far are the t4 placement without patch 04 (-0.281 ns), patch 04 with t6's placement (-0.881 ns before sign-off) and the ECO's own rounds, and none meets the goal.
+- Patch 04 needs a placement that keeps the crossings of trial t4. With t6's placement the crossings and the add buffer's write side ended 0.88 ns short in run signoff_twentythird. Two whole runs have tried for setup so far, t4's placement without patch 04 (-0.281 ns) and patch 04 with t6's placement (-0.881 ns on the ECO's last route). A third, with patch 04 on a placement that keeps the crossings, has not been made.
 - The placer's timing view reads about -10 ns on paths into the copy banks' write enables (runs/filter1024_trial.rst), so timing-driven placement weighs paths that are not critical.
 - ``duplicates`` finds near copies in flow/filter1024: eco.tcl, eco_last.tcl and eco_route.tcl (one fix each), macro_place.tcl (the band list from the settings), held_route.tcl (the masters), the library readers and the clock unit's placing procedure in stage.tcl, and the picture's annotation procedure. They stay so, because the earlier releases' stage inputs must not change.
 - The mutant that survives on ringlet 1's first window test also survives in the derivative, and the verification chapter gives why no test at the ports can kill it.
