@@ -32,7 +32,7 @@ Release 3.0 (variant ``filter1024``) is release 2.0 with the 1,024-entry group f
 
 The derivative's patches (eco/filter1024) are applied after release 2.0's: 01 the filter position over 15 bits of ``fold(d)``, the 10-bit address of target 5 and the wrapper ``sram_sp_1024x32``, 02 the model, 03 the testbench with the ``filter_wide`` run, and 04 a timing patch that keeps ringlet 1's window select at the last gate. The derivative reads its own ``decisions.hex`` and ``short_frames.hex`` (eco/filter1024/cases). The core was sized at the first synthesis, 1,433.76 x 2,007.18 um at a starting utilization of 0.500, in a die of 2,951,254 um2 (runs/filter1024_trial.rst). The variant runs release 2.0's stage scripts through links in flow/filter1024, with its own masters (masters.tcl, which also reaches synthesis on the command line), band list, outline, clock unit at the die's middle row, timing-driven placement, held route and ECO scripts. The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged (``make stage-inputs-releases``, 19, 3, 20, 3 and 20 stamps equal in run signoff_twentyfirst).
 
-Trials t1 to t4 reached +0.270 ns in every clock pair at placement with timing-driven placement (t4). Run signoff_twentyfirst (runs/signoff_twentyfirst.rst), the first whole run, from a clean checkout of commit 6b5d281, gave SIGNOFF FAIL on setup alone: -0.281 ns at the slow corner on ringlet 1's window update, with every other check and every project script passing, DRC and LVS with the new macro clean, 788,482 um2, 45.658 mW and 10.255 mW in the clock network. The first run froze the patch series at 01 to 03, and patch 04 followed from its report (review row 75). Its trials t5 to t7 raised the window pair from +0.270 to +0.532 ns but left four crossings from ringlet 1's bank release flag to the copy merge at -0.234 ns, the best of three. Run signoff_twentysecond, a clean checkout of commit 87d1557, stopped in its first ECO round's reroute with ODB-0372 on a spare island's tie net, a net kept dont-touch (runs/signoff_twentysecond.rst). Commit 963ab9d clears and restores that mark in the variant's ECO route. Run signoff_twentythird of that commit passed the reroute, but its ECO ended at -0.881 ns on the extracted wires of its last route (runs/signoff_twentythird.rst): patch 04 cleared the window path, while t6's placement left the crossings from ringlet 1's bank release flag and the paths into ringlet 1's add buffer short, and the ECO could not recover them. Run signoff_twentyfirst's database (-0.281 ns) stays the derivative's best.
+Trials t1 to t4 reached +0.270 ns in every clock pair at placement with timing-driven placement (t4). Run signoff_twentyfirst (runs/signoff_twentyfirst.rst), the first whole run, from a clean checkout of commit 6b5d281, gave SIGNOFF FAIL on setup alone: -0.281 ns at the slow corner on ringlet 1's window update, with every other check and every project script passing, DRC and LVS with the new macro clean, 788,482 um2, 45.658 mW and 10.255 mW in the clock network. The first run froze the patch series at 01 to 03, and patch 04 followed from its report (review row 75). Its trials t5 to t7 raised the window pair from +0.270 to +0.532 ns but left four crossings from ringlet 1's bank release flag to the copy merge at -0.234 ns, the best of three. Run signoff_twentysecond, a clean checkout of commit 87d1557, stopped in its first ECO round's reroute with ODB-0372 on a spare island's tie net, a net kept dont-touch (runs/signoff_twentysecond.rst). Commit 963ab9d clears and restores that mark in the variant's ECO route. Run signoff_twentythird of that commit passed the reroute, but its ECO ended at -0.881 ns on the extracted wires of its last route, and the run then stopped in the keep-out route with two nets still over the antenna rule after three rounds (runs/signoff_twentythird.rst): patch 04 cleared the window path, while t6's placement left the crossings from ringlet 1's bank release flag and the paths into ringlet 1's add buffer short, and the ECO could not recover them. Run signoff_twentyfirst's database (-0.281 ns) stays the derivative's best.
 
 .. figure:: ../runs/filter1024_layout.png
    :alt: Release 3.0 routed layout
@@ -43,6 +43,7 @@ Open items of release 3.0:
 
 - Setup at the slow corner: -0.281 ns in run signoff_twentyfirst, against the goal of +0.050 ns. It stands in signoff/pending.
 - Patch 04 needs a placement that keeps the crossings of trial t4. With t6's placement the crossings and the add buffer's write side ended 0.88 ns short in run signoff_twentythird. Two whole runs have tried for setup so far, t4's placement without patch 04 (-0.281 ns) and patch 04 with t6's placement (-0.881 ns on the ECO's last route). A third, with patch 04 on a placement that keeps the crossings, has not been made.
+- The keep-out route stops after three antenna rounds, and run signoff_twentythird's database reached that limit with two of ringlet 1's ``read_source`` nets.
 - The placer's timing view reads about -10 ns on paths into the copy banks' write enables (runs/filter1024_trial.rst), so timing-driven placement weighs paths that are not critical.
 - ``duplicates`` finds near copies in flow/filter1024: eco.tcl, eco_last.tcl and eco_route.tcl (one fix each), macro_place.tcl (the band list from the settings), held_route.tcl (the masters), the library readers and the clock unit's placing procedure in stage.tcl, and the picture's annotation procedure. They stay so, because the earlier releases' stage inputs must not change.
 - The mutant that survives on ringlet 1's first window test also survives in the derivative, and the verification chapter gives why no test at the ports can kill it.

@@ -94,5 +94,5 @@ signoff_twentyfirst   6b5d281, release 3.0       whole run        func -0.281 (r
 filter1024_t6         87d1557, patch 04          3_3_repair       core>ringlet -0.234, every other pair +0.289 or more    -0.638       not timed                      not run   not run 35,560  722,057
 filter1024_t7         87d1557, wirelength        3_3_repair       core -0.451, ringlet>core +0.062                        -0.451       not timed                      not run   not run 35,378  728,429
 signoff_twentysecond  87d1557, release 3.0       6_1_eco stopped  ECO: -1.875 routed, -0.651 after setup session          unread       unread                         0         unread  unread  unread
-signoff_twentythird   963ab9d, release 3.0       6_2_eco, sign-off ECO: -1.875 routed, -0.881 after its last route         unread       unread                         0         unread  unread  unread
+signoff_twentythird   963ab9d, release 3.0       6_2_eco stopped  ECO: -1.875 routed, -0.881 after its last route         unread       unread                         0         unread  unread  unread
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
