@@ -1,5 +1,5 @@
 Run signoff_twentyfirst: release 3.0, the first whole run, SIGNOFF FAIL on setup
-===============================================================================
+================================================================================
 
 State: a clean clone of commit 6b5d281 with an empty build folder and an empty HOME, ``make signoff-3.0 NUM_CORES=8 SIGNOFF_ARGS=--record`` pinned to cores 7 to 14, 21:26 to 23:41 UTC. Nothing in the clone changed while it ran. The derivative's RTL was patch 01, and the placement was trial t4's (runs/filter1024_trial.rst).
 

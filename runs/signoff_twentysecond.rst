@@ -1,5 +1,5 @@
 Run signoff_twentysecond: release 3.0 with patch 04, stopped in the ECO's reroute
-================================================================================
+=================================================================================
 
 State: a clean clone of commit 87d1557 (timing patch 04 over run signoff_twentyfirst's commit) with an empty build folder and an empty HOME, ``make signoff-3.0 NUM_CORES=8 SIGNOFF_ARGS=--record`` pinned to cores 0 to 6, 23:16 to 23:52 UTC. The placement was trial t6's (runs/filter1024_trial.rst).
 

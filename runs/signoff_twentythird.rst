@@ -1,5 +1,5 @@
 Run signoff_twentythird: release 3.0 with patch 04 and the ECO route fix
-=======================================================================
+========================================================================
 
 State: a clean clone of commit 963ab9d with an empty build folder and an empty HOME, ``make signoff-3.0 NUM_CORES=8 SIGNOFF_ARGS=--record`` pinned to cores 0 to 6, 00:21 to 01:48 UTC. Its stages up to the clock stage have the same inputs as run signoff_twentysecond's, apart from the ECO route script, and they gave the same figures. The first ECO round's reroute now passed the kept tie net that stopped run signoff_twentysecond.
 
