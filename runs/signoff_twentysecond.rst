@@ -13,12 +13,12 @@ The reroute disconnects each marked net from one pin and connects it again, so t
 
 The ECO's figures up to the stop, against run signoff_twentyfirst's:
 
-==================================================  ==================  ===================
-figure (func, slow corner)                          signoff_twentyfirst signoff_twentysecond
-==================================================  ==================  ===================
-setup on the routed wires before the ECO            -0.726 ns           -1.875 ns
-setup after the first setup session, estimated      -0.086 ns           -0.651 ns
-==================================================  ==================  ===================
+================================================  ===================  ====================
+figure (func, slow corner)                        signoff_twentyfirst  signoff_twentysecond
+================================================  ===================  ====================
+setup on the routed wires before the ECO          -0.726 ns            -1.875 ns
+setup after the first setup session, estimated    -0.086 ns            -0.651 ns
+================================================  ===================  ====================
 
 Before the ECO the worst endpoint was ringlet 0's ``rule_events[8]`` (-1.875 ns), followed by gate copies' enables in ``clk_ringlet`` near -0.99 ns. Ringlet 1's window update, the limit of run signoff_twentyfirst, was no longer among the worst.
 

@@ -5,15 +5,15 @@ State: a clean clone of commit 963ab9d with an empty build folder and an empty H
 
 The ECO could not recover the timing that trial t6's placement left between the clocks. Its figures at the slow corner in func mode, against run signoff_twentyfirst's (commit 6b5d281, t4's placement, no patch 04):
 
-===============================================================  ===================  ===================
-step                                                              signoff_twentyfirst  signoff_twentythird
-===============================================================  ===================  ===================
-routed wires before the ECO                                       -0.726 ns            -1.875 ns
-after the first round's setup session, estimated                  -0.086 ns            -0.651 ns
-first round's reroute, extracted                                  -0.545 ns            -0.881 ns
-last round's setup session, estimated                             +0.019 ns            -0.833 ns
-last round's route, extracted                                     -0.249 ns            -0.881 ns
-===============================================================  ===================  ===================
+================================================  ===================  ===================
+step                                              signoff_twentyfirst  signoff_twentythird
+================================================  ===================  ===================
+routed wires before the ECO                       -0.726 ns            -1.875 ns
+after the first round's setup session, estimated  -0.086 ns            -0.651 ns
+first round's reroute, extracted                  -0.545 ns            -0.881 ns
+last round's setup session, estimated             +0.019 ns            -0.833 ns
+last round's route, extracted                     -0.249 ns            -0.881 ns
+================================================  ===================  ===================
 
 After the first round's reroute the failing endpoints were the crossings that trial t6 had left short and ``clk_core`` paths into ringlet 1's add buffer, not ringlet 1's window update, which patch 04 had cleared::
 
