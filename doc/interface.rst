@@ -1,7 +1,7 @@
 Interface
 =========
 
-This chapter gives what is seen at the ports and registers of ``rpr_fsu``. Cycle counts are rising edges of the clock named in each section. A transfer on a valid/ready port takes place at a rising edge where both valid and ready are high. Every output is driven by a register, and no input reaches an output without passing a register.
+This chapter gives what is seen at the ports and registers of ``rpr_fsu``. Cycle counts are rising edges of the clock named in each section. A transfer on a valid/ready port takes place at a rising edge where both valid and ready are high. An output holds valid and its beat unchanged from the cycle in which valid rises until the transfer, also across a reset of another domain, so a frame whose first beat is offered is in progress. An input may drop valid between beats or words and may change a beat that has not been taken. Every output is driven by a register, and no input reaches an output without passing a register.
 
 The chapter describes releases 1.1 and 1.1.1, which have the same function and differ from release 1.0 only in that a duplicate (rule 5 of the receive decision) no longer counts ``hop_mismatch``.
 
@@ -57,7 +57,7 @@ port                            dir    description
 ``ringletN_add_data[63:0]``     out
 =============================== ====== =================================================================
 
-The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule. A beat outside a frame is discarded. A first beat inside a frame starts a new frame, and the cut frame is counted only as ``received`` and is neither sent on nor copied. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
+The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last, except that a frame cut upstream by a reset may be followed by idle cycles before the first beat that cuts it here. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule. A beat outside a frame is discarded. A first beat inside a frame starts a new frame. A frame cut before its beat 7 is counted only as ``received`` and is neither sent on nor copied. A frame cut later keeps the counts of its decision and is not copied (``copy_drop`` when it was decided for copy), and the beats received before the cut are sent on, without a last beat, when its decision sends it on. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
 
 Client ports (east edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,6 +173,8 @@ Each window table entry holds ``last_sequence`` in bits 31:16 and ``seen`` in bi
 
 Both ringlets share one window for each station index. Each ringlet's window table holds a copy of it, and every update is written into both. A frame is tested against the entry as updated by every frame, of either ringlet, that was decided at an earlier ``clk_ringlet`` rising edge. A frame of 8 beats or more is decided at the edge at which its beat 7 is sampled at the receive port. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 0 frame is tested first and the ringlet 1 frame is tested against its update. A frame that returns on the other ringlet after a wrap, and the second copy of a flood on both ringlets that overlaps the first after a change of topology, are therefore duplicates. A configuration write to either window table (target 3 or 4) writes the entry into both tables, and a read returns the entry of the named table.
 
+A frame that the window has accepted stays marked as seen when it is later lost in a reset or its copy is dropped, so its second copy after a wrap is not copied either.
+
 Software initializes an entry to ``last_sequence`` = the first expected number minus 1 and ``seen`` = 0 when it writes the station entry. The two paths after a wrap may differ by at most 16 sequence numbers in flight, since a first arrival more than 15 behind the newest accepted number is rejected. When a source's sequence number advances by 32,768 or more while none of its frames reaches this station, its later frames read as old and are rejected until the number passes the entry again, so software must rewrite the entry of a station that returns after such a gap.
 
 Add path
@@ -195,7 +197,7 @@ Before a frame's first beat, ``client_add_ready`` is high when the block is conf
 Copy path
 ---------
 
-Copies of both ringlets leave on the client copy port whole (first to last without a beat of another frame in between) and in the order in which their last beats were received. When the last beats of copies on both ringlets are received in the same ``clk_ringlet`` cycle, the ringlet 0 copy leaves first. A copy that does not fit into its ringlet's copy bank (256 beats) or finds its descriptor queue (8 frames) full at its first beat is dropped and counted as ``copy_drop``, and so is a copy cut by the copy queue closing. When ``client_copy_ready`` is held high, copies leave at one beat per ``clk_core`` cycle with no idle cycle between queued frames.
+Copies of both ringlets leave on the client copy port whole (first to last without a beat of another frame in between) and in the order in which their last beats were received. When the last beats of copies on both ringlets are received in the same ``clk_ringlet`` cycle, the ringlet 0 copy leaves first. A copy that does not fit into its ringlet's copy bank (256 beats) or finds its descriptor queue (8 frames) full at its first beat is dropped and counted as ``copy_drop``, and so is a copy cut by the copy queue closing. A copy counts as queued 13 ``clk_ringlet`` cycles after the edge that takes its last beat. When ``client_copy_ready`` is held high, copies leave at one beat per ``clk_core`` cycle with no idle cycle between queued frames.
 
 Configuration network
 ---------------------
@@ -248,8 +250,10 @@ address  name                    access bits
 3        ``station_count``       rw     7:0 stations on the ring, 15:8 read as 0
 4        ``cleave_point``        rw     7:0 ringlet 0 share of a flood, 15:8 read as 0
 5        ``control``             rw     0 ``configured``, 1 default ringlet (0 ringlet 0, 1 ringlet 1), 15:2 read as 0
-6        ``status``              r      0 copy path open, 1 add path open, 15:2 read as 0
+6        ``status``              r      0 copy queue open on both sides, 1 both add queues open on both sides, 15:2 read as 0
 ======== ======================= ====== ============================================================
+
+Each ``status`` bit reads 0 from a reset of a domain on either side of its queues until they reopen.
 
 A write to ``status`` changes nothing. From release 1.4 it is refused with status 1, and its data word is still taken. Releases up to 1.3 answer it with status 0.
 
@@ -308,7 +312,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
 ===================================================== ===================================================================================
 case                                                  outcome
 ===================================================== ===================================================================================
-group filter access by configuration and a ringlet    Ringlet 0 owns the even ``clk_ringlet`` cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. A frame reads the filter in the first cycle its ringlet owns at or after its first beat. A configuration access takes a cycle whose owner has no read. A frame uses the word that it read, so a configuration write in an earlier cycle is seen and one in a later cycle is not.
+group filter access by configuration and a ringlet    Ringlet 0 owns the even ``clk_ringlet`` cycles and ringlet 1 the odd ones, counted from the ``clk_ringlet`` domain reset. The cycle that starts at the edge at which the domain leaves reset is even. A frame reads the filter in the first cycle its ringlet owns at or after its first beat. A configuration access takes a cycle whose owner has no read. A frame uses the word that it read, so a configuration write in an earlier cycle is seen and one in a later cycle is not.
 configuration write and window write-back, one entry  A configuration write to a window entry (target 3 or 4) is made in both window tables in one ``clk_ringlet`` cycle in which neither ringlet decides a frame, reads its tables or writes back and no cross write is waiting. Every frame of either ringlet decided before that cycle has then been written back to both tables, and every frame decided after it is tested on the written entry, also when its read came earlier. The write is never overwritten by an older update. A configuration access to a station table takes place only in a cycle in which that ringlet reads neither table and no frame holds its station entry between the read and its write-back, so a frame read before a station write is decided on the old entry and one read after it on the new one.
 window write-back of one ringlet and of the other     The update decided later is left in both tables. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 1 frame is tested against the ringlet 0 update, and the ringlet 1 update is left in both tables.
 other ringlet's update and a configuration access     A ringlet's window update is written into the other ringlet's table in the cycle of its own write-back or in the next one, ahead of a configuration access to that table, which waits. A window write waits at most 6 ``clk_ringlet`` cycles and a window read at most 4 while no frame shorter than 8 beats ends during the wait.
@@ -321,7 +325,7 @@ configuration write of a register during traffic      Frames decided after the w
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``. With ``rst_n`` released ahead of a ``clk_core`` edge with its input setup met, that is the third ``clk_core`` rising edge from the release.
+``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that following edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``. With ``rst_n`` released ahead of a ``clk_core`` edge with its input setup met, that is the third ``clk_core`` rising edge from the release.
 
 Minimum reset lengths, in ``clk_core`` cycles (low for at least this many consecutive rising edges of ``clk_core``):
 
@@ -351,8 +355,8 @@ One domain alone
 
 Two queues cross between domains: the add queues (``clk_core`` writes, ``clk_ringlet`` reads) and the copy queue (``clk_ringlet`` writes, ``clk_core`` reads). When the domain on one side of a queue is reset, the other side finishes the frame in progress at its own port and then empties the queue. The side leaving reset reopens the queue only when it has seen that the other side has emptied it.
 
-- ``clk_ringlet`` alone. Every frame in the receive pipeline and every copy not yet started at the client copy port is lost. A copy in progress at the client copy port, which is every copy whose first beat has been read from the bank, is sent to its last beat from the copy bank. A client frame in progress at the client add port is accepted and discarded up to its last beat (counted as ``add_discarded``), and ``client_add_ready`` then stays low until the add queues reopen. Every frame waiting in the add buffers is lost.
-- ``clk_core`` alone. Every copy queued or in progress is lost, and copies decided until the copy queue reopens are dropped (``copy_drop``). A frame in progress at a ringlet add port is ended with one beat that has last set, data 0 and bytes 0, so that the next station discards it as a bad frame. Every other frame in the add buffers is lost, and the client frame in progress at the client add port is lost.
-- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A client frame in progress at the client add port is accepted to its last beat and sent with the register values taken at its first beat. ``client_add_ready`` then stays low until ``configured`` is set again. A table access already handed to the ringlet domain is either done or not done.
+- ``clk_ringlet`` alone. Every frame in the receive pipeline and every copy not yet started at the client copy port is lost. A copy in progress at the client copy port, which is every copy whose first beat has been read from the bank (the copy at the port and at most the next one), is sent to its last beat from the copy bank. A client frame in progress at the client add port is accepted and discarded up to its last beat (counted as ``add_discarded`` alone), and ``client_add_ready`` then stays low until the add queues reopen. Every frame waiting in the add buffers is lost.
+- ``clk_core`` alone. Every copy queued or in progress is lost, and copies decided until the copy queue reopens are dropped (``copy_drop``). The queue has reopened when ``status`` bit 0 reads 1. A frame in progress at a ringlet add port is ended with one beat that has last set, data 0 and bytes 0, so that the next station discards it as a bad frame. Every other frame in the add buffers is lost, and the client frame in progress at the client add port is lost.
+- ``clk_cfg`` alone. Every register is cleared, so ``configured`` is 0: copies stop, source and destination strips and the window test stop, and ``client_add_ready`` falls. A request in progress is lost and a response in progress is cut. A client frame in progress at the client add port is accepted to its last beat and sent with the register values taken at its first beat. A first beat taken after the hold starts and before ``client_add_ready`` falls gets the values in force before the reset. ``client_add_ready`` then stays low until ``configured`` is set again. A table access already handed to the ringlet domain is either done or not done.
 
 Rules 1 to 3 and 7 keep stripping through a ``clk_cfg`` reset, since they need no configuration.
