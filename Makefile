@@ -62,9 +62,16 @@ FILTER_VARIANT := filter1024
 FILTER_SIGNOFF := signoff/rpr_fsu_filter1024.toml
 FILTER_SOURCE := $(ROOT)/build/eco_source_filter1024
 FILTER_MACROS := $(shell sed -n 's/^set library_masters {\(.*\)}$$/\1/p' flow/filter1024/masters.tcl)
-# variants at the grade's clocks, those that run release 1.3's flow, and those that
-# rebuild release 1.1.1's function
-GRADE_LIKE := $(GRADE_VARIANT) $(FILTER_VARIANT)
+# Release 2.1 (variant mend150) is release 2.0 with the function mends of eco/mend150
+# applied last: a full rebuild from synthesis with release 2.0's stage scripts,
+# settings and constraints, to which every file in flow/mend150 links.
+MEND_VARIANT := mend150
+MEND_SIGNOFF := signoff/rpr_fsu_mend150.toml
+MEND_SOURCE := $(ROOT)/build/eco_source_mend150
+# variants at the grade's clocks, those that run release 2.0's flow as it stands, those
+# that run release 1.3's flow, and those that rebuild release 1.1.1's function
+GRADE_LIKE := $(GRADE_VARIANT) $(MEND_VARIANT) $(FILTER_VARIANT)
+GRADE_FLOWS := $(GRADE_VARIANT) $(MEND_VARIANT)
 PLANNED_LIKE := $(PLANNED_VARIANT) $(GRADE_LIKE)
 REBUILD_LIKE := $(REBUILD_VARIANTS) $(GRADE_LIKE)
 FT := flow
@@ -81,6 +88,11 @@ RTL_FILES := $(patsubst $(ROOT)/%,$(GRADE_SOURCE)/%,$(RTL_FILES))
 DESIGN_JSON := eco/grade150/design.json
 FS := flow/$(FLOW_VARIANT)
 FT := $(FS)
+else ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+RTL_FILES := $(patsubst $(ROOT)/%,$(MEND_SOURCE)/%,$(RTL_FILES))
+DESIGN_JSON := eco/mend150/design.json
+FS := flow/$(FLOW_VARIANT)
+FT := $(FS)
 else ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
 RTL_FILES := $(sort $(patsubst $(ROOT)/%,$(FILTER_SOURCE)/%,$(RTL_FILES)) $(FILTER_SOURCE)/rtl/sram_sp_1024x32.sv)
 DESIGN_JSON := eco/filter1024/design.json
@@ -95,7 +107,7 @@ ORFS = env TMPDIR=/tmp TERM=xterm $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)" \
   YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) $(ORFS_GRADE)
 # The grade synthesizes against its own functional SDC and maps for its clock period.
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_FLOWS)),)
 ORFS_GRADE := SDC_FILE=$(ROOT)/$(FS)/rpr_fsu_func.sdc ABC_CLOCK_PERIOD_IN_PS=6667
 endif
 ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
@@ -143,6 +155,9 @@ endif
 ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
 $(STAMP_DIR)/synth.stamp: grade150-source
 endif
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+$(STAMP_DIR)/synth.stamp: mend150-source
+endif
 ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
 $(STAMP_DIR)/synth.stamp: filter1024-source
 endif
@@ -159,7 +174,7 @@ ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
 STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
   $(FS)/stage.tcl $(FS)/settings.tcl
 endif
-ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+ifneq ($(filter $(FLOW_VARIANT),$(GRADE_FLOWS)),)
 STAGE_COMMON += flow/recovery/stage.tcl flow/recovery/settings.tcl flow/planned/stage.tcl flow/planned/settings.tcl \
   $(FS)/stage.tcl $(FS)/settings.tcl $(FS)/rpr_fsu_func.sdc
 endif
@@ -763,11 +778,11 @@ gds: $(GDS)
 # hand-off views: GDS, abstract, a timing model for each corner written in a session
 # of its own, the final netlist, parasitics and the constraints of every mode
 VIEWS_DIR := $(ROOT)/build/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
-# The derivative's views carry each mode's constraints for each corner with the port
-# delays as numbers (make filter1024-view-sdc), the others the flow's constraints.
+# The views of releases 2.1 and 3.0 carry each mode's constraints for each corner with
+# the port delays as numbers (make view-sdc), the others the flow's constraints.
 VIEWS_SDC = cp $(FT)/rpr_fsu_*.sdc $(VIEWS_DIR)/
-ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
-VIEWS_SDC = $(MAKE) --no-print-directory filter1024-view-sdc
+ifneq ($(filter $(FLOW_VARIANT),$(MEND_VARIANT) $(FILTER_VARIANT)),)
+VIEWS_SDC = $(MAKE) --no-print-directory view-sdc
 endif
 
 .PHONY: views
@@ -785,6 +800,43 @@ views: $(GDS)
 	cp $(STAGE_DIR)/6_final.v $(VIEWS_DIR)/rpr_fsu.v
 	$(VIEWS_SDC)
 	ls -l $(VIEWS_DIR)
+
+# hand-off constraints: each mode at each corner with the port budgets as numbers, from
+# the mean clock arrivals of the final database ($(FS)/view_sdc.tcl)
+VIEW_SDCS := $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+
+.PHONY: view-sdc view-sdc-check view-sdc-case
+view-sdc:
+	test -s $(STAGE_DIR)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	for view in $(VIEW_SDCS); do \
+	  env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} VIEW_ODB=$(STAGE_DIR)/6_final.odb \
+	    VIEW_SDC=$(VIEWS_DIR)/rpr_fsu_$$view.sdc $(OPENROAD) $(FS)/view_sdc.tcl \
+	    > $(VIEWS_DIR)/view_sdc_$$view.log 2>&1 || { tail $(VIEWS_DIR)/view_sdc_$$view.log; exit 1; }; \
+	  grep "^view sdc:" $(VIEWS_DIR)/view_sdc_$$view.log; \
+	done
+
+# each hand-off SDC read by plain sta with the kit's libraries and the final netlist; a
+# warning or an error fails it
+VIEW_CHECK = env VIEW_CORNER=$(2) VIEW_SDC=$(1) VIEW_NETLIST=$(VIEWS_DIR)/rpr_fsu.v VIEW_MASTERS="$(SRAM_MACROS)" \
+  sta -no_init -no_splash -exit $(FS)/view_sdc_check.tcl
+
+view-sdc-check:
+	test -s $(VIEWS_DIR)/rpr_fsu.v
+	for view in $(VIEW_SDCS); do \
+	  test -s $(VIEWS_DIR)/rpr_fsu_$$view.sdc; \
+	  $(call VIEW_CHECK,$(VIEWS_DIR)/rpr_fsu_$$view.sdc,$${view#*_}) > $(VIEWS_DIR)/check_$$view.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/check_$$view.log; exit 1; }; \
+	  ! grep -iE "warning|error" $(VIEWS_DIR)/check_$$view.log || exit 1; \
+	  grep "^view sdc check:" $(VIEWS_DIR)/check_$$view.log; \
+	done
+
+# the flow's own SDC names the sign-off install and fails the check
+view-sdc-case:
+	test -s $(VIEWS_DIR)/rpr_fsu.v
+	! $(call VIEW_CHECK,$(FS)/rpr_fsu_func.sdc,slow) > $(VIEWS_DIR)/case_view_sdc.log 2>&1
+	grep -q "^FAIL $(FS)/rpr_fsu_func.sdc holds /opt/signoff" $(VIEWS_DIR)/case_view_sdc.log
+	@echo "view sdc check fails on the flow's constraints, which source the sign-off install"
 
 # the timing model of each corner against the block's own timing on the same
 # parasitics, after make views
@@ -819,6 +871,9 @@ MARGIN_OUTPUT := doc/integration_margins.rst
 ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 MARGIN_CLOCKS := --clocks clk_core:6.667:0.2,clk_ringlet:13.334:0.4,clk_cfg:26.668:0.8
 MARGIN_OUTPUT := doc/integration_margins_2_0.rst
+endif
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+MARGIN_OUTPUT := doc/integration_margins_2_1.rst
 endif
 ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
 MARGIN_OUTPUT := doc/integration_margins_3_0.rst
@@ -941,9 +996,10 @@ stage-inputs-case:
 # sign-off's early checks on the placed database
 .PHONY: early
 early: $(PLACED)
-	signoff run signoff/rpr_fsu.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# divider phase simulation, and its failure on a wrong clk_cfg enable
+# divider phase simulation of the variant's copy, and its failure on a wrong clk_cfg enable
+DIVIDER_ROOT := $(patsubst %/rtl/rpr_fsu.sv,%,$(filter %/rtl/rpr_fsu.sv,$(RTL_FILES)))
 DIVIDER_SOURCES = rtl/clock_reset.sv rtl/clock_mux.sv rtl/clock_gate.sv rtl/reset_sync.sv
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 DIVIDER_DIR = $(FLOW_DIR)/divider_phase
@@ -953,12 +1009,13 @@ VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPEC
 .PHONY: divider-phase divider-phase-case
 divider-phase:
 	mkdir -p $(DIVIDER_DIR)
-	$(VERILATE) -Mdir $(DIVIDER_DIR)/good tests/divider_phase/divider_phase_tb.sv $(DIVIDER_SOURCES) > $(DIVIDER_DIR)/good.log 2>&1 || { cat $(DIVIDER_DIR)/good.log; exit 1; }
+	$(VERILATE) -Mdir $(DIVIDER_DIR)/good tests/divider_phase/divider_phase_tb.sv $(addprefix $(DIVIDER_ROOT)/,$(DIVIDER_SOURCES)) \
+	  > $(DIVIDER_DIR)/good.log 2>&1 || { cat $(DIVIDER_DIR)/good.log; exit 1; }
 	$(DIVIDER_DIR)/good/Vdivider_phase_tb | tee $(DIVIDER_DIR)/good_run.log
 	grep -q "divider phase: PASS" $(DIVIDER_DIR)/good_run.log
 
 divider-phase-case:
-	rm -rf $(DIVIDER_DIR)/up && mkdir -p $(DIVIDER_DIR)/up && cp --parents $(DIVIDER_SOURCES) $(DIVIDER_DIR)/up/
+	rm -rf $(DIVIDER_DIR)/up && mkdir -p $(DIVIDER_DIR)/up && cd $(DIVIDER_ROOT) && cp --parents $(DIVIDER_SOURCES) $(DIVIDER_DIR)/up/
 	patch -d $(DIVIDER_DIR)/up -p1 < tests/cases/divider_cfg_enable.patch
 	cd $(DIVIDER_DIR)/up && $(VERILATE) -Mdir obj $(ROOT)/tests/divider_phase/divider_phase_tb.sv $(DIVIDER_SOURCES) > build.log 2>&1
 	! $(DIVIDER_DIR)/up/obj/Vdivider_phase_tb > $(DIVIDER_DIR)/up_run.log 2>&1
@@ -997,11 +1054,19 @@ SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spa
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_0.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'
 SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
+else ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+SIGNOFF_CONFIG := $(MEND_SIGNOFF)
+SIGNOFF_INPUTS := mend150-source views
+SIGNOFF_CASES := clock-split-case mend150-lef mend150-lef-case spare-cells spare-cells-case spare-keepout-case \
+  view-sdc-check view-sdc-case mend150-fault-cases \
+  SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_1.rst \
+  SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'
+SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
 else ifeq ($(FLOW_VARIANT),$(FILTER_VARIANT))
 SIGNOFF_CONFIG := $(FILTER_SIGNOFF)
 SIGNOFF_INPUTS := filter1024-source views
 SIGNOFF_CASES := clock-split-case spare-cells spare-cells-case spare-keepout-case \
-  filter1024-view-sdc-check filter1024-view-sdc-case \
+  view-sdc-check view-sdc-case \
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_3_0.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl \
   flow/grade150/settings.tcl $(FS)/settings.tcl'
@@ -1015,7 +1080,7 @@ SIGNOFF_CONFIG := signoff/rpr_fsu.toml
 SIGNOFF_INPUTS := views
 endif
 
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
+.PHONY: signoff signoff-3.0 signoff-2.1 signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
 signoff: signoff-2.0
 
 signoff-1.4:
@@ -1023,6 +1088,9 @@ signoff-1.4:
 
 signoff-2.0:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) signoff-variant
+
+signoff-2.1:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(MEND_VARIANT) signoff-variant
 
 signoff-3.0:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(FILTER_VARIANT) signoff-variant
@@ -1064,19 +1132,26 @@ bench:
 
 # the test command of the README, run by CI
 # The signed-off releases' mutant runs are part of their make signoff-X, whose inputs
-# the lock holds, so CI runs their lock, design, bench and coverage checks alone and
-# the derivative's function checks in full.
-.PHONY: ci
+# the lock holds, so CI runs their lock, design, bench and coverage checks alone, and
+# the function checks of release 2.1 and the derivative in full. The flow through
+# placement and the checks on the placed design run on the delivered release's variant.
+CI_VARIANT := $(MEND_VARIANT)
+CI_FLOW := place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
+  divider-phase divider-phase-case scan-shift scan-shift-case four-state four-state-case
+
+.PHONY: ci ci-flow
 ci: SIGNOFF_FUNCTION = lock,design,bench,coverage
-ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench filter1024-bench \
-  filter1024-filter-case place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
-  divider-phase divider-phase-case \
-  scan-shift scan-shift-case four-state four-state-case
+ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench mend150-function \
+  mend150-fault-cases filter1024-bench filter1024-filter-case ci-flow
+
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT) $(CI_FLOW)
 include scripts/dft.mk
 include model/model.mk
 include eco/eco.mk
 include eco/status_write/status_write.mk
 include eco/grade150/grade150.mk
+include eco/mend150/mend150.mk
 include eco/filter1024/function.mk
 include eco/filter1024/filter1024.mk
 include scripts/account.mk

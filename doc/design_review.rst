@@ -447,3 +447,28 @@ The plan of release 3.0 had one reading before it was filed, across ordinary ope
      - serious
      - Timing patch 04 puts the select into a module of its own, which hierarchical synthesis keeps, so the readiness passes one AND and the select. The trial's window pair went from +0.270 to +0.532 ns.
      - The derivative's second whole run (commit 87d1557) and its setup at the slow corner.
+   * - 76
+     - A ``clk_ringlet`` reset first sampled at the edge after ringlet 0's window write-back, while ringlet 1 read its own table in the write-back cycle, leaves the update in ringlet 0's table alone. Ringlet 1's cross write waits one cycle, the hold forces every window enable off in that cycle, and the clear drops the waiting flag and the update registers. Window reads of targets 3 and 4 then differ (0xbfe40001 against 0xbfe20000), and the lost frame's second copy after a wrap is taken on one ringlet and rejected on the other. Releases 1.0 to 2.0 and 3.0 carry it.
+     - serious
+     - Release 2.1 (eco/mend150/01_window_reset.patch): the waiting flag and the update registers are cleared by ``rst_n`` alone and take no new offer while the window memories are off, so the waiting write is made as the domain leaves reset.
+     - Bench run ``window`` (its ``window_reset`` part, both tables read back after the reset) in ``make mend150-fault-cases``, failing on release 2.0's RTL and passing on release 2.1's, and sign-off's fault ``tests/faults/window_pending_cleared.patch``.
+   * - 77
+     - After a frame cut past its decision, the copy writer abandons the cut copy in the cycle of the new first beat but starts the new copy only when it is not copying, so the next frame is sent on but never copied, and ``copy_drop`` counts one for two frames. The same happens after idle cycles, which a neighbour's reset leaves, and two drops in one cycle count once when the copy queue closes at a new first beat. Releases 1.0 to 2.0 and 3.0 carry it.
+     - serious
+     - Release 2.1 (eco/mend150/02_copy_after_cut.patch): the new first beat starts its copy at the cut copy's start in the cycle that abandons it, and the ringlet counters take two ``copy_drop`` counts in one cycle.
+     - Bench run ``cut_frames`` (a cut after 8 beats with no idle cycle and with idle cycles, on both ringlets) in ``make mend150-fault-cases``, failing on release 2.0's RTL and passing on release 2.1's, and sign-off's fault ``tests/faults/cut_copy_waits.patch``. The two drops in one cycle at a closing queue are read from the code and not run.
+   * - 78
+     - The ``clk_core`` domain clear reaches ``pass_out``, the client copy port and ``client_add_ready`` through the flops' clear pins after edge e + 1, and the neighbours sample them at e + 2. Sign-off times recovery and removal but no clear arc, and the reset hold check skips output ports, so nothing bounds clear to port against 2.37 ns (``pass_out``) or 3.07 ns (client ports) at 150 MHz.
+     - serious
+     - Release 2.1 (eco/mend150/03_port_hold.patch): a local copy of the domain's running flop takes each of these port registers to its idle value at edge e + 1 through its data input, so the clear that follows changes no bit that a neighbour samples.
+     - Setup and hold of the new data paths in release 2.1's sign-off, the reset hold check, which finds the new copies, and the bench's reset runs, which check the ports at e + 2.
+   * - 79
+     - The hand-off constraints of releases 1.4 and 2.0 source the sign-off install's ``sdc.tcl`` for ``at_mean_arrival``, so a plain STA session at chip level cannot load them.
+     - minor
+     - Release 2.1's views carry each mode's constraints for each corner with the port delays as numbers, the mean arrival in a comment (``make view-sdc``, as release 3.0's).
+     - ``make view-sdc-check`` (all nine files in plain ``sta``) and ``make view-sdc-case`` (the flow's own SDC fails it) in release 2.1's sign-off.
+   * - 80
+     - CI placed and checked release 1.0's variant, so a change that breaks the delivered release's constraints or hold copies passed it.
+     - minor
+     - ``make ci`` runs the flow through placement, the placed-design checks, the early sign-off, the divider phase, scan shift and four-state simulations on release 2.1's variant and sources.
+     - ``make ci``.

@@ -57,7 +57,7 @@ port                            dir    description
 ``ringletN_add_data[63:0]``     out
 =============================== ====== =================================================================
 
-The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last, except that a frame cut upstream by a reset may be followed by idle cycles before the first beat that cuts it here. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule. A beat outside a frame is discarded. A first beat inside a frame starts a new frame. A frame cut before its beat 7 is counted only as ``received`` and is neither sent on nor copied. A frame cut later keeps the counts of its decision and is not copied (``copy_drop`` when it was decided for copy), and the beats received before the cut are sent on, without a last beat, when its decision sends it on. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
+The receive port has no ready. A beat is taken at every ``clk_ringlet`` rising edge where ``ringletN_rx_valid`` is high. Within a frame, valid must be high in every cycle from the first beat to the last, except that a frame cut upstream by a reset may be followed by idle cycles before the first beat that cuts it here. Gaps are allowed only between frames. A frame may have one beat (first and last set together). A beat with valid high outside a frame, and a first beat inside a frame, break this rule. A beat outside a frame is discarded. A first beat inside a frame starts a new frame. A frame cut before its beat 7 is counted only as ``received`` and is neither sent on nor copied. A frame cut later keeps the counts of its decision and is not copied (``copy_drop`` when it was decided for copy), and the beats received before the cut are sent on, without a last beat, when its decision sends it on. The frame that cuts it is decided and copied like any other. Releases 1.0 to 2.0 and release 3.0 lose the copy of a frame that cuts a frame past its beat 7, also after idle cycles, and count the two frames once in ``copy_drop``. The transit port has no ready either. The add port is a valid/ready port, and ``ringletN_add_valid`` may fall between beats of a frame.
 
 Client ports (east edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ Each window table entry holds ``last_sequence`` in bits 31:16 and ``seen`` in bi
 - 1 to 32767: accepted. ``seen`` becomes ``(seen << ahead) | 1`` (1 when ``ahead`` is 16 or more) and ``last_sequence`` becomes ``q``.
 - 32768 to 65535: ``behind = 65536 - ahead``. Accepted when ``behind`` is at most 15 and ``seen[behind]`` is 0, and ``seen[behind]`` is then set. Otherwise rejected.
 
-Both ringlets share one window for each station index. Each ringlet's window table holds a copy of it, and every update is written into both. A frame is tested against the entry as updated by every frame, of either ringlet, that was decided at an earlier ``clk_ringlet`` rising edge. A frame of 8 beats or more is decided at the edge at which its beat 7 is sampled at the receive port. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 0 frame is tested first and the ringlet 1 frame is tested against its update. A frame that returns on the other ringlet after a wrap, and the second copy of a flood on both ringlets that overlaps the first after a change of topology, are therefore duplicates. A configuration write to either window table (target 3 or 4) writes the entry into both tables, and a read returns the entry of the named table.
+Both ringlets share one window for each station index. Each ringlet's window table holds a copy of it, and every update is written into both. An update that one table has taken when a ``clk_ringlet`` reset starts is written into the other table as the domain leaves reset. In releases 1.0 to 2.0 and release 3.0 it is lost in the other table when the reset starts while that table's write waits behind a read of its own. A frame is tested against the entry as updated by every frame, of either ringlet, that was decided at an earlier ``clk_ringlet`` rising edge. A frame of 8 beats or more is decided at the edge at which its beat 7 is sampled at the receive port. When frames of both ringlets with the same station index are decided at the same edge, the ringlet 0 frame is tested first and the ringlet 1 frame is tested against its update. A frame that returns on the other ringlet after a wrap, and the second copy of a flood on both ringlets that overlaps the first after a change of topology, are therefore duplicates. A configuration write to either window table (target 3 or 4) writes the entry into both tables, and a read returns the entry of the named table.
 
 A frame that the window has accepted stays marked as seen when it is later lost in a reset or its copy is dropped, so its second copy after a wrap is not copied either.
 
@@ -325,7 +325,7 @@ configuration write of a register during traffic      Frames decided after the w
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that following edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``. With ``rst_n`` released ahead of a ``clk_core`` edge with its input setup met, that is the third ``clk_core`` rising edge from the release.
+``rst_n`` is asserted asynchronously and resets the divider and all three domains at once. A reset of one domain through its own port takes effect in two steps on the domain's clock. At the first rising edge at which the port is sampled low (edge e) the domain is held: its SRAM enables are forced off and the other domains see its signals at their reset values. At edge e + 1 its flops are cleared. From release 2.1 the ``clk_core`` hold takes ``pass_out``, the client copy port and ``client_add_ready`` to their idle values at edge e + 1 through timed paths, so the clear changes nothing that a neighbour samples. Its own ports go on as before up to and including edge e + 1, and then take no transfer and offer none until the domain leaves reset. The domain leaves reset on the second rising edge of its clock at which the domain's reset port (and ``rst_n``) is sampled high, and the hold ends at the same edge. A port that is low at one sampled edge is therefore enough to reset the domain, and the minimum lengths below make sure that every other domain sees the hold. Received ringlet beats are taken from the following rising edge on. A ready output rises at that following edge at the earliest, so the first transfer on a valid/ready port is one edge later, and on the queue ports only after the queue has reopened. ``rst_n`` resets the divider and all three domains. The divider starts with the first ``clk_core`` rising edge after its own synchronizer releases it, and that edge is a rising edge of ``clk_ringlet`` and ``clk_cfg``. With ``rst_n`` released ahead of a ``clk_core`` edge with its input setup met, that is the third ``clk_core`` rising edge from the release.
 
 Minimum reset lengths, in ``clk_core`` cycles (low for at least this many consecutive rising edges of ``clk_core``):
 

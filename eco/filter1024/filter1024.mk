@@ -50,40 +50,7 @@ filter1024-picture:
 	test -s $(FILTER_STAGE_DIR)/layout_full.png
 	convert $(FILTER_STAGE_DIR)/layout_full.png -resize 70% -colors 32 runs/filter1024_layout.png
 
-# hand-off constraints: each mode at each corner with the port budgets as numbers, from
-# the mean clock arrivals of the final database (flow/filter1024/view_sdc.tcl)
-FILTER_VIEWS := $(ROOT)/build/views_$(FILTER_VARIANT)
-FILTER_VIEW_SDCS := $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
-
+# hand-off constraints with the port budgets as numbers (make view-sdc)
 .PHONY: filter1024-view-sdc filter1024-view-sdc-check filter1024-view-sdc-case
-filter1024-view-sdc:
-	test -s $(FILTER_STAGE_DIR)/6_final.odb
-	mkdir -p $(FILTER_VIEWS)
-	for view in $(FILTER_VIEW_SDCS); do \
-	  env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} VIEW_ODB=$(FILTER_STAGE_DIR)/6_final.odb \
-	    VIEW_SDC=$(FILTER_VIEWS)/rpr_fsu_$$view.sdc $(FILTER_OPENROAD) flow/filter1024/view_sdc.tcl \
-	    > $(FILTER_VIEWS)/view_sdc_$$view.log 2>&1 || { tail $(FILTER_VIEWS)/view_sdc_$$view.log; exit 1; }; \
-	  grep "^view sdc:" $(FILTER_VIEWS)/view_sdc_$$view.log; \
-	done
-
-# each hand-off SDC read by plain sta with the kit's libraries and the final netlist; a
-# warning or an error fails it
-FILTER_VIEW_CHECK = env VIEW_CORNER=$(2) VIEW_SDC=$(1) VIEW_NETLIST=$(FILTER_VIEWS)/rpr_fsu.v VIEW_MASTERS="$(FILTER_MACROS)" \
-  sta -no_init -no_splash -exit flow/filter1024/view_sdc_check.tcl
-
-filter1024-view-sdc-check:
-	test -s $(FILTER_VIEWS)/rpr_fsu.v
-	for view in $(FILTER_VIEW_SDCS); do \
-	  test -s $(FILTER_VIEWS)/rpr_fsu_$$view.sdc; \
-	  $(call FILTER_VIEW_CHECK,$(FILTER_VIEWS)/rpr_fsu_$$view.sdc,$${view#*_}) > $(FILTER_VIEWS)/check_$$view.log 2>&1 \
-	    || { cat $(FILTER_VIEWS)/check_$$view.log; exit 1; }; \
-	  ! grep -iE "warning|error" $(FILTER_VIEWS)/check_$$view.log || exit 1; \
-	  grep "^view sdc check:" $(FILTER_VIEWS)/check_$$view.log; \
-	done
-
-# the flow's own SDC names the sign-off install and fails the check
-filter1024-view-sdc-case:
-	test -s $(FILTER_VIEWS)/rpr_fsu.v
-	! $(call FILTER_VIEW_CHECK,flow/filter1024/rpr_fsu_func.sdc,slow) > $(FILTER_VIEWS)/case_view_sdc.log 2>&1
-	grep -q "^FAIL flow/filter1024/rpr_fsu_func.sdc holds /opt/signoff" $(FILTER_VIEWS)/case_view_sdc.log
-	@echo "view sdc check fails on the flow's constraints, which source the sign-off install"
+filter1024-view-sdc filter1024-view-sdc-check filter1024-view-sdc-case:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FILTER_VARIANT) $(patsubst filter1024-%,%,$@)

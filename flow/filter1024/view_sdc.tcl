@@ -21,7 +21,7 @@ set lines [split [read $input] "\n"]
 close $input
 set clocks {}
 set written {}
-lappend written "# $mode mode at the $corner corner, written by flow/filter1024/view_sdc.tcl from\
+lappend written "# $mode mode at the $corner corner, written by view_sdc.tcl from\
   [file tail $source_sdc] on the final database"
 foreach line $lines {
   if {[regexp {^source\s+\S*sdc\.tcl\s*$} $line]} {

@@ -46,10 +46,12 @@ module divider_phase_tb;
     .cfg_rst_n    (cfg_rst_n),
     .core_hold    (core_hold),
     .ringlet_hold (ringlet_hold),
-    .cfg_hold     (cfg_hold),
     .ringlet_phase(ringlet_phase),
     .clock_phase  (clock_phase)
   );
+
+  // the clk_cfg hold leaves the unit as a port only in releases before 2.0
+  assign cfg_hold = dut.u_cfg_reset.hold;
 
   always #3.75 clk_in = ~clk_in;
   always #20.0 scan_clk = ~scan_clk;

@@ -1,0 +1,1 @@
+../grade150/check_place.tcl

@@ -1,0 +1,1 @@
+../grade150/detail_route.tcl

@@ -1,0 +1,1 @@
+../grade150/eco_route.tcl

@@ -1,0 +1,1 @@
+../grade150/fanout_trees.tcl

@@ -1,0 +1,1 @@
+../grade150/global_route.tcl

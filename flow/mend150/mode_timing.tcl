@@ -1,0 +1,1 @@
+../grade150/mode_timing.tcl

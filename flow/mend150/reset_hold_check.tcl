@@ -1,0 +1,1 @@
+../grade150/reset_hold_check.tcl

@@ -1,0 +1,1 @@
+../grade150/rpr_fsu_capture.sdc

@@ -1,0 +1,1 @@
+../grade150/scan_swap.tcl

@@ -1,0 +1,1 @@
+../grade150/trial_timing.tcl

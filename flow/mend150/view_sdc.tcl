@@ -1,0 +1,1 @@
+../filter1024/view_sdc.tcl
