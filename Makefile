@@ -1057,7 +1057,7 @@ SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case
 else ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
 SIGNOFF_CONFIG := $(MEND_SIGNOFF)
 SIGNOFF_INPUTS := mend150-source views
-SIGNOFF_CASES := clock-split-case mend150-lef mend150-lef-case spare-cells spare-cells-case spare-keepout-case \
+SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spare-cells-case spare-keepout-case \
   view-sdc-check view-sdc-case mend150-fault-cases \
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_1.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'

@@ -24,20 +24,24 @@ grade150-bench: grade150-source
 
 # The trial to placement of the Release 2.0 plan: synthesis at the grade's clock,
 # placement, scan and placement repair, then setup at the slow corner by clock pair with
-# the extra uncertainty between clocks (flow/grade150/trial_timing.tcl).
+# the extra uncertainty between clocks (flow/grade150/trial_timing.tcl). Release 2.1's
+# trial runs it on its own variant (TRIAL_VARIANT).
 GRADE_STAGE_DIR := $(FLOW_DIR)/$(GRADE_VARIANT)
+TRIAL_VARIANT ?= $(GRADE_VARIANT)
+TRIAL_DIR = $(FLOW_DIR)/$(TRIAL_VARIANT)
 
 .PHONY: grade150-trial
 grade150-trial:
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) place
-	env FLOW_VARIANT=$(GRADE_VARIANT) STAGE_DIR=$(GRADE_STAGE_DIR) TRIAL_ODB=$(GRADE_STAGE_DIR)/3_3_repair.odb \
-	  TRIAL_REPORT=$(GRADE_STAGE_DIR)/trial.rpt openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  flow/grade150/trial_timing.tcl > $(GRADE_STAGE_DIR)/trial.log 2>&1 || { tail -20 $(GRADE_STAGE_DIR)/trial.log; exit 1; }
-	cat $(GRADE_STAGE_DIR)/trial.rpt
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(TRIAL_VARIANT) place
+	env FLOW_VARIANT=$(TRIAL_VARIANT) STAGE_DIR=$(TRIAL_DIR) TRIAL_ODB=$(TRIAL_DIR)/3_3_repair.odb \
+	  TRIAL_REPORT=$(TRIAL_DIR)/trial.rpt openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/$(TRIAL_VARIANT)/trial_timing.tcl > $(TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	cat $(TRIAL_DIR)/trial.rpt
 
 # The grade keeps release 1.4's abstract byte for byte. The hash is that of run
 # signoff_sixteenth's LEF (build/views_status_write/rpr_fsu.lef), written by sha256sum.
-GRADE_VIEWS := $(ROOT)/build/views_$(GRADE_VARIANT)
+# Release 2.1 checks its own views against the same hash.
+GRADE_VIEWS = $(if $(filter $(FLOW_VARIANT),$(GRADE_FLOWS)),$(VIEWS_DIR),$(ROOT)/build/views_$(GRADE_VARIANT))
 GRADE_LEF_HASH := $(ROOT)/eco/grade150/release_1_4_lef.sha256
 
 .PHONY: grade150-lef grade150-lef-case
