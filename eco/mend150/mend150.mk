@@ -59,3 +59,14 @@ mend150-trial:
 .PHONY: mend150-function
 mend150-function: mend150-source
 	signoff run $(MEND_SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_mend150_bench
+
+# Release 2.1's layout judged at the 133.3 MHz grade's clocks, constraints and limits
+# (signoff/rpr_fsu_mend133.toml). It builds the layout as make signoff-2.1 does, or
+# takes it from there.
+MEND_133_SIGNOFF := signoff/rpr_fsu_mend133.toml
+
+.PHONY: signoff-2.1-133
+signoff-2.1-133:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(MEND_VARIANT) mend150-source views
+	signoff run $(MEND_133_SIGNOFF) -j $(NUM_CORES) --out $(ROOT)/build/signoff_133 $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(ROOT)/build/signoff_mend133.log
