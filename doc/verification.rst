@@ -175,6 +175,19 @@ Release 2.0 is release 1.4's function at 150 MHz. Its timing patches (``eco/grad
 
 Each hold gate of the grade keeps its own copy of its domain's running flop, with the synchronizer's D, clock and clear. The grade's reset hold check (flow/grade150/reset_hold_check.tcl) holds every such copy with the synchronizer, finds the copies by name and clock, and stops if a copy does not have the synchronizer's first stage in its fan-in. Its case cuts the add dispatch's own configuration values hold.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold (design review rows 76 to 78). Its patches (``eco/mend150``: 01 to 03 the RTL, 04 the testbench) are applied after release 2.0's to the copy in ``build/eco_source_mend150`` (``make mend150-source``), and ``signoff/rpr_fsu_mend150.toml`` points at it. The model and the scripts in ``tests/cases`` are release 2.0's, since the mends give the behaviour that the interface chapter and the model already state.
+
+The ``window`` run now ends with the window update at a ``clk_ringlet`` reset, once for each ringlet. Stations S and T, at different station indices, are valid in both station tables, and S's window entry is written with ``last_sequence`` = q - 2. S's 8-beat unicast with sequence q starts at edge n on one ringlet and is accepted at edge n + 7, and T's 8-beat frame starts at edge n + 6 on the other ringlet, so that its table read falls in the cycle of the write-back. ``rst_ringlet_n`` is driven low for the minimum of 4 ``clk_core`` cycles, so that the hold starts at edge n + 9, and the run checks each of these edges. After the reset S's entry is read through targets 3 and 4. The two reads must be equal and hold either the written entry or the update, and T's entry must be unchanged in both. On release 2.1 both tables hold the update.
+
+The ``cut_frames`` run takes the place of the second ``reset_min`` seed (``+seed=6``), since the design check allows twelve runs. On each ringlet it sends eight beats of a flood with no last beat and then a whole 9-beat flood, once with no idle cycle between them and once with three. The second frame must reach the client copy port whole and in order, the cut frame must not, and the ringlet's counters must move by exactly 2 ``received``, 2 ``transit``, 1 ``copied``, 1 ``copy_drop`` and 2 ``station_miss``. The testbench's in-line model keeps a frame cut after its decision with its counts and transit beats, which leave without a last beat, and turns its copy into one ``copy_drop``. A first beat inside a frame that the testbench did not mean to cut still fails.
+
+``make mend150-fault-cases`` builds release 2.1's testbench with release 2.0's RTL and with release 2.1's copy, and CI runs it. On release 2.0's RTL ``window`` fails with ``window update of ringlet 0 at a clk_ringlet reset: window entry 170 reads 00000000a2580001 through target 3 and 00000000a2560000 through target 4`` (and the same for ringlet 1), and ``cut_frames`` fails with ``the next frame was not copied`` and ``copied counted 0, expected 1`` in all four cases. ``copy_drop`` reads 1 there, which is the required value, so only ``copied`` fails. On the copy both runs pass. Sign-off's faults ``tests/faults/window_pending_cleared.patch`` (the waiting cross write cleared by the domain clear, as in release 2.0) and ``tests/faults/cut_copy_waits.patch`` (a new copy that waits for the cut copy's end) each fail the bench, and release 1.4's ``status_term_removed.patch`` still does.
+
+Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat. The window case covers one reset timing, the cross write waiting in cycle 8 with the hold at n + 9.
+
 Release 3.0
 -----------
 
