@@ -546,6 +546,10 @@ ECO_LAST_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FS)/eco_route.
 # antenna rule gets diodes in sites of removed fill and is routed again, in up to three
 # rounds.
 # The derivative's held route reads its own masters (flow/filter1024/held_route.tcl).
+# Release 2.1's last round sources release 2.0's with a setup target of its own.
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+MEND_ECO_LAST := flow/grade150/eco_last.tcl
+endif
 ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 KEEPOUT_DIR := $(STAGE_DIR)/keepout
 KEEPOUT_HELD_ROUTE := flow/hop_mismatch_held_route.tcl
@@ -584,7 +588,8 @@ endif
 
 $(STAMP_DIR)/6_2_eco.stamp: $(STAGE_DIR)/6_1_eco.odb FORCE
 	$(call stamp,$(STAGE_DIR)/6_1_eco.odb $(STAGE_COMMON) $(FS)/eco_last.tcl $(FS)/eco_route.tcl $(FS)/extract.tcl \
-	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc) $(KEEPOUT_INPUTS),$(NUM_CORES) $(ECO_LAST_SESSIONS) $(ECO_LAST_CHECKS))
+	  flow/parasitics.tcl $(wildcard flow/rpr_fsu_*.sdc) $(KEEPOUT_INPUTS) $(MEND_ECO_LAST),$(NUM_CORES) $(ECO_LAST_SESSIONS) \
+	  $(ECO_LAST_CHECKS))
 
 $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	rm -rf $(ECO_LAST_DIR) && mkdir -p $(ECO_LAST_DIR)
@@ -943,11 +948,13 @@ mode-timing: $(TIMING_ODB)
 	done; done; exit $$status
 
 # picture of the routed layout
+PICTURE_OUT ?= $(if $(filter $(FLOW_VARIANT),$(MEND_VARIANT)),runs/mend150_layout.png,runs/routed.png)
+
 .PHONY: picture
 picture: $(STAGE_DIR)/6_final.odb
 	env PICTURE_ODB=$< PICTURE_PNG=$(STAGE_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
-	convert $(STAGE_DIR)/routed_full.png -resize 50% -colors 8 runs/routed.png
+	convert $(STAGE_DIR)/routed_full.png -resize 50% -colors 8 $(PICTURE_OUT)
 
 # pictures of the ECO's final database: the whole die and a close view of each new gate
 .PHONY: eco-picture

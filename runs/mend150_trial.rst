@@ -47,3 +47,25 @@ inputs to clk_core          +0.321    0         0
 ==========================  ========  ========  =======
 
 The worst path is release 2.0's, from ringlet 1's read pointer hold to ``client_add_ready`` (+0.218 ns, 26 ps below release 2.0's trial t3), and the whole flow started from this trial. The worst input path runs from ``client_copy_ready`` into the client copy data registers, whose data input now also takes the port hold (+0.321 ns, against +0.353 ns in t3).
+
+Trial m3: counters that count two only where they must
+------------------------------------------------------
+
+After the first layout (runs/mend150_first_layout.rst) the counter module counts two only at the counter that its ``TWICE`` parameter names (ringlet counter 3, ``copy_drop``), so the client counters are release 2.0's increments again. 36,359 cells, 734,970 um2.
+
+==========================  ========  ========  =======
+pair                        WNS (ns)  TNS (ns)  failing
+==========================  ========  ========  =======
+clk_core to clk_core        +0.280    0         0
+clk_core to clk_ringlet     +0.339    0         0
+clk_core to clk_cfg         +0.363    0         0
+clk_ringlet to clk_core     +0.323    0         0
+clk_ringlet to clk_ringlet  +0.276    0         0
+clk_ringlet to clk_cfg      +6.081    0         0
+clk_cfg to clk_core         +1.169    0         0
+clk_cfg to clk_ringlet      +0.263    0         0
+clk_cfg to clk_cfg          +5.655    0         0
+inputs to clk_core          +0.334    0         0
+==========================  ========  ========  =======
+
+Every pair has +0.263 ns or more, 19 ps more than release 2.0's trial t3, and the whole run of release 2.1 started from this trial.

@@ -101,7 +101,13 @@
    );
 --- a/rtl/counters.sv
 +++ b/rtl/counters.sv
-@@ -5,6 +5,7 @@
+@@ -1,10 +1,12 @@
+ module counters #(
+-  parameter int COUNT = 13
++  parameter int COUNT = 13,
++  parameter logic [COUNT-1:0] TWICE = '0
+ ) (
+   input  logic             clk,
    input  logic             rst_n,
    input  logic             scan_en,
    input  logic [COUNT-1:0] increment,
@@ -109,12 +115,12 @@
    input  logic [3:0]       read_index,
    output logic [31:0]      read_value
  );
-@@ -26,7 +27,7 @@
+@@ -26,7 +28,7 @@
        if (!rst_n) begin
          value <= 32'd0;
        end else begin
 -        value <= value + 32'd1;
-+        value <= value + (increment_twice[i] ? 32'd2 : 32'd1);
++        value <= value + ((TWICE[i] && increment_twice[i]) ? 32'd2 : 32'd1);
        end
      end
  
@@ -138,7 +144,15 @@
    );
  
    sram_tp_256x32 u_ringlet0_copy_bank_low (
-@@ -615,6 +617,7 @@
+@@ -609,12 +611,14 @@
+   assign ringlet0_events = {ringlet0_rule_events, ringlet0_copy_drop_event, ringlet0_copied_event, ringlet0_transit_event, ringlet0_frame_start};
+ 
+   counters #(
+-    .COUNT(rpr_fsu_pkg::RINGLET_EVENTS)
++    .COUNT(rpr_fsu_pkg::RINGLET_EVENTS),
++    .TWICE(13'(1) << rpr_fsu_pkg::EVENT_COPY_DROP)
+   ) u_ringlet0_counters (
+     .clk       (clk_ringlet),
      .rst_n     (ringlet_rst_n),
      .scan_en   (scan_en),
      .increment (ringlet0_events),
@@ -146,7 +160,7 @@
      .read_index(read_index_outside),
      .read_value(ringlet0_read_value)
    );
-@@ -645,6 +648,7 @@
+@@ -645,6 +649,7 @@
    logic        ringlet1_transit_event;
    logic        ringlet1_copied_event;
    logic        ringlet1_copy_drop_event;
@@ -154,7 +168,7 @@
  
    ringlet_receive u_ringlet1_receive (
      .clk               (clk_ringlet),
-@@ -752,7 +756,8 @@
+@@ -752,7 +757,8 @@
      .commit_beats      (ringlet1_commit_beats),
      .commit_bytes      (ringlet1_commit_bytes),
      .copied_event      (ringlet1_copied_event),
@@ -164,7 +178,15 @@
    );
  
    sram_tp_256x32 u_ringlet1_copy_bank_low (
-@@ -824,6 +829,7 @@
+@@ -818,12 +824,14 @@
+   assign ringlet1_events = {ringlet1_rule_events, ringlet1_copy_drop_event, ringlet1_copied_event, ringlet1_transit_event, ringlet1_frame_start};
+ 
+   counters #(
+-    .COUNT(rpr_fsu_pkg::RINGLET_EVENTS)
++    .COUNT(rpr_fsu_pkg::RINGLET_EVENTS),
++    .TWICE(13'(1) << rpr_fsu_pkg::EVENT_COPY_DROP)
+   ) u_ringlet1_counters (
+     .clk       (clk_ringlet),
      .rst_n     (ringlet_rst_n),
      .scan_en   (scan_en),
      .increment (ringlet1_events),
@@ -172,7 +194,7 @@
      .read_index(read_index_outside),
      .read_value(ringlet1_read_value)
    );
-@@ -983,6 +989,7 @@
+@@ -983,6 +991,7 @@
      .rst_n     (core_rst_n),
      .scan_en   (scan_en),
      .increment (client_events),

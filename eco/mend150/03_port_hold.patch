@@ -119,7 +119,7 @@
  
 --- a/rtl/rpr_fsu.sv
 +++ b/rtl/rpr_fsu.sv
-@@ -921,6 +921,9 @@
+@@ -923,6 +923,9 @@
    add_dispatch u_add_dispatch (
      .clk                (clk_root),
      .rst_n              (core_rst_n),
@@ -129,7 +129,7 @@
      .scan_en            (scan_en),
      .client_add_valid   (client_add_valid),
      .client_add_ready   (client_add_ready),
-@@ -996,10 +999,13 @@
+@@ -998,10 +1001,13 @@
  
    // traffic manager bus
    pass_through u_pass_through (
