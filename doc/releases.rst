@@ -25,6 +25,22 @@ release     commit   sign-off                                  make target
                      SIGNOFF PASS
 =========== ======== ========================================= ========================================================
 
+Release 2.1
+-----------
+
+Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins, flow and constraints (specification, Release 2.1). It is the release to integrate for both grades. Releases 1.0 to 2.0 and release 3.0 carry both faults:
+
+- A window update can reach one window table only. When a ``clk_ringlet`` reset is first sampled at the edge after a ringlet's write-back, and the other ringlet read its own table in the write-back cycle, the other table never takes the update (design review row 76).
+- The frame after a frame cut past its decision is sent on but never copied, and the two frames count once in ``copy_drop``, with or without idle cycles between them (design review row 77).
+
+Its patches (eco/mend150) are applied after release 2.0's: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), and 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``). Every file in flow/mend150 links to release 2.0's, except the last ECO round, which repairs setup to +0.20 ns. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
+
+TBD-RUN
+
+Open items of release 2.1:
+
+TBD-OPEN
+
 Release 3.0
 -----------
 

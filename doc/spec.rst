@@ -417,6 +417,17 @@ The testbench's workload run prints ``FIGURE decision_cycles X``, the mean ``clk
 
 The window rule, the completion order and the table and filter slot rules were model-checked before the RTL was written. The models, their sizes, what they leave out and their counterexamples are in the Protocol models chapter.
 
+Release 2.1: window update, copy after a cut, port hold
+-------------------------------------------------------
+
+Release 2.1 is release 2.0 with three RTL patches (eco/mend150) and nothing else: the clocks, budgets, outline, pins, SRAMs, floorplan and flow are release 2.0's, and the layout is rebuilt from synthesis in flow variant ``mend150``. It is the release to integrate for both grades. It is signed off against release 2.0's limits at 150 MHz (signoff/rpr_fsu_mend150.toml), and its layout is judged against release 1.4's limits at 133.3 MHz as well (signoff/rpr_fsu_mend133.toml). Every budget of the 133.3 MHz grade is an absolute time or a longer period than the 150 MHz grade's.
+
+Window update at a ``clk_ringlet`` reset (patch 01). A ringlet that reads its own table in the cycle of the other ringlet's write-back takes the other's update one cycle later (``cross_pending``). In releases up to 2.0 the hold forced the window enables off in that cycle and the clear then dropped the flag and the update registers, so the update stayed in one table. In release 2.1 ``cross_pending``, ``update_index`` and ``update_value`` of ``ringlet_lookup`` are cleared by ``rst_n`` alone, and the flag takes no new offer while the window memories are off. A write that waits when the hold starts is made in the first cycle after the domain leaves reset, ahead of any read and of a configuration access, which waits for it. The update clock gate takes ``scan_en`` itself as its test input, so it no longer runs freely in the held cycle.
+
+Copy after a cut frame (patch 02). A first beat that cuts a copy in progress starts its own copy at the cut copy's start in the cycle that abandons the cut one, where releases up to 2.0 started none. The bank is never full at a copy's start, since the release pointer does not pass it. A cut copy and a new first beat that cannot start are two drops in one cycle. The drop events are registered, and the counter module counts two in one cycle where its parameter ``TWICE`` sets the bit, which is ringlet counter 3 (``copy_drop``) alone.
+
+Port hold (patch 03). ``pass_out``, the client copy port registers and ``client_add_ready`` are cleared by the ``clk_core`` domain clear after edge e + 1, and the neighbours sample them at e + 2. In release 2.1 a ``hold_gate`` copy of the domain's running flop beside each group takes these registers to their idle values at edge e + 1 through their data inputs, so the clear changes none of their bits and the paths are timed like any other. The reset hold check finds the new copies by name (``u_pass_through/u_out_hold``, ``u_copy_merge/u_port_hold`` and ``u_add_dispatch/u_port_hold``).
+
 Release 3.0: 1,024-entry group filter
 -------------------------------------
 

@@ -186,6 +186,8 @@ The ``cut_frames`` run takes the place of the second ``reset_min`` seed (``+seed
 
 ``make mend150-fault-cases`` builds release 2.1's testbench with release 2.0's RTL and with release 2.1's copy, and CI runs it. On release 2.0's RTL ``window`` fails with ``window update of ringlet 0 at a clk_ringlet reset: window entry 170 reads 00000000a2580001 through target 3 and 00000000a2560000 through target 4`` (and the same for ringlet 1), and ``cut_frames`` fails with ``the next frame was not copied`` and ``copied counted 0, expected 1`` in all four cases. ``copy_drop`` reads 1 there, which is the required value, so only ``copied`` fails. On the copy both runs pass. Sign-off's faults ``tests/faults/window_pending_cleared.patch`` (the waiting cross write cleared by the domain clear, as in release 2.0) and ``tests/faults/cut_copy_waits.patch`` (a new copy that waits for the cut copy's end) each fail the bench, and release 1.4's ``status_term_removed.patch`` still does.
 
+The mutant draw on release 2.1's copy left bit 7 of ``add_discarded``'s adder input inverted. The release script discards 6 frames and the burst of ``add_paths`` discards in sixteens, so every exact read fell on an even total, where that fault reads right. ``add_paths`` therefore sets ``station_count`` to 1 and ``cleave_point`` to 0, so that no ringlet gets a client frame, sends three short frames with ``client_add_ringlet`` 01, 11 and 00, and reads ``add_discarded`` after each (totals 7, 8 and 9). A copy of the RTL with the fault fails it with ``read 0000000000000087, expected 0000000000000007``. The draw then caught 29 of 30 mutants and 20 of 20 in control logic, with release 2.0's window survivor left.
+
 Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat. The window case covers one reset timing, the cross write waiting in cycle 8 with the hold at n + 9.
 
 Release 3.0
@@ -242,6 +244,7 @@ client side of the add queues never draining after a ``clk_ringlet`` reset  ``re
 bit 17 of the client counter read value held at 0                           ``add_paths``, burst that takes three client counters past 2^17
 ringlet 1 station table enable not forced off by the ``clk_ringlet`` hold   ``reset_min``, station write cut by a ``clk_ringlet`` and a ``clk_cfg`` reset
 ``ahead != 0`` held at 1 in ringlet 1's repeat of ringlet 0's window test   ``window``, ringlet 0 frame rejected at a shared edge with the number its entry was written with
+bit 7 of client counter 2 (``add_discarded``) inverted at its adder (2.1)   ``add_paths``, three frames that no ringlet gets, each read back at an odd total
 =========================================================================== ================================================================================
 
 With the first three cases every mutant of the draw before the merge was caught. The draw on the merged RTL left four survivors, and the last two cases catch two of them. A copy of the RTL with each of these two faults fails the run named in the table. Two survivors remain:

@@ -51,7 +51,41 @@
          rx_busy[r] = 1'b0;
          rx_gap[r] = 0;
        end
-@@ -3668,8 +3680,10 @@
+@@ -2454,6 +2466,7 @@
+     push_client(8, 1, 6);
+     drain(80000);
+     check_counters();
++    discard_count();
+ 
+     // With station_count 1 and cleave_point 1 a flood goes to both ringlets (ttl 1 and 255) and any
+     // other frame to none. Alternating the two keeps both add ports busy, so every client counter
+@@ -2477,6 +2490,25 @@
+     check_counters();
+   endtask
+ 
++  // with station_count 1 and cleave_point 0 every ringlet that a frame targets gets a ttl of 0
++  task automatic discard_count();
++    logic [1:0] selects [3] = '{2'b01, 2'b11, 2'b00};
++    int discarded;
++    if (count_low[2][2] != count_high[2][2]) fail("add_discarded is not known before the discarded frames");
++    discarded = count_low[2][2];
++    cfg_write(0, 3, 8'd1);
++    cfg_write(0, 4, 8'd0);
++
++    // read after every frame, so that odd totals are checked too
++    foreach (selects[i]) begin
++      push_client(1, 1, 4);
++      client_queue[client_queue.size() - 1].select = selects[i];
++      drain();
++      expect_read(8, 2, 64'(discarded + i + 1), $sformatf("add_discarded after discarded client frame %0d of 3", i + 1));
++    end
++    check_counters();
++  endtask
++
+   task automatic test_copy_order();
+     start(16);
+     setup_tables();
+@@ -3668,8 +3700,10 @@
    localparam int COUNTER_RECEIVED = 0;
    localparam int COUNTER_TRANSIT = 1;
    localparam int COUNTER_COPIED = 2;
@@ -62,7 +96,7 @@
    localparam int COUNTER_HOP_MISMATCH = 12;
  
    string counter_name [13] = '{"received", "transit", "copied", "copy_drop", "short", "header_error", "ttl_zero",
-@@ -3833,11 +3847,162 @@
+@@ -3833,11 +3867,162 @@
      check_status();
    endtask
  
