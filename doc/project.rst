@@ -195,6 +195,10 @@ Sign-off
      - what it does
    * - ``make signoff``
      - the newest signed-off release (``make signoff-2.0``)
+   * - ``make signoff-2.1``
+     - release 2.1: variant ``mend150`` from synthesis of its copy to GDS and views, then ``signoff run signoff/rpr_fsu_mend150.toml`` and the project's scripts with their failing cases, the abstract check, the spare cell check with the keep-out, the hand-off SDC check, the fault cases and the stage inputs of the earlier releases included
+   * - ``make signoff-2.1-133``
+     - release 2.1's layout (the same stages) judged at the 133.3 MHz grade's clocks, constraints and limits: ``signoff run signoff/rpr_fsu_mend133.toml``
    * - ``make signoff-3.0``
      - release 3.0: variant ``filter1024`` from synthesis of the derivative's copy to GDS and views, then ``signoff run signoff/rpr_fsu_filter1024.toml`` and the project's scripts with their failing cases, the spare cell check with the keep-out and the stage inputs of the earlier releases included
    * - ``make signoff-2.0``
@@ -220,7 +224,7 @@ Tests and sources
    * - command
      - what it does
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench and coverage checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for release 2.0, the same with mutants for release 3.0, the checks that each patched bench fails on the RTL before its change, the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, and each check's failing case
+     - the test command: sign-off's lock, design, bench and coverage checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for release 2.0, the same with mutants and faults for release 2.1 and with mutants for release 3.0, the checks that each patched bench fails on the RTL before its change, and on release 2.1's variant and copy the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, each with its failing case
    * - ``make bench``
      - ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants``. In ``make ci`` this and the bench targets of releases 1.1 to 2.0 run without mutants (``SIGNOFF_FUNCTION``), since the mutant runs of the signed-off releases are part of their ``make signoff-X``
    * - ``make eco-source``
@@ -239,6 +243,12 @@ Tests and sources
      - release 2.0's copy in build/eco_source_grade150: release 1.4's copy with the grade's timing patches (eco/grade150, in number order) applied last, the model's self-test and the check of tests/cases
    * - ``make grade150-bench``
      - ``signoff run signoff/rpr_fsu_grade150.toml --only lock,design,bench,coverage,mutants`` on the grade's copy at 6.667 ns (in ``make ci``)
+   * - ``make mend150-source``
+     - release 2.1's copy in build/eco_source_mend150: release 2.0's copy with eco/mend150's patches (RTL and testbench) applied last, the model's self-test and the check of tests/cases
+   * - ``make mend150-bench``, ``make mend150-function``
+     - ``signoff run signoff/rpr_fsu_mend150.toml`` on release 2.1's copy: the function checks in ``SIGNOFF_FUNCTION``, or lock, design, bench, coverage and mutants in full (in ``make ci``)
+   * - ``make mend150-fault-cases``
+     - release 2.1's testbench on release 2.0's RTL, where ``window`` and ``cut_frames`` must fail, and on release 2.1's copy, where both must pass (in ``make ci``)
    * - ``make filter1024-source``
      - release 3.0's copy in build/eco_source_filter1024: release 2.0's copy with the derivative's patches (eco/filter1024: RTL, model, testbench) applied last, the patched model's self-test, and a check that the patched model writes the derivative's own stimulus files in eco/filter1024/cases (tests/cases does not change)
    * - ``make filter1024-bench``
@@ -290,7 +300,11 @@ Flow and checks
    * - ``make grade150-trial``
      - the grade's trial to placement and its setup by clock pair with ideal clocks and 0.45 ns more uncertainty between clocks (runs/grade150_trial.rst)
    * - ``make grade150-paths``, ``make grade150-banks``, ``make grade150-lef``
-     - on the grade's final database: the worst setup path by clock pair, the copy banks' read paths and capture flop distances, and the abstract against release 1.4's (with ``make grade150-lef-case``)
+     - on the grade's final database: the worst setup path by clock pair, the copy banks' read paths and capture flop distances, and the abstract against release 1.4's (with ``make grade150-lef-case``). With ``FLOW_VARIANT=mend150`` the abstract check reads release 2.1's views.
+   * - ``make mend150-trial``
+     - release 2.1's trial to placement, as ``make grade150-trial`` (runs/mend150_trial.rst)
+   * - ``make view-sdc``, ``make view-sdc-check``
+     - the hand-off SDCs of releases 2.1 and 3.0: each mode at each corner with the port delays as numbers and the mean arrival behind each in a comment, written into the views, and each read by plain ``sta`` with the kit's libraries and the final netlist, failing on a warning or error, with ``make view-sdc-case`` (the flow's own SDC fails it)
    * - ``make filter1024-trial``
      - the derivative's trial to placement and its setup at the slow corner by clock pair, with the extra uncertainty between clocks
    * - ``make filter1024-paths``, ``make filter1024-banks``

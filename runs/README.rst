@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area. The trials of releases 2.0 and 3.0 (grade150_t*, filter1024_t*) count standard cells alone, taps aside, and time paths between clocks with 0.45 ns more uncertainty (runs/grade150_trial.rst, runs/filter1024_trial.rst).
+Each row is one run of the flow. Slack is setup at the slow corner in ns, with ideal clocks up to placement and propagated clocks from the clock tree on, TNS in ns, and hold at the fast corner. From the clock tree on, each corner is timed in a session of its own. Overflow is the global router's total, and DRC counts the detailed router's markers. Cells include the nine macros and no fill. Area is the standard cell area. The trials of releases 2.0, 2.1 and 3.0 (grade150_t*, mend150_m*, filter1024_t*) count standard cells alone, taps aside, and time paths between clocks with 0.45 ns more uncertainty (runs/grade150_trial.rst, runs/mend150_trial.rst, runs/filter1024_trial.rst).
 
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
 run                   commit or state            stage reached    WNS per clock (core, ringlet, cfg, shift)               TNS func     hold                           overflow  DRC     cells   area (um2)
@@ -95,4 +95,8 @@ filter1024_t6         87d1557, patch 04          3_3_repair       core>ringlet -
 filter1024_t7         87d1557, wirelength        3_3_repair       core -0.451, ringlet>core +0.062                        -0.451       not timed                      not run   not run 35,378  728,429
 signoff_twentysecond  87d1557, release 3.0       6_1_eco stopped  ECO: -1.875 routed, -0.651 after setup session          unread       unread                         0         unread  unread  unread
 signoff_twentythird   963ab9d, release 3.0       6_2_eco stopped  ECO: -1.875 routed, -0.881 after its last route         unread       unread                         0         unread  unread  unread
+mend150_m1            before 6e44c96, 2.1 trial  3_3_repair       core>ringlet -2.972 (copy writer and counter 3)         -65.11       not timed                      not run   not run 36,483  737,142
+mend150_m2            6e44c96, release 2.1       3_3_repair       ringlet>core +0.218, every other pair +0.263 or more    0.00         not timed                      not run   not run 36,285  735,182
+mend150_first_layout  6e44c96, working build     6_2_eco stopped  ECO: -3.396 routed, -0.088 after its last route         unread       met, +0.036 fast               0         0       unread  unread
+mend150_m3            92d90d3, counters TWICE    3_3_repair       cfg>ringlet +0.263, every other pair +0.276 or more     0.00         not timed                      not run   not run 36,359  734,970
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================
