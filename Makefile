@@ -1138,17 +1138,17 @@ bench:
 	signoff run signoff/rpr_fsu.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES)
 
 # the test command of the README, run by CI
-# The signed-off releases' mutant runs are part of their make signoff-X, whose inputs
-# the lock holds, so CI runs their lock, design, bench and coverage checks alone, and
-# the function checks of release 2.1 and the derivative in full. The flow through
-# placement and the checks on the placed design run on the delivered release's variant.
+# The mutant runs of the signed-off releases and of release 2.1 are part of their make
+# signoff-X, so CI runs their lock, design, bench and coverage checks alone, and the
+# derivative's function checks in full. The flow through placement and the checks on
+# the placed design run on the delivered release's variant.
 CI_VARIANT := $(MEND_VARIANT)
 CI_FLOW := place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case scan-shift scan-shift-case four-state four-state-case
 
 .PHONY: ci ci-flow
 ci: SIGNOFF_FUNCTION = lock,design,bench,coverage
-ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench mend150-function \
+ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench mend150-bench \
   mend150-fault-cases filter1024-bench filter1024-filter-case ci-flow
 
 ci-flow:

@@ -224,7 +224,7 @@ Tests and sources
    * - command
      - what it does
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench and coverage checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for release 2.0, the same with mutants and faults for release 2.1 and with mutants for release 3.0, the checks that each patched bench fails on the RTL before its change, and on release 2.1's variant and copy the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, each with its failing case
+     - the test command: sign-off's lock, design, bench and coverage checks for release 1.0 and, on the patched copies, for releases 1.1 and 1.1.1, for release 1.4 and for releases 2.0 and 2.1, the same with mutants for release 3.0, the checks that each patched bench fails on the RTL before its change, and on release 2.1's variant and copy the flow through placement with repair and its checks, the early sign-off on the placed database, the floorplan and scan check, the reset hold check, the divider phase, scan shift and four-state simulations, each with its failing case
    * - ``make bench``
      - ``signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants``. In ``make ci`` this and the bench targets of releases 1.1 to 2.0 run without mutants (``SIGNOFF_FUNCTION``), since the mutant runs of the signed-off releases are part of their ``make signoff-X``
    * - ``make eco-source``
@@ -246,7 +246,7 @@ Tests and sources
    * - ``make mend150-source``
      - release 2.1's copy in build/eco_source_mend150: release 2.0's copy with eco/mend150's patches (RTL and testbench) applied last, the model's self-test and the check of tests/cases
    * - ``make mend150-bench``, ``make mend150-function``
-     - ``signoff run signoff/rpr_fsu_mend150.toml`` on release 2.1's copy: the function checks in ``SIGNOFF_FUNCTION``, or lock, design, bench, coverage and mutants in full (in ``make ci``)
+     - ``signoff run signoff/rpr_fsu_mend150.toml`` on release 2.1's copy: the function checks in ``SIGNOFF_FUNCTION`` (in ``make ci`` without mutants), or lock, design, bench, coverage and mutants in full
    * - ``make mend150-fault-cases``
      - release 2.1's testbench on release 2.0's RTL, where ``window`` and ``cut_frames`` must fail, and on release 2.1's copy, where both must pass (in ``make ci``)
    * - ``make filter1024-source``
