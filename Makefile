@@ -546,9 +546,10 @@ ECO_LAST_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FS)/eco_route.
 # antenna rule gets diodes in sites of removed fill and is routed again, in up to three
 # rounds.
 # The derivative's held route reads its own masters (flow/filter1024/held_route.tcl).
-# Release 2.1's last round sources release 2.0's with a setup target of its own.
+# Release 2.1's last round sources release 3.0's copy of release 2.0's with a setup
+# target of its own.
 ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
-MEND_ECO_LAST := flow/grade150/eco_last.tcl
+MEND_ECO_LAST := $(FS)/eco_last_copy.tcl
 endif
 ifneq ($(filter $(FLOW_VARIANT),$(GRADE_LIKE)),)
 KEEPOUT_DIR := $(STAGE_DIR)/keepout

@@ -3,7 +3,24 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+Release 2.1, the release to integrate for both grades, has the first section below. The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+
+Release 2.1, both grades
+------------------------
+
+Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. XX_SIGNOFF_SENTENCE It replaces release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
+
+What changes in function (interface chapter, Sequence window, Ringlet ports and Resets):
+
+- A window update that one ringlet's table has taken when a ``clk_ringlet`` reset starts is written into the other ringlet's table as the domain leaves reset, so both tables hold it. Releases 1.0 to 2.0 could leave it in one table, so that a window read of targets 3 and 4 differed and the lost frame's second copy after a wrap was taken on one ringlet only.
+- The frame after a frame cut past its decision is copied like any other, also after idle cycles, and a cut copy and a new one that cannot start count twice in ``copy_drop``. Releases 1.0 to 2.0 sent that frame on but never copied it. Driver software that counted on the old count needs no change, since ``copy_drop`` now counts every frame decided for copy and not committed, as the interface chapter states.
+- ``pass_out``, the client copy port and ``client_add_ready`` reach their idle values at edge e + 1 of a ``clk_core`` domain reset through timed data paths, so the clear that follows changes none of their bits. A neighbour sees the same values at e + 2 as before.
+
+What does not change: pins, pin order, pin layers and places, outline, supply pins, clocks, port budgets, resets, test modes, scan ports and the block grid are release 2.0's, and the abstract LEF is byte for byte release 1.4's (``make grade150-lef FLOW_VARIANT=mend150``). No register changes.
+
+What changes for the chip: the timing models, the clock arrivals, the power and the port margins, from run XX_RUN. The hand-off SDCs now carry each mode at each corner with the port delays as numbers (``rpr_fsu_<mode>_<corner>.sdc``, the mean arrival behind each number in a comment), so a plain STA session loads them (``make view-sdc-check``). They are written at the 150 MHz grade's clocks. A chip at 133.3 MHz sets ``clk_core`` to 7.5 ns with the same port delays in ns, which are absolute, and the setup uncertainties of release 1.4's constraints (flow/rpr_fsu_func.sdc). XX_FIGURES
+
+.. include:: integration_margins_2_1.rst
 
 Release 3.0, the 1,024-entry group filter
 -----------------------------------------

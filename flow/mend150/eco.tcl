@@ -1,1 +1,1 @@
-../grade150/eco.tcl
+../filter1024/eco.tcl

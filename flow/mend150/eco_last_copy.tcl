@@ -1,0 +1,1 @@
+../filter1024/eco_last.tcl
