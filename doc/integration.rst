@@ -8,7 +8,7 @@ Release 2.1, the release to integrate for both grades, has the first section bel
 Release 2.1, both grades
 ------------------------
 
-Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. XX_SIGNOFF_SENTENCE It replaces release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
+Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. Its whole sign-off run had not ended at this commit, so it is not signed off yet. Once signed off, it replaces release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
 
 What changes in function (interface chapter, Sequence window, Ringlet ports and Resets):
 
@@ -18,9 +18,7 @@ What changes in function (interface chapter, Sequence window, Ringlet ports and 
 
 What does not change: pins, pin order, pin layers and places, outline, supply pins, clocks, port budgets, resets, test modes, scan ports and the block grid are release 2.0's, and the abstract LEF is byte for byte release 1.4's (``make grade150-lef FLOW_VARIANT=mend150``). No register changes.
 
-What changes for the chip: the timing models, the clock arrivals, the power and the port margins, from run XX_RUN. The hand-off SDCs now carry each mode at each corner with the port delays as numbers (``rpr_fsu_<mode>_<corner>.sdc``, the mean arrival behind each number in a comment), so a plain STA session loads them (``make view-sdc-check``). They are written at the 150 MHz grade's clocks. A chip at 133.3 MHz sets ``clk_core`` to 7.5 ns with the same port delays in ns, which are absolute, and the setup uncertainties of release 1.4's constraints (flow/rpr_fsu_func.sdc). XX_FIGURES
-
-.. include:: integration_margins_2_1.rst
+What changes for the chip: the timing models, the clock arrivals, the power and the port margins. The hand-off SDCs now carry each mode at each corner with the port delays as numbers (``rpr_fsu_<mode>_<corner>.sdc``, the mean arrival behind each number in a comment), so a plain STA session loads them (``make view-sdc-check``). They are written at the 150 MHz grade's clocks. A chip at 133.3 MHz sets ``clk_core`` to 7.5 ns with the same port delays in ns, which are absolute, and the setup uncertainties of release 1.4's constraints (flow/rpr_fsu_func.sdc).
 
 Release 3.0, the 1,024-entry group filter
 -----------------------------------------

@@ -35,11 +35,13 @@ Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended
 
 Its patches (eco/mend150) are applied after release 2.0's: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), and 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``). Every file in flow/mend150 links to release 2.0's, except the last ECO round, which repairs setup to +0.20 ns. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
 
-TBD-RUN
+Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. The whole run of commit 92d90d3 from a clean checkout stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure, and it was resumed from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, which read it. That run had not ended at this commit.
 
 Open items of release 2.1:
 
-TBD-OPEN
+- Sign-off: not yet signed off, and ``make signoff`` judges release 2.0.
+- Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (verification chapter).
+- The window survivor mutant of release 2.0 (verification chapter).
 
 Release 3.0
 -----------

@@ -2,7 +2,7 @@
 
 Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die.
 
-The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Release 2.1 is the release to integrate, for both grades of the chip. It is release 2.0 with two function faults mended and the `clk_core` output ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins and flow, with XX_CELLS placed cells, 560 of them in 40 spare islands. It is signed off at 150 MHz (`clk_core` at 6.667 ns) against release 2.0's limits, and its layout is judged at the 133.3 MHz grade's clocks and limits as well. Releases 1.0 to 2.0 and release 3.0 carry both faults: a window update that reaches one of the two window tables only, when a `clk_ringlet` reset meets a cross write that waits, and the lost copy of the frame that follows a frame cut past its decision. Release 1.4 (133.3 MHz, release 1.3 with one change made by metal layers alone) and release 2.0 (150 MHz) stay signed off as they were made, and release 2.1 replaces both for integration. All of them keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0 is release 2.0 with a 1,024-entry group filter SRAM in place of the 256-entry one, on an outline of its own (a 1,453.92 x 2,029.86 um die). rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
+The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Release 2.1 is to be the release to integrate, for both grades of the chip. It is release 2.0 with two function faults mended and the `clk_core` output ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins and flow, with release 2.0's 40 spare islands. Its whole sign-off run at 150 MHz (`clk_core` at 6.667 ns) against release 2.0's limits had not ended at this commit, so it is not signed off yet, and its layout is to be judged at the 133.3 MHz grade's clocks and limits as well. Releases 1.0 to 2.0 and release 3.0 carry both faults: a window update that reaches one of the two window tables only, when a `clk_ringlet` reset meets a cross write that waits, and the lost copy of the frame that follows a frame cut past its decision. Release 1.4 (133.3 MHz, release 1.3 with one change made by metal layers alone) and release 2.0 (150 MHz) stay signed off as they were made, and release 2.0 stays the release that `make signoff` judges until release 2.1 is signed off. All of them keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0 is release 2.0 with a 1,024-entry group filter SRAM in place of the 256-entry one, on an outline of its own (a 1,453.92 x 2,029.86 um die). rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
 
 <img src="runs/grade150_layout.png" width="360" alt="Release 2.0, run signoff_twentieth: the routed die with the nine SRAMs in one column">
 
