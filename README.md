@@ -56,12 +56,14 @@ The project needs these installed tools: the `signoff` command (the project's si
 | command | what it does |
 |---|---|
 | `make signoff` | the newest signed-off release (`make signoff-2.0`) |
+| `make signoff-2.1` | release 2.1: variant `mend150` from synthesis of its copy to GDS and views, then `signoff run signoff/rpr_fsu_mend150.toml` and the project's scripts with their failing cases |
+| `make signoff-2.1-133` | release 2.1's layout judged at the 133.3 MHz grade: the same stages, then `signoff run signoff/rpr_fsu_mend133.toml` |
 | `make signoff-3.0` | release 3.0: variant `filter1024` from synthesis of the derivative's copy to GDS and views, then `signoff run signoff/rpr_fsu_filter1024.toml` and the project's scripts with their failing cases |
 | `make signoff-2.0` | release 2.0: variant `grade150` from synthesis of the grade's copy to GDS and views, then `signoff run signoff/rpr_fsu_grade150.toml` and the project's scripts with their failing cases |
 | `make signoff-1.4` | release 1.4: release 1.3 from synthesis, the `status_write` ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's scripts with their failing cases |
-| `make ci` | the test command: sign-off's lock, design, bench and coverage checks of releases 1.0, 1.1 and 1.1.1, 1.4 and 2.0, the same with mutants for release 3.0, the patched benches' failing cases, the flow through placement, the early sign-off, and the floorplan, scan, reset hold, divider phase, scan shift and four-state checks with their failing cases. The mutant runs of the signed-off releases, whose inputs the lock holds, are part of their `make signoff-X` |
+| `make ci` | the test command: sign-off's lock, design, bench and coverage checks of releases 1.0, 1.1 and 1.1.1, 1.4, 2.0 and 2.1, the same with mutants for release 3.0, the patched benches' failing cases (release 2.1's `window` and `cut_frames` on release 2.0's RTL among them), and on release 2.1's variant the flow through placement, the early sign-off, and the floorplan, scan, reset hold, divider phase, scan shift and four-state checks with their failing cases. The mutant runs of releases 1.0 to 2.1 are part of their `make signoff-X` |
 | `make bench` | `signoff run signoff/rpr_fsu.toml --only lock,design,bench,coverage,mutants` on release 1.0 |
-| `make eco-bench`, `make status-write-bench`, `make grade150-bench` | the same checks of releases 1.1 and 1.1.1, 1.4 and 2.0 on their patched copies |
+| `make eco-bench`, `make status-write-bench`, `make grade150-bench`, `make mend150-bench` | the same checks of releases 1.1 and 1.1.1, 1.4, 2.0 and 2.1 on their patched copies |
 | `make filter1024-bench` | the same checks of release 3.0 (`signoff/rpr_fsu_filter1024.toml`) on the derivative's copy, which `make filter1024-source` builds in build/eco_source_filter1024 |
 
 `.ci/run` installs the packages it uses and calls `make ci`. Every target that reaches a stage must be run with the same `NUM_CORES` (8 by default). The sign-off targets of the earlier releases, the flow stages, the checks and the pictures are listed in doc/project.rst.
