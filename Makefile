@@ -1143,16 +1143,17 @@ bench:
 # signoff-X, so CI runs their lock, design, bench and coverage checks alone, and the
 # derivative's function checks in full. The flow through placement and the checks on
 # the placed design run on the delivered release's variant.
+# The function checks run three at a time, each on a copy of its own, and the flow
+# after them, since its synthesis makes release 2.1's copy again.
 CI_VARIANT := $(MEND_VARIANT)
+CI_FUNCTION := bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench mend150-bench \
+  mend150-fault-cases filter1024-bench filter1024-filter-case
 CI_FLOW := place check-place check-place-case check-floorplan check-floorplan-cases reset-hold reset-hold-case early \
   divider-phase divider-phase-case scan-shift scan-shift-case four-state four-state-case
 
-.PHONY: ci ci-flow
-ci: SIGNOFF_FUNCTION = lock,design,bench,coverage
-ci: bench eco-bench eco-term-case status-write-bench status-write-term-case grade150-bench mend150-bench \
-  mend150-fault-cases filter1024-bench filter1024-filter-case ci-flow
-
-ci-flow:
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory -j 3 SIGNOFF_FUNCTION=lock,design,bench,coverage $(CI_FUNCTION)
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT) $(CI_FLOW)
 include scripts/dft.mk
 include model/model.mk
