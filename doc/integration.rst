@@ -3,12 +3,12 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst): it is the release to integrate. What the chip must still allow for is listed under Open items.
 
-Release 2.1, the release to integrate for both grades, has the first section below. The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+Release 2.1, which mends two faults of releases 1.4 and 2.0 and is not signed off, has the first section below. The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Release 2.1, both grades
 ------------------------
 
-Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. Its whole sign-off run had not ended at this commit, so it is not signed off yet. Once signed off, it replaces release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
+Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. It is not signed off: its whole run (run signoff_twentyfourth, runs/signoff_twentyfourth.rst) read -0.071 ns of setup at 150 MHz after its last ECO round's route and stopped before sign-off. Once signed off, it is to replace release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade, and until then those two stay the releases to integrate, with both faults. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
 
 What changes in function (interface chapter, Sequence window, Ringlet ports and Resets):
 

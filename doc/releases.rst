@@ -1,13 +1,15 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade. Release 2.1, which mends two faults of both, is not signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
+2.1         7ae5b5e  not signed off: signoff_twentyfourth      ``make signoff-2.1``
+                     stopped before sign-off (-0.071 ns)
 3.0         963ab9d  not signed off: signoff_twentyfirst,       ``make signoff-3.0``
                      SIGNOFF FAIL on setup (-0.281 ns)
 2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff`` (``make signoff-2.0``)
@@ -28,18 +30,21 @@ release     commit   sign-off                                  make target
 Release 2.1
 -----------
 
-Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins, flow and constraints (specification, Release 2.1). It is the release to integrate for both grades. Releases 1.0 to 2.0 and release 3.0 carry both faults:
+Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins, flow and constraints (specification, Release 2.1), to serve both grades. It is not signed off, so releases 1.4 and 2.0 stay the releases to integrate. Releases 1.0 to 2.0 and release 3.0 carry both faults:
 
 - A window update can reach one window table only. When a ``clk_ringlet`` reset is first sampled at the edge after a ringlet's write-back, and the other ringlet read its own table in the write-back cycle, the other table never takes the update (design review row 76).
 - The frame after a frame cut past its decision is sent on but never copied, and the two frames count once in ``copy_drop``, with or without idle cycles between them (design review row 77).
 
-Its patches (eco/mend150) are applied after release 2.0's: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), and 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``). Every file in flow/mend150 links to release 2.0's, except the last ECO round, which repairs setup to +0.20 ns. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
+Its patches (eco/mend150) are applied after release 2.0's, in the order of their numbers: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``), and 05 is release 3.0's timing patch 04, which keeps ringlet 1's window select at its last gate. Every file in flow/mend150 links to release 2.0's, except the ECO rounds, which are release 3.0's copies that read a net's capacitance where ``report_net`` gives one figure, and the last round's setup target of +0.20 ns. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
 
-Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. The whole run of commit 92d90d3 from a clean checkout stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure, and it was resumed from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, which read it. That run had not ended at this commit.
+Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. Run signoff_twentyfourth (runs/signoff_twentyfourth.rst), the whole run of commit 92d90d3 from a clean checkout, stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure. It went on from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, read -0.071 ns of setup after its last round's route, on ringlet 1's window update at an edge shared with ringlet 0, and stopped in the keep-out route, where the router left one rerouted net short against the held ringlet clock trunk. Patch 05 followed and took the window pair from +0.276 to +0.486 ns at placement (trial m4), with no pair below +0.272 ns. No whole run has been made with it.
 
 Open items of release 2.1:
 
-- Sign-off: not yet signed off, and ``make signoff`` judges release 2.0.
+- Setup at the slow corner: -0.071 ns after run signoff_twentyfourth's last ECO route, in signoff/pending. Patch 05 has had a trial to placement and no whole run.
+- The keep-out route's short against a held clock trunk with a non-default rule, where run signoff_twentyfourth stopped.
+- The sign-off at the 133.3 MHz grade's clocks and limits (``make signoff-2.1-133``) has not run, since it needs a final database.
+- The ``clk_ringlet`` and ``clk_cfg`` clears reach their own output ports through clear arcs that no check times.
 - Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (verification chapter).
 - The window survivor mutant of release 2.0 (verification chapter).
 

@@ -188,6 +188,8 @@ The ``cut_frames`` run takes the place of the second ``reset_min`` seed (``+seed
 
 The mutant draw on release 2.1's copy left bit 7 of ``add_discarded``'s adder input inverted. The release script discards 6 frames and the burst of ``add_paths`` discards in sixteens, so every exact read fell on an even total, where that fault reads right. ``add_paths`` therefore sets ``station_count`` to 1 and ``cleave_point`` to 0, so that no ringlet gets a client frame, sends three short frames with ``client_add_ringlet`` 01, 11 and 00, and reads ``add_discarded`` after each (totals 7, 8 and 9). A copy of the RTL with the fault fails it with ``read 0000000000000087, expected 0000000000000007``. The draw then caught 29 of 30 mutants and 20 of 20 in control logic, with release 2.0's window survivor left.
 
+Patch 05 (``eco/mend150/05_window_select.patch``) moves ringlet 1's window select into a module of its own and changes no function. ``make mend150-bench`` passed on the copy with it, with every run, 8 decision cycles and a transit latency of 9.
+
 Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat. The window case covers one reset timing, the cross write waiting in cycle 8 with the hold at n + 9.
 
 Release 3.0

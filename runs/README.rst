@@ -99,4 +99,6 @@ mend150_m1            before 6e44c96, 2.1 trial  3_3_repair       core>ringlet -
 mend150_m2            6e44c96, release 2.1       3_3_repair       ringlet>core +0.218, every other pair +0.263 or more    0.00         not timed                      not run   not run 36,285  735,182
 mend150_first_layout  6e44c96, working build     6_2_eco stopped  ECO: -3.396 routed, -0.088 after its last route         unread       met, +0.036 fast               0         0       unread  unread
 mend150_m3            92d90d3, counters TWICE    3_3_repair       cfg>ringlet +0.263, every other pair +0.276 or more     0.00         not timed                      not run   not run 36,359  734,970
+signoff_twentyfourth  92d90d3 and 7ae5b5e, 2.1   6_2_eco stopped  ECO: -1.724 routed, -0.071 after its last route         unread       met in the ECO sessions        0         0       unread  unread
+mend150_m4            patch 05, window select    3_3_repair       ringlet +0.486, every other pair +0.272 or more         0.00         not timed                      not run   not run 36,412  734,598
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -69,3 +69,25 @@ inputs to clk_core          +0.334    0         0
 ==========================  ========  ========  =======
 
 Every pair has +0.263 ns or more, 19 ps more than release 2.0's trial t3, and the whole run of release 2.1 started from this trial.
+
+Trial m4: window select
+-----------------------
+
+After run signoff_twentyfourth (runs/signoff_twentyfourth.rst) missed setup on ringlet 1's window update, release 3.0's timing patch 04 was applied as release 2.1's patch 05: the select between ringlet 1's two window tests stands in a module of its own. 36,412 cells, 734,598 um2.
+
+==========================  ========  ========  =======
+pair                        WNS (ns)  TNS (ns)  failing
+==========================  ========  ========  =======
+clk_core to clk_core        +0.310    0         0
+clk_core to clk_ringlet     +0.272    0         0
+clk_core to clk_cfg         +0.303    0         0
+clk_ringlet to clk_core     +0.318    0         0
+clk_ringlet to clk_ringlet  +0.486    0         0
+clk_ringlet to clk_cfg      +5.114    0         0
+clk_cfg to clk_core         +0.846    0         0
+clk_cfg to clk_ringlet      +1.803    0         0
+clk_cfg to clk_cfg          +5.089    0         0
+inputs to clk_core          +0.310    0         0
+==========================  ========  ========  =======
+
+The window pair rose from +0.276 to +0.486 ns and the configuration values' path into the same select from +0.263 to +1.803 ns, and no pair fell below +0.272 ns. No whole run has been made of this trial's placement.
