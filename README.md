@@ -48,6 +48,8 @@ Open in release 3.0:
 
 Open in release 2.0:
 
+- The `clk_core` clear reaches `pass_out`, the client copy port and `client_add_ready` through clear arcs that no check times, and the hand-off SDCs source the sign-off install for their port delays, so a plain STA session cannot load them. Both stand in signoff/pending (`port_clear_timing`, `handoff_sdc_numbers`) for releases 1.4 and 2.0, and release 2.1 mends them.
+
 - The read enables' crossing term starts at local running copies instead of a register of its own (doc/releases.rst).
 - Paths into gate copies' enables carry the copies' early clock, and the worst path (+0.104 ns) runs into one (runs/grade150_paths.rst). Hold is +0.039 ns against the goal of +0.030.
 - The keep-out route repairs no timing and took setup from +0.111 to +0.104 ns. Its rule check lets a double-width trunk's notches against itself pass to sign-off's DRC, which passed them (runs/spare_keepout.rst).
