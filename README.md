@@ -23,7 +23,7 @@ Releases 1.4 and 2.0 meet every other target of the specification in the same ru
 
 ## Status
 
-Release 2.1 (variant `mend150`, eco/mend150) is built but not signed off, and `make signoff` still judges release 2.0. Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), and add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`). Patch 05 keeps ringlet 1's window select at its last gate, as release 3.0's patch 04 does. Its whole run from a clean checkout (run signoff_twentyfourth, runs/signoff_twentyfourth.rst) read -0.071 ns of setup on ringlet 1's window update after its last ECO round's route, which stands in signoff/pending, and then stopped in the keep-out route on a short against a held clock trunk. Patch 05 came from that run and took the window pair from +0.276 to +0.486 ns at placement (runs/mend150_trial.rst, trial m4), and no whole run has been made with it. Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, with a plain `sta` check), and CI now places and checks release 2.1's variant: the run of commit 8fb0341 passed in 1,126 s on 7 cores, with the function checks three at a time.
+Release 2.1 (variant `mend150`, eco/mend150) has not yet completed a whole run and is not signed off, and `make signoff` still judges release 2.0. Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), and add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`). Patch 05 keeps ringlet 1's window select at its last gate, as release 3.0's patch 04 does. Its whole run from a clean checkout (run signoff_twentyfourth, runs/signoff_twentyfourth.rst) read -0.071 ns of setup on ringlet 1's window update after its last ECO round's route, which stands in signoff/pending, and then stopped in the keep-out route on a short against a held clock trunk. Patch 05 came from that run and took the window pair from +0.276 to +0.486 ns at placement (runs/mend150_trial.rst, trial m4), and no whole run has been made with it. Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, with a plain `sta` check), and CI now places and checks release 2.1's variant: the run of commit 8fb0341 passed in 1,126 s on 7 cores, with the function checks three at a time.
 
 Until release 2.1 is signed off, releases 1.4 (133.3 MHz) and 2.0 (150 MHz) stay the releases to integrate, with both faults. Release 2.1's layout needs none of the ECO scripts of releases 1.1.1 and 1.4 (flow/hop_mismatch_eco.tcl, hop_mismatch_route.tcl, hop_mismatch_splice.tcl and hop_mismatch_timing.tcl, flow/status_write and scripts/status_terms.py). They stay in the tree, outside release 2.1's build and CI, and run with `make signoff-1.1.1` and `make signoff-1.4` at commits 288c368 and 65c4755 and at this one, whose stage inputs for those releases are the same.
 
