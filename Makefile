@@ -585,6 +585,45 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
     if [ ! -s $$antenna ]; then cp $$input $(2); break; fi; \
     if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi; \
   done
+# Release 2.1's rounds free held nets: where a held route leaves violations against
+# held nets, scripts/keepout_freed.py lists those nets, and the round's selection
+# (flow/mend150/keepout_select.tcl) and held route are made again with them routed
+# too, up to three held routes a round. The failed attempt's files keep its number.
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+KEEPOUT_INPUTS += $(FS)/keepout_select_copy.tcl scripts/keepout_freed.py
+KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
+  input=$(1); antenna=; for round in 1 2 3; do \
+    dir=$(KEEPOUT_DIR)/$$round; mkdir -p $$dir; : > $$dir/freed_nets.txt; \
+    for attempt in 1 2 3; do \
+      env KEEPOUT_DIR=$$dir KEEPOUT_INPUT=$$input KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_ANTENNA=$$antenna \
+        KEEPOUT_FREED=$$dir/freed_nets.txt $(OPENROAD) $(FS)/keepout_select.tcl > $$dir/select.log 2>&1 \
+        || { tail $$dir/select.log; exit 1; }; \
+      grep "^spare keep-out" $$dir/select.log; \
+      if [ ! -s $$dir/route_nets.txt ]; then break; fi; \
+      $(KEEPOUT_BRANCH) hold --def $$dir/route_in.def --nets $$dir/changed_nets.txt --pins $$dir/pins.txt \
+        --out $$dir/route_held.def --routed $$dir/route_held_nets.txt || exit 1; \
+      if env ECO_ROUTE_DIR=$$dir $(OPENROAD) $(KEEPOUT_HELD_ROUTE) > $$dir/held_route.log 2>&1; then \
+        grep -E "^eco held|Number of violations" $$dir/held_route.log; break; fi; \
+      grep -E "^eco held|Error" $$dir/held_route.log; cat $$dir/route_drc.rpt; \
+      for file in select.log held_route.log route_drc.rpt route_nets.txt; do \
+        if [ -e $$dir/$$file ]; then mv $$dir/$$file $$dir/attempt$${attempt}_$$file; fi; done; \
+      if [ $$attempt = 3 ]; then echo "spare keep-out: violations left after three held routes"; exit 1; fi; \
+      python3 scripts/keepout_freed.py --report $$dir/attempt$${attempt}_route_drc.rpt \
+        --routed $$dir/attempt$${attempt}_route_nets.txt --freed $$dir/freed_nets.txt || exit 1; \
+    done; \
+    if [ ! -s $$dir/route_nets.txt ]; then cp $$dir/marked.odb $(2); break; fi; \
+    python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
+      --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
+    env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
+      $(OPENROAD) $(FS)/keepout_splice.tcl > $$dir/splice.log 2>&1 || { grep -E "^spare keep-out|Error" $$dir/splice.log; exit 1; }; \
+    grep -E "^spare keep-out|^saved" $$dir/splice.log; \
+    $(KEEPOUT_BRANCH) compare --kept $$dir/route_in.def --routed $$dir/route_held_routed.def \
+      --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
+    input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
+    if [ ! -s $$antenna ]; then cp $$input $(2); break; fi; \
+    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi; \
+  done
+endif
 endif
 
 $(STAMP_DIR)/6_2_eco.stamp: $(STAGE_DIR)/6_1_eco.odb FORCE

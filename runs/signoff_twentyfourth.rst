@@ -35,7 +35,7 @@ At 12:53 the last round's keep-out route stopped in its first round::
            srcs: net:u_ringlet1_values_hold/_052_ net:clock_ringlet_west_south_trunk_net
            bbox = (215.9000, 817.9600) - (216.1000, 818.3600) on Layer Metal2
 
-The ringlet clock trunk has the non-default rule ``clock_trunk`` and is held as special wiring, and the router left one of the rerouted nets short against it. No final database, GDS or views were written, and sign-off did not run.
+The ringlet clock trunk, of the non-default rule ``clock_trunk``, was among the 398 rerouted nets, since its Metal2 came within 0.150 um of ``spare_07_nand2_1_1/Y`` (keepout_before.rpt). The net ``u_ringlet1_values_hold/_052_`` was held as special wiring, and the router, from its 11th pass to its last, left the trunk short against it: held, that net could not step aside. No final database, GDS or views were written, and sign-off did not run.
 
 Worst setup path of each clock pair on the last round's first route, with its extracted wires (``flow/grade150/pair_paths.tcl``):
 
@@ -50,4 +50,4 @@ clk_ringlet to clk_core       +0.285    ``u_ringlet0_add_buffer/read_run`` to ``
 clk_core to clk_cfg           +0.287    ``u_copy_merge/core_run`` to ``u_cfg_handler/response_data[48]``
 ============================  ========  ===================================================================================
 
-The client counter of the first layout is no longer among them. The worst path is ringlet 1's window update at an edge shared with ringlet 0, as in release 3.0's first run, where synthesis had merged the select between ringlet 1's two window tests into the tests, so ringlet 0's late readiness passes many gates. Release 3.0's timing patch 04 keeps the select at the last gate, and as release 2.1's patch 05 it took this pair from +0.276 to +0.486 ns at placement (trial m4). Both faults of the run stay open for the next whole run: setup at the slow corner, with patch 05 in place, and the keep-out route's short against a held trunk with a non-default rule.
+The client counter of the first layout is no longer among them. The worst path is ringlet 1's window update at an edge shared with ringlet 0, as in release 3.0's first run, where synthesis had merged the select between ringlet 1's two window tests into the tests, so ringlet 0's late readiness passes many gates. Release 3.0's timing patch 04 keeps the select at the last gate, and as release 2.1's patch 05 it took this pair from +0.276 to +0.486 ns at placement (trial m4). Both faults of the run stay open for the next whole run: setup at the slow corner, with patch 05 in place, and the keep-out route's short between a rerouted trunk with a non-default rule and a held net.

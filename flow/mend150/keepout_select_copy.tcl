@@ -1,0 +1,1 @@
+../grade150/keepout_select.tcl
