@@ -561,6 +561,17 @@ KEEPOUT_INPUTS := $(FS)/spare_keepout.tcl $(FS)/keepout_select.tcl $(KEEPOUT_HEL
   $(FS)/keepout_splice.tcl scripts/keepout_wires.py scripts/eco_branch.py scripts/eco_def.py
 KEEPOUT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KEEPOUT_BRANCH = python3 scripts/eco_branch.py --lef $(KEEPOUT_TECH_LEF)
+# A round's splice of the held route's wires, in the round's loop: output
+KEEPOUT_SPLICE = python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
+      --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
+    env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
+      $(OPENROAD) $(FS)/keepout_splice.tcl > $$dir/splice.log 2>&1 || { grep -E "^spare keep-out|Error" $$dir/splice.log; exit 1; }; \
+    grep -E "^spare keep-out|^saved" $$dir/splice.log; \
+    $(KEEPOUT_BRANCH) compare --kept $$dir/route_in.def --routed $$dir/route_held_routed.def \
+      --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
+    input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
+    if [ ! -s $$antenna ]; then cp $$input $(1); break; fi; \
+    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi;
 # keep-out route: input, output
 KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
   input=$(1); antenna=; for round in 1 2 3; do \
@@ -574,16 +585,7 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
     env ECO_ROUTE_DIR=$$dir $(OPENROAD) $(KEEPOUT_HELD_ROUTE) > $$dir/held_route.log 2>&1 \
       || { grep -E "^eco held|Error" $$dir/held_route.log; cat $$dir/route_drc.rpt; exit 1; }; \
     grep -E "^eco held|Number of violations" $$dir/held_route.log; \
-    python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
-      --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
-    env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
-      $(OPENROAD) $(FS)/keepout_splice.tcl > $$dir/splice.log 2>&1 || { grep -E "^spare keep-out|Error" $$dir/splice.log; exit 1; }; \
-    grep -E "^spare keep-out|^saved" $$dir/splice.log; \
-    $(KEEPOUT_BRANCH) compare --kept $$dir/route_in.def --routed $$dir/route_held_routed.def \
-      --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
-    input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
-    if [ ! -s $$antenna ]; then cp $$input $(2); break; fi; \
-    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi; \
+    $(call KEEPOUT_SPLICE,$(2)) \
   done
 # Release 2.1's rounds free held nets: where a held route leaves violations against
 # held nets, scripts/keepout_freed.py lists those nets, and the round's selection
@@ -612,16 +614,7 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
         --routed $$dir/attempt$${attempt}_route_nets.txt --freed $$dir/freed_nets.txt || exit 1; \
     done; \
     if [ ! -s $$dir/route_nets.txt ]; then cp $$dir/marked.odb $(2); break; fi; \
-    python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
-      --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
-    env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
-      $(OPENROAD) $(FS)/keepout_splice.tcl > $$dir/splice.log 2>&1 || { grep -E "^spare keep-out|Error" $$dir/splice.log; exit 1; }; \
-    grep -E "^spare keep-out|^saved" $$dir/splice.log; \
-    $(KEEPOUT_BRANCH) compare --kept $$dir/route_in.def --routed $$dir/route_held_routed.def \
-      --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
-    input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
-    if [ ! -s $$antenna ]; then cp $$input $(2); break; fi; \
-    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi; \
+    $(call KEEPOUT_SPLICE,$(2)) \
   done
 endif
 endif
