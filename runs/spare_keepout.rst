@@ -56,3 +56,17 @@ k3's first round leaves 8 nets over the antenna rule and four new notch markers 
 The splice's two checks were each seen to fail on a bad input, by hand on k3's first round: with no wires copied (an empty ``route_wires.tcl``, every marked net keeping its old wires) it stopped with ``802 pins still in reach after the route`` (the figure counts pin and net pairs, not pins), and with one marked net's wire drawn as a Metal2 segment across a copy bank it stopped with ``the splice made 1 new rule violations`` (a short with ``u_ringlet1_copy_bank_high/u_macro``). The spare cell check's own failing case is ``make spare-keepout-case``.
 
 Not done: the keep-out route does not repair timing; it relies on the nets keeping their channels, and sign-off's timing judges the result. The diodes that the second round adds go only where the splice found a routed net over the rule; the router's rule check is not sign-off's DRC, and the notches that it tolerates on double-width trunks are left to sign-off's decks.
+
+Release 2.1: held nets freed after a held route's violations
+------------------------------------------------------------
+
+Run signoff_twentyfourth (runs/signoff_twentyfourth.rst) stopped in its keep-out route's first round: the router left ``clock_ringlet_west_south_trunk_net``, a rerouted trunk of the rule ``clock_trunk`` whose Metal2 came within 0.150 um of ``spare_07_nand2_1_1/Y``, short against ``u_ringlet1_values_hold/_052_`` on Metal2 at (215.90, 817.96) to (216.10, 818.36), from its 11th pass to its last. That net was held as special wiring and could not step aside. Release 2.1's rounds (Makefile, the ``mend150`` form of ``KEEPOUT_ROUTE``) therefore make a held route again after one that leaves violations: scripts/keepout_freed.py lists the held nets that the violation report names, and flow/mend150/keepout_select.tcl (release 2.0's selection through a link) routes them with the nets in reach, on their own guides, up to three held routes a round. The failed attempt's logs and report keep its number (``attempt1_*``).
+
+Trial k4, on that run's ``eco_last/routed_2.odb`` with the recipe itself (``make`` with the stage's folder given on the command line), 4 threads, 13:49 to 14:26 UTC:
+
+- Round 1, attempt 1: 398 nets, 1 violation left, the short above. ``keepout_freed.py`` freed ``u_ringlet1_values_hold/_052_``.
+- Round 1, attempt 2: 399 nets, 0 violations after the router's 6th pass; spliced, with the trunk's tapered segments; nets over the antenna rule went to round 2.
+- Round 2: 4 diodes on 1 net and 14 neighbours (15 nets), spliced; ``ringlet0_read_source[0]`` still over the rule.
+- Round 3: 3 diodes on that net and 9 neighbours (10 nets), spliced; no net over the rule, and "no other net's Metal2 within 0.35 um of 1040 spare gate pins".
+
+k4 was not timed: that database is release 2.1 without patch 05, which no longer builds. The stop conditions of ``keepout_freed.py`` were each seen to fail (exit 1) by hand on copies of that report: the same report with the net already freed ("every held net in the violations was freed before"), with both nets in the routed list ("names no held net"), with ``bbox =`` garbled ("not understood"), an empty report, a missing report, and a short against an obstruction.
