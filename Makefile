@@ -523,6 +523,15 @@ ifneq ($(filter $(FLOW_VARIANT),$(PLANNED_LIKE)),)
 ECO_LAST_SESSIONS += capture:fast:hold
 endif
 ECO_LAST_CHECKS := func:slow:electrical
+# Release 2.1's last round read +0.194 ns before its first route and -0.117 ns on that
+# route's extracted wires in run signoff_twentyfifth: a sg13g2_nand4_1 of the add
+# dispatch drove 50 fF to a load 136 um away into a clock gate copy's enable. Its
+# checks on the extracted wires therefore run the setup session, which buffers weak
+# drivers on those wires before repair_timing, and the hold sessions again, and the
+# second route takes their changes.
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+ECO_LAST_CHECKS += func:slow:setup func:fast:hold func:slow:hold shift:fast:hold capture:fast:hold
+endif
 FINAL_INPUT := $(STAGE_DIR)/6_2_eco.odb
 # one ECO session: step, mode:corner:check, input, parasitics prefix, output
 ECO_LAST_SESSION = IFS=: read mode corner check <<< "$(2)"; name=$(1)_$${mode}_$${corner}_$$check; \
@@ -561,7 +570,8 @@ KEEPOUT_INPUTS := $(FS)/spare_keepout.tcl $(FS)/keepout_select.tcl $(KEEPOUT_HEL
   $(FS)/keepout_splice.tcl scripts/keepout_wires.py scripts/eco_branch.py scripts/eco_def.py
 KEEPOUT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KEEPOUT_BRANCH = python3 scripts/eco_branch.py --lef $(KEEPOUT_TECH_LEF)
-# A round's splice of the held route's wires, in the round's loop: output
+# A round's splice of the held route's wires, in the round's loop: output, last round,
+# its number in words
 KEEPOUT_SPLICE = python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --routed $$dir/route_held_routed.def \
       --nets $$dir/changed_nets.txt --out $$dir/route_wires.tcl || exit 1; \
     env KEEPOUT_DIR=$$dir KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_OUTPUT=$$dir/keepout.odb \
@@ -571,7 +581,7 @@ KEEPOUT_SPLICE = python3 scripts/keepout_wires.py --lef $(KEEPOUT_TECH_LEF) --ro
       --spliced $$dir/route_spliced.def --nets $$dir/changed_nets.txt || exit 1; \
     input=$$dir/keepout.odb; antenna=$$dir/antenna_nets.txt; \
     if [ ! -s $$antenna ]; then cp $$input $(1); break; fi; \
-    if [ $$round = 3 ]; then echo "spare keep-out: nets over the antenna rule after three rounds"; exit 1; fi;
+    if [ $$round = $(2) ]; then echo "spare keep-out: nets over the antenna rule after $(3) rounds"; exit 1; fi;
 # keep-out route: input, output
 KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
   input=$(1); antenna=; for round in 1 2 3; do \
@@ -585,16 +595,19 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
     env ECO_ROUTE_DIR=$$dir $(OPENROAD) $(KEEPOUT_HELD_ROUTE) > $$dir/held_route.log 2>&1 \
       || { grep -E "^eco held|Error" $$dir/held_route.log; cat $$dir/route_drc.rpt; exit 1; }; \
     grep -E "^eco held|Number of violations" $$dir/held_route.log; \
-    $(call KEEPOUT_SPLICE,$(2)) \
+    $(call KEEPOUT_SPLICE,$(2),3,three) \
   done
 # Release 2.1's rounds free held nets: where a held route leaves violations against
 # held nets, scripts/keepout_freed.py lists those nets, and the round's selection
 # (flow/mend150/keepout_select.tcl) and held route are made again with them routed
 # too, up to three held routes a round. The failed attempt's files keep its number.
+# Release 2.1 allows six antenna rounds: in run signoff_twentyfifth each round's
+# rerouted neighbours of the new diodes took fewer nets over the rule (4, 2, then 1),
+# and the third round still left one.
 ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
 KEEPOUT_INPUTS += $(FS)/keepout_select_copy.tcl scripts/keepout_freed.py
 KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
-  input=$(1); antenna=; for round in 1 2 3; do \
+  input=$(1); antenna=; for round in 1 2 3 4 5 6; do \
     dir=$(KEEPOUT_DIR)/$$round; mkdir -p $$dir; : > $$dir/freed_nets.txt; \
     for attempt in 1 2 3; do \
       env KEEPOUT_DIR=$$dir KEEPOUT_INPUT=$$input KEEPOUT_MARKED=$$dir/marked.odb KEEPOUT_ANTENNA=$$antenna \
@@ -614,7 +627,7 @@ KEEPOUT_ROUTE = rm -rf $(KEEPOUT_DIR) && mkdir -p $(KEEPOUT_DIR); \
         --routed $$dir/attempt$${attempt}_route_nets.txt --freed $$dir/freed_nets.txt || exit 1; \
     done; \
     if [ ! -s $$dir/route_nets.txt ]; then cp $$dir/marked.odb $(2); break; fi; \
-    $(call KEEPOUT_SPLICE,$(2)) \
+    $(call KEEPOUT_SPLICE,$(2),6,six) \
   done
 endif
 endif
@@ -645,6 +658,8 @@ $(STAGE_DIR)/6_2_eco.odb: $(STAMP_DIR)/6_2_eco.stamp
 	  $(call ECO_LAST_SESSION,$${step},$$session,$$input,$(ECO_LAST_DIR)/rerouted,$$output); \
 	  input=$$output; \
 	done; \
+	$(if $(filter func:slow:setup,$(ECO_LAST_CHECKS)),for log in $(ECO_LAST_DIR)/1?_*_setup.log; do \
+	  test -s $$log || exit 1; ! grep -E "^eco clock buffers split: [1-9]" $$log || exit 1; done;) \
 	$(call ECO_LAST_ROUTE,$$input,$(if $(KEEPOUT_INPUTS),$(ECO_LAST_DIR)/routed_2.odb,$@),route_2)
 	$(if $(KEEPOUT_INPUTS),$(call KEEPOUT_ROUTE,$(ECO_LAST_DIR)/routed_2.odb,$@))
 	test $@ -nt $(STAMP_DIR)/6_2_eco.stamp
