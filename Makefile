@@ -791,7 +791,11 @@ eco-parasitics-case:
 	grep -q "no capacitance unit of 1 PF" $(ECO_TIMING_DIR)/case_scaled.log
 	@echo "extraction fails on the scaled SPEF"
 
-$(eval $(call own_stage,6_final,$(FINAL_INPUT),final,flow/parasitics.tcl))
+# Release 2.1's final stage reads the placement database too (flow/mend150/final.tcl).
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+MEND_FINAL := $(FS)/final_copy.tcl $(STAGE_DIR)/3_3_repair.odb
+endif
+$(eval $(call own_stage,6_final,$(FINAL_INPUT),final,flow/parasitics.tcl $(MEND_FINAL)))
 
 .PHONY: cts grt route clock final gds
 cts: $(STAGE_DIR)/4_2_hold.odb

@@ -1,0 +1,1 @@
+../grade150/final.tcl
