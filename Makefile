@@ -1084,8 +1084,11 @@ divider-phase-case:
 # The whole sign-off: every stage from a clean build to GDS and the views, then the
 # command and the project's own scripts on the final database. Every step runs, and
 # the target fails if any of them failed. make signoff judges the newest signed-off
-# release, 2.0 (variant grade150, the 150 MHz grade of release 1.4's function rebuilt
-# from synthesis), as make signoff-2.0 does. make signoff-1.4 judges release 1.4
+# release, 2.1 (variant mend150, release 2.0 with two function mends and the port hold,
+# rebuilt from synthesis), as make signoff-2.1 does, and make signoff-2.1-133 judges
+# its layout at the 133.3 MHz grade. make signoff-2.0 judges release 2.0 (variant
+# grade150, the 150 MHz grade of release 1.4's function rebuilt from synthesis), and
+# make signoff-1.4 judges release 1.4
 # (variant status_write, the metal-only ECO on release 1.3's database, the 133.3 MHz
 # grade), and make signoff-1.3 judges release 1.3 (variant planned).
 # make signoff-1.1.1 judges release 1.1.1 (the ECO on release 1.0's database, variant
@@ -1140,7 +1143,7 @@ SIGNOFF_INPUTS := views
 endif
 
 .PHONY: signoff signoff-3.0 signoff-2.1 signoff-2.0 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1.1 signoff-1.0 signoff-variant
-signoff: signoff-2.0
+signoff: signoff-2.1
 
 signoff-1.4:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(STATUS_VARIANT) signoff-variant

@@ -1,10 +1,79 @@
 Results and build targets
 =========================
 
-Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signoff`` command together with the project's own scripts. Two grades of the same function are signed off: release 1.4 at 133.3 MHz and release 2.0 at 150 MHz. Both keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0, the derivative with a 1,024-entry group filter, is release 2.0 on an outline of its own (specification, Release 3.0). Each release's change, runs, pictures and open items are in the release history.
+Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signoff`` command together with the project's own scripts. Release 2.1, the release to integrate, is one layout signed off at 150 MHz and passing sign-off at 133.3 MHz against that grade's limits. Before it, two grades of release 1.4's function were signed off, release 1.4 at 133.3 MHz and release 2.0 at 150 MHz, both with the two function faults that release 2.1 mends. All keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0, the derivative with a 1,024-entry group filter, is release 2.0 on an outline of its own (specification, Release 3.0). Each release's change, runs, pictures and open items are in the release history.
 
 Targets and results
 -------------------
+
+Release 2.1's figures are from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), from a clean checkout at 8 threads, with the final stage and sign-off at commit a973b57: ``make signoff-2.1`` (``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts) and the same final database judged by ``signoff run signoff/rpr_fsu_mend133.toml`` at the 133.3 MHz grade's clocks, constraints and limits. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - target
+     - specification (release limit or goal)
+     - release 2.1, 150 MHz
+     - release 2.1, 133.3 MHz
+   * - functional setup, slow
+     - periods of the grade (goal +0.050 ns)
+     - met, +0.240 ns
+     - met, +1.048 ns
+   * - hold, every mode and corner
+     - 0 ns, 50 ps uncertainty (goal +0.030 ns)
+     - met, +0.057 ns
+     - met, +0.057 ns
+   * - scan shift and capture setup
+     - 40 ns period
+     - met, +16.269 ns
+     - met, +16.269 ns
+   * - decisions on minimum frames, transit latency
+     - at most 8 and 12 ringlet cycles
+     - 8.000, 9
+     - 8.000, 9
+   * - latest sinks, slow / fast
+     - 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95)
+     - slow 2.404 / 2.496 / 2.527 ns, fast 1.029 / 1.055 / 1.066 ns (``clk_core``, ``clk_ringlet``, ``clk_cfg``)
+     - the same layout
+   * - skew in a domain, slow / fast
+     - 0.6 ns (release: 0.55)
+     - slow 0.325 / 0.390 / 0.313 ns, fast 0.139 / 0.151 / 0.122 ns
+     - the same layout
+   * - skew between clocks, port skew, clock pin slew
+     - 0.5 ns (release: 0.45), sign-off's limits
+     - worst crossing pair 0.388 ns slow, 0.160 ns fast; sign-off's clock skew 0.427 ns, port skew 0.284 ns, clock pin slew 100.2 ps
+     - the same
+   * - cell area
+     - 870,000 um2 (150 MHz), 845,000 um2 (133.3 MHz)
+     - 810,166 um2, 40,231 placed cells (30,404 synthesized)
+     - 810,166 um2
+   * - power, clock network power
+     - 52.0 and 11.5 mW (150 MHz), 46.0 and 10.0 mW (133.3 MHz)
+     - 47.781, 11.010 mW
+     - 42.482, 9.789 mW
+   * - static IR drop
+     - 3%
+     - 0.107%
+     - 0.095%
+   * - die area, macro area
+     - at most 2,756,300 um2; at least 719,000 um2
+     - 2,756,279 um2, 719,893 um2
+     - the same
+   * - coverage, mutants
+     - sign-off's bars
+     - 100.0% of lines, 98.3% of branches, 29 of 30 and 20 of 20 in control logic
+     - the same
+   * - DRC, LVS, antennas, gate-level runs
+     - clean, passing
+     - clean, passing
+     - clean, passing
+   * - timing model against the block
+     - 20 ps
+     - 1.0 ps worst at each corner
+     - not run at 133.3 MHz
+
+The 133.3 MHz column is sign-off's own run of the final database at that grade; the project's scripts ran at 150 MHz, and the clock and model figures are of the layout and stand for both.
 
 The 133.3 MHz figures are from run signoff_sixteenth, the whole ``make signoff-1.4`` of release 1.4. It built release 1.3 from synthesis, ran the ECO on its final database, and then ran ``signoff run signoff/rpr_fsu_status_write.toml`` and the project's own scripts on the final database, at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. The clock figures are from ``make clock-report`` in the same run, on sign-off's extraction. Release 1.4's ECO is recorded in runs/eco_status_write.rst, and release 1.3's figures beside release 1.1.1's and 1.2's are in runs/signoff_fifteenth.rst. Release 1.1.1's own table is in runs/signoff_seventh.rst, and release 1.2's is in runs/signoff_ninth.rst.
 

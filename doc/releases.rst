@@ -1,18 +1,18 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.0, the 150 MHz grade of release 1.4's function, is signed off, and release 1.4 stays signed off as the 133.3 MHz grade. Release 2.1, which mends two faults of both, is not signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.1, which mends two function faults of releases 1.0 to 2.0, is signed off at both grades, 150 MHz and 133.3 MHz, and is the release to integrate. Release 2.0, the earlier 150 MHz grade of release 1.4's function, and release 1.4, the earlier 133.3 MHz grade, stay signed off as they were made. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-2.1         7ae5b5e  not signed off: signoff_twentyfourth      ``make signoff-2.1``
-                     stopped before sign-off (-0.071 ns)
+2.1         a973b57  signoff_twentyfifth, SIGNOFF PASS at      ``make signoff`` (``make signoff-2.1``),
+                     150 MHz and at 133.3 MHz                  ``make signoff-2.1-133``
 3.0         963ab9d  not signed off: signoff_twentyfirst,       ``make signoff-3.0``
                      SIGNOFF FAIL on setup (-0.281 ns)
-2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff`` (``make signoff-2.0``)
+2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff-2.0``
                      run SIGNOFF PASS
 1.4         65c4755  signoff_sixteenth, SIGNOFF PASS, release  ``make signoff-1.4``
                      run SIGNOFF PASS
@@ -30,20 +30,34 @@ release     commit   sign-off                                  make target
 Release 2.1
 -----------
 
-Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins, flow and constraints (specification, Release 2.1), to serve both grades. It is not signed off, so releases 1.4 and 2.0 stay the releases to integrate. Releases 1.0 to 2.0 and release 3.0 carry both faults:
+Release 2.1 (variant ``mend150``) is release 2.0 with two function faults mended and the ``clk_core`` ports taken to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins, flow and constraints (specification, Release 2.1), to serve both grades. It is signed off at 150 MHz and its layout passes sign-off at 133.3 MHz against release 1.4's limits, so it replaces releases 2.0 and 1.4 as the release to integrate. Releases 1.0 to 2.0 and release 3.0 carry both faults:
 
 - A window update can reach one window table only. When a ``clk_ringlet`` reset is first sampled at the edge after a ringlet's write-back, and the other ringlet read its own table in the write-back cycle, the other table never takes the update (design review row 76).
 - The frame after a frame cut past its decision is sent on but never copied, and the two frames count once in ``copy_drop``, with or without idle cycles between them (design review row 77).
 
-Its patches (eco/mend150) are applied after release 2.0's, in the order of their numbers: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``), and 05 is release 3.0's timing patch 04, which keeps ringlet 1's window select at its last gate. Every file in flow/mend150 links to release 2.0's, except the ECO rounds, which are release 3.0's copies that read a net's capacitance where ``report_net`` gives one figure, and the last round's setup target of +0.20 ns. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
+Its patches (eco/mend150) are applied after release 2.0's, in the order of their numbers: 01 keeps the waiting cross write through the domain clear, 02 starts the new copy in the cycle that abandons the cut one and counts two drops in one cycle, 03 takes ``pass_out``, the client copy port and ``client_add_ready`` to idle at edge e + 1 through their data inputs (review row 78), 04 adds the testbench's ``window_reset`` case to the ``window`` run and the ``cut_frames`` run, each failing on release 2.0's RTL (``make mend150-fault-cases``), and 05 is release 3.0's timing patch 04, which keeps ringlet 1's window select at its last gate. Every file in flow/mend150 links to release 2.0's, except the ECO rounds, which are release 3.0's copies that read a net's capacitance where ``report_net`` gives one figure, and four wrappers of release 2.1's own: the last round (a setup target of +0.20 ns, a strong load of 40 fF, and strong buffers alone on the first route's extracted wires), the keep-out selection (held nets freed after a held route's violations, scripts/keepout_freed.py), and the final stage (the placed status of spare cells checked against the placement database and given back). In the Makefile, release 2.1's last round repairs setup and hold again on its first route's extracted wires, and its keep-out route allows three held routes a round and six antenna rounds. The hand-off SDCs carry the port delays as numbers (``make view-sdc``), and CI places and checks this variant (review rows 79 and 80). The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged.
 
-Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. Run signoff_twentyfourth (runs/signoff_twentyfourth.rst), the whole run of commit 92d90d3 from a clean checkout, stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure. It went on from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, read -0.071 ns of setup after its last round's route, on ringlet 1's window update at an edge shared with ringlet 0, and stopped in the keep-out route, where the router left one rerouted net short against the held ringlet clock trunk. Patch 05 followed and took the window pair from +0.276 to +0.486 ns at placement (trial m4), with no pair below +0.272 ns. No whole run has been made with it.
+Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. Run signoff_twentyfourth (runs/signoff_twentyfourth.rst), the whole run of commit 92d90d3 from a clean checkout, stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure. It went on from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, read -0.071 ns of setup after its last round's route, on ringlet 1's window update at an edge shared with ringlet 0, and stopped in the keep-out route, where the router left the rerouted ringlet clock trunk short against a held net. Patch 05 followed and took the window pair from +0.276 to +0.486 ns at placement (trial m4), with no pair below +0.272 ns, and the keep-out route now frees such a held net (trial k4, runs/spare_keepout.rst).
+
+Run signoff_twentyfifth (runs/signoff_twentyfifth.rst) built release 2.1 from a clean checkout of commit dc8591c with an empty build folder and an empty HOME, at 8 threads. It stopped three times, and each time the clone was brought to the commit that followed and make reran only the stages whose inputs had changed:
+
+- The last round's first route took setup from +0.194 to -0.117 ns on a sg13g2_nand4_1 of the add dispatch that drove 50 fF of routed wire into a clock gate copy's enable, and the keep-out route left one net over the antenna rule after three rounds. Commit 51af4f0 repairs again on the first route's wires and allows six antenna rounds.
+- ``repair_timing`` on the first route's wires stopped on a net whose guides reached 1 of its 6 pins (RSZ-0074). Commit 1ef4970 buffers drivers of 40 fF and more on failing paths in the last round, and lets the strong buffers act alone on the first route's wires. The round then read +0.217 ns, +0.177 ns on its first route, and sign-off +0.240 ns. The keep-out route took four rounds and freed no net.
+- Sign-off failed the setup rows of signoff/pending, under which nothing failed any more (commit a42bcea removes them), and the spare cell check stopped on a spare flop that the global route's antenna repair had left PLACED at its placed location (commit a973b57 gives it back its status in the final stage).
+
+Sign-off of the final database then passed at 150 MHz (``SIGNOFF PASS rpr_fsu_mend150``) with every project script passing with its failing case, and at 133.3 MHz (``SIGNOFF PASS rpr_fsu_mend133``). The stamps of every stage up to the first ECO stage are equal at dc8591c and at a973b57.
+
+.. figure:: ../runs/mend150_layout.png
+   :width: 360
+
+   Release 2.1's final database (run signoff_twentyfifth), drawn by ``make picture FLOW_VARIANT=mend150``.
 
 Open items of release 2.1:
 
-- Setup at the slow corner: -0.071 ns after run signoff_twentyfourth's last ECO route, in signoff/pending. Patch 05 has had a trial to placement and no whole run.
-- The keep-out route's short against a held clock trunk with a non-default rule, where run signoff_twentyfourth stopped.
-- The sign-off at the 133.3 MHz grade's clocks and limits (``make signoff-2.1-133``) has not run, since it needs a final database.
+- Run signoff_twentyfifth is not one uninterrupted run of one commit, and no clean run of a973b57 from synthesis has been made.
+- The keep-out route's freeing of held nets has run only in trial k4, on run signoff_twentyfourth's database.
+- The final stage mends the placement status that release 2.0's global route leaves on a spare flop beside a new antenna diode, and the global route is not changed, so that release 2.0's stage inputs stay the same.
+- The worst setup path, +0.240 ns at 150 MHz, runs into a clock gate copy's enable, whose clock comes early.
 - The ``clk_ringlet`` and ``clk_cfg`` clears reach their own output ports through clear arcs that no check times.
 - Not run: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (verification chapter).
 - The window survivor mutant of release 2.0 (verification chapter).
@@ -74,7 +88,7 @@ Open items of release 3.0:
 Release 2.0
 -----------
 
-Release 2.0 (variant ``grade150``) is the 150 MHz grade of release 1.4's function: ``clk_core`` at 6.667 ns with its /2 and /4, rebuilt from synthesis on release 1.4's outline, pins and grid and judged against its own locked limits (signoff/rpr_fsu_grade150.limits.toml, signoff/rpr_fsu_grade150.toml). Release 1.4 stays the 133.3 MHz grade.
+Release 2.0 (variant ``grade150``) is the 150 MHz grade of release 1.4's function: ``clk_core`` at 6.667 ns with its /2 and /4, rebuilt from synthesis on release 1.4's outline, pins and grid and judged against its own locked limits (signoff/rpr_fsu_grade150.limits.toml, signoff/rpr_fsu_grade150.toml). Release 1.4 stayed the 133.3 MHz grade beside it, and release 2.1 replaces both.
 
 Five timing patches of the grade's own (eco/grade150, 01 to 05) are applied after release 1.4's, and the locked bench passes on the copy unchanged. The client ports' ready only selects next values in front of ungated flops (01 and 02), every hold gate keeps a local copy of its domain's running flop so that each crossing starts nearby (03 and 04), and ringlet 1's second window test at a shared edge runs in parallel with the first (05). Trials to placement (runs/grade150_trial.rst) took the worst clock pair from -1.014 ns to +0.244 ns with ideal clocks and 0.45 ns more uncertainty between clocks, 6 ps short of the trial's goal on one crossing after three trials with a change of their own. The copy banks' capture flops stand at their ``B_DOUT`` pins with no buffer, and the grade's own flow files fix release 1.3's ECO trigger units, share one legalization procedure between the clock stage's passes and let the trim pass step a tap and hold clock pin slew.
 
@@ -82,7 +96,7 @@ Run signoff_seventeenth (runs/signoff_seventeenth.rst), the first whole run, fro
 
 The grade's last ECO stage now ends with a keep-out route (runs/spare_keepout.rst): the nets in reach are routed again on their own guides in a scratch database that holds every other wire as fixed, around a Metal2 blockage over each spare gate pin's keep-out, as release 1.1.1's ECO routed its nets, and their wires are copied back with a rule check. Nets that the route takes over the antenna rule get diodes in removed fill and are routed again. A first pass that put obstructions into the routed database and rerouted in place had not converged, and a held route with the scratch database's own global route had lengthened a ringlet clock trunk and missed setup.
 
-Run signoff_twentieth (runs/signoff_twentieth.rst) built release 2.0 from a clean checkout of commit d2bd205 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, every project script passed with its failing case, the spare cell check with the keep-out among them, and the release run then gave SIGNOFF PASS (runs/release_2_0.rst): +0.104 ns of setup, +0.039 ns of hold, 47.255 mW, 10.259 mW in the clock network and 793,067 um2, against goals of +0.050, +0.030, 52.0, 11.5 and 870,000. ``make signoff`` judges release 2.0 (``make signoff-2.0``), and release 1.4 stays signed off as the 133.3 MHz grade (``make signoff-1.4``).
+Run signoff_twentieth (runs/signoff_twentieth.rst) built release 2.0 from a clean checkout of commit d2bd205 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS with signoff/pending empty, every project script passed with its failing case, the spare cell check with the keep-out among them, and the release run then gave SIGNOFF PASS (runs/release_2_0.rst): +0.104 ns of setup, +0.039 ns of hold, 47.255 mW, 10.259 mW in the clock network and 793,067 um2, against goals of +0.050, +0.030, 52.0, 11.5 and 870,000. ``make signoff-2.0`` judges release 2.0, and release 1.4 stays signed off as the earlier 133.3 MHz grade (``make signoff-1.4``). Both are replaced by release 2.1 for integration.
 
 .. figure:: ../runs/grade150_layout.png
    :alt: Release 2.0 routed layout
@@ -102,7 +116,7 @@ Release 1.4
 
 Release 1.4 (commit 65c4755, variant ``status_write``) is a metal-only ECO on release 1.3's routed database. The configuration handler now refuses a write to the read-only ``status`` register with status 1 and still takes its data word, where release 1.3 answered it with status 0 (interface chapter, Request and Registers). The RTL, model and testbench changes are patches in eco/status_write, applied after release 1.1's to a copy of the sources. The ECO (runs/eco_status_write.rst) proves the terms that it taps against the request registers, makes the new term from four spare gates (two nand2, a nor2 and a mux2 of islands 22, 24, 39 and 36), and changes 18 nets. The changed nets keep their release 1.3 wires, and only the branches to the new pins are routed, on Metal2 to Metal4, in a scratch database that holds every other wire as fixed. Two long branches took a Metal4 jumper against the antenna rule. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and Via1 to Via3 change.
 
-Run signoff_sixteenth (runs/signoff_sixteenth.rst) built release 1.3 from synthesis and then the ECO, from a clean checkout of commit 65c4755 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS for ``signoff/rpr_fsu_status_write.toml`` with signoff/pending empty, and every project script passed with its failing case, the term check, the spare cell check with the used spares and the mask list included. The release run then gave SIGNOFF PASS (runs/release_1_4.rst). It replaced release 1.3 as the release to integrate, and ``make signoff`` judged it until release 2.0; ``make signoff-1.4`` judges it, and it stays the 133.3 MHz grade.
+Run signoff_sixteenth (runs/signoff_sixteenth.rst) built release 1.3 from synthesis and then the ECO, from a clean checkout of commit 65c4755 with an empty build folder and an empty HOME, at 8 threads. It gave SIGNOFF PASS for ``signoff/rpr_fsu_status_write.toml`` with signoff/pending empty, and every project script passed with its failing case, the term check, the spare cell check with the used spares and the mask list included. The release run then gave SIGNOFF PASS (runs/release_1_4.rst). It replaced release 1.3 as the release to integrate, and ``make signoff`` judged it until release 2.0; ``make signoff-1.4`` judges it, and it was the 133.3 MHz grade until release 2.1.
 
 The picture below is the final database of run signoff_sixteenth, drawn by ``make status-picture`` (flow/status_write/picture.tcl).
 

@@ -2,11 +2,11 @@
 
 Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a two-ringlet RPR MAC in IHP SG13G2. It takes 64-bit beats from two 2.5 Gb/s ringlets, decides for every frame whether it is stripped, copied to the client or sent on, rewrites the TTL and header check of transit frames, suppresses the client copy of duplicates after a protection wrap through one sequence window shared by both ringlets, and sends client frames onto one ringlet or floods both. It also carries the traffic manager's 144-bit bus across the die.
 
-The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Release 1.4 is the 133.3 MHz grade, release 1.3 with one change made by metal layers alone, and release 2.0 is the chip's 150 MHz grade of the same function (`clk_core` at 6.667 ns), rebuilt from synthesis on the same outline and pins. Both are signed off, and they stay the releases to integrate, but both carry two function faults: a window update can reach one of the two window tables only, when a `clk_ringlet` reset meets a cross write that waits, and the frame that follows a frame cut past its decision is never copied. Releases 1.0 to 1.3 and release 3.0 carry them too. Release 2.1 mends both and takes the `clk_core` output ports to idle by the domain's hold, rebuilt from synthesis on release 2.0's outline, pins and flow, to serve both grades. It is not signed off: its whole run missed setup by 0.071 ns at 150 MHz before it stopped in its last ECO stage (run signoff_twentyfourth). All of them keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0 is release 2.0 with a 1,024-entry group filter SRAM in place of the 256-entry one, on an outline of its own (a 1,453.92 x 2,029.86 um die). rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
+The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Release 2.1 is the release to integrate, at both grades: one layout, signed off at 150 MHz (`clk_core` at 6.667 ns) and judged and passed at 133.3 MHz (7.5 ns) against that grade's limits. It is release 2.0's function with two function faults mended, a window update that reached one of the two window tables only when a `clk_ringlet` reset met a cross write that waits, and the frame after a frame cut past its decision that was never copied, and with the `clk_core` output ports taken to idle by the domain's hold. It is rebuilt from synthesis on release 2.0's outline, pins and flow. Releases 1.0 to 2.0 and release 3.0 carry both faults: release 1.4 (the earlier 133.3 MHz grade, release 1.3 with one change by metal layers alone) and release 2.0 (the earlier 150 MHz grade) stay signed off as they were made, and are replaced by release 2.1. All of them keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0 is release 2.0 with a 1,024-entry group filter SRAM in place of the 256-entry one, on an outline of its own (a 1,453.92 x 2,029.86 um die), and is not signed off. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
 
-<img src="runs/grade150_layout.png" width="360" alt="Release 2.0, run signoff_twentieth: the routed die with the nine SRAMs in one column">
+<img src="runs/mend150_layout.png" width="360" alt="Release 2.1, run signoff_twentyfifth: the routed die with the nine SRAMs in one column">
 
-Release 2.0's final database (run signoff_twentieth): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=grade150`.
+Release 2.1's final database (run signoff_twentyfifth): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=mend150`.
 
 ## Targets and results
 
@@ -16,27 +16,33 @@ Each figure is from the release's whole sign-off run from a clean checkout, at 8
 |---|---|---|---|---|---|---|---|
 | 1.4 | 7.5 ns | signoff_sixteenth (65c4755) | +0.091 ns (+0.050) | +0.048 ns (+0.030) | 792,363 (845,000) | 42.958, 9.190 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 2.0 | 6.667 ns | signoff_twentieth (d2bd205) | +0.104 ns (+0.050) | +0.039 ns (+0.030) | 793,067 (870,000) | 47.255, 10.259 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 2.1, not signed off | 6.667 ns | signoff_twentyfourth (92d90d3, 7ae5b5e), stopped before sign-off | -0.071 ns (+0.050), last ECO route | not read | not read | not read | 2,756,279 (2,756,300) |
+| 2.1, 150 MHz | 6.667 ns | signoff_twentyfifth (a973b57) | +0.240 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (870,000) | 47.781, 11.010 (52.0, 11.5) | 2,756,279 (2,756,300) |
+| 2.1, 133.3 MHz | 7.5 ns | signoff_twentyfifth (a973b57), same layout | +1.048 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (845,000) | 42.482, 9.789 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 3.0, not signed off | 6.667 ns | signoff_twentyfirst (6b5d281), SIGNOFF FAIL | -0.281 ns (+0.050) | +0.049 ns (+0.030) | 788,482 (870,000) | 45.658, 10.255 (52.0, 11.5) | 2,951,254 (3,060,000) |
 
-Releases 1.4 and 2.0 meet every other target of the specification in the same runs: 8.000 ringlet cycles per decision on minimum frames, a transit latency of 9 cycles, clock insertion and skew within the release limits at both corners, DRC, LVS and antennas clean (for release 1.4's DRC sign-off notes that density was not checked), static IR drop under 0.1%, a timing model within 1.1 ps of the block, and coverage, mutants, gate-level runs, scan shift, four-state, divider phase, reset hold and spare cell checks passing. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views. The whole table of targets against results, with the run behind each figure, is in doc/project.rst. Every release with its commit, sign-off run and make target is in the release history (doc/releases.rst).
+Release 2.1 meets every other target of the specification in the same run, as releases 1.4 and 2.0 did in theirs: 8.000 ringlet cycles per decision on minimum frames, a transit latency of 9 cycles, clock insertion and skew within the release limits at both corners, DRC, LVS and antennas clean (sign-off notes that density was not checked), static IR drop of 0.107% at 150 MHz (0.095% at 133.3 MHz), a timing model within 1.0 ps of the block, and coverage, mutants, gate-level runs, scan shift, four-state, divider phase, reset hold, hand-off SDC and spare cell checks passing. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views. The whole table of targets against results, with the run behind each figure, is in doc/project.rst. Every release with its commit, sign-off run and make target is in the release history (doc/releases.rst).
 
 ## Status
 
-Release 2.1 (variant `mend150`, eco/mend150) has not yet completed a whole run and is not signed off, and `make signoff` still judges release 2.0. Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), and add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`). Patch 05 keeps ringlet 1's window select at its last gate, as release 3.0's patch 04 does. Its whole run from a clean checkout (run signoff_twentyfourth, runs/signoff_twentyfourth.rst) read -0.071 ns of setup on ringlet 1's window update after its last ECO round's route, which stands in signoff/pending, and then stopped in the keep-out route on a short against a held clock trunk. Patch 05 came from that run and took the window pair from +0.276 to +0.486 ns at placement (runs/mend150_trial.rst, trial m4), and no whole run has been made with it. Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, with a plain `sta` check), and CI now places and checks release 2.1's variant: the run of commit 8fb0341 passed in 1,126 s on 7 cores, with the function checks three at a time.
+Release 2.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), built from a clean checkout with an empty build folder and an empty HOME at 8 threads: SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and SIGNOFF PASS for the same final database at 133.3 MHz (`make signoff-2.1-133`, signoff/rpr_fsu_mend133.toml, release 1.4's limits). The run began at commit dc8591c and stopped three times. The clone was brought each time to the commit that followed, and make reran only the stages whose inputs had changed, by content: the last ECO stage at 51af4f0 and 1ef4970, sign-off at a42bcea and the final stage at a973b57. The stamps of every stage up to the first ECO stage are equal at dc8591c and a973b57, so the database is the one that a clean run of a973b57 makes at 8 threads. signoff/pending holds release 3.0's rows alone.
 
-Until release 2.1 is signed off, releases 1.4 (133.3 MHz) and 2.0 (150 MHz) stay the releases to integrate, with both faults. Release 2.1's layout needs none of the ECO scripts of releases 1.1.1 and 1.4 (flow/hop_mismatch_eco.tcl, hop_mismatch_route.tcl, hop_mismatch_splice.tcl and hop_mismatch_timing.tcl, flow/status_write and scripts/status_terms.py). They stay in the tree, outside release 2.1's build and CI, and run with `make signoff-1.1.1` and `make signoff-1.4` at commits 288c368 and 65c4755 and at this one, whose stage inputs for those releases are the same.
+Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`), and keep ringlet 1's window select at its last gate, as release 3.0's patch 04 does (05). Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, read in plain `sta` by `make view-sdc-check`, both among `make signoff-2.1`'s scripts), and CI places and checks release 2.1's variant. Its flow is release 2.0's with three changes of its own in the last ECO stage and one in the final stage (doc/releases.rst): the keep-out route frees a held net that a held route leaves in a violation, and allows six antenna rounds; the last round buffers drivers of 40 fF and more on failing paths, and repairs again on its first route's extracted wires; and the final stage gives a spare cell that the global route's antenna repair left PLACED its placed status back, stopping on one that moved.
 
-Release 2.0, the 150 MHz grade, is signed off, and `make signoff` judges it (`make signoff-2.0`). Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the 133.3 MHz grade (`make signoff-1.4`), with its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off, and `make signoff` still judges release 2.0. Its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) passed every check and project script but setup, -0.281 ns at the slow corner on ringlet 1's window update, which stands in signoff/pending. Timing patch 04 follows from that report. The run of its commit 87d1557 stopped in the ECO's reroute on a spare island's tie net (runs/signoff_twentysecond.rst), and the run of the fix, commit 963ab9d (run signoff_twentythird, runs/signoff_twentythird.rst), cleared the window path but ended its ECO at -0.881 ns on crossings that its placement left short. Run signoff_twentyfirst's database stays the derivative's best.
+Release 2.1's layout needs none of the ECO scripts of releases 1.1.1 and 1.4 (flow/hop_mismatch_eco.tcl, hop_mismatch_route.tcl, hop_mismatch_splice.tcl and hop_mismatch_timing.tcl, flow/status_write and scripts/status_terms.py). They stay in the tree, outside release 2.1's build and CI, and run with `make signoff-1.1.1` and `make signoff-1.4` at commits 288c368 and 65c4755 and at this one, whose stage inputs for those releases are the same.
+
+Release 2.0, the earlier 150 MHz grade, stays signed off (`make signoff-2.0`), with both faults. Its figures above come from commit d2bd205, built in run signoff_twentieth from a clean checkout with an empty build folder and an empty HOME: SIGNOFF PASS with signoff/pending empty and every project script passing with its failing case, and the release run that followed passed (runs/release_2_0.rst). Release 1.4 stays signed off as the earlier 133.3 MHz grade (`make signoff-1.4`), with both faults and its figures from commit 65c4755, built in run signoff_sixteenth the same way, and its release run passed. Releases 1.0, 1.1.1 and 1.3 stay signed off as they were made. Release 1.1 missed one ECO goal and release 1.2 missed its placed cell and power goals, so neither is signed off. Release 3.0, the 1,024-entry group filter derivative, is not signed off. Its first whole run (run signoff_twentyfirst, commit 6b5d281, runs/signoff_twentyfirst.rst) passed every check and project script but setup, -0.281 ns at the slow corner on ringlet 1's window update, which stands in signoff/pending. Timing patch 04 follows from that report. The run of its commit 87d1557 stopped in the ECO's reroute on a spare island's tie net (runs/signoff_twentysecond.rst), and the run of the fix, commit 963ab9d (run signoff_twentythird, runs/signoff_twentythird.rst), cleared the window path but ended its ECO at -0.881 ns on crossings that its placement left short. Run signoff_twentyfirst's database stays the derivative's best.
 
 Run signoff_nineteenth, the same command at commit e5dcb9d, gave SIGNOFF PASS but failed the spare keep-out (runs/signoff_nineteenth.rst). Commit d2bd205 adds the keep-out route to the grade's last ECO stage (runs/spare_keepout.rst).
 
-Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, a keep-out route that holds every other wire and keeps other nets' Metal2 clear of the spare gates' pins, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out.
+Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, a keep-out route that holds every other wire and keeps other nets' Metal2 clear of the spare gates' pins, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out. Release 2.1 adds the two function mends with their tests, the port hold, hand-off SDCs with numbers and their plain `sta` check, CI on the delivered variant, and one layout signed off at both grades.
 
 Open in release 2.1:
 
-- Setup at the slow corner, -0.071 ns in run signoff_twentyfourth on ringlet 1's window update, and the keep-out route's short against the held ringlet clock trunk, where that run stopped (runs/signoff_twentyfourth.rst). The next whole run, with patch 05, has not been made.
-- The sign-off at the 133.3 MHz grade (`make signoff-2.1-133`) needs that run's final database and has not run.
+- Run signoff_twentyfifth is not one uninterrupted run of one commit: it stopped three times and went on at the next commit, as above. No clean run of a973b57 from synthesis has been made.
+- The keep-out route's freeing of held nets was run on run signoff_twentyfourth's database (runs/spare_keepout.rst, trial k4) and not needed in run signoff_twentyfifth, whose held routes left no violation.
+- The final stage mends the placement status that release 2.0's global route leaves on a spare flop beside a new antenna diode; the global route itself is not changed, so that release 2.0's stage inputs stay the same.
+- The worst setup path, +0.240 ns at 150 MHz, still runs into a clock gate copy's enable, whose clock comes early (runs/signoff_twentyfifth.rst).
+- One mutant survives on ringlet 1's window test, as in release 2.0 (doc/verification.rst).
 - Not run in the bench: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (doc/verification.rst).
 - The `clk_ringlet` and `clk_cfg` clears still reach their own output ports through clear arcs. They must arrive within 6.9 and 10.9 ns of the clock at 150 MHz (period less output budget and uncertainty), and no check times those paths.
 
@@ -46,10 +52,10 @@ Open in release 3.0:
 - The placer's timing view reads about -10 ns into the copy banks' write enables, so timing-driven placement weighs paths that are not critical (runs/filter1024_trial.rst).
 - Near copies of release scripts in flow/filter1024, kept so that the earlier releases' stage inputs stay unchanged (doc/releases.rst).
 
-Open in release 2.0:
+Open in release 2.0 (and release 1.4 where it applies), both replaced by release 2.1:
 
-- The `clk_core` clear reaches `pass_out`, the client copy port and `client_add_ready` through clear arcs that no check times, and the hand-off SDCs source the sign-off install for their port delays, so a plain STA session cannot load them. Both stand in signoff/pending (`port_clear_timing`, `handoff_sdc_numbers`) for releases 1.4 and 2.0, and release 2.1 mends them.
-
+- Both carry the two function faults that release 2.1 mends.
+- The `clk_core` clear reaches `pass_out`, the client copy port and `client_add_ready` through clear arcs that no check times, and the hand-off SDCs source the sign-off install for their port delays, so a plain STA session cannot load them. Release 2.1 mends both.
 - The read enables' crossing term starts at local running copies instead of a register of its own (doc/releases.rst).
 - Paths into gate copies' enables carry the copies' early clock, and the worst path (+0.104 ns) runs into one (runs/grade150_paths.rst). Hold is +0.039 ns against the goal of +0.030.
 - The keep-out route repairs no timing and took setup from +0.111 to +0.104 ns. Its rule check lets a double-width trunk's notches against itself pass to sign-off's DRC, which passed them (runs/spare_keepout.rst).
@@ -69,9 +75,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | command | what it does |
 |---|---|
-| `make signoff` | the newest signed-off release (`make signoff-2.0`) |
+| `make signoff` | the newest signed-off release (`make signoff-2.1`) |
 | `make signoff-2.1` | release 2.1: variant `mend150` from synthesis of its copy to GDS and views, then `signoff run signoff/rpr_fsu_mend150.toml` and the project's scripts with their failing cases |
-| `make signoff-2.1-133` | release 2.1's layout judged at the 133.3 MHz grade: the same stages, then `signoff run signoff/rpr_fsu_mend133.toml` |
+| `make signoff-2.1-133` | release 2.1's layout judged at the 133.3 MHz grade: the same stages, then `signoff run signoff/rpr_fsu_mend133.toml` (after `make signoff-2.1`, only the sign-off runs) |
 | `make signoff-3.0` | release 3.0: variant `filter1024` from synthesis of the derivative's copy to GDS and views, then `signoff run signoff/rpr_fsu_filter1024.toml` and the project's scripts with their failing cases |
 | `make signoff-2.0` | release 2.0: variant `grade150` from synthesis of the grade's copy to GDS and views, then `signoff run signoff/rpr_fsu_grade150.toml` and the project's scripts with their failing cases |
 | `make signoff-1.4` | release 1.4: release 1.3 from synthesis, the `status_write` ECO on its final database, then `signoff run signoff/rpr_fsu_status_write.toml` and the project's scripts with their failing cases |
