@@ -39,13 +39,14 @@ Its patches (eco/mend150) are applied after release 2.0's, in the order of their
 
 Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. Run signoff_twentyfourth (runs/signoff_twentyfourth.rst), the whole run of commit 92d90d3 from a clean checkout, stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure. It went on from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, read -0.071 ns of setup after its last round's route, on ringlet 1's window update at an edge shared with ringlet 0, and stopped in the keep-out route, where the router left the rerouted ringlet clock trunk short against a held net. Patch 05 followed and took the window pair from +0.276 to +0.486 ns at placement (trial m4), with no pair below +0.272 ns, and the keep-out route now frees such a held net (trial k4, runs/spare_keepout.rst).
 
-Run signoff_twentyfifth (runs/signoff_twentyfifth.rst) built release 2.1 from a clean checkout of commit dc8591c with an empty build folder and an empty HOME, at 8 threads. It stopped three times, and each time the clone was brought to the commit that followed and make reran only the stages whose inputs had changed:
+Run signoff_twentyfifth (runs/signoff_twentyfifth.rst) built release 2.1 from a clean checkout of commit dc8591c with an empty build folder and an empty HOME, at 8 threads. It stopped four times, and each time the clone was brought to the commit that followed and make reran only the stages whose inputs had changed:
 
 - The last round's first route took setup from +0.194 to -0.117 ns on a sg13g2_nand4_1 of the add dispatch that drove 50 fF of routed wire into a clock gate copy's enable, and the keep-out route left one net over the antenna rule after three rounds. Commit 51af4f0 repairs again on the first route's wires and allows six antenna rounds.
 - ``repair_timing`` on the first route's wires stopped on a net whose guides reached 1 of its 6 pins (RSZ-0074). Commit 1ef4970 buffers drivers of 40 fF and more on failing paths in the last round, and lets the strong buffers act alone on the first route's wires. The round then read +0.217 ns, +0.177 ns on its first route, and sign-off +0.240 ns. The keep-out route took four rounds and freed no net.
-- Sign-off failed the setup rows of signoff/pending, under which nothing failed any more (commit a42bcea removes them), and the spare cell check stopped on a spare flop that the global route's antenna repair had left PLACED at its placed location (commit a973b57 gives it back its status in the final stage).
+- Sign-off failed the setup rows of signoff/pending, under which nothing failed any more (commit a42bcea removes them).
+- Sign-off then passed, but the spare cell check stopped on a spare flop that the global route's antenna repair had left PLACED at its placed location (commit a973b57 gives it back its status in the final stage).
 
-Sign-off of the final database then passed at 150 MHz (``SIGNOFF PASS rpr_fsu_mend150``) with every project script passing with its failing case, and at 133.3 MHz (``SIGNOFF PASS rpr_fsu_mend133``). The stamps of every stage up to the first ECO stage are equal at dc8591c and at a973b57.
+Sign-off of the final database then passed at 150 MHz (``SIGNOFF PASS rpr_fsu_mend150``) with every project script passing with its failing case, and at 133.3 MHz (``SIGNOFF PASS rpr_fsu_mend133``). Every stage's stamp matches a973b57's inputs; no clean run of a973b57 from synthesis has been made.
 
 .. figure:: ../runs/mend150_layout.png
    :width: 360

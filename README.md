@@ -24,7 +24,7 @@ Release 2.1 meets every other target of the specification in the same run, as re
 
 ## Status
 
-Release 2.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), built from a clean checkout with an empty build folder and an empty HOME at 8 threads: SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and SIGNOFF PASS for the same final database at 133.3 MHz (`make signoff-2.1-133`, signoff/rpr_fsu_mend133.toml, release 1.4's limits). The run began at commit dc8591c and stopped three times. The clone was brought each time to the commit that followed, and make reran only the stages whose inputs had changed, by content: the last ECO stage at 51af4f0 and 1ef4970, sign-off at a42bcea and the final stage at a973b57. The stamps of every stage up to the first ECO stage are equal at dc8591c and a973b57, so the database is the one that a clean run of a973b57 makes at 8 threads. signoff/pending holds release 3.0's rows alone.
+Release 2.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), built from a clean checkout with an empty build folder and an empty HOME at 8 threads: SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and SIGNOFF PASS for the same final database at 133.3 MHz (`make signoff-2.1-133`, signoff/rpr_fsu_mend133.toml, release 1.4's limits). The run began at commit dc8591c and stopped four times. The clone was brought each time to the commit that followed, and make reran only the stages whose inputs had changed, by content: the last ECO stage at 51af4f0 and 1ef4970, sign-off at a42bcea and the final stage at a973b57. Every stage's stamp matches a973b57's inputs, so a clean run of a973b57 at 8 threads, where runs repeat exactly, would make the same database; none has been made. signoff/pending holds release 3.0's rows alone.
 
 Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`), and keep ringlet 1's window select at its last gate, as release 3.0's patch 04 does (05). Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, read in plain `sta` by `make view-sdc-check`, both among `make signoff-2.1`'s scripts), and CI places and checks release 2.1's variant (`.ci/run` with an empty HOME on a clean clone of commit b43c289 passed in 683 s on 7 cores). The release runs (`signoff run ... --release`) of both configurations passed as well (runs/release_2_1.rst). Its flow is release 2.0's with three changes of its own in the last ECO stage and one in the final stage (doc/releases.rst): the keep-out route frees a held net that a held route leaves in a violation, and allows six antenna rounds; the last round buffers drivers of 40 fF and more on failing paths, and repairs again on its first route's extracted wires; and the final stage gives a spare cell that the global route's antenna repair left PLACED its placed status back, stopping on one that moved.
 
