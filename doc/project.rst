@@ -6,7 +6,7 @@ Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signof
 Targets and results
 -------------------
 
-Release 2.1's figures are from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), from a clean checkout at 8 threads, with the final stage and sign-off at commit a973b57: ``make signoff-2.1`` (``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts) and the same final database judged by ``signoff run signoff/rpr_fsu_mend133.toml`` at the 133.3 MHz grade's clocks, constraints and limits. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run.
+Release 2.1's figures are from run signoff_twentysixth (runs/signoff_twentysixth.rst), one ``make signoff`` from a clean checkout of commit c204535 at 8 threads (``make signoff-2.1``: ``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts), followed by ``make signoff-2.1-133``, which judges the same final database by ``signoff run signoff/rpr_fsu_mend133.toml`` at the 133.3 MHz grade's clocks, constraints and limits. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run.
 
 .. list-table::
    :header-rows: 1

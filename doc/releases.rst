@@ -8,8 +8,9 @@ The RTL was frozen at commit 8f81519. It changed once before release 1.0, for th
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-2.1         a973b57  signoff_twentyfifth, SIGNOFF PASS at      ``make signoff`` (``make signoff-2.1``),
-                     150 MHz and at 133.3 MHz                  ``make signoff-2.1-133``
+2.1         c204535  signoff_twentysixth, SIGNOFF PASS at      ``make signoff`` (``make signoff-2.1``),
+                     150 MHz and at 133.3 MHz, release runs    ``make signoff-2.1-133``
+                     SIGNOFF PASS
 3.0         963ab9d  not signed off: signoff_twentyfirst,       ``make signoff-3.0``
                      SIGNOFF FAIL on setup (-0.281 ns)
 2.0         d2bd205  signoff_twentieth, SIGNOFF PASS, release   ``make signoff-2.0``
@@ -39,23 +40,15 @@ Its patches (eco/mend150) are applied after release 2.0's, in the order of their
 
 Trials m1 to m3 (runs/mend150_trial.rst) reached every clock pair at +0.263 ns or more at placement. The first layout (runs/mend150_first_layout.rst) read -0.088 ns after its last ECO round's route, on a client counter's increment, which led to the counters' ``TWICE`` parameter and the higher setup target of the last round. Run signoff_twentyfourth (runs/signoff_twentyfourth.rst), the whole run of commit 92d90d3 from a clean checkout, stopped in its first ECO round, where release 2.0's script failed to read a net's capacitance that ``report_net`` gives as one figure. It went on from that stage at commit 7ae5b5e with release 3.0's copies of the ECO scripts, read -0.071 ns of setup after its last round's route, on ringlet 1's window update at an edge shared with ringlet 0, and stopped in the keep-out route, where the router left the rerouted ringlet clock trunk short against a held net. Patch 05 followed and took the window pair from +0.276 to +0.486 ns at placement (trial m4), with no pair below +0.272 ns, and the keep-out route now frees such a held net (trial k4, runs/spare_keepout.rst).
 
-Run signoff_twentyfifth (runs/signoff_twentyfifth.rst) built release 2.1 from a clean checkout of commit dc8591c with an empty build folder and an empty HOME, at 8 threads. It stopped four times, and each time the clone was brought to the commit that followed and make reran only the stages whose inputs had changed:
-
-- The last round's first route took setup from +0.194 to -0.117 ns on a sg13g2_nand4_1 of the add dispatch that drove 50 fF of routed wire into a clock gate copy's enable, and the keep-out route left one net over the antenna rule after three rounds. Commit 51af4f0 repairs again on the first route's wires and allows six antenna rounds.
-- ``repair_timing`` on the first route's wires stopped on a net whose guides reached 1 of its 6 pins (RSZ-0074). Commit 1ef4970 buffers drivers of 40 fF and more on failing paths in the last round, and lets the strong buffers act alone on the first route's wires. The round then read +0.217 ns, +0.177 ns on its first route, and sign-off +0.240 ns. The keep-out route took four rounds and freed no net.
-- Sign-off failed the setup rows of signoff/pending, under which nothing failed any more (commit a42bcea removes them).
-- Sign-off then passed, but the spare cell check stopped on a spare flop that the global route's antenna repair had left PLACED at its placed location (commit a973b57 gives it back its status in the final stage).
-
-Sign-off of the final database then passed at 150 MHz (``SIGNOFF PASS rpr_fsu_mend150``) with every project script passing with its failing case, and at 133.3 MHz (``SIGNOFF PASS rpr_fsu_mend133``). Every stage's stamp matches a973b57's inputs; no clean run of a973b57 from synthesis has been made.
+Run signoff_twentyfifth (runs/signoff_twentyfifth.rst) stopped four times, and its stops gave release 2.1's last round its repair on the first route's extracted wires, its strong load of 40 fF and its six antenna rounds, and the final stage its spare status step. Run signoff_twentysixth (runs/signoff_twentysixth.rst), one ``make signoff`` from a clean checkout of commit c204535 with an empty build folder and an empty HOME at 8 threads, without a stop, gave ``SIGNOFF PASS rpr_fsu_mend150`` with every project script passing with its failing case, and ``make signoff-2.1-133`` on the same final database gave ``SIGNOFF PASS rpr_fsu_mend133``. Its last round read +0.217 ns after its setup session and +0.177 ns on its first route, its keep-out route took four rounds and freed no net, and sign-off read +0.240 ns. The release runs of both configurations passed on the same build (runs/release_2_1.rst).
 
 .. figure:: ../runs/mend150_layout.png
    :width: 360
 
-   Release 2.1's final database (run signoff_twentyfifth), drawn by ``make picture FLOW_VARIANT=mend150``.
+   Release 2.1's final database (run signoff_twentysixth), drawn by ``make picture FLOW_VARIANT=mend150``.
 
 Open items of release 2.1:
 
-- Run signoff_twentyfifth is not one uninterrupted run of one commit, and no clean run of a973b57 from synthesis has been made.
 - The keep-out route's freeing of held nets has run only in trial k4, on run signoff_twentyfourth's database.
 - The final stage mends the placement status that release 2.0's global route leaves on a spare flop beside a new antenna diode, and the global route is not changed, so that release 2.0's stage inputs stay the same.
 - The worst setup path, +0.240 ns at 150 MHz, runs into a clock gate copy's enable, whose clock comes early.
@@ -66,7 +59,7 @@ Open items of release 2.1:
 Release 3.0
 -----------
 
-Release 3.0 (variant ``filter1024``) is release 2.0 with the 1,024-entry group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, judged against its own locked limits (signoff/rpr_fsu_filter1024.limits.toml, signoff/rpr_fsu_filter1024.toml). It is not signed off, and ``make signoff`` still judges release 2.0.
+Release 3.0 (variant ``filter1024``) is release 2.0 with the 1,024-entry group filter (RM_IHPSG13_1P_1024x32_c2_bm_bist) on an outline of its own, judged against its own locked limits (signoff/rpr_fsu_filter1024.limits.toml, signoff/rpr_fsu_filter1024.toml). It is not signed off, and ``make signoff`` judges release 2.1.
 
 The derivative's patches (eco/filter1024) are applied after release 2.0's: 01 the filter position over 15 bits of ``fold(d)``, the 10-bit address of target 5 and the wrapper ``sram_sp_1024x32``, 02 the model, 03 the testbench with the ``filter_wide`` run, and 04 a timing patch that keeps ringlet 1's window select at the last gate. The derivative reads its own ``decisions.hex`` and ``short_frames.hex`` (eco/filter1024/cases). The core was sized at the first synthesis, 1,433.76 x 2,007.18 um at a starting utilization of 0.500, in a die of 2,951,254 um2 (runs/filter1024_trial.rst). The variant runs release 2.0's stage scripts through links in flow/filter1024, with its own masters (masters.tcl, which also reaches synthesis on the command line), band list, outline, clock unit at the die's middle row, timing-driven placement, held route and ECO scripts. The stage inputs of releases 1.0, 1.1.1, 1.3, 1.4 and 2.0 are unchanged (``make stage-inputs-releases``, 19, 3, 20, 3 and 20 stamps equal in run signoff_twentyfirst).
 

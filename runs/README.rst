@@ -103,5 +103,6 @@ signoff_twentyfourth  92d90d3 and 7ae5b5e, 2.1   6_2_eco stopped  ECO: -1.724 ro
 mend150_m4            patch 05, window select    3_3_repair       ringlet +0.486, every other pair +0.272 or more         0.00         not timed                      not run   not run 36,412  734,598
 keepout_k4            dc8591c, twentyfourth's DB keep-out route   not timed: freed 1 held net, all pins clear             unread       not timed                      not run   0       unread  unread
 signoff_twentyfifth   dc8591c to a973b57, 2.1    whole run        func +0.240 (core), shift and capture +16.269           0.00         met, +0.057 fast               0         clean   40,231  810,166
-release_2_1           a973b57, release runs      sign-off only    signoff --release, 150 and 133.3 MHz: PASS              unread       met, +0.057 fast               unread    clean   40,231  810,166
+signoff_twentysixth   c204535, 2.1, clean run    whole run        func +0.240 (core), shift and capture +16.269           0.00         met, +0.057 fast               0         clean   40,231  810,166
+release_2_1           c204535, release runs      sign-off only    signoff --release, 150 and 133.3 MHz: PASS              unread       met, +0.057 fast               unread    clean   40,231  810,166
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -4,9 +4,9 @@ Khouribga-FSU (top module `rpr_fsu`) is the flood, multicast and strip unit of a
 
 The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet` and `clk_cfg`), holds nine SRAMs and is built and signed off flat from RTL to GDS, so no hierarchy timing applies. Release 2.1 is the release to integrate, at both grades: one layout, signed off at 150 MHz (`clk_core` at 6.667 ns) and judged and passed at 133.3 MHz (7.5 ns) against that grade's limits. It is release 2.0's function with two function faults mended, a window update that reached one of the two window tables only when a `clk_ringlet` reset met a cross write that waits, and the frame after a frame cut past its decision that was never copied, and with the `clk_core` output ports taken to idle by the domain's hold. It is rebuilt from synthesis on release 2.0's outline, pins and flow. Releases 1.0 to 2.0 and release 3.0 carry both faults: release 1.4 (the earlier 133.3 MHz grade, release 1.3 with one change by metal layers alone) and release 2.0 (the earlier 150 MHz grade) stay signed off as they were made, and are replaced by release 2.1. All of them keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0 is release 2.0 with a 1,024-entry group filter SRAM in place of the 256-entry one, on an outline of its own (a 1,453.92 x 2,029.86 um die), and is not signed off. rtl/ holds release 1.0 and is locked, and later changes to the function are patches in eco/ that make applies to a copy of the sources in build/.
 
-<img src="runs/mend150_layout.png" width="360" alt="Release 2.1, run signoff_twentyfifth: the routed die with the nine SRAMs in one column">
+<img src="runs/mend150_layout.png" width="360" alt="Release 2.1, run signoff_twentysixth: the routed die with the nine SRAMs in one column">
 
-Release 2.1's final database (run signoff_twentyfifth): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=mend150`.
+Release 2.1's final database (run signoff_twentysixth): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=mend150`.
 
 ## Targets and results
 
@@ -16,17 +16,17 @@ Each figure is from the release's whole sign-off run from a clean checkout, at 8
 |---|---|---|---|---|---|---|---|
 | 1.4 | 7.5 ns | signoff_sixteenth (65c4755) | +0.091 ns (+0.050) | +0.048 ns (+0.030) | 792,363 (845,000) | 42.958, 9.190 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 2.0 | 6.667 ns | signoff_twentieth (d2bd205) | +0.104 ns (+0.050) | +0.039 ns (+0.030) | 793,067 (870,000) | 47.255, 10.259 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 2.1, 150 MHz | 6.667 ns | signoff_twentyfifth (a973b57) | +0.240 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (870,000) | 47.781, 11.010 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 2.1, 133.3 MHz | 7.5 ns | signoff_twentyfifth (a973b57), same layout | +1.048 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (845,000) | 42.482, 9.789 (46.0, 10.0) | 2,756,279 (2,756,300) |
+| 2.1, 150 MHz | 6.667 ns | signoff_twentysixth (c204535) | +0.240 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (870,000) | 47.781, 11.010 (52.0, 11.5) | 2,756,279 (2,756,300) |
+| 2.1, 133.3 MHz | 7.5 ns | signoff_twentysixth (c204535), same layout | +1.048 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (845,000) | 42.482, 9.789 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 3.0, not signed off | 6.667 ns | signoff_twentyfirst (6b5d281), SIGNOFF FAIL | -0.281 ns (+0.050) | +0.049 ns (+0.030) | 788,482 (870,000) | 45.658, 10.255 (52.0, 11.5) | 2,951,254 (3,060,000) |
 
 Release 2.1 meets every other target of the specification in the same run, as releases 1.4 and 2.0 did in theirs: 8.000 ringlet cycles per decision on minimum frames, a transit latency of 9 cycles, clock insertion and skew within the release limits at both corners, DRC, LVS and antennas clean (sign-off notes that density was not checked), static IR drop of 0.107% at 150 MHz (0.095% at 133.3 MHz), a timing model within 1.0 ps of the block, and coverage, mutants, gate-level runs, scan shift, four-state, divider phase, reset hold, hand-off SDC and spare cell checks passing. The IR drop is measured with ideal supplies at the block's pins, and the SRAM figures rest on the kit's SRAM Liberty views. The whole table of targets against results, with the run behind each figure, is in doc/project.rst. Every release with its commit, sign-off run and make target is in the release history (doc/releases.rst).
 
 ## Status
 
-Release 2.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyfifth (runs/signoff_twentyfifth.rst), built from a clean checkout with an empty build folder and an empty HOME at 8 threads: SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and SIGNOFF PASS for the same final database at 133.3 MHz (`make signoff-2.1-133`, signoff/rpr_fsu_mend133.toml, release 1.4's limits). The run began at commit dc8591c and stopped four times. The clone was brought each time to the commit that followed, and make reran only the stages whose inputs had changed, by content: the last ECO stage at 51af4f0 and 1ef4970, sign-off at a42bcea and the final stage at a973b57. Every stage's stamp matches a973b57's inputs, so a clean run of a973b57 at 8 threads, where runs repeat exactly, would make the same database; none has been made. signoff/pending holds release 3.0's rows alone.
+Release 2.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentysixth (runs/signoff_twentysixth.rst): one `make signoff` from a clean checkout of commit c204535 with an empty build folder and an empty HOME at 8 threads, without a stop, gave SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and `make signoff-2.1-133`, run after it on the same final database, gave SIGNOFF PASS at 133.3 MHz (signoff/rpr_fsu_mend133.toml, release 1.4's limits). signoff/pending holds release 3.0's rows alone.
 
-Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`), and keep ringlet 1's window select at its last gate, as release 3.0's patch 04 does (05). Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, read in plain `sta` by `make view-sdc-check`, both among `make signoff-2.1`'s scripts), and CI places and checks release 2.1's variant (`.ci/run` with an empty HOME on a clean clone of commit b43c289 passed in 683 s on 7 cores). The release runs (`signoff run ... --release`) of both configurations passed as well (runs/release_2_1.rst). Its flow is release 2.0's with three changes of its own in the last ECO stage and one in the final stage (doc/releases.rst): the keep-out route frees a held net that a held route leaves in a violation, and allows six antenna rounds; the last round buffers drivers of 40 fF and more on failing paths, and repairs again on its first route's extracted wires; and the final stage gives a spare cell that the global route's antenna repair left PLACED its placed status back, stopping on one that moved.
+Its patches mend the window update at a `clk_ringlet` reset (01), copy the frame after a cut frame and count two drops in one cycle (02), take `pass_out`, the client copy port and `client_add_ready` to idle at edge e + 1 through timed paths, so that the `clk_core` clear changes nothing that a neighbour samples (03), add the testbench's `window_reset` case and `cut_frames` run, which fail on release 2.0's RTL and pass on release 2.1's (04, `make mend150-fault-cases`), and keep ringlet 1's window select at its last gate, as release 3.0's patch 04 does (05). Its hand-off SDCs carry the port delays as numbers (`make view-sdc`, read in plain `sta` by `make view-sdc-check`, both among `make signoff-2.1`'s scripts), and CI places and checks release 2.1's variant (`.ci/run` with an empty HOME on a clean clone of commit c204535 passed in 874 s on 7 cores, beside the sign-off run). The release runs (`signoff run ... --release`) of both configurations passed as well (runs/release_2_1.rst). Its flow is release 2.0's with three changes of its own in the last ECO stage and one in the final stage (doc/releases.rst): the keep-out route frees a held net that a held route leaves in a violation, and allows six antenna rounds; the last round buffers drivers of 40 fF and more on failing paths, and repairs again on its first route's extracted wires; and the final stage gives a spare cell that the global route's antenna repair left PLACED its placed status back, stopping on one that moved.
 
 Release 2.1's layout needs none of the ECO scripts of releases 1.1.1 and 1.4 (flow/hop_mismatch_eco.tcl, hop_mismatch_route.tcl, hop_mismatch_splice.tcl and hop_mismatch_timing.tcl, flow/status_write and scripts/status_terms.py). They stay in the tree, outside release 2.1's build and CI, and run with `make signoff-1.1.1` and `make signoff-1.4` at commits 288c368 and 65c4755 and at this one, whose stage inputs for those releases are the same.
 
@@ -38,10 +38,9 @@ Closed: the specification, the review table with every finding covered, the Murp
 
 Open in release 2.1:
 
-- Run signoff_twentyfifth is not one uninterrupted run of one commit: it stopped three times and went on at the next commit, as above. No clean run of a973b57 from synthesis has been made.
-- The keep-out route's freeing of held nets was run on run signoff_twentyfourth's database (runs/spare_keepout.rst, trial k4) and not needed in run signoff_twentyfifth, whose held routes left no violation.
+- The keep-out route's freeing of held nets was run on run signoff_twentyfourth's database (runs/spare_keepout.rst, trial k4) and not needed in run signoff_twentysixth, whose held routes left no violation.
 - The final stage mends the placement status that release 2.0's global route leaves on a spare flop beside a new antenna diode; the global route itself is not changed, so that release 2.0's stage inputs stay the same.
-- The worst setup path, +0.240 ns at 150 MHz, still runs into a clock gate copy's enable, whose clock comes early (runs/signoff_twentyfifth.rst).
+- The worst setup path, +0.240 ns at 150 MHz, still runs into a clock gate copy's enable, whose clock comes early (run signoff_twentysixth; the worst path of each clock pair on the same layout is in runs/signoff_twentyfifth.rst).
 - One mutant survives on ringlet 1's window test, as in release 2.0 (doc/verification.rst).
 - Not run in the bench: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (doc/verification.rst).
 - The `clk_ringlet` and `clk_cfg` clears still reach their own output ports through clear arcs. They must arrive within 6.9 and 10.9 ns of the clock at 150 MHz (period less output budget and uncertainty), and no check times those paths.
