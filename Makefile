@@ -667,6 +667,34 @@ else
 FINAL_INPUT := $(STAGE_DIR)/6_1_eco.odb
 endif
 
+# Release 2.1's diode stage (flow/mend150/macro_diodes.tcl) puts an antenna diode beside
+# every SRAM input pin and every gate that an SRAM output drives, on the last ECO
+# stage's database, since the SRAMs' own metal and gates, which the router's antenna
+# check does not read, took nets over the kit's antenna rule in the GDS. The nets
+# that take a diode are routed again by the ECO route and the keep-out route, in a
+# folder of their own, and the final stage reads the result.
+ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
+DIODE_DIR := $(STAGE_DIR)/diodes
+FINAL_INPUT := $(STAGE_DIR)/6_3_diodes.odb
+
+$(STAMP_DIR)/6_3_diodes.stamp: $(STAGE_DIR)/6_2_eco.odb FORCE
+	$(call stamp,$(STAGE_DIR)/6_2_eco.odb $(STAGE_COMMON) $(FS)/macro_diodes.tcl $(FS)/eco_route.tcl $(KEEPOUT_INPUTS),$(NUM_CORES))
+
+$(STAGE_DIR)/6_3_diodes.odb: private ECO_LAST_DIR := $(DIODE_DIR)
+$(STAGE_DIR)/6_3_diodes.odb: private KEEPOUT_DIR := $(DIODE_DIR)/keepout
+$(STAGE_DIR)/6_3_diodes.odb: $(STAMP_DIR)/6_3_diodes.stamp
+	rm -rf $(DIODE_DIR) && mkdir -p $(DIODE_DIR)
+	env DIODE_INPUT=$(STAGE_DIR)/6_2_eco.odb DIODE_OUTPUT=$(DIODE_DIR)/placed.odb DIODE_REPORT=$(DIODE_DIR)/diodes.rpt \
+	  $(OPENROAD) $(FS)/macro_diodes.tcl > $(DIODE_DIR)/place.log 2>&1 || { grep -E "^macro diodes|Error" $(DIODE_DIR)/place.log; exit 1; }
+	grep -E "^macro diodes|^saved" $(DIODE_DIR)/place.log
+	$(call ECO_LAST_ROUTE,$(DIODE_DIR)/placed.odb,$(DIODE_DIR)/routed.odb,route)
+	$(call KEEPOUT_ROUTE,$(DIODE_DIR)/routed.odb,$@)
+	test $@ -nt $(STAMP_DIR)/6_3_diodes.stamp
+
+.PHONY: diodes
+diodes: $(STAGE_DIR)/6_3_diodes.odb
+endif
+
 ifeq ($(FLOW_VARIANT),$(STATUS_VARIANT))
 # Release 1.4's ECO edits release 1.3's final database with spare gates alone. The
 # changed nets keep their wires: the held route routes only the branches to new pins,
@@ -831,6 +859,41 @@ $(GDS): $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 	test -s $@
 
 gds: $(GDS)
+
+# Antenna ratios measured on the GDS with the SRAMs' own metal and gates, which the
+# router's check_antennas and sign-off's antenna check do not read. The kit's deck
+# counts a driver that only a higher metal joins; its copy here, written from the kit's
+# deck at run time, counts a driver or a diode only from the metal that joins it to
+# the gate. scripts/antenna_strict.py fails on a cumulative ratio above 220 against
+# the rule's 200 and on any item of the other rules, and lists the gates between.
+ANTENNA_DIR := $(STAGE_DIR)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd threads=$(NUM_CORES)
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	grep -q "\"d\" => diode, var =>" $@
+	grep -q "area(d) > 0.16 ? 0 : area(#{var})" $@
+	grep -q "put('has_diode', 0)" $@
+
+.PHONY: antenna-strict antenna-strict-case
+antenna-strict: $(GDS) $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	$(ANTENNA_STRICT) -rd input=$(GDS) -rd topcell=rpr_fsu -rd report=$(ANTENNA_DIR)/antenna.lyrdb \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb --out $(ANTENNA_DIR)/antenna.rpt
+
+# an inverter whose input carries 240 um2 of Metal1 fails the check
+antenna-strict-case: $(ANTENNA_DIR)/strict.drc
+	python3 tests/cases/antenna_long_input.py $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ANTENNA_DIR)/case.gds
+	rm -f $(ANTENNA_DIR)/case.lyrdb
+	$(ANTENNA_STRICT) -rd input=$(ANTENNA_DIR)/case.gds -rd topcell=antenna_case -rd report=$(ANTENNA_DIR)/case.lyrdb \
+	  > $(ANTENNA_DIR)/case_run.log 2>&1 || { tail $(ANTENNA_DIR)/case_run.log; exit 1; }
+	! python3 scripts/antenna_strict.py $(ANTENNA_DIR)/case.lyrdb > $(ANTENNA_DIR)/case.log 2>&1
+	grep -q "Ant.b_Metal1 ratio 994.9 .* OVER" $(ANTENNA_DIR)/case.log
+	@echo "antenna check fails on the inverter with the long input"
 
 # hand-off views: GDS, abstract, a timing model for each corner written in a session
 # of its own, the final netlist, parasitics and the constraints of every mode
@@ -1120,7 +1183,7 @@ else ifeq ($(FLOW_VARIANT),$(MEND_VARIANT))
 SIGNOFF_CONFIG := $(MEND_SIGNOFF)
 SIGNOFF_INPUTS := mend150-source views
 SIGNOFF_CASES := clock-split-case grade150-lef grade150-lef-case spare-cells spare-cells-case spare-keepout-case \
-  view-sdc-check view-sdc-case mend150-fault-cases \
+  view-sdc-check view-sdc-case mend150-fault-cases antenna-strict antenna-strict-case \
   SPARE_ODB=$(STAGE_DIR)/6_final.odb SPARE_DIR=$(STAGE_DIR)/spares SPARE_RECORD=runs/spare_cells_2_1.rst \
   SPARE_KEEPOUT=0.35 SPARE_SETTINGS='flow/settings.tcl flow/recovery/settings.tcl flow/planned/settings.tcl $(FS)/settings.tcl'
 SIGNOFF_RELEASES := stage-inputs-releases stage-inputs-releases-case

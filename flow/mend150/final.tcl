@@ -40,11 +40,17 @@ proc restore_spare_status {} {
   puts "spare status: $checked spare cells at their placed locations, [llength $restored] given their placed status back: $restored"
 }
 
+#
+# The stage reads the diode stage's database (6_3_diodes.odb, flow/mend150/macro_diodes.tcl)
+# where release 2.0's script reads the last ECO stage's.
 rename read_db mend_read_db
 proc read_db {args} {
-  uplevel 1 [list mend_read_db {*}$args]
   if {[file tail [lindex $args end]] eq "6_2_eco.odb"} {
+    set args [lreplace $args end end [file join [file dirname [lindex $args end]] 6_3_diodes.odb]]
+    uplevel 1 [list mend_read_db {*}$args]
     restore_spare_status
+  } else {
+    uplevel 1 [list mend_read_db {*}$args]
   }
 }
 source [file join [file dirname [info script]] final_copy.tcl]
