@@ -3,9 +3,10 @@
 
 The copy counts a driver or a diode only from the metal that joins it to the gate, and
 reads the GDS with the SRAMs' own metal and gates. Each item of a cumulative metal or
-via rule (Ant.b_*, Ant.d_*) carries the gate's ratios; one gate is listed under every
-layer from the first one over the limit up. The report gives each gate once, with its
-worst cumulative ratio and the layer where it first passes the limit.
+via rule (Ant.b_*, Ant.d_*) is one gate shape (poly over active, so a gate of two
+fingers is two shapes) with its ratios, and a shape is listed under every layer from
+the first one over the limit up. The report gives each shape once, with its worst
+cumulative ratio and the rule that it first breaks.
 
 A ratio above --stand (220, against the rule's 200) fails, and so does any item of a
 rule without a ratio (Ant.a, Ant.c, Ant.g, Ant.h, Ant.i), a missing report or rule, an
@@ -94,14 +95,14 @@ def main():
         if ratios[key] > entry["worst"]:
             entry["worst"], entry["layer"] = ratios[key], layer
 
-    lines = [f"antenna strict: {count} items, {len(gates)} gates over a ratio rule, {len(other)} items of other rules, "
+    lines = [f"antenna strict: {count} items, {len(gates)} gate shapes over a ratio rule, {len(other)} items of other rules, "
              f"stand up to {args.stand:g}"]
     over = 0
     for polygon, entry in sorted(gates.items(), key=lambda e: -e[1]["worst"]):
         standing = entry["worst"] <= args.stand
         if not standing:
             over += 1
-        lines.append(f"  gate at ({entry['x']:.2f}, {entry['y']:.2f}): {entry['first']} ratio {entry['worst']:.1f} "
+        lines.append(f"  gate shape at ({entry['x']:.2f}, {entry['y']:.2f}): {entry['first']} ratio {entry['worst']:.1f} "
                      f"(cumulative to {entry['layer']}) against {entry['limit']:g}, "
                      f"{'stands' if standing else 'OVER'}")
     for category, polygon in other:
@@ -112,8 +113,8 @@ def main():
         with open(args.out, "w") as out:
             out.write(text + "\n")
     if over or other:
-        fail(f"{over} gates above {args.stand:g} and {len(other)} items of rules without a ratio")
-    print(f"antenna strict: pass, {len(gates)} gates between the rule and {args.stand:g}")
+        fail(f"{over} gate shapes above {args.stand:g} and {len(other)} items of rules without a ratio")
+    print(f"antenna strict: pass, {len(gates)} gate shapes between the rule and {args.stand:g}")
 
 
 if __name__ == "__main__":
