@@ -1,12 +1,12 @@
 Results and build targets
 =========================
 
-Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signoff`` command together with the project's own scripts. Release 2.1, the release to integrate, is one layout signed off at 150 MHz and passing sign-off at 133.3 MHz against that grade's limits. Before it, two grades of release 1.4's function were signed off, release 1.4 at 133.3 MHz and release 2.0 at 150 MHz, both with the two function faults that release 2.1 mends. All keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0, the derivative with a 1,024-entry group filter, is release 2.0 on an outline of its own (specification, Release 3.0). Each release's change, runs, pictures and open items are in the release history.
+Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signoff`` command together with the project's own scripts. Release 2.1.1 (release 2.1 with an antenna diode beside every SRAM input and every gate an SRAM output drives), the release to integrate, is one layout signed off at 150 MHz and passing sign-off at 133.3 MHz against that grade's limits. Before it, two grades of release 1.4's function were signed off, release 1.4 at 133.3 MHz and release 2.0 at 150 MHz, both with the two function faults that release 2.1 mends. All keep release 1.0's outline, a 1,384.80 x 1,939.14 um core in a 1,404.96 x 1,961.82 um die. Release 3.0, the derivative with a 1,024-entry group filter, is release 2.0 on an outline of its own (specification, Release 3.0). Each release's change, runs, pictures and open items are in the release history.
 
 Targets and results
 -------------------
 
-Release 2.1's figures are from run signoff_twentysixth (runs/signoff_twentysixth.rst), one ``make signoff`` from a clean checkout of commit c204535 at 8 threads (``make signoff-2.1``: ``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts), followed by ``make signoff-2.1-133``, which judges the same final database by ``signoff run signoff/rpr_fsu_mend133.toml`` at the 133.3 MHz grade's clocks, constraints and limits. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run.
+Release 2.1.1's figures are from run signoff_twentyseventh (runs/signoff_twentyseventh.rst): release 2.1's stages built from an empty build folder at commit 4da7600, the diode stage and the stages after it at commit 0d353f9, then ``make signoff-2.1`` at commit 44f8cb4 at 8 threads (``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts), and ``signoff run signoff/rpr_fsu_mend133.toml`` on a copy of the same build, which judges the same final database at the 133.3 MHz grade's clocks, constraints and limits. It is not one ``make signoff`` from a clean checkout. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run. Release 2.1's figures (run signoff_twentysixth, a clean checkout of commit c204535) differ by a few ps, by 14,163 um2 of cell area (the 2,597 diodes of 5.44 um2 and the router's own repair diodes) and by 0.02 mW.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Release 2.1's figures are from run signoff_twentysixth (runs/signoff_twentysixth
 
    * - target
      - specification (release limit or goal)
-     - release 2.1, 150 MHz
-     - release 2.1, 133.3 MHz
+     - release 2.1.1, 150 MHz
+     - release 2.1.1, 133.3 MHz
    * - functional setup, slow
      - periods of the grade (goal +0.050 ns)
-     - met, +0.240 ns
-     - met, +1.048 ns
+     - met, +0.237 ns
+     - met, +1.045 ns
    * - hold, every mode and corner
      - 0 ns, 50 ps uncertainty (goal +0.030 ns)
-     - met, +0.057 ns
-     - met, +0.057 ns
+     - met, +0.056 ns
+     - met, +0.056 ns
    * - scan shift and capture setup
      - 40 ns period
      - met, +16.269 ns
@@ -34,24 +34,24 @@ Release 2.1's figures are from run signoff_twentysixth (runs/signoff_twentysixth
      - 8.000, 9
    * - latest sinks, slow / fast
      - 2.7 ns core, 3.0 ns divided (release: 2.65 / 2.95)
-     - slow 2.404 / 2.496 / 2.527 ns, fast 1.029 / 1.055 / 1.066 ns (``clk_core``, ``clk_ringlet``, ``clk_cfg``)
+     - slow 2.407 / 2.497 / 2.529 ns, fast 1.031 / 1.056 / 1.067 ns (``clk_core``, ``clk_ringlet``, ``clk_cfg``)
      - the same layout
    * - skew in a domain, slow / fast
      - 0.6 ns (release: 0.55)
-     - slow 0.325 / 0.390 / 0.313 ns, fast 0.139 / 0.151 / 0.122 ns
+     - slow 0.328 / 0.391 / 0.313 ns, fast 0.141 / 0.152 / 0.122 ns
      - the same layout
    * - skew between clocks, port skew, clock pin slew
      - 0.5 ns (release: 0.45), sign-off's limits
-     - worst crossing pair 0.388 ns slow, 0.160 ns fast; sign-off's clock skew 0.427 ns, port skew 0.284 ns, clock pin slew 100.2 ps
+     - worst crossing pair 0.390 ns slow, 0.161 ns fast; sign-off's clock skew 0.429 ns, port skew 0.286 ns, clock pin slew 100.2 ps
      - the same
    * - cell area
      - 870,000 um2 (150 MHz), 845,000 um2 (133.3 MHz)
-     - 810,166 um2, 40,231 placed cells (30,404 synthesized)
-     - 810,166 um2
+     - 824,329 um2, 42,833 placed cells (30,404 synthesized), 2,597 of them the SRAMs' antenna diodes
+     - 824,329 um2
    * - power, clock network power
      - 52.0 and 11.5 mW (150 MHz), 46.0 and 10.0 mW (133.3 MHz)
-     - 47.781, 11.010 mW
-     - 42.482, 9.789 mW
+     - 47.801, 11.011 mW
+     - 42.500, 9.790 mW
    * - static IR drop
      - 3%
      - 0.107%
@@ -66,7 +66,7 @@ Release 2.1's figures are from run signoff_twentysixth (runs/signoff_twentysixth
      - the same
    * - DRC, LVS, antennas, gate-level runs
      - clean, passing
-     - clean, passing
+     - clean, passing; on the GDS with the SRAMs' own metal (``make antenna-strict``) no SRAM gate over the rule, six standard-cell gates at 200.4 to 201.1 against 200, within 220
      - clean, passing
    * - timing model against the block
      - 20 ps
@@ -265,9 +265,9 @@ Sign-off
    * - ``make signoff``
      - the newest signed-off release (``make signoff-2.0``)
    * - ``make signoff-2.1``
-     - release 2.1: variant ``mend150`` from synthesis of its copy to GDS and views, then ``signoff run signoff/rpr_fsu_mend150.toml`` and the project's scripts with their failing cases, the abstract check, the spare cell check with the keep-out, the hand-off SDC check, the fault cases and the stage inputs of the earlier releases included
+     - release 2.1.1: variant ``mend150`` from synthesis of its copy to GDS and views, with the diode stage, then ``signoff run signoff/rpr_fsu_mend150.toml`` and the project's scripts with their failing cases, the abstract check, the spare cell check with the keep-out, the hand-off SDC check, the fault cases and the stage inputs of the earlier releases included
    * - ``make signoff-2.1-133``
-     - release 2.1's layout (the same stages) judged at the 133.3 MHz grade's clocks, constraints and limits: ``signoff run signoff/rpr_fsu_mend133.toml``
+     - release 2.1.1's layout (the same stages) judged at the 133.3 MHz grade's clocks, constraints and limits: ``signoff run signoff/rpr_fsu_mend133.toml``
    * - ``make signoff-3.0``
      - release 3.0: variant ``filter1024`` from synthesis of the derivative's copy to GDS and views, then ``signoff run signoff/rpr_fsu_filter1024.toml`` and the project's scripts with their failing cases, the spare cell check with the keep-out and the stage inputs of the earlier releases included
    * - ``make signoff-2.0``
@@ -354,6 +354,10 @@ Flow and checks
      - the clock trees, hold repair in the three modes, setup recovery, global route with antenna repair and detailed route
    * - ``make clock``
      - the clock stage on the routed database, on sign-off's extraction: long clock branches cut, then late branches given a driver of their own or moved to a nearer buffer and early leaves padded, each pass rerouted (release 1.3, ``FLOW_VARIANT=planned``: the split pass, then the trim pass of leaf and free head sizes)
+   * - ``make diodes`` (``FLOW_VARIANT=mend150``)
+     - release 2.1.1's diode stage on the last ECO stage's database: an antenna diode beside every SRAM input pin and every gate that an SRAM output drives, legalized with every other cell held, then the ECO route and the keep-out route of their nets (flow/mend150/macro_diodes.tcl, 6_3_diodes.odb)
+   * - ``make antenna-strict``, ``make antenna-strict-case``
+     - the kit's antenna deck, copied at run time so that a driver or a diode counts only from the metal that joins it, on the GDS with the SRAMs' layouts merged; scripts/antenna_strict.py fails on a ratio above 220 (rule 200) or any item of the other rules and lists the rest (runs/antenna_strict.rst). The case is an inverter with 240 um2 of Metal1 on its input
    * - ``make views``
      - the ECO, the final database, GDS through KLayout, the abstract LEF, a timing model for the slow, typical and fast corners (each in a session of its own), the netlist, SPEF of each corner and the SDC of each mode, into build/views (with ``FLOW_VARIANT=hop_mismatch``, release 1.1.1's into build/views_hop_mismatch)
    * - ``make model-check``

@@ -1,15 +1,18 @@
 Release history
 ===============
 
-Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.1, which mends two function faults of releases 1.0 to 2.0, is signed off at both grades, 150 MHz and 133.3 MHz, and is the release to integrate. Release 2.0, the earlier 150 MHz grade of release 1.4's function, and release 1.4, the earlier 133.3 MHz grade, stay signed off as they were made. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
+Khouribga-FSU (``rpr_fsu``) is built flat from RTL to GDS in IHP SG13G2, and every release keeps the outline, pins, clocks and port budgets of release 1.0. A release changes the function by an ECO on a routed database, or rebuilds the layout from synthesis in a flow variant of its own. Release 2.1, which mends two function faults of releases 1.0 to 2.0, is signed off at both grades, 150 MHz and 133.3 MHz, and release 2.1.1, release 2.1 with antenna diodes at the SRAMs' pins, is signed off at both grades and is the release to integrate. Release 2.0, the earlier 150 MHz grade of release 1.4's function, and release 1.4, the earlier 133.3 MHz grade, stay signed off as they were made. Release 3.0, the 1,024-entry group filter derivative, is not signed off.
 
 The RTL was frozen at commit 8f81519. It changed once before release 1.0, for the clock unit (commit c74769b), whose divided clocks are made by clock gates on the root so that every clock branch passes the same cells at the same depth. The change was reviewed against the requirements (review rows 19 to 23). rtl/ holds release 1.0 and is locked. A later change to the function is made as an ECO on a routed database, with its RTL, model and testbench changes as patches in eco/ that make applies to a copy in build/eco_source.
 
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-2.1         c204535  signoff_twentysixth, SIGNOFF PASS at      ``make signoff`` (``make signoff-2.1``),
+2.1.1       44f8cb4  signoff_twentyseventh, SIGNOFF PASS at    ``make signoff`` (``make signoff-2.1``),
                      150 MHz and at 133.3 MHz, release runs    ``make signoff-2.1-133``
+                     SIGNOFF PASS
+2.1         c204535  signoff_twentysixth, SIGNOFF PASS at      ``make signoff-2.1`` and ``make signoff-2.1-133``
+                     150 MHz and at 133.3 MHz, release runs    at c204535
                      SIGNOFF PASS
 3.0         963ab9d  not signed off: signoff_twentyfirst,       ``make signoff-3.0``
                      SIGNOFF FAIL on setup (-0.281 ns)
@@ -27,6 +30,22 @@ release     commit   sign-off                                  make target
 1.0         1edebc7  signoff_fifth, SIGNOFF PASS, release run  ``make signoff-1.0``
                      SIGNOFF PASS
 =========== ======== ========================================= ========================================================
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 (variant ``mend150``) is release 2.1 with an antenna diode beside every SRAM input pin and every gate that an SRAM output drives. The SRAMs' own metal and gates lie inside their layouts, which the router's ``check_antennas`` and sign-off's antenna check do not read, and the kit's antenna deck counts a driver that only a higher metal joins to a gate. A copy of the kit's deck that counts a driver or a diode only from the metal that joins it (``make antenna-strict``), run on the GDS with the SRAMs' layouts merged, read release 2.1's layout at 222.4 on Metal2, against the rule's 200, on pin ``A_BIST_ADDR[2]`` of u_ringlet0_copy_bank_low's SRAM, a tie net (runs/antenna_strict.rst). Releases 1.0 to 2.0 and release 3.0 join the same SRAM pins by the same kind of route and were not measured.
+
+Its diode stage (6_3_diodes, flow/mend150/macro_diodes.tcl) runs on release 2.1's last ECO stage database, so every stage before it is release 2.1's and unchanged. It puts 2,597 sg13g2_antennanp on 1,070 nets, one beside each of the 2,245 SRAM input pins that a net reaches and each of the 352 gates that SRAM outputs drive, legalizes them with every other cell held, and routes those nets again with the ECO route and the keep-out route; a diode further than 40 um from its pin stops the stage. The final stage reads its database. The sign-off tool's notes on closing (``signoff help closing``) put such diodes in before global routing; here they go in on the routed database, so that release 2.1's placement, trees and routes stay as they were signed off and only the diodes' nets and two nets near spare gates are routed again. ``make antenna-strict`` and its failing case (an inverter with 240 um2 of Metal1 on its input, read at 994.9) are among ``make signoff-2.1``'s scripts.
+
+Run signoff_twentyseventh (runs/signoff_twentyseventh.rst) built release 2.1's stages from an empty build folder at commit 4da7600 and the diode stage and everything after it at commit 0d353f9, whose other stage inputs are those of 4da7600. ``make signoff-2.1`` gave ``SIGNOFF PASS rpr_fsu_mend150`` with setup +0.237 ns, and sign-off of the same database at 133.3 MHz gave ``SIGNOFF PASS rpr_fsu_mend133``. The strict antenna check passed: no SRAM gate is over the rule. The release runs of both configurations passed on the same database (runs/release_2_1_1.rst).
+
+Open items of release 2.1.1:
+
+- Six standard-cell gates (twelve gate shapes) read 200.4 to 201.1 in the strict deck, cumulative to Metal4, above the rule's 200 and within the 220 that may stand; their drivers join them only on Metal5. They are release 2.1's, unchanged.
+- An SRAM input's diode stands in the rows outside the SRAMs' 15 um halo, 18 to 35 um from its pin, joined by the pin's own Metal2 in the routes that the strict deck read.
+- Run signoff_twentyseventh is not one ``make signoff`` from a clean checkout of one commit, and its HOME was not empty.
+- Release 2.1's open items below stand.
 
 Release 2.1
 -----------

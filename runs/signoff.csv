@@ -43,32 +43,32 @@ rpr_fsu_hop_mismatch,timed_endpoints,51728
 rpr_fsu_hop_mismatch,wire_length_um,4.68775e+06
 rpr_fsu_mend133,bench_decision_cycles,8
 rpr_fsu_mend133,bench_transit_latency,9
-rpr_fsu_mend133,cell_area_um2,810166
+rpr_fsu_mend133,cell_area_um2,824329
 rpr_fsu_mend133,core_area_um2,2.68532e+06
 rpr_fsu_mend133,die_area_um2,2.75628e+06
 rpr_fsu_mend133,excepted_endpoints,0
 rpr_fsu_mend133,exceptions,6
-rpr_fsu_mend133,hold_slack_ns,0.056763
+rpr_fsu_mend133,hold_slack_ns,0.056186
 rpr_fsu_mend133,period_ns,7.5
-rpr_fsu_mend133,power_mw,42.4822
-rpr_fsu_mend133,setup_slack_ns,1.04838
+rpr_fsu_mend133,power_mw,42.5
+rpr_fsu_mend133,setup_slack_ns,1.04501
 rpr_fsu_mend133,synth_cells,30404
 rpr_fsu_mend133,timed_endpoints,53258
-rpr_fsu_mend133,wire_length_um,4.43261e+06
+rpr_fsu_mend133,wire_length_um,4.44936e+06
 rpr_fsu_mend150,bench_decision_cycles,8
 rpr_fsu_mend150,bench_transit_latency,9
-rpr_fsu_mend150,cell_area_um2,810166
+rpr_fsu_mend150,cell_area_um2,824329
 rpr_fsu_mend150,core_area_um2,2.68532e+06
 rpr_fsu_mend150,die_area_um2,2.75628e+06
 rpr_fsu_mend150,excepted_endpoints,0
 rpr_fsu_mend150,exceptions,6
-rpr_fsu_mend150,hold_slack_ns,0.056763
+rpr_fsu_mend150,hold_slack_ns,0.056186
 rpr_fsu_mend150,period_ns,6.667
-rpr_fsu_mend150,power_mw,47.7813
-rpr_fsu_mend150,setup_slack_ns,0.24038
+rpr_fsu_mend150,power_mw,47.8014
+rpr_fsu_mend150,setup_slack_ns,0.237007
 rpr_fsu_mend150,synth_cells,30404
 rpr_fsu_mend150,timed_endpoints,53258
-rpr_fsu_mend150,wire_length_um,4.43261e+06
+rpr_fsu_mend150,wire_length_um,4.44936e+06
 rpr_fsu_planned,bench_decision_cycles,8
 rpr_fsu_planned,bench_transit_latency,9
 rpr_fsu_planned,cell_area_um2,792363
