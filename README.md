@@ -42,7 +42,7 @@ Run signoff_nineteenth, the same command at commit e5dcb9d, gave SIGNOFF PASS bu
 
 Closed: the specification, the review table with every finding covered, the Murphi models, the reference model, the RTL, the testbench with 12 passing runs on the RTL and both netlists, coverage and mutants, constraints for the `func`, `shift` and `capture` modes, the project's own stages from synthesis to GDS, buffers at the SRAM pins and repeaters on long wires, a clock stage on the routed database that meets the clock limits at both corners, an ECO that reads sign-off's parasitics and reroutes only what it changed, setup and hold in every mode and corner, slew, capacitance, routing, DRC, LVS and antennas, the hand-off views with a checked timing model, the integration notes, and releases 1.1 and 1.1.1 as a functional ECO with its patched bench, frozen check and views, 1.1.1 with a route that holds every other net's wires. Release 1.3 adds the planned clock tree with its trim pass, the spare islands and the planned buffer trees. Release 1.4 adds a metal-only change with spare gates, whose changed nets keep their wires, with the term proof, the mask list and the spare cell check of used spares. Release 2.0 adds the grade's timing patches with their trials, capture flops at the copy banks, a trim pass that steps taps and holds clock pin slew, a keep-out route that holds every other wire and keeps other nets' Metal2 clear of the spare gates' pins, and checks of the abstract, the stage inputs of earlier releases in a clean build and the spare keep-out. Release 2.1 adds the two function mends with their tests, the port hold, hand-off SDCs with numbers and their plain `sta` check, CI on the delivered variant, and one layout signed off at both grades. Release 2.1.1 adds a diode stage on the routed database that puts an antenna diode beside every SRAM input and every gate an SRAM output drives, and the antenna check of the GDS with the SRAMs' own metal and gates.
 
-Open in release 2.1.1 (and, but for the first three, in release 2.1):
+Open in release 2.1.1 (and, but for the second and third, in release 2.1):
 
 - Six standard-cell gates read 200.4 to 201.1 in the strict antenna deck, cumulative to Metal4, above the kit's rule of 200 and within the 220 that may stand; their drivers join them only on Metal5. They are the same in release 2.1 (runs/antenna_strict.rst).
 - An SRAM input's diode stands in the rows outside the SRAMs' 15 um halo, 18 to 35 um from its pin, not beside it; the strict deck found every SRAM gate protected.
