@@ -3,12 +3,12 @@ Integration notes
 
 ``rpr_fsu`` is a hard block in IHP SG13G2 with one clock port, four reset ports, nine SRAMs inside and its supply pins on TopMetal1. It is built flat and handed to the chip as GDS, an abstract LEF, a timing model for each corner, the final netlist, SPEF for each corner and the constraints of its three modes. Release 1.0 (commit 1edebc7) is signed off (run signoff_fifth). Release 1.1 (commit 5850471) passed every check of run signoff_sixth but one goal of its ECO, the number of nets rerouted (9 against 6), so it is not signed off. Release 1.1.1 (commit 288c368) makes the same change with a route that moves no other net, and it is signed off (run signoff_seventh, runs/signoff_seventh.rst, and its release run, runs/release_1_1_1.rst). Release 1.3 (commit 012a29d) rebuilds release 1.1.1's function with a clock tree built by plan and the same pins, outline, clocks and budgets, and it is signed off (run signoff_fifteenth, runs/signoff_fifteenth.rst, and its release run, runs/release_1_3.rst). What the chip must still allow for is listed under Open items.
 
-Release 2.1.1, the release to integrate at both grades, release 2.1 with antenna diodes at the SRAMs' pins, has the first section below, from run signoff_twentyseventh. Release 2.1 mends two faults of releases 1.4 and 2.0. The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
+Release 2.1.1, the release to integrate at both grades, release 2.1 with antenna diodes at the SRAMs' pins, has the first section below, from run signoff_twentyeighth. Release 2.1 mends two faults of releases 1.4 and 2.0. The 1,024-entry group filter derivative (release 3.0, not signed off) has a section of its own, from run signoff_twentyfirst. The 150 MHz grade (release 2.0) has a section of its own, from run signoff_twentieth. Release 1.4's changes for the chip are in its section below, from run signoff_sixteenth, and release 1.3's clock arrivals, power, IR drop and port margins are in the section after it, from run signoff_fifteenth. The clock arrivals, chains, port margins, IR drop figures and open items of the later sections are taken from run signoff_seventh, the whole ``make signoff`` of release 1.1.1, and stand for release 1.1.1. Figures marked "make model-check" were measured by that target in the same run, on the final database with sign-off's parasitics of each corner.
 
 Release 2.1.1, both grades
 --------------------------
 
-Release 2.1.1 is release 2.1 with an antenna diode beside every SRAM input pin and every gate that an SRAM output drives (2,597 sg13g2_antennanp), put in on release 2.1's routed database, since the SRAMs' own metal took a tie net of release 2.1 over the kit's antenna rule in the GDS (runs/antenna_strict.rst). Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. Release 2.1.1 is signed off at 150 MHz, and the same final database passes sign-off at 133.3 MHz against release 1.4's limits (run signoff_twentyseventh, runs/signoff_twentyseventh.rst). It replaces release 2.1, and with it release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade, which both carry the two faults. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
+Release 2.1.1 is release 2.1 with an antenna diode beside every SRAM input pin and every gate that an SRAM output drives (2,597 sg13g2_antennanp), put in on release 2.1's routed database, since the SRAMs' own metal took a tie net of release 2.1 over the kit's antenna rule in the GDS (runs/antenna_strict.rst). Release 2.1 is release 2.0 with two function faults mended and the ``clk_core`` output ports taken to idle by the domain's hold, rebuilt from synthesis in variant ``mend150`` on release 2.0's outline, pins, grid, clocks and constraints. Release 2.1.1 is signed off at 150 MHz, and the same final database passes sign-off at 133.3 MHz against release 1.4's limits (run signoff_twentyeighth, runs/signoff_twentyeighth.rst, one ``make signoff`` from a clean checkout of commit 44f8cb4). It replaces release 2.1, and with it release 2.0 for the 150 MHz grade and release 1.4 for the 133.3 MHz grade, which both carry the two faults. Its views are written by ``make views FLOW_VARIANT=mend150`` into build/views_mend150.
 
 What changes in function (interface chapter, Sequence window, Ringlet ports and Resets):
 
@@ -18,7 +18,7 @@ What changes in function (interface chapter, Sequence window, Ringlet ports and 
 
 What does not change: pins, pin order, pin layers and places, outline, supply pins, clocks, port budgets, resets, test modes, scan ports and the block grid are release 2.0's, and the abstract LEF is byte for byte release 1.4's (``make grade150-lef FLOW_VARIANT=mend150``). No register changes.
 
-Antennas on the merged GDS: the diodes add no pin and change no pin shape. Read with the SRAMs' own metal and gates by the stricter copy of the kit's deck (``make antenna-strict``, a driver or a diode counted only from the metal that joins it), no SRAM gate is over the rule, and six standard-cell gates read 200.4 to 201.1 against 200, cumulative to Metal4 (run signoff_twentyseventh). Release 2.1's layout read 222.4 on a tie net into u_ringlet0_copy_bank_low's SRAM; releases 1.0 to 2.0 were not measured this way.
+Antennas on the merged GDS: the diodes add no pin and change no pin shape. Read with the SRAMs' own metal and gates by the stricter copy of the kit's deck (``make antenna-strict``, a driver or a diode counted only from the metal that joins it), no SRAM gate is over the rule, and six standard-cell gates read 200.4 to 201.1 against 200, cumulative to Metal4 (run signoff_twentyeighth). Release 2.1's layout read 222.4 on a tie net into u_ringlet0_copy_bank_low's SRAM; releases 1.0 to 2.0 were not measured this way.
 
 What changes for the chip: the timing models, the clock arrivals, the power and the port margins. The mean clock arrivals at the slow corner are 2.096 ns (``clk_core``), 2.135 ns (``clk_ringlet``) and 2.285 ns (``clk_cfg``) and the latest sinks 2.407, 2.497 and 2.529 ns. On the typical workload the block draws 47.801 mW at 150 MHz, 11.011 mW of it in the clock network, and 42.500 mW at 133.3 MHz (9.790 mW), and the static IR drop is 0.107% at 150 MHz with ideal supplies at the TopMetal1 pins. Func setup is met by +0.237 ns at the slow corner at 150 MHz and by +1.045 ns at 133.3 MHz, and hold by +0.056 ns in every mode and corner. The cell area is 824,329 um2 in 42,833 placed cells, against release 2.1's 810,166 um2 in 40,231 and release 2.0's 793,067 um2 in 39,112. The port margins at 150 MHz follow (generated by ``make model-check`` in the run). The reset inputs ``rst_n`` and ``rst_core_n`` keep the least setup margin, 0.382 ns, and the client inputs the next, 0.458 ns on ``client_copy_ready``.
 

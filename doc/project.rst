@@ -6,7 +6,7 @@ Khouribga-FSU is built flat from RTL to GDS and judged by the installed ``signof
 Targets and results
 -------------------
 
-Release 2.1.1's figures are from run signoff_twentyseventh (runs/signoff_twentyseventh.rst): release 2.1's stages built from an empty build folder at commit 4da7600, the diode stage and the stages after it at commit 0d353f9, then ``make signoff-2.1`` at commit 44f8cb4 at 8 threads (``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts), and ``signoff run signoff/rpr_fsu_mend133.toml`` on a copy of the same build, which judges the same final database at the 133.3 MHz grade's clocks, constraints and limits. It is not one ``make signoff`` from a clean checkout. The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run. Release 2.1's figures (run signoff_twentysixth, a clean checkout of commit c204535) differ by a few ps, by 14,163 um2 of cell area (the 2,597 diodes of 5.44 um2 and the router's own repair diodes) and by 0.02 mW.
+Release 2.1.1's figures are from run signoff_twentyeighth (runs/signoff_twentyeighth.rst): one ``make signoff`` from a clean checkout of commit 44f8cb4 with an empty build folder and an empty HOME at 8 threads (``signoff run signoff/rpr_fsu_mend150.toml`` and the project's own scripts), then ``make signoff-2.1-133`` on the same build, which judges the same final database at the 133.3 MHz grade's clocks, constraints and limits (``signoff run signoff/rpr_fsu_mend133.toml``). The clock figures are from ``make clock-report`` and the model check from ``make model-check`` in the same run. Release 2.1's figures (run signoff_twentysixth, a clean checkout of commit c204535) differ by a few ps, by 14,163 um2 of cell area (the 2,597 diodes of 5.44 um2 and the router's own repair diodes) and by 0.02 mW.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The RTL was frozen at commit 8f81519. It changed once before release 1.0, for th
 =========== ======== ========================================= ========================================================
 release     commit   sign-off                                  make target
 =========== ======== ========================================= ========================================================
-2.1.1       44f8cb4  signoff_twentyseventh, SIGNOFF PASS at    ``make signoff`` (``make signoff-2.1``),
+2.1.1       44f8cb4  signoff_twentyeighth, SIGNOFF PASS at     ``make signoff`` (``make signoff-2.1``),
                      150 MHz and at 133.3 MHz, release runs    ``make signoff-2.1-133``
                      SIGNOFF PASS
 2.1         c204535  signoff_twentysixth, SIGNOFF PASS at      ``make signoff-2.1`` and ``make signoff-2.1-133``
@@ -38,13 +38,12 @@ Release 2.1.1 (variant ``mend150``) is release 2.1 with an antenna diode beside 
 
 Its diode stage (6_3_diodes, flow/mend150/macro_diodes.tcl) runs on release 2.1's last ECO stage database, so every stage before it is release 2.1's and unchanged. It puts 2,597 sg13g2_antennanp on 1,070 nets, one beside each of the 2,245 SRAM input pins that a net reaches and each of the 352 gates that SRAM outputs drive, legalizes them with every other cell held, and routes those nets again with the ECO route and the keep-out route; a diode further than 40 um from its pin stops the stage. The final stage reads its database. The sign-off tool's notes on closing (``signoff help closing``) put such diodes in before global routing; here they go in on the routed database, so that release 2.1's placement, trees and routes stay as they were signed off and only the diodes' nets and two nets near spare gates are routed again. ``make antenna-strict`` and its failing case (an inverter with 240 um2 of Metal1 on its input, read at 994.9) are among ``make signoff-2.1``'s scripts.
 
-Run signoff_twentyseventh (runs/signoff_twentyseventh.rst) built release 2.1's stages from an empty build folder at commit 4da7600 and the diode stage and everything after it at commit 0d353f9, whose other stage inputs are those of 4da7600. ``make signoff-2.1`` gave ``SIGNOFF PASS rpr_fsu_mend150`` with setup +0.237 ns, and sign-off of the same database at 133.3 MHz gave ``SIGNOFF PASS rpr_fsu_mend133``. The strict antenna check passed: no SRAM gate is over the rule. The release runs of both configurations passed on the same database (runs/release_2_1_1.rst).
+Run signoff_twentyeighth (runs/signoff_twentyeighth.rst), one ``make signoff`` from a clean checkout of commit 44f8cb4 with an empty build folder and an empty HOME, without a stop, gave ``SIGNOFF PASS rpr_fsu_mend150`` with setup +0.237 ns and every project script passing with its failing case, and ``make signoff-2.1-133`` on the same database gave ``SIGNOFF PASS rpr_fsu_mend133``. The strict antenna check passed: no SRAM gate is over the rule. The release runs of both configurations passed on a copy of its build folder (runs/release_2_1_1.rst). Its final DEF and netlist are byte for byte those of run signoff_twentyseventh (runs/signoff_twentyseventh.rst), the release's first build, whose stages ran at commits 4da7600 and 0d353f9 and whose sign-off ran at 44f8cb4.
 
 Open items of release 2.1.1:
 
 - Six standard-cell gates (twelve gate shapes) read 200.4 to 201.1 in the strict deck, cumulative to Metal4, above the rule's 200 and within the 220 that may stand; their drivers join them only on Metal5. They are release 2.1's, unchanged.
 - An SRAM input's diode stands in the rows outside the SRAMs' 15 um halo, 18 to 35 um from its pin, joined by the pin's own Metal2 in the routes that the strict deck read.
-- Run signoff_twentyseventh is not one ``make signoff`` from a clean checkout of one commit, and its HOME was not empty.
 - Release 2.1's open items below stand.
 
 Release 2.1

@@ -107,5 +107,6 @@ signoff_twentysixth   c204535, 2.1, clean run    whole run        func +0.240 (c
 release_2_1           c204535, release runs      sign-off only    signoff --release, 150 and 133.3 MHz: PASS              unread       met, +0.057 fast               unread    clean   40,231  810,166
 antenna_strict        4da7600 and 0d353f9, GDS   strict deck      2.1: SRAM gate 222.4 (rule 200); 2.1.1: none over       not timed    not timed                      not run   clean   40,231  810,166 and 824,329
 signoff_twentyseventh 0d353f9 and 44f8cb4, 2.1.1 whole run        func +0.237 (core), shift and capture +16.269           0.00         met, +0.056 fast               0         clean   42,833  824,329
+signoff_twentyeighth  44f8cb4, 2.1.1, clean run  whole run        func +0.237 (core), shift and capture +16.269           0.00         met, +0.056 fast               0         clean   42,833  824,329
 release_2_1_1         44f8cb4, release runs      sign-off only    signoff --release, 150 and 133.3 MHz: PASS              unread       met, +0.056 fast               unread    clean   42,833  824,329
 ===================== ========================== ================ ======================================================= ============ ============================== ========= ======= ======= ======================

@@ -6,18 +6,18 @@ The block runs on a core clock (`clk_core`) with /2 and /4 domains (`clk_ringlet
 
 <img src="runs/mend150_layout.png" width="360" alt="Release 2.1.1, run signoff_twentyseventh: the routed die with the nine SRAMs in one column">
 
-Release 2.1.1's final database (run signoff_twentyseventh): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=mend150`.
+Release 2.1.1's final database (run signoff_twentyseventh, whose final DEF run signoff_twentyeighth made again byte for byte): the die with its nine SRAMs in one column of five bands, ringlet logic in the west strip and the core clock logic in the east strip, drawn by `make picture FLOW_VARIANT=mend150`.
 
 ## Targets and results
 
-Each figure is from the release's whole sign-off run from a clean checkout, at 8 threads (release 2.1.1's run began at an earlier commit with release 2.1's stages: see Status), at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Goals and limits are in parentheses.
+Each figure is from the release's whole sign-off run from a clean checkout, at 8 threads, at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty. Goals and limits are in parentheses.
 
 | release | `clk_core` | run (commit) | setup, slow | hold, worst | cell area (um2) | power, clock network (mW) | die area (um2) |
 |---|---|---|---|---|---|---|---|
 | 1.4 | 7.5 ns | signoff_sixteenth (65c4755) | +0.091 ns (+0.050) | +0.048 ns (+0.030) | 792,363 (845,000) | 42.958, 9.190 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 2.0 | 6.667 ns | signoff_twentieth (d2bd205) | +0.104 ns (+0.050) | +0.039 ns (+0.030) | 793,067 (870,000) | 47.255, 10.259 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 2.1.1, 150 MHz | 6.667 ns | signoff_twentyseventh (44f8cb4) | +0.237 ns (+0.050) | +0.056 ns (+0.030) | 824,329 (870,000) | 47.801, 11.011 (52.0, 11.5) | 2,756,279 (2,756,300) |
-| 2.1.1, 133.3 MHz | 7.5 ns | signoff_twentyseventh (44f8cb4), same layout | +1.045 ns (+0.050) | +0.056 ns (+0.030) | 824,329 (845,000) | 42.500, 9.790 (46.0, 10.0) | 2,756,279 (2,756,300) |
+| 2.1.1, 150 MHz | 6.667 ns | signoff_twentyeighth (44f8cb4) | +0.237 ns (+0.050) | +0.056 ns (+0.030) | 824,329 (870,000) | 47.801, 11.011 (52.0, 11.5) | 2,756,279 (2,756,300) |
+| 2.1.1, 133.3 MHz | 7.5 ns | signoff_twentyeighth (44f8cb4), same layout | +1.045 ns (+0.050) | +0.056 ns (+0.030) | 824,329 (845,000) | 42.500, 9.790 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 2.1, 150 MHz | 6.667 ns | signoff_twentysixth (c204535) | +0.240 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (870,000) | 47.781, 11.010 (52.0, 11.5) | 2,756,279 (2,756,300) |
 | 2.1, 133.3 MHz | 7.5 ns | signoff_twentysixth (c204535), same layout | +1.048 ns (+0.050) | +0.057 ns (+0.030) | 810,166 (845,000) | 42.482, 9.789 (46.0, 10.0) | 2,756,279 (2,756,300) |
 | 3.0, not signed off | 6.667 ns | signoff_twentyfirst (6b5d281), SIGNOFF FAIL | -0.281 ns (+0.050) | +0.049 ns (+0.030) | 788,482 (870,000) | 45.658, 10.255 (52.0, 11.5) | 2,951,254 (3,060,000) |
@@ -26,7 +26,7 @@ Release 2.1.1 meets every other target of the specification in the same run, as 
 
 ## Status
 
-Release 2.1.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyseventh (runs/signoff_twentyseventh.rst). Release 2.1's stages up to its last ECO stage were built from an empty build folder at commit 4da7600 (release 2.1's flow), and the diode stage, the final stage, the GDS and views at commit 0d353f9, whose other stage inputs are the same; `make signoff-2.1` at commit 44f8cb4 then gave SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, and `signoff run signoff/rpr_fsu_mend133.toml` on a copy of the same build gave SIGNOFF PASS at 133.3 MHz (release 1.4's limits). It is not one `make signoff` from a clean checkout, and its HOME was not empty. The release runs (`signoff run ... --release`) of both configurations passed on the same database (runs/release_2_1_1.rst), and `.ci/run` with an empty HOME on a clean clone of commit 44f8cb4 passed in 1,082 s on 7 cores. signoff/pending holds release 3.0's rows alone.
+Release 2.1.1 (variant `mend150`, eco/mend150) is signed off, and `make signoff` judges it (`make signoff-2.1`). Its figures above come from run signoff_twentyeighth (runs/signoff_twentyeighth.rst): one `make signoff` from a clean checkout of commit 44f8cb4 with an empty build folder and an empty HOME at 8 threads, without a stop, gave SIGNOFF PASS at 150 MHz (signoff/rpr_fsu_mend150.toml) with every project script passing with its failing case, the strict antenna check among them, and `make signoff-2.1-133`, run after it on the same final database, gave SIGNOFF PASS at 133.3 MHz (signoff/rpr_fsu_mend133.toml, release 1.4's limits). Its final DEF and netlist are byte for byte those of run signoff_twentyseventh (runs/signoff_twentyseventh.rst), the first build of the release, whose stages ran at three commits. The release runs (`signoff run ... --release`) of both configurations passed on a copy of the run's build folder (runs/release_2_1_1.rst), and `.ci/run` with an empty HOME on a clean clone of commit 44f8cb4 passed in 1,082 s on 7 cores. signoff/pending holds release 3.0's rows alone.
 
 Its diode stage (6_3_diodes, flow/mend150/macro_diodes.tcl, `make diodes FLOW_VARIANT=mend150`) runs on release 2.1's last ECO database: 2,597 sg13g2_antennanp, one beside each of the 2,245 SRAM input pins that a net reaches and each of the 352 gates that SRAM outputs drive, legalized with every other cell held and their 1,070 nets routed again by the ECO route and the keep-out route. The sign-off tool's notes on closing (`signoff help closing`) put such diodes in before global routing; here they go in on the routed database, so that release 2.1's placement, trees and routes stay as they were signed off. `make antenna-strict` runs a copy of the kit's antenna deck, written from it at run time, that counts a driver or a diode only from the metal that joins it to a gate, on the GDS with the SRAMs' layouts merged; it read release 2.1's layout at 222.4 on Metal2 (rule 200) on a tie net into u_ringlet0_copy_bank_low's SRAM, and release 2.1.1's with no SRAM gate over the rule (runs/antenna_strict.rst). It fails above 220, and its failing case is an inverter with 240 um2 of Metal1 on its input. Both are among `make signoff-2.1`'s scripts.
 
@@ -46,10 +46,10 @@ Open in release 2.1.1 (and, but for the second and third, in release 2.1):
 
 - Six standard-cell gates read 200.4 to 201.1 in the strict antenna deck, cumulative to Metal4, above the kit's rule of 200 and within the 220 that may stand; their drivers join them only on Metal5. They are the same in release 2.1 (runs/antenna_strict.rst).
 - An SRAM input's diode stands in the rows outside the SRAMs' 15 um halo, 18 to 35 um from its pin, not beside it; the strict deck found every SRAM gate protected.
-- Run signoff_twentyseventh is not one `make signoff` from a clean checkout of one commit, and its HOME was not empty. Releases 1.0 to 2.0 and 3.0 join the same SRAM pins by the same kind of route and were not measured by the strict deck.
-- The keep-out route's freeing of held nets was run on run signoff_twentyfourth's database (runs/spare_keepout.rst, trial k4) and not needed in runs signoff_twentysixth and signoff_twentyseventh, whose held routes left no violation.
+- Releases 1.0 to 2.0 and 3.0 join the same SRAM pins by the same kind of route and were not measured by the strict deck.
+- The keep-out route's freeing of held nets was run on run signoff_twentyfourth's database (runs/spare_keepout.rst, trial k4) and not needed in runs signoff_twentysixth to signoff_twentyeighth, whose held routes left no violation.
 - The final stage mends the placement status that release 2.0's global route leaves on a spare flop beside a new antenna diode; the global route itself is not changed, so that release 2.0's stage inputs stay the same.
-- The worst setup path, +0.237 ns at 150 MHz (+0.240 ns in release 2.1), still runs from `u_add_dispatch/port_ringlet[1]` into a clock gate copy's enable, whose clock comes early (run signoff_twentyseventh; the worst path of each clock pair on the same layout is in runs/signoff_twentyfifth.rst).
+- The worst setup path, +0.237 ns at 150 MHz (+0.240 ns in release 2.1), still runs from `u_add_dispatch/port_ringlet[1]` into a clock gate copy's enable, whose clock comes early (run signoff_twentyeighth; the worst path of each clock pair on the same layout is in runs/signoff_twentyfifth.rst).
 - One mutant survives on ringlet 1's window test, as in release 2.0 (doc/verification.rst).
 - Not run in the bench: frames cut before beat 7 or longer than 8 beats, a cut near a full copy bank, and two drops in one cycle when the copy queue closes at a new first beat (doc/verification.rst).
 - The `clk_ringlet` and `clk_cfg` clears still reach their own output ports through clear arcs. They must arrive within 6.9 and 10.9 ns of the clock at 150 MHz (period less output budget and uncertainty), and no check times those paths.
